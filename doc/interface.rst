@@ -1,0 +1,515 @@
+=====================
+margam-te interface
+=====================
+
+margam-te walks skip lists and plain linked lists in pooled rack memory on behalf of the host.
+A lookup enters on the east edge, the engine reads one 128-byte node at a time over the west
+edge, and the result leaves on the east edge. The engine holds 256 lookups in flight, one for
+each context. This page gives what is seen at the ports and registers, fully enough to verify
+the block from.
+
+Clocks and resets
+=================
+
+``clk`` runs at 900 MHz (1.111 ns) and ``ctl_clk`` at 450 MHz (2.222 ns). Both come from one
+root outside the block, and every rising edge of ``ctl_clk`` falls on a rising edge of ``clk``.
+Every port but the AXI4-Lite port is timed on ``clk``. There is no asynchronous input apart
+from the two reset pins.
+
+``rst_n`` resets the core and ``ctl_rst_n`` the control registers. Both are active low and are
+sampled by a two-flop synchronizer on their own clock, so assertion and release each take effect
+two cycles later, and the reset then spreads through registered stages. Each reset must be held
+low for at least 16 ``ctl_clk`` cycles (32 ``clk`` cycles) with both clocks running.
+
+Ports
+=====
+
+All valid/ready pairs follow the usual rule: a transfer happens on a rising edge of the port's
+clock where valid and ready are both 1, and a source never withdraws valid or changes its
+payload before the transfer. Every output is driven from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``host_cmd_valid``, ``host_cmd_ready``
+     - in, out
+     - 1, 1
+     - lookup command handshake
+   * - ``host_cmd_key``
+     - in
+     - 128
+     - search key, an unsigned number
+   * - ``host_cmd_list``
+     - in
+     - 6
+     - list number, 0 to 63
+   * - ``host_cmd_tag``
+     - in
+     - 8
+     - the context that runs the lookup
+   * - ``host_res_valid``, ``host_res_ready``
+     - out, in
+     - 1, 1
+     - result handshake
+   * - ``host_res_value``
+     - out
+     - 48
+     - value pointer of the node found, else 0
+   * - ``host_res_status``
+     - out
+     - 3
+     - result status, see below
+   * - ``host_res_hops``
+     - out
+     - 12
+     - node reads issued for this lookup
+   * - ``host_res_tag``
+     - out
+     - 8
+     - the command's tag
+   * - ``mem_req_valid``, ``mem_req_ready``
+     - out, in
+     - 1, 1
+     - node read handshake
+   * - ``mem_req_addr``
+     - out
+     - 48
+     - byte address of the node, a multiple of 128
+   * - ``mem_req_tag``
+     - out
+     - 8
+     - context number, echoed by the response
+   * - ``mem_rsp_valid``, ``mem_rsp_ready``
+     - in, out
+     - 1, 1
+     - response beat handshake
+   * - ``mem_rsp_data``
+     - in
+     - 512
+     - one half of the node, byte k in bits [8k+7:8k]
+   * - ``mem_rsp_tag``
+     - in
+     - 8
+     - tag of the read
+   * - ``mem_rsp_err``
+     - in
+     - 1
+     - the fabric could not read the data
+   * - ``s_axil_*``
+     - 
+     - 
+     - AXI4-Lite slave on ``ctl_clk``, 12-bit address, 32-bit data
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains; ``scan_out`` is 0 until the chains are stitched
+
+Result status
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - FOUND
+     - a node with the search key was read; ``host_res_value`` holds its value pointer
+   * - 1
+     - NOT_FOUND
+     - the key is not in the list
+   * - 2
+     - LIST
+     - the list's tower entry is not valid
+   * - 3
+     - CHECK
+     - RETRY_LIMIT node checks failed since the last advance or descent
+   * - 4
+     - WINDOW
+     - the next address is not 128-byte aligned or lies in no enabled window
+   * - 5
+     - HOPS
+     - the next read would take the hop count past HOP_LIMIT
+
+Codes 6 and 7 are not used.
+
+Node format
+===========
+
+A node is 128 bytes at a 128-byte aligned address. The fabric returns it as two transfers on
+the response port, one right after the other with no other transfer between them, beat 0
+(bytes 0 to 63) first, both with the read's tag. Responses to different reads come back in any
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - 0 and 1
+     - [31:0]
+     - CRC-32C of bits [511:32] of the same beat
+   * - 0 and 1
+     - [63:32]
+     - version, equal in both beats
+   * - 0 and 1
+     - [64]
+     - beat number
+   * - 0
+     - [71:68]
+     - level count, 1 to 12
+   * - 0
+     - [207:80]
+     - key
+   * - 0
+     - [255:208]
+     - value pointer
+   * - 0
+     - [495:256]
+     - forward pointers 0 to 4, pointer i in bits [48i+303:48i+256]
+   * - 1
+     - [127:80]
+     - the node's own address
+   * - 1
+     - [463:128]
+     - forward pointers 5 to 11, pointer i in bits [48(i-5)+175:48(i-5)+128]
+
+Other bits are reserved. They are covered by the CRC and otherwise ignored. A pointer of zero
+ends its level. Forward pointers at or above the node's level count are taken as zero.
+
+The CRC is the standard CRC-32C (Castagnoli polynomial 0x1EDC6F41, reflected input and output,
+initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF, check value 0xE3069283 for the ASCII string
+"123456789"). It runs over the 60 bytes 4 to 63 of the beat in ascending order, and the result
+is stored little-endian in bytes 0 to 3, so bits [31:0] hold the CRC value as a number.
+
+Lists and the head tower
+========================
+
+The engine knows 64 lists through the head tower. An entry is 768 bits, written from the
+holding register (see the registers) and laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [176j+127:176j]
+     - slot j key, j = 0 to 3
+   * - [176j+175:176j+128]
+     - slot j pointer
+   * - [751:704]
+     - head address: the head node of a skip list, the first node of a chain
+   * - [755:752]
+     - level count of a skip list, 1 to 12
+   * - [756]
+     - list kind: 0 skip list, 1 chain
+   * - [767:757]
+     - reserved, written as 0
+
+Slot j describes level (level count - 1 - j) of a skip list: its pointer is the head node's
+forward pointer on that level, and its key is the key of the node that pointer names. Slots at
+or above the level count are ignored. A skip list's top level is empty only if the whole list
+is, so a zero pointer in slot 0 marks an empty list. The head node is an ordinary node whose
+key is never compared.
+
+Traversal
+=========
+
+Each lookup runs in the context named by its tag. The context keeps x (the last node whose key
+is known to lie below the search key, or the node being re-read), a level, the hop count, the
+retry count and the kind of its outstanding read. There are three kinds of read:
+
+- predecessor read: x is read again for its pointers; its own address must equal x;
+- step read: the candidate x.fwd[level] is read and its key compared;
+- first read: the first node of a chain is read and its key compared; x is that node, so its
+  own address must equal x.
+
+Start
+-----
+
+A command for a list whose valid bit is 0 ends LIST without a read. For a chain, a head address
+of 0 ends NOT_FOUND without a read; otherwise x becomes the head address at level 0 and a first
+read of it is issued.
+
+For a skip list with level count L, the used slots are j = 0 to min(L, 4) - 1, and a slot with
+a zero pointer counts as above every key. In order:
+
+1. the pointer in slot 0 is zero: NOT_FOUND without a read;
+2. some used slot holds the search key: x becomes the head node at that slot's level, and the
+   first read is a step read of the slot's pointer (the lowest such j);
+3. some used slot's key lies below the search key: x becomes that slot's pointer at that slot's
+   level, and the first read is a predecessor read of x (the lowest such j, which is the highest
+   level);
+4. otherwise, with L of 4 or less: NOT_FOUND without a read;
+5. otherwise x becomes the head node at level L - 5, and the first read is a predecessor read.
+
+The tower entry and the list's valid bit are read together in one cycle.
+
+Node checks
+-----------
+
+A node passes its checks when both beats have a correct CRC, beat 0 has beat number 0 and beat 1
+has beat number 1, the versions are equal, ``mem_rsp_err`` is 0 on both transfers, the second
+transfer carries the first one's tag, and, for a predecessor or first read, the node's own
+address equals x. A node that fails is re-read: a predecessor read and a first read repeat as
+they are, and a step read repeats through a predecessor read of x, because the candidate may
+have just been unlinked. Each failure adds one to the retry count, and the lookup ends CHECK when
+the count reaches RETRY_LIMIT. Only an advance or a descent sets the retry count back to 0.
+
+Decision
+--------
+
+With a node that passed:
+
+- predecessor read: the level drops, without a read, past every level whose pointer in x is
+  zero. If no level is left, the lookup ends NOT_FOUND. Otherwise the next read is a step read
+  of x.fwd[level].
+- step or first read, key equal to the search key: FOUND with the node's value pointer.
+- key below the search key (advance): x becomes the node, its address taken from its own address
+  field, the retry count is cleared, the level drops past zero pointers of the new x as above,
+  and the next read is a step read of x.fwd[level], or the lookup ends NOT_FOUND.
+- key above the search key, skip list, level 0: NOT_FOUND.
+- key above the search key, skip list, level above 0 (descent): the level drops by one, the
+  retry count is cleared, and the next read is a predecessor read of x.
+
+A chain stays on level 0 and compares only for equality: a node whose key differs is advanced
+to, whether its key is above or below.
+
+A candidate refused on one level is read and refused again when a lower level leads to it. The
+engine keeps no record of refused pointers, so a writer that relinks nodes between two reads
+can never make it skip a level.
+
+Bounds
+------
+
+Before every read, including the first, the engine checks the address and then the hop count:
+
+- WINDOW: the address is not a multiple of 128 or lies in no enabled window;
+- HOPS: the hop count already equals HOP_LIMIT.
+
+Each read issued adds one to the hop count, and ``host_res_hops`` reports the reads issued for
+the lookup.
+
+Commands and results
+====================
+
+The tag is the context number. A command whose tag is still in flight (accepted and its result
+not yet taken on the result port) is accepted, held at the head of the command queue and blocks
+the commands behind it until that result has been taken. The host keeps a tag's result and its
+next command in that order.
+
+Results leave in the order in which lookups end, not in command order. The result queue holds 8
+results. When the host holds ``host_res_ready`` low, lookups that end wait, nodes then collect in
+staging, and ``mem_rsp_ready`` falls once staging is full. Starts wait too.
+
+``host_cmd_ready`` is 0 while ENABLE is 0, while the core is in reset and during the drain.
+Commands already accepted are carried out whatever ENABLE does later.
+
+Reads and responses
+===================
+
+A context has at most one read outstanding, so the read's tag is the context number. A read is
+outstanding from its request transfer until the second transfer of its response. The engine
+pairs response transfers strictly in arrival order. A pair whose first transfer carries the tag
+of a context with no read outstanding is dropped, and each of its transfers is counted in
+DROPPED.
+
+The fabric must let responses overtake requests: the engine takes a response whenever staging
+has room, whatever the request port does. The engine never starts a new lookup's read while a
+node is waiting in staging or a continuing lookup's read is waiting for the request port, so the
+reads of lookups in progress never wait for room that a new lookup has taken. A fabric that
+accepts a read for every response it returns, with at least one buffer, cannot deadlock the
+engine.
+
+Shared resources
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - a tower commit during lookups of that list
+     - each lookup sees the old entry and valid bit or the new ones, never a mix
+   * - a window, HOP_LIMIT or RETRY_LIMIT written while lookups use it
+     - each check uses the value in force in its cycle; a window changed by several writes can
+       be seen half-written, so a window is disabled while it is changed
+   * - an AXI4-Lite read and write in the same cycle
+     - the write is carried out first and the read returns the new value
+   * - a command whose tag is in flight
+     - held at the head of the command queue until that tag's result is taken
+   * - a response for a context that awaits none
+     - both transfers dropped and counted in DROPPED
+   * - starts and steps on the key memory, the state memories and the request port
+     - steps go first; a start waits, and issues no read while a node is in staging or a step
+       read is waiting
+   * - a full staging queue
+     - ``mem_rsp_ready`` is 0 until a node leaves staging
+   * - the result port held off
+     - lookups that end wait in the pipeline, then staging fills
+   * - counter events and a counter clear in the same cycle
+     - the clear wins and the event is lost
+
+Registers
+=========
+
+The AXI4-Lite slave decodes address bits [11:2]. It serves one transfer at a time and drives
+BRESP and RRESP OKAY (0), or SLVERR (2) for an address that no register decodes, including the
+windows at and above NUM_WINDOWS. Such a read returns 0 and such a write changes nothing. Write
+strobes act byte by byte on read-write registers. A command register acts on every write to it,
+whatever the strobes. A read of a write-only register returns 0, and a write to a read-only
+register is ignored, both with OKAY. The AXI port accepts nothing while the control reset is
+asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CONTROL
+     - RW
+     - 0
+     - [0] ENABLE
+   * - 0x004
+     - STATUS
+     - RO
+     - 
+     - [0] CORE_RESET, the core is in reset; [1] DRAINING; [2] TOWER_BUSY, a commit or read-back
+       is waiting for the core
+   * - 0x008
+     - HOP_LIMIT
+     - RW
+     - 256
+     - [11:0] most reads for one lookup
+   * - 0x00C
+     - RETRY_LIMIT
+     - RW
+     - 3
+     - [2:0] failed checks that end a lookup; 0 acts as 1
+   * - 0x010
+     - RESET_DRAIN
+     - RW
+     - 1024
+     - [15:0] cycles of ``clk`` that the drain lasts after a core reset
+   * - 0x014
+     - COUNTER_CLEAR
+     - WO, command
+     - 
+     - [0] 1 sets every counter to 0
+   * - 0x018
+     - PARAMETERS
+     - RO
+     - 
+     - [4:0] NUM_WINDOWS
+   * - 0x020
+     - LOOKUPS
+     - RO
+     - 0
+     - commands accepted on the host port
+   * - 0x024
+     - RESULTS
+     - RO
+     - 0
+     - results taken on the host port
+   * - 0x028
+     - READS
+     - RO
+     - 0
+     - read requests taken on the memory port
+   * - 0x02C
+     - CHECK_FAILS
+     - RO
+     - 0
+     - nodes that failed their checks
+   * - 0x030
+     - DROPPED
+     - RO
+     - 0
+     - response transfers dropped
+   * - 0x100 + 16i
+     - WIN_BASE_LO
+     - RW
+     - 0
+     - [31:7] window i base, address bits 31 to 7
+   * - 0x104 + 16i
+     - WIN_BASE_HI
+     - RW
+     - 0
+     - [15:0] window i base, address bits 47 to 32
+   * - 0x108 + 16i
+     - WIN_LIMIT_LO
+     - RW
+     - 0
+     - [31:7] window i last node, address bits 31 to 7
+   * - 0x10C + 16i
+     - WIN_LIMIT_HI
+     - RW
+     - 0
+     - [15:0] window i last node, address bits 47 to 32; [31] window i ENABLE
+   * - 0x200 + 4k
+     - TOWER_DATA
+     - RW
+     - 0
+     - holding register bits [32k+31:32k], k = 0 to 23
+   * - 0x260
+     - TOWER_COMMIT
+     - WO, command
+     - 
+     - [5:0] list; [8] VALID: 1 writes the holding register to the list's entry and sets its
+       valid bit, 0 clears the valid bit
+   * - 0x264
+     - TOWER_READ
+     - WO, command
+     - 
+     - [5:0] list: the list's entry is copied into the holding register
+   * - 0x268
+     - TOWER_VALID_LO
+     - RO
+     - 0
+     - valid bits of lists 0 to 31
+   * - 0x26C
+     - TOWER_VALID_HI
+     - RO
+     - 0
+     - valid bits of lists 32 to 63
+
+Unused bits read 0. Window i holds the nodes whose address bits [47:7] lie between its base and
+its last node, both included. Counters are 32 bits wide and wrap. An address is checked against
+every enabled window in the cycle before its read is issued.
+
+The write response of TOWER_COMMIT and TOWER_READ is sent when the core has carried out the
+command. While the core is in reset the command waits, and it is carried out once the reset
+ends, so a write response always means that the entry was written or read. A control reset
+clears every valid bit and drops a command that is waiting.
+
+Resets
+======
+
+A core reset (``rst_n`` low) ends every lookup without a result, empties the command and result
+queues and staging, and holds ``host_cmd_ready``, ``host_res_valid``, ``mem_req_valid`` and
+``mem_rsp_ready`` at 0. The registers, the counters, the tower and its valid bits keep their
+contents. When the reset ends, the engine drains for RESET_DRAIN cycles: it takes every response
+transfer, drops it and counts it in DROPPED, and takes no command. Response pairing restarts at
+the first transfer after the drain. RESET_DRAIN must exceed the fabric's longest round trip.
+
+A control reset (``ctl_rst_n`` low) sets every register and counter to its reset value and
+clears every tower valid bit. The AXI4-Lite port accepts nothing while it lasts. The core runs
+on: ENABLE is 0, so no command is accepted, and every window is disabled, so lookups in flight
+end with WINDOW at their next read. Lookups that end without a read (LIST, NOT_FOUND) still
+return their results.
+
+Both resets together leave the engine as at power-up once both have ended and the drain is over.
