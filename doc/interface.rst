@@ -260,8 +260,8 @@ Node checks
 
 A node passes its checks when both beats have a correct CRC, beat 0 has beat number 0 and beat 1
 has beat number 1, the versions are equal, ``mem_rsp_err`` is 0 on both transfers, the second
-transfer carries the first one's tag, and, for a predecessor or first read, the node's own
-address equals x. A node that fails is re-read: a predecessor read and a first read repeat as
+transfer carries the first one's tag, and, for a predecessor or first read, bits [47:7] of the
+node's own address equal x. A node that fails is re-read: a predecessor read and a first read repeat as
 they are, and a step read repeats through a predecessor read of x, because the candidate may
 have just been unlinked. Each failure adds one to the retry count, and the lookup ends CHECK when
 the count reaches RETRY_LIMIT. Only an advance or a descent sets the retry count back to 0.
@@ -275,8 +275,8 @@ With a node that passed:
   zero. If no level is left, the lookup ends NOT_FOUND. Otherwise the next read is a step read
   of x.fwd[level].
 - step or first read, key equal to the search key: FOUND with the node's value pointer.
-- key below the search key (advance): x becomes the node, its address taken from its own address
-  field, the retry count is cleared, the level drops past zero pointers of the new x as above,
+- key below the search key (advance): x becomes the node, its address taken from bits [47:7] of its own
+  address field, the retry count is cleared, the level drops past zero pointers of the new x as above,
   and the next read is a step read of x.fwd[level], or the lookup ends NOT_FOUND.
 - key above the search key, skip list, level 0: NOT_FOUND.
 - key above the search key, skip list, level above 0 (descent): the level drops by one, the
@@ -295,7 +295,7 @@ Bounds
 Before every read, including the first, the engine checks the address and then the hop count:
 
 - WINDOW: the address is not a multiple of 128 or lies in no enabled window;
-- HOPS: the hop count already equals HOP_LIMIT.
+- HOPS: the hop count already equals or exceeds HOP_LIMIT.
 
 Each read issued adds one to the hop count, and ``host_res_hops`` reports the reads issued for
 the lookup.
