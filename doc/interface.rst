@@ -326,7 +326,7 @@ DROPPED.
 
 The fabric must let responses overtake requests: the engine takes a response whenever staging
 has room, whatever the request port does. The engine never starts a new lookup's read while a
-node is waiting in staging or a continuing lookup's read is waiting for the request port, so the
+node is waiting in the staging queue or a continuing lookup's read is waiting for the request port, so the
 reads of lookups in progress never wait for room that a new lookup has taken. A fabric that
 accepts a read for every response it returns, with at least one buffer, cannot deadlock the
 engine.
@@ -503,8 +503,10 @@ A core reset (``rst_n`` low) ends every lookup without a result, empties the com
 queues and staging, and holds ``host_cmd_ready``, ``host_res_valid``, ``mem_req_valid`` and
 ``mem_rsp_ready`` at 0. The registers, the counters, the tower and its valid bits keep their
 contents. When the reset ends, the engine drains for RESET_DRAIN cycles: it takes every response
-transfer, drops it and counts it in DROPPED, and takes no command. Response pairing restarts at
-the first transfer after the drain. RESET_DRAIN must exceed the fabric's longest round trip.
+transfer, drops it and counts it in DROPPED, and takes no command. The drain ends only between
+pairs: if RESET_DRAIN runs out after the first transfer of a pair, the drain lasts until its
+second. Response pairing restarts at the first transfer after the drain. RESET_DRAIN must exceed
+the fabric's longest round trip.
 
 A control reset (``ctl_rst_n`` low) sets every register and counter to its reset value and
 clears every tower valid bit. The AXI4-Lite port accepts nothing while it lasts. The core runs
