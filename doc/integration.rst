@@ -106,7 +106,7 @@ Tower entries
 1. Write the 24 TOWER_DATA words with the entry, laid out as in margam-te interface: the four slots
    from the top level down, the head address, the level count and the list kind.
 2. Write TOWER_COMMIT with the list number and VALID 1. The write response returns once the core
-   has written the entry and the valid bit is set. STATUS shows TOWER_BUSY meanwhile.
+   has written the entry and the valid bit is set, and the port serves nothing else meanwhile.
 
 A commit with VALID 0 clears the valid bit, and the list's lookups then end with LIST. TOWER_READ
 copies an entry into the holding register, which is then read from TOWER_DATA once the write

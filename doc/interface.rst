@@ -388,8 +388,7 @@ asserted.
      - STATUS
      - RO
      - 
-     - [0] CORE_RESET, the core is in reset; [1] DRAINING; [2] TOWER_BUSY, a commit or read-back
-       is waiting for the core
+     - [0] CORE_RESET, the core is in reset; [1] DRAINING
    * - 0x008
      - HOP_LIMIT
      - RW
@@ -493,8 +492,11 @@ every enabled window in the cycle before its read is issued.
 
 The write response of TOWER_COMMIT and TOWER_READ is sent when the core has carried out the
 command. While the core is in reset the command waits, and it is carried out once the reset
-ends, so a write response always means that the entry was written or read. A control reset
-clears every valid bit and drops a command that is waiting.
+ends, so a write response always means that the entry was written or read. The port serves no
+other transfer while it waits. A control reset clears every valid bit and drops a command that
+is waiting. A core reset that comes after the core has carried out a command, but before the
+control side has seen its acknowledge, makes the core carry the command out again after the
+reset, which writes or reads the same entry.
 
 Resets
 ======
@@ -509,7 +511,10 @@ second. Response pairing restarts at the first transfer after the drain. RESET_D
 the fabric's longest round trip.
 
 A control reset (``ctl_rst_n`` low) sets every register and counter to its reset value and
-clears every tower valid bit. The AXI4-Lite port accepts nothing while it lasts. The core runs
+clears every tower valid bit. The AXI4-Lite port accepts nothing while it lasts. A transfer
+accepted in the cycles before the reset takes effect (the synchronizer and the reset stage, four
+``ctl_clk`` cycles) may get no response, so the master treats a control reset as the end of every
+transfer in progress. The core runs
 on: ENABLE is 0, so no command is accepted, and every window is disabled, so lookups in flight
 end with WINDOW at their next read. Lookups that end without a read (LIST, NOT_FOUND) still
 return their results.
