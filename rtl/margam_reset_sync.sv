@@ -16,6 +16,17 @@ module margam_reset_sync (
     sync_stage_second <= sync_stage_first;
   end
 
-  assign reset_n_out = test_mode ? reset_n_in : sync_stage_second;
+  // The bypass is a kit AND gate, because synthesis builds a plain mux with a
+  // consensus term that lets the raw pin reach the reset stage in functional
+  // mode, which the crossings check rejects.
+  logic bypass;
+
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A(test_mode),
+    .B(reset_n_in),
+    .Y(bypass)
+  );
+
+  assign reset_n_out = bypass | (~test_mode & sync_stage_second);
 
 endmodule
