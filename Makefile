@@ -1,0 +1,80 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD := build
+VIEWS := $(BUILD)/views
+NETLIST := $(BUILD)/synth/margam_te.v
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+LAYOUT := $(BUILD)/layout
+THREADS := 8
+CONFIG := signoff/margam_te.toml
+
+.PHONY: all views synth floorplan place model bench check signoff clean ci ci-flow FORCE
+all: place
+
+# Rewrites a list of its prerequisites' digests only when one of them changes,
+# so that a stage that depends on the list runs again on content alone.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+include $(wildcard tools/*.mk)
+
+# VIEWS
+views: $(VIEWS)/manifest.json
+
+$(VIEWS)/manifest.json: flow/views.py
+	python3 flow/views.py --out $(VIEWS) --jobs 4
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+# FLOORPLAN AND PLACEMENT
+OPENROAD_ENV = LEFS='$(TECH_LEFS)' LIBS='$(AGED_LIBS)' SDC=$(FUNC_SDC)
+
+floorplan: $(LAYOUT)/floorplan.def
+
+place: $(LAYOUT)/placed.checked $(LAYOUT)/placed.png
+
+$(LAYOUT)/placed.checked: $(LAYOUT)/placed.def flow/check_placed.tcl
+	$(OPENROAD_ENV) DEF=$< openroad -exit -no_splash -threads 4 flow/check_placed.tcl | tee $(LAYOUT)/check_placed.log
+	touch $@
+
+$(LAYOUT)/placed.png: $(LAYOUT)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS='$(TECH_LEFS)' DEF=$< IMAGE=$@ \
+	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
+
+# MODELS
+model:
+	$(MAKE) -C model/murphi
+
+# CHECKS
+check: $(LAYOUT)/placed.checked
+	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --netlist $(NETLIST) \
+	  --floorplan $(LAYOUT)/floorplan/floorplan.json --config flow/config.mk --pdn flow/pdn.tcl \
+	  --chains $(LAYOUT)/chains.txt
+	python3 -m pytest -q tests
+
+# SIGN-OFF
+signoff: place
+	signoff run $(CONFIG)
+
+# CI: the flow through placement, its checks and the early sign-off
+ci-flow: check
+	signoff run $(CONFIG) --early $(LAYOUT)/placed.def
+
+ci: ci-flow
+	signoff run $(CONFIG) --only lock,design,bench
+
+# The run list in the layout folder is kept.
+clean:
+	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/signoff
+	$(MAKE) -C model/murphi clean
+	[ ! -d $(LAYOUT) ] || find $(LAYOUT) -mindepth 1 -maxdepth 1 ! -name RUNS.txt -exec rm -rf {} +

@@ -1,0 +1,43 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export PLATFORM = asap7
+export DESIGN_NAME = margam_te
+export DESIGN_NICKNAME = margam_te
+
+# INPUTS, given by the make that runs the flow
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export VERILOG_FILES = $(NETLIST)
+export SDC_FILE = $(FUNC_SDC)
+
+# LIBRARIES: every step times at the aged slow corner
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = SS_AGED
+export SS_AGED_TEMPERATURE = 100C
+export SS_AGED_VOLTAGE = 0.63
+export SS_AGED_NLDM_LIB_FILES = $(sort $(wildcard $(VIEWS)/SS_aged/asap7sc7p5t_*.lib))
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(VIEWS)/SS_aged/$(macro)_SS_aged.lib)
+MACROS = fakeram7_64x256 fakeram_256x128 fakeregfile_128x64
+export ADDITIONAL_LEFS += $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+include $(FLOORPLAN_DIR)/area.mk
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS_FILE = $(CHAINS)

@@ -1,0 +1,4 @@
+# The platform gives M8 and M9 no resistance, which stops drop analysis.
+# They carry only the power grid; these are the kit's extraction values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

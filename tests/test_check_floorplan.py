@@ -1,0 +1,21 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASE = ROOT / "tests/cases/bad_floorplan"
+
+
+def test_bad_floorplan_fails():
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts/check_floorplan.py"),
+         "--def", str(CASE / "placed.def"), "--netlist", str(CASE / "margam_te.v"),
+         "--floorplan", str(CASE / "floorplan.json"), "--config", str(CASE / "config.mk"),
+         "--pdn", str(CASE / "pdn.tcl"), "--chains", str(CASE / "chains.txt")],
+        capture_output=True, text=True, timeout=120)
+    assert result.returncode == 1, result.stdout + result.stderr
+    for fault in ("utilization at the floorplan", "u_staging is turned to E", "u_state has u_state_b in its pin channel",
+                  "pin mem_req_valid on the north edge", "pin mem_req_valid on M5", "clock pin clk",
+                  "signals routed up to M9", "puts straps on ['M5']", "supply wire", "scan chains {'clk': 15}",
+                  "inside the keep-out"):
+        assert fault in result.stdout, fault
