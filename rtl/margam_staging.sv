@@ -1,0 +1,229 @@
+// Node staging queue of 64 entries with the straight path into the step.
+module margam_staging (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_mode,
+  input  logic         scan_en,
+
+  // Nodes from the response intake
+  input  logic         node_start,
+  input  logic [7:0]   node_start_tag,
+  output logic         node_accept,
+  input  logic         node_ready,
+  input  logic         node_dropped,
+  input  logic [7:0]   node_tag,
+  input  logic         node_intact,
+  input  logic [511:0] node_beat0,
+  input  logic [511:0] node_beat1,
+
+  // Step
+  input  logic         step_room,
+  output logic         issue_read,
+  output logic         token_return,
+  output logic [7:0]   issue_tag,
+  output logic         bypass_compare,
+  output logic         staged_next,
+  output logic         staged_compare,
+  output logic [7:0]   staged_tag,
+  output logic         staged_intact,
+  output logic [3:0]   staged_levels,
+  output logic [127:0] staged_key,
+  output logic [47:0]  staged_value,
+  output logic [40:0]  staged_address,
+  output logic [575:0] staged_pointers,
+
+  output logic         staging_empty
+);
+
+  logic [6:0]   occupied_q;
+  logic         write_pending_q;
+  logic         bypass_pending_q;
+  logic [5:0]   write_pointer_q;
+  logic [5:0]   read_pointer_q;
+  logic [7:0]   entry_tag_q [64];
+  logic [63:0]  entry_intact_q;
+  logic         read_done_q;
+  logic [7:0]   read_tag_q;
+  logic         read_intact_q;
+  logic         staged_valid_q;
+  logic [7:0]   staged_tag_q;
+  logic         staged_intact_q;
+
+  logic         queue_empty;
+  logic         bypass_ok;
+  logic         room;
+  logic         bypass;
+  logic         reserve;
+  logic         cancel;
+  logic         write_now;
+  logic         read_now;
+  logic         staged_clk;
+
+  // ROUTING
+  // A node goes straight to the step when nothing is queued ahead of it and
+  // the step has room; otherwise it takes a queue entry. The route is taken
+  // on the first beat before the awaited flag is known, which keeps the flag
+  // lookup out of the counters; a dropped pair gives its token or entry back
+  // after its second beat.
+  assign queue_empty = occupied_q == 7'd0;
+  assign bypass_ok = queue_empty & step_room;
+  assign room = ~occupied_q[6];
+  assign node_accept = bypass_ok | room;
+  assign bypass = node_start & bypass_ok;
+  assign reserve = node_start & ~bypass_ok;
+  assign cancel = node_dropped & write_pending_q;
+  assign staging_empty = queue_empty;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bypass_pending_q <= 1'b0;
+      write_pending_q <= 1'b0;
+    end else begin
+      if (bypass) begin
+        bypass_pending_q <= 1'b1;
+      end else if (node_ready | node_dropped) begin
+        bypass_pending_q <= 1'b0;
+      end
+      if (reserve) begin
+        write_pending_q <= 1'b1;
+      end else if (node_ready | node_dropped) begin
+        write_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  assign bypass_compare = node_ready & bypass_pending_q;
+  assign token_return = node_dropped & bypass_pending_q;
+
+  // QUEUE
+  // The entry reserved for a node still arriving is written when its second
+  // beat is in, and read at the earliest one cycle later.
+  assign write_now = node_ready & write_pending_q;
+  assign read_now = (occupied_q > {6'd0, write_pending_q}) & step_room & ~write_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      occupied_q <= 7'd0;
+      write_pointer_q <= 6'd0;
+      read_pointer_q <= 6'd0;
+    end else begin
+      occupied_q <= occupied_q + {6'd0, reserve} - {6'd0, read_now} - {6'd0, cancel};
+      if (write_now) begin
+        write_pointer_q <= write_pointer_q + 6'd1;
+      end
+      if (read_now) begin
+        read_pointer_q <= read_pointer_q + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      entry_tag_q[write_pointer_q] <= node_tag;
+      entry_intact_q[write_pointer_q] <= node_intact;
+    end
+  end
+
+  // STAGING MEMORIES
+  logic         ram_chip_enable;
+  logic [5:0]   ram_address;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0] ram_data [4];  // CRC, version and reserved bits are not read back
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign ram_chip_enable = write_now | read_now;
+  assign ram_address = write_now ? write_pointer_q : read_pointer_q;
+
+  margam_sram_64x256 u_stage_ram0 (
+    .clk(clk),
+    .test_mode(test_mode),
+    .chip_enable(ram_chip_enable),
+    .write_enable(write_now),
+    .address(ram_address),
+    .write_data(node_beat0[255:0]),
+    .read_data(ram_data[0])
+  );
+
+  margam_sram_64x256 u_stage_ram1 (
+    .clk(clk),
+    .test_mode(test_mode),
+    .chip_enable(ram_chip_enable),
+    .write_enable(write_now),
+    .address(ram_address),
+    .write_data(node_beat0[511:256]),
+    .read_data(ram_data[1])
+  );
+
+  margam_sram_64x256 u_stage_ram2 (
+    .clk(clk),
+    .test_mode(test_mode),
+    .chip_enable(ram_chip_enable),
+    .write_enable(write_now),
+    .address(ram_address),
+    .write_data(node_beat1[255:0]),
+    .read_data(ram_data[2])
+  );
+
+  margam_sram_64x256 u_stage_ram3 (
+    .clk(clk),
+    .test_mode(test_mode),
+    .chip_enable(ram_chip_enable),
+    .write_enable(write_now),
+    .address(ram_address),
+    .write_data(node_beat1[511:256]),
+    .read_data(ram_data[3])
+  );
+
+  // STEP ISSUE
+  // Key and state reads go out with the first beat of a straight node or
+  // with the queue read of a staged one, whose data is registered in the
+  // same cycle as the staged node.
+  assign issue_read = bypass | read_now;
+  assign issue_tag = read_now ? entry_tag_q[read_pointer_q] : node_start_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_done_q <= 1'b0;
+      staged_valid_q <= 1'b0;
+    end else begin
+      read_done_q <= read_now;
+      staged_valid_q <= read_done_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      read_tag_q <= entry_tag_q[read_pointer_q];
+      read_intact_q <= entry_intact_q[read_pointer_q];
+    end
+    if (read_done_q) begin
+      staged_tag_q <= read_tag_q;
+      staged_intact_q <= read_intact_q;
+    end
+  end
+
+  // STAGED NODE REGISTERS
+  // Only the fields that the step uses are kept; the checks were made on the
+  // way in.
+  margam_clock_gate u_staged_gate (
+    .clk(clk),
+    .enable(read_done_q),
+    .test_enable(scan_en),
+    .gated_clk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_levels <= ram_data[0][71:68];
+    staged_key <= ram_data[0][207:80];
+    staged_value <= ram_data[0][255:208];
+    staged_pointers[239:0] <= ram_data[1][239:0];
+    staged_address <= ram_data[2][127:87];
+    staged_pointers[575:240] <= {ram_data[3][207:0], ram_data[2][255:128]};
+  end
+
+  assign staged_next = read_done_q;
+  assign staged_compare = staged_valid_q;
+  assign staged_tag = staged_tag_q;
+  assign staged_intact = staged_intact_q;
+
+endmodule
