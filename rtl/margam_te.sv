@@ -1,6 +1,6 @@
 // Remote skip-list traversal engine with 256 lookups in flight.
 module margam_te #(
-  parameter int NUM_WINDOWS = 8
+  parameter int NUM_WINDOWS = 4
 ) (
   input  logic         clk,
   input  logic         ctl_clk,
