@@ -23,93 +23,98 @@ specification. Each case is covered by the testbench run or script named in the 
      - serious
      - Beat 1 holds the node's own address. An advance takes x from it and a predecessor read
        checks it.
-     - testbench run: lists (FOUND C with the model's hop count)
+     - testbench run lists (FOUND C with the model's hop count)
    * - 2
      - The ordered tower compare ends the chain 50, 20, 70 NOT_FOUND for key 20, and an empty
        list starts its walk at address 0.
      - serious
      - A chain starts with a first read and compares only for equality. A zero tower pointer
        counts as above every key, and an empty list ends NOT_FOUND without a read.
-     - testbench run: lists
+     - testbench run lists
    * - 3
      - After a short core reset, a late response to a read from before the reset reaches the
        new walk on the same tag and passes every check.
      - serious
      - The engine drains for RESET_DRAIN cycles after a core reset, dropping and counting every
        response.
-     - testbench run: resets
+     - testbench run core_reset
    * - 4
      - Random tower contents make unwritten lists valid, a lookup between the 24 writes of an
        entry mixes old and new fields, and scan shift toggles the macro enables.
      - serious
      - 64 valid flops, a 768-bit holding register committed in one cycle, and wrappers that hold
        the enables low in test mode.
-     - testbench run: registers; gate-level runs from random macro contents; scan shift
-       simulation
+     - testbench run registers; gate-level runs from random macro contents and the scan shift
+       simulation (not yet run)
    * - 5
      - The key macro (84 um) and both register files (33.6 um each) stacked with their pins west
        need 151 um in a 126 um core.
      - serious
-     - The key macro is stacked with one register file and the other stands beside it. The band
-       between the staging pairs, where the plan put it, is only 32.5 um high.
-     - floorplan script (macro check, every pin channel at least 10 um)
+     - The key macro is stacked with one register file. The other stands in the band between
+       the staging pairs, which the measured core (131.76 um) makes 38.2 um high, or beside the
+       key column when the band is short.
+     - floorplan script flow/floorplan.py and scripts/check_floorplan.py (every pin channel at
+       least 10 um)
    * - 6
      - A candidate whose reads always fail never reaches RETRY_LIMIT, because the passing
        predecessor reads between its reads clear the count, and the walk runs to HOPS.
      - moderate
      - Only an advance or a descent clears the retry count.
-     - testbench run: checks
+     - testbench run checks
    * - 7
      - A read at 0x1FC0 returns beat 1 of one node and beat 0 of the next, each with a good CRC.
      - moderate
      - Each beat carries its beat number, and an address that is not 128-byte aligned ends the
        walk with WINDOW before the read.
-     - testbench run: lists (unaligned pointer); testbench run: checks (swapped beats)
+     - testbench run lists (unaligned pointer); testbench run checks (swapped beats)
    * - 8
      - Under full load about 50 contexts always wait, so latencies measured there fail their
        limits, and a state read on beat 0 is stale once the node has queued in staging.
      - moderate
      - Latencies are measured one lookup at a time. A queued node reads its state and key as it
        leaves staging.
-     - testbench run: latency; testbench run: workload
+     - testbench run latency; testbench run workload
    * - 9
      - A one-cycle event on ``clk`` at an even edge is missed by ``ctl_clk``, and a ``ctl_clk``
        strobe is seen in two core cycles.
      - moderate
      - Events cross as two registered copies that every ``ctl_clk`` edge adds. Tower commands
        cross by a four-phase handshake. This replaces the plan's phase register.
-     - testbench run: registers (counters against the bench's counts); testbench run: resets
-       (a reset in each cycle of a transfer)
+     - testbench run registers (counters against the bench's counts); testbench run resets_min
+       (a reset in each cycle around a counted event and a tower commit)
    * - 10
      - The outline was sized from placed cell area and gives 48% starting utilization, not 53%.
      - moderate
      - The core is sized from the synthesized cell area and the macro area.
-     - floorplan script (53% at the floorplan)
+     - floorplan script flow/floorplan.py and scripts/check_floorplan.py (53% at the
+       floorplan)
    * - 11
      - The cell estimate counts hold buffers that the early macro clock removes, and sixteen
        windows add only about 1,600 cells.
      - moderate
-     - Estimates corrected. The planned size follows the first synthesis, and nothing is added
-       to reach it.
-     - synthesis cell count
+     - Measured instead. Every setting lies above 50,000 placed cells, so NUM_WINDOWS is 4 and
+       the planned size is the measured one, about 64,000 placed cells. Nothing is added to
+       reach it.
+     - synthesis at 4 to 16 windows (36,202 to 41,166 cells, about 410 a window); placement at
+       8 windows (66,528 cells from 37,943)
    * - 12
      - D.fwd[1] = 0 drops the level and reads D again.
      - minor
      - With x's pointers in hand, the walk drops past zero pointers without a read.
-     - testbench run: lists (hop counts)
+     - testbench run lists (hop counts)
    * - 13
      - A busy tag cannot hold ``host_cmd_ready`` low, because ready is registered.
      - minor
      - The command is accepted and held at the head of the command skid, blocking those behind
        it.
-     - testbench run: tags
+     - testbench run tags
    * - 14
      - ASAP7 has no scan flop with an asynchronous reset, so the reset synchronizers cannot be in
        the chains.
      - minor
      - Plain flops outside the chains, bypassed by ``test_mode``. No chain ends on a first
        stage.
-     - sign-off crossings check
+     - sign-off crossings check; scripts/check_floorplan.py (no synchronizer in a chain)
    * - 15
      - The walk drops past a pointer equal to the one just refused. A writer inserts a node and
        the walk's first read of it fails its checks. By the re-read of x the node is complete and
@@ -117,26 +122,27 @@ specification. Each case is covered by the testbench run or script named in the 
        list.
      - serious
      - The walk drops only past zero pointers and keeps no record of refused pointers.
-     - reference model test; testbench run: checks (a writer between two reads)
+     - reference model test; testbench run checks (a writer between two reads)
    * - 16
      - The first node of a chain fails its check. Its retry goes through a predecessor that the
        chain does not have, and the walk skips the first key.
      - serious
      - A first read repeats as it is. An equal tower key makes x the head node at that level, so
        a failed step read there has a predecessor.
-     - testbench run: checks
+     - testbench run checks
    * - 17
      - Starts issue reads while nodes wait in staging. With a fabric of 128 buffers the starts
        hold the buffers that the staged nodes need, and both ports stop.
      - serious
-     - No start takes the request port while a node is in staging or a step read waits.
-     - testbench run: workload (a fabric of 128 buffers)
+     - No start issues a read while a node is in staging or a step read waits. The step
+       pipeline model found no deadlock without this rule either.
+     - testbench run tags (a fabric of 128 buffers); step pipeline model
    * - 18
      - A tower commit written during a core reset is acknowledged and never reaches the macros.
      - serious
      - Four-phase handshake. The write response waits for the core, which carries the command
        out after its reset.
-     - testbench run: resets
+     - testbench runs ctl_reset and resets_min
    * - 19
      - A node freed and reused while a walk still holds a pointer to it passes every check and
        diverts the walk.

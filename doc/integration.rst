@@ -24,7 +24,9 @@ The adapter takes node reads on ``mem_req_*`` and returns nodes on ``mem_rsp_*``
   taken. The engine takes responses whenever staging has room, whatever the request port does, so
   an adapter with at least one buffer cannot deadlock it.
 - Keep answering the reads that it accepted before a core reset. ``mem_rsp_ready`` is 0 during
-  the reset, so the adapter holds those responses, and the engine drops them during its drain.
+  the reset, so the adapter holds those responses, and the engine drops them during its drain. A
+  response whose beat 0 was taken before the reset is completed with its beat 1 after it, because
+  the engine keeps its count of beats across a core reset.
 
 RESET_DRAIN (in ``clk`` cycles, reset value 1,024) must exceed the adapter's longest round trip,
 counted from a read's request transfer to its second response transfer. The engine can have 256

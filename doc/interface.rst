@@ -320,16 +320,19 @@ Reads and responses
 
 A context has at most one read outstanding, so the read's tag is the context number. A read is
 outstanding from its request transfer until the second transfer of its response. The engine
-pairs response transfers strictly in arrival order. A pair whose first transfer carries the tag
-of a context with no read outstanding is dropped, and each of its transfers is counted in
-DROPPED.
+pairs response transfers in arrival order, and the pairing carries across a core reset, since
+the fabric may still owe the second transfer of a pair. During the drain alone, each transfer
+without ``mem_rsp_err`` takes its place in a pair from its beat number (bit 64), so the pairing
+recovers where a pair was left unfinished. A pair whose first transfer carries the tag of a
+context with no read outstanding in the cycle that transfer is taken is dropped, and each of its
+transfers is counted in DROPPED. A read taken in the same cycle as such a first transfer does
+not save the pair.
 
 The fabric must let responses overtake requests: the engine takes a response whenever staging
 has room, whatever the request port does. The engine never starts a new lookup's read while a
-node is waiting in the staging queue or a continuing lookup's read is waiting for the request port, so the
-reads of lookups in progress never wait for room that a new lookup has taken. A fabric that
-accepts a read for every response it returns, with at least one buffer, cannot deadlock the
-engine.
+node is waiting in the staging queue or a continuing lookup's read is in the window-check stage,
+so new lookups take no room ahead of the reads of lookups in progress. A fabric that accepts a
+read for every response it returns, with at least one buffer, cannot deadlock the engine.
 
 Shared resources
 ================
@@ -351,8 +354,8 @@ Shared resources
    * - a response for a context that awaits none
      - both transfers dropped and counted in DROPPED
    * - starts and steps on the key memory, the state memories and the request port
-     - steps go first; a start waits, and issues no read while a node is in staging or a step
-       read is waiting
+     - steps go first; a start waits, and issues no read while a node is in the staging queue
+       or a step read is in the window-check stage
    * - a full staging queue
      - ``mem_rsp_ready`` is 0 until a node leaves staging
    * - the result port held off
@@ -488,7 +491,8 @@ asserted.
 
 Unused bits read 0. Window i holds the nodes whose address bits [47:7] lie between its base and
 its last node, both included. Counters are 32 bits wide and wrap. An address is checked against
-every enabled window in the cycle before its read is issued.
+every enabled window as its read enters the window-check stage, ahead of the request skid, so a
+read already past that stage goes out even if its window is disabled meanwhile.
 
 The write response of TOWER_COMMIT and TOWER_READ is sent when the core has carried out the
 command. While the core is in reset the command waits, and it is carried out once the reset

@@ -6,14 +6,12 @@ margam-te is the remote skip-list traversal engine of the memory-disaggregation 
 skip lists and plain linked lists held in pooled rack memory for host lookups, with 256 lookups
 in flight, one per context. A lookup enters on the east edge, is started from a head-tower cache
 of 64 lists, reads one 128-byte node at a time over the west edge and returns its result on the
-east edge. The block is closed flat on ASAP7 at 900 MHz on the long-life views, with about
-50,000 placed cells and ten SRAM macros.
+east edge. The block is closed flat on ASAP7 at 900 MHz on the long-life views, with ten SRAM
+macros and about 64,000 placed cells.
 
 What is seen at the ports and registers, the node format and the traversal rules are given in
-margam-te interface. This document gives the design behind them: the units and their pipeline,
-the memories, clocks and resets, the floorplan, the power grid and the budgets that the layout
-must meet. The top module is ``margam_te`` with the parameter ``NUM_WINDOWS`` (8, accepted from
-4 to 16).
+margam-te interface. This document gives the design behind them. The top module is
+``margam_te``. Its parameter ``NUM_WINDOWS`` is set to 4 and accepted from 4 to 16.
 
 Data flow
 =========
@@ -34,14 +32,14 @@ Data flow
 
 A lookup goes through the engine as follows:
 
-- The host intake takes the command, checks its tag, writes the search key into the key memory
-  and reads the list's tower entry and valid bit.
+- The host intake takes the command into its skid and checks its tag. The tower unit reads the
+  list's tower entry and valid bit, and the search key is written into the key memory.
 - The tower unit compares the key with the four tower keys and chooses the start. The start
   writes the context state and hands the first read, if any, to the request unit.
 - The request unit checks the address against the windows and the hop count against HOP_LIMIT,
   and sends the read on the west edge.
-- The response intake pairs the two beats of a node and computes the CRC of each. The node
-  passes to the step unit, straight through when staging is empty and the step is free, and
+- The response intake takes the two beats of a node in arrival order and computes the CRC of
+  each. The node goes straight to the step when staging is empty and the step has room, and
   through the staging macros otherwise.
 - The step unit checks the node, compares its key with the search key and decides. The result
   is either the next read, back to the request unit, or the lookup's result, to the result unit.
@@ -61,25 +59,25 @@ Units
      - function
    * - host intake
      - ``u_host``
-     - command skid, the 256 in-flight flags and the tag check, key write, tower read
+     - command skid, the 256 in-flight flags and the tag check
    * - tower
      - ``u_tower``
      - the three tower macros, four 128-bit comparators, start choice, the core side of tower
        commands
    * - response intake
      - ``u_rsp``
-     - response skid, beat 0 held until beat 1, CRC-32C of each beat in one registered stage,
-       pairing by arrival and dropping of unexpected pairs
+     - response skid, beat pairing, CRC-32C of each beat, the 256 awaited-read flags and the
+       dropping of unexpected pairs
    * - staging
      - ``u_staging``
-     - 64-node queue in four macros, pass-through when empty
+     - 64-node queue in four macros, the straight path into the step
    * - step
      - ``u_step``
-     - state and key read, node checks, key compare, decision, pointer select from the
-       1,024-bit node, state write
+     - key and state memories, step tokens, node checks, key compare, pointer select from the
+       node, decision, state write
    * - request
      - ``u_request``
-     - arbitration of starts and steps, window check, hop bound, request skid
+     - arbitration of starts and steps, window check, hop bound, request skid, result credits
    * - result
      - ``u_result``
      - 8-entry result queue and the skid to the east edge
@@ -94,87 +92,137 @@ and reset synchronizers sit behind wrappers of their own.
 Pipeline
 ========
 
-Latency is counted in cycles of ``clk``, from the edge that transfers the command (or the last
-beat of a node) to the edge at which ``mem_req_valid`` is first 1 for the read that follows. The
-counts below hold when nothing else competes for the key memory, the state memories or the
-request port, so that a node passes straight through staging.
+Latency is counted in cycles of ``clk``, from the edge that transfers the command (or beat 1 of a
+node) to the first edge at which ``mem_req_valid`` is sampled 1. The testbench counts it the
+same way. The tables number the edges after the transfer and hold when nothing else competes for
+the key memory, the state memories or the request port.
+
+Start
+-----
 
 .. list-table:: Start, command to first read
    :header-rows: 1
 
-   * - cycle
+   * - edge
      - work
-   * - 0
-     - command transferred into the command skid
    * - 1
-     - tag check, search key written, tower entry and valid bit read
+     - tag check, tower entry and valid bit read, four copies of the search key registered
+       beside the comparators
    * - 2
-     - tower data registered
+     - tower entry registered
    * - 3
      - four 128-bit compares
    * - 4
-     - start choice, context state written
+     - start choice
    * - 5
-     - window check and hop bound
+     - window check and hop bound, context state written
    * - 6
-     - request registered into the request skid
-   * - 7
-     - ``mem_req_valid`` is 1; the limit is 8
+     - read registered into the request skid, ``mem_req_valid`` rises
 
-.. list-table:: Hop, last beat to next read
+The testbench sees ``mem_req_valid`` at edge 7, a start latency of 7 cycles against the limit of
+8. The search key is written into the key memory in any cycle before edge 5 in which no step
+reads it. A start waits for its key write, and the next command enters the tower only after it.
+The start path takes one command every two cycles.
+
+Hop
+---
+
+.. list-table:: Hop, beat 1 to next read
    :header-rows: 1
 
-   * - cycle
+   * - edge
      - work
-   * - -1
-     - beat 0 transferred; state and key reads issued
    * - 0
-     - beat 1 transferred
+     - beat 1 transferred, beat 0 leaves the response skid with its CRC (at this edge or
+       earlier) and issues the state and key reads
    * - 1
-     - beat registered
+     - beat 1 and its CRC registered, state and key registered
    * - 2
-     - CRC results, node of 1,024 bits assembled
+     - node checks, key compare in two 64-bit halves, own-address check and pointer select
    * - 3
-     - key compare, version match, own-address check
+     - decision
    * - 4
-     - decision and pointer select
+     - window check and hop bound, state written
    * - 5
-     - next address registered, state written
-   * - 6
-     - window check and hop bound
-   * - 7
-     - request registered into the request skid
-   * - 8
-     - ``mem_req_valid`` is 1; the limit is 10
+     - read registered into the request skid, ``mem_req_valid`` rises
 
-A node that waits in staging reads its state and key as it leaves staging rather than on beat 0,
-because a state read on beat 0 would be stale by then. The state is written before the context's
-next read is issued, so the response to that read cannot overtake the write.
+The testbench sees ``mem_req_valid`` at edge 6, a hop latency of 6 cycles against the limit of 10.
+
+A node that waits in staging reads its state and key as it leaves staging, in the same cycle as
+the staging macros, because a state read on beat 0 would be stale by then. Its fields, state and
+key are registered at the next edge, and it reaches the compare at the edge after. The state is
+written in the cycle in which the read enters the window stage, so the response to that read
+cannot overtake the write.
+
+Every node takes one of three step tokens when its state and key reads are issued, and returns
+it when its decision leaves the window stage or its pair turns out to be dropped. The tokens
+bound the nodes between read issue and the window stage to three, the number of stages that can
+hold a node while the request port stalls, so a node that reaches the compare always finds room.
+
+Response port
+-------------
+
+``mem_rsp_ready`` is the response skid's own ready. Beat 0 leaves the skid only when staging or
+the step has room for its node, and that room is reserved as it leaves. Beat 1 then leaves the
+skid as soon as it arrives. When staging is full, beat 0 waits at the skid's output, the skid
+fills and ``mem_rsp_ready`` falls.
+
+The route of a node, straight or through staging, is chosen as beat 0 leaves the skid, before
+its awaited flag is looked up. A pair for a context that awaits no read is dropped, and it gives
+its token or staging entry back after beat 1. Whether a pair is dropped is judged as of the cycle
+in which beat 0 was taken at the port. The response intake keeps the tag of each skid entry and
+notes a read taken for that tag while the transfer waits, so a pair that arrived before its
+context's read is dropped even if the read is taken before the pair leaves the skid. A read
+taken in the same cycle as beat 0 counts as not yet outstanding.
 
 Throughput
 ----------
 
 The engine retires one hop every two cycles. At full load the response port takes a beat every
 cycle, a node enters the step every other cycle and a read leaves every other cycle. The staging
-macros have one port each, so a queued node is written in one cycle (both beats) and read in
-another. At that rate the staging macros are busy in every cycle.
+macros have one port each, so a queued node is written in one cycle (both beats, once beat 1 is
+in) and read in another. A node leaves staging only in a cycle that writes none.
 
 A context has one read outstanding, so the number of contexts must cover the product of rate and
-round trip. One turn of a context takes the fabric's round trip plus about 9 cycles in the engine
-(beat 0 to the next request). With 256 contexts at 0.5 hops per cycle,
-256 = 0.5 x (round trip + 9), which gives a round trip of about 500 cycles. Below that the
+round trip. One turn of a context is the fabric's round trip (request transfer to beat 1) plus
+the 6 cycles of the hop latency. With 256 contexts at 0.5 hops per cycle,
+256 = 0.5 x (round trip + 6), which gives a round trip of about 500 cycles. Below that the
 response port is the limit. The workload run uses a 400-cycle round trip, where about 50 contexts
 are always waiting, and must reach 480 hops per 1,000 cycles (96% of the port rate).
+
+.. list-table:: Measured on the RTL
+   :header-rows: 1
+
+   * - figure
+     - testbench run
+     - limit
+     - RTL
+   * - hops per 1,000 cycles
+     - workload
+     - at least 480
+     - 500
+   * - hop latency (cycles)
+     - latency
+     - at most 10
+     - 6
+   * - start latency (cycles)
+     - latency
+     - at most 8
+     - 7
 
 Arbitration
 -----------
 
-Steps go ahead of starts on the key memory, the state memories and the request port. A start
-waits, and issues no read while a node is in staging or a step read is waiting for the request
-port. A start could otherwise take the fabric's read buffers that the nodes in staging need to
-continue, and with a fabric of limited buffers both ports would stop. The result unit keeps a
-credit of 10 (8 queue entries and the 2 skid entries), and a lookup that ends takes a credit
-before it pushes its result.
+Steps go ahead of starts on the key memory, the state memories and the request port. A start's
+key write waits for a cycle without a step read, and a start enters the window stage only while
+no decision is waiting. A start issues its read only when staging is empty, counting reserved
+entries, and no step read is in the request unit's window stage. The rule keeps starts from
+taking the fabric's read buffers while staged lookups wait for them. Deadlock freedom does not
+rest on it (see Protocol models). Note that a step read already in the request skid does not
+hold a start back, so a start's read can follow it into the skid.
+
+The result unit keeps a credit of 10 (8 queue entries and the 2 skid entries), and a lookup that
+ends takes a credit before it pushes its result.
 
 Memories
 ========
@@ -202,7 +250,7 @@ Memories
      - 64 x 256
      - 33.25 x 46.80
      - 6,224
-     - 64 nodes; beat 0 in macros 0 and 1, beat 1 in macros 2 and 3
+     - 64 nodes, beat 0 in macros 0 and 1, beat 1 in macros 2 and 3
    * - search keys
      - ``fakeram_256x128``, 1RW
      - 1
@@ -218,8 +266,8 @@ Memories
      - 562
      - 64 bits per context, even contexts in one, odd contexts in the other
 
-The ten macros take 12,860 um2. Their pins are on M4 along one edge (the west edge in the
-unrotated view) and they block M1 to M4.
+The ten macros take 12,859 um2. Their pins are on M4 along one edge (the west edge in the
+unrotated view), and they block M1 to M4.
 
 The context state holds x's address bits [47:7] (41 bits), the level (4), the hop count (12),
 the retry count (3), the read kind (2) and the list kind (1), 63 bits in all. The tower entry
@@ -253,7 +301,7 @@ domains are these:
      - method
    * - configuration (ENABLE, limits, RESET_DRAIN, windows, tower valid bits, holding register)
      - ``ctl_clk`` to ``clk``
-     - read directly from the control registers; a write takes effect at the next core edge
+     - read directly from the control registers, a write takes effect at the next core edge
    * - status (core in reset, draining)
      - ``clk`` to ``ctl_clk``
      - read directly from core registers
@@ -286,9 +334,8 @@ Resets
 ------
 
 Both resets are active low. Each pin enters a two-flop synchronizer of plain flops on its own
-clock, so assertion and release each take two cycles of a running clock. The reset then spreads
-as a synchronous reset through registered stages. The synchronizer flops are not scan flops, and
-``test_mode`` bypasses them.
+clock. A common stage and one registered copy per unit follow. The synchronizer flops are not
+scan flops, and ``test_mode`` bypasses them.
 
 .. list-table::
    :header-rows: 1
@@ -297,9 +344,10 @@ as a synchronous reset through registered stages. The synchronizer flops are not
      - clears
      - keeps
    * - ``rst_n`` (core)
-     - every lookup (without a result), the in-flight flags, command and result queues, skids,
-       staging, the pairing state, the event registers and the tower acknowledge
-     - registers, counters, tower entries and valid bits, macro contents
+     - every lookup (without a result), the in-flight and awaited-read flags, command and result
+       queues, skids, staging, the step tokens, the event registers and the tower acknowledge
+     - registers, counters, tower entries and valid bits, macro contents, the response port's
+       beat parity
    * - ``ctl_rst_n`` (control)
      - every register and counter, the holding register, the tower valid bits, a waiting tower
        command
@@ -309,11 +357,17 @@ After a core reset the engine drains for RESET_DRAIN cycles. It takes every resp
 drops it and counts it in DROPPED, and takes no command. After a control reset ENABLE is 0 and
 every window is disabled, so lookups in flight end with WINDOW at their next read.
 
+The response port's beat parity survives a core reset, because the fabric may still owe beat 1
+of a pair whose beat 0 was taken before the reset. Only both resets together clear it, as at
+power-up. During the drain a transfer without ``mem_rsp_err`` re-syncs the parity from its
+beat-number bit. A pair begun in the drain is dropped whole, and commands stay refused until its
+second beat has arrived, so the drain ends between pairs.
+
 Each reset must be held for at least 16 ``ctl_clk`` cycles (32 ``clk`` cycles) with both clocks
-running. The synchronizer takes 2 cycles and the reset stages a few more. Every unit is cleared
-in one reset cycle, because no memory is cleared. The 16 cycles therefore hold every unit in
-reset for well over ten core cycles, longer than any pipeline or skid that must empty, and
-longer than a ``ctl_clk`` cycle of the tower handshake.
+running. The synchronizer and reset stages take 4 cycles, and every unit is cleared in one
+reset cycle, because no memory is cleared. The 16 cycles therefore hold every unit in reset for
+well over ten core cycles, longer than any pipeline or skid that must empty, and longer than a
+``ctl_clk`` cycle of the tower handshake.
 
 Scan
 ----
@@ -324,68 +378,108 @@ Every register but the reset synchronizers is a scan flop. There are 16 chains, 
 ``scan_en`` are 1 and both clock ports carry the 100 MHz shift clock. Clock gates take their test
 enable from ``scan_en``. The macros are not in the chains.
 
-With the planned 7,000 flops, about 1,800 are on ``ctl_clk`` (holding register, windows,
-counters), so the two ``ctl_clk`` chains hold about 900 flops each and the 14 core chains about
-370. A load takes about 9 us at 100 MHz and is set by the ``ctl_clk`` chains. These are
-estimates until the first synthesis.
+With four windows the design has about 9,300 scan flops, 1,474 of them on ``ctl_clk`` (holding
+register, windows, counters). The two ``ctl_clk`` chains hold 737 flops each and the 14 core
+chains 558 or 559. A load takes about 7.4 us at 100 MHz and is set by the ``ctl_clk`` chains.
+
+Size
+====
+
+The first synthesis, at ``NUM_WINDOWS`` 8 on the ``SS_aged`` views, gave 37,930 cells, among
+them 9,592 flops, 61 clock gates and the 10 macros. They take 18,129 um2 with the macros, of
+which the standard cells are about 5,570 um2. Each window costs about 410 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_WINDOWS``
+     - 4
+     - 8
+     - 12
+     - 16
+   * - synthesized cells
+     - 36,202
+     - 37,930
+     - 39,439
+     - 41,166
+
+Placement grows the count by about 75% (66,528 placed cells from 37,943 at eight windows). Most
+of the added cells are buffers and inverters that the 70 ps transition limit needs, and the
+scan-enable tree. Every setting therefore lies above 50,000 placed cells. ``NUM_WINDOWS`` is set
+to 4, the nearest to 50,000, and the planned size is corrected to the measured one, about
+64,000 placed cells, to be confirmed by the next placement. Nothing was added to reach a size.
+
+The plan's estimate of about 4,000 um2 of synthesized cells was low, so the outline grew.
 
 Floorplan
 =========
+
+The floorplan is written by ``flow/floorplan.py``, which finds the macros by master and instance
+name in the synthesized netlist, and checked on the placed design by
+``scripts/check_floorplan.py``.
 
 Outline
 -------
 
 The outline is a rectangle twice as wide east-west as it is tall, at 53% starting utilization.
-Utilization counts the synthesized netlist's cell area and the macro area against the core area,
-measured by the project's own script at the floorplan. The core is sized from them:
+Utilization counts the synthesized netlist's cell area and the macro area against the core area.
+The core is sized from them and rounded to whole rows:
 
-- core area = (12,860 um2 + cell area) / 0.53
+- core area = (12,859 um2 + cell area) / 0.53
 - width = sqrt(2 x core area), height = width / 2
 
-The plan's estimate of about 4,000 um2 of synthesized cells gives 31,800 um2, a core of about
-252 by 126 um. The first synthesis fixes the cell area, and the outline then follows from it. The
-coordinates below are given for the estimate and scale with the core.
+For the first synthesis (5,573 um2 of cells) this gives a core of 263.52 by 131.76 um
+(34,721 um2) at 53.09%. The die is 267.84 by 136.08 um, with a margin of 2.16 um, which is a
+whole number of rows, sites and M4 tracks. The coordinates below are for that netlist, in um of
+the die, and move a little with the netlist.
 
 Macros
 ------
 
 Macros are placed in rows and channels from the data flow. Each macro's pin edge faces the logic
-that uses it, across a channel at least 10 um wide for the hold buffers on its inputs. Every
-macro has a 2 um keep-out on its sides without pins. Where the standard-cell rows cross a
-channel, the rows in it are at least 14 um long after the keep-outs, because the tap insertion
-leaves shorter rows without taps. Macros are placed R0 (pins west) or MY (pins east), never turned
-by 90 degrees, because their pins are on M4.
+that uses it, across a channel at least 10 um wide. Their pins are on M4, so they are never
+turned by 90 degrees. R0 and MX face the pins west, MY and R180 east. Every macro has a 1.08 um
+keep-out (4 rows, 20 sites) on all sides, and a gap under 5 um between a macro and the core edge
+or another macro is blocked.
 
 .. list-table::
    :header-rows: 1
 
    * - x (um)
      - contents
-   * - 0 to 20
-     - response intake, CRC, request skid and window check, beside the 581 west pins
-   * - 20 to 101
-     - staging in two facing pairs, macros 0 and 1 on the south edge and 2 and 3 on the north
-       edge; in each pair the western macro is MY and the eastern one R0, with a 14 um channel
-       between them; the step logic and node mux in the band between the pairs
-   * - 101 to 150
-     - search-key macro (R0, 84 um tall) on the south edge at x 116.5, 16 um from the backs of
-       the staging macros; the even state register file (R0) above it, and the odd one (R0) at
-       x 141, facing the back of the even one
-   * - 152 to 233
-     - tower macro 0 (MY) at x 152 and macro 1 (R0) facing it across a 14 um channel on the
-       south edge, macro 2 (R0) on the north edge above macro 1; the comparators and the start
-       choice in the channel and north of macro 0
-   * - 233 to 252
-     - host intake, result queue and skids, beside the 217 east pins
+   * - 2.2 to 22.1
+     - Response intake, CRC, request skid and window check, beside the west pins.
+   * - 22.1 to 108.6
+     - Staging in two pairs, macros 0 (MY) and 1 (R0) on the south edge and 2 (R180) and 3 (MX)
+       on the north edge, at x 22.14 and 75.38. Both macros of a pair face one 20 um pin
+       channel. The step logic and the node mux sit in the channels and in the band between the
+       pairs. The odd state register file (R0) stands in the band at (100.28, 49.68), its back
+       in line with the backs of the eastern staging macros.
+   * - 108.6 to 135.4
+     - A 10 um channel, then the key SRAM (R0) at (118.64, 2.16) and the even state register
+       file (R0) above it at (118.64, 99.36).
+   * - 135.4 to 159.2
+     - Control registers under the AXI4-Lite pins. The start path and the result queue cross
+       the middle here.
+   * - 159.2 to 245.7
+     - Towers 0 (MY, south) and 1 (R180, north) at x 159.19, and tower 2 (R0, south) at
+       x 212.44, facing tower 0 across a 20 um channel that holds the comparators and the
+       start choice.
+   * - 245.7 to 265.7
+     - Host intake, result queue and skids, beside the east pins.
 
-The control registers sit on the north edge between the key column and tower macro 2, under the
-AXI4-Lite pins. The start pipeline and the result queue cross the middle in the band between the
-south and north macro rows.
+The staging channels are 20 um wide because each pair has 1,042 pins in its channel. At 12 um
+global routing overflowed, with 1,243 tracks over capacity against 339 at 20 um.
 
-The plan put the second state register file in the band between the staging pairs. At the
-estimated height that band is 126 - 2 x 46.8 = 32.5 um, less than the register file's 33.6 um,
-so the two register files stand side by side above the key macro instead. The key macro and one
-register file take 121.6 um of the 126 um height with their keep-outs.
+The key SRAM's pins cover its whole 84 um west edge. At the plan's x of 107 um they would have
+faced the backs of the staging macros, so the key column stands 10 um east of them.
+
+The odd register file stands in the band between the staging pairs, as the plan had it. The band
+is 131.76 - 2 x 46.8 = 38.2 um high here. At the plan's 126 um core it would have been 32.4 um,
+less than the register file's 33.6 um, so the fix of finding 5 in margam-te design review fits
+only because the core grew. When the band is short, which a smaller netlist could cause, the
+script first lets the core grow as far as 52% utilization and then places the register file
+beside the key column.
 
 Pins
 ----
@@ -411,20 +505,23 @@ Pins
      - 144
      - M5, M7
 
-The 942 pins are spread evenly along each edge. The west pins keep ``mem_rsp_data`` in bit order
-with the control, tag and request pins in the middle, next to the request skid. The clock pins
-are on the north edge above the west third, where most registers are. The AXI4-Lite pins are
-above the control registers and the scan pins beside them.
+The pin placer orders the pins within each edge. ``clk`` and ``ctl_clk`` are placed above the
+west third, where most registers are. The AXI4-Lite pins are above the gap between the key column
+and the towers, over a span of at least 20 um.
 
 Power grid and IR drop
 ======================
 
-The cells' rails are on M1 and M2. Power straps are on M8 (east-west) and M9 (north-south) only,
-so M1 to M7 stay free for signals. VDD and VSS straps run in pairs, starting at 0.5 um wide, with
-a pair pitch of 10.8 um (40 rows) on M8 and 12 um on M9. Via stacks join the M9 straps to every
-rail of their net that they cross and to the macros' M4 power stripes. The supply enters at
-points on every M9 strap, 20 um apart along it, which sign-off is given as the sources. The IR
-check at the first placement confirms the pitch.
+The cells' rails are on M1 and M2, and the straps on M8 and M9 only, so M3 to M7 carry only
+signals and via stacks. The M9 straps run north-south, 0.8 um wide, one of each net every 5.4 um,
+so that the narrowest macro (8.36 um) always has a whole strap of both nets. The M8 straps run
+east-west over lanes of two removed rows, one lane every 10.8 um (40 rows) with the nets taking
+turns. A strap over live rails would block the via stacks of the other net's rails, which is why
+the rows under it are removed. Via stacks join the M9 straps to every rail of their net and to
+the macros' M4 power rails.
+
+The supply enters on every M9 strap every 21.6 um along it (294 points per net at the first
+floorplan). These points are given to sign-off as the sources.
 
 The static drop limit is 2.5% of 0.7 V, 17.5 mV, on each rail at TT. The block is one level, so
 the whole limit applies from the source points to every cell and macro. The power is the
@@ -501,10 +598,12 @@ Transitions, Vt and layers
 --------------------------
 
 - Maximum transition is 70 ps on data nets and 45 ps on clock nets. The nets that need care are
-  the search-key broadcast to the four 128-bit comparators and the select lines of the 1,024-bit
-  node mux. The RTL duplicates those select registers, one copy for every 64 bits of the mux.
-- SLVT cells are at most 35% of the cells, and LVT is unrestricted. Synthesis maps to LVT and
-  repair may use SLVT on the node loop.
+  the search-key broadcast to the four 128-bit comparators and the select lines of the node mux.
+  The tower keeps four registered copies of the search key, one beside each comparator, and the
+  step registers the mux select in one copy for every 64 bits of the mux.
+- SLVT cells are at most 35% of the cells, and LVT is unrestricted. Synthesis maps mostly to
+  RVT (95% of the cells and 2.3% SLVT at the first synthesis), and repair may use LVT and SLVT
+  on the node loop.
 - Signals use M1 to M7 and power M8 and M9. Clock trunks, every clock net from the pin to the last
   buffer level, are routed on M5 to M7 only, with double width and double spacing. Leaf nets to
   flops and macros are routed freely.
@@ -530,24 +629,111 @@ for the writer. margam-te integration gives the sequence.
 Verification
 ============
 
-- The reference model (``model/``) follows margam-te interface. It encodes nodes with their CRCs,
-  holds a memory image, the tower and the registers that matter, and runs one lookup at a time
-  to its status, value and hop count. Faults and writers can act on any read. Its own tests run
-  under pytest.
-- The directed cases (``tests/cases/``) are generated by a script that computes every expected
-  result with the model. They hold skip lists of 1 to 12 levels, chains, empty and invalid lists,
-  the design review's lists, window boundaries and the hop bound.
-- The node-read protocol and the step pipeline are model-checked in Murphi. The models, what they
-  found and the decisions taken for them are in margam-te protocol models.
-- The self-checking testbench is written from this document and margam-te interface by another
-  author than the RTL's. Its runs are lists (the directed cases), checks (node faults, retries
-  and writers), resets (each reset alone and both together, at the minimum length, in
-  mid-traffic, in each cycle of a transfer between the clocks, and an access in the first cycle
-  after each), workload (all 256 contexts over a 400-cycle round trip, printing
-  ``FIGURE hops_per_kcycle`` and giving the activity for power, and a part with a fabric that
-  holds only 128 reads, which must run to the end), latency (one lookup at a time,
-  printing ``FIGURE hop_latency_cycles`` and ``FIGURE start_latency_cycles``), tags (tag reuse
-  and blocking) and registers (AXI4-Lite decode, tower commands and counters).
-- Gate-level runs use the synthesized and final netlists with the macros filled at random. A
-  short four-state simulation checks that no control output is unknown after reset, and a scan
-  shift simulation passes a pattern through every chain and checks that no macro enable moves.
+Reference model and cases
+-------------------------
+
+The reference model (``model/``) follows margam-te interface. It encodes nodes with their CRCs,
+holds a memory image, the tower and the registers that matter, and runs one lookup at a time to
+its status, value and hop count. Faults and writers can act on any read. Its own tests run under
+pytest.
+
+The directed cases in ``tests/cases/lists.txt`` are generated by a script that computes every
+expected result with the model. They hold skip lists of 1 to 12 levels, chains, empty and
+invalid lists, the design review's lists, window boundaries and the hop bound. The model's tests
+and the testbench read the same file.
+
+Protocol models
+---------------
+
+The node-read protocol and the step pipeline were model-checked in Murphi before the step and
+request units were written. ``make model`` runs them with Rumur. Their sizes, what they leave
+out and the traces are in margam-te protocol models.
+
+- The node-read model runs two contexts and a writer over a small skip list or chain, with
+  failed checks, a stray pair and a core reset. It checks data (FOUND and NOT_FOUND are right at
+  some time during the lookup), ownership (no response is applied to a read it does not answer,
+  also across a reset), order (x only moves up the list, both beats carry one tag), one read per
+  context, and that every lookup can end.
+- The pipeline model follows the response intake, staging, step, start path and request port
+  cycle by cycle, with fabrics of one and two buffers. It checks that no decision uses a state or
+  key older than the context's last write, that every lookup is in exactly one place, that
+  staging never overflows, and that the pipeline never deadlocks.
+
+Four counterexamples are kept, each with a directed test in the testbench:
+
+- A drain shorter than the round trip applies an old response to a new lookup on the same tag
+  (run core_reset, late responses inside the drain).
+- A drain that ends between the beats of a pair misaligns every later pair (run core_reset, a
+  reset between two beats).
+- A response ready that counts only the staging queue overflows staging, because a node between
+  its beats and one being assembled both land in the last entry (run tags, result port held
+  until staging fills).
+- A stray pair can straddle the read of its context, so the context awaits a read when beat 1
+  arrives (run checks, a stray pair in each cycle around the first read).
+
+The models fixed these decisions for the RTL:
+
+- RESET_DRAIN must exceed the round trip, and the drain ends only between pairs.
+- Room for a node is reserved before its first beat goes on, so beat 1 is always taken. The RTL
+  reserves it as beat 0 leaves the response skid, and ``mem_rsp_ready`` stays the skid's own
+  ready (see Response port).
+- Whether a pair is dropped is decided by its first transfer and holds for its second.
+- A staged node issues its state and key read as it leaves staging, and the data travel with
+  the node.
+- Steps go first on the key memory, the state memories and the request port. A start writes its
+  key, then its state, and only then enters the request path.
+
+Without the start rule the pipeline model did not deadlock, because every node that enters the
+step frees a staging entry and a waiting start never blocks a step. The rule is kept as margam-te
+interface states it.
+
+Testbench
+---------
+
+The self-checking testbench (``tb/``) was written from this document and margam-te interface,
+apart from the RTL. It checks every result, read and register access against its own model of
+the walks. A run is chosen with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+   * - workload
+     - all 256 contexts over a 400-cycle round trip, printing ``FIGURE hops_per_kcycle`` and
+       giving the activity for power
+   * - latency
+     - one lookup at a time, printing ``FIGURE hop_latency_cycles`` and
+       ``FIGURE start_latency_cycles``
+   * - lists
+     - the directed cases of ``tests/cases/lists.txt``
+   * - checks
+     - every kind of spoiled response on every kind of read, window bounds, HOP_LIMIT and
+       RETRY_LIMIT, a writer between two reads, stray pairs
+   * - tags
+     - tag reuse and blocking, back-pressure on every port, the result port held until staging
+       fills, a fabric of 128 read buffers under 256 lookups
+   * - registers
+     - AXI4-Lite decode and strobes, tower commands, counters against the bench's counts, a
+       commit during lookups of its list
+   * - core_reset
+     - a core reset in mid-traffic with reads outstanding, late responses in the drain, a reset
+       between two beats, commands in the first cycle after the drain
+   * - ctl_reset
+     - a control reset in mid-traffic, an access in the first cycle after it, a tower commit
+       while the core is in reset
+   * - resets_min
+     - both resets at their minimum length, alone and together, from random inputs, in each cycle
+       around a counted event and a tower commit
+
+All nine runs pass on the RTL, with the figures of the table under Throughput.
+
+Not yet run
+-----------
+
+These checks have not been run yet:
+
+- The testbench on the synthesized and final netlists, with the macros filled at random.
+- The scan shift simulation, which passes a pattern through every chain and checks that no
+  macro enable moves.
+- The short four-state simulation, which checks that no control output is unknown after reset.
