@@ -45,7 +45,32 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "margam_te_tb",
+    "files": [
+      "tb/margam_te_tb_pkg.sv",
+      "tb/margam_te_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/lists.txt"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=lists",
+      "+test=checks",
+      "+test=tags",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=resets_min"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/margam_model.py",
   "macros": [
