@@ -14,7 +14,7 @@ LAYOUT := $(BUILD)/layout
 THREADS := 8
 CONFIG := signoff/margam_te.toml
 
-.PHONY: all views synth floorplan place model bench check signoff clean ci ci-flow FORCE
+.PHONY: all views synth floorplan place model bench check signoff clean ci ci-function ci-flow ci-equivalence FORCE
 all: place
 
 # Rewrites a list of its prerequisites' digests only when one of them changes,
@@ -66,12 +66,27 @@ check: $(LAYOUT)/placed.checked
 signoff: place
 	signoff run $(CONFIG)
 
-# CI: the flow through placement, its checks and the early sign-off
-ci-flow: check
-	signoff run $(CONFIG) --early $(LAYOUT)/placed.def
+# CI
+# Every step runs even after one fails, and the last line counts them.
+CI_STEPS := ci-function ci-flow ci-equivalence
 
-ci: ci-flow
-	signoff run $(CONFIG) --only lock,design,bench
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+ci-flow: check
+	signoff run $(CONFIG) --early $(LAYOUT)/placed.def --out $(BUILD)/signoff/early
+
+ci-equivalence: place
+	$(MAKE) equivalence-placed
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # The run list in the layout folder is kept.
 clean:

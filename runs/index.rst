@@ -1,0 +1,59 @@
+====
+Runs
+====
+
+One row for each flow run that reached a stage worth keeping. Slacks are at SS_aged with the
+functional constraints, ideal clocks and wires estimated from placement. Hold is not judged
+before the clock tree. Area is the standard-cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - source
+     - stage reached
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - place-1
+     - RTL before ``ccac2ed``, 8 windows
+     - detailed placement
+     - 68,687
+     - -0.139
+     - -0.618
+     - not run
+     - 0.0996 (placement)
+     - not run
+     - 8,839
+   * - place-2
+     - RTL before ``ccac2ed``, 8 windows
+     - detailed placement
+     - 66,528
+     - 0.000 (+0.054)
+     - 0.000
+     - not run
+     - 0.0996 (placement)
+     - not run
+     - 8,738
+   * - place-3
+     - ``3da1b41``, 4 windows
+     - detailed placement
+     - 64,645
+     - 0.000 (+0.055)
+     - 0.000
+     - not run
+     - 0.0990 (placement)
+     - not run
+     - 8,496
+
+Records:
+
+- ``place-1.rst``: slew repair before legalization left the node mux path short.
+- ``place-3.rst``: window count and the size of the design.
+- ``floorplan-channels.rst``: width of the staging pin channels and where the odd state
+  register file stands.
+- ``reset-crossing.rst``: the reset bypass and the crossings check.
