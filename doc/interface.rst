@@ -26,7 +26,9 @@ Ports
 
 All valid/ready pairs follow the usual rule: a transfer happens on a rising edge of the port's
 clock where valid and ready are both 1, and a source never withdraws valid or changes its
-payload before the transfer. Every output is driven from a register.
+payload before the transfer. Every output is driven from a register. After reset the valid and
+ready outputs and the AXI4-Lite responses are known at once. Payload outputs (the address, tag,
+value, status, hop and data fields) are unknown until the first transfer on their port.
 
 .. list-table::
    :header-rows: 1
