@@ -175,6 +175,7 @@ module margam_te_tb;
   bit          fab_hold = 1'b0;
   bit          fab_junk_idle = 1'b0;
   bit          fab_beat1_hold = 1'b0;  // beat 1 waits while this is set
+  int          fab_dup_pct = 0;        // a copy of a response follows it at once
   bit          err_lines [bit [40:0]];      // every read of these carries mem_rsp_err
   int          inject_once [bit [40:0]];    // spoil the next read of a line
 
@@ -184,6 +185,8 @@ module margam_te_tb;
   int          fab_beat = 0;
   bit          fab_gap_now = 1'b0;
   int          fab_used = 0;
+  Response     fab_dup = null;
+  longint      fab_dup_count = 0;
 
   // writer fired by the response to one node
   bit          trig_armed = 1'b0;
@@ -416,13 +419,26 @@ module margam_te_tb;
       end else begin
         if (!fab_cur.stray) fab_used--;
         if (trig_armed && !fab_cur.stray && fab_cur.addr == trig_addr) writer_fire();
+        if (!fab_cur.stray && fab_dup_pct > 0 && chance(fab_dup_pct)) begin
+          fab_dup = new();
+          fab_dup.tag = fab_cur.tag;
+          fab_dup.tag1 = fab_cur.tag1;
+          fab_dup.b0 = fab_cur.b0;
+          fab_dup.b1 = fab_cur.b1;
+          fab_dup.stray = 1'b1;
+          fab_dup_count++;
+        end
         fab_cur = null;
         fab_beat = 0;
       end
     end
     if (mem_req_valid === 1'b1 && mem_req_ready) fabric_accept(int'(mem_req_tag), mem_req_addr);
 
-    if (fab_cur == null) begin
+    if (fab_cur == null && fab_dup != null) begin
+      fab_cur = fab_dup;
+      fab_dup = null;
+      fab_beat = 0;
+    end else if (fab_cur == null) begin
       if (!fab_hold && !(fab_gap_pct > 0 && chance(fab_gap_pct))) begin
         fab_cur = fabric_pick();
         fab_beat = 0;
@@ -839,7 +855,8 @@ module margam_te_tb;
   // resumed at a clock edge can have its nonblocking assignments applied
   // before the design samples that edge in Verilator, so no task drives a
   // pin. Kind 0 reads, 1 writes, 2 writes and reads one register starting
-  // in the same cycle.
+  // in the same cycle. A write's lead, when not 0, brings W that many cycles
+  // ahead of AW, or AW ahead of W when negative.
   int          axi_delay_max = 0;     // cycles before each valid
   int          axi_ready_pct = 100;
   bit          axi_abort = 1'b0;      // a control reset ends the access
@@ -849,6 +866,7 @@ module margam_te_tb;
   bit [11:0]   acc_addr [$];
   bit [31:0]   acc_data [$];
   bit [3:0]    acc_strb [$];
+  int          acc_lead [$];
   int          acc_issued = 0;
   int          acc_done = 0;
   bit [31:0]   acc_rdata [int];
@@ -899,7 +917,9 @@ module margam_te_tb;
     end
     if (!axi_active && !axi_abort && acc_kind.size() != 0) begin
       int kind;
+      int lead;
       kind = acc_kind.pop_front();
+      lead = acc_lead.pop_front();
       cur_addr = acc_addr.pop_front();
       cur_data = acc_data.pop_front();
       cur_strb = acc_strb.pop_front();
@@ -917,6 +937,10 @@ module margam_te_tb;
       aw_wait = kind == 2 ? 0 : rnd(axi_delay_max + 1);
       w_wait = kind == 2 ? 0 : rnd(axi_delay_max + 1);
       ar_wait = kind == 2 ? 0 : rnd(axi_delay_max + 1);
+      if (lead != 0) begin
+        aw_wait = lead > 0 ? lead : 0;
+        w_wait = lead < 0 ? -lead : 0;
+      end
     end else if (axi_active) begin
       if (aw_wait > 0) aw_wait--;
       if (w_wait > 0) w_wait--;
@@ -1003,9 +1027,10 @@ module margam_te_tb;
 
   // REGISTER ACCESS
   task automatic reg_access(input int kind, input bit [11:0] a, input bit [31:0] d, input bit [3:0] strb,
-                            output int n);
+                            output int n, input int lead = 0);
     n = acc_issued++;
     acc_kind.push_back(kind);
+    acc_lead.push_back(lead);
     acc_addr.push_back(a);
     acc_data.push_back(d);
     acc_strb.push_back(strb);
@@ -1026,6 +1051,14 @@ module margam_te_tb;
     d = acc_rdata[n];
     if (!acc_aborted[n] && acc_resp[n] != want)
       fail($sformatf("read of %h answered %0d, not %0d", a, acc_resp[n], want));
+  endtask
+
+  // a write with W presented ahead of AW (lead above 0) or behind it
+  task automatic reg_write_lead(input bit [11:0] a, input bit [31:0] d, input int lead);
+    int n;
+    reg_access(1, a, d, 4'hF, n, lead);
+    if (!acc_aborted[n] && acc_wresp[n] != OKAY)
+      fail($sformatf("write of %h to %h with lead %0d answered %0d", d, a, lead, acc_wresp[n]));
   endtask
 
   // a write and a read of one register, started in the same cycle
@@ -1243,6 +1276,7 @@ module margam_te_tb;
     if (in_flight != 0) q = 1'b0;
     if (fab_queue.size() != 0) q = 1'b0;
     if (fab_cur != null) q = 1'b0;
+    if (fab_dup != null) q = 1'b0;
     return q;
   endfunction
 

@@ -225,6 +225,7 @@ package margam_te_tb_pkg;
     bit      alternative;  // a possible outcome rather than the only one
     addr_t   trace_addr [$];
     int      trace_kind [$];
+    int      picked [$];   // level of each step read chosen from a node
     Config   cfg;
 
     function new(Config c);
@@ -323,8 +324,12 @@ package margam_te_tb_pkg;
 
     function void step_from(beat_t b0, beat_t b1);
       while (level >= 0 && beat_fwd(b0, b1, level) == 0) level--;
-      if (level < 0) finish(ST_NOT_FOUND);
-      else read(beat_fwd(b0, b1, level), RD_STEP);
+      if (level < 0) begin
+        finish(ST_NOT_FOUND);
+      end else begin
+        picked.push_back(level);
+        read(beat_fwd(b0, b1, level), RD_STEP);
+      end
     endfunction
 
     function bit node_passes(beat_t b0, beat_t b1, bit e0, bit e1, bit [7:0] t0, bit [7:0] t1);

@@ -207,6 +207,8 @@
   task automatic test_lists();
     ListImage lists [$];
     ListImage lost;
+    ListImage dense [$];
+    int       dense_picks [12];
     int       id;
     run_limit = 150000;
     power_up(1'b0);
@@ -248,6 +250,36 @@
     expect_status[id] = ST_FOUND;
     traffic(lists, 500, 96);
     wait_quiet("lists");
+
+    // dense skip lists, node level counts spread evenly up to the list's,
+    // so that the pointer pick meets several nonzero pointers at and below
+    // the level, and above it, on every level
+    for (int d = 0; d < 3; d++) begin
+      key_t keys [$];
+      int   node_levels [$];
+      int   levels;
+      levels = d < 2 ? 12 : 11;
+      lib.sorted_keys(50, keys);
+      for (int i = 0; i < 50; i++) node_levels.push_back(1 + rnd(levels));
+      dense.push_back(build_skip_from(22 + d, keys, node_levels, levels, std_index[d % 2]));
+    end
+    commit_lists(dense);
+    foreach (dense_picks[l]) dense_picks[l] = 0;
+    for (int i = 0; i < 150; i++) begin
+      ListImage li;
+      key_t     key;
+      Walk      m;
+      li = dense[i % 3];
+      key = pick_key(li);
+      m = static_walk(li.id, key);
+      foreach (m.picked[k]) dense_picks[m.picked[k]]++;
+      id = send(free_tag(), li.id, key);
+      expect_status[id] = m.status;
+      if (i % 32 == 31) wait_quiet("dense lists");
+    end
+    wait_quiet("dense lists");
+    $display("dense lists: pointer picks by level %p", dense_picks);
+    foreach (dense_picks[l]) if (dense_picks[l] < 4) fail($sformatf("dense lists: %0d pointer picks on level %0d", dense_picks[l], l));
     check_counters("lists");
   endtask
 
@@ -455,6 +487,17 @@
     fabric_stray(201, cyc);
     wait_quiet("stray");
 
+    // a copy of each response right behind it, before the context's next
+    // read, on every tag; then a stray pair for every tag while idle
+    fab_dup_pct = 100;
+    for (int t = 0; t < 256; t++) void'(send(t, t % 2, pick_key(t % 2 ? c : s)));
+    wait_quiet("duplicate responses");
+    fab_dup_pct = 0;
+    $display("duplicate responses: %0d", fab_dup_count);
+    for (int t = 0; t < 256; t++) fabric_stray(t, cyc + t / 4);
+    wait_quiet("stray on idle tags");
+    check_counters("duplicates and idle strays");
+
     // a stray pair for a tag that is about to issue its first read, with
     // beat 0 in each cycle from the command transfer to past that read
     fab_reorder = 1'b0;
@@ -476,6 +519,8 @@
     ListImage s, c;
     ListImage both [$];
     int       a, b, x, y;
+    int       held_first [$];
+    int       held_second [$];
     run_limit = 200000;
     fab_rt_min = 30;
     fab_rt_max = 60;
@@ -500,6 +545,25 @@
     if (res_cycle.exists(x) && res_cycle.exists(y) && res_cycle.exists(a) &&
         (res_cycle[x] <= res_cycle[a] || res_cycle[y] <= res_cycle[a]))
       fail("a command behind a held one ended first");
+
+    // every tag in turn: a second command with the tag follows the first at
+    // once and must wait for its result to be taken, with the next tag's
+    // command queued behind it
+    res_ready_pct = 40;
+    for (int t = 0; t < 256; t++) begin
+      a = send(t, 1, c.keys[rnd(3)]);
+      b = send(t, 0, pick_key(s));
+      held_first.push_back(a);
+      held_second.push_back(b);
+    end
+    wait_quiet("every tag held");
+    foreach (held_first[i]) begin
+      a = held_first[i];
+      b = held_second[i];
+      if (!res_cycle.exists(a) || !res_cycle.exists(b)) fail($sformatf("tag %0d: a held pair lost a result", i));
+      else if (res_cycle[b] <= res_cycle[a]) fail($sformatf("tag %0d: the held command ended first", i));
+    end
+    res_ready_pct = 100;
 
     // reuse of a few tags under load
     host_valid_pct = 70;
@@ -593,6 +657,23 @@
     end
   endtask
 
+  // Every read-write register is written, then the others are written with
+  // one channel ahead of the other, and every register must hold its value.
+  // A write that PARAMETERS ignores comes last.
+  task automatic rw_hold(bit [11:0] rw_addr [$], bit [31:0] rw_mask [$], int direction, bit backwards);
+    bit [31:0] value [$];
+    int        order [$];
+    foreach (rw_addr[i]) begin
+      value.push_back(32'(rnd64()));
+      if (backwards) order.push_front(i);
+      else order.push_back(i);
+    end
+    foreach (order[k]) reg_write_lead(rw_addr[order[k]], value[order[k]], direction * (1 + k % 4));
+    reg_write_lead(R_PARAMETERS, 32'(rnd64()), direction * 3);
+    foreach (rw_addr[i])
+      reg_expect(rw_addr[i], value[i] & rw_mask[i], $sformatf("after writes with lead %0d", direction));
+  endtask
+
   task automatic test_registers();
     bit [31:0] d;
     bit [31:0] p;
@@ -648,6 +729,9 @@
       rw_mask.push_back(32'hFFFF_FFFF);
     end
     foreach (rw_addr[i]) rw_check(rw_addr[i], rw_mask[i]);
+    rw_hold(rw_addr, rw_mask, 1, 1'b0);
+    rw_hold(rw_addr, rw_mask, -1, 1'b1);
+    rw_hold(rw_addr, rw_mask, 1, 1'b1);
 
     // undecoded addresses and windows at and above NUM_WINDOWS
     bad = '{12'h01C, 12'h034, 12'h038, 12'h0FC, 12'h270, 12'h274, 12'h2FC, 12'h300, 12'h7F0, 12'hFFC};
@@ -1094,6 +1178,68 @@
     counter_clear();
   endtask
 
+  // Both resets land just after the engine took beat 0 of a response, and the
+  // fabric, reset with the engine, drops all it owes. The engine must then
+  // pair as at power-up: a later core reset alone, whose drain takes only
+  // transfers with mem_rsp_err, must end when its time runs out.
+  task automatic both_resets_between_beats(ListImage group [$]);
+    fab_rt_min = 20;
+    fab_rt_max = 20;
+    fab_beat1_hold = 1'b1;
+    for (int t = 0; t < 8; t++) void'(send(t, 0, group[0].keys[rnd(group[0].keys.size())]));
+    while (fab_beat != 1) @(posedge clk);
+    begin_uncertain();
+    fab_hold = 1'b1;
+    fab_cur = null;
+    fab_beat = 0;
+    fab_beat1_hold = 1'b0;
+    fork
+      core_reset_pulse(32);
+      ctl_reset_pulse(16);
+    join
+    ctl_reset_model();
+    fab_queue.delete();
+    fab_used = 0;
+    fab_hold = 1'b0;
+    standard_windows();
+    commit_lists(group);
+    set_enable(1'b1);
+    wait_command_port("after both resets between beats", drain_cycles + 200);
+    reg_write(R_RESET_DRAIN, 32'd400);
+    drain_cycles = 400;
+    counter_clear();
+    traffic(group, 60, 64);
+    wait_quiet("after both resets between beats");
+
+    // the core alone, between pairs, with reads owed; they come back in
+    // the drain with mem_rsp_err on both beats
+    fab_rt_min = 60;
+    fab_rt_max = 80;
+    fork
+      traffic(group, 40, 64);
+    join_none
+    repeat (200) @(posedge clk);
+    // No transfer lands while this reset takes hold, so that the counters
+    // checked below judge the pairing alone.
+    fab_hold = 1'b1;
+    fab_req_ready_pct = 0;
+    res_hold = 1'b1;
+    while (fab_cur != null || host_cur != null || host_queue.size() != 0) @(posedge clk);
+    repeat (4) @(posedge clk);
+    core_reset_pulse(32);
+    fab_req_ready_pct = 100;
+    res_hold = 1'b0;
+    if (fab_queue.size() == 0) fail("no read was owed at the core reset after both resets");
+    foreach (fab_queue[i]) begin
+      fab_queue[i].e0 = 1'b1;
+      fab_queue[i].e1 = 1'b1;
+    end
+    fab_hold = 1'b0;
+    wait_command_port("drain of error transfers", drain_cycles + 200);
+    wait_quiet("after the drain of error transfers");
+    check_counters("both resets between beats");
+  endtask
+
   task automatic test_resets_min();
     ListImage s, c, k;
     ListImage group [$];
@@ -1168,6 +1314,8 @@
       restore_after_ctl(group);
       expect_lookup(5, k.keys[2], ST_LIST, 0);
     end
+
+    both_resets_between_beats(group);
 
     traffic(group, 100, 64);
     wait_quiet("after the minimum resets");
