@@ -462,18 +462,15 @@ module margam_te #(
     core_draining_q <= drain_any;
   end
 
+  // No reset here: a transfer taken in the cycle in which a core reset takes
+  // hold must still reach the counters, which a core reset leaves alone.
   always_ff @(posedge clk) begin
-    if (status_reset_q) begin
-      event_now_q <= 5'd0;
-      event_previous_q <= 5'd0;
-    end else begin
-      event_now_q[0] <= host_cmd_valid & host_cmd_ready;
-      event_now_q[1] <= host_res_valid & host_res_ready;
-      event_now_q[2] <= read_taken;
-      event_now_q[3] <= check_fail_event;
-      event_now_q[4] <= dropped_event;
-      event_previous_q <= event_now_q;
-    end
+    event_now_q[0] <= host_cmd_valid & host_cmd_ready;
+    event_now_q[1] <= host_res_valid & host_res_ready;
+    event_now_q[2] <= read_taken;
+    event_now_q[3] <= check_fail_event;
+    event_now_q[4] <= dropped_event;
+    event_previous_q <= event_now_q;
   end
 
   // REGISTERS
