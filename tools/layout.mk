@@ -6,6 +6,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ORFS_WORK := $(abspath $(LAYOUT)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/margam_te/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/margam_te/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/margam_te/base
 FLOORPLAN_DIR := $(abspath $(LAYOUT)/floorplan)
 CHAINS := $(abspath $(LAYOUT)/chains.txt)
 
@@ -78,3 +79,59 @@ $(LAYOUT)/placed.def: $(LAYOUT)/place.inputs
 	  $(PNR) -exit -no_splash -threads $(THREADS) flow/report_place.tcl > $(LAYOUT)/placed_timing.log 2>&1
 	$(call run_note,detailed placement,$(LAYOUT)/placed_timing.rpt)
 	mv $(LAYOUT)/placed.def.new $@
+
+# CLOCK TREE
+# From the tree on, the flow times at three corners (LATE_STAGES in the
+# flow's settings), and its hooks write their figures to the layout folder.
+ORFS_LATE = $(ORFS) LATE_STAGES=1 LAYOUT_DIR=$(abspath $(LAYOUT)) TRUNK_ROUTING_TCL=$(abspath tools/trunk_routing.tcl)
+
+CTS_INPUTS = $(LAYOUT)/placed.def flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_nets.tcl \
+  flow/stage_report.tcl flow/repair_slew.tcl
+
+$(LAYOUT)/cts.inputs: $(CTS_INPUTS) FORCE
+	$(content_stamp)
+
+$(LAYOUT)/cts.def: $(LAYOUT)/cts.inputs
+	$(ORFS_LATE) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(LAYOUT)/cts.odb
+	cp $(ORFS_RESULTS)/4_cts.sdc $(LAYOUT)/cts.sdc
+	$(call write_def,$(LAYOUT)/cts.odb,$@.new)
+	mv $@.new $@
+
+# ROUTING
+ROUTE_INPUTS = $(LAYOUT)/cts.def flow/route_prepare.tcl flow/route_finish.tcl flow/repair_slew.tcl \
+  tools/trunk_routing.tcl
+
+$(LAYOUT)/route.inputs: $(ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+# Each stage starts from the saved database of the one before, so that it
+# runs again whatever is left in the flow's own folders.
+$(LAYOUT)/route.def: $(LAYOUT)/route.inputs
+	cp $(LAYOUT)/cts.odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(LAYOUT)/cts.sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(ORFS_LATE) do-route
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(LAYOUT)/global_route.odb
+	cp $(ORFS_RESULTS)/5_route.odb $(LAYOUT)/route.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(LAYOUT)/route.sdc
+	for message in GRT-9011 GRT-9010; do \
+	  grep -h $$message $(ORFS_LOGS)/5_1_grt.log | tail -n 1 | sed 's/^/  global route: /' >> $(LAYOUT)/RUNS.txt; \
+	done
+	echo "  detailed route: $$(grep -c 'violation type' $(ORFS_REPORTS)/5_route_drc.rpt || true) violations" >> $(LAYOUT)/RUNS.txt
+	$(call write_def,$(LAYOUT)/route.odb,$@.new)
+	mv $@.new $@
+
+# FINAL
+# Fill, the final report and the GDS merge
+FINAL_INPUTS = $(LAYOUT)/route.def flow/report_final.tcl
+
+$(LAYOUT)/final.inputs: $(FINAL_INPUTS) FORCE
+	$(content_stamp)
+
+$(LAYOUT)/final.def: $(LAYOUT)/final.inputs
+	cp $(LAYOUT)/route.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(LAYOUT)/route.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS_LATE) do-finish do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $(LAYOUT)/final.odb
+	cp $(ORFS_RESULTS)/6_final.gds $(LAYOUT)/final.gds
+	cp $(ORFS_RESULTS)/6_final.def $@
