@@ -14,7 +14,7 @@ LAYOUT := $(BUILD)/layout
 THREADS := 8
 CONFIG := signoff/margam_te.toml
 
-.PHONY: all views synth floorplan place model bench check signoff clean ci ci-function ci-flow ci-equivalence FORCE
+.PHONY: all views synth floorplan place cts route final model bench check signoff clean ci ci-function ci-flow ci-equivalence FORCE
 all: place
 
 # Rewrites a list of its prerequisites' digests only when one of them changes,
@@ -51,6 +51,23 @@ $(LAYOUT)/placed.png: $(LAYOUT)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS='$(TECH_LEFS)' DEF=$< IMAGE=$@ \
 	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
 
+# CLOCK TREE, ROUTING AND FINAL LAYOUT
+cts: $(LAYOUT)/cts.def
+
+route: $(LAYOUT)/route.def
+
+final: $(LAYOUT)/final.def $(LAYOUT)/final.png $(LAYOUT)/clock_layers.txt
+
+$(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS='$(TECH_LEFS)' DEF=$< IMAGE=$@ \
+	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT)/final_picture.log 2>&1
+
+# Clock trunk wire by layer; fails on trunk wire below M5
+$(LAYOUT)/clock_layers.txt: $(LAYOUT)/final.def scripts/clock_layers.py
+	python3 scripts/clock_layers.py --def $< $(addprefix --lef ,$(TECH_LEFS)) --clock clk --clock ctl_clk \
+	  > $@.new
+	mv $@.new $@
+
 # MODELS
 model:
 	$(MAKE) -C model/murphi
@@ -63,8 +80,9 @@ check: $(LAYOUT)/placed.checked
 	python3 -m pytest -q tests
 
 # SIGN-OFF
-signoff: place
-	signoff run $(CONFIG)
+# The command first, then the project's own checks; both run whatever the other gives.
+signoff: final
+	status=0; signoff run $(CONFIG) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 # CI
 # Every step runs even after one fails, and the last line counts them.

@@ -41,3 +41,34 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS_FILE = $(CHAINS)
+
+# CORNERS AFTER PLACEMENT
+# The make that runs the clock tree and later stages sets LATE_STAGES, so that
+# placement keeps to SS_aged alone. From the tree on, setup is repaired at
+# SS_aged and hold at SS and FF.
+export SS_AGED_LIB_FILES = $(SS_AGED_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SS_LIB_FILES = $(sort $(wildcard $(VIEWS)/SS/asap7sc7p5t_*.lib)) \
+  $(foreach macro,$(MACROS),$(VIEWS)/SS/$(macro)_SS.lib)
+export FF_LIB_FILES = $(sort $(wildcard $(VIEWS)/FF/asap7sc7p5t_*.lib)) \
+  $(foreach macro,$(MACROS),$(VIEWS)/FF/$(macro)_FF.lib)
+ifeq ($(LATE_STAGES),1)
+export CORNERS = SS_aged SS FF
+export SKIP_REPORT_METRICS = 1
+endif
+
+# CLOCK TREE
+# LVT buffers for a short tree, slew aimed below the 45 ps clock limit, and
+# skew bounded so that the tree builder does not spend it on data paths.
+# Timing is repaired in the post hook, once the SDC has been read again with
+# the tree in place.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_inverters -max_slew 36 -max_skew 30 \
+  -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_finish.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_final.tcl
