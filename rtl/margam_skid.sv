@@ -80,8 +80,10 @@ module margam_skid #(
     end
   end
 
-  assign in_ready = ready_q;
-  assign out_valid = out_valid_q;
+  // Both handshake outputs fall in the first cycle of reset, so that no
+  // transfer is taken while the logic behind the port is in reset.
+  assign in_ready = ready_q & ~reset;
+  assign out_valid = out_valid_q & ~reset;
   assign out_data = out_data_q;
 
 endmodule
