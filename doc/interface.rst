@@ -509,8 +509,8 @@ Resets
 
 A core reset (``rst_n`` low) ends every lookup without a result, empties the command and result
 queues and staging, and holds ``host_cmd_ready``, ``host_res_valid``, ``mem_req_valid`` and
-``mem_rsp_ready`` at 0 from the fourth ``clk`` cycle after ``rst_n`` falls (the synchronizer
-and the reset stage). The registers, the counters, the tower and its valid bits keep their
+``mem_rsp_ready`` at 0 from the fourth ``clk`` edge that samples ``rst_n`` low, counting that first edge as 0
+(the synchronizer and the reset stage). The registers, the counters, the tower and its valid bits keep their
 contents. Every transfer taken at a port before it closes is counted. A response transfer that
 is still waiting in the response skid when the reset takes hold is discarded with it, and is
 counted in DROPPED only if the engine had already dropped it. When the reset ends, the engine drains for RESET_DRAIN cycles: it takes every response

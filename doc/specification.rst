@@ -585,7 +585,9 @@ SRAM paths
 
 The macros have only a typical timing view, so sign-off derates them by a further 10%, and the
 aged view by 1.05. Their read clock-to-output of 218 ps becomes about 252 ps (estimate). The
-macros' clock pins hang on an early tap of the tree, about 60 ps ahead of the registers. A read
+macros' clock pins hang on an early tap of the tree, about 60 ps ahead of the registers. Each
+macro clock pin has a buffer of its own, and in the routed layout the taps land 10 to 91 ps
+ahead of the registers (most 40 to 58 ps). A read
 into a register then has about 1.14 ns. The read takes 252 ps of it, which leaves about 0.85 ns
 for the wire, the pass-through mux and the register's setup (estimate). A path into a macro has
 about 1.081 - 0.060 - 0.055 = 0.966 ns after the 50 ps setup (55 ps derated, estimate).
@@ -605,8 +607,10 @@ Transitions, Vt and layers
   RVT (95% of the cells and 2.3% SLVT at the first synthesis), and repair may use LVT and SLVT
   on the node loop.
 - Signals use M1 to M7 and power M8 and M9. Clock trunks, every clock net from the pin to the last
-  buffer level, are routed on M5 to M7 only, with double width and double spacing. Leaf nets to
-  flops and macros are routed freely.
+  buffer level, are routed on M5 to M7 only, at double spacing. Leaf nets to flops and macros are
+  routed freely. The plan asked for double width as well, but the ASAP7 width tables on M5 to M7
+  allow the minimum width or at least five times it, and the kit's deck forbids even multiples. A
+  five-times rule left 194 router violations on M6, so the trunks use minimum width.
 
 Writers and node reuse
 ======================

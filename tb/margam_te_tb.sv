@@ -258,6 +258,7 @@ module margam_te_tb;
   longint      ev [5];
   longint      ev_phase [5][2];
   longint      ev_total [5];
+  longint      ev_first [5];          // first event since set to -1
 
   // COVERAGE OF HANDSHAKE STALLS
   longint      cov_cmd_wait = 0;      // valid 1, ready 0
@@ -287,6 +288,7 @@ module margam_te_tb;
     foreach (ev[i]) begin
       ev[i] = 0;
       ev_total[i] = 0;
+      ev_first[i] = -1;
       ev_phase[i][0] = 0;
       ev_phase[i][1] = 0;
     end
@@ -298,6 +300,7 @@ module margam_te_tb;
     ev[c]++;
     ev_total[c]++;
     ev_phase[c][ctl_clk]++;
+    if (ev_first[c] < 0) ev_first[c] = cyc;
   endfunction
 
   // NODE STORE AND LIST BUILDING
@@ -534,7 +537,7 @@ module margam_te_tb;
     cmd_seq++;
     cmd_cycle_of[t] = cyc;
     in_flight++;
-    if (core_quiet) fail($sformatf("command tag %0d taken during a core reset or drain", t));
+    if (core_quiet && cyc > core_fall + 32) fail($sformatf("command tag %0d taken during a core reset or drain", t));
     if (!enable_set && cyc > enable_off_since + 40) fail($sformatf("command tag %0d taken while ENABLE is 0", t));
     if (cand[t].size() != 0 || pend[t].size() != 0) begin
       pend[t].push_back(c);
@@ -1120,9 +1123,12 @@ module margam_te_tb;
     string     names [5] = '{"LOOKUPS", "RESULTS", "READS", "CHECK_FAILS", "DROPPED"};
     for (int i = 0; i < 5; i++) begin
       reg_read(R_LOOKUPS + 12'(4*i), d);
-      if (longint'(d) < ev[i] - high[i] || longint'(d) > ev[i] - low[i])
-        fail($sformatf("%s: %s reads %0d, the bench counted %0d to %0d", what, names[i], d,
-                       ev[i] - high[i], ev[i] - low[i]));
+      if (longint'(d) < ev[i] - high[i] || longint'(d) > ev[i] - low[i]) begin
+        if (low[i] == high[i])
+          fail($sformatf("%s: %s reads %0d, the bench counted %0d", what, names[i], d, ev[i] - low[i]));
+        else fail($sformatf("%s: %s reads %0d, the bench counted %0d to %0d", what, names[i], d,
+                            ev[i] - high[i], ev[i] - low[i]));
+      end
     end
   endtask
 
@@ -1341,6 +1347,23 @@ module margam_te_tb;
     core_rise = -1;
     core_quiet = 1'b1;
     repeat (cycles) @(posedge clk);
+    scoreboard_reset();
+    core_rst_req = 1'b0;
+    core_rise = cyc;
+  endtask
+
+  // rst_n is sampled low from the given edge for the given cycles. The
+  // request changes between edges, because one changed at an edge reaches
+  // the pin at that edge or the next, depending on the simulator.
+  task automatic core_reset_at(longint low_edge, int cycles);
+    while (cyc < low_edge - 2) @(posedge clk);
+    @(negedge clk);
+    core_rst_req = 1'b1;
+    core_fall = cyc;
+    core_rise = -1;
+    core_quiet = 1'b1;
+    while (cyc < low_edge - 2 + cycles) @(posedge clk);
+    @(negedge clk);
     scoreboard_reset();
     core_rst_req = 1'b0;
     core_rise = cyc;

@@ -1091,9 +1091,100 @@
   endtask
 
   // MINIMUM RESETS
+  // One counted transfer lands in a chosen cycle around a core reset, that
+  // is, offset cycles after the first edge at which rst_n is low. The phase
+  // puts that edge on a rising edge of ctl_clk (1) or between two (0).
+  task automatic event_around_core_reset(int kind, string name, int offset, int phase, ListImage li,
+                                         inout string taken);
+    int     tag;
+    longint transfer_at;
+    longint low_at;
+    longint seen;
+    longint late_from;
+    longint late_drops;
+    longint exact [5];
+    longint late [5];
+    counter_clear();
+    tag = free_tag();
+    case (kind)
+      C_RESULTS: begin
+        res_hold = 1'b1;
+        void'(send(tag, li.id, li.keys[0]));
+        while (host_res_valid !== 1'b1) @(posedge clk);
+      end
+      C_READS: begin
+        fab_req_ready_pct = 0;
+        void'(send(tag, li.id, li.keys[0]));
+        while (mem_req_valid !== 1'b1) @(posedge clk);
+      end
+      default: ;
+    endcase
+    transfer_at = cyc + 12;
+    low_at = transfer_at - offset;
+    if (low_at % 2 != phase) begin
+      transfer_at++;
+      low_at++;
+    end
+
+    // Node responses wait until the reset has ended. One that came while the
+    // reset takes hold could be paired or dropped, and only the stray pair
+    // below is counted in DROPPED either way.
+    fab_hold = kind != C_DROPPED;
+    foreach (ev_first[i]) ev_first[i] = -1;
+    fork
+      core_reset_at(low_at, 32);
+      begin
+        while (cyc < transfer_at - 2) @(posedge clk);
+        @(negedge clk);
+        case (kind)
+          C_LOOKUPS: void'(send(tag, li.id, li.keys[0]));
+          C_RESULTS: res_hold = 1'b0;
+          C_READS:   fab_req_ready_pct = 100;
+          default: begin
+            // beat numbers in order, so that a drain that takes one of the
+            // transfers ends on the pair boundary
+            fabric_stray(tag, transfer_at - 1);
+            fab_queue[$].b0[64] = 1'b0;
+            fab_queue[$].b1[64] = 1'b1;
+          end
+        endcase
+      end
+
+      // The response port closes at offset 4. A transfer taken in the two
+      // cycles before that can still be in the response skid when the reset
+      // takes hold, and is then discarded without being counted.
+      begin
+        while (cyc < low_at + 1) @(posedge clk);
+        @(negedge clk);
+        late_from = ev[C_DROPPED];
+        while (cyc < low_at + 3) @(posedge clk);
+        @(negedge clk);
+        late_drops = ev[C_DROPPED] - late_from;
+      end
+    join
+    fab_hold = 1'b0;
+    wait_command_port("after a core reset", drain_cycles + 200);
+    wait_quiet("after a core reset");
+
+    // The reset takes effect two cycles after rst_n is low, so the ports
+    // are open up to offset 1.
+    seen = ev_first[kind];
+    if (seen == transfer_at) taken = {taken, $sformatf(" %0d", offset)};
+    else if (seen >= 0 && seen < core_rise)
+      fail($sformatf("%s planned %0d cycles from a core reset came %0d cycles from it", name, offset,
+                     seen - low_at));
+    else if (offset <= 1) fail($sformatf("%s planned %0d cycles from a core reset was not taken", name, offset));
+    foreach (exact[i]) begin
+      exact[i] = 0;
+      late[i] = 0;
+    end
+    late[C_DROPPED] = late_drops;
+    check_counters_between($sformatf("%s %0d cycles from a core reset", name, offset), exact, late);
+  endtask
+
   // a counted event, the transfer of one result, lands in each cycle
-  // around a reset
-  task automatic result_around_reset(bit core, int offset, ListImage li);
+  // around a control reset
+  task automatic result_around_ctl_reset(int offset, ListImage li);
     int     id;
     longint v;
     longint release_at;
@@ -1111,25 +1202,17 @@
       end
       begin
         while (cyc < reset_at) @(posedge clk);
-        if (core) core_reset_pulse(32);
-        else begin
-          begin_uncertain();
-          ctl_reset_pulse(16);
-          ctl_reset_model();
-        end
+        begin_uncertain();
+        ctl_reset_pulse(16);
+        ctl_reset_model();
       end
     join
     $display("result transfer %s, reset %0d cycles after the result was offered",
              res_cycle.exists(id) ? $sformatf("at cycle %0d", res_cycle[id] - v) : "lost to the reset",
-             (core ? core_fall : ctl_fall) - v);
-    if (core) begin
-      wait_command_port("after a core reset", drain_cycles + 200);
-      check_counters($sformatf("result %0d cycles from a core reset", offset));
-    end else begin
-      repeat (20) @(posedge clk);
-      foreach (ev[i]) ev[i] = 0;
-      check_counters($sformatf("result %0d cycles from a control reset", offset));
-    end
+             ctl_fall - v);
+    repeat (20) @(posedge clk);
+    foreach (ev[i]) ev[i] = 0;
+    check_counters($sformatf("result %0d cycles from a control reset", offset));
   endtask
 
   // a tower commit with a reset landing in each cycle after its write
@@ -1243,6 +1326,8 @@
   task automatic test_resets_min();
     ListImage s, c, k;
     ListImage group [$];
+    int       sweep_kinds [4] = '{C_LOOKUPS, C_RESULTS, C_READS, C_DROPPED};
+    string    sweep_names [4] = '{"command", "result", "read", "dropped response"};
     run_limit = 200000;
     fab_rt_min = 8;
     fab_rt_max = 30;
@@ -1295,10 +1380,29 @@
     restore_after_ctl(group);
     wait_quiet("after both minimum resets");
 
-    // a counted result in each cycle around either reset
-    for (int offset = -3; offset <= 4; offset++) result_around_reset(1'b1, offset, c);
+    // each counted transfer in each cycle around a core reset, with a short
+    // drain to keep the run short
+    reg_write(R_RESET_DRAIN, 32'd100);
+    drain_cycles = 100;
+    foreach (sweep_kinds[i]) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        string taken;
+        string edge_name;
+        taken = "";
+        if (phase == 1) edge_name = "from a ctl_clk edge";
+        else edge_name = "between ctl_clk edges";
+        for (int offset = -6; offset <= 8; offset++)
+          event_around_core_reset(sweep_kinds[i], sweep_names[i], offset, phase, c, taken);
+        $display("%s transfers around a core reset, rst_n low %s: taken at offsets%s", sweep_names[i],
+                 edge_name, taken);
+      end
+    end
+    reg_write(R_RESET_DRAIN, 32'd400);
+    drain_cycles = 400;
+
+    // a counted result in each cycle around a control reset
     for (int offset = -3; offset <= 4; offset++) begin
-      result_around_reset(1'b0, offset, c);
+      result_around_ctl_reset(offset, c);
       restore_after_ctl(group);
     end
 
