@@ -2,9 +2,9 @@
 Runs
 ====
 
-One row for each flow run that reached a stage worth keeping. Slacks are at SS_aged with the
-functional constraints, ideal clocks and wires estimated from placement. Hold is not judged
-before the clock tree. Area is the standard-cell area without taps and macros.
+One row for each flow run that reached a stage worth keeping. Up to place-3, slacks are at
+SS_aged with the functional constraints, ideal clocks and wires estimated from placement, and
+hold is not judged before the clock tree. Area is the standard-cell area without taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +50,31 @@ before the clock tree. Area is the standard-cell area without taps and macros.
      - not run
      - 8,496
 
+   * - route-1
+     - RTL before ``b44c31a``, 4 windows
+     - final (GDS); sign-off slack and electrical
+     - 68,640
+     - +0.048 (sign-off)
+     - 0.000
+     - +0.013 (FF)
+     - 43 tracks (global route)
+     - 0
+     - 9,037
+   * - release-1
+     - ``e950f7a``, 4 windows
+     - final (GDS); whole sign-off
+     - 68,791
+     - +0.051 (sign-off)
+     - 0.000
+     - +0.014 (FF)
+     - 37 tracks (global route)
+     - 0
+     - 9,107
+
+From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
+hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
+capacity; detailed routing closed it in both runs.
+
 Records:
 
 - ``place-1.rst``: slew repair before legalization left the node mux path short.
@@ -57,3 +82,5 @@ Records:
 - ``floorplan-channels.rst``: width of the staging pin channels and where the odd state
   register file stands.
 - ``reset-crossing.rst``: the reset bypass and the crossings check.
+- ``route-1.rst``: clock trees, pin access, trunk width, scan-enable slew and overflow.
+- ``signoff-1.rst``: the first whole sign-off, with its report lines and figures.
