@@ -88,7 +88,8 @@ signoff: final
 # Every step runs even after one fails, and the last line counts them.
 CI_STEPS := ci-function ci-flow ci-equivalence
 
-ci-function:
+# The configuration names the derived views, so they must exist first.
+ci-function: $(VIEWS)/manifest.json
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
 ci-flow: check
