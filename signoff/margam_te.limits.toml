@@ -116,3 +116,11 @@ max = 10
 [[goal]]
 figure = "bench_start_latency_cycles"
 max = 8
+
+# Outline, fixed at RTL freeze: a die twice as wide as tall whose core holds
+# the frozen netlist and the macros at 53% starting utilization, about
+# 268.9 x 134.5 um.
+[[goal]]
+figure = "die_area_um2"
+min = 35800
+max = 36200
