@@ -421,17 +421,21 @@ name in the synthesized netlist, and checked on the placed design by
 Outline
 -------
 
-The outline is a rectangle twice as wide east-west as it is tall, at 53% starting utilization.
-Utilization counts the synthesized netlist's cell area and the macro area against the core area.
-The core is sized from them and rounded to whole rows:
+The die is a rectangle exactly twice as wide east-west as it is tall, on the row and site grid,
+and its core holds the netlist at RTL freeze at 53% starting utilization. Utilization counts the
+synthesized netlist's cell area and the macro area against the core area. The core sits 2.16 um
+inside the die on every side, a whole number of rows, sites and M4 tracks, so a die of exactly
+2:1 needs a core width of twice its height plus 4.32 um:
 
-- core area = (12,859 um2 + cell area) / 0.53
-- width = sqrt(2 x core area), height = width / 2
+- core area = 18,250 um2 / 0.53, where 18,250 um2 is the frozen netlist's 5,391 um2 of cells and
+  12,859 um2 of macros
+- (2h + 4.32) x h = core area, with the height h rounded to whole rows of 0.27 um
 
-For the first synthesis (5,573 um2 of cells) this gives a core of 263.52 by 131.76 um
-(34,721 um2) at 53.09%. The die is 267.84 by 136.08 um, with a margin of 2.16 um, which is a
-whole number of rows, sites and M4 tracks. The coordinates below are for that netlist, in um of
-the die, and move a little with the netlist.
+This gives a core of 264.60 by 130.14 um (34,435 um2, 482 rows) at 53.00% for the frozen
+netlist, and a die of 268.92 by 134.46 um (36,159 um2). The outline stays fixed after RTL freeze,
+so a later netlist is reported against it: the netlist with the pairing rule of margam-te
+interface, Reads and responses, has 5,654 um2 of cells and starts at 53.76%. The coordinates
+below are in um of the die.
 
 Macros
 ------
@@ -453,19 +457,19 @@ or another macro is blocked.
      - Staging in two pairs, macros 0 (MY) and 1 (R0) on the south edge and 2 (R180) and 3 (MX)
        on the north edge, at x 22.14 and 75.38. Both macros of a pair face one 20 um pin
        channel. The step logic and the node mux sit in the channels and in the band between the
-       pairs. The odd state register file (R0) stands in the band at (100.28, 49.68), its back
-       in line with the backs of the eastern staging macros.
-   * - 108.6 to 135.4
-     - A 10 um channel, then the key SRAM (R0) at (118.64, 2.16) and the even state register
-       file (R0) above it at (118.64, 99.36).
-   * - 135.4 to 159.2
+       pairs.
+   * - 108.6 to 145.4
+     - The key column: a 10 um channel, then the key SRAM (R0) at (118.64, 2.16) on the south
+       edge, and both state register files (R0) on the north edge, the even one at
+       (118.64, 97.20) and the odd one at (137.00, 97.20) behind a 10 um channel of its own.
+   * - 145.4 to 160.3
      - Control registers under the AXI4-Lite pins. The start path and the result queue cross
        the middle here.
-   * - 159.2 to 245.7
-     - Towers 0 (MY, south) and 1 (R180, north) at x 159.19, and tower 2 (R0, south) at
-       x 212.44, facing tower 0 across a 20 um channel that holds the comparators and the
+   * - 160.3 to 246.8
+     - Towers 0 (MY, south) and 1 (R180, north) at x 160.27, and tower 2 (R0, south) at
+       x 213.52, facing tower 0 across a 20 um channel that holds the comparators and the
        start choice.
-   * - 245.7 to 265.7
+   * - 246.8 to 266.8
      - Host intake, result queue and skids, beside the east pins.
 
 The staging channels are 20 um wide because each pair has 1,042 pins in its channel. At 12 um
@@ -474,12 +478,12 @@ global routing overflowed, with 1,243 tracks over capacity against 339 at 20 um.
 The key SRAM's pins cover its whole 84 um west edge. At the plan's x of 107 um they would have
 faced the backs of the staging macros, so the key column stands 10 um east of them.
 
-The odd register file stands in the band between the staging pairs, as the plan had it. The band
-is 131.76 - 2 x 46.8 = 38.2 um high here. At the plan's 126 um core it would have been 32.4 um,
-less than the register file's 33.6 um, so the fix of finding 5 in margam-te design review fits
-only because the core grew. When the band is short, which a smaller netlist could cause, the
-script first lets the core grow as far as 52% utilization and then places the register file
-beside the key column.
+The key SRAM (84 um) and both register files (33.6 um each) stacked with their pins west need
+151 um, more than the 130 um core. The plan put the odd register file in the band between the
+staging pairs. Both register files now stand in the key column instead, side by side on the north
+edge, nearest the step and start logic that read and write them, and the band is left to the node
+mux. A trial at global route gave +124 ps against +84 ps and 236 against 339 tracks over the
+adjusted capacity with the file beside the key column (margam-te runs, floorplan channels).
 
 Pins
 ----
@@ -732,12 +736,10 @@ the walks. A run is chosen with ``+test=NAME``:
 
 All nine runs pass on the RTL, with the figures of the table under Throughput.
 
-Not yet run
------------
+Netlist checks
+--------------
 
-These checks have not been run yet:
-
-- The testbench on the synthesized and final netlists, with the macros filled at random.
-- The scan shift simulation, which passes a pattern through every chain and checks that no
-  macro enable moves.
-- The short four-state simulation, which checks that no control output is unknown after reset.
+The sign-off command runs the testbench on the synthesized and final netlists, with the macros
+filled at random. ``make signoff`` then runs the project's own checks on the final netlist: a scan
+shift simulation that passes a pattern through every chain and checks that no macro enable moves,
+and a short four-state simulation that checks that no control output is unknown after reset.

@@ -12,9 +12,9 @@ DBU = 1000
 
 # TARGETS
 UTILIZATION = 0.53
-UTILIZATION_FLOOR = 0.52          # lowest figure accepted to fit the plan's macro stack
-ASPECT = 2.0                      # core width over height
+ASPECT = 2.0                      # die width over height
 MARGIN_UM = 2.16                  # core to die, a multiple of rows, sites and M4 tracks
+FROZEN_AREA_UM2 = 18249.96        # cells and macros of the netlist at RTL freeze
 
 # ROLES, by master and instance name
 STAGING = ("fakeram7_64x256", re.compile(r"stag", re.I))
@@ -25,8 +25,8 @@ STATE = ("fakeregfile_128x64", re.compile(r"."))
 # WIDTHS, in um
 WEST_STRIP = 20.0                 # response intake beside the west pins
 STAGING_CHANNEL = 20.0            # between the members of a staging pair, 1,042 pins
-KEY_CHANNEL = 10.0                # in front of the key SRAM and its register file
-STATE_CHANNEL = 10.0              # in front of the other register file
+KEY_CHANNEL = 10.0                # in front of the key SRAM and the even register file
+STATE_CHANNEL = 10.0              # in front of the odd register file
 TOWER_CHANNEL = 20.0              # comparators, between the tower pin edges
 EAST_STRIP = 20.0                 # host intake and result skid beside the east pins
 AXI_SPAN = 20.0                   # least width of the AXI4-Lite pin group
@@ -198,11 +198,13 @@ def channel_width(plan, macro):
     return limit - x2
 
 
-def core_size(area, row_height, site_width, rounding=round):
-    height = math.sqrt(area / ASPECT)
-    rows = rounding(height / row_height)
-    height = rows * row_height
-    width = int(round(ASPECT * height))
+def core_size(area, row_height, site_width, margin):
+    """Core of whole rows in a die of exactly ASPECT to 1, holding at least the given area."""
+    # die width = ASPECT x die height, so core width = ASPECT x core height + (ASPECT - 1) x 2 margin
+    extra = (ASPECT - 1) * 2 * margin
+    height = (-extra + math.sqrt(extra * extra + 4 * ASPECT * area)) / (2 * ASPECT)
+    height = round(height / row_height) * row_height
+    width = int(round(ASPECT * height + extra))
     if width % site_width:
         sys.exit("floorplan: the core width falls off the site grid")
     return width, height
@@ -228,11 +230,13 @@ def main():
         sys.exit(f"floorplan: no LEF for {missing}")
 
     # AREA
+    # The outline is fixed at RTL freeze: it holds the frozen netlist at the
+    # target utilization, and a later netlist is reported against it.
     cell_area = sum(masters[m]["width"] * masters[m]["height"] for m, _ in instances if masters[m]["class"] != "BLOCK")
     macro_list = [(m, n) for m, n in instances if masters[m]["class"] == "BLOCK"]
     macro_area = sum(masters[m]["width"] * masters[m]["height"] for m, _ in macro_list)
     cells = sum(1 for m, _ in instances if masters[m]["class"] != "BLOCK")
-    width, height = core_size((cell_area + macro_area) / UTILIZATION, site[1], site[0])
+    width, height = core_size(FROZEN_AREA_UM2 * DBU * DBU / UTILIZATION, site[1], site[0], um(MARGIN_UM))
 
     for name in {m for m, _ in macro_list}:
         masters[name]["first_pin"] = pin_edge(masters[name])
@@ -249,54 +253,25 @@ def main():
     state_w, state_h = masters[STATE[0]]["width"], masters[STATE[0]]["height"]
     tower_w, tower_h = masters[TOWER[0]]["width"], masters[TOWER[0]]["height"]
 
-    # The register file in the band between the staging pairs needs the band to
-    # be its height plus one step of the rows that keep its pins on tracks. If
-    # 53% leaves it short, the core grows, as far as the lowest utilization
-    # accepted, and past that the register file goes beside the key column.
     note = []
-    floor_height = core_size((cell_area + macro_area) / UTILIZATION_FLOOR, site[1], site[0])[1]
-    start_height = height
-    while height <= floor_height:
-        plan = Plan(masters, site, ASPECT * height, height, track_offset, track_pitch)
-        north_y = min(plan.snap_y(height - stage_h, STAGING[0], turn, downward=True) for turn in ("R180", "MX"))
-        if north_y - stage_h >= state_h + plan.y_step:
-            break
-        height += site[1]
-    else:
-        height = start_height
-    width = int(ASPECT * height)
-    if height != start_height:
-        note.append(f"core height raised from {to_um(start_height):.2f} to {to_um(height):.2f} um "
-                    "to stand a register file in the staging band")
     plan = Plan(masters, site, width, height, track_offset, track_pitch)
 
     # STAGING PAIRS, pins facing the shared channel
     x_west = um(WEST_STRIP)
     x_east = x_west + stage_w + um(STAGING_CHANNEL)
-    south = plan.place(staging[0], STAGING[0], "staging", x_west, 0, "MY")
+    plan.place(staging[0], STAGING[0], "staging", x_west, 0, "MY")
     plan.place(staging[1], STAGING[0], "staging", x_east, 0, "R0")
-    north = plan.place(staging[2], STAGING[0], "staging", x_west, height - stage_h, "R180", top=True)
+    plan.place(staging[2], STAGING[0], "staging", x_west, height - stage_h, "R180", top=True)
     plan.place(staging[3], STAGING[0], "staging", x_east, height - stage_h, "MX", top=True)
     x_east = plan.macros[1]["x"]
 
-    # KEY COLUMN, pins west toward the step
+    # KEY COLUMN, pins west toward the step: the key SRAM on the south edge,
+    # both state register files on the north edge, the odd one behind the even
+    # one across its own pin channel
     x_key = x_east + stage_w + um(KEY_CHANNEL)
     plan.place(key, KEY[0], "key", x_key, 0, "R0")
     plan.place(states[0], STATE[0], "state", x_key, height - state_h, "R0", top=True)
-
-    # SECOND REGISTER FILE, in the band, back in line with the east staging macros
-    band_low = south["y"] + stage_h
-    band_high = min(north["y"], plan.macros[3]["y"])
-    if band_high - band_low >= state_h + plan.y_step:
-        y = band_low + (band_high - band_low - state_h - plan.y_step) // 2
-        plan.place(states[1], STATE[0], "state", x_east + stage_w - state_w, y, "R0")
-        state_place = "band"
-    else:
-        x = x_key + state_w + um(STATE_CHANNEL)
-        plan.place(states[1], STATE[0], "state", x, height - state_h, "R0", top=True)
-        state_place = "beside the key column"
-        note.append(f"staging band of {to_um(band_high - band_low):.2f} um is short of the register file; "
-                    "placed beside the key column")
+    plan.place(states[1], STATE[0], "state", x_key + state_w + um(STATE_CHANNEL), height - state_h, "R0", top=True)
 
     # TOWERS: two pins east, one pins west, comparators in the channel between
     x_tower_west = width - um(EAST_STRIP) - tower_w - um(TOWER_CHANNEL) - tower_w
@@ -412,9 +387,10 @@ def main():
         "utilization": round(utilization, 4),
         "utilization_target": UTILIZATION,
         "aspect": ASPECT,
+        "frozen_area": FROZEN_AREA_UM2,
+        "frozen_utilization": round(FROZEN_AREA_UM2 / (to_um(width) * to_um(height)), 4),
         "halo": HALO,
         "min_channel": MIN_CHANNEL,
-        "band_state": state_place,
         "notes": note,
         "macros": [dict(m, x=to_um(origin + m["x"]), y=to_um(origin + m["y"]), width=to_um(m["width"]),
                         height=to_um(m["height"]), channel=to_um(m["channel"])) for m in plan.macros],

@@ -28,12 +28,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--config", type=Path, help="sign-off configuration whose sources are rewritten")
     arguments = parser.parse_args()
 
     text = Path(arguments.def_path).read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     lines = ["[power]"]
+    blocks = []
     for net, wires in sorted(straps(text).items()):
         points = []
         y = die[1] + FIRST[net] * PITCH
@@ -42,8 +44,19 @@ def main():
             y += PITCH
         listed = ", ".join(f'["M9", {x}, {y}]' for x, y in sorted(points))
         lines.append(f"sources.{net} = [{listed}]")
+        rows = [", ".join(f'["M9", {x}, {y}]' for x, y in sorted(points)[i:i + 6]) for i in range(0, len(points), 6)]
+        blocks.append(f"sources.{net} = [\n" + ",\n".join(f"  {row}" for row in rows) + ",\n]")
         print(f"power_sources: {net} enters at {len(points)} points on M9, every {PITCH} um along each strap")
     arguments.out.write_text("\n".join(lines) + "\n")
+
+    # The configuration keeps its own copy, so that it validates without a build.
+    if arguments.config:
+        config = arguments.config.read_text()
+        pattern = re.compile(r"^sources\.VDD = \[.*?^\]\nsources\.VSS = \[.*?^\]", re.M | re.S)
+        if not pattern.search(config):
+            raise SystemExit(f"power_sources: no sources block in {arguments.config}")
+        arguments.config.write_text(pattern.sub(lambda _: "\n".join(blocks), config, count=1))
+        print(f"power_sources: rewrote the sources in {arguments.config}")
 
 
 if __name__ == "__main__":

@@ -13,8 +13,9 @@ LEFS = ["asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a", "asap7sc7p
 # TARGETS
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.015
-ASPECT = 2.0
-ASPECT_TOLERANCE = 0.005
+ASPECT = 2.0                      # die width over height, exactly
+ROW_UM = 0.27
+SITE_UM = 0.054
 MIN_CHANNEL_UM = 10.0
 CHAINS = {"clk": 14, "ctl_clk": 2}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -35,6 +36,20 @@ def read_lef_masters():
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             masters[macro] = (float(size.group(1)), float(size.group(2)), re.search(r"CLASS (\w+(?: \w+)?)", body).group(1))
     return masters
+
+
+def on_grid(value, pitch):
+    return abs(value / pitch - round(value / pitch)) < 1e-6
+
+
+def outline_faults(die):
+    width, height = die[2] - die[0], die[3] - die[1]
+    faults = []
+    if abs(width - ASPECT * height) > 1e-6:
+        faults.append(f"die {width:.3f} x {height:.3f} um is not exactly {ASPECT:g} times as wide as tall")
+    if not on_grid(height, ROW_UM) or not on_grid(width, SITE_UM):
+        faults.append(f"die {width:.3f} x {height:.3f} um is off the row and site grid")
+    return faults
 
 
 def def_sections(text):
@@ -112,10 +127,9 @@ def main():
     core_box = (core["x"], core["y"], core["x"] + core["width"], core["y"] + core["height"])
 
     # OUTLINE AND UTILIZATION
-    aspect = core["width"] / core["height"]
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
-        faults.append(f"core aspect {aspect:.3f}, not {ASPECT}")
     die = design["die"]
+    faults += outline_faults(die)
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
     if abs(die[2] - die[0] - plan["die"]["width"]) > 0.01 or abs(die[3] - die[1] - plan["die"]["height"]) > 0.01:
         faults.append("the DEF's die differs from the floorplan's")
     macros = [c for c in design["components"] if masters.get(c["master"], (0, 0, ""))[2] == "BLOCK"]

@@ -19,3 +19,23 @@ def test_bad_floorplan_fails():
                   "signals routed up to M9", "puts straps on ['M5']", "supply wire", "scan chains {'clk': 15}",
                   "inside the keep-out"):
         assert fault in result.stdout, fault
+
+
+def outline_faults(die):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_floorplan
+    return check_floorplan.outline_faults(die)
+
+
+def test_outline_before_the_2_to_1_die_fails():
+    faults = outline_faults((0, 0, 266.76, 135.54))
+    assert any("not exactly 2 times as wide as tall" in fault for fault in faults), faults
+
+
+def test_outline_off_the_row_grid_fails():
+    faults = outline_faults((0, 0, 268.92 + 0.1, 134.46 + 0.05))
+    assert any("off the row and site grid" in fault for fault in faults), faults
+
+
+def test_outline_of_the_2_to_1_die_passes():
+    assert outline_faults((0, 0, 268.92, 134.46)) == []
