@@ -321,14 +321,29 @@ Reads and responses
 ===================
 
 A context has at most one read outstanding, so the read's tag is the context number. A read is
-outstanding from its request transfer until the second transfer of its response. The engine
-pairs response transfers in arrival order, and the pairing carries across a core reset, since
-the fabric may still owe the second transfer of a pair. During the drain alone, each transfer
-without ``mem_rsp_err`` takes its place in a pair from its beat number (bit 64), so the pairing
-recovers where a pair was left unfinished. A pair whose first transfer carries the tag of a
-context with no read outstanding in the cycle that transfer is taken is dropped, and each of its
-transfers is counted in DROPPED. A read taken in the same cycle as such a first transfer does
-not save the pair.
+outstanding from its request transfer until the second transfer of its response. The fabric
+returns the two transfers of a response one after the other, beat 0 first.
+
+The engine pairs response transfers in arrival order, and returns to the pair boundary by itself
+when that order is broken. A transfer is trusted when ``mem_rsp_err`` is 0 and its CRC is
+correct, and only a trusted transfer is placed by its beat number (bit 64):
+
+- a transfer that follows the first transfer of a pair ends the pair, unless it is a trusted
+  beat 0. A trusted beat 0 begins a new pair, and the waiting first transfer is closed alone;
+- a trusted beat 1 that begins a pair is closed alone in the next cycle;
+- a transfer without trust never moves the boundary, so a corrupted beat number (a flipped
+  bit 64 fails the CRC) is paired by arrival order.
+
+A first transfer closed alone makes a node that fails its checks for its context (the node is
+re-read as in Node checks), or a dropped pair if no read was outstanding for its tag. The tag of
+the second transfer does not move the boundary: a transfer with another context's tag ends the
+pair, whose node then fails its checks, so a corrupted tag spoils one node and never another
+context's. Beats that arrive swapped give one failed node for the read, and the beat 0 that
+follows begins a pair of its own, which is dropped because its read is no longer outstanding.
+
+A pair whose first transfer carries the tag of a context with no read outstanding in the cycle
+that transfer is taken is dropped, and each of its transfers is counted in DROPPED. A read taken
+in the same cycle as such a first transfer does not save the pair.
 
 The fabric must let responses overtake requests: the engine takes a response whenever staging
 has room, whatever the request port does. The engine never starts a new lookup's read while a
@@ -512,12 +527,16 @@ queues and staging, and holds ``host_cmd_ready``, ``host_res_valid``, ``mem_req_
 ``mem_rsp_ready`` at 0 from the fourth ``clk`` edge that samples ``rst_n`` low, counting that first edge as 0
 (the synchronizer and the reset stage). The registers, the counters, the tower and its valid bits keep their
 contents. Every transfer taken at a port before it closes is counted. A response transfer that
-is still waiting in the response skid when the reset takes hold is discarded with it, and is
-counted in DROPPED only if the engine had already dropped it. When the reset ends, the engine drains for RESET_DRAIN cycles: it takes every response
-transfer, drops it and counts it in DROPPED, and takes no command. The drain ends only between
-pairs: if RESET_DRAIN runs out after the first transfer of a pair, the drain lasts until its
-second. Response pairing restarts at the first transfer after the drain. RESET_DRAIN must exceed
-the fabric's longest round trip.
+is still waiting in the response buffer when the reset takes hold is discarded with it, and is
+counted in DROPPED only if the engine had already dropped it. The core reset also clears the
+response pairing, so the first transfer after it begins a pair.
+
+When the reset ends, the engine drains for RESET_DRAIN cycles: it takes every response
+transfer, drops it and counts it in DROPPED, and takes no command. A pair whose first transfer
+was taken in the drain is dropped whole, so its second transfer is dropped and counted even when
+it arrives after the drain. A pair begun in the drain that is still open when the drain is over
+and no response transfer waits is closed. RESET_DRAIN must exceed the fabric's longest round
+trip.
 
 A control reset (``ctl_rst_n`` low) sets every register and counter to its reset value and
 clears every tower valid bit. The AXI4-Lite port accepts nothing while it lasts. A transfer

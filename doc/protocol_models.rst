@@ -188,8 +188,8 @@ Response intake and reads:
 - beat 1 of a pair is always accepted, because room was reserved when beat 0 was taken;
 - ``mem_rsp_ready`` is registered and is 1 only when the beat 0 register, assembly and the queue
   together hold fewer nodes than staging has entries. The RTL meets the same rule another way:
-  ``mem_rsp_ready`` is the response skid's own ready, and room for a node is reserved when its
-  beat 0 leaves the skid, so a transfer waits in the skid rather than overflowing staging.
+  ``mem_rsp_ready`` is the response buffer's own ready, and room for a node is reserved when its
+  beat 0 leaves the buffer, so a transfer waits in the buffer rather than overflowing staging.
 
 Staging and the step:
 

@@ -66,7 +66,7 @@ Units
        commands
    * - response intake
      - ``u_rsp``
-     - response skid, beat pairing, CRC-32C of each beat, the 256 awaited-read flags and the
+     - response buffer, beat pairing, CRC-32C of each beat, the 256 awaited-read flags and the
        dropping of unexpected pairs
    * - staging
      - ``u_staging``
@@ -85,8 +85,9 @@ Units
      - ``u_regs``
      - AXI4-Lite slave on ``ctl_clk``, configuration, counters, tower holding register
 
-Every valid/ready pair at the edge has a two-entry skid buffer, so each port path starts or ends
-at a register and no ready passes combinationally from one port to another. SRAMs, clock gates
+Every valid/ready pair at the edge has a two-entry buffer, a skid buffer or, on the response
+port, a two-entry buffer with pointers, so each port path starts or ends at a register and no
+ready passes combinationally from one port to another. SRAMs, clock gates
 and reset synchronizers sit behind wrappers of their own.
 
 Pipeline
@@ -133,7 +134,7 @@ Hop
    * - edge
      - work
    * - 0
-     - beat 1 transferred, beat 0 leaves the response skid with its CRC (at this edge or
+     - beat 1 transferred, beat 0 leaves the response buffer with its CRC (at this edge or
        earlier) and issues the state and key reads
    * - 1
      - beat 1 and its CRC registered, state and key registered
@@ -162,18 +163,27 @@ hold a node while the request port stalls, so a node that reaches the compare al
 Response port
 -------------
 
-``mem_rsp_ready`` is the response skid's own ready. Beat 0 leaves the skid only when staging or
-the step has room for its node, and that room is reserved as it leaves. Beat 1 then leaves the
-skid as soon as it arrives. When staging is full, beat 0 waits at the skid's output, the skid
+``mem_rsp_ready`` is the response buffer's own ready. Beat 0 leaves the buffer only when staging
+or the step has room for its node, and that room is reserved as it leaves. Beat 1 then leaves the
+buffer as soon as it arrives. When staging is full, beat 0 waits at the buffer's head, the buffer
 fills and ``mem_rsp_ready`` falls.
 
-The route of a node, straight or through staging, is chosen as beat 0 leaves the skid, before
+The route of a node, straight or through staging, is chosen as beat 0 leaves the buffer, before
 its awaited flag is looked up. A pair for a context that awaits no read is dropped, and it gives
 its token or staging entry back after beat 1. Whether a pair is dropped is judged as of the cycle
-in which beat 0 was taken at the port. The response intake keeps the tag of each skid entry and
+in which beat 0 was taken at the port. The response intake keeps the tag of each buffer entry and
 notes a read taken for that tag while the transfer waits, so a pair that arrived before its
-context's read is dropped even if the read is taken before the pair leaves the skid. A read
+context's read is dropped even if the read is taken before the pair leaves the buffer. A read
 taken in the same cycle as beat 0 counts as not yet outstanding.
+
+The pairing follows margam-te interface, Reads and responses. The CRC of the transfer at the
+head of the buffer decides whether a trusted beat 0 ends the waiting pair, so the CRC, its
+compare and the pairing decision sit in one cycle, ahead of the buffer's pointers and the pairing
+registers. The buffer keeps its data in two entries chosen by pointers, so this decision steers
+only a few flops and no data enables. The second beat's registers load whenever a transfer stands
+in second place, whether or not it ends the pair. A first transfer that is closed alone leaves
+through the same path as a pair one cycle later, as a node that fails its checks or as a dropped
+pair, so staging and the step see the usual sequence.
 
 Throughput
 ----------
@@ -357,11 +367,11 @@ After a core reset the engine drains for RESET_DRAIN cycles. It takes every resp
 drops it and counts it in DROPPED, and takes no command. After a control reset ENABLE is 0 and
 every window is disabled, so lookups in flight end with WINDOW at their next read.
 
-The response port's beat parity survives a core reset, because the fabric may still owe beat 1
-of a pair whose beat 0 was taken before the reset. Only both resets together clear it, as at
-power-up. During the drain a transfer without ``mem_rsp_err`` re-syncs the parity from its
-beat-number bit. A pair begun in the drain is dropped whole, and commands stay refused until its
-second beat has arrived, so the drain ends between pairs.
+A core reset clears the response pairing. The fabric may still owe beat 1 of a pair whose beat 0
+was taken before the reset. That beat arrives in the drain, where a trusted beat 1 is closed
+alone and any other transfer is paired and dropped. A pair begun in the drain is dropped whole.
+The drain ends when RESET_DRAIN runs out, and a drain pair still open then, with no transfer
+waiting, is closed, so no lost beat can hold the engine.
 
 Each reset must be held for at least 16 ``ctl_clk`` cycles (32 ``clk`` cycles) with both clocks
 running. The synchronizer and reset stages take 4 cycles, and every unit is cleared in one

@@ -173,6 +173,53 @@ class Memory:
         return response
 
 
+# RESPONSE PAIRING
+
+@dataclass
+class Transfer:
+    beat: int
+    tag: int
+    err: bool = False
+    drain: bool = False
+
+
+def trusted(transfer):
+    return not transfer.err and bits(transfer.beat, 0, 32) == beat_crc(transfer.beat)
+
+
+# Outcomes are ("pair", first, second) and ("closed", first); a pair or closed
+# transfer whose first transfer came in the drain is dropped by the caller.
+class ResponsePairing:
+    def __init__(self):
+        self.first = None
+
+    def take(self, transfer):
+        outcomes = []
+        beat_number = bits(transfer.beat, 64, 1)
+        if self.first is not None:
+            if not (trusted(transfer) and beat_number == 0):
+                outcomes.append(("pair", self.first, transfer))
+                self.first = None
+                return outcomes
+            outcomes.append(("closed", self.first))
+        self.first = transfer
+
+        # a trusted beat 1 never begins a pair
+        if trusted(transfer) and beat_number == 1:
+            outcomes.append(("closed", transfer))
+            self.first = None
+        return outcomes
+
+    def drain_over(self):
+        if self.first is not None and self.first.drain:
+            first, self.first = self.first, None
+            return [("closed", first)]
+        return []
+
+    def reset(self):
+        self.first = None
+
+
 # CONFIGURATION
 
 @dataclass

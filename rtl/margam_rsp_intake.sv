@@ -1,11 +1,9 @@
-// Response intake: response skid, beat pairing, CRC stage and the awaited-read flags.
+// Response intake: response buffer, beat pairing, CRC stage and the awaited-read flags.
 module margam_rsp_intake (
   input  logic         clk,
   input  logic         reset,
-  input  logic         power_up_reset,
   input  logic         scan_en,
   input  logic         draining,
-  output logic         drain_pair_open,
 
   // Memory response port
   input  logic         mem_rsp_valid,
@@ -34,29 +32,38 @@ module margam_rsp_intake (
 
   localparam int TRANSFER_WIDTH = 522;
 
+  logic                      port_take;
+  logic                      buffer_ready_q;
+  logic [1:0]                buffer_count_q;
+  logic [1:0]                buffer_count_next;
+  logic                      write_pointer_q;
+  logic                      read_pointer_q;
+  logic [TRANSFER_WIDTH-1:0] buffer_q [2];
   logic                      head_valid;
   logic [TRANSFER_WIDTH-1:0] head_transfer;
   logic                      head_drain;
   logic                      head_err;
   logic [7:0]                head_tag;
   logic [511:0]              head_data;
+  logic [31:0]               head_crc;
+  logic                      head_trusted;
+  logic                      head_ends_pair;
   logic                      head_ready;
   logic                      head_exit;
+  logic                      head_awaited;
+  logic                      first_exit;
+  logic                      second_exit;
   logic                      beat0_exit;
   logic                      beat1_exit;
-  logic                      head_awaited;
+  logic                      second_seen;
+  logic                      pair_close;
+  logic                      pair_closed;
+  logic                      second_beat_q;
+  logic                      lone_q;
+  logic                      pair_drained_q;
+  logic                      pair_dropped_q;
   logic [7:0]                shadow_tag_q [2];
   logic [1:0]                shadow_seen_q;
-  logic                      shadow_write_q;
-  logic                      shadow_read_q;
-  logic [31:0]               head_crc;
-
-  logic                      port_second_q;
-  logic                      port_pair_drained_q;
-  logic                      port_take;
-  logic                      drain_mark;
-  logic                      second_beat_q;
-  logic                      pair_dropped_q;
   logic [255:0]              awaiting_q;
   logic                      arrived_q;
   logic [7:0]                arrived_tag_q;
@@ -68,76 +75,100 @@ module margam_rsp_intake (
   logic                      err1_q;
   logic                      node_ready_q;
   logic                      node_dropped_q;
+  logic                      node_closed_q;
   logic [511:0]              beat0_q;
   logic [511:0]              beat1_q;
   logic                      beat0_clk;
   logic                      beat1_clk;
 
-  // PORT PAIRING
-  // The port's beat parity survives a core reset, because the fabric still
-  // owes the second beat of a pair whose first beat was taken before it.
-  // Only both resets together clear it, as at power-up. During the drain a
-  // transfer without an error also takes the parity from its beat number.
-  // A pair begun in the drain is dropped whole, so the drain ends on a pair
-  // boundary.
+  // RESPONSE BUFFER
+  // Two entries with pointers, so that the pairing decision steers only the
+  // pointers and not the enables of every data flop. Each transfer carries
+  // its drain mark. The port and the head close in the first cycle of reset,
+  // so that no transfer is taken while the logic behind the port is in reset.
+  assign mem_rsp_ready = buffer_ready_q & ~reset;
   assign port_take = mem_rsp_valid & mem_rsp_ready;
-  assign drain_pair_open = port_second_q & port_pair_drained_q;
-  assign drain_mark = draining | drain_pair_open;
+  assign buffer_count_next = buffer_count_q + {1'b0, port_take} - {1'b0, head_exit};
 
   always_ff @(posedge clk) begin
-    if (power_up_reset) begin
-      port_second_q <= 1'b0;
-    end else if (port_take) begin
-      if (draining & ~mem_rsp_err) begin
-        port_second_q <= ~mem_rsp_data[64];
-      end else begin
-        port_second_q <= ~port_second_q;
+    if (reset) begin
+      buffer_ready_q <= 1'b0;
+      buffer_count_q <= 2'd0;
+      write_pointer_q <= 1'b0;
+      read_pointer_q <= 1'b0;
+    end else begin
+      buffer_ready_q <= buffer_count_next != 2'd2;
+      buffer_count_q <= buffer_count_next;
+      if (port_take) begin
+        write_pointer_q <= ~write_pointer_q;
+      end
+      if (head_exit) begin
+        read_pointer_q <= ~read_pointer_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      port_pair_drained_q <= 1'b0;
-    end else if (port_take) begin
-      port_pair_drained_q <= drain_mark;
+    for (int k = 0; k < 2; k++) begin
+      if (port_take && write_pointer_q == 1'(k)) begin
+        buffer_q[k] <= {draining, mem_rsp_err, mem_rsp_tag, mem_rsp_data};
+      end
     end
   end
 
-  // RESPONSE SKID
-  // Each transfer carries its drain mark.
-  margam_skid #(
-    .WIDTH(TRANSFER_WIDTH)
-  ) u_response_skid (
-    .clk(clk),
-    .reset(reset),
-    .in_valid(mem_rsp_valid),
-    .in_ready(mem_rsp_ready),
-    .in_data({drain_mark, mem_rsp_err, mem_rsp_tag, mem_rsp_data}),
-    .out_valid(head_valid),
-    .out_ready(head_ready),
-    .out_data(head_transfer)
-  );
-
+  assign head_valid = (buffer_count_q != 2'd0) & ~reset;
+  assign head_transfer = buffer_q[read_pointer_q];
   assign head_drain = head_transfer[521];
   assign head_err = head_transfer[520];
   assign head_tag = head_transfer[519:512];
   assign head_data = head_transfer[511:0];
 
   // PAIRING
+  // Transfers pair in arrival order, but only a trusted transfer, one with no
+  // error and a passing CRC, is taken at its beat number. A trusted beat 0
+  // never ends a pair: the held first transfer is closed alone, in a cycle of
+  // its own, and the beat 0 begins the next pair. A trusted beat 1 that
+  // begins a pair is closed alone in the next cycle. A pair begun in the
+  // drain and still open once the drain is over and the buffer is empty is
+  // closed too.
+  margam_crc32c u_crc (
+    .data(head_data[511:32]),
+    .crc(head_crc)
+  );
+
+  assign head_trusted = ~head_err & (head_crc == head_data[31:0]);
+  assign head_ends_pair = ~(head_trusted & ~head_data[64]) & ~lone_q;
+
   // A first beat leaves only when staging or the step has room for its node;
   // every other transfer leaves at once.
-  assign head_ready = head_drain | second_beat_q | node_accept;
+  assign head_ready = second_beat_q ? head_ends_pair : head_drain | node_accept;
   assign head_exit = head_valid & head_ready;
-  assign beat0_exit = head_exit & ~head_drain & ~second_beat_q;
-  assign beat1_exit = head_exit & ~head_drain & second_beat_q;
-  assign head_awaited = awaiting_q[head_tag] & ~shadow_seen_q[shadow_read_q];
+  assign first_exit = head_valid & ~second_beat_q & (head_drain | node_accept);
+  assign second_exit = head_valid & second_beat_q & head_ends_pair;
+  assign beat0_exit = first_exit & ~head_drain;
+  assign beat1_exit = second_exit & ~pair_drained_q;
+  assign second_seen = head_valid & second_beat_q & ~pair_drained_q;
+  assign pair_close = second_beat_q & (lone_q
+                                       | head_valid & ~head_ends_pair
+                                       | pair_drained_q & ~draining & ~head_valid);
+  assign pair_closed = pair_close & ~pair_drained_q;
+  assign head_awaited = awaiting_q[head_tag] & ~shadow_seen_q[read_pointer_q];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       second_beat_q <= 1'b0;
-    end else if (head_exit) begin
-      second_beat_q <= ~head_drain & ~second_beat_q;
+    end else if (first_exit) begin
+      second_beat_q <= 1'b1;
+    end else if (second_exit | pair_close) begin
+      second_beat_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_exit) begin
+      lone_q <= head_trusted & head_data[64];
+      pair_drained_q <= head_drain;
+      tag0_q <= head_tag;
     end
   end
 
@@ -150,7 +181,7 @@ module margam_rsp_intake (
   assign node_start = beat0_exit;
   assign node_start_tag = head_tag;
 
-  assign dropped_event = head_drain & head_exit
+  assign dropped_event = head_exit & (head_drain | second_beat_q & pair_drained_q)
                        | beat0_exit & ~head_awaited
                        | beat1_exit & pair_dropped_q;
 
@@ -188,26 +219,12 @@ module margam_rsp_intake (
   end
 
   // A pair is judged by the flags of the cycle in which its first transfer
-  // was taken at the port. These tags follow the skid's entries and note a
-  // read taken for the same tag while the transfer waits in the skid, so
+  // was taken at the port. These tags follow the buffer's entries and note a
+  // read taken for the same tag while the transfer waits in the buffer, so
   // such a pair is still dropped.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      shadow_write_q <= 1'b0;
-      shadow_read_q <= 1'b0;
-    end else begin
-      if (port_take) begin
-        shadow_write_q <= ~shadow_write_q;
-      end
-      if (head_exit) begin
-        shadow_read_q <= ~shadow_read_q;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (port_take && shadow_write_q == 1'(k)) begin
+      if (port_take && write_pointer_q == 1'(k)) begin
         shadow_tag_q[k] <= mem_rsp_tag;
         shadow_seen_q[k] <= read_taken_valid & (read_taken_tag == mem_rsp_tag);
       end else if (read_taken_valid && read_taken_tag == shadow_tag_q[k]) begin
@@ -217,26 +234,24 @@ module margam_rsp_intake (
   end
 
   // CRC STAGE
-  margam_crc32c u_crc (
-    .data(head_data[511:32]),
-    .crc(head_crc)
-  );
-
+  // The second beat's registers load whenever a transfer stands in second
+  // place, so that the pairing decision, which waits for the CRC, steers
+  // none of their enables. A transfer that does not end the pair closes it
+  // as a failed node, and what it loaded is never used.
   always_ff @(posedge clk) begin
-    if (beat0_exit | beat1_exit) begin
+    if (beat0_exit | second_seen) begin
       crc_q <= head_crc;
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat0_exit) begin
-      tag0_q <= head_tag;
       err0_q <= head_err;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat1_exit) begin
+    if (second_seen) begin
       tag1_q <= head_tag;
       err1_q <= head_err;
       crc0_good_q <= crc_q == beat0_q[31:0];
@@ -257,7 +272,7 @@ module margam_rsp_intake (
 
   margam_clock_gate u_beat1_gate (
     .clk(clk),
-    .enable(beat1_exit & ~pair_dropped_q),
+    .enable(second_seen & ~pair_dropped_q),
     .test_enable(scan_en),
     .gated_clk(beat1_clk)
   );
@@ -266,14 +281,18 @@ module margam_rsp_intake (
     beat1_q <= head_data;
   end
 
-  // A dropped pair tells staging in the cycle where a kept one would be ready
+  // A dropped pair tells staging in the cycle where a kept one would be
+  // ready. A pair closed alone reaches staging as a node that fails its
+  // checks.
   always_ff @(posedge clk) begin
     if (reset) begin
       node_ready_q <= 1'b0;
       node_dropped_q <= 1'b0;
+      node_closed_q <= 1'b0;
     end else begin
-      node_ready_q <= beat1_exit & ~pair_dropped_q;
-      node_dropped_q <= beat1_exit & pair_dropped_q;
+      node_ready_q <= (beat1_exit | pair_closed) & ~pair_dropped_q;
+      node_dropped_q <= (beat1_exit | pair_closed) & pair_dropped_q;
+      node_closed_q <= pair_closed;
     end
   end
 
@@ -286,7 +305,8 @@ module margam_rsp_intake (
                      & (beat0_q[63:32] == beat1_q[63:32])
                      & ~err0_q
                      & ~err1_q
-                     & (tag0_q == tag1_q);
+                     & (tag0_q == tag1_q)
+                     & ~node_closed_q;
 
   assign node_ready = node_ready_q;
   assign node_dropped = node_dropped_q;

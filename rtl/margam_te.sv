@@ -75,8 +75,6 @@ module margam_te #(
   logic request_reset_q;
   logic result_reset_q;
   logic status_reset_q;
-  logic ctl_reset_seen_q;
-  logic power_up_reset_q;
   logic ctl_reset_stage_q;
   logic regs_reset_q;
 
@@ -107,13 +105,6 @@ module margam_te #(
     status_reset_q <= core_reset_stage_q;
   end
 
-  // Both resets at once stand for power-up; only then is the response
-  // port's beat parity cleared.
-  always_ff @(posedge clk) begin
-    ctl_reset_seen_q <= ctl_reset_stage_q;
-    power_up_reset_q <= core_reset_stage_q & ctl_reset_seen_q;
-  end
-
   always_ff @(posedge ctl_clk) begin
     ctl_reset_stage_q <= ~ctl_reset_n_sync;
     regs_reset_q <= ctl_reset_stage_q;
@@ -136,12 +127,8 @@ module margam_te #(
   logic [767:0]              tower_read_data;
 
   // DRAIN AFTER A CORE RESET
-  // A pair begun in the drain is finished in it, so commands stay refused
-  // until its second beat is in.
   logic [15:0] drain_remaining_q;
   logic        draining;
-  logic        drain_pair_open;
-  logic        drain_any;
 
   always_ff @(posedge clk) begin
     if (status_reset_q) begin
@@ -152,7 +139,6 @@ module margam_te #(
   end
 
   assign draining = ~status_reset_q & (drain_remaining_q != 16'd0);
-  assign drain_any = draining | drain_pair_open;
 
   // HOST INTAKE
   logic         command_valid;
@@ -167,7 +153,7 @@ module margam_te #(
     .clk(clk),
     .reset(host_reset_q),
     .cfg_enable(cfg_enable),
-    .draining(drain_any),
+    .draining(draining),
     .host_cmd_valid(host_cmd_valid),
     .host_cmd_ready(host_cmd_ready),
     .host_cmd_key(host_cmd_key),
@@ -249,10 +235,8 @@ module margam_te #(
   margam_rsp_intake u_rsp (
     .clk(clk),
     .reset(rsp_reset_q),
-    .power_up_reset(power_up_reset_q),
     .scan_en(scan_en),
     .draining(draining),
-    .drain_pair_open(drain_pair_open),
     .mem_rsp_valid(mem_rsp_valid),
     .mem_rsp_ready(mem_rsp_ready),
     .mem_rsp_data(mem_rsp_data),
@@ -459,7 +443,7 @@ module margam_te #(
 
   always_ff @(posedge clk) begin
     core_in_reset_q <= status_reset_q;
-    core_draining_q <= drain_any;
+    core_draining_q <= draining;
   end
 
   // No reset here: a transfer taken in the cycle in which a core reset takes

@@ -462,3 +462,95 @@ def test_node_reused_during_a_walk_diverts_it():
             memory.nodes[address(c)] = model.Node(40, 0x40, 1, [0] * 12, version=7)
     engine.memory.writer = reuse
     assert engine.lookup(0, 30) == model.Result(model.NOT_FOUND, 0, 2)
+
+
+# RESPONSE PAIRING
+
+def transfers_of(node_address, tag, node=None):
+    node = node or model.Node(key=5, value=0x1000, level_count=1, version=7, pointers=[0] * 12)
+    beat0, beat1 = model.encode_node(node, node_address)
+    return model.Transfer(beat0, tag), model.Transfer(beat1, tag)
+
+
+def outcome_tags(outcomes):
+    return [(kind, *(item.tag for item in rest)) for kind, *rest in outcomes]
+
+
+def pair_all(pairing, transfers):
+    outcomes = []
+    for transfer in transfers:
+        outcomes += pairing.take(transfer)
+    return outcomes
+
+
+def test_pairs_in_arrival_order():
+    a0, a1 = transfers_of(address(1), 3)
+    b0, b1 = transfers_of(address(2), 4)
+    assert outcome_tags(pair_all(model.ResponsePairing(), [a0, a1, b0, b1])) == [("pair", 3, 3), ("pair", 4, 4)]
+
+
+def test_flipped_beat_number_is_paired_by_arrival():
+    a0, a1 = transfers_of(address(1), 3)
+    b0, b1 = transfers_of(address(2), 4)
+    a1.beat ^= 1 << 64
+    assert not model.trusted(a1)
+    assert outcome_tags(pair_all(model.ResponsePairing(), [a0, a1, b0, b1])) == [("pair", 3, 3), ("pair", 4, 4)]
+
+
+def test_drain_ending_on_a_flipped_beat_number_keeps_the_boundary():
+    pairing = model.ResponsePairing()
+    stale = []
+    for tag in (10, 11, 12):
+        first, second = transfers_of(address(tag), tag)
+        first.drain = second.drain = True
+        stale += [first, second]
+    stale[-1].beat ^= 1 << 64
+    stale[2].beat ^= 1 << 64
+    assert outcome_tags(pair_all(pairing, stale)) == [("pair", 10, 10), ("pair", 11, 11), ("pair", 12, 12)]
+    assert pairing.drain_over() == []
+    new0, new1 = transfers_of(address(20), 20)
+    assert outcome_tags(pair_all(pairing, [new0, new1])) == [("pair", 20, 20)]
+
+
+def test_trusted_beat_1_first_is_closed_alone():
+    owed = transfers_of(address(1), 3)[1]
+    b0, b1 = transfers_of(address(2), 4)
+    assert outcome_tags(pair_all(model.ResponsePairing(), [owed, b0, b1])) == [("closed", 3), ("pair", 4, 4)]
+
+
+def test_trusted_beat_0_second_begins_a_pair():
+    a0 = transfers_of(address(1), 3)[0]
+    a0.err = True
+    b0, b1 = transfers_of(address(2), 4)
+    assert outcome_tags(pair_all(model.ResponsePairing(), [a0, b0, b1])) == [("closed", 3), ("pair", 4, 4)]
+
+
+def test_swapped_beats_close_beat_1_and_hold_beat_0():
+    a0, a1 = transfers_of(address(1), 3)
+    b0, b1 = transfers_of(address(2), 4)
+    pairing = model.ResponsePairing()
+    assert outcome_tags(pair_all(pairing, [a1, a0])) == [("closed", 3)]
+    assert outcome_tags(pair_all(pairing, [b0, b1])) == [("closed", 3), ("pair", 4, 4)]
+
+
+def test_wrong_tag_on_beat_1_ends_the_pair():
+    a0, a1 = transfers_of(address(1), 3)
+    a1.tag = 9
+    assert outcome_tags(pair_all(model.ResponsePairing(), [a0, a1])) == [("pair", 3, 9)]
+
+
+def test_error_transfers_follow_arrival_order():
+    a0, a1 = transfers_of(address(1), 3)
+    a0.err = a1.err = True
+    a1.beat ^= 1 << 64
+    assert outcome_tags(pair_all(model.ResponsePairing(), [a0, a1])) == [("pair", 3, 3)]
+
+
+def test_open_drain_pair_is_closed_when_the_drain_is_over():
+    owed = transfers_of(address(1), 3)[1]
+    owed.err = owed.drain = True
+    pairing = model.ResponsePairing()
+    assert pairing.take(owed) == []
+    assert outcome_tags(pairing.drain_over()) == [("closed", 3)]
+    b0, b1 = transfers_of(address(2), 4)
+    assert outcome_tags(pair_all(pairing, [b0, b1])) == [("pair", 4, 4)]
