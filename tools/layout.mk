@@ -134,4 +134,5 @@ $(LAYOUT)/final.def: $(LAYOUT)/final.inputs
 	$(ORFS_LATE) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $(LAYOUT)/final.odb
 	cp $(ORFS_RESULTS)/6_final.gds $(LAYOUT)/final.gds
+	cp $(ORFS_RESULTS)/6_final.v $(LAYOUT)/final.v
 	cp $(ORFS_RESULTS)/6_final.def $@
