@@ -80,9 +80,13 @@ check: $(LAYOUT)/placed.checked
 	python3 -m pytest -q tests
 
 # SIGN-OFF
-# The command first, then the project's own checks; both run whatever the other gives.
+# The command first, then the project's own checks on the final netlist; both
+# run whatever the other gives.
 signoff: final
-	status=0; signoff run $(CONFIG) || status=1; $(MAKE) own-checks || status=1; exit $$status
+	status=0; signoff run $(CONFIG) || status=1; \
+	$(MAKE) own-checks SCAN_NETLIST=$(LAYOUT)/final.v X_NETLISTS="$(LAYOUT)/final.v $(NETLIST)" \
+	  VT_DESIGN=$(LAYOUT)/final.def || status=1; \
+	exit $$status
 
 # CI
 # Every step runs even after one fails, and the last line counts them.
@@ -90,7 +94,7 @@ CI_STEPS := ci-function ci-flow ci-equivalence
 
 # The configuration names the derived views, so they must exist first.
 ci-function: $(VIEWS)/manifest.json
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 ci-flow: check
 	signoff run $(CONFIG) --early $(LAYOUT)/placed.def --out $(BUILD)/signoff/early
