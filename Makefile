@@ -14,7 +14,8 @@ LAYOUT := $(BUILD)/layout
 THREADS := 8
 CONFIG := signoff/margam_te.toml
 
-.PHONY: all views synth floorplan place cts route final model bench check signoff clean ci ci-function ci-flow ci-equivalence FORCE
+.PHONY: all views synth floorplan place cts route final handoff handoff-check model bench check signoff clean ci \
+  ci-function ci-flow ci-equivalence FORCE
 all: place
 
 # Rewrites a list of its prerequisites' digests only when one of them changes,
@@ -72,6 +73,113 @@ $(LAYOUT)/clock_layers.txt: $(LAYOUT)/final.def scripts/clock_layers.py
 model:
 	$(MAKE) -C model/murphi
 
+# HAND-OFF
+# Built from the layout that 'make final' left. The layout and the views
+# enter by content and not as targets, so that a hand-off never starts the
+# layout flow or rebuilds the views.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := SS_aged SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_SOURCES = $(LAYOUT)/final.def $(LAYOUT)/final.gds $(LAYOUT)/chains.txt $(LAYOUT)/clock_layers.txt \
+  $(VIEWS)/manifest.json
+HANDOFF_ENV = LEFS='$(TECH_LEFS)' DEF=$(LAYOUT)/final.def
+corner_libs = $(sort $(wildcard $(VIEWS)/$(1)/asap7sc7p5t_*.lib)) $(wildcard $(VIEWS)/$(1)/fake*.lib)
+
+# Setup is reported at the aged corner and hold at the fresh ones.
+CHECK_SS_aged := setup
+CHECK_SS := hold
+CHECK_TT := none
+CHECK_FF := hold
+
+$(HANDOFF_WORK)/layout.stamp: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(HANDOFF_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF)/margam_te.gds: $(HANDOFF_WORK)/layout.stamp
+	@mkdir -p $(dir $@)
+	cp $(LAYOUT)/final.gds $@
+
+$(HANDOFF)/reports/clock_layers.txt: $(HANDOFF_WORK)/layout.stamp
+	@mkdir -p $(dir $@)
+	cp $(LAYOUT)/clock_layers.txt $@
+
+$(HANDOFF)/views/manifest.json: $(HANDOFF_WORK)/layout.stamp flow/views.py
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	cp flow/views.py $(dir $@)
+	cp -r $(addprefix $(VIEWS)/,$(HANDOFF_CORNERS)) $(dir $@)
+	cp $(VIEWS)/manifest.json $@
+
+# Abstract, netlist and one extraction, which serves every corner
+$(HANDOFF_WORK)/abstract.lef $(HANDOFF)/margam_te.v $(HANDOFF_WORK)/margam_te.spef &: \
+    $(HANDOFF_WORK)/layout.stamp flow/handoff_export.tcl
+	@mkdir -p $(HANDOFF)
+	$(HANDOFF_ENV) ABSTRACT=$(HANDOFF_WORK)/abstract.lef NETLIST=$(HANDOFF)/margam_te.v \
+	  SPEF=$(HANDOFF_WORK)/margam_te.spef RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  openroad -exit -no_splash -threads $(THREADS) flow/handoff_export.tcl > $(HANDOFF_WORK)/export.log 2>&1
+
+$(HANDOFF)/margam_te.lef: $(HANDOFF_WORK)/abstract.lef scripts/handoff_lef.py
+	python3 scripts/handoff_lef.py --raw $< --out $@ | tee $(HANDOFF_WORK)/lef.log
+
+$(HANDOFF)/spef/margam_te_%.spef: $(HANDOFF_WORK)/margam_te.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/margam_te_scan.txt: $(HANDOFF)/margam_te.v $(HANDOFF_WORK)/layout.stamp scripts/scan_description.py
+	python3 scripts/scan_description.py --netlist $< --chains $(LAYOUT)/chains.txt --lef $(TECH_LEFS) --out $@ \
+	  | tee $(HANDOFF_WORK)/scan.log
+
+# One corner and one mode a session: constraints, mean clock arrival, reports
+define handoff_timing
+$(HANDOFF_WORK)/$(1)_$(2)/arrivals.txt: $(HANDOFF)/spef/margam_te_$(1).spef flow/handoff_timing.tcl $(SDC_FILES)
+	@mkdir -p $$(dir $$@)
+	$(HANDOFF_ENV) LIBS='$(call corner_libs,$(1))' SPEF=$(HANDOFF)/spef/margam_te_$(1).spef \
+	  SDC=constraints/$(2).sdc CORNER=$(1) MODE=$(2) WORK=$$(dir $$@) CHECK=$(CHECK_$(1)) \
+	  REPORT=$$(dir $$@)timing.rpt \
+	  openroad -exit -no_splash -threads $(THREADS) flow/handoff_timing.tcl > $$(dir $$@)session.log 2>&1
+
+$(HANDOFF)/reports/$(CHECK_$(1))_$(1)_$(2).rpt: $(HANDOFF_WORK)/$(1)_$(2)/arrivals.txt
+	@mkdir -p $$(dir $$@)
+	cp $$(dir $$<)timing.rpt $$@
+
+$(HANDOFF)/sdc/margam_te_$(2)_$(1).sdc $(if $(filter func,$(2)),$(HANDOFF)/sdc/margam_te_model_$(1).sdc) &: \
+    $(HANDOFF_WORK)/$(1)_$(2)/arrivals.txt scripts/handoff_sdc.py
+	@mkdir -p $(HANDOFF)/sdc
+	python3 scripts/handoff_sdc.py --written $$(dir $$<)written.sdc --arrivals $$< --mode $(2) --corner $(1) \
+	  --out $(HANDOFF)/sdc/margam_te_$(2)_$(1).sdc \
+	  $(if $(filter func,$(2)),--slews $$(dir $$<)slews.txt --model-out $(HANDOFF)/sdc/margam_te_model_$(1).sdc)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing,$(corner),$(mode)))))
+
+# Timing models, from constraints whose driving cells are replaced by slews
+$(HANDOFF)/liberty/margam_te_%.lib: $(HANDOFF)/sdc/margam_te_model_%.sdc $(HANDOFF)/spef/margam_te_%.spef \
+    flow/handoff_model.tcl
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)/model_$*
+	$(HANDOFF_ENV) LIBS='$(call corner_libs,$*)' SPEF=$(HANDOFF)/spef/margam_te_$*.spef SDC=$< CORNER=$* \
+	  MODEL=$@ openroad -exit -no_splash -threads $(THREADS) flow/handoff_model.tcl \
+	  > $(HANDOFF_WORK)/model_$*/session.log 2>&1
+
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,margam_te.gds margam_te.lef margam_te.v margam_te_scan.txt \
+    views/manifest.json reports/clock_layers.txt) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/margam_te_$(corner).spef \
+    $(HANDOFF)/liberty/margam_te_$(corner).lib \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/margam_te_$(mode)_$(corner).sdc \
+      $(if $(filter-out none,$(CHECK_$(corner))),$(HANDOFF)/reports/$(CHECK_$(corner))_$(corner)_$(mode).rpt)))
+
+# The manifest is written again on every call, since the commit can change
+# without any file changing.
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $@
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# Reads every view back; fails on a mismatch or on anything it cannot read.
+handoff-check: handoff
+	python3 scripts/check_handoff.py --handoff $(HANDOFF) --def $(LAYOUT)/final.def --work $(HANDOFF_WORK)/check \
+	  --jobs 4
+
 # CHECKS
 check: $(LAYOUT)/placed.checked
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --netlist $(NETLIST) \
@@ -81,9 +189,9 @@ check: $(LAYOUT)/placed.checked
 
 # SIGN-OFF
 # The command first, then the project's own checks on the final netlist; both
-# run whatever the other gives.
+# run whatever the other gives. SIGNOFF_FLAGS passes --record or --release.
 signoff: final
-	status=0; signoff run $(CONFIG) || status=1; \
+	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks SCAN_NETLIST=$(LAYOUT)/final.v X_NETLISTS="$(LAYOUT)/final.v $(NETLIST)" \
 	  VT_DESIGN=$(LAYOUT)/final.def || status=1; \
 	exit $$status
@@ -113,6 +221,6 @@ ci:
 
 # The run list in the layout folder is kept.
 clean:
-	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/signoff
+	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_work
 	$(MAKE) -C model/murphi clean
 	[ ! -d $(LAYOUT) ] || find $(LAYOUT) -mindepth 1 -maxdepth 1 ! -name RUNS.txt -exec rm -rf {} +
