@@ -176,6 +176,7 @@ module margam_te_tb;
   bit          fab_junk_idle = 1'b0;
   bit          fab_beat1_hold = 1'b0;  // beat 1 waits while this is set
   int          fab_dup_pct = 0;        // a copy of a response follows it at once
+  int          fab_spoil_next = 0;     // spoil kind for the next response to a live read
   bit          err_lines [bit [40:0]];      // every read of these carries mem_rsp_err
   int          inject_once [bit [40:0]];    // spoil the next read of a line
 
@@ -231,7 +232,11 @@ module margam_te_tb;
   beat_t       pair_b0 = '0;
   bit          pair_e0 = 1'b0;
   bit [7:0]    pair_t0 = '0;
-  bit          pair_drop = 1'b0;   // the first transfer found no read outstanding
+  bit          pair_drop = 1'b0;   // begun in the drain, or no read outstanding for its tag
+  bit          pair_drain = 1'b0;  // begun in the drain
+  longint      drain_last_take = -1;
+  longint      lone_failed = 0;    // first transfers closed alone as failed nodes
+  longint      lone_dropped = 0;   // first transfers closed alone in dropped pairs
 
   // core reset as seen by the bench
   bit          core_quiet = 1'b0;        // from the reset until the drain is over
@@ -273,7 +278,7 @@ module margam_te_tb;
   longint      cov_axi_wait = 0;
   longint      cov_axi_gap = 0;
   longint      cov_blocked = 0;
-  longint      cov_fail_kind [8];
+  longint      cov_fail_kind [13];
   longint      status_count [8];
   longint      cov_alternative = 0;   // results that matched a possible outcome
 
@@ -322,7 +327,12 @@ module margam_te_tb;
 
   // RESPONSE SPOILING
   // 1, 2 CRC of beat 0 or 1; 3 version; 4 swapped beats; 5, 6 mem_rsp_err
-  // on beat 0 or 1; 7 tag of the second transfer
+  // on beat 0 or 1; 7 tag of the second transfer; 8 beat 1 replaced by a
+  // copy of beat 0; 9 beat 0 lost; 10, 11 beat number of beat 0 set or of
+  // beat 1 cleared, CRC left as it was; 12 beat 1 lost
+  localparam int SPOIL_KINDS = 12;
+  int          random_spoils [$] = '{1, 2, 3, 4, 5, 6, 7, 8, 10, 11};
+
   function automatic void spoil(Response r, int kind);
     beat_t swap;
     int    bit_index = rnd(512);
@@ -341,6 +351,18 @@ module margam_te_tb;
       5: r.e0 = 1'b1;
       6: r.e1 = 1'b1;
       7: r.tag1 = r.tag ^ (1 + rnd(255));
+      8: begin
+        r.b1 = r.b0;
+        r.e1 = r.e0;
+      end
+      9: begin
+        r.b0 = r.b1;
+        r.e0 = r.e1;
+        r.lone = 1'b1;
+      end
+      10: r.b0[64] = 1'b1;
+      11: r.b1[64] = 1'b0;
+      12: r.lone = 1'b1;
       default: ;
     endcase
     cov_fail_kind[kind]++;
@@ -370,7 +392,10 @@ module margam_te_tb;
       spoil(r, inject_once[line]);
       inject_once.delete(line);
     end else if (fab_inject_pct > 0 && chance(fab_inject_pct)) begin
-      spoil(r, 1 + rnd(7));
+      // Lost transfers are left out. Behind a beat 0 left without its read,
+      // a lone beat 1 ends that dropped pair and its own read is never
+      // answered, as the pairing rule has it.
+      spoil(r, random_spoils[rnd(random_spoils.size())]);
     end
     fab_queue.push_back(r);
     fab_used++;
@@ -403,6 +428,10 @@ module margam_te_tb;
     r = fab_queue[pick];
     fab_queue.delete(pick);
     if (r.old && !core_quiet) fail("bench set-up: a read from before the core reset is answered after the drain");
+    if (fab_spoil_next != 0 && !r.old && !r.stray) begin
+      spoil(r, fab_spoil_next);
+      fab_spoil_next = 0;
+    end
     return r;
   endfunction
 
@@ -416,7 +445,7 @@ module margam_te_tb;
     bit start_beat1;
     start_beat1 = 1'b0;
     if (mem_rsp_valid && mem_rsp_ready) begin
-      if (fab_beat == 0) begin
+      if (fab_beat == 0 && !fab_cur.lone) begin
         fab_beat = 1;
         start_beat1 = 1'b1;
       end else begin
@@ -428,6 +457,9 @@ module margam_te_tb;
           fab_dup.tag1 = fab_cur.tag1;
           fab_dup.b0 = fab_cur.b0;
           fab_dup.b1 = fab_cur.b1;
+          fab_dup.e0 = fab_cur.e0;
+          fab_dup.e1 = fab_cur.e1;
+          fab_dup.lone = fab_cur.lone;
           fab_dup.stray = 1'b1;
           fab_dup_count++;
         end
@@ -601,6 +633,63 @@ module margam_te_tb;
     lat_start[t] = 1'b0;
   endfunction
 
+  // a first transfer closed alone: a failed node for its context, or a
+  // dropped pair that ends without a second transfer
+  function automatic void close_alone();
+    int t = int'(pair_t0);
+    pair_half = 1'b0;
+    if (pair_drop) begin
+      lone_dropped++;
+      return;
+    end
+    lone_failed++;
+    outstanding[t] = 1'b0;
+    foreach (cand[t][i]) cand[t][i].node_failed();
+    count_event(C_FAILS);
+    window_alternatives(t);
+    lat_mark[t] = cyc;
+    lat_start[t] = 1'b0;
+  endfunction
+
+  function automatic void pair_begin(beat_t data, bit err, bit [7:0] tag);
+    pair_half  = 1'b1;
+    pair_b0    = data;
+    pair_e0    = err;
+    pair_t0    = tag;
+    pair_drain = core_quiet;
+    pair_drop  = core_quiet || !outstanding[tag];
+    if (pair_drop) count_event(C_DROPPED);
+    if (trusted(data, err) && data[64]) close_alone();
+  endfunction
+
+  // PAIRING
+  // Transfers pair in arrival order. A trusted beat 0 never ends a pair and
+  // a trusted beat 1 never begins one; any other transfer keeps the order.
+  function automatic void on_transfer(beat_t data, bit err, bit [7:0] tag);
+    if (core_quiet) drain_last_take = cyc;
+    if (!pair_half) begin
+      pair_begin(data, err, tag);
+    end else if (trusted(data, err) && !data[64]) begin
+      close_alone();
+      pair_begin(data, err, tag);
+    end else begin
+      pair_half = 1'b0;
+      if (pair_drop) count_event(C_DROPPED);
+      else on_pair(pair_b0, pair_e0, pair_t0, data, err, tag);
+    end
+  endfunction
+
+  // The bench sees the end of the drain only when host_cmd_ready rises, a
+  // few cycles late, so a transfer taken near the end cannot be placed and
+  // fails the run's set-up. A drain pair still open is closed.
+  function automatic void drain_over();
+    core_quiet = 1'b0;
+    if (drain_last_take >= core_rise + drain_cycles - 8)
+      fail($sformatf("bench set-up: a response transfer %0d cycles after the core reset, at the end of a drain of %0d",
+                     drain_last_take - core_rise, drain_cycles));
+    if (pair_half && pair_drain) pair_half = 1'b0;
+  endfunction
+
   function automatic void on_result(int t, int status, addr_t value, int hops);
     Walk   match;
     string expected;
@@ -762,13 +851,11 @@ module margam_te_tb;
         if (cyc < core_rise + drain_cycles)
           fail($sformatf("command port open %0d cycles after the core reset, before the drain of %0d",
                          cyc - core_rise, drain_cycles));
-        core_quiet = 1'b0;
-        pair_half = 1'b0;
+        drain_over();
         drain_offer = host_cmd_valid === 1'b1;
       end else if (cyc > core_rise + drain_cycles + 64) begin
         if (enable_set) fail("command port still closed 64 cycles after the drain");
-        core_quiet = 1'b0;
-        pair_half = 1'b0;
+        drain_over();
       end
     end
 
@@ -797,22 +884,7 @@ module margam_te_tb;
 
     // response transfer, before a read of the same cycle: a read is not
     // outstanding for a transfer that arrives with it
-    if (mem_rsp_valid && mem_rsp_ready === 1'b1) begin
-      if (core_quiet) begin
-        count_event(C_DROPPED);
-      end else if (!pair_half) begin
-        pair_half = 1'b1;
-        pair_b0 = mem_rsp_data;
-        pair_e0 = mem_rsp_err;
-        pair_t0 = mem_rsp_tag;
-        pair_drop = !outstanding[mem_rsp_tag];
-        if (pair_drop) count_event(C_DROPPED);
-      end else begin
-        pair_half = 1'b0;
-        if (pair_drop) count_event(C_DROPPED);
-        else on_pair(pair_b0, pair_e0, pair_t0, mem_rsp_data, mem_rsp_err, mem_rsp_tag);
-      end
-    end
+    if (mem_rsp_valid && mem_rsp_ready === 1'b1) on_transfer(mem_rsp_data, mem_rsp_err, mem_rsp_tag);
 
     // read request
     if (mem_req_valid === 1'b1 && mem_req_ready) begin
@@ -990,7 +1062,11 @@ module margam_te_tb;
       if (host_res_valid && host_res_ready) $display("%0d res tag %0d %s value %h hops %0d", cyc, host_res_tag,
                                                     status_name(int'(host_res_status)), host_res_value, host_res_hops);
       if (mem_req_valid && mem_req_ready) $display("%0d req tag %0d addr %h", cyc, mem_req_tag, mem_req_addr);
-      if (mem_rsp_valid && mem_rsp_ready) $display("%0d rsp tag %0d err %0d beat %0d", cyc, mem_rsp_tag, mem_rsp_err, mem_rsp_data[64]);
+      if (mem_rsp_valid && mem_rsp_ready) begin
+        string trust;
+        trust = trusted(mem_rsp_data, mem_rsp_err) ? "" : " untrusted";
+        $display("%0d rsp tag %0d err %0d beat %0d%s", cyc, mem_rsp_tag, mem_rsp_err, mem_rsp_data[64], trust);
+      end
     end
   end
 
@@ -1482,6 +1558,9 @@ module margam_te_tb;
     $display("spoiled responses: CRC %0d and %0d, version %0d, swapped %0d, mem_rsp_err %0d and %0d, tag %0d",
              cov_fail_kind[1], cov_fail_kind[2], cov_fail_kind[3], cov_fail_kind[4], cov_fail_kind[5],
              cov_fail_kind[6], cov_fail_kind[7]);
+    $display("misplaced beats: beat 0 twice %0d, beat 0 lost %0d, beat number %0d and %0d, beat 1 lost %0d",
+             cov_fail_kind[8], cov_fail_kind[9], cov_fail_kind[10], cov_fail_kind[11], cov_fail_kind[12]);
+    $display("first transfers closed alone: %0d as failed nodes, %0d in dropped pairs", lone_failed, lone_dropped);
     $display("cycles %0d", cyc);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -125,6 +125,12 @@ package margam_te_tb_pkg;
     return ~c;
   endfunction
 
+  // no mem_rsp_err and a correct CRC: only such a transfer is placed by
+  // its beat number
+  function automatic bit trusted(beat_t b, bit err);
+    return !err && beat_crc(b) == b[31:0];
+  endfunction
+
   function automatic bit [31:0] string_crc(string s);
     bit [31:0] c = 32'hFFFF_FFFF;
     for (int i = 0; i < s.len(); i++) c = crc32c_byte(c, s[i]);
@@ -343,17 +349,23 @@ package margam_te_tb_pkg;
       return 1'b1;
     endfunction
 
+    // a failed node, also one closed alone: re-read or end CHECK
+    function void node_failed();
+      int limit;
+      outstanding = 1'b0;
+      fails++;
+      retries++;
+      limit = cfg.retry_limit == 0 ? 1 : cfg.retry_limit;
+      if (retries >= limit) finish(ST_CHECK);
+      else read(x, kind == RD_FIRST ? RD_FIRST : RD_PRED);
+    endfunction
+
     // returns 1 when the node passed its checks
     function bit node(beat_t b0, beat_t b1, bit e0, bit e1, bit [7:0] t0, bit [7:0] t1);
       key_t node_key;
-      int   limit;
       outstanding = 1'b0;
       if (!node_passes(b0, b1, e0, e1, t0, t1)) begin
-        fails++;
-        retries++;
-        limit = cfg.retry_limit == 0 ? 1 : cfg.retry_limit;
-        if (retries >= limit) finish(ST_CHECK);
-        else read(x, kind == RD_FIRST ? RD_FIRST : RD_PRED);
+        node_failed();
         return 1'b0;
       end
       if (kind == RD_PRED) begin
@@ -400,10 +412,11 @@ package margam_te_tb_pkg;
     longint ready;
     bit     stray;
     bit     old;       // read taken before the last core reset
+    bit     lone;      // beat 0 alone, the other transfer lost
 
     function new();
       tag = 0; tag1 = 0; addr = '0; b0 = '0; b1 = '0; e0 = 0; e1 = 0;
-      ready = 0; stray = 0; old = 0;
+      ready = 0; stray = 0; old = 0; lone = 0;
     endfunction
   endclass
 

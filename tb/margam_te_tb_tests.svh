@@ -283,6 +283,30 @@
     check_counters("lists");
   endtask
 
+  // CHECK_FAILS and DROPPED added by one case, against counts made by hand
+  bit [31:0] mark_fails = '0;
+  bit [31:0] mark_dropped = '0;
+  longint    mark_ev [5];
+
+  task automatic count_mark();
+    reg_read(R_CHECK_FAILS, mark_fails);
+    reg_read(R_DROPPED, mark_dropped);
+    snap_counts(mark_ev);
+  endtask
+
+  task automatic count_expect(string what, int fails, int dropped);
+    bit [31:0] f;
+    bit [31:0] d;
+    reg_read(R_CHECK_FAILS, f);
+    reg_read(R_DROPPED, d);
+    if (f - mark_fails != 32'(fails) || d - mark_dropped != 32'(dropped))
+      fail($sformatf("%s: CHECK_FAILS rose by %0d and DROPPED by %0d, expected %0d and %0d", what,
+                     f - mark_fails, d - mark_dropped, fails, dropped));
+    if (ev[C_FAILS] - mark_ev[C_FAILS] != fails || ev[C_DROPPED] - mark_ev[C_DROPPED] != dropped)
+      fail($sformatf("%s: the bench's pairing counted %0d failed nodes and %0d dropped transfers, expected %0d and %0d",
+                     what, ev[C_FAILS] - mark_ev[C_FAILS], ev[C_DROPPED] - mark_ev[C_DROPPED], fails, dropped));
+  endtask
+
   // directed spoiling of one read of a walk; a step read costs two extra
   // reads (predecessor, then the step again), any other read one
   int spoiled = 0;
@@ -308,6 +332,7 @@
     spoiled++;
     extra = read_kind == RD_STEP ? 2 : 1;
     inject_once[m.trace_addr[pick][47:7]] = spoil_kind;
+    count_mark();
     id = send(free_tag(), li.id, key);
     expect_status[id] = m.status;
     wait_quiet("spoiled read");
@@ -315,6 +340,49 @@
     if (res_hops.exists(id) && res_hops[id] != m.hops + extra)
       fail($sformatf("spoil %0d on read kind %0d: %0d hops, expected %0d", spoil_kind, read_kind,
                      res_hops[id], m.hops + extra));
+    // Swapped beats and a second beat 0 leave a beat 0 whose read is no
+    // longer outstanding. It begins a dropped pair, which the re-read's beat
+    // 0 closes alone.
+    count_expect($sformatf("spoil %0d on read kind %0d", spoil_kind, read_kind), 1,
+                 spoil_kind == 4 || spoil_kind == 8 ? 1 : 0);
+  endtask
+
+  // Two lookups wait on their reads, and the fabric returns the response of
+  // the first, spoiled, right ahead of the second's. A wrong tag on beat 1
+  // is the second lookup's.
+  task automatic spoil_ahead(ListImage li, int spoil_kind, int dropped);
+    int     tag [2];
+    int     id [2];
+    key_t   key [2];
+    Walk    m [2];
+    int     first;
+    longint ready_by;
+    fab_hold = 1'b1;
+    fab_reorder = 1'b0;
+    count_mark();
+    for (int i = 0; i < 2; i++) begin
+      key[i] = li.keys[2 + rnd(li.keys.size() - 2)];
+      m[i] = static_walk(li.id, key[i]);
+      tag[i] = free_tag();
+      id[i] = send(tag[i], li.id, key[i]);
+      expect_status[id[i]] = m[i].status;
+    end
+    while (fab_queue.size() < 2) @(posedge clk);
+    first = fab_queue[0].tag == tag[0] ? 0 : 1;
+    fab_queue.push_front(fab_queue[first]);
+    fab_queue.delete(first + 1);
+    spoil(fab_queue[0], spoil_kind);
+    if (spoil_kind == 7) fab_queue[0].tag1 = tag[1];
+    ready_by = fab_queue[0].ready > fab_queue[1].ready ? fab_queue[0].ready : fab_queue[1].ready;
+    while (cyc < ready_by) @(posedge clk);
+    fab_hold = 1'b0;
+    wait_quiet("spoiled response ahead of another");
+    for (int i = 0; i < 2; i++)
+      if (res_hops.exists(id[i]) && res_hops[id[i]] != m[i].hops + (i == 0 ? 1 : 0))
+        fail($sformatf("spoil %0d ahead of another response: lookup %0d took %0d hops, expected %0d", spoil_kind,
+                       i, res_hops[id[i]], m[i].hops + (i == 0 ? 1 : 0)));
+    count_expect($sformatf("spoil %0d ahead of another response", spoil_kind), 1, dropped);
+    fab_reorder = 1'b1;
   endtask
 
   task automatic expect_lookup(int list, key_t key, int status, int hops);
@@ -355,13 +423,24 @@
     commit_lists(group);
 
     // each kind of spoiled response on each kind of read
-    for (int kind = 1; kind <= 7; kind++) begin
+    for (int kind = 1; kind < SPOIL_KINDS; kind++) begin
       spoil_one(s, RD_PRED, kind);
       spoil_one(s, RD_STEP, kind);
       spoil_one(c, RD_FIRST, kind);
       spoil_one(c, RD_STEP, kind);
     end
-    if (spoiled != 28) fail($sformatf("only %0d of 28 directed spoiled reads found a read to spoil", spoiled));
+    if (spoiled != 4 * (SPOIL_KINDS - 1))
+      fail($sformatf("only %0d of %0d directed spoiled reads found a read to spoil", spoiled, 4 * (SPOIL_KINDS - 1)));
+
+    // misplaced beats with another context's response right behind: a lost
+    // beat 1 is closed alone by the next beat 0, and a beat 0 left without
+    // its read is closed alone by it too
+    spoil_ahead(c, 12, 0);
+    spoil_ahead(c, 4, 1);
+    spoil_ahead(c, 8, 1);
+    spoil_ahead(c, 9, 0);
+    spoil_ahead(c, 7, 0);
+    spoil_ahead(c, 11, 0);
 
     // unaligned pointer inside a window, pointer outside every window
     u = build_chain(2, 3, std_index[0]);
@@ -965,14 +1044,36 @@
     if (d != 0) fail($sformatf("STATUS reads %h after the drain", d));
     check_counters("core reset");
 
-    // a core reset between the two beats of a response; beat 1 comes late
-    // in the drain and the tags restart in the first cycle after it
+    reset_between_beats("reset between beats", s, c, 8, 1'b0);
+
+    // pairing through shorter drains
+    reg_write(R_RESET_DRAIN, 32'd400);
+    drain_cycles = 400;
+    reset_between_beats("drain begun by beat 1 with mem_rsp_err", s, c, 8, 1'b1);
+    reset_between_beats("drain of one beat 1 with mem_rsp_err", s, c, 1, 1'b1);
+    fab_rt_min = 40;
+    fab_rt_max = 60;
+    stale_drain("last stale beat 1 with beat number 0", group, 12, 11, -1, 1'b0);
+    stale_drain("beat numbers flipped in mid-drain", group, 12, 4, 7, 1'b0);
+    stale_drain("last stale beat 1 lost", group, 12, -1, -1, 1'b1);
+    check_counters("pairing through the drain");
+  endtask
+
+  // The core reset lands between the beats of the first of several
+  // responses, so the drain begins with that beat 1, trusted or with
+  // mem_rsp_err, and the others follow it. The tags restart in the first
+  // cycle after the drain. The first live response then carries mem_rsp_err
+  // on beat 0, which a drain pair still open would take as its second.
+  task automatic reset_between_beats(string what, ListImage s, ListImage c, int lookups, bit beat1_err);
     fab_rt_min = 20;
     fab_rt_max = 20;
     fab_beat1_hold = 1'b1;
-    for (int t = 0; t < 8; t++) void'(send(t, 0, s.keys[rnd(s.keys.size())]));
-    while (fab_beat != 1) @(posedge clk);
+    for (int t = 0; t < lookups; t++) void'(send(t, 0, s.keys[rnd(s.keys.size())]));
+    while (fab_beat != 1 || fab_queue.size() < lookups - 1) @(posedge clk);
+    count_mark();
     core_reset_pulse(32);
+    fab_cur.e1 = beat1_err;
+    fab_spoil_next = 5;
     for (int t = 0; t < 8; t++) void'(send(t, 1, c.keys[rnd(c.keys.size())]));
     // the pair in progress keeps the other responses behind it
     while (cyc < core_rise + drain_cycles - 40) @(posedge clk);
@@ -981,8 +1082,43 @@
     if (fab_beat != 0) fail("beat 1 was not taken in the drain");
     wait (!core_quiet);
     if (!drain_offer) fail("no command offered when the drain ended");
-    wait_quiet("reset between beats");
-    check_counters("reset between beats");
+    wait_quiet(what);
+    $display("%s: %0d transfers dropped in the drain", what, 2 * lookups - 1);
+    count_expect(what, 1, 2 * lookups - 1);
+    check_counters(what);
+  endtask
+
+  // Chain lookups wait on their first reads while the fabric holds every
+  // response. The core reset comes, and the stale responses return in order
+  // in the drain, with the beat number of one beat 1 cleared and of one beat
+  // 0 set (index -1 for none), or with the last beat 1 lost. The first live
+  // response after the drain carries mem_rsp_err on beat 0.
+  task automatic stale_drain(string what, ListImage group [$], int lookups, int clear_at, int set_at, bit lose_last);
+    ListImage c = group[1];
+    int       dropped = 2 * lookups;
+    longint   ready_by = 0;
+    fab_hold = 1'b1;
+    fab_reorder = 1'b0;
+    for (int t = 0; t < lookups; t++) void'(send(t, c.id, c.keys[rnd(c.keys.size())]));
+    while (fab_queue.size() < lookups) @(posedge clk);
+    count_mark();
+    core_reset_pulse(32);
+    foreach (fab_queue[i]) if (fab_queue[i].ready > ready_by) ready_by = fab_queue[i].ready;
+    if (clear_at >= 0) fab_queue[clear_at].b1[64] = 1'b0;
+    if (set_at >= 0) fab_queue[set_at].b0[64] = 1'b1;
+    if (lose_last) begin
+      fab_queue[$].lone = 1'b1;
+      dropped--;
+    end
+    fab_spoil_next = 5;
+    while (cyc < ready_by) @(posedge clk);
+    fab_hold = 1'b0;
+    wait (!core_quiet);
+    fab_reorder = 1'b1;
+    traffic(group, 30, 32);
+    wait_quiet(what);
+    $display("%s: %0d transfers dropped in the drain", what, dropped);
+    count_expect(what, 1, dropped);
   endtask
 
   // CONTROL RESET
@@ -1140,13 +1276,7 @@
           C_LOOKUPS: void'(send(tag, li.id, li.keys[0]));
           C_RESULTS: res_hold = 1'b0;
           C_READS:   fab_req_ready_pct = 100;
-          default: begin
-            // beat numbers in order, so that a drain that takes one of the
-            // transfers ends on the pair boundary
-            fabric_stray(tag, transfer_at - 1);
-            fab_queue[$].b0[64] = 1'b0;
-            fab_queue[$].b1[64] = 1'b1;
-          end
+          default: fabric_stray(tag, transfer_at - 1);
         endcase
       end
 
