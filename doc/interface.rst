@@ -321,7 +321,8 @@ Reads and responses
 ===================
 
 A context has at most one read outstanding, so the read's tag is the context number. A read is
-outstanding from its request transfer until the second transfer of its response. The fabric
+outstanding from its request transfer until a transfer with its tag begins a pair, which is
+normally beat 0 of its response. The fabric
 returns the two transfers of a response one after the other, beat 0 first.
 
 The engine pairs response transfers in arrival order, and returns to the pair boundary by itself

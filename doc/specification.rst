@@ -691,9 +691,11 @@ Four counterexamples are kept, each with a directed test in the testbench:
 
 The models fixed these decisions for the RTL:
 
-- RESET_DRAIN must exceed the round trip, and the drain ends only between pairs.
+- RESET_DRAIN must exceed the round trip. The model ended the drain only between pairs; the RTL
+  now ends it with RESET_DRAIN and drops a pair begun in it whole, which the model's message
+  order gives the same outcome (see Resets).
 - Room for a node is reserved before its first beat goes on, so beat 1 is always taken. The RTL
-  reserves it as beat 0 leaves the response skid, and ``mem_rsp_ready`` stays the skid's own
+  reserves it as beat 0 leaves the response buffer, and ``mem_rsp_ready`` stays the buffer's own
   ready (see Response port).
 - Whether a pair is dropped is decided by its first transfer and holds for its second.
 - A staged node issues its state and key read as it leaves staging, and the data travel with
@@ -726,8 +728,10 @@ the walks. A run is chosen with ``+test=NAME``:
    * - lists
      - the directed cases of ``tests/cases/lists.txt``
    * - checks
-     - every kind of spoiled response on every kind of read, window bounds, HOP_LIMIT and
-       RETRY_LIMIT, a writer between two reads, stray pairs
+     - every kind of spoiled response on every kind of read (bad CRC, version, error, tag,
+       swapped, repeated or lost beats, flipped beat numbers), a spoiled response right ahead of
+       another context's, window bounds, HOP_LIMIT and RETRY_LIMIT, a writer between two reads,
+       stray pairs
    * - tags
      - tag reuse and blocking, back-pressure on every port, the result port held until staging
        fills, a fabric of 128 read buffers under 256 lookups
@@ -736,7 +740,9 @@ the walks. A run is chosen with ``+test=NAME``:
        commit during lookups of its list
    * - core_reset
      - a core reset in mid-traffic with reads outstanding, late responses in the drain, a reset
-       between two beats, commands in the first cycle after the drain
+       between two beats, commands in the first cycle after the drain, a drain whose last or
+       middle transfer has a flipped beat number, a drain that opens on an owed beat 1 or ends
+       on an open pair, each followed by traffic
    * - ctl_reset
      - a control reset in mid-traffic, an access in the first cycle after it, a tower commit
        while the core is in reset
