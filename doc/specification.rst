@@ -600,8 +600,11 @@ SRAM paths
 The macros have only a typical timing view, so sign-off derates them by a further 10%, and the
 aged view by 1.05. Their read clock-to-output of 218 ps becomes about 252 ps (estimate). The
 macros' clock pins hang on an early tap of the tree, about 60 ps ahead of the registers. Each
-macro clock pin has a buffer of its own, and in the routed layout the taps land 10 to 91 ps
-ahead of the registers (most 40 to 58 ps). A read
+macro clock pin has a buffer of its own, joined to a tree net directly or, where the stub would
+pass 40 ps of slew, through a repeater at that net's nearest pin. After the clock tree the taps
+land 54 to 78 ps ahead of the registers' mean for the staging, key and tower macros, 22 to 29 ps
+ahead for the odd state register file and 4 to 6 ps after the mean for the even one, whose
+nearby nets with an early enough arrival would all break the slew limit. A read
 into a register then has about 1.14 ns. The read takes 252 ps of it, which leaves about 0.85 ns
 for the wire, the pass-through mux and the register's setup (estimate). A path into a macro has
 about 1.081 - 0.060 - 0.055 = 0.966 ns after the 50 ps setup (55 ps derated, estimate).

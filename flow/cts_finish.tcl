@@ -30,15 +30,18 @@ proc center { box } {
 # Each macro clock pin is driven by its own buffer beside the pin, since a
 # macro clock pin loads 25 fF and only the largest buffers keep the clock slew
 # limit at SS_aged with that load. The buffer's input joins a nearby net of the
-# register tree. Of those nets, the ones whose arrival fits best are tried in
+# register tree, either directly or through a repeater placed at that net's
+# nearest pin. Of those nets, the ones whose arrival fits best are tried in
 # turn, and the one that brings the pin closest to 60 ps ahead of the
 # registers' mean is kept; nets up to 120 um away are tried only where none
-# within 60 um comes within 15 ps. A net takes two macro pins at most, and one
-# whose slew would pass 40 ps is taken only where no other fits, so that the
-# tree's own slew holds. The macros' reads then gain that time, and the 50 ps
-# hold of their inputs is covered without hold buffers.
+# within 60 um comes within 15 ps. A net takes two macro pins at most. A choice
+# whose input slew would pass 40 ps is taken only where no other fits, so that
+# the tree's own slew holds: a direct stub to the far state register files
+# estimated 62 to 78 ps, and routed at 71 ps. The macros' reads then gain that
+# time, and the 50 ps hold of their inputs is covered without hold buffers.
 set early 60
 set tap_delay 25
+set repeater_delay 20
 set reaches {60 120}
 set tolerance 15
 set tries 10
@@ -46,6 +49,7 @@ set slew_limit 40
 set used {}
 set units [$block getDefUnits]
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 
 # Tap nets with their arrival and pin places, ungated part of the tree only
 set taps {}
@@ -71,6 +75,25 @@ while { [llength $queue] } {
   lappend taps [list $net $arrival $places]
 }
 
+# Hangs the macro buffer on a tap net, directly or through the repeater
+proc hang_tap { buffer repeater feed net form place } {
+  [$buffer findITerm A] disconnect
+  [$repeater findITerm A] disconnect
+  if { $form == "direct" } {
+    [$buffer findITerm A] connect $net
+    return
+  }
+  lassign $place x y
+  set master [$repeater getMaster]
+  $repeater setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  [$repeater findITerm A] connect $net
+  [$buffer findITerm A] connect $feed
+}
+
+proc input_slew { inst } {
+  get_property [get_pins [$inst getName]/A] slew_max
+}
+
 set index 0
 foreach entry $::macro_clock_pins {
   set iterm [lindex $entry 0]
@@ -94,7 +117,14 @@ foreach entry $::macro_clock_pins {
   }
   $inst setLocation $x [expr { $pin_y - [$buffer_master getHeight] / 2 }]
   $inst setPlacementStatus PLACED
-  set input [$inst findITerm A]
+
+  # Repeater for a long stub, removed again if unused
+  set feed [odb::dbNet_create $block "macro_clock_feed_$index"]
+  $feed setSigType CLOCK
+  set repeater [odb::dbInst_create $block $repeater_master "macro_clock_repeater_$index"]
+  [$repeater findITerm Y] connect $feed
+  $repeater setLocation $x [expr { $pin_y - [$repeater_master getHeight] / 2 }]
+  $repeater setPlacementStatus PLACED
 
   # Nearby nets, best predicted arrival first; farther ones only if none fits
   set best {}
@@ -104,34 +134,42 @@ foreach entry $::macro_clock_pins {
     foreach tap $taps {
       lassign $tap net arrival places
       set name [$net getName]
-      if { [dict exists $tried $name] || ([dict exists $used $name] && [dict get $used $name] >= 2) } {
+      if { [dict exists $used $name] && [dict get $used $name] >= 2 } {
         continue
       }
       set nearest {}
       foreach place $places {
         lassign $place x y
         set distance [expr { double(abs($x - $pin_x) + abs($y - $pin_y)) / $units }]
-        if { ![llength $nearest] || $distance < $nearest } {
-          set nearest $distance
+        if { ![llength $nearest] || $distance < [lindex $nearest 0] } {
+          set nearest [list $distance $place]
         }
       }
-      if { [llength $nearest] && $nearest <= $reach } {
-        lappend candidates [list [expr { abs($arrival + $tap_delay - $target) }] $net]
+      if { ![llength $nearest] || [lindex $nearest 0] > $reach } {
+        continue
+      }
+      foreach form {direct repeated} delay [list $tap_delay [expr { $tap_delay + $repeater_delay }]] {
+        if { ![dict exists $tried "$name $form"] } {
+          lappend candidates [list [expr { abs($arrival + $delay - $target) }] $net $form [lindex $nearest 1]]
+        }
       }
     }
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr { $tries - 1 }]] {
-      set net [lindex $candidate 1]
-      dict set tried [$net getName] 1
-      $input disconnect
-      $input connect $net
+      lassign $candidate predicted net form place
+      dict set tried "[$net getName] $form" 1
+      hang_tap $inst $repeater $feed $net $form $place
       estimate_parasitics -placement
       set offset [expr { abs($target - [rise_arrival $pin clk $scene]) }]
+      set slew [input_slew $inst]
+      if { $form == "repeated" } {
+        set slew [expr { max($slew, [input_slew $repeater]) }]
+      }
       set cost $offset
-      if { [get_property [get_pins [$inst getName]/A] slew_max] > $slew_limit } {
+      if { $slew > $slew_limit } {
         set cost [expr { $cost + 1000 }]
       }
       if { ![llength $best] || $cost < [lindex $best 0] } {
-        set best [list $cost $net $offset]
+        set best [list $cost $net $form $place $offset $slew]
       }
     }
     if { [llength $best] && [lindex $best 0] <= $tolerance } {
@@ -141,12 +179,18 @@ foreach entry $::macro_clock_pins {
   if { ![llength $best] } {
     utl::error FLW 935 "Clock tree: no tree net within [lindex $reaches end] um of $pin."
   }
-  lassign $best cost net offset
-  $input disconnect
-  $input connect $net
+  lassign $best cost net form place offset slew
+  hang_tap $inst $repeater $feed $net $form $place
+  if { $form == "direct" } {
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $feed
+  } else {
+    $repeater setDoNotTouch 1
+  }
   dict incr used [$net getName]
   $inst setDoNotTouch 1
-  utl::info FLW 932 [format "Clock tree: %s on %s, %.1f ps from its aim." $pin [$net getName] $offset]
+  utl::info FLW 932 [format "Clock tree: %s on %s (%s), %.1f ps from its aim, input slew %.1f ps." \
+    $pin [$net getName] $form $offset $slew]
   incr index
 }
 global_connect
@@ -160,12 +204,37 @@ estimate_parasitics -placement
 set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set chain 0
 set balance_buffers {}
+set last_gap {}
 while { $chain < 8 } {
   set gap [expr { [mean_clock_arrival clk $scene] - [mean_clock_arrival ctl_clk $scene] }]
   utl::info FLW 937 [format "Clock tree: clk arrives %.1f ps after ctl_clk." $gap]
   if { abs($gap) <= 8 } {
     break
   }
+
+  # A buffer that only moves the gap to the other side is taken out again;
+  # further buffers would swing it back and forth and add latency to both trees.
+  if { [llength $last_gap] && abs($gap) >= abs($last_gap) } {
+    set inst [lindex $balance_buffers end]
+    set driven [[$inst findITerm Y] getNet]
+    set root [[$inst findITerm A] getNet]
+    set loads {}
+    foreach iterm [$driven getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm connect $root
+    }
+    odb::dbNet_destroy $driven
+    set balance_buffers [lrange $balance_buffers 0 end-1]
+    estimate_parasitics -placement
+    utl::info FLW 937 [format "Clock tree: clk arrives %.1f ps after ctl_clk, last buffer removed." $last_gap]
+    break
+  }
+  set last_gap $gap
   set early_port [expr { $gap > 0 ? "ctl_clk" : "clk" }]
   set root [[$block findBTerm $early_port] getNet]
   set driven [odb::dbNet_create $block "clock_balance_$chain"]
