@@ -14,7 +14,7 @@ LAYOUT := $(BUILD)/layout
 THREADS := 8
 CONFIG := signoff/margam_te.toml
 
-.PHONY: all views synth floorplan place cts route final handoff handoff-check model bench check signoff clean ci \
+.PHONY: all views synth floorplan place cts route final picture handoff handoff-check model bench check signoff clean ci \
   ci-function ci-flow ci-equivalence FORCE
 all: place
 
@@ -62,6 +62,11 @@ final: $(LAYOUT)/final.def $(LAYOUT)/final.png $(LAYOUT)/clock_layers.txt
 $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS='$(TECH_LEFS)' DEF=$< IMAGE=$@ \
 	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT)/final_picture.log 2>&1
+
+# The README's picture, at 0.5 um a pixel
+picture: $(LAYOUT)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen RESOLUTION=0.5 LEFS='$(TECH_LEFS)' DEF=$< IMAGE=doc/layout.png \
+	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT)/doc_picture.log 2>&1
 
 # Clock trunk wire by layer; fails on trunk wire below M5
 $(LAYOUT)/clock_layers.txt: $(LAYOUT)/final.def scripts/clock_layers.py

@@ -4,4 +4,5 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 
 # Cells, macros and pins; the supply straps would cover them.
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
