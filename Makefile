@@ -81,7 +81,7 @@ model:
 # HAND-OFF
 # Built from the layout that 'make final' left. The layout and the views
 # enter by content and not as targets, so that a hand-off never starts the
-# layout flow or rebuilds the views.
+# layout flow or rebuilds the views. Every session runs on the router.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := SS_aged SS TT FF
@@ -89,6 +89,7 @@ HANDOFF_MODES := func shift
 HANDOFF_SOURCES = $(LAYOUT)/final.def $(LAYOUT)/final.gds $(LAYOUT)/chains.txt $(LAYOUT)/clock_layers.txt \
   $(VIEWS)/manifest.json
 HANDOFF_ENV = LEFS='$(TECH_LEFS)' DEF=$(LAYOUT)/final.def
+HANDOFF_SPEF := $(HANDOFF)/margam_te.spef
 corner_libs = $(sort $(wildcard $(VIEWS)/$(1)/asap7sc7p5t_*.lib)) $(wildcard $(VIEWS)/$(1)/fake*.lib)
 
 # Setup is reported at the aged corner and hold at the fresh ones.
@@ -118,32 +119,27 @@ $(HANDOFF)/views/manifest.json: $(HANDOFF_WORK)/layout.stamp flow/views.py
 	cp $(VIEWS)/manifest.json $@
 
 # Abstract, netlist and one extraction, which serves every corner
-$(HANDOFF_WORK)/abstract.lef $(HANDOFF)/margam_te.v $(HANDOFF_WORK)/margam_te.spef &: \
-    $(HANDOFF_WORK)/layout.stamp flow/handoff_export.tcl
+$(HANDOFF_WORK)/abstract.lef $(HANDOFF)/margam_te.v $(HANDOFF_SPEF) &: $(HANDOFF_WORK)/layout.stamp \
+    flow/handoff_export.tcl
 	@mkdir -p $(HANDOFF)
-	$(HANDOFF_ENV) ABSTRACT=$(HANDOFF_WORK)/abstract.lef NETLIST=$(HANDOFF)/margam_te.v \
-	  SPEF=$(HANDOFF_WORK)/margam_te.spef RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  openroad -exit -no_splash -threads $(THREADS) flow/handoff_export.tcl > $(HANDOFF_WORK)/export.log 2>&1
+	$(HANDOFF_ENV) ABSTRACT=$(HANDOFF_WORK)/abstract.lef NETLIST=$(HANDOFF)/margam_te.v SPEF=$(HANDOFF_SPEF) \
+	  RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(PNR) -exit -no_splash -threads $(THREADS) flow/handoff_export.tcl > $(HANDOFF_WORK)/export.log 2>&1
 
 $(HANDOFF)/margam_te.lef: $(HANDOFF_WORK)/abstract.lef scripts/handoff_lef.py
 	python3 scripts/handoff_lef.py --raw $< --out $@ | tee $(HANDOFF_WORK)/lef.log
-
-$(HANDOFF)/spef/margam_te_%.spef: $(HANDOFF_WORK)/margam_te.spef
-	@mkdir -p $(dir $@)
-	cp $< $@
 
 $(HANDOFF)/margam_te_scan.txt: $(HANDOFF)/margam_te.v $(HANDOFF_WORK)/layout.stamp scripts/scan_description.py
 	python3 scripts/scan_description.py --netlist $< --chains $(LAYOUT)/chains.txt --lef $(TECH_LEFS) --out $@ \
 	  | tee $(HANDOFF_WORK)/scan.log
 
-# One corner and one mode a session: constraints, mean clock arrival, reports
+# One corner and one mode a session: constraints, reference registers, reports
 define handoff_timing
-$(HANDOFF_WORK)/$(1)_$(2)/arrivals.txt: $(HANDOFF)/spef/margam_te_$(1).spef flow/handoff_timing.tcl $(SDC_FILES)
+$(HANDOFF_WORK)/$(1)_$(2)/arrivals.txt: $(HANDOFF_SPEF) flow/handoff_timing.tcl $(SDC_FILES)
 	@mkdir -p $$(dir $$@)
-	$(HANDOFF_ENV) LIBS='$(call corner_libs,$(1))' SPEF=$(HANDOFF)/spef/margam_te_$(1).spef \
-	  SDC=constraints/$(2).sdc CORNER=$(1) MODE=$(2) WORK=$$(dir $$@) CHECK=$(CHECK_$(1)) \
-	  REPORT=$$(dir $$@)timing.rpt \
-	  openroad -exit -no_splash -threads $(THREADS) flow/handoff_timing.tcl > $$(dir $$@)session.log 2>&1
+	$(HANDOFF_ENV) LIBS='$(call corner_libs,$(1))' SPEF=$(HANDOFF_SPEF) SDC=constraints/$(2).sdc CORNER=$(1) \
+	  MODE=$(2) WORK=$$(dir $$@) CHECK=$(CHECK_$(1)) REPORT=$$(dir $$@)timing.rpt \
+	  $(PNR) -exit -no_splash -threads $(THREADS) flow/handoff_timing.tcl > $$(dir $$@)session.log 2>&1
 
 $(HANDOFF)/reports/$(CHECK_$(1))_$(1)_$(2).rpt: $(HANDOFF_WORK)/$(1)_$(2)/arrivals.txt
 	@mkdir -p $$(dir $$@)
@@ -158,18 +154,16 @@ $(HANDOFF)/sdc/margam_te_$(2)_$(1).sdc $(if $(filter func,$(2)),$(HANDOFF)/sdc/m
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing,$(corner),$(mode)))))
 
-# Timing models, from constraints whose driving cells are replaced by slews
-$(HANDOFF)/liberty/margam_te_%.lib: $(HANDOFF)/sdc/margam_te_model_%.sdc $(HANDOFF)/spef/margam_te_%.spef \
-    flow/handoff_model.tcl
+# Timing models, one corner a session, from constraints whose driving cells
+# are replaced by the slews that they gave
+$(HANDOFF)/liberty/margam_te_%.lib: $(HANDOFF)/sdc/margam_te_model_%.sdc $(HANDOFF_SPEF) flow/handoff_model.tcl
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)/model_$*
-	$(HANDOFF_ENV) LIBS='$(call corner_libs,$*)' SPEF=$(HANDOFF)/spef/margam_te_$*.spef SDC=$< CORNER=$* \
-	  MODEL=$@ openroad -exit -no_splash -threads $(THREADS) flow/handoff_model.tcl \
-	  > $(HANDOFF_WORK)/model_$*/session.log 2>&1
+	$(HANDOFF_ENV) LIBS='$(call corner_libs,$*)' SPEF=$(HANDOFF_SPEF) SDC=$< CORNER=$* MODEL=$@ \
+	  $(PNR) -exit -no_splash -threads $(THREADS) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*/session.log 2>&1
 
-HANDOFF_FILES = $(addprefix $(HANDOFF)/,margam_te.gds margam_te.lef margam_te.v margam_te_scan.txt \
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,margam_te.gds margam_te.lef margam_te.v margam_te.spef margam_te_scan.txt \
     views/manifest.json reports/clock_layers.txt) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/margam_te_$(corner).spef \
-    $(HANDOFF)/liberty/margam_te_$(corner).lib \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/liberty/margam_te_$(corner).lib \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/margam_te_$(mode)_$(corner).sdc \
       $(if $(filter-out none,$(CHECK_$(corner))),$(HANDOFF)/reports/$(CHECK_$(corner))_$(corner)_$(mode).rpt)))
 
@@ -183,7 +177,7 @@ handoff: $(HANDOFF)/MANIFEST.txt
 # Reads every view back; fails on a mismatch or on anything it cannot read.
 handoff-check: handoff
 	python3 scripts/check_handoff.py --handoff $(HANDOFF) --def $(LAYOUT)/final.def --work $(HANDOFF_WORK)/check \
-	  --jobs 4
+	  --libs $(foreach corner,$(HANDOFF_CORNERS),'$(corner)=$(VIEWS)/$(corner)/*.lib') --timer $(PNR) --jobs 4
 
 # CHECKS
 check: $(LAYOUT)/placed.checked

@@ -45,8 +45,8 @@ specification. Each case is covered by the testbench run or script named in the 
      - serious
      - 64 valid flops, a 768-bit holding register committed in one cycle, and wrappers that hold
        the enables low in test mode.
-     - testbench run registers; gate-level runs from random macro contents and the scan shift
-       simulation (not yet run)
+     - testbench run registers; the sign-off command's gate-level runs, whose random starts
+       fill the macros; the scan shift simulation of ``make own-checks``
    * - 5
      - The key macro (84 um) and both register files (33.6 um each) stacked with their pins west
        need 151 um in a 126 um core.

@@ -176,33 +176,247 @@ The scan ports keep 40% of the period outside the block.
 Power
 =====
 
-The block takes VDD and VSS at 0.7 V on its M9 straps, at the points listed in its sign-off
-configuration. Its static drop limit, 2.5% (17.5 mV) on each rail, is measured from those points.
-The drop in the chip's grid above them adds to it and is part of the chip's budget.
+The block takes VDD and VSS at 0.7 V on its M9 straps, which run north to south across the whole
+core, 0.8 um wide, every 5.4 um for each net. The chip's supply straps cross them every 21.6 um for
+each net, VDD at y = 5.4 + 21.6k um and VSS at y = 16.2 + 21.6k um from the die's lower edge, and
+drop a via on every strap of the net at each crossing. The block's static drop limit, 2.5%
+(17.5 mV) on each rail, is measured from those points. The drop in the chip's grid above them adds
+to it and is part of the chip's budget.
 
-Hand-off views
-==============
+Hand-off
+========
 
-The Makefile builds these views from a clean checkout:
+``make handoff`` builds the hand-off set into ``build/handoff`` from the layout that ``make final``
+left in ``build/layout``. It reads the layout and the derived views by their content, so it never
+starts the layout flow or rebuilds the views, and a new layout is handed off by ``make final``
+followed by ``make handoff``. Every session runs on the router and loads one corner. The set takes
+about a minute with 4 threads, and ``make handoff-check`` reads it back in under a minute.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
+   * - ``margam_te.gds``
      - the final layout with the macros merged
-   * - LEF
-     - abstract with the outline, pins and routing obstructions
-   * - Liberty
+   * - ``margam_te.lef``
+     - abstract: the die, every signal pin on its edge and layer as placed, VDD and VSS as pins on
+       their M9 straps, and an obstruction over each layer that the layout uses
+   * - ``margam_te.v``
+     - the scan-inserted final netlist, without fill, decap and tap cells
+   * - ``margam_te_scan.txt``
+     - each chain's scan-in and scan-out port, clock, length and order, and where a bit is held
+       complemented
+   * - ``margam_te.spef``
+     - parasitics extracted from the final layout, for every corner
+   * - ``liberty/margam_te_CORNER.lib``
      - timing model of the ports at ``SS_aged``, ``SS``, ``TT`` and ``FF``
-   * - netlist
-     - the scan-inserted final netlist
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+   * - ``sdc/margam_te_MODE_CORNER.sdc``
+     - stand-alone constraints for ``func`` and ``shift`` at each corner
+   * - ``sdc/margam_te_model_CORNER.sdc``
+     - the constraints that each timing model was written from
+   * - ``views/``
+     - the technology set-up script ``views.py`` and the four views that it derives from the kit
+   * - ``reports/``
+     - setup at ``SS_aged`` and hold at ``SS`` and ``FF`` in both modes, and the clock-layer report
+   * - ``MANIFEST.txt``
+     - size and SHA-256 of every file, and the commit that built the set (``-dirty`` when the work
+       tree had changes)
 
-The hand-off also holds the technology set-up script that derives the four corner views from the
-installed kit, the aged-setup timing reports (``SS_aged``) and fresh-hold timing reports (``SS``
-and ``FF``), and the per-layer report of clock-trunk wire.
+The GDS is the flow's own merge. The kit carries no layout of the three SRAM macros, so their
+cells in it are empty, and the chip merges the memories' layout by cell name.
+
+Abstract and netlist
+--------------------
+
+The router's abstract writer closes each occupied layer over the whole die, M9 included, so the
+supply straps lie under an obstruction. ``scripts/handoff_lef.py`` keeps only the straps (49 for
+each net) in the supply pins, turns any other supply shape into an obstruction and opens the M9
+obstruction over the straps. The signal pins are the placed pin shapes, a few tens of nanometres
+on a side at the die edge, and they stay inside the obstruction of their layer as the writer
+leaves them. No route of the chip to them has been tried.
+
+The netlist is written in the same session from the final DEF, so it names the nets of the SPEF.
+The scan description is traced through that netlist from each ``scan_in`` to its ``scan_out`` and
+compared with the chain list of the scan stitch. Chains 0 to 13 hold 558 or 559 flops on ``clk``,
+and chains 14 and 15 hold 737 on ``ctl_clk``. A scan flop drives the chain from QN, so a chain of
+an odd length hands out its bits complemented.
+
+Parasitics
+----------
+
+The same session extracts the final DEF on the router with the platform's wire rules, and gives
+each via layer the platform's resistance per cut, which neither the rules nor the technology LEF
+carry. The rules hold one process corner, so one SPEF serves all four timing corners. The router's
+extraction gives 8% more net capacitance than OpenROAD's, which the sign-off command uses. With
+the stand-alone constraints, worst setup at ``SS_aged`` reads 31.5 ps on the hand-off SPEF and
+35.6 ps on OpenROAD's, and worst hold at ``FF`` 9.4 ps and 8.4 ps.
+
+Constraints
+-----------
+
+The project's constraints count every port budget from the mean clock arrival at the block's
+registers. After the tree is built, each budget names a reference register, the one whose arrival
+lies nearest that mean at every corner, and a chip cannot name a register inside the block. A
+session for each corner and mode therefore reads the project's constraints on the final layout
+and writes them with every reference resolved to a number. The timer launches an input from the
+reference register's late arrival for ``-max`` and its early arrival for ``-min``, and it captures
+an output on the early arrival for ``-max`` and the late one for ``-min``. The resolved input delay
+is the budget plus that arrival, and the output delay the budget less it.
+
+.. list-table:: Reference registers' clock arrival, ps, late and early (mean over the registers)
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - ``ctl_clk``
+   * - ``SS_aged``
+     - 396.2, 341.1 (368.7)
+     - 409.9, 354.9 (382.4)
+   * - ``SS``
+     - 375.8, 323.2 (349.5)
+     - 388.6, 335.9 (362.3)
+   * - ``TT``
+     - 281.3, 243.3 (262.3)
+     - 288.5, 250.6 (269.5)
+   * - ``FF``
+     - 227.7, 197.1 (212.4)
+     - 231.5, 201.9 (216.7)
+
+Inputs then time exactly as with the project's constraints. At an output the timer also credits
+the clock path that the launching register shares with the reference register, and a number
+cannot carry that credit. The stand-alone constraints are therefore tighter at the outputs, by up
+to 41.5 ps at ``SS_aged``, 52.5 ps at ``SS``, 28.2 ps at ``TT`` and 17.2 ps at ``FF``, and never
+looser. Every port still meets both checks with them. The two modes share the reference registers,
+and the derates name the macros' views by their library names, which differ by corner, so there
+is one file for each mode and corner.
+
+Timing models
+-------------
+
+Each model is written from the ``func`` constraints of its corner in a session of its own, since
+with several corners loaded the fast model takes the slow clock-to-output delays. Every driving
+cell is replaced by the input slew that it gave, the clock ports' included, so that no driver
+delay enters an arc. The models do not serve shift, because ``test_mode`` and ``scan_en`` are held
+at 0 in ``func``. The chip times shift with the netlist, the SPEF and the ``shift`` constraints.
+
+- The setup and hold checks at the inputs hold the block's derates and no clock uncertainty.
+- The clock-to-output arcs are nominal, so the chip's own derate applies to them once. The early
+  arc of each output stands in the timing group that has an ``sdf_cond``.
+- The reset ports keep their exception only in the constraints. Their model arcs are plain checks
+  at the first synchronizer stage, and the chip may treat them as asynchronous.
+
+``scripts/check_handoff.py`` compares each model with flat timing of the netlist and SPEF under the
+constraints that the model was written from, port by port, late and early, for a rising and a
+falling port. Both sides are timed on the router. The clock ports, the reset ports and the four
+unread address bits are left out. The tolerance is 1 ps plus the wire delay of the port net:
+
+- The tables are written to 0.01 ps.
+- The timer interpolates linearly between the tables' index points. The error is at most
+  :math:`h^2 |f''| / 8` over a step :math:`h`. The checks step the clock and data slew by 10 and
+  20 ps around the ports' 14 to 33 ps, which gives at most 0.47 ps by the tables' own second
+  differences. The clock-to-output arcs step the clock slew at 0, 40 and 69 ps, which gives at
+  most 0.44 ps. They also step the load widely (2.9 to 46 fF at the west outputs), where the
+  delay is nearly linear in load. That error is not bounded from the tables, and the margins
+  below cover it.
+- The model lumps each port net into its pin, where flat timing carries the distributed net. The
+  two can differ by no more than the net's own wire delay, which is up to 2.9 ps at the inputs
+  and 6.8 ps at the outputs.
+
+.. list-table:: Models against flat timing, model less flat slack, ps
+   :header-rows: 1
+
+   * - corner
+     - slacks
+     - largest, inputs
+     - largest, outputs
+     - least margin to the tolerance
+   * - ``SS_aged``
+     - 3,728
+     - +1.21
+     - -0.95
+     - 0.54
+   * - ``SS``
+     - 3,728
+     - +1.16
+     - -0.89
+     - 0.60
+   * - ``TT``
+     - 3,728
+     - +0.88
+     - -0.82
+     - 0.66
+   * - ``FF``
+     - 3,728
+     - +1.05
+     - -0.48
+     - 0.90
+
+A timer that picks the conditional arcs of the kit's cells differently reads other flat numbers.
+OpenROAD's timer reads the models exactly as the router does, but its flat port slacks on the
+same SPEF lie up to 16 ps above the router's, for example where an AO32 cell's arcs from A2
+differ.
+
+Timing reports
+--------------
+
+The reports come from the final DEF with the hand-off SPEF and the project's constraints, one
+corner and mode a session. Each gives the worst slack of every path group, the worst slack and
+TNS, and then the worst 20 paths of each group in full with slew, load and fanout.
+
+.. list-table:: Worst slack, ps
+   :header-rows: 1
+
+   * - report
+     - ``func``
+     - ``shift``
+   * - setup, ``SS_aged``
+     - 31.5
+     - 5,565.2
+   * - hold, ``SS``
+     - 28.7
+     - 28.7
+   * - hold, ``FF``
+     - 9.4
+     - 9.4
+
+Read-back check
+---------------
+
+``make handoff-check`` runs ``scripts/check_handoff.py``, whose sessions run on the router. It
+fails on any mismatch and on any view, report or session that it cannot read. It checks these
+points:
+
+- Every file matches its size and SHA-256 in the manifest, and no file is missing from it.
+- The GDS has one top cell whose outline equals the die of the final DEF, and it holds a cell for
+  every cell of the netlist, with layout in all but the three SRAM macros.
+- The LEF's size equals the die, its signal pins equal the netlist's ports in name, direction,
+  layer and shape, each reaches the die edge, and VDD and VSS lie on M9 clear of every
+  obstruction.
+- The netlist links against the kit's and the macros' LEF and Liberty.
+- The SPEF annotates every net of the netlist that has a load. The 290 drivers without a load,
+  unread macro data bits and unused adder carries, have no wire.
+- Each stand-alone SDC reads on the netlist and SPEF without a warning. Its input slacks equal those
+  of the project's constraints to 0.01 ps, and its output slacks lie no higher and at most the
+  reference register's late less early arrival lower.
+- The models agree with flat timing as above, at each corner.
+
+On this build the abstract is 268.92 x 134.46 um with 942 signal pins, the netlist links 70,579
+instances and 73,453 nets, and all seven parts pass. ``tests/test_check_handoff.py`` makes each part
+fail once on a small hand-made block.
+
+What the chip provides
+----------------------
+
+- Clocks. ``clk`` and ``ctl_clk`` reach the block's registers one mean arrival after the pins (the
+  table above), and every port budget in these notes counts from that arrival. A neighbour's
+  register clocked at that arrival has its budget for the path to or from the pin. The two clock
+  pins stay aligned as Clocks and resets requires.
+- Resets. ``rst_n`` and ``ctl_rst_n`` are asynchronous and are held low for at least the length
+  that Clocks and resets gives, with both clocks running. The constraints bound each from its pin
+  to its synchronizer to one period of its own clock, without clock latency.
+- Scan. Shift runs as Scan and test pins describes, with ``test_mode`` and ``scan_en`` at 1 and
+  both clock pins at 100 MHz. ``margam_te_scan.txt`` gives each chain's length, which is the number
+  of shift cycles, and where a bit is held complemented.
+- Supply. The chip's straps feed VDD and VSS at the points that Power gives, on the M9 straps of
+  the abstract.
