@@ -189,8 +189,9 @@ Hand-off
 ``make handoff`` builds the hand-off set into ``build/handoff`` from the layout that ``make final``
 left in ``build/layout``. It reads the layout and the derived views by their content, so it never
 starts the layout flow or rebuilds the views, and a new layout is handed off by ``make final``
-followed by ``make handoff``. Every session runs on the router and loads one corner. The set takes
-about a minute with 4 threads, and ``make handoff-check`` reads it back in under a minute.
+followed by ``make handoff``. Every session runs on the router and loads one corner. The figures
+in this section come from the hand-off of run signoff-2 (commit ``bd45b8a``). With 4 threads the
+set took 61 s to build, and ``make handoff-check`` read it back in 36 s.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +250,8 @@ The same session extracts the final DEF on the router with the platform's wire r
 each via layer the platform's resistance per cut, which neither the rules nor the technology LEF
 carry. The rules hold one process corner, so one SPEF serves all four timing corners. The router's
 extraction gives 8% more net capacitance than OpenROAD's, which the sign-off command uses. With
-the stand-alone constraints, worst setup at ``SS_aged`` reads 31.5 ps on the hand-off SPEF and
-35.6 ps on OpenROAD's, and worst hold at ``FF`` 9.4 ps and 8.4 ps.
+the stand-alone constraints, worst setup at ``SS_aged`` reads 36.1 ps on the hand-off SPEF and
+40.9 ps on OpenROAD's, and worst hold at ``FF`` 10.9 ps and 12.6 ps.
 
 Constraints
 -----------
@@ -271,22 +272,22 @@ is the budget plus that arrival, and the output delay the budget less it.
      - ``clk``
      - ``ctl_clk``
    * - ``SS_aged``
-     - 396.2, 341.1 (368.7)
-     - 409.9, 354.9 (382.4)
+     - 311.4, 265.5 (288.4)
+     - 301.6, 257.6 (279.6)
    * - ``SS``
-     - 375.8, 323.2 (349.5)
-     - 388.6, 335.9 (362.3)
+     - 295.4, 251.8 (273.6)
+     - 286.0, 244.0 (265.0)
    * - ``TT``
-     - 281.3, 243.3 (262.3)
-     - 288.5, 250.6 (269.5)
+     - 221.7, 190.5 (206.1)
+     - 212.6, 183.0 (197.8)
    * - ``FF``
-     - 227.7, 197.1 (212.4)
-     - 231.5, 201.9 (216.7)
+     - 181.2, 155.5 (168.3)
+     - 172.2, 148.3 (160.3)
 
 Inputs then time exactly as with the project's constraints. At an output the timer also credits
 the clock path that the launching register shares with the reference register, and a number
 cannot carry that credit. The stand-alone constraints are therefore tighter at the outputs, by up
-to 41.5 ps at ``SS_aged``, 52.5 ps at ``SS``, 28.2 ps at ``TT`` and 17.2 ps at ``FF``, and never
+to 38.9 ps at ``SS_aged``, 37.0 ps at ``SS``, 22.7 ps at ``TT`` and 16.1 ps at ``FF``, and never
 looser. Every port still meets both checks with them. The two modes share the reference registers,
 and the derates name the macros' views by their library names, which differ by corner, so there
 is one file for each mode and corner.
@@ -313,15 +314,15 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
 
 - The tables are written to 0.01 ps.
 - The timer interpolates linearly between the tables' index points. The error is at most
-  :math:`h^2 |f''| / 8` over a step :math:`h`. The checks step the clock and data slew by 10 and
-  20 ps around the ports' 14 to 33 ps, which gives at most 0.47 ps by the tables' own second
-  differences. The clock-to-output arcs step the clock slew at 0, 40 and 69 ps, which gives at
-  most 0.44 ps. They also step the load widely (2.9 to 46 fF at the west outputs), where the
-  delay is nearly linear in load. That error is not bounded from the tables, and the margins
-  below cover it.
+  :math:`h^2 |f''| / 8` over a step :math:`h`. The checks step the clock and data slew by 5, 10
+  and 20 ps around the ports' 6.5 to 34.5 ps, which gives at most 0.56 ps by the tables' own
+  second differences. The clock-to-output arcs step the clock slew by 10 to 40 ps between 0 and
+  69 ps, which gives at most 0.55 ps. They also step the load widely (2.9 to 46 fF at the west
+  outputs), where the delay is nearly linear in load. That error is not bounded from the tables,
+  and the margins below cover it.
 - The model lumps each port net into its pin, where flat timing carries the distributed net. The
-  two can differ by no more than the net's own wire delay, which is up to 2.9 ps at the inputs
-  and 6.8 ps at the outputs.
+  two can differ by no more than the net's own wire delay, which is up to 3.0 ps at the inputs
+  and 5.1 ps at the outputs.
 
 .. list-table:: Models against flat timing, model less flat slack, ps
    :header-rows: 1
@@ -334,27 +335,27 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
    * - ``SS_aged``
      - 3,728
      - +1.21
-     - -0.95
-     - 0.54
+     - -0.81
+     - 0.64
    * - ``SS``
      - 3,728
      - +1.16
-     - -0.89
-     - 0.60
+     - -0.78
+     - 0.69
    * - ``TT``
      - 3,728
-     - +0.88
-     - -0.82
-     - 0.66
+     - +0.92
+     - -0.72
+     - 0.75
    * - ``FF``
      - 3,728
-     - +1.05
-     - -0.48
-     - 0.90
+     - +1.06
+     - -0.64
+     - 0.74
 
 A timer that picks the conditional arcs of the kit's cells differently reads other flat numbers.
 OpenROAD's timer reads the models exactly as the router does, but its flat port slacks on the
-same SPEF lie up to 16 ps above the router's, for example where an AO32 cell's arcs from A2
+same SPEF lie up to 19 ps above the router's, for example where an AO32 cell's arcs from A2
 differ.
 
 Timing reports
@@ -371,14 +372,14 @@ TNS, and then the worst 20 paths of each group in full with slew, load and fanou
      - ``func``
      - ``shift``
    * - setup, ``SS_aged``
-     - 31.5
-     - 5,565.2
+     - 36.1
+     - 5,563.2
    * - hold, ``SS``
-     - 28.7
-     - 28.7
+     - 30.1
+     - 30.1
    * - hold, ``FF``
-     - 9.4
-     - 9.4
+     - 10.9
+     - 10.9
 
 Read-back check
 ---------------
@@ -394,15 +395,15 @@ points:
   layer and shape, each reaches the die edge, and VDD and VSS lie on M9 clear of every
   obstruction.
 - The netlist links against the kit's and the macros' LEF and Liberty.
-- The SPEF annotates every net of the netlist that has a load. The 290 drivers without a load,
+- The SPEF annotates every net of the netlist that has a load. The 291 drivers without a load,
   unread macro data bits and unused adder carries, have no wire.
 - Each stand-alone SDC reads on the netlist and SPEF without a warning. Its input slacks equal those
   of the project's constraints to 0.01 ps, and its output slacks lie no higher and at most the
   reference register's late less early arrival lower.
 - The models agree with flat timing as above, at each corner.
 
-On this build the abstract is 268.92 x 134.46 um with 942 signal pins, the netlist links 70,579
-instances and 73,453 nets, and all seven parts pass. ``tests/test_check_handoff.py`` makes each part
+On this build the abstract is 268.92 x 134.46 um with 942 signal pins, the netlist links 70,037
+instances and 72,912 nets, and all seven parts pass. ``tests/test_check_handoff.py`` makes each part
 fail once on a small hand-made block.
 
 What the chip provides

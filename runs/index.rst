@@ -70,10 +70,20 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 37 tracks (global route)
      - 0
      - 9,107
+   * - signoff-2
+     - ``206d414``, 4 windows, clean checkout
+     - final (GDS); whole sign-off, SIGNOFF PASS
+     - 70,027
+     - +0.039 (sign-off)
+     - 0.000
+     - +0.013 (FF)
+     - 7 tracks (global route)
+     - 0
+     - 9,235
 
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
-capacity; detailed routing closed it in both runs.
+capacity; detailed routing closed it in every run.
 
 Records:
 
@@ -84,3 +94,7 @@ Records:
 - ``reset-crossing.rst``: the reset bypass and the crossings check.
 - ``route-1.rst``: clock trees, pin access, trunk width, scan-enable slew and overflow.
 - ``signoff-1.rst``: the first whole sign-off, with its report lines and figures.
+- ``signoff-2.rst``: the closing run after the closure fixes, its failed first attempt (macro
+  clock slew) and the losses against signoff-1.
+- ``handoff-1.rst``: the hand-off set from the layout of signoff-2, its read-back check and its
+  timing reports.
