@@ -98,3 +98,4 @@ Records:
   clock slew) and the losses against signoff-1.
 - ``handoff-1.rst``: the hand-off set from the layout of signoff-2, its read-back check and its
   timing reports.
+- ``release-1.0.rst``: the release sign-off on the build of signoff-2.
