@@ -74,6 +74,18 @@ $(LAYOUT)/clock_layers.txt: $(LAYOUT)/final.def scripts/clock_layers.py
 	  > $@.new
 	mv $@.new $@
 
+# CELL CLASSES
+# Reads the stage databases that the layout left as they are, so that the
+# report never starts the layout flow.
+LAYOUT_STAGES := floorplan global_place placed cts route final
+
+.PHONY: cells
+cells:
+	python3 scripts/cell_classes.py $(foreach stage,$(LAYOUT_STAGES),--stage $(stage)=$(LAYOUT)/$(stage).def) \
+	  --netlist $(NETLIST) --rules $(dir $(NETLIST))design_rules.txt $(addprefix --lef ,$(TECH_LEFS)) \
+	  > $(LAYOUT)/cell_classes.txt.new
+	mv $(LAYOUT)/cell_classes.txt.new $(LAYOUT)/cell_classes.txt
+
 # MODELS
 model:
 	$(MAKE) -C model/murphi
