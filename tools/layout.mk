@@ -60,7 +60,10 @@ $(LAYOUT)/floorplan.def: $(LAYOUT)/floorplan.inputs
 	mv $@.new $@
 
 # PLACEMENT
-PLACE_INPUTS = $(LAYOUT)/floorplan.def flow/scan_stitch.tcl flow/scan_enable.tcl flow/repair_place.tcl \
+# The flow's settings and this file enter every stage, since each stage reads
+# its own part of them.
+SETTINGS = flow/config.mk tools/layout.mk
+PLACE_INPUTS = $(SETTINGS) $(LAYOUT)/floorplan.def flow/scan_stitch.tcl flow/scan_enable.tcl flow/repair_place.tcl \
   flow/report_place.tcl flow/check_placed.tcl
 
 $(LAYOUT)/place.inputs: $(PLACE_INPUTS) FORCE
@@ -83,10 +86,11 @@ $(LAYOUT)/placed.def: $(LAYOUT)/place.inputs
 # CLOCK TREE
 # From the tree on, the flow times at three corners (LATE_STAGES in the
 # flow's settings), and its hooks write their figures to the layout folder.
-ORFS_LATE = $(ORFS) LATE_STAGES=1 LAYOUT_DIR=$(abspath $(LAYOUT)) TRUNK_ROUTING_TCL=$(abspath tools/trunk_routing.tcl)
+ORFS_LATE = $(ORFS) LATE_STAGES=1 LAYOUT_DIR=$(abspath $(LAYOUT)) TRUNK_ROUTING_TCL=$(abspath tools/trunk_routing.tcl) \
+  REPAIR_OPTIONS_TCL=$(abspath tools/repair_options.tcl)
 
-CTS_INPUTS = $(LAYOUT)/placed.def flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_nets.tcl \
-  flow/stage_report.tcl flow/repair_slew.tcl
+CTS_INPUTS = $(SETTINGS) $(LAYOUT)/placed.def tools/repair_options.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_nets.tcl \
+  flow/stage_report.tcl flow/repair_slew.tcl flow/command_skid.tcl
 
 $(LAYOUT)/cts.inputs: $(CTS_INPUTS) FORCE
 	$(content_stamp)
@@ -99,7 +103,8 @@ $(LAYOUT)/cts.def: $(LAYOUT)/cts.inputs
 	mv $@.new $@
 
 # ROUTING
-ROUTE_INPUTS = $(LAYOUT)/cts.def flow/route_prepare.tcl flow/route_finish.tcl flow/repair_slew.tcl \
+ROUTE_INPUTS = $(SETTINGS) $(LAYOUT)/cts.def tools/repair_options.tcl flow/route_prepare.tcl flow/route_finish.tcl flow/repair_slew.tcl \
+  flow/command_skid.tcl \
   tools/trunk_routing.tcl
 
 $(LAYOUT)/route.inputs: $(ROUTE_INPUTS) FORCE
@@ -123,7 +128,7 @@ $(LAYOUT)/route.def: $(LAYOUT)/route.inputs
 
 # FINAL
 # Fill, the final report and the GDS merge
-FINAL_INPUTS = $(LAYOUT)/route.def flow/report_final.tcl
+FINAL_INPUTS = $(SETTINGS) $(LAYOUT)/route.def flow/report_final.tcl
 
 $(LAYOUT)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(content_stamp)

@@ -23,7 +23,9 @@ foreach macro $macros {
 # Plain flops are limited to DFFHQNx1 to x3, whose scan twins SDFHx1 to x3 have the same pins, so scan
 # insertion can swap every register in place. DFFHQx4 has Q where SDFHx4 has QN, and the others
 # are falling-edge, asynchronous or latches.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+# INVx1 reaches the 70 ps slew limit at the aged corner on about 4 fF, some 15 um of placed wire,
+# and layout then split every flop's output inverter with a buffer; INVx2 carries twice that.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* INVx1_*}
 
 # Paths between registers get 5% on top of the constraints' derate, as room for what layout adds.
 # The price of leakage keeps the SLVT share of cells under its cap.
