@@ -37,9 +37,16 @@ export IO_PLACER_V = M5 M7
 export PRE_IO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
-export PLACE_DENSITY = 0.55
+# Timing-driven placement weighs nets by slack but keeps none of its own
+# buffers: its repair added 26,000 buffers (+30% area) for slews and slack,
+# of which the later repairs took a quarter out again. The resizer stage and
+# the setup repair after detailed placement buffer what remains. A density
+# of 0.65 on the 54% core keeps the logic together, for shorter nets and
+# fewer repeaters, and routes with margin.
+export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export SCAN_CHAINS_FILE = $(CHAINS)
 
 # CORNERS AFTER PLACEMENT
@@ -67,6 +74,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_inverters -max_slew 36 -max_skew 30 \
   -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
 export HOLD_SLACK_MARGIN = 15
+# Setup aims 40 ps past the clock, since the repair after the tree now keeps
+# to the cells of failing paths, and the layout must keep the 39 ps that
+# release 1.0 signed off.
+export SETUP_SLACK_MARGIN = 40
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl

@@ -295,6 +295,25 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Setup at SS_aged, hold at SS and FF, with parasitics from the placement.
+# The platform's list bars every xp cell, the delay cells HB1xp67 to HB4xp67
+# among them, and hold repair then pads with two or three plain buffers where
+# one delay cell serves. The flow bars them again ahead of the repair after
+# global routing, which is left as it is.
+unset_dont_use [get_lib_cells */HB*xp67_*]
+
+# The command fields have a 0 ps minimum budget into the command skid, whose
+# data registers also take host_cmd_valid, the latest input. Hold repair may
+# not pad the nets into those registers' D pins, where the valid and the
+# fields have joined, so that it pads each field on its own branch and the
+# valid's path keeps its setup slack. The repair after global routing keeps
+# the rule, and its post hook lifts it.
+source [file join [file dirname [info script]] command_skid.tcl]
+foreach net [command_skid_nets] {
+  $net setDoNotTouch 1
+}
+if { [info exists ::env(REPAIR_OPTIONS_TCL)] } {
+  source $::env(REPAIR_OPTIONS_TCL)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

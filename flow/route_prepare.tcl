@@ -1,3 +1,8 @@
+# REPAIR OPTIONS
+if { [info exists ::env(REPAIR_OPTIONS_TCL)] } {
+  source $::env(REPAIR_OPTIONS_TCL)
+}
+
 # LAYERS
 # Clock nets that reach no register or macro clock pin, the trunks, keep to
 # M5 to M7; leaf nets route with the signals. The platform keeps back a

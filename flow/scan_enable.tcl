@@ -1,6 +1,8 @@
 set block [ord::get_db_block]
-set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set limits {32 16}
+# Leaf buffers carry up to 32 scan enable pins of 1 fF each plus their wire,
+# and the next level up to 8 leaf buffers. A BUFx4 reaches the 70 ps limit at
+# about 17 fF, so at that size the shift-mode slew repair split every leaf net.
+set levels {{32 BUFx12f_ASAP7_75t_R} {8 BUFx12f_ASAP7_75t_R} {8 BUFx16f_ASAP7_75t_R}}
 
 # SINKS
 set root [[$block findBTerm scan_en] getNet]
@@ -18,8 +20,7 @@ if { ![llength $sinks] } {
 }
 
 # TREE
-# Leaf buffers drive at most 32 pins and the next level at most 16 leaf
-# buffers, each group found by halving the sinks across their longer side.
+# Each group is found by halving the sinks across their longer side.
 proc split_groups { sinks limit } {
   if { [llength $sinks] <= $limit } {
     return [list $sinks]
@@ -37,7 +38,9 @@ proc split_groups { sinks limit } {
 set count [llength $sinks]
 set buffers {}
 set level 0
-foreach limit $limits {
+foreach entry $levels {
+  lassign $entry limit master
+  set buffer [[ord::get_db] findMaster $master]
   set drivers {}
   set index 0
   foreach group [split_groups $sinks $limit] {
