@@ -1,8 +1,10 @@
 # SLEW REPAIR
-# The functional constraints hold scan_en at 0, which leaves the scan enable
-# tree without slews, and the tree keeps dont_touch from placement, so no
-# repair sees it. Both are lifted for this repair, since shift mode needs the
-# tree within the 70 ps limit too.
+# The functional constraints hold scan_en and test_mode at 0, which leaves
+# the scan enable tree and the nets behind test_mode without slews, and the
+# tree keeps dont_touch from placement, so no repair sees them. Both are
+# lifted for this repair, since sign-off holds every net to the 70 ps limit
+# whatever the case analysis; test_mode's inverter once drove ten gates over
+# 90 um at 176 ps.
 proc repair_slew { } {
   set block [ord::get_db_block]
   set names {}
@@ -12,9 +14,9 @@ proc repair_slew { } {
       lappend names [$inst getName]
     }
   }
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design_helper
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   foreach name $names {
     set inst [$block findInst $name]
     if { $inst != "NULL" } {
