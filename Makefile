@@ -93,7 +93,9 @@ model:
 # HAND-OFF
 # Built from the layout that 'make final' left. The layout and the views
 # enter by content and not as targets, so that a hand-off never starts the
-# layout flow or rebuilds the views. Every session runs on the router.
+# layout flow or rebuilds the views. The constraint sessions run on OpenROAD,
+# sign-off's timer, since the router picks other reference registers; every
+# other session runs on the router.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := SS_aged SS TT FF
@@ -145,43 +147,57 @@ $(HANDOFF)/margam_te_scan.txt: $(HANDOFF)/margam_te.v $(HANDOFF_WORK)/layout.sta
 	python3 scripts/scan_description.py --netlist $< --chains $(LAYOUT)/chains.txt --lef $(TECH_LEFS) --out $@ \
 	  | tee $(HANDOFF_WORK)/scan.log
 
-# One corner and one mode a session: constraints, reference registers, reports
+# One corner and one mode a session: the constraints with their reference
+# registers on OpenROAD, and the reports and port slews on the router
 define handoff_timing
-$(HANDOFF_WORK)/$(1)_$(2)/arrivals.txt: $(HANDOFF_SPEF) flow/handoff_timing.tcl $(SDC_FILES)
+$(HANDOFF_WORK)/$(1)_$(2)/arrivals.txt: $(HANDOFF)/margam_te.v $(HANDOFF_SPEF) flow/handoff_constraints.tcl \
+    flow/reference_registers.tcl $(SDC_FILES)
+	@mkdir -p $$(dir $$@)
+	LEFS='$(TECH_LEFS)' LIBS='$(call corner_libs,$(1))' NETLIST=$(HANDOFF)/margam_te.v TOP=margam_te \
+	  SPEF=$(HANDOFF_SPEF) ROOT=$(CURDIR) SDC=constraints/$(2).sdc WORK=$$(dir $$@) \
+	  openroad -exit -no_splash -threads $(THREADS) flow/handoff_constraints.tcl > $$(dir $$@)constraints.log 2>&1
+
+$(HANDOFF_WORK)/$(1)_$(2)/slews.txt: $(HANDOFF_SPEF) flow/handoff_timing.tcl $(SDC_FILES)
 	@mkdir -p $$(dir $$@)
 	$(HANDOFF_ENV) LIBS='$(call corner_libs,$(1))' SPEF=$(HANDOFF_SPEF) SDC=constraints/$(2).sdc CORNER=$(1) \
 	  MODE=$(2) WORK=$$(dir $$@) CHECK=$(CHECK_$(1)) REPORT=$$(dir $$@)timing.rpt \
 	  $(PNR) -exit -no_splash -threads $(THREADS) flow/handoff_timing.tcl > $$(dir $$@)session.log 2>&1
 
-$(HANDOFF)/reports/$(CHECK_$(1))_$(1)_$(2).rpt: $(HANDOFF_WORK)/$(1)_$(2)/arrivals.txt
+$(HANDOFF)/reports/$(CHECK_$(1))_$(1)_$(2).rpt: $(HANDOFF_WORK)/$(1)_$(2)/slews.txt
 	@mkdir -p $$(dir $$@)
 	cp $$(dir $$<)timing.rpt $$@
 
-$(HANDOFF)/sdc/margam_te_$(2)_$(1).sdc $(if $(filter func,$(2)),$(HANDOFF)/sdc/margam_te_model_$(1).sdc) &: \
-    $(HANDOFF_WORK)/$(1)_$(2)/arrivals.txt scripts/handoff_sdc.py
+$(HANDOFF)/sdc/margam_te_$(2)_$(1).sdc $(HANDOFF)/sdc/margam_te_model_$(2)_$(1).sdc &: \
+    $(HANDOFF_WORK)/$(1)_$(2)/arrivals.txt $(HANDOFF_WORK)/$(1)_$(2)/slews.txt scripts/handoff_sdc.py
 	@mkdir -p $(HANDOFF)/sdc
 	python3 scripts/handoff_sdc.py --written $$(dir $$<)written.sdc --arrivals $$< --mode $(2) --corner $(1) \
 	  --out $(HANDOFF)/sdc/margam_te_$(2)_$(1).sdc \
-	  $(if $(filter func,$(2)),--slews $$(dir $$<)slews.txt --model-out $(HANDOFF)/sdc/margam_te_model_$(1).sdc)
+	  --slews $$(dir $$<)slews.txt --model-out $(HANDOFF)/sdc/margam_te_model_$(2)_$(1).sdc \
+	  | tee $$(dir $$<)resolve.log
+
+# Timing model of the mode, one corner a session, from constraints whose
+# driving cells are replaced by the slews that they gave
+$(HANDOFF)/liberty/margam_te_$(2)_$(1).lib: $(HANDOFF)/sdc/margam_te_model_$(2)_$(1).sdc $(HANDOFF_SPEF) \
+    flow/handoff_model.tcl
+	@mkdir -p $$(dir $$@) $(HANDOFF_WORK)/model_$(2)_$(1)
+	$(HANDOFF_ENV) LIBS='$(call corner_libs,$(1))' SPEF=$(HANDOFF_SPEF) SDC=$$< CORNER=$(1) MODE=$(2) MODEL=$$@ \
+	  $(PNR) -exit -no_splash -threads $(THREADS) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$(2)_$(1)/session.log 2>&1
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing,$(corner),$(mode)))))
 
-# Timing models, one corner a session, from constraints whose driving cells
-# are replaced by the slews that they gave
-$(HANDOFF)/liberty/margam_te_%.lib: $(HANDOFF)/sdc/margam_te_model_%.sdc $(HANDOFF_SPEF) flow/handoff_model.tcl
-	@mkdir -p $(dir $@) $(HANDOFF_WORK)/model_$*
-	$(HANDOFF_ENV) LIBS='$(call corner_libs,$*)' SPEF=$(HANDOFF_SPEF) SDC=$< CORNER=$* MODEL=$@ \
-	  $(PNR) -exit -no_splash -threads $(THREADS) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*/session.log 2>&1
-
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,margam_te.gds margam_te.lef margam_te.v margam_te.spef margam_te_scan.txt \
     views/manifest.json reports/clock_layers.txt) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/liberty/margam_te_$(corner).lib \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/margam_te_$(mode)_$(corner).sdc \
-      $(if $(filter-out none,$(CHECK_$(corner))),$(HANDOFF)/reports/$(CHECK_$(corner))_$(corner)_$(mode).rpt)))
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/liberty/margam_te_$(mode)_$(corner).lib \
+    $(HANDOFF)/sdc/margam_te_$(mode)_$(corner).sdc $(HANDOFF)/sdc/margam_te_model_$(mode)_$(corner).sdc \
+    $(if $(filter-out none,$(CHECK_$(corner))),$(HANDOFF)/reports/$(CHECK_$(corner))_$(corner)_$(mode).rpt)))
 
 # The manifest is written again on every call, since the commit can change
-# without any file changing.
+# without any file changing. Models and constraints that an older set named
+# otherwise are removed first, so that the manifest lists this set alone.
+HANDOFF_STALE = $(filter-out $(HANDOFF_FILES),$(wildcard $(HANDOFF)/liberty/* $(HANDOFF)/sdc/*))
+
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	$(if $(HANDOFF_STALE),rm $(HANDOFF_STALE))
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $@
 
 handoff: $(HANDOFF)/MANIFEST.txt

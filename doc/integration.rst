@@ -189,9 +189,11 @@ Hand-off
 ``make handoff`` builds the hand-off set into ``build/handoff`` from the layout that ``make final``
 left in ``build/layout``. It reads the layout and the derived views by their content, so it never
 starts the layout flow or rebuilds the views, and a new layout is handed off by ``make final``
-followed by ``make handoff``. Every session runs on the router and loads one corner. The figures
-in this section come from the hand-off of run signoff-2 (commit ``bd45b8a``). With 4 threads the
-set took 61 s to build, and ``make handoff-check`` read it back in 36 s.
+followed by ``make handoff``. Every session loads one corner. The sessions that resolve the
+constraints run on OpenROAD, the timer of sign-off, and all others on the router. The figures in
+this section come from a hand-off of the layout of run signoff-2, built from an uncommitted tree
+on ``1d889f5``. With 4 threads the set took 6 min to build, nearly all of it in the eight
+constraint sessions of 40 to 50 s each, and ``make handoff-check`` read it back in 5 min.
 
 .. list-table::
    :header-rows: 1
@@ -210,11 +212,12 @@ set took 61 s to build, and ``make handoff-check`` read it back in 36 s.
        complemented
    * - ``margam_te.spef``
      - parasitics extracted from the final layout, for every corner
-   * - ``liberty/margam_te_CORNER.lib``
-     - timing model of the ports at ``SS_aged``, ``SS``, ``TT`` and ``FF``
+   * - ``liberty/margam_te_MODE_CORNER.lib``
+     - timing model of the ports for ``func`` and ``shift`` at ``SS_aged``, ``SS``, ``TT`` and
+       ``FF``
    * - ``sdc/margam_te_MODE_CORNER.sdc``
      - stand-alone constraints for ``func`` and ``shift`` at each corner
-   * - ``sdc/margam_te_model_CORNER.sdc``
+   * - ``sdc/margam_te_model_MODE_CORNER.sdc``
      - the constraints that each timing model was written from
    * - ``views/``
      - the technology set-up script ``views.py`` and the four views that it derives from the kit
@@ -249,63 +252,250 @@ Parasitics
 The same session extracts the final DEF on the router with the platform's wire rules, and gives
 each via layer the platform's resistance per cut, which neither the rules nor the technology LEF
 carry. The rules hold one process corner, so one SPEF serves all four timing corners. The router's
-extraction gives 8% more net capacitance than OpenROAD's, which the sign-off command uses. With
-the stand-alone constraints, worst setup at ``SS_aged`` reads 36.1 ps on the hand-off SPEF and
-40.9 ps on OpenROAD's, and worst hold at ``FF`` 10.9 ps and 12.6 ps.
+extraction gives 8% more net capacitance than OpenROAD's, which the sign-off command uses. Timed
+on the router with the stand-alone constraints of run handoff-1, worst setup at ``SS_aged`` reads
+36.1 ps on the hand-off SPEF and 40.9 ps on OpenROAD's, and worst hold at ``FF`` 10.9 ps and
+12.6 ps.
 
 Constraints
 -----------
 
 The project's constraints count every port budget from the mean clock arrival at the block's
 registers. After the tree is built, each budget names a reference register, the one whose arrival
-lies nearest that mean at every corner, and a chip cannot name a register inside the block. A
-session for each corner and mode therefore reads the project's constraints on the final layout
-and writes them with every reference resolved to a number. The timer launches an input from the
-reference register's late arrival for ``-max`` and its early arrival for ``-min``, and it captures
-an output on the early arrival for ``-max`` and the late one for ``-min``. The resolved input delay
-is the budget plus that arrival, and the output delay the budget less it.
+lies nearest that mean, and a chip cannot name a register inside the block. A session for each
+corner and mode therefore reads the project's constraints on the hand-off netlist and SPEF and
+writes them with every reference resolved to a number. It reads them as sign-off does: on
+OpenROAD, from the project's root, with one corner loaded and every clock propagated. The
+reference register differs between corners and between the two modes.
 
-.. list-table:: Reference registers' clock arrival, ps, late and early (mean over the registers)
+Sign-off's timer counts a ``-max`` budget from the reference register's late clock arrival and a
+``-min`` budget from its early arrival, on inputs and outputs alike, and gives no credit for the
+clock path that a launching register shares with the reference register. The resolved input
+delay is the budget plus that arrival, and the resolved output delay is the budget less it. At
+``SS_aged`` in ``func`` the east output ``host_cmd_ready`` is captured on
+``u_step.state_odd_q[21]``, late for setup and early for hold:
+
+.. code-block:: text
+
+   setup
+     35.566 1421.085 ^ clkbuf_leaf_79_clk/Y (BUFx12f_ASAP7_75t_L)
+      1.380 1422.465 ^ u_step.state_odd_q[21]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+    -30.000 1392.465   clock uncertainty
+      0.000 1392.465   clock reconvergence pessimism
+   -550.000  842.465   output external delay
+             251.677   slack (MET)
+
+   hold
+     29.273  264.708 ^ clkbuf_leaf_79_clk/Y (BUFx12f_ASAP7_75t_L)
+      1.008  265.716 ^ u_step.state_odd_q[21]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      8.000  273.716   clock uncertainty
+      0.000  273.716   clock reconvergence pessimism
+      0.000  273.716   output external delay
+             231.458   slack (MET)
+
+The inputs launch from the same two arrivals (861.465 ps for ``host_cmd_key[0]`` with its 550 ps
+budget, 265.716 ps for hold). The stand-alone file therefore holds 238.535 ps (``-max``) and
+-265.716 ps (``-min``) for that output, and each file's header names its registers.
+
+.. list-table:: Reference registers as sign-off reads the constraints, clock arrival in ps, late and early (mean over the registers)
    :header-rows: 1
 
    * - corner
+     - mode
      - ``clk``
      - ``ctl_clk``
    * - ``SS_aged``
-     - 311.4, 265.5 (288.4)
-     - 301.6, 257.6 (279.6)
+     - ``func``
+     - ``u_step.state_odd_q[21]``, 311.5, 265.7 (288.6)
+     - ``u_regs.g_hold[14].word_q[21]``, 301.6, 257.6 (279.6)
+   * - ``SS_aged``
+     - ``shift``
+     - ``u_rsp.buffer_q[1][386]``, 309.7, 265.6 (287.7)
+     - ``u_regs.counter_q[1][24]``, 299.7, 257.8 (278.7)
    * - ``SS``
-     - 295.4, 251.8 (273.6)
-     - 286.0, 244.0 (265.0)
+     - ``func``
+     - ``u_rsp.buffer_q[1][49]``, 294.7, 252.8 (273.8)
+     - ``u_regs.g_hold[16].word_q[9]``, 286.6, 243.4 (265.0)
+   * - ``SS``
+     - ``shift``
+     - ``u_step.search_key_q[84]``, 294.5, 251.4 (272.9)
+     - ``u_regs.rdata_q[10]``, 284.0, 244.6 (264.3)
    * - ``TT``
-     - 221.7, 190.5 (206.1)
-     - 212.6, 183.0 (197.8)
+     - ``func``
+     - ``u_tower.key_copy_q[1][107]``, 222.5, 189.9 (206.2)
+     - ``u_regs.g_hold[10].word_q[12]``, 212.8, 182.8 (197.8)
+   * - ``TT``
+     - ``shift``
+     - ``u_rsp.buffer_q[1][328]``, 222.3, 191.0 (206.7)
+     - ``u_regs.reset_drain_q[7]``, 213.6, 184.5 (199.1)
    * - ``FF``
-     - 181.2, 155.5 (168.3)
-     - 172.2, 148.3 (160.3)
+     - ``func``
+     - ``u_tower.slots_head_q[0]``, 180.5, 156.2 (168.3)
+     - ``u_regs.g_hold[7].word_q[15]``, 172.2, 148.3 (160.3)
+   * - ``FF``
+     - ``shift``
+     - ``u_tower.slots_pointer_q[1][21]``, 182.1, 157.3 (169.7)
+     - ``u_regs.counter_q[1][26]``, 174.1, 150.9 (162.5)
 
-Inputs then time exactly as with the project's constraints. At an output the timer also credits
-the clock path that the launching register shares with the reference register, and a number
-cannot carry that credit. The stand-alone constraints are therefore tighter at the outputs, by up
-to 38.9 ps at ``SS_aged``, 37.0 ps at ``SS``, 22.7 ps at ``TT`` and 16.1 ps at ``FF``, and never
-looser. Every port still meets both checks with them. The two modes share the reference registers,
-and the derates name the macros' views by their library names, which differ by corner, so there
-is one file for each mode and corner.
+The session runs on OpenROAD and not on the router, on which every other hand-off session runs,
+because the router reads the same constraints differently and its numbers cannot give sign-off's
+slack within 1 ps:
+
+- It picks other reference registers, at every corner, and the same one in both modes. Their
+  arrivals lie up to 2.6 ps from those of sign-off's registers (``ctl_clk`` early at ``FF`` in
+  ``shift``).
+- It captures an output on the reference register's early arrival for ``-max`` and its late
+  arrival for ``-min``, and then credits the path with the clock pessimism of the tree that the
+  launching register shares with the reference register. The credit lies between 0 and the
+  register's late less early arrival (45.9 ps for ``clk`` at ``SS_aged``).
+
+Apart from the few picoseconds between the two registers, the router therefore gives an output
+between 0 and that spread less slack under the project's constraints than sign-off does, up to
+32.9 ps less on this layout. Its reading of the outputs is the more pessimistic one, which errs on
+the safe side for the repair that runs on it. The released hand-off resolved the budgets on the
+router without the credit, which made its outputs up to 46.0 ps tighter than sign-off's reading.
+
+``scripts/check_handoff.py`` times every port, the clock ports included, under each stand-alone
+file and under the project's constraints on the hand-off netlist and SPEF, late and early, for a
+rising and a falling port. On OpenROAD, read as sign-off reads them, the two slacks must agree
+within 1 ps. Sign-off's reading holds no credit that a number cannot carry, so nothing of the
+difference is left to bound, and on this build the largest is 0.002 ps. The check repeats both on the router and bounds the difference there as well, to
+the span that the router's reading allows plus 1 ps. For an input that span is the difference of
+the two registers' arrivals. For an output it also holds the credit, from 0 to the router's
+register's late less early arrival, and a clock port, whose slack is the worst of the paths
+that its clock times, takes the span of both. The delays are written to 0.001 ps, and the derates
+name the macros' views by their library names, which differ by corner, so there is one file for
+each mode and corner.
+
+.. list-table:: Stand-alone less project slack on sign-off's timer, largest at any port, ps
+   :header-rows: 1
+
+   * - corner
+     - mode
+     - released, inputs
+     - released, outputs
+     - released, clock ports
+     - these files, any port
+   * - ``SS_aged``
+     - ``func``
+     - -0.22
+     - -45.97
+     - 0.00
+     - 0.000
+   * - ``SS_aged``
+     - ``shift``
+     - -1.98
+     - -45.78
+     - 0.00
+     - 0.002
+   * - ``SS``
+     - ``func``
+     - -0.98
+     - -42.87
+     - -19.93
+     - 0.001
+   * - ``SS``
+     - ``shift``
+     - -2.05
+     - -44.05
+     - 0.00
+     - 0.002
+   * - ``TT``
+     - ``func``
+     - +0.77
+     - -31.94
+     - -31.94
+     - 0.000
+   * - ``TT``
+     - ``shift``
+     - -1.54
+     - -31.81
+     - 0.00
+     - 0.000
+   * - ``FF``
+     - ``func``
+     - -0.76
+     - -25.03
+     - -25.03
+     - 0.000
+   * - ``FF``
+     - ``shift``
+     - -2.60
+     - -26.65
+     - 0.00
+     - 0.002
+
+.. list-table:: Stand-alone less project slack on the router, largest at any port, ps
+   :header-rows: 1
+
+   * - corner
+     - mode
+     - inputs
+     - outputs
+     - clock ports
+   * - ``SS_aged``
+     - ``func``
+     - +0.22
+     - +32.94
+     - 0.00
+   * - ``SS_aged``
+     - ``shift``
+     - +1.98
+     - +32.76
+     - +31.22
+   * - ``SS``
+     - ``func``
+     - +0.98
+     - +30.44
+     - +7.27
+   * - ``SS``
+     - ``shift``
+     - +2.05
+     - +31.62
+     - +30.24
+   * - ``TT``
+     - ``func``
+     - -0.77
+     - +22.88
+     - +22.88
+   * - ``TT``
+     - ``shift``
+     - +1.54
+     - +22.75
+     - +22.75
+   * - ``FF``
+     - ``func``
+     - +0.76
+     - +17.76
+     - +17.76
+   * - ``FF``
+     - ``shift``
+     - +2.60
+     - +19.38
+     - +19.38
+
+On the router every difference lies within its span to 0.001 ps.
 
 Timing models
 -------------
 
-Each model is written from the ``func`` constraints of its corner in a session of its own, since
-with several corners loaded the fast model takes the slow clock-to-output delays. Every driving
-cell is replaced by the input slew that it gave, the clock ports' included, so that no driver
-delay enters an arc. The models do not serve shift, because ``test_mode`` and ``scan_en`` are held
-at 0 in ``func``. The chip times shift with the netlist, the SPEF and the ``shift`` constraints.
+There is a model for each mode at each corner, ``margam_te_func_CORNER.lib`` and
+``margam_te_shift_CORNER.lib``, each with the cell ``margam_te`` in a library named after its file
+(``margam_te_shift_SS_aged``). Each is written from its mode's stand-alone constraints at its
+corner, in a session of its own, since with several corners loaded the fast model takes the slow
+clock-to-output delays. Every driving cell is replaced by the input slew that it gave, the clock
+ports' included, so that no driver delay enters an arc. These constraints are kept as
+``sdc/margam_te_model_MODE_CORNER.sdc``.
 
 - The setup and hold checks at the inputs hold the block's derates and no clock uncertainty.
 - The clock-to-output arcs are nominal, so the chip's own derate applies to them once. The early
   arc of each output stands in the timing group that has an ``sdf_cond``.
 - The reset ports keep their exception only in the constraints. Their model arcs are plain checks
-  at the first synchronizer stage, and the chip may treat them as asynchronous.
+  at the first stage that they reach, and the chip may treat them as asynchronous.
+
+The timer checks a scan flop's D and SI inputs whatever ``scan_en`` holds, so both models carry
+the same arcs at the data and scan ports. They differ at the reset ports, which in ``shift`` reach
+their registers around the synchronizers, by 54 to 122 ps, and elsewhere by less than 0.5 ps.
 
 ``scripts/check_handoff.py`` compares each model with flat timing of the netlist and SPEF under the
 constraints that the model was written from, port by port, late and early, for a rising and a
@@ -328,42 +518,73 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
    :header-rows: 1
 
    * - corner
+     - mode
      - slacks
      - largest, inputs
      - largest, outputs
      - least margin to the tolerance
    * - ``SS_aged``
+     - ``func``
+     - 3,728
+     - +1.21
+     - -0.81
+     - 0.64
+   * - ``SS_aged``
+     - ``shift``
      - 3,728
      - +1.21
      - -0.81
      - 0.64
    * - ``SS``
+     - ``func``
+     - 3,728
+     - +1.16
+     - -0.78
+     - 0.69
+   * - ``SS``
+     - ``shift``
      - 3,728
      - +1.16
      - -0.78
      - 0.69
    * - ``TT``
+     - ``func``
+     - 3,728
+     - +0.92
+     - -0.72
+     - 0.75
+   * - ``TT``
+     - ``shift``
      - 3,728
      - +0.92
      - -0.72
      - 0.75
    * - ``FF``
+     - ``func``
+     - 3,728
+     - +1.06
+     - -0.64
+     - 0.74
+   * - ``FF``
+     - ``shift``
      - 3,728
      - +1.06
      - -0.64
      - 0.74
 
 A timer that picks the conditional arcs of the kit's cells differently reads other flat numbers.
-OpenROAD's timer reads the models exactly as the router does, but its flat port slacks on the
-same SPEF lie up to 19 ps above the router's, for example where an AO32 cell's arcs from A2
-differ.
+OpenROAD's timer reads the models as the router does, within 0.002 ps at every port with a path at
+``SS_aged`` in both modes, but its flat port slacks on the same SPEF lie up to 19 ps above the
+router's, for example where an AO32 cell's arcs from A2 differ.
 
 Timing reports
 --------------
 
 The reports come from the final DEF with the hand-off SPEF and the project's constraints, one
-corner and mode a session. Each gives the worst slack of every path group, the worst slack and
-TNS, and then the worst 20 paths of each group in full with slew, load and fanout.
+corner and mode a session on the router. Each gives the worst slack of every path group, the worst
+slack and TNS, and then the worst 20 paths of each group in full with slew, load and fanout. Their
+output paths follow the router's reading of the budgets (Constraints), which is tighter than
+sign-off's.
 
 .. list-table:: Worst slack, ps
    :header-rows: 1
@@ -384,9 +605,9 @@ TNS, and then the worst 20 paths of each group in full with slew, load and fanou
 Read-back check
 ---------------
 
-``make handoff-check`` runs ``scripts/check_handoff.py``, whose sessions run on the router. It
-fails on any mismatch and on any view, report or session that it cannot read. It checks these
-points:
+``make handoff-check`` runs ``scripts/check_handoff.py``, whose sessions run on the router,
+except that the constraints are compared on OpenROAD too. It fails on any mismatch and on any
+view, report or session that it cannot read. It checks these points:
 
 - Every file matches its size and SHA-256 in the manifest, and no file is missing from it.
 - The GDS has one top cell whose outline equals the die of the final DEF, and it holds a cell for
@@ -397,20 +618,22 @@ points:
 - The netlist links against the kit's and the macros' LEF and Liberty.
 - The SPEF annotates every net of the netlist that has a load. The 291 drivers without a load,
   unread macro data bits and unused adder carries, have no wire.
-- Each stand-alone SDC reads on the netlist and SPEF without a warning. Its input slacks equal those
-  of the project's constraints to 0.01 ps, and its output slacks lie no higher and at most the
-  reference register's late less early arrival lower.
-- The models agree with flat timing as above, at each corner.
+- Each stand-alone SDC reads on the netlist and SPEF without a warning. Its slack at every port
+  lies within 1 ps of that under the project's constraints as sign-off's timer reads them, and on
+  the router within the span of the router's own reading plus 1 ps.
+- The models of both modes agree with flat timing as above, at each corner.
 
 On this build the abstract is 268.92 x 134.46 um with 942 signal pins, the netlist links 70,037
 instances and 72,912 nets, and all seven parts pass. ``tests/test_check_handoff.py`` makes each part
-fail once on a small hand-made block.
+fail once on small hand-made blocks. One of them has a clock tree, and its constraints, resolved
+from the early arrival for output ``-max`` and the late one for ``-min`` as the released hand-off
+did, fail on both timers.
 
 What the chip provides
 ----------------------
 
 - Clocks. ``clk`` and ``ctl_clk`` reach the block's registers one mean arrival after the pins (the
-  table above), and every port budget in these notes counts from that arrival. A neighbour's
+  table under Constraints), and every port budget in these notes counts from that arrival. A neighbour's
   register clocked at that arrival has its budget for the path to or from the pin. The two clock
   pins stay aligned as Clocks and resets requires.
 - Resets. ``rst_n`` and ``ctl_rst_n`` are asynchronous and are held low for at least the length

@@ -11,4 +11,4 @@ read_sdc $::env(SDC)
 # One corner a session, because with several loaded the fast model takes the
 # slow clock-to-output delays
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$::env(CORNER) -cell_name $design $::env(MODEL)
+write_timing_model -library_name ${design}_$::env(MODE)_$::env(CORNER) -cell_name $design $::env(MODEL)

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] reference_registers.tcl]
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -10,11 +11,22 @@ if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 }
 
-# The project's constraints count their budgets from the built tree.
+# CONSTRAINTS
+# As sign-off times a layout: the project's constraints count their budgets
+# from the built tree, and every clock is propagated after them.
 set ::clock_tree_built 1
 puts "CONSTRAINTS $::env(SDC)"
 read_sdc $::env(SDC)
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
 puts "CONSTRAINTS READ"
+
+# REFERENCE REGISTERS
+if {$::env(REFERENCES) ne ""} {
+  write_sdc -digits 6 $::env(REFERENCES).sdc
+  write_reference_registers $::env(REFERENCES).sdc $::env(REFERENCES)
+}
 
 # PORT FIGURES
 # A line a port: direction, name, the loads of an input or 1 for an output,

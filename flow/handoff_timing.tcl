@@ -8,27 +8,10 @@ read_def $::env(DEF)
 read_spef $::env(SPEF)
 
 # CONSTRAINTS
-# The mode's own constraints, with the port budgets counted from the built tree
+# The mode's own constraints, with the port budgets counted from the built
+# tree, for the reports and the port slews
 set ::clock_tree_built 1
 source $::env(SDC)
-write_sdc -digits 6 $::env(WORK)/written.sdc
-
-# REFERENCE REGISTERS
-# The register that each clock's budgets count from, with its late and early
-# clock arrival, and the mean arrival over the registers for comparison
-set arrivals [open $::env(WORK)/arrivals.txt w]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set reference [lindex [at_mean_arrival $name] 3]
-  if {$reference eq ""} {
-    error "$name has no reference register"
-  }
-  set late [get_property $reference arrival_max_rise]
-  set early [get_property $reference arrival_min_rise]
-  puts $arrivals [format "%s %s %.6f %.6f %.6f" $name [get_full_name $reference] $late $early \
-    [mean_clock_arrival $name]]
-}
-close $arrivals
 
 # PORT SLEWS
 # The slew that the constraints' driving cells give each input, which the

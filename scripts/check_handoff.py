@@ -42,9 +42,9 @@ def handoff_files(folder, top, corner):
     folder = Path(folder)
     return {"gds": folder / f"{top}.gds", "lef": folder / f"{top}.lef", "netlist": folder / f"{top}.v",
             "spef": folder / f"{top}.spef",
-            "liberty": folder / "liberty" / f"{top}_{corner}.lib",
+            "liberty": {mode: folder / "liberty" / f"{top}_{mode}_{corner}.lib" for mode in MODES},
             "sdc": {mode: folder / "sdc" / f"{top}_{mode}_{corner}.sdc" for mode in MODES},
-            "model_sdc": folder / "sdc" / f"{top}_model_{corner}.sdc"}
+            "model_sdc": {mode: folder / "sdc" / f"{top}_model_{mode}_{corner}.sdc" for mode in MODES}}
 
 
 def existing(path):
@@ -265,16 +265,19 @@ def check_lef(lef_path, def_path, netlist_path, supply_layer):
 
 
 # TIMER SESSIONS
-TIMER = ["openroad"]
+# The router writes the models and reads them back, and the constraints are
+# held to sign-off's timer. Every session runs from the project's root, where
+# sign-off reads the constraints.
+TIMERS = {"signoff": ["openroad"], "router": ["openroad"]}
 
 
-def run_session(script, environment, log):
-    command = [*TIMER, "-exit", "-no_splash", "-threads", "1", str(script)]
+def run_session(script, environment, log, timer="router"):
+    command = [*TIMERS[timer], "-exit", "-no_splash", "-threads", "1", str(script)]
     try:
-        result = subprocess.run(command, env={**os.environ, **environment}, capture_output=True, text=True,
-                                timeout=SESSION_SECONDS)
+        result = subprocess.run(command, env={**os.environ, "REFERENCES": "", **environment}, capture_output=True,
+                                text=True, timeout=SESSION_SECONDS, cwd=ROOT)
     except FileNotFoundError:
-        raise CheckError(f"{TIMER[0]} is not found")
+        raise CheckError(f"{TIMERS[timer][0]} is not found")
     except subprocess.TimeoutExpired:
         raise CheckError(f"{script.name} ran past {SESSION_SECONDS} s")
     Path(log).write_text(result.stdout + result.stderr)
@@ -328,66 +331,168 @@ def check_readback(netlist, top, lefs, libs, spef, work):
 
 
 # STAND-ALONE CONSTRAINTS
-SDC_TOLERANCE = 0.01                         # ps, the three decimals of the resolved delays
+# Stand-alone against the project's constraints on sign-off's timer, in ps,
+# at every port (margam-te integration, Constraints)
+SDC_TOLERANCE = 1.0
 REFERENCE = re.compile(r"^#   (\S+): (\S+), (-?[\d.]+), (-?[\d.]+), (-?[\d.]+)$", re.M)
+PORT_DELAY = re.compile(r"^set_(?:input|output)_delay .* -clock \[get_clocks \{([^}]+)\}\] "
+                        r".*\[get_ports \{([^}]+)\}\]$")
+CLOCK_PORT = re.compile(r"^create_clock -name (\S+) .*\[get_ports \{([^}]+)\}\]$")
+SIDES = ("late rise", "late fall", "early rise", "early fall")
+KINDS = ("input", "output", "clock")
+
+
+def read_references(path):
+    """{clock: (register, late, early)} as a timing session found them."""
+    references = {}
+    for number, line in enumerate(existing(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 5:
+            raise CheckError(f"{path}:{number}: cannot read '{line}'")
+        references[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+    return references
+
+
+def port_clocks(sdc):
+    """{port: clock} of every port with a delay, and {port: clock} of the clock ports."""
+    delayed = {}
+    clock_ports = {}
+    for line in handoff_sdc.statements(sdc.read_text()):
+        if match := PORT_DELAY.match(line):
+            delayed.setdefault(match.group(2), match.group(1))
+        elif match := CLOCK_PORT.match(line):
+            clock_ports[match.group(2)] = match.group(1)
+    return delayed, clock_ports
+
+
+def router_span(kind, side, alone, router):
+    """The span of stand-alone less project slack that the router's reading of a
+    reference pin allows. It launches an input as sign-off does, but from its
+    own reference register, and it captures an output on that register's early
+    arrival for -max and its late one for -min, less a credit for the clock path
+    shared with the launching register, which lies between 0 and the register's
+    late less early arrival. A clock port takes the span of both."""
+    if alone is None or router is None:
+        return 0.0, 0.0
+    _, alone_late, alone_early = alone
+    _, late, early = router
+    if side.startswith("late"):
+        spans = {"input": (late - alone_late,) * 2, "output": (alone_late - late, alone_late - early)}
+    else:
+        spans = {"input": (alone_early - early,) * 2, "output": (early - alone_early, late - alone_early)}
+    if kind == "clock":
+        return min(low for low, _ in spans.values()), max(high for _, high in spans.values())
+    return spans[kind]
+
+
+def compare_ports(alone, project, clock_ports, label, span):
+    """Faults, the largest difference on each kind of port, the least margin to
+    the span and the count of slacks compared. span(name, kind, side) gives the
+    low and high end that a difference may take before the tolerance."""
+    faults = []
+    if set(alone) != set(project):
+        faults.append(f"{label}: the constraints time other ports: {sorted(set(alone) ^ set(project))[:5]}")
+    worst = dict.fromkeys(KINDS, (0.0, "none"))
+    margin = (math.inf, "none")
+    compared = 0
+    for name in sorted(set(alone) & set(project)):
+        direction, _, alone_values = alone[name]
+        kind = "clock" if name in clock_ports else direction
+        for index, side in enumerate(SIDES):
+            first, second = alone_values[index], project[name][2][index]
+            if math.isinf(first) or math.isinf(second):
+                if first != second:
+                    faults.append(f"{label} {name} {side}: slack {first} alone, {second} with the project's")
+                continue
+            compared += 1
+            difference = first - second
+            low, high = span(name, kind, side)
+            if not low - SDC_TOLERANCE <= difference <= high + SDC_TOLERANCE:
+                faults.append(f"{label} {name} {side}: slack {first:.3f} alone, {second:.3f} ps with the "
+                              f"project's constraints, {difference:+.3f} against {low - SDC_TOLERANCE:+.3f} to "
+                              f"{high + SDC_TOLERANCE:+.3f}")
+            if worst[kind][1] == "none" or abs(difference) > abs(worst[kind][0]):
+                worst[kind] = (difference, f"{name} {side}")
+            room = SDC_TOLERANCE + min(difference - low, high - difference)
+            if room < margin[0]:
+                margin = (room, f"{name} {side}")
+    if compared == 0:
+        faults.append(f"{label}: no port slack compared")
+    return faults, worst, margin, compared
 
 
 def check_constraints(corner, mode, files, top, libs, work, project_sdc):
     """Reads one stand-alone SDC on the netlist and SPEF, where any warning is a
-    fault, and compares its port slacks with those of the project's own
-    constraints. An input must agree. An output may be tighter by up to the
-    late less the early arrival at the clock's reference register, the credit
-    for the clock path shared with that register, which no number can carry."""
+    fault, and compares the slack at every port, late and early, rising and
+    falling, with that under the project's own constraints. On sign-off's timer
+    the two must agree within the tolerance, and on the router within the span
+    of its own reading of the reference pins."""
     folder = work / corner / mode
     folder.mkdir(parents=True, exist_ok=True)
     sdc = existing(files["sdc"][mode])
-    references = {clock: float(late) - float(early) for clock, _, late, early, _ in REFERENCE.findall(sdc.read_text())}
-    if not references:
+    named = {clock: (pin, float(late), float(early))
+             for clock, pin, late, early, _ in REFERENCE.findall(sdc.read_text())}
+    if not named:
         raise CheckError(f"{sdc} names no reference register")
+    delayed, clock_ports = port_clocks(sdc)
     environment = {"LEFS": " ".join(map(str, [TECH_LEF, *KIT_LEFS, *MACRO_LEFS])), "LIBS": " ".join(map(str, libs)),
                    "NETLIST": str(existing(files["netlist"])), "TOP": top, "SPEF": str(existing(files["spef"]))}
-    runs = {"alone": {**environment, "SDC": str(sdc), "FIGURES": str(folder / "alone.txt")},
-            "project": {**environment, "SDC": str(existing(project_sdc)), "FIGURES": str(folder / "project.txt")}}
+    runs = {}
+    for timer in TIMERS:
+        runs[timer, "alone"] = {**environment, "SDC": str(sdc), "FIGURES": str(folder / f"{timer}_alone.txt")}
+        runs[timer, "project"] = {**environment, "SDC": str(existing(project_sdc)),
+                                  "FIGURES": str(folder / f"{timer}_project.txt"),
+                                  "REFERENCES": str(folder / f"{timer}_references.txt")}
     with ThreadPoolExecutor(max_workers=2) as pool:
-        outputs = dict(zip(runs, pool.map(lambda name: run_session(ROOT / "flow/handoff_ports.tcl", runs[name],
-                                                                   folder / f"{name}.log"), runs)))
-    label = f"{corner} {mode}"
-    _, marker, read = outputs["alone"].partition("\nCONSTRAINTS ")
-    if not marker or "CONSTRAINTS READ" not in read or "PORT FIGURES WRITTEN" not in read:
-        raise CheckError(f"{label}: the constraints session did not finish")
-    faults = [f"{label}: {line.strip()}" for line in read.split("CONSTRAINTS READ")[0].splitlines()
-              if SESSION_FAULT.search(line)]
+        outputs = dict(zip(runs, pool.map(lambda key: run_session(ROOT / "flow/handoff_ports.tcl", runs[key],
+                                                                  folder / f"{key[0]}_{key[1]}.log", key[0]), runs)))
 
-    clocks = [name for name, why in model_exceptions(sdc).items() if why == "clock"]
-    alone = {name: figures for name, figures in read_figures(folder / "alone.txt").items() if name not in clocks}
-    project = {name: figures for name, figures in read_figures(folder / "project.txt").items() if name not in clocks}
-    if set(alone) != set(project):
-        faults.append(f"{label}: the constraints time other ports: {sorted(set(alone) ^ set(project))[:5]}")
-    spread = max(references.values())
-    worst = {"input": 0.0, "output": 0.0}
-    for name in sorted(set(alone) & set(project)):
-        direction, _, alone_values = alone[name]
-        _, _, project_values = project[name]
-        for index, label_side in enumerate(("late rise", "late fall", "early rise", "early fall")):
-            first, second = alone_values[index], project_values[index]
-            if math.isinf(first) or math.isinf(second):
-                if first != second:
-                    faults.append(f"{label} {name} {label_side}: slack {first} alone, {second} with the project's")
-                continue
-            difference = first - second
-            low = -SDC_TOLERANCE - (spread if direction == "output" else 0.0)
-            if not low <= difference <= SDC_TOLERANCE:
-                faults.append(f"{label} {name} {label_side}: slack {first:.3f} alone, {second:.3f} ps with the "
-                              f"project's constraints")
-            if abs(difference) > abs(worst[direction]):
-                worst[direction] = difference
-    slacks = dict(re.findall(r"worst slack (max|min) (-?[\d.]+)", read))
+    label = f"{corner} {mode}"
+    faults = []
+    for timer in TIMERS:
+        _, marker, read = outputs[timer, "alone"].partition("\nCONSTRAINTS ")
+        if not marker or "CONSTRAINTS READ" not in read or "PORT FIGURES WRITTEN" not in read:
+            raise CheckError(f"{label}: the constraints session on the {timer} timer did not finish")
+        faults += [f"{label}: {line.strip()}" for line in read.split("CONSTRAINTS READ")[0].splitlines()
+                   if SESSION_FAULT.search(line)]
+    slacks = dict(re.findall(r"worst slack (max|min) (-?[\d.]+)", outputs["signoff", "alone"]))
     if len(slacks) != 2:
-        faults.append(f"{label}: no worst slack reported")
-        return faults, []
+        raise CheckError(f"{label}: no worst slack reported")
+
+    signoff_references = read_references(folder / "signoff_references.txt")
+    router_references = read_references(folder / "router_references.txt")
+    for clock, (pin, _, _) in named.items():
+        measured = signoff_references.get(clock, ("none",))[0]
+        if signoff_references and measured != pin:
+            faults.append(f"{label}: {sdc.name} counts {clock} from {pin}, sign-off's timer from {measured}")
+
+    def router_limits(name, kind, side):
+        clock = clock_ports.get(name) if kind == "clock" else delayed.get(name)
+        return router_span(kind, side, named.get(clock), router_references.get(clock))
+
+    found, worst, _, compared = compare_ports(read_figures(folder / "signoff_alone.txt"),
+                                              read_figures(folder / "signoff_project.txt"), clock_ports, label,
+                                              lambda name, kind, side: (0.0, 0.0))
+    faults += found
+    found, router_worst, margin, _ = compare_ports(read_figures(folder / "router_alone.txt"),
+                                                   read_figures(folder / "router_project.txt"), clock_ports,
+                                                   f"{label} router", router_limits)
+    faults += found
+
+    def largest(figures_by_kind):
+        return ", ".join(f"on {'a clock port' if kind == 'clock' else f'an {kind}'} {difference:+.3f} ps ({where})"
+                         for kind, (difference, where) in figures_by_kind.items())
+
+    def registers(references):
+        return "; ".join(f"{clock} {pin}, {late:.3f} late, {early:.3f} early"
+                         for clock, (pin, late, early) in references.items()) or "none"
+
     return faults, [f"sdc {mode} {corner}: read alone on the netlist and SPEF, worst setup {slacks['max']} ps, "
-                    f"worst hold {slacks['min']} ps; port slacks alone less with the project's constraints, "
-                    f"largest on an input {worst['input']:+.3f} ps, on an output {worst['output']:+.3f} ps"]
+                    f"worst hold {slacks['min']} ps; counts from {registers(named)}",
+                    f"sdc {mode} {corner}: {compared} port slacks on sign-off's timer, alone less with the project's "
+                    f"constraints, largest {largest(worst)}",
+                    f"sdc {mode} {corner} router: counts from {registers(router_references)}; "
+                    f"largest {largest(router_worst)}; least margin to its span {margin[0]:.3f} ps ({margin[1]})"]
 
 
 # LIBERTY MODEL AGAINST FLAT TIMING
@@ -434,18 +539,18 @@ def read_figures(path):
     return figures
 
 
-def check_liberty(corner, files, top, libs, work):
-    """Port slacks of the model against flat timing of the netlist and SPEF,
-    both under the constraints that the model was written from."""
-    folder = work / corner
+def check_liberty(corner, mode, files, top, libs, work):
+    """Port slacks of the mode's model against flat timing of the netlist and
+    SPEF, both under the constraints that the model was written from."""
+    folder = work / corner / f"model_{mode}"
     folder.mkdir(parents=True, exist_ok=True)
-    excepted = model_exceptions(files["model_sdc"])
+    excepted = model_exceptions(files["model_sdc"][mode])
     wrapper(files["netlist"], top, folder / "model_top.v")
     flat = {"LEFS": " ".join(map(str, [TECH_LEF, *KIT_LEFS, *MACRO_LEFS])), "LIBS": " ".join(map(str, libs)),
             "NETLIST": str(existing(files["netlist"])), "TOP": top, "SPEF": str(existing(files["spef"])),
-            "SDC": str(files["model_sdc"]), "FIGURES": str(folder / "flat.txt")}
+            "SDC": str(files["model_sdc"][mode]), "FIGURES": str(folder / "flat.txt")}
     model = {**flat, "LEFS": f"{TECH_LEF} {existing(files['lef'])}",
-             "LIBS": " ".join(map(str, [*libs, existing(files["liberty"])])),
+             "LIBS": " ".join(map(str, [*libs, existing(files["liberty"][mode])])),
              "NETLIST": str(folder / "model_top.v"), "TOP": f"{top}_model_top", "SPEF": "",
              "FIGURES": str(folder / "model.txt")}
     with ThreadPoolExecutor(max_workers=2) as pool:
@@ -457,13 +562,15 @@ def check_liberty(corner, files, top, libs, work):
     model_figures = read_figures(folder / "model.txt")
 
     faults = []
+    label = f"{corner} {mode}"
     if re.search(rf"LEF master {re.escape(top)} has no liberty cell", (folder / "model.log").read_text()):
-        faults.append(f"{corner}: {files['liberty'].name} has no cell {top}")
+        faults.append(f"{label}: {files['liberty'][mode].name} has no cell {top}")
     if set(flat_figures) != set(model_figures):
-        faults.append(f"{corner}: the model's ports differ from the netlist's: "
+        faults.append(f"{label}: the model's ports differ from the netlist's: "
                       f"{sorted(set(flat_figures) ^ set(model_figures))[:5]}")
-    labels = ("late rise", "late fall", "early rise", "early fall")
+    sides = ("late rise", "late fall", "early rise", "early fall")
     worst = {"input": (0.0, "", 0.0), "output": (0.0, "", 0.0)}
+    margin = (math.inf, "")
     compared = 0
     for name in sorted(set(flat_figures) & set(model_figures)):
         direction, loads, flat_values = flat_figures[name]
@@ -473,27 +580,30 @@ def check_liberty(corner, files, top, libs, work):
         if loads == 0:
             excepted[name] = "unread"
             continue
-        for index, label in enumerate(labels):
+        for index, side in enumerate(sides):
             flat_value = flat_values[index]
             model_value = model_values[index]
             if math.isinf(flat_value) or math.isinf(model_value):
                 if flat_value != model_value:
-                    faults.append(f"{corner} {name} {label}: flat slack {flat_value}, model slack {model_value}")
+                    faults.append(f"{label} {name} {side}: flat slack {flat_value}, model slack {model_value}")
                 continue
             tolerance = ARC_TOLERANCE + max(0.0, flat_values[4 + index])
             difference = model_value - flat_value
             compared += 1
             if abs(difference) > abs(worst[direction][0]):
-                worst[direction] = (difference, f"{name} {label}", tolerance)
+                worst[direction] = (difference, f"{name} {side}", tolerance)
+            if tolerance - abs(difference) < margin[0]:
+                margin = (tolerance - abs(difference), f"{name} {side}")
             if abs(difference) > tolerance:
-                faults.append(f"{corner} {name} {label}: model slack {model_value:.3f}, flat {flat_value:.3f} ps, "
+                faults.append(f"{label} {name} {side}: model slack {model_value:.3f}, flat {flat_value:.3f} ps, "
                               f"{difference:+.3f} against a tolerance of {tolerance:.3f}")
     if compared == 0:
-        faults.append(f"{corner}: no arc compared")
-    notes = [f"liberty {corner}: {compared} port slacks against flat timing; model minus flat, largest on an input "
-             f"{worst['input'][0]:+.3f} ps ({worst['input'][1]}, tolerance {worst['input'][2]:.3f}), on an output "
-             f"{worst['output'][0]:+.3f} ps ({worst['output'][1]}, tolerance {worst['output'][2]:.3f})",
-             f"liberty {corner}: not compared: "
+        faults.append(f"{label}: no arc compared")
+    notes = [f"liberty {mode} {corner}: {compared} port slacks against flat timing; model minus flat, largest on an "
+             f"input {worst['input'][0]:+.3f} ps ({worst['input'][1]}, tolerance {worst['input'][2]:.3f}), on an "
+             f"output {worst['output'][0]:+.3f} ps ({worst['output'][1]}, tolerance {worst['output'][2]:.3f}); "
+             f"least margin {margin[0]:.3f} ps ({margin[1]})",
+             f"liberty {mode} {corner}: not compared: "
              f"{', '.join(f'{port} ({why})' for port, why in sorted(excepted.items())) or 'none'}"]
     return faults, notes
 
@@ -502,7 +612,7 @@ def parse_libs(entries, corners):
     libs = {}
     for entry in entries:
         corner, _, pattern = entry.partition("=")
-        found = sorted(glob.glob(pattern))
+        found = sorted(os.path.abspath(path) for path in glob.glob(pattern))
         if not found:
             raise CheckError(f"no Liberty file matches {pattern}")
         libs.setdefault(corner, []).extend(found)
@@ -527,9 +637,14 @@ def main():
     parser.add_argument("--only", nargs="+", choices=PARTS, default=list(PARTS))
     parser.add_argument("--work", help="folder for the sessions' files, default a temporary one")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--timer", default="openroad", help="command that runs the timing sessions")
+    parser.add_argument("--timer", default="openroad", help="command that runs the router's sessions")
+    parser.add_argument("--signoff-timer", default="openroad", help="command of sign-off's timer")
     args = parser.parse_args()
-    TIMER[:] = shlex.split(args.timer)
+    TIMERS["router"] = shlex.split(args.timer)
+    TIMERS["signoff"] = shlex.split(args.signoff_timer)
+    for name in ("handoff", "def_path", "constraints", "work"):
+        if getattr(args, name):
+            setattr(args, name, os.path.abspath(getattr(args, name)))
 
     work = Path(args.work) if args.work else Path(tempfile.mkdtemp(prefix="check_handoff_"))
     work.mkdir(parents=True, exist_ok=True)
@@ -563,8 +678,8 @@ def main():
                         print("\n".join(notes))
         if "liberty" in args.only:
             with ThreadPoolExecutor(max_workers=max(1, args.jobs // 2)) as pool:
-                runs = [pool.submit(check_liberty, corner, handoff_files(args.handoff, args.top, corner), args.top,
-                                    libs[corner], work) for corner in args.corners]
+                runs = [pool.submit(check_liberty, corner, mode, handoff_files(args.handoff, args.top, corner),
+                                    args.top, libs[corner], work) for corner in args.corners for mode in MODES]
                 faults["liberty"] = []
                 for run in runs:
                     found, notes = run.result()

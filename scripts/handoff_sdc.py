@@ -10,13 +10,13 @@ REFERENCED = re.compile(
     r"(?P<flags>(?: -\w+)*) -reference_pin \[get_pins \{(?P<pin>[^}]*)\}\] (?P<ports>\[get_ports \{[^}]*\}\])$")
 DRIVING_CELL = re.compile(r"^set_driving_cell .*\[get_ports \{(?P<port>[^}]+)\}\]$")
 INTERNAL = re.compile(r"get_pins|get_cells|get_nets|-reference_pin")
+CLOCK = re.compile(r"^create_clock -name (\S+) ")
 FLAGS = {"-min", "-max", "-rise", "-fall", "-add_delay"}
 
-# The timer launches an input from the reference register's late clock arrival
-# for -max and its early one for -min, and captures an output on the early
-# arrival for -max and the late one for -min.
-ARRIVAL_SIDE = {("set_input_delay", "max"): "late", ("set_input_delay", "min"): "early",
-                ("set_output_delay", "max"): "early", ("set_output_delay", "min"): "late"}
+# Sign-off's timer counts a -max budget from the reference register's late
+# clock arrival and a -min budget from its early one, on inputs and outputs
+# alike, and credits no shared clock path.
+ARRIVAL_SIDE = {"max": "late", "min": "early"}
 
 
 class SdcError(Exception):
@@ -78,7 +78,7 @@ def resolve(line, arrivals):
     sign = 1 if command == "set_input_delay" else -1
     resolved = []
     for side in sides:
-        value = float(match["value"]) + sign * arrivals[clock][ARRIVAL_SIDE[command, side]]
+        value = float(match["value"]) + sign * arrivals[clock][ARRIVAL_SIDE[side]]
         options = " ".join([f"-{side}", *kept])
         resolved.append(f"{command} {value:.3f} -clock [get_clocks {{{clock}}}] {options} {match['ports']}")
     return resolved
@@ -98,8 +98,7 @@ def header(mode, corner, arrivals):
     lines = [f"# Written by scripts/handoff_sdc.py from the {mode} constraints at {corner}.",
              "# Times are in ps and capacitances in fF, the units of the cell libraries.",
              "# Port delays count from the clock ports. Each holds the clock arrival at the",
-             "# register that the block's budgets count from: late for input -max and output -min,",
-             "# early for input -min and output -max.",
+             "# register that the block's budgets count from, late for -max and early for -min.",
              "#   clock: register, late, early, mean over the registers"]
     for clock, arrival in arrivals.items():
         lines.append(f"#   {clock}: {arrival['pin']}, {arrival['late']:.3f}, {arrival['early']:.3f}, "
@@ -112,6 +111,9 @@ def standalone(written, arrivals, mode, corner):
     for line in statements(written):
         if not body and (line.startswith("#") or not line.strip()):
             continue
+        clock = CLOCK.match(line)
+        if clock and clock.group(1) not in arrivals:
+            raise SdcError(f"clock {clock.group(1)} has no reference register")
         if "-reference_pin" in line:
             body += resolve(line, arrivals)
         else:

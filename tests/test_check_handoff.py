@@ -13,9 +13,10 @@ SCAN = ROOT / "tests/cases/scan"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 CELL_LEFS = [PLATFORM / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 MACRO_LEFS = [PLATFORM / f"lef/{macro}.lef" for macro in ("fakeram7_64x256", "fakeram_256x128", "fakeregfile_128x64")]
+TECH_LEF = PLATFORM / "lef/asap7_tech_1x_201209.lef"
 TT_LIBS = [PLATFORM / "lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
            PLATFORM / "lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib"]
-BUILT = ROOT / "build/handoff/MANIFEST.txt"
+TREE_LIBS = [*TT_LIBS, PLATFORM / "lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz"]
 
 # The router, as the layout's make include names it, so that the sessions run
 # on the tool that writes the hand-off
@@ -27,7 +28,8 @@ def run(script, *arguments, timeout=600):
                           capture_output=True, text=True, timeout=timeout)
 
 
-def handoff_set(folder, lef=None, netlist="tiny.v", spef="tiny.spef", model=None, sdc="tiny_func.sdc"):
+def handoff_set(folder, lef=None, netlist="tiny.v", spef="tiny.spef", model=None, shift_model=None,
+                sdc="tiny_func.sdc"):
     """A hand-off set of the tiny block, with one file swapped for a bad one."""
     (folder / "sdc").mkdir(parents=True)
     (folder / "liberty").mkdir()
@@ -38,11 +40,13 @@ def handoff_set(folder, lef=None, netlist="tiny.v", spef="tiny.spef", model=None
         shutil.copy(CASE / lef, folder / "tiny.lef")
     shutil.copy(CASE / netlist, folder / "tiny.v")
     shutil.copy(CASE / spef, folder / "tiny.spef")
-    shutil.copy(CASE / "tiny_model.sdc", folder / "sdc/tiny_model_TT.sdc")
+    shutil.copy(CASE / "tiny_model.sdc", folder / "sdc/tiny_model_func_TT.sdc")
+    shutil.copy(CASE / "tiny_model_shift.sdc", folder / "sdc/tiny_model_shift_TT.sdc")
     shutil.copy(CASE / sdc, folder / "sdc/tiny_func_TT.sdc")
     shutil.copy(CASE / "tiny_func.sdc", folder / "sdc/tiny_shift_TT.sdc")
     if model is not None:
-        shutil.copy(model, folder / "liberty/tiny_TT.lib")
+        shutil.copy(model["func"], folder / "liberty/tiny_func_TT.lib")
+        shutil.copy(shift_model or model["shift"], folder / "liberty/tiny_shift_TT.lib")
     return folder
 
 
@@ -62,25 +66,61 @@ def tiny_gds(path, height=5.4):
     layout.write(str(path))
 
 
-def check(folder, *parts):
-    return run("check_handoff.py", "--handoff", folder, "--def", CASE / "final.def", "--top", "tiny",
-               "--corners", "TT", *[f"--libs=TT={lib}" for lib in TT_LIBS], "--constraints", CASE / "constraints",
+def check(folder, *parts, top="tiny", libs=TT_LIBS, constraints="constraints"):
+    return run("check_handoff.py", "--handoff", folder, "--def", CASE / "final.def", "--top", top,
+               "--corners", "TT", *[f"--libs=TT={lib}" for lib in libs], "--constraints", CASE / constraints,
                "--only", *parts, "--work", folder / "work", "--jobs", "2", "--timer", ROUTER)
+
+
+def session(script, timeout=300, timer=ROUTER, **environment):
+    result = subprocess.run([timer, "-exit", "-no_splash", str(ROOT / "flow" / script)],
+                            env={**os.environ, **{key: str(value) for key, value in environment.items()}},
+                            capture_output=True, text=True, timeout=timeout)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return result
 
 
 @pytest.fixture(scope="module")
 def good_model(tmp_path_factory):
-    """The tiny block's timing model, written by the hand-off's own model session."""
+    """The tiny block's timing models, written by the hand-off's own model session."""
     folder = tmp_path_factory.mktemp("model")
-    model = folder / "tiny_TT.lib"
-    environment = {**os.environ, "LEFS": f"{PLATFORM / 'lef/asap7_tech_1x_201209.lef'} {CELL_LEFS[0]}",
-                   "LIBS": " ".join(map(str, TT_LIBS)), "DEF": str(CASE / "final.def"),
-                   "SPEF": str(CASE / "tiny.spef"), "SDC": str(CASE / "tiny_model.sdc"), "CORNER": "TT",
-                   "MODEL": str(model)}
-    result = subprocess.run([ROUTER, "-exit", "-no_splash", str(ROOT / "flow/handoff_model.tcl")],
-                            env=environment, capture_output=True, text=True, timeout=300)
-    assert result.returncode == 0 and model.exists(), result.stdout + result.stderr
-    return model
+    models = {}
+    for mode, sdc in (("func", "tiny_model.sdc"), ("shift", "tiny_model_shift.sdc")):
+        models[mode] = folder / f"tiny_{mode}_TT.lib"
+        session("handoff_model.tcl", LEFS=f"{TECH_LEF} {CELL_LEFS[0]}", LIBS=" ".join(map(str, TT_LIBS)),
+                DEF=CASE / "final.def", SPEF=CASE / "tiny.spef", SDC=CASE / sdc, CORNER="TT", MODE=mode,
+                MODEL=models[mode])
+        assert models[mode].exists()
+    return models
+
+
+@pytest.fixture(scope="module")
+def tree_constraints(tmp_path_factory):
+    """Stand-alone constraints of the tree block, resolved by the hand-off's own
+    constraints session and script from the block's constraints."""
+    folder = tmp_path_factory.mktemp("tree")
+    for mode in ("func", "shift"):
+        work = folder / mode
+        work.mkdir()
+        session("handoff_constraints.tcl", timer="openroad", LEFS=f"{TECH_LEF} {CELL_LEFS[0]}",
+                LIBS=" ".join(map(str, TREE_LIBS)), NETLIST=CASE / "tree.v", TOP="tree", SPEF=CASE / "tree.spef",
+                ROOT=ROOT, SDC=CASE / "tree_constraints" / f"{mode}.sdc", WORK=work)
+        result = run("handoff_sdc.py", "--written", work / "written.sdc", "--arrivals", work / "arrivals.txt",
+                     "--mode", mode, "--corner", "TT", "--out", folder / f"tree_{mode}_TT.sdc")
+        assert result.returncode == 0, result.stdout
+    return folder
+
+
+def tree_set(folder, constraints, func=None):
+    """A hand-off set of the tree block for the constraints check."""
+    (folder / "sdc").mkdir(parents=True)
+    shutil.copy(CASE / "tree.v", folder / "tree.v")
+    shutil.copy(CASE / "tree.spef", folder / "tree.spef")
+    for mode in ("func", "shift"):
+        shutil.copy(constraints / f"tree_{mode}_TT.sdc", folder / f"sdc/tree_{mode}_TT.sdc")
+    if func is not None:
+        shutil.copy(CASE / func, folder / "sdc/tree_func_TT.sdc")
+    return folder
 
 
 # MANIFEST AND GDS
@@ -174,7 +214,32 @@ def test_constraints_agree_with_the_project(tmp_path):
     result = check(handoff_set(tmp_path), "sdc")
     assert result.returncode == 0, result.stdout
     assert "sdc func TT: read alone on the netlist and SPEF" in result.stdout
-    assert "largest on an input +0.000 ps, on an output +0.000 ps" in result.stdout
+    assert re.search(r"largest on an input \+0\.000 ps \(.*\), on an output \+0\.000 ps", result.stdout)
+
+
+def test_constraints_follow_signoff_reading(tmp_path, tree_constraints):
+    result = check(tree_set(tmp_path, tree_constraints), "sdc", top="tree", libs=TREE_LIBS,
+                   constraints="tree_constraints")
+    assert result.returncode == 0, result.stdout
+    for mode in ("func", "shift"):
+        line = next(line for line in result.stdout.splitlines()
+                    if line.startswith(f"sdc {mode} TT: ") and "port slacks on sign-off's timer" in line)
+        worst = [float(value) for value in re.findall(r"on an? (?:input|output|clock port) ([-+][\d.]+) ps", line)]
+        assert len(worst) == 3 and max(map(abs, worst)) <= 0.002, line
+        router = next(line for line in result.stdout.splitlines() if line.startswith(f"sdc {mode} TT router:"))
+        assert re.search(r"on an output \+3\.2\d\d ps", router), router
+
+
+def test_early_capture_fails(tmp_path, tree_constraints):
+    result = check(tree_set(tmp_path, tree_constraints, func="tree_early_capture.sdc"), "sdc", top="tree",
+                   libs=TREE_LIBS, constraints="tree_constraints")
+    assert result.returncode == 1
+    assert re.search(r"FAULT sdc: TT func y late rise: .* -11\.49\d against -1\.000 to \+1\.000", result.stdout)
+    assert re.search(r"FAULT sdc: TT func z early fall: .* -11\.50\d against -1\.000 to \+1\.000", result.stdout)
+    assert re.search(r"FAULT sdc: TT func router y early rise: .* -11\.49\d against -1\.000 to \+12\.499",
+                     result.stdout)
+    assert "FAULT sdc: TT func a " not in result.stdout
+    assert "FAULT sdc: TT shift" not in result.stdout
 
 
 def test_unknown_port_fails(tmp_path):
@@ -199,19 +264,28 @@ def test_constraints_without_reference_fail(tmp_path):
 def test_model_matches_flat(tmp_path, good_model):
     result = check(handoff_set(tmp_path, model=good_model), "liberty")
     assert result.returncode == 0, result.stdout
-    assert "liberty TT: 8 port slacks against flat timing" in result.stdout
+    assert "liberty func TT: 8 port slacks against flat timing" in result.stdout
+    assert "liberty shift TT: 8 port slacks against flat timing" in result.stdout
 
 
 def test_wrong_model_fails(tmp_path):
-    result = check(handoff_set(tmp_path, model=CASE / "wrong_model.lib"), "liberty")
+    wrong = CASE / "wrong_model.lib"
+    result = check(handoff_set(tmp_path, model={"func": wrong, "shift": wrong}), "liberty")
     assert result.returncode == 1
-    assert "FAULT liberty: TT a late rise: model slack" in result.stdout
+    assert "FAULT liberty: TT func a late rise: model slack" in result.stdout
+
+
+def test_wrong_shift_model_fails(tmp_path, good_model):
+    result = check(handoff_set(tmp_path, model=good_model, shift_model=CASE / "wrong_model.lib"), "liberty")
+    assert result.returncode == 1
+    assert "FAULT liberty: TT shift a late rise: model slack" in result.stdout
+    assert "FAULT liberty: TT func" not in result.stdout
 
 
 def test_missing_model_fails(tmp_path):
     result = check(handoff_set(tmp_path), "liberty")
     assert result.returncode == 1
-    assert "missing" in result.stdout and "tiny_TT.lib" in result.stdout
+    assert "missing" in result.stdout and "tiny_func_TT.lib" in result.stdout
 
 
 # SCAN DESCRIPTION
@@ -254,8 +328,15 @@ def test_delays_count_from_the_reference_register(tmp_path):
     text = (tmp_path / "out.sdc").read_text()
     assert "set_input_delay 850.000 -clock [get_clocks {clk}] -max -add_delay [get_ports {a}]" in text
     assert "set_input_delay 340.000 -clock [get_clocks {clk}] -min -add_delay [get_ports {a}]" in text
-    assert "set_output_delay 110.000 -clock [get_clocks {clk}] -max -add_delay [get_ports {y}]" in text
-    assert "set_output_delay -400.000 -clock [get_clocks {clk}] -min -add_delay [get_ports {y}]" in text
+    assert "set_output_delay 50.000 -clock [get_clocks {clk}] -max -add_delay [get_ports {y}]" in text
+    assert "set_output_delay -340.000 -clock [get_clocks {clk}] -min -add_delay [get_ports {y}]" in text
+
+
+def test_clock_without_a_reference_register_fails(tmp_path):
+    written = "create_clock -name ctl_clk -period 2222.000000 [get_ports {ctl_clk}]\n" + WRITTEN
+    result = resolve(tmp_path, "clk r/CLK 400.0 340.0 371.0\n", written=written)
+    assert result.returncode == 1
+    assert "clock ctl_clk has no reference register" in result.stdout
 
 
 def test_another_reference_register_fails(tmp_path):
@@ -274,11 +355,3 @@ def test_reference_without_a_clock_edge_fails(tmp_path):
     result = resolve(tmp_path, "clk r/CLK -inf inf 370.0\n")
     assert result.returncode == 1
     assert "clk has no finite arrival at r/CLK" in result.stdout
-
-
-# BUILT HAND-OFF
-@pytest.mark.skipif(not BUILT.exists(), reason="no hand-off built")
-def test_built_handoff_reads_back(tmp_path):
-    result = run("check_handoff.py", "--only", "lef", "link", "spef", "--corners", "SS_aged", "--work", tmp_path,
-                 "--timer", ROUTER, timeout=1800)
-    assert result.returncode == 0, result.stdout
