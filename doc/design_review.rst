@@ -198,3 +198,40 @@ specification. Each case is covered by the testbench run or script named in the 
      - minor
      - Statements corrected against the runs that made them.
      - this document set
+   * - 26
+     - The layout placed 70,027 cells against the plan's 50,000. Timing-driven placement kept
+       26,361 buffers, x1 drivers reach the 70 ps limit on about 20 um of wire, and the scan
+       enable leaves were a third of the strength their load needs.
+     - moderate
+     - Placement keeps no buffers of its own, synthesis takes inverters from INVx2 up, the
+       density is 0.65, the scan enable tree has BUFx12f leaves of 32 pins under two levels of
+       eight, and hold repair after the tree may use the delay cells. 55,672 cells in trial
+       layout T7; the aim of 55,000 is missed (README open items).
+     - runs area-1 and signoff-3; ``make cells``
+   * - 27
+     - The worst setup path, ``host_cmd_valid`` into the command skid, carried three hold
+       buffers that the command fields needed, on the end that both share.
+     - moderate
+     - The nets into the skid's data registers are closed to hold repair, which pads each field
+       on its own branch.
+     - run signoff-3 (path before and after)
+   * - 28
+     - The stand-alone output constraints were up to 46 ps tighter than the block was signed off
+       to, and the port timing models served ``func`` only.
+     - serious
+     - Each budget is resolved as sign-off's timer reads it, from the reference register's late
+       arrival for ``-max`` and early arrival for ``-min``, and each corner has a shift model.
+     - ``make handoff-check`` (fails on the release 1.0 files, kept as a test case); run
+       handoff-2
+   * - 29
+     - A repair after timing-driven setup repair can rebuild the whole die for one near miss:
+       14,703 buffers for an 18 ps clock gate enable after the tree.
+     - moderate
+     - The repair after the tree and after global routing keeps to the failing paths' cells.
+     - run area-1 (trials T5 and the one before)
+   * - 30
+     - Case analysis hid ``test_mode``'s inverter, which drove ten gates over 90 um at 176 ps,
+       from every repair, and the slew repair after global routing undid hold margin.
+     - serious
+     - The slew repair frees ``test_mode`` with ``scan_en``, and a hold-only repair follows it.
+     - run area-1 (T7); sign-off electrical and slack

@@ -7,7 +7,7 @@ skip lists and plain linked lists held in pooled rack memory for host lookups, w
 in flight, one per context. A lookup enters on the east edge, is started from a head-tower cache
 of 64 lists, reads one 128-byte node at a time over the west edge and returns its result on the
 east edge. The block is closed flat on ASAP7 at 900 MHz on the long-life views, with ten SRAM
-macros and about 64,000 placed cells.
+macros and about 56,000 placed cells.
 
 What is seen at the ports and registers, the node format and the traversal rules are given in
 margam-te interface. This document gives the design behind them. The top module is
@@ -413,11 +413,20 @@ which the standard cells are about 5,570 um2. Each window costs about 410 cells:
      - 39,439
      - 41,166
 
-Placement grows the count by about 75% (66,528 placed cells from 37,943 at eight windows). Most
-of the added cells are buffers and inverters that the 70 ps transition limit needs, and the
-scan-enable tree. Every setting therefore lies above 50,000 placed cells. ``NUM_WINDOWS`` is set
-to 4, the nearest to 50,000, and the planned size is corrected to the measured one: 70,027
-placed cells in the final layout of run signoff-2. Nothing was added to reach a size.
+Layout adds about 45% to the synthesized count. Most of the added cells are buffers behind x1
+drivers that the 70 ps transition limit needs at the aged corner, where an x1 output carries
+only about 20 um of wire, then hold cells and the scan-enable tree. Every setting therefore
+lies above 50,000 placed cells. ``NUM_WINDOWS`` is set to 4, the nearest to 50,000, and the
+planned size is corrected to the measured one: 55,672 placed cells in the final layout of run
+signoff-3, from 38,325 after synthesis. Nothing was added to reach a size.
+
+To keep the added cells few, synthesis takes inverters from INVx2 up, so that a flop's output
+inverter carries its placed loads, and timing-driven placement keeps none of its own repair
+buffers. The resizer stage after placement buffers what still breaks a limit, with the density
+at 0.65 so that the logic stays together. The scan-enable tree is built of BUFx12f leaves of 32
+pins under two levels of eight. Hold repair after the tree may use the delay cells HB1xp67 to
+HB4xp67, which the platform's list otherwise bars. Run area-1 counts the cells by class and
+judges each of these.
 
 The plan's estimate of about 4,000 um2 of synthesized cells was low, so the outline grew.
 
@@ -601,17 +610,19 @@ The macros have only a typical timing view, so sign-off derates them by a furthe
 aged view by 1.05. Their read clock-to-output of 218 ps becomes about 252 ps (estimate). The
 macros' clock pins hang on an early tap of the tree, about 60 ps ahead of the registers. Each
 macro clock pin has a buffer of its own, joined to a tree net directly or, where the stub would
-pass 40 ps of slew, through a repeater at that net's nearest pin. After the clock tree the taps
-land 54 to 78 ps ahead of the registers' mean for the staging, key and tower macros, 22 to 29 ps
-ahead for the odd state register file and 4 to 6 ps after the mean for the even one, whose
-nearby nets with an early enough arrival would all break the slew limit. A read
-into a register then has about 1.14 ns. The read takes 252 ps of it, which leaves about 0.85 ns
+pass 40 ps of slew, through a repeater at that net's nearest pin. After the clock tree of run
+signoff-3 the taps land 58 to 69 ps ahead of the registers' mean at SS_aged for the staging, key
+and tower macros and 50 to 56 ps ahead for both state register files. A read into a register
+then has about 1.14 ns. The read takes 252 ps of it, which leaves about 0.85 ns
 for the wire, the pass-through mux and the register's setup (estimate). A path into a macro has
 about 1.081 - 0.060 - 0.055 = 0.966 ns after the 50 ps setup (55 ps derated, estimate).
 
 The macros' 50 ps hold (55 ps derated) and the 8 ps hold uncertainty are covered mostly by the
 early tap. Its advance shrinks at FF to about 30 ps, and the registers' clock-to-output of about
-35 ps covers the rest, so at most one or two hold buffers go on a macro input (estimate).
+35 ps covers the rest, so at most one or two hold buffers go on a macro input (estimate). The
+tower macros are the exception: their write data comes from the ``ctl_clk`` holding registers,
+which the tree clocks about as early as the macros, so each write-data bit takes a hold cell
+(772 hold cells on the holding register's nets in run signoff-3).
 
 Transitions, Vt and layers
 --------------------------

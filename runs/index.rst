@@ -80,6 +80,16 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 7 tracks (global route)
      - 0
      - 9,235
+   * - signoff-3
+     - ``8ee82c8`` (layout of ``b63ff9f``), clean checkout
+     - final (GDS); whole sign-off, SIGNOFF PASS
+     - 55,672
+     - +0.045 (sign-off)
+     - 0.000
+     - +0.013 (FF)
+     - 21 edges (global route)
+     - 0
+     - 8,559
 
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
@@ -99,3 +109,7 @@ Records:
 - ``handoff-1.rst``: the hand-off set from the layout of signoff-2, its read-back check and its
   timing reports.
 - ``release-1.0.rst``: the release sign-off on the build of signoff-2.
+- ``area-1.rst``: where the layout's added cells went, the fixes and the trial layouts that
+  judged them.
+- ``signoff-3.rst``: the closing run of the area recovery, against signoff-2.
+
