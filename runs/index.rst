@@ -112,4 +112,6 @@ Records:
 - ``area-1.rst``: where the layout's added cells went, the fixes and the trial layouts that
   judged them.
 - ``signoff-3.rst``: the closing run of the area recovery, against signoff-2.
+- ``release-1.1.rst``: the release sign-off on the build of signoff-3, and the hand-off check's
+  two misses.
 

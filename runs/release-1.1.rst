@@ -1,0 +1,34 @@
+=================================================
+release-1.1: the release sign-off of area recovery
+=================================================
+
+``signoff run signoff/margam_te.toml --release`` ran on the build of signoff-3 (clean checkout
+brought to ``7fc97ee``, whose ``runs/signoff.csv`` holds signoff-3's figures; the layout is that of
+``b63ff9f``). It took 17 minutes.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 892 s
+   PASS  mutants      2 of 2 items passed, 948 s
+   PASS  ir           2 of 2 items passed, 956 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS margam_te: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing was pending and the lock check passed. The record check found all 18 figures equal to
+signoff-3's.
+
+On the same build ``make handoff handoff-check`` failed two items of 64 model read-backs: the
+shift models at SS_aged and SS give 2.7 and 2.4 ps less slack than flat timing at
+``mem_req_ready``'s falling hold check, against a tolerance of 1.455 ps.
+
+.. code-block:: text
+
+   FAULT liberty: SS_aged shift mem_req_ready early fall: model slack 126.098, flat 128.835 ps, -2.737 against a tolerance of 1.455
+   FAULT liberty: SS shift mem_req_ready early fall: model slack 118.531, flat 120.948 ps, -2.417 against a tolerance of 1.455
+   HANDOFF CHECK FAILED
+
+Every port of every mode and corner matched sign-off's reading of the project's constraints within
+0.002 ps, and every func model passed with at least 0.99 ps to spare. In this layout the port net
+of ``mem_req_ready`` runs through two repeaters before its port buffer; the cause of the
+difference was not found. Release 1.1 is therefore not complete at this commit.
