@@ -4,7 +4,7 @@ release-1.1: the release sign-off of area recovery
 
 ``signoff run signoff/margam_te.toml --release`` ran on the build of signoff-3 (clean checkout
 brought to ``7fc97ee``, whose ``runs/signoff.csv`` holds signoff-3's figures; the layout is that of
-``b63ff9f``). It took 17 minutes.
+``b63ff9f``). It took 16 minutes.
 
 .. code-block:: text
 
