@@ -30,5 +30,11 @@ shift models at SS_aged and SS give 2.7 and 2.4 ps less slack than flat timing a
 
 Every port of every mode and corner matched sign-off's reading of the project's constraints within
 0.002 ps, and every func model passed with at least 0.99 ps to spare. In this layout the port net
-of ``mem_req_ready`` runs through two repeaters before its port buffer; the cause of the
-difference was not found. Release 1.1 is therefore not complete at this commit.
+of ``mem_req_ready`` runs through two repeaters before its port buffer, but flat timing takes the
+same path in both modes, through ``_68823_`` (AO221, A2 and B1 on one net) into
+``u_rsp.shadow_seen_q[1]``. The shift model's whole falling hold table for the port lies 2.42 ps
+(SS) above the func one, and 0.63 to 0.73 ps at TT and FF, where it passes. Dropping the
+constant on ``scan_en`` makes the table equal func's; keeping only the constant on
+``request_reset_q``'s scan enable pin reproduces the offset in func, while flat timing of the path
+does not change. The offset therefore comes from the router's model writer under that constant.
+No workaround was applied, and release 1.1 is not complete at this commit.
