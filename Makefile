@@ -104,6 +104,7 @@ HANDOFF_SOURCES = $(LAYOUT)/final.def $(LAYOUT)/final.gds $(LAYOUT)/chains.txt $
   $(VIEWS)/manifest.json
 HANDOFF_ENV = LEFS='$(TECH_LEFS)' DEF=$(LAYOUT)/final.def
 HANDOFF_SPEF := $(HANDOFF)/margam_te.spef
+MODEL_WRITER = $(PNR)
 corner_libs = $(sort $(wildcard $(VIEWS)/$(1)/asap7sc7p5t_*.lib)) $(wildcard $(VIEWS)/$(1)/fake*.lib)
 
 # Setup is reported at the aged corner and hold at the fresh ones.
@@ -176,12 +177,14 @@ $(HANDOFF)/sdc/margam_te_$(2)_$(1).sdc $(HANDOFF)/sdc/margam_te_model_$(2)_$(1).
 	  | tee $$(dir $$<)resolve.log
 
 # Timing model of the mode, one corner a session, from constraints whose
-# driving cells are replaced by the slews that they gave
+# driving cells are replaced by the slews that they gave. MODEL_WRITER=openroad
+# writes it with OpenROAD instead, which leaves the timing derates out of the
+# model (runs/handoff-2.rst); give such a trial its own HANDOFF and HANDOFF_WORK.
 $(HANDOFF)/liberty/margam_te_$(2)_$(1).lib: $(HANDOFF)/sdc/margam_te_model_$(2)_$(1).sdc $(HANDOFF_SPEF) \
     flow/handoff_model.tcl
 	@mkdir -p $$(dir $$@) $(HANDOFF_WORK)/model_$(2)_$(1)
 	$(HANDOFF_ENV) LIBS='$(call corner_libs,$(1))' SPEF=$(HANDOFF_SPEF) SDC=$$< CORNER=$(1) MODE=$(2) MODEL=$$@ \
-	  $(PNR) -exit -no_splash -threads $(THREADS) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$(2)_$(1)/session.log 2>&1
+	  $(MODEL_WRITER) -exit -no_splash -threads $(THREADS) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$(2)_$(1)/session.log 2>&1
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing,$(corner),$(mode)))))
 
