@@ -235,3 +235,11 @@ specification. Each case is covered by the testbench run or script named in the 
      - serious
      - The slew repair frees ``test_mode`` with ``scan_en``, and a hold-only repair follows it.
      - run area-1 (T7); sign-off electrical and slack
+   * - 31
+     - The shift timing models read back 2.7 ps (SS_aged) and 2.4 ps (SS) below flat timing at
+       ``mem_req_ready``'s falling hold check, against a tolerance of 1.5 ps.
+     - minor
+     - None yet. The router's model writer offsets that table under any constant on a scan
+       enable pin, and OpenROAD's writer leaves the derates out of every model. The models err
+       on the safe side there, and the miss is listed in the README.
+     - ``make handoff-check``; run handoff-2

@@ -90,6 +90,16 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 21 edges (global route)
      - 0
      - 8,559
+   * - release-1.1
+     - ``dd1f91f``, clean clone, README commands
+     - final (GDS); whole sign-off with ``--release``, SIGNOFF PASS
+     - 55,672
+     - +0.045 (sign-off)
+     - 0.000
+     - +0.013 (FF)
+     - 21 edges (global route)
+     - 0
+     - 8,559
 
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
@@ -112,6 +122,8 @@ Records:
 - ``area-1.rst``: where the layout's added cells went, the fixes and the trial layouts that
   judged them.
 - ``signoff-3.rst``: the closing run of the area recovery, against signoff-2.
-- ``release-1.1.rst``: the release sign-off on the build of signoff-3, and the hand-off check's
-  two misses.
+- ``release-1.1.rst``: the release run from a clean clone with the README's commands, and the
+  DRC rule class that signoff-3 added to the list.
+- ``handoff-2.rst``: the release hand-off, its two model misses, their cause in the router's
+  model writer, and the trial of OpenROAD's writer.
 
