@@ -191,9 +191,12 @@ left in ``build/layout``. It reads the layout and the derived views by their con
 starts the layout flow or rebuilds the views, and a new layout is handed off by ``make final``
 followed by ``make handoff``. Every session loads one corner. The sessions that resolve the
 constraints run on OpenROAD, the timer of sign-off, and all others on the router. The figures in
-this section come from a hand-off of the layout of run signoff-2, built from an uncommitted tree
-on ``1d889f5``. With 4 threads the set took 6 min to build, nearly all of it in the eight
-constraint sessions of 40 to 50 s each, and ``make handoff-check`` read it back in 5 min.
+this section come from run handoff-2, the hand-off of the release 1.1 run. It was made from a clean
+clone of ``dd1f91f`` with ``build/`` empty, by ``make ci``, ``make signoff SIGNOFF_FLAGS=--release``
+and then ``make handoff handoff-check``. Its layout is that of run signoff-3 (55,672 cells). With 8
+threads the two hand-off targets took 569 s together. By the file times in ``build/handoff_work``,
+the set took 353 s, 289 s of it in the eight constraint sessions of 34 to 41 s each, and the
+read-back took 216 s.
 
 .. list-table::
    :header-rows: 1
@@ -252,10 +255,10 @@ Parasitics
 The same session extracts the final DEF on the router with the platform's wire rules, and gives
 each via layer the platform's resistance per cut, which neither the rules nor the technology LEF
 carry. The rules hold one process corner, so one SPEF serves all four timing corners. The router's
-extraction gives 8% more net capacitance than OpenROAD's, which the sign-off command uses. Timed
-on the router with the stand-alone constraints of run handoff-1, worst setup at ``SS_aged`` reads
-36.1 ps on the hand-off SPEF and 40.9 ps on OpenROAD's, and worst hold at ``FF`` 10.9 ps and
-12.6 ps.
+extraction gives 8% more net capacitance than OpenROAD's, which the sign-off command uses (100.5 pF
+against 93.3 pF summed over the nets of this layout). Timed on OpenROAD with the project's
+constraints, worst setup at ``SS_aged`` reads 33.3 ps on the hand-off SPEF and 44.8 ps on
+sign-off's own extraction in run release-1.1, and worst hold at ``FF`` 12.6 ps and 13.0 ps.
 
 Constraints
 -----------
@@ -273,29 +276,29 @@ Sign-off's timer counts a ``-max`` budget from the reference register's late clo
 clock path that a launching register shares with the reference register. The resolved input
 delay is the budget plus that arrival, and the resolved output delay is the budget less it. At
 ``SS_aged`` in ``func`` the east output ``host_cmd_ready`` is captured on
-``u_step.state_odd_q[21]``, late for setup and early for hold:
+``u_result.queue[2][13]``, late for setup and early for hold:
 
 .. code-block:: text
 
    setup
-     35.566 1421.085 ^ clkbuf_leaf_79_clk/Y (BUFx12f_ASAP7_75t_L)
-      1.380 1422.465 ^ u_step.state_odd_q[21]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-    -30.000 1392.465   clock uncertainty
-      0.000 1392.465   clock reconvergence pessimism
-   -550.000  842.465   output external delay
-             251.677   slack (MET)
+     36.602 1418.554 ^ clkbuf_leaf_66_clk/Y (BUFx12f_ASAP7_75t_L)
+      1.288 1419.842 ^ u_result.queue[2][13]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+    -30.000 1389.842   clock uncertainty
+      0.000 1389.842   clock reconvergence pessimism
+   -550.000  839.842   output external delay
+             290.886   slack (MET)
 
    hold
-     29.273  264.708 ^ clkbuf_leaf_79_clk/Y (BUFx12f_ASAP7_75t_L)
-      1.008  265.716 ^ u_step.state_odd_q[21]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-      8.000  273.716   clock uncertainty
-      0.000  273.716   clock reconvergence pessimism
-      0.000  273.716   output external delay
-             231.458   slack (MET)
+     29.716  261.688 ^ clkbuf_leaf_66_clk/Y (BUFx12f_ASAP7_75t_L)
+      0.932  262.620 ^ u_result.queue[2][13]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      8.000  270.620   clock uncertainty
+      0.000  270.620   clock reconvergence pessimism
+      0.000  270.620   output external delay
+             198.244   slack (MET)
 
-The inputs launch from the same two arrivals (861.465 ps for ``host_cmd_key[0]`` with its 550 ps
-budget, 265.716 ps for hold). The stand-alone file therefore holds 238.535 ps (``-max``) and
--265.716 ps (``-min``) for that output, and each file's header names its registers.
+The inputs launch from the same two arrivals (858.842 ps for ``host_cmd_key[0]`` with its 550 ps
+budget, 262.620 ps for hold). The stand-alone file therefore holds 241.158 ps (``-max``) and
+-262.620 ps (``-min``) for that output, and each file's header names its registers.
 
 .. list-table:: Reference registers as sign-off reads the constraints, clock arrival in ps, late and early (mean over the registers)
    :header-rows: 1
@@ -306,54 +309,55 @@ budget, 265.716 ps for hold). The stand-alone file therefore holds 238.535 ps (`
      - ``ctl_clk``
    * - ``SS_aged``
      - ``func``
-     - ``u_step.state_odd_q[21]``, 311.5, 265.7 (288.6)
-     - ``u_regs.g_hold[14].word_q[21]``, 301.6, 257.6 (279.6)
+     - ``u_result.queue[2][13]``, 308.8, 262.6 (285.7)
+     - ``u_regs.retry_effective_q[2]``, 294.9, 253.2 (274.0)
    * - ``SS_aged``
      - ``shift``
-     - ``u_rsp.buffer_q[1][386]``, 309.7, 265.6 (287.7)
-     - ``u_regs.counter_q[1][24]``, 299.7, 257.8 (278.7)
+     - ``u_step.compared_state_q[8]``, 307.4, 261.5 (284.4)
+     - ``u_regs.counter_q[4][2]``, 292.1, 251.0 (271.6)
    * - ``SS``
      - ``func``
-     - ``u_rsp.buffer_q[1][49]``, 294.7, 252.8 (273.8)
-     - ``u_regs.g_hold[16].word_q[9]``, 286.6, 243.4 (265.0)
+     - ``u_rsp.buffer_q[0][105]``, 292.1, 249.9 (271.0)
+     - ``u_regs.g_hold[19].word_q[7]``, 280.5, 239.0 (259.7)
    * - ``SS``
      - ``shift``
-     - ``u_step.search_key_q[84]``, 294.5, 251.4 (272.9)
-     - ``u_regs.rdata_q[10]``, 284.0, 244.6 (264.3)
+     - ``u_staging.entry_tag_q[58][5]``, 291.6, 247.9 (269.8)
+     - ``u_regs.counter_q[3][31]``, 277.1, 237.9 (257.5)
    * - ``TT``
      - ``func``
-     - ``u_tower.key_copy_q[1][107]``, 222.5, 189.9 (206.2)
-     - ``u_regs.g_hold[10].word_q[12]``, 212.8, 182.8 (197.8)
+     - ``u_rsp.buffer_q[0][23]``, 217.6, 188.1 (202.8)
+     - ``u_regs.counter_q[2][12]``, 207.9, 179.1 (193.5)
    * - ``TT``
      - ``shift``
-     - ``u_rsp.buffer_q[1][328]``, 222.3, 191.0 (206.7)
-     - ``u_regs.reset_drain_q[7]``, 213.6, 184.5 (199.1)
+     - ``u_staging.entry_tag_q[31][6]``, 218.5, 187.2 (202.9)
+     - ``u_regs.counter_q[1][27]``, 207.7, 179.2 (193.5)
    * - ``FF``
      - ``func``
-     - ``u_tower.slots_head_q[0]``, 180.5, 156.2 (168.3)
-     - ``u_regs.g_hold[7].word_q[15]``, 172.2, 148.3 (160.3)
+     - ``u_step.compared_state_q[59]``, 176.7, 152.4 (164.6)
+     - ``u_regs.g_hold[11].word_q[2]``, 168.2, 144.7 (156.5)
    * - ``FF``
      - ``shift``
-     - ``u_tower.slots_pointer_q[1][21]``, 182.1, 157.3 (169.7)
-     - ``u_regs.counter_q[1][26]``, 174.1, 150.9 (162.5)
+     - ``u_step.state_even_q[52]``, 177.5, 153.1 (165.3)
+     - ``u_regs.counter_q[0][16]``, 169.0, 146.2 (157.6)
 
 The session runs on OpenROAD and not on the router, on which every other hand-off session runs,
 because the router reads the same constraints differently and its numbers cannot give sign-off's
 slack within 1 ps:
 
-- It picks other reference registers, at every corner, and the same one in both modes. Their
-  arrivals lie up to 2.6 ps from those of sign-off's registers (``ctl_clk`` early at ``FF`` in
-  ``shift``).
+- It picks other reference registers at every corner, except for ``ctl_clk`` in ``func`` at ``SS``
+  and ``FF``, and the same one in both modes. Their arrivals lie up to 3.4 ps from those of
+  sign-off's registers (``ctl_clk`` late at ``SS`` in ``shift``).
 - It captures an output on the reference register's early arrival for ``-max`` and its late
   arrival for ``-min``, and then credits the path with the clock pessimism of the tree that the
   launching register shares with the reference register. The credit lies between 0 and the
-  register's late less early arrival (45.9 ps for ``clk`` at ``SS_aged``).
+  register's late less early arrival (44.3 ps for ``clk`` at ``SS_aged``).
 
 Apart from the few picoseconds between the two registers, the router therefore gives an output
 between 0 and that spread less slack under the project's constraints than sign-off does, up to
-32.9 ps less on this layout. Its reading of the outputs is the more pessimistic one, which errs on
-the safe side for the repair that runs on it. The released hand-off resolved the budgets on the
-router without the credit, which made its outputs up to 46.0 ps tighter than sign-off's reading.
+32.7 ps less on this layout. Its reading of the outputs is the more pessimistic one, which errs on
+the safe side for the repair that runs on it. The release 1.0 hand-off resolved the budgets on the
+router without the credit, which made its outputs up to 46.0 ps tighter than sign-off's reading on
+the layout of signoff-2.
 
 ``scripts/check_handoff.py`` times every port, the clock ports included, under each stand-alone
 file and under the project's constraints on the hand-off netlist and SPEF, late and early, for a
@@ -365,16 +369,17 @@ the two registers' arrivals. For an output it also holds the credit, from 0 to t
 register's late less early arrival, and a clock port, whose slack is the worst of the paths
 that its clock times, takes the span of both. The delays are written to 0.001 ps, and the derates
 name the macros' views by their library names, which differ by corner, so there is one file for
-each mode and corner.
+each mode and corner. The release 1.0 columns below come from the earlier hand-off of signoff-2's
+layout. The release 1.0 constraints were not read again on this layout.
 
 .. list-table:: Stand-alone less project slack on sign-off's timer, largest at any port, ps
    :header-rows: 1
 
    * - corner
      - mode
-     - released, inputs
-     - released, outputs
-     - released, clock ports
+     - release 1.0, inputs
+     - release 1.0, outputs
+     - release 1.0, clock ports
      - these files, any port
    * - ``SS_aged``
      - ``func``
@@ -393,7 +398,7 @@ each mode and corner.
      - -0.98
      - -42.87
      - -19.93
-     - 0.001
+     - 0.000
    * - ``SS``
      - ``shift``
      - -2.05
@@ -405,13 +410,13 @@ each mode and corner.
      - +0.77
      - -31.94
      - -31.94
-     - 0.000
+     - 0.001
    * - ``TT``
      - ``shift``
      - -1.54
      - -31.81
      - 0.00
-     - 0.000
+     - 0.002
    * - ``FF``
      - ``func``
      - -0.76
@@ -435,44 +440,44 @@ each mode and corner.
      - clock ports
    * - ``SS_aged``
      - ``func``
-     - +0.22
-     - +32.94
+     - -1.08
+     - +31.79
      - 0.00
    * - ``SS_aged``
      - ``shift``
-     - +1.98
-     - +32.76
-     - +31.22
+     - +2.89
+     - +32.69
+     - +25.54
    * - ``SS``
      - ``func``
-     - +0.98
-     - +30.44
-     - +7.27
+     - -1.11
+     - +28.30
+     - 0.00
    * - ``SS``
      - ``shift``
-     - +2.05
-     - +31.62
-     - +30.24
+     - +3.40
+     - +30.06
+     - +21.23
    * - ``TT``
      - ``func``
-     - -0.77
-     - +22.88
-     - +22.88
+     - +0.99
+     - +21.04
+     - +17.86
    * - ``TT``
      - ``shift``
-     - +1.54
-     - +22.75
-     - +22.75
+     - +0.10
+     - +21.97
+     - +21.97
    * - ``FF``
      - ``func``
-     - +0.76
-     - +17.76
-     - +17.76
+     - -0.06
+     - +16.82
+     - +11.14
    * - ``FF``
      - ``shift``
-     - +2.60
-     - +19.38
-     - +19.38
+     - +1.53
+     - +17.57
+     - +17.57
 
 On the router every difference lies within its span to 0.001 ps.
 
@@ -494,8 +499,14 @@ ports' included, so that no driver delay enters an arc. These constraints are ke
   at the first stage that they reach, and the chip may treat them as asynchronous.
 
 The timer checks a scan flop's D and SI inputs whatever ``scan_en`` holds, so both models carry
-the same arcs at the data and scan ports. They differ at the reset ports, which in ``shift`` reach
-their registers around the synchronizers, by 54 to 122 ps, and elsewhere by less than 0.5 ps.
+the same arcs at the data and scan ports. Their tables differ at the reset ports, which in
+``shift`` reach their registers around the synchronizers, by 55 to 119 ps. They also differ at
+``mem_req_ready``, although flat timing of its path is the same in both modes. The shift model's
+whole falling hold table for that port lies above the func one, by 2.7 ps at ``SS_aged``, 2.4 ps
+at ``SS`` and 0.6 to 0.7 ps at ``TT`` and ``FF``. The offset comes from the router's model writer
+under the constant on a scan enable pin (run handoff-2 and the open items of the README). It errs
+on the safe side, but at ``SS_aged`` and ``SS`` it exceeds the tolerance below, so the check fails
+those two models. Elsewhere the tables differ by less than 0.5 ps.
 
 ``scripts/check_handoff.py`` compares each model with flat timing of the netlist and SPEF under the
 constraints that the model was written from, port by port, late and early, for a rising and a
@@ -504,15 +515,15 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
 
 - The tables are written to 0.01 ps.
 - The timer interpolates linearly between the tables' index points. The error is at most
-  :math:`h^2 |f''| / 8` over a step :math:`h`. The checks step the clock and data slew by 5, 10
-  and 20 ps around the ports' 6.5 to 34.5 ps, which gives at most 0.56 ps by the tables' own
-  second differences. The clock-to-output arcs step the clock slew by 10 to 40 ps between 0 and
-  69 ps, which gives at most 0.55 ps. They also step the load widely (2.9 to 46 fF at the west
-  outputs), where the delay is nearly linear in load. That error is not bounded from the tables,
-  and the margins below cover it.
+  :math:`h^2 |f''| / 8` over a step :math:`h`. The checks step the clock and data slew by 5 to
+  25 ps around the ports' 6.4 to 45.9 ps, which gives at most 0.42 ps by the tables' own second
+  differences. The clock-to-output arcs step the clock slew by 10 to 40 ps between 0 and 69 ps,
+  which also gives at most 0.42 ps. They also step the load widely (at the west outputs from 1.3
+  to 4.7 fF up to 5.8 to 184 fF), where the delay is nearly linear in load. That error is not
+  bounded from the tables, and the margins below cover it.
 - The model lumps each port net into its pin, where flat timing carries the distributed net. The
-  two can differ by no more than the net's own wire delay, which is up to 3.0 ps at the inputs
-  and 5.1 ps at the outputs.
+  two can differ by no more than the net's own wire delay, which is up to 3.9 ps at the inputs
+  and 7.5 ps at the outputs.
 
 .. list-table:: Models against flat timing, model less flat slack, ps
    :header-rows: 1
@@ -523,59 +534,73 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
      - largest, inputs
      - largest, outputs
      - least margin to the tolerance
+     - result
    * - ``SS_aged``
      - ``func``
      - 3,728
-     - +1.21
-     - -0.81
-     - 0.64
+     - +1.28
+     - -0.83
+     - 0.99
+     - pass
    * - ``SS_aged``
      - ``shift``
      - 3,728
-     - +1.21
-     - -0.81
-     - 0.64
+     - -2.74
+     - -0.83
+     - -1.28
+     - fails at ``mem_req_ready``
    * - ``SS``
      - ``func``
      - 3,728
-     - +1.16
-     - -0.78
-     - 0.69
+     - +1.31
+     - -0.79
+     - 1.00
+     - pass
    * - ``SS``
      - ``shift``
      - 3,728
-     - +1.16
-     - -0.78
-     - 0.69
+     - -2.42
+     - -0.79
+     - -0.96
+     - fails at ``mem_req_ready``
    * - ``TT``
      - ``func``
      - 3,728
-     - +0.92
-     - -0.72
-     - 0.75
+     - +1.39
+     - -0.63
+     - 1.01
+     - pass
    * - ``TT``
      - ``shift``
      - 3,728
-     - +0.92
-     - -0.72
-     - 0.75
+     - +1.39
+     - -0.63
+     - 0.83
+     - pass
    * - ``FF``
      - ``func``
      - 3,728
-     - +1.06
-     - -0.64
-     - 0.74
+     - +1.14
+     - -0.62
+     - 1.03
+     - pass
    * - ``FF``
      - ``shift``
      - 3,728
-     - +1.06
-     - -0.64
-     - 0.74
+     - +1.14
+     - -0.62
+     - 0.78
+     - pass
+
+Both failures are the falling hold check at ``mem_req_ready``, where the model gives 126.098 ps
+against 128.835 ps flat at ``SS_aged`` and 118.531 ps against 120.948 ps at ``SS``, each against a
+tolerance of 1.455 ps. Every other slack of the eight models agrees within its tolerance.
 
 A timer that picks the conditional arcs of the kit's cells differently reads other flat numbers.
-OpenROAD's timer reads the models as the router does, within 0.002 ps at every port with a path at
-``SS_aged`` in both modes, but its flat port slacks on the same SPEF lie up to 19 ps above the
-router's, for example where an AO32 cell's arcs from A2 differ.
+On the earlier hand-off of signoff-2's layout, OpenROAD's timer read the models as the router
+does, within 0.002 ps at every port with a path at ``SS_aged`` in both modes. That was not
+repeated for run handoff-2. On the same SPEF under the stand-alone constraints, OpenROAD's flat
+port slacks lie up to 17.3 ps above the router's (``mem_rsp_tag[6]`` at ``SS_aged``).
 
 Timing reports
 --------------
@@ -593,14 +618,14 @@ sign-off's.
      - ``func``
      - ``shift``
    * - setup, ``SS_aged``
-     - 36.1
-     - 5,563.2
+     - 32.5
+     - 5,632.1
    * - hold, ``SS``
-     - 30.1
-     - 30.1
+     - 31.1
+     - 31.1
    * - hold, ``FF``
-     - 10.9
-     - 10.9
+     - 12.4
+     - 12.4
 
 Read-back check
 ---------------
@@ -616,18 +641,19 @@ view, report or session that it cannot read. It checks these points:
   layer and shape, each reaches the die edge, and VDD and VSS lie on M9 clear of every
   obstruction.
 - The netlist links against the kit's and the macros' LEF and Liberty.
-- The SPEF annotates every net of the netlist that has a load. The 291 drivers without a load,
+- The SPEF annotates every net of the netlist that has a load. The 268 drivers without a load,
   unread macro data bits and unused adder carries, have no wire.
 - Each stand-alone SDC reads on the netlist and SPEF without a warning. Its slack at every port
   lies within 1 ps of that under the project's constraints as sign-off's timer reads them, and on
   the router within the span of the router's own reading plus 1 ps.
 - The models of both modes agree with flat timing as above, at each corner.
 
-On this build the abstract is 268.92 x 134.46 um with 942 signal pins, the netlist links 70,037
-instances and 72,912 nets, and all seven parts pass. ``tests/test_check_handoff.py`` makes each part
-fail once on small hand-made blocks. One of them has a clock tree, and its constraints, resolved
-from the early arrival for output ``-max`` and the late one for ``-min`` as the released hand-off
-did, fail on both timers.
+On this build the abstract is 268.92 x 134.46 um with 942 signal pins and the netlist links 55,682
+instances and 58,531 nets. Six of the seven parts pass. The liberty part fails on the shift models
+at ``SS_aged`` and ``SS`` (Timing models), so ``make handoff-check`` ends with HANDOFF CHECK
+FAILED. ``tests/test_check_handoff.py`` makes each part fail once on small hand-made blocks. One
+of them has a clock tree, and its constraints, resolved from the early arrival for output ``-max``
+and the late one for ``-min`` as the release 1.0 hand-off did, fail on both timers.
 
 What the chip provides
 ----------------------
