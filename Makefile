@@ -27,6 +27,7 @@ define content_stamp
 endef
 
 include $(wildcard tools/*.mk)
+include eco/read_timeout/eco.mk
 
 # VIEWS
 views: $(VIEWS)/manifest.json

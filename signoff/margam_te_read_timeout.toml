@@ -1,0 +1,30 @@
+include = ["signoff/margam_te.limits.toml", "signoff/margam_te_common.toml"]
+design = "eco/read_timeout/design.json"
+
+# The patched RTL and bench are copies under the build folder ('make eco-sources').
+[files]
+synth = "build/eco/read_timeout/synth/margam_te.v"
+def = "build/eco/read_timeout/layout/final.def"
+gds = "build/eco/read_timeout/layout/final.gds"
+
+# FROZEN
+# The release 1.1 routed database is the start. New cells are placed around
+# the old ones, which keep their places.
+[frozen]
+start = "build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.2 is a functional change on the released 1.1 layout"
+
+# GOALS
+# The patched synthesis adds 5,715 cells to release 1.1's 38,335 (44,050),
+# so the layout may add at most 1.5 times that.
+[[goal]]
+figure = "cells_added"
+max = 8572
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
