@@ -99,7 +99,7 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
  
    // Memory response port
    input  logic         mem_rsp_valid,
-@@ -27,6 +28,11 @@
+@@ -27,6 +28,12 @@
    output logic [511:0] node_beat0,
    output logic [511:0] node_beat1,
  
@@ -107,11 +107,12 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
 +  output logic         timeout_valid,
 +  output logic [7:0]   timeout_tag,
 +  input  logic         timeout_take,
++  output logic         pair_ending,
 +
    output logic         dropped_event
  );
  
-@@ -80,6 +86,24 @@
+@@ -80,6 +87,24 @@
    logic [511:0]              beat1_q;
    logic                      beat0_clk;
    logic                      beat1_clk;
@@ -136,7 +137,7 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
  
    // RESPONSE BUFFER
    // Two entries with pointers, so that the pairing decision steers only the
-@@ -150,7 +174,8 @@
+@@ -150,7 +175,8 @@
    assign second_seen = head_valid & second_beat_q & ~pair_drained_q;
    assign pair_close = second_beat_q & (lone_q
                                         | head_valid & ~head_ends_pair
@@ -146,7 +147,7 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
    assign pair_closed = pair_close & ~pair_drained_q;
    assign head_awaited = awaiting_q[head_tag] & ~shadow_seen_q[read_pointer_q];
  
-@@ -185,6 +210,24 @@
+@@ -185,6 +211,24 @@
                         | beat0_exit & ~head_awaited
                         | beat1_exit & pair_dropped_q;
  
@@ -171,7 +172,7 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
    // AWAITED READS
    // A read is awaited from its request transfer until its pair arrives. The
    // flag is cleared one cycle after the first beat leaves, which keeps the
-@@ -204,20 +247,111 @@
+@@ -204,20 +248,115 @@
      end
    end
  
@@ -216,14 +217,14 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
 +        end else if (phase_q[i] && boundary) begin
 +          phase_q[i] <= 1'b0;
 +          ending_q[i] <= 1'b1;
-+        end
+         end
 +        if (timeout_take && timeout_tag == 8'(i)) begin
 +          ending_q[i] <= 1'b0;
-         end
-       end
-     end
-   end
- 
++        end
++      end
++    end
++  end
++
 +  // FIND-FIRST
 +  // Lowest context first, in two stages. After each hand-over the offer
 +  // stays down for two cycles, until both stages have seen the cleared flag.
@@ -246,10 +247,10 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
 +      if (group_any_q[g]) begin
 +        first_any = 1'b1;
 +        first_tag = {4'(g), group_index_q[g]};
-+      end
-+    end
-+  end
-+
+       end
+     end
+   end
+ 
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      offer_valid_q <= 1'b0;
@@ -280,13 +281,17 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
 +
 +  assign pair_expired = timing_boundary & pair_aged_q & ~pair_drained_q & ~head_valid;
 +
++  // The open pair ends in this cycle, so staging knows that a straight
++  // node's compare comes next.
++  assign pair_ending = second_beat_q & ~pair_drained_q & (head_valid | lone_q | pair_expired);
++
    // A pair is judged by the flags of the cycle in which its first transfer
    // was taken at the port. These tags follow the buffer's entries and note a
    // read taken for the same tag while the transfer waits in the buffer, so
 diff -ruN a/rtl/margam_staging.sv b/rtl/margam_staging.sv
 --- a/rtl/margam_staging.sv
 +++ b/rtl/margam_staging.sv
-@@ -16,6 +16,11 @@
+@@ -16,6 +16,12 @@
    input  logic [511:0] node_beat0,
    input  logic [511:0] node_beat1,
  
@@ -294,11 +299,12 @@ diff -ruN a/rtl/margam_staging.sv b/rtl/margam_staging.sv
 +  input  logic         timeout_valid,
 +  input  logic [7:0]   timeout_tag,
 +  output logic         timeout_take,
++  input  logic         pair_ending,
 +
    // Step
    input  logic         step_room,
    output logic         issue_read,
-@@ -26,6 +31,7 @@
+@@ -26,6 +32,7 @@
    output logic         staged_compare,
    output logic [7:0]   staged_tag,
    output logic         staged_intact,
@@ -306,7 +312,7 @@ diff -ruN a/rtl/margam_staging.sv b/rtl/margam_staging.sv
    output logic [3:0]   staged_levels,
    output logic [127:0] staged_key,
    output logic [47:0]  staged_value,
-@@ -45,6 +51,8 @@
+@@ -45,6 +52,8 @@
    logic         read_done_q;
    logic [7:0]   read_tag_q;
    logic         read_intact_q;
@@ -315,7 +321,7 @@ diff -ruN a/rtl/margam_staging.sv b/rtl/margam_staging.sv
    logic         staged_valid_q;
    logic [7:0]   staged_tag_q;
    logic         staged_intact_q;
-@@ -177,28 +185,33 @@
+@@ -177,28 +186,35 @@
    // STEP ISSUE
    // Key and state reads go out with the first beat of a straight node or
    // with the queue read of a staged one, whose data is registered in the
@@ -323,9 +329,11 @@ diff -ruN a/rtl/margam_staging.sv b/rtl/margam_staging.sv
 -  assign issue_read = bypass | read_now;
 -  assign issue_tag = read_now ? entry_tag_q[read_pointer_q] : node_start_tag;
 +  // same cycle as the staged node. A time-out takes a free issue cycle and
-+  // follows the staged route as a node that fails its checks; it waits
-+  // while a straight node is still between its reads and its compare.
-+  assign timeout_take = timeout_valid & step_room & ~node_start & ~read_now & ~bypass_pending_q;
++  // follows the staged route as a node that fails its checks. While a
++  // straight node waits for its second beat the step's state registers are
++  // still its own, so a time-out goes only in the cycle in which that pair
++  // ends, whose compare then comes one cycle ahead of the time-out's.
++  assign timeout_take = timeout_valid & step_room & ~node_start & ~read_now & (~bypass_pending_q | pair_ending);
 +  assign issue_read = bypass | read_now | timeout_take;
 +  assign issue_tag = read_now ? entry_tag_q[read_pointer_q] : node_start ? node_start_tag : timeout_tag;
  
@@ -356,7 +364,7 @@ diff -ruN a/rtl/margam_staging.sv b/rtl/margam_staging.sv
      end
    end
  
-@@ -225,5 +238,6 @@
+@@ -225,5 +241,6 @@
    assign staged_compare = staged_valid_q;
    assign staged_tag = staged_tag_q;
    assign staged_intact = staged_intact_q;
@@ -426,17 +434,18 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
    logic [NUM_WINDOWS*41-1:0] cfg_window_base;
    logic [NUM_WINDOWS*41-1:0] cfg_window_limit;
    logic [NUM_WINDOWS-1:0]    cfg_window_enable;
-@@ -229,6 +230,9 @@
+@@ -229,6 +230,10 @@
    logic [511:0] node_beat0;
    logic [511:0] node_beat1;
    logic         dropped_event;
 +  logic         timeout_valid;
 +  logic [7:0]   timeout_tag;
 +  logic         timeout_take;
++  logic         pair_ending;
  
    assign read_taken = mem_req_valid & mem_req_ready;
  
-@@ -237,6 +241,7 @@
+@@ -237,6 +242,7 @@
      .reset(rsp_reset_q),
      .scan_en(scan_en),
      .draining(draining),
@@ -444,17 +453,18 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
      .mem_rsp_valid(mem_rsp_valid),
      .mem_rsp_ready(mem_rsp_ready),
      .mem_rsp_data(mem_rsp_data),
-@@ -253,6 +258,9 @@
+@@ -253,6 +259,10 @@
      .node_intact(node_intact),
      .node_beat0(node_beat0),
      .node_beat1(node_beat1),
 +    .timeout_valid(timeout_valid),
 +    .timeout_tag(timeout_tag),
 +    .timeout_take(timeout_take),
++    .pair_ending(pair_ending),
      .dropped_event(dropped_event)
    );
  
-@@ -266,6 +274,7 @@
+@@ -266,6 +276,7 @@
    logic         staged_compare;
    logic [7:0]   staged_tag;
    logic         staged_intact;
@@ -462,17 +472,18 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
    logic [3:0]   staged_levels;
    logic [127:0] staged_key;
    logic [47:0]  staged_value;
-@@ -287,6 +296,9 @@
+@@ -287,6 +298,10 @@
      .node_intact(node_intact),
      .node_beat0(node_beat0),
      .node_beat1(node_beat1),
 +    .timeout_valid(timeout_valid),
 +    .timeout_tag(timeout_tag),
 +    .timeout_take(timeout_take),
++    .pair_ending(pair_ending),
      .step_room(step_room),
      .issue_read(issue_read),
      .token_return(token_return),
-@@ -296,6 +308,7 @@
+@@ -296,6 +311,7 @@
      .staged_compare(staged_compare),
      .staged_tag(staged_tag),
      .staged_intact(staged_intact),
@@ -480,7 +491,7 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
      .staged_levels(staged_levels),
      .staged_key(staged_key),
      .staged_value(staged_value),
-@@ -339,6 +352,7 @@
+@@ -339,6 +355,7 @@
      .node_beat1(node_beat1),
      .staged_tag(staged_tag),
      .staged_intact(staged_intact),
@@ -488,7 +499,7 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
      .staged_levels(staged_levels),
      .staged_key(staged_key),
      .staged_value(staged_value),
-@@ -438,8 +452,8 @@
+@@ -438,8 +455,8 @@
    // STATUS AND EVENTS
    logic       core_in_reset_q;
    logic       core_draining_q;
@@ -499,7 +510,7 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
  
    always_ff @(posedge clk) begin
      core_in_reset_q <= status_reset_q;
-@@ -454,6 +468,7 @@
+@@ -454,6 +471,7 @@
      event_now_q[2] <= read_taken;
      event_now_q[3] <= check_fail_event;
      event_now_q[4] <= dropped_event;
@@ -507,7 +518,7 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
      event_previous_q <= event_now_q;
    end
  
-@@ -485,6 +500,7 @@
+@@ -485,6 +503,7 @@
      .cfg_hop_limit(cfg_hop_limit),
      .cfg_retry_limit(cfg_retry_limit),
      .cfg_reset_drain(cfg_reset_drain),
