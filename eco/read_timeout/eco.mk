@@ -10,7 +10,7 @@ ECO_CONFIG := signoff/margam_te_read_timeout.toml
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/margam_te.v
 
-.PHONY: eco-sources eco-synth eco
+.PHONY: eco-sources eco-synth eco eco-repaired
 
 $(ECO_BUILD)/sources.stamp: $(ECO_PATCHES) $(shell cat rtl/files.f) $(wildcard tb/* model/*.py) FORCE
 	$(content_stamp)
@@ -25,7 +25,7 @@ $(ECO_SRC)/rtl/files.f: $(ECO_BUILD)/sources.stamp
 	    patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch --forward < $(ECO)/$$part.patch; \
 	  fi; \
 	done
-	sed 's#^rtl/#$(ECO_SRC)/rtl/#' rtl/files.f > $@
+	sed -i 's#^rtl/#$(ECO_SRC)/rtl/#' $@
 
 eco-sources: $(ECO_SRC)/rtl/files.f
 
@@ -37,3 +37,76 @@ ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
 $(ECO_NETLIST): $(ECO_SRC)/rtl/files.f FORCE
 	$(MAKE) --no-print-directory $@ SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_FILES=$<
 endif
+
+# LAYOUT
+# One database a stage, each run again only when the content of its inputs
+# changes. The start is release 1.1's routed database.
+ECO_LAYOUT := $(ECO_BUILD)/layout
+ECO_PLACE_DENSITY := 0.7
+ECO_ENV = LEFS='$(TECH_LEFS)' LIBS='$(AGED_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR)
+eco_session = $(ECO_ENV) $(1) $(PNR) -exit -no_splash -threads $(THREADS) $(2) > $(3) 2>&1 || (tail -20 $(3); exit 1)
+
+# Target netlist: the patched synthesis with release 1.1's scan flops and chains
+$(ECO_LAYOUT)/target.inputs: $(ECO)/eco.mk $(ECO_NETLIST) $(LAYOUT)/final.def $(LAYOUT)/chains.txt $(ECO)/target_netlist.py FORCE
+	$(content_stamp)
+
+$(ECO_LAYOUT)/target.v: $(ECO_LAYOUT)/target.inputs
+	python3 $(ECO)/target_netlist.py --synth $(ECO_NETLIST) --routed $(LAYOUT)/final.v --chains $(LAYOUT)/chains.txt \
+	  --out $@.new --new-registers $(ECO_LAYOUT)/new_registers.txt
+	mv $@.new $@
+
+$(ECO_LAYOUT)/netlist.inputs: $(ECO)/eco.mk $(ECO_LAYOUT)/target.v $(LAYOUT)/final.def tools/eco_netlist.tcl FORCE
+	$(content_stamp)
+
+$(ECO_LAYOUT)/netlist.odb: $(ECO_LAYOUT)/netlist.inputs
+	$(call eco_session,START=$(LAYOUT)/final.odb TARGET=$(ECO_LAYOUT)/target.v START_CELLS=$(ECO_LAYOUT)/start_cells.txt \
+	  OUT=$@.new,tools/eco_netlist.tcl,$(ECO_LAYOUT)/netlist.log)
+	mv $@.new $@
+
+# New cells placed around the locked start cells
+$(ECO_LAYOUT)/placed.inputs: $(ECO)/eco.mk $(ECO_LAYOUT)/netlist.odb $(ECO)/place.tcl FORCE
+	$(content_stamp)
+
+$(ECO_LAYOUT)/placed.odb: $(ECO_LAYOUT)/placed.inputs
+	$(call eco_session,DATABASE=$(ECO_LAYOUT)/netlist.odb START_CELLS=$(ECO_LAYOUT)/start_cells.txt PLACE_DENSITY=$(ECO_PLACE_DENSITY) OUT=$@.new,\
+	  $(ECO)/place.tcl,$(ECO_LAYOUT)/placed.log)
+	mv $@.new $@
+
+# New flops on the nearest leaf nets of the tree
+$(ECO_LAYOUT)/clocked.inputs: $(ECO)/eco.mk $(ECO_LAYOUT)/placed.odb $(ECO)/clock.tcl flow/clock_nets.tcl FORCE
+	$(content_stamp)
+
+$(ECO_LAYOUT)/clocked.odb: $(ECO_LAYOUT)/clocked.inputs
+	$(call eco_session,DATABASE=$(ECO_LAYOUT)/placed.odb START_CELLS=$(ECO_LAYOUT)/start_cells.txt FLOW_DIR=flow \
+	  MAX_ADDED=12 MAX_SINKS=40 OUT=$@.new,$(ECO)/clock.tcl,$(ECO_LAYOUT)/clocked.log)
+	mv $@.new $@
+
+# New flops stitched into the chains
+$(ECO_LAYOUT)/scan.inputs: $(ECO)/eco.mk $(ECO_LAYOUT)/clocked.odb $(LAYOUT)/chains.txt $(ECO)/scan.tcl FORCE
+	$(content_stamp)
+
+$(ECO_LAYOUT)/scan.odb: $(ECO_LAYOUT)/scan.inputs
+	$(call eco_session,DATABASE=$(ECO_LAYOUT)/clocked.odb START_CHAINS=$(LAYOUT)/chains.txt \
+	  CHAINS=$(ECO_LAYOUT)/chains.txt OUT=$@.new,$(ECO)/scan.tcl,$(ECO_LAYOUT)/scan.log)
+	mv $@.new $@
+
+# Timing repair on the new cells, at global route, and detailed routing
+corner_libs_of = $(sort $(wildcard $(VIEWS)/$(1)/asap7sc7p5t_*.lib)) $(wildcard $(VIEWS)/$(1)/fake*.lib)
+ECO_ROUTE_ENV = START_CELLS=$(ECO_LAYOUT)/start_cells.txt SDC=$(FUNC_SDC) FLOW_DIR=flow \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 TRUNK_ROUTING_TCL=tools/trunk_routing.tcl \
+  REPAIR_OPTIONS_TCL=tools/eco_repair_options.tcl \
+  LIBS_SS_aged='$(call corner_libs_of,SS_aged)' LIBS_SS='$(call corner_libs_of,SS)' LIBS_FF='$(call corner_libs_of,FF)'
+
+$(ECO_LAYOUT)/route.inputs: $(ECO)/eco.mk $(ECO_LAYOUT)/scan.odb $(ECO)/route.tcl flow/clock_nets.tcl tools/trunk_routing.tcl \
+    tools/eco_repair_options.tcl $(SDC_FILES) FORCE
+	$(content_stamp)
+
+$(ECO_LAYOUT)/routed.odb: $(ECO_LAYOUT)/route.inputs
+	$(call eco_session,$(ECO_ROUTE_ENV) DATABASE=$(ECO_LAYOUT)/scan.odb REPAIRED=$(ECO_LAYOUT)/repaired.odb \
+	  DRC_REPORT=$(abspath $(ECO_LAYOUT))/route_drc.rpt OUT=$@.new,$(ECO)/route.tcl,$(ECO_LAYOUT)/route.log)
+	mv $@.new $@
+
+# Global route and repair alone, for judging a change before detailed routing
+eco-repaired:
+	$(call eco_session,$(ECO_ROUTE_ENV) SKIP_DETAILED_ROUTE=1 DATABASE=$(ECO_LAYOUT)/scan.odb \
+	  REPAIRED=$(ECO_LAYOUT)/repaired.odb OUT=/dev/null,$(ECO)/route.tcl,$(ECO_LAYOUT)/repaired.log)

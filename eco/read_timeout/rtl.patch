@@ -112,15 +112,16 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
    output logic         dropped_event
  );
  
-@@ -80,6 +87,24 @@
+@@ -80,6 +87,25 @@
    logic [511:0]              beat1_q;
    logic                      beat0_clk;
    logic                      beat1_clk;
 +  logic                      counted;
 +  logic                      boundary;
 +  logic                      timing_boundary;
-+  logic [15:0]               interval_count_q;
-+  logic [15:0]               interval_limit_q;
++  logic [15:0]               interval_remaining_q;
++  logic                      interval_last_q;
++  logic                      limit_zero_q;
 +  logic [1:0]                entry_valid;
 +  logic [255:0]              answered;
 +  logic [255:0]              phase_q;
@@ -137,7 +138,7 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
  
    // RESPONSE BUFFER
    // Two entries with pointers, so that the pairing decision steers only the
-@@ -150,7 +175,8 @@
+@@ -150,7 +176,8 @@
    assign second_seen = head_valid & second_beat_q & ~pair_drained_q;
    assign pair_close = second_beat_q & (lone_q
                                         | head_valid & ~head_ends_pair
@@ -147,7 +148,7 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
    assign pair_closed = pair_close & ~pair_drained_q;
    assign head_awaited = awaiting_q[head_tag] & ~shadow_seen_q[read_pointer_q];
  
-@@ -185,6 +211,24 @@
+@@ -185,6 +212,28 @@
                         | beat0_exit & ~head_awaited
                         | beat1_exit & pair_dropped_q;
  
@@ -155,24 +156,28 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
 +  // Time counts only in cycles where the port is ready, so the engine's own
 +  // back-pressure never times a read out. A new limit takes effect at the
 +  // next boundary. With a limit of 0 every counted cycle is a boundary but
-+  // none times anything out, so a time-out under way still ends.
++  // none times anything out, so a time-out under way still ends. The count
++  // runs down and flags its last cycle a cycle ahead, since the boundary
++  // fans out to every context.
 +  assign counted = mem_rsp_ready;
-+  assign boundary = counted & ((interval_limit_q == 16'd0) | (interval_count_q == interval_limit_q - 16'd1));
-+  assign timing_boundary = boundary & (interval_limit_q != 16'd0);
++  assign boundary = counted & interval_last_q;
++  assign timing_boundary = boundary & ~limit_zero_q;
 +
 +  always_ff @(posedge clk) begin
 +    if (reset | boundary) begin
-+      interval_count_q <= 16'd0;
-+      interval_limit_q <= cfg_read_timeout;
++      interval_remaining_q <= cfg_read_timeout - 16'd1;
++      interval_last_q <= cfg_read_timeout <= 16'd1;
++      limit_zero_q <= cfg_read_timeout == 16'd0;
 +    end else if (counted) begin
-+      interval_count_q <= interval_count_q + 16'd1;
++      interval_remaining_q <= interval_remaining_q - 16'd1;
++      interval_last_q <= interval_remaining_q == 16'd1;
 +    end
 +  end
 +
    // AWAITED READS
    // A read is awaited from its request transfer until its pair arrives. The
    // flag is cleared one cycle after the first beat leaves, which keeps the
-@@ -204,20 +248,115 @@
+@@ -204,20 +253,115 @@
      end
    end
  
