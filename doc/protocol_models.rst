@@ -9,6 +9,13 @@ checked this in two Murphi models with Rumur before the step and request units w
 list. ``step_pipeline.m`` follows the response intake, staging, step, start path and request
 port cycle by cycle. Both are cut down to the smallest size at which requests meet.
 
+Release 1.2 adds the read time-out in two models of its own, so that the release 1.1 models and
+their results stay as they were. ``node_read_timeout.m`` adds interval boundaries, lost and late
+transfers and the TIMEOUT result to the node-read protocol. ``step_pipeline_timeout.m`` follows
+the release 1.1 RTL of the response buffer, pairing, staging, step tokens and request and
+result units cycle by cycle, with the awaited state of each context, the boundary, the open
+pair's age and the time-out hand-over added.
+
 Running
 =======
 
@@ -56,9 +63,37 @@ pipeline without the start rule.
      - 961
      - 0.6 s
      - pass
+   * - ``node_read_timeout``
+     - 2 contexts, 3 nodes on 2 levels, 2 lost transfers, 1 failed check, READ_TIMEOUT
+       written to 0 and back
+     - 1,683,065
+     - 30 s
+     - pass
+   * - ``node_read_timeout_late``
+     - 2 contexts, 1 late response, 1 lost transfer
+     - 2,510,432
+     - 51 s
+     - pass
+   * - ``step_pipeline_timeout``
+     - 3 contexts, 2 step tokens, 1 staging entry, 2 fabric buffers, 2 lost transfers
+     - 94,888
+     - 12 s
+     - pass
+   * - ``step_pipeline_timeout_tokens``
+     - as ``step_pipeline_timeout`` with 4 contexts and 3 step tokens, no liveness proof
+     - 1,060,774
+     - 28 s
+     - pass
 
 The node-read states are explored in about 17 s, and the rest of its time goes into the
-liveness proof. The counts of the two failing runs depend on how the 4 threads meet the error.
+liveness proof. The same holds for the time-out models, whose states are explored in 1 to 7 s.
+At four contexts the liveness proof would take three minutes, so ``step_pipeline_timeout_tokens``
+keeps the deadlock check and leaves liveness to the three-context run. A whole ``make model``
+takes about 5 minutes. The counts of the failing runs depend on how the 4 threads meet the
+error.
+
+The kept counterexamples of the time-out models are listed under Read time-out findings. Each
+fails within 50 s, most within a few seconds.
 
 Node-read model
 ===============
@@ -172,6 +207,218 @@ the request path on. The rule stays as the interface specification states it, be
 starts from taking fabric buffers while queued lookups wait, but deadlock freedom does not rest
 on it.
 
+Node-read time-out model
+========================
+
+Two contexts run lookups for keys 20, 30 and 40 on a skip list or a chain over A(10) and D(50) on
+both levels and C(30) on level 0. The list does not change, because the writer's cases are in
+the release 1.1 model. The engine follows the same traversal rules, and each context is in one
+of these phases: idle, a read waiting in the request path, AWAIT_NEW, AWAIT_OLD, a node under way
+(the first transfer of its response taken), TIMED_OUT, ending, and a result waiting for the
+host. The host takes a result at any time and may reuse the tag at once.
+
+An interval boundary is a free event. With a non-zero limit in force it is a timing boundary:
+AWAIT_NEW becomes AWAIT_OLD, AWAIT_OLD becomes TIMED_OUT, and an open pair that has already seen
+one timing boundary is closed alone. Every boundary ends a TIMED_OUT context, and then loads the
+limit from READ_TIMEOUT. Software may write 0 once and write a non-zero value back. An ending
+context is handed to the result path in any order.
+
+The fabric returns beat 1 right after beat 0 and may lose either one, in which case the beat 1 of
+a lost beat 0 comes alone. The engine pairs transfers as margam-te interface, Reads and
+responses, states for trusted transfers, so a lone beat 1 is closed alone and a beat 0 closes an
+open pair alone. The fabric keeps to this contract:
+
+- beat 0 comes before the second timing boundary after its read;
+- beat 1 comes before the second timing boundary after its beat 0, or after its read when beat 0
+  was lost.
+
+``node_read_timeout_late`` lets one read break the contract, with either beat late.
+
+The checks are:
+
+- data: a node that passes its checks is the one its awaited read asked for, and FOUND or
+  NOT_FOUND is right for the key;
+- a response is kept only for a context that awaits a read, and a node only reaches a context
+  whose node is under way;
+- within the contract, no tag has a second read while a response of its earlier read is still in
+  the fabric, and no read times out while its response is on the way;
+- liveness: every lookup ends with its result and the fabric empties, and every time-out ends.
+
+Exactly one result per lookup follows from the phases: a result is given only from a node under
+way or from an ending context, and either moves the context to its result. Covers show a
+predecessor, a step and a first read each timing out. With late responses the data check is
+waived for a lookup whose step read took a late node, and every other check still holds.
+
+Left out: the writer, core resets and the drain (a core reset clears the time-out state with the
+awaited flags, and the release 1.1 model covers old responses after a reset), untrusted
+transfers, hop counts, windows and HOP_LIMIT, and the result queue order. With two lost
+transfers at most one read goes unanswered in a run, so several contexts ending at one boundary
+are not covered here. The fabric reads memory when beat 0 leaves, so a late node carries the
+node as it stands then.
+
+Step pipeline time-out model
+============================
+
+One rule firing is one cycle. The registers follow the release 1.1 RTL:
+
+- the two-entry response buffer with its registered ready, the shadow flag of each entry and the
+  pairing registers (second beat, lone beat 1, pair tag, drop decision);
+- the pending clear one cycle after an awaited beat 0 leaves the buffer, and the awaited,
+  phase and ending flags of each context;
+- staging with reservation on beat 0, the straight route, cancel on a dropped pair, one queue
+  entry, the staging read and the staged node register;
+- the step tokens, the compare, decision and window-stage registers, a one-entry request skid
+  and the start path into the window stage;
+- result credits, a one-entry result queue, the registered taken flag that frees a tag, and the
+  two-stage find-first.
+
+The boundary is a free input in every counted cycle (``mem_rsp_ready`` at 1), so every
+READ_TIMEOUT from 1 up is covered. The next state of each context follows the priority of the
+design: a read taken, then the 1.1 clear, then the timing boundary, then the end of a time-out,
+with "answered" made of the transfer taken at the port, the tags in the response buffer and the
+pending clear. The open pair ages on timing boundaries from the cycle after its first transfer
+leaves the buffer, and is closed alone at the second if no transfer stands at the buffer head.
+The find-first offers the lowest ending context. Staging takes it in a cycle with no other
+issue, no straight node waiting for its beat 1 and a free token, and it then runs as a staged
+node marked time-out that ends with a result. A node's decision picks at random between ending
+and another read.
+
+The fabric loses up to two transfers and keeps the contract above, stated in cycles: the first
+transfer of a response is taken at the port by the cycle of the second timing boundary after its
+read, and beat 1 before the second timing boundary after its pair began.
+
+The checks are:
+
+- no lookup gets a second result, and every result belongs to a lookup in flight;
+- a first transfer taken at the port while its read is awaited is never dropped, so a beat 0 in
+  the port, the response buffer or the beat register is never timed out;
+- at most one node reaches the compare in a cycle, and it always finds room;
+- no deadlock (a state that every cycle leaves unchanged), with a lost beat 1 as the last
+  transfer on either route, and the liveness that every lookup can end.
+
+Covers show a time-out handed over, a pair closed by its age, and a beat 0 waiting in the buffer
+while its read is AWAIT_OLD.
+
+A third step token is short only with four lookups in the step, so the main run uses two tokens
+with three contexts, and ``step_pipeline_timeout_tokens`` runs the design's three tokens with
+four contexts.
+
+Left out: node data, CRC and key compare, the key and state memories and the start's writes to
+them (in the release 1.1 model), the tower, windows and HOP_LIMIT, READ_TIMEOUT 0 and its writes
+(in the node-read model), late transfers, core resets and the drain, untrusted transfers, a
+second skid entry, and more than one result queue entry and staging entry. With two lost
+transfers only one read times out in a run, so the order and the bound of many time-outs at one
+boundary are left to the testbench.
+
+Read time-out findings
+======================
+
+Each kept counterexample is a switch in the model and names the directed test that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - message
+     - test
+   * - ``step_pipeline_timeout_no_port_term``
+     - response taken in time was dropped
+     - ``beat0_port_at_boundary``
+   * - ``step_pipeline_timeout_no_buffer_term``
+     - response taken in time was dropped
+     - ``beat0_buffer_at_boundary``
+   * - ``step_pipeline_timeout_boundary_first``
+     - second result for one lookup
+     - ``beat0_clear_at_boundary``
+   * - ``step_pipeline_timeout_clear_keeps_phase``
+     - second result for one lookup
+     - ``answer_in_second_interval``
+   * - ``step_pipeline_timeout_no_withdraw``
+     - second result for one lookup
+     - ``timeout_single_handover``
+   * - ``step_pipeline_timeout_straight_pending``
+     - two nodes at the compare
+     - ``timeout_handover_straight_pending``
+   * - ``step_pipeline_timeout_no_pair_age``
+     - deadlock
+     - ``lost_beat1_last_staged``
+   * - ``node_read_timeout_zero_stops``
+     - every time-out ends
+     - ``timeout_zero_written``
+   * - ``node_read_timeout_late_step``
+     - kept node is not the one its read asked for
+     - ``late_response_tag_reuse``
+
+- **The port term.** Context 0's read sees one boundary, and its beat 0 is taken at the port in
+  the cycle of the next one. Without the port in "answered" the context times out in that cycle,
+  the beat 0 leaves the buffer one cycle later, is dropped because its read is no longer
+  awaited, and the lookup ends TIMEOUT. Test ``beat0_port_at_boundary``: READ_TIMEOUT 1 and 2,
+  beat 0 offered in each counted cycle around the second boundary after the read.
+- **The buffer term.** Context 0's beat 1 is lost, so its pair is still open when context 2's
+  beat 0 is taken at the port in the cycle of its read's first boundary. In the next cycle the
+  beat 0 stands at the buffer head while the open pair is closed alone, and a second boundary in
+  that cycle (READ_TIMEOUT 1) times context 2 out without the buffer in "answered". Its beat 0
+  leaves one cycle later and is dropped. With a longer interval the same happens while beat 0
+  waits for staging room. Test ``beat0_buffer_at_boundary``: staging full (``host_res_ready`` low) and a
+  lost beat 1 ahead, each with a beat 0 taken one interval after its read.
+- **The boundary and the 1.1 clear.** Context 0's beat 0 leaves the buffer in the cycle of the
+  boundary that makes its read AWAIT_OLD, and its clear is pending in the next cycle, which is
+  again a boundary (READ_TIMEOUT 1, or a read already AWAIT_OLD with any interval). If the boundary goes
+  ahead of the clear and does not read the pending clear, the context becomes TIMED_OUT and the
+  clear is lost. Its node ends the lookup (here as a failed node with its beat 1 lost), and the
+  next boundary ends the time-out, so the host gets a second, TIMEOUT result. With the clear
+  ahead of the boundary, as designed, the pending clear in "answered" is redundant: a run
+  without it passes with the same 94,888 states. We keep it. Test ``beat0_clear_at_boundary``:
+  the beat 0 of a read in its second interval leaves the buffer one cycle before a boundary.
+- **The clear must reset the phase.** Release 1.1 clears only ``awaiting_q``. With that clear
+  kept as it is, a read answered in its second interval (awaited and phase 1) is left as
+  TIMED_OUT (awaited 0 and phase 1), and the next boundary ends it with a TIMEOUT result beside
+  the node's own result. The clear must set both bits to 0. Test ``answer_in_second_interval``:
+  a read answered after one boundary, with the result checked for one result only and DROPPED
+  and TIMEOUTS unchanged.
+- **The hand-over clears both find-first stages.** If the stages keep running after a hand-over,
+  the offer still presents the context in the next cycle, because its stages were loaded from
+  the ending flags before the hand-over, and staging takes it a second time. One time-out then
+  gives two TIMEOUT results. Clearing
+  both stage registers at the hand-over, with the first stage reading the flags of the cycle
+  before, gives the withdrawal of two cycles. Test ``timeout_single_handover``: one read never
+  answered and no other traffic, exactly one TIMEOUT result and TIMEOUTS at 1.
+- **The hand-over waits for a straight node's beat 1.** A straight node that began its pair in
+  the cycle before the hand-over reaches the compare in the same cycle as the pseudo-node. Test
+  ``timeout_handover_straight_pending``: a time-out ends while a straight node's beat 1 is held
+  back by the fabric for one and for two cycles.
+- **A lost beat 1 needs the pair age (R2).** Context 2's beat 0 reserves the staging entry because
+  the step holds both tokens, and its beat 1 is lost. Without the age the pair never closes,
+  staging never empties, every start waits and the pipeline stops. Test
+  ``lost_beat1_last_staged``: a lost beat 1 as the last transfer on the staged route, and the
+  same on the straight route (``lost_beat1_last_straight``), each ending in a re-read.
+- **READ_TIMEOUT 0 must not stop the counter (R4).** Context 0's beat 1 is lost, context 1's
+  beat 0 is lost and context 1's lone beat 1 ends context 0's pair, so context 1's read is never
+  answered. Software writes 0 after its first boundary, and the next boundary times it out and
+  loads 0. A counter that stops at 0 marks no further boundary, so the written-back value never
+  takes effect and the time-out never ends. Test ``timeout_zero_written``: 0 written just before
+  a time-out, then 4,096 written back, with the TIMEOUT result leaving at the next counted cycle.
+- **A late response reaches a step read even when its address matches.** Context 1's
+  predecessor read of A is answered late, after the read timed out, the TIMEOUT result was
+  taken and the tag was reused for a lookup that also starts with a predecessor read of A. The
+  late node passes the own-address check, the lookup issues a step read of D, and the new
+  predecessor read's own response is taken as the node of that step read. So the own-address
+  check does not confine a late response to first and predecessor reads: any late response
+  shifts the tag's later responses by one until a read checks an address that differs. Beyond
+  the contract every lookup still ends with exactly one result (``node_read_timeout_late``
+  passes). Test ``late_response_tag_reuse``: a late response after tag reuse, with the new
+  lookup's first read to the same node, where the testbench expects a wrong result as the listed
+  limitation and checks only that one result leaves.
+- **The contract needs beat 1.** A contract on beat 0 alone is not enough. In a run with beat 1
+  unbound, context 0's beat 0 is lost and its beat 1 is held back past the time-out, the tag's
+  next lookup takes it as the answer to its first read (closed alone as a failed node), the
+  re-read takes the first read's own response, and the step read after it takes the re-read's
+  response: a wrong node with one lost transfer and no late beat 0. A beat 1 later than the
+  second boundary after its beat 0 does the same inside one lookup, because the pair is closed
+  alone first. The models therefore state the contract for both beats, as above. Test
+  ``lost_beat0_lone_beat1``: beat 0 lost and beat 1 delivered just before the time-out, which
+  gives one re-read and a right result.
+
 Rules for the RTL
 =================
 
@@ -211,3 +458,19 @@ Shared memories and the request path:
 - a start writes its key, then its state, and only then enters the request path;
 - at the request path's entry a step goes first, and a start enters only when no step wants it
   and the staging queue is empty.
+
+Read time-out:
+
+- the fabric contract is stated for both beats: beat 0 within READ_TIMEOUT counted cycles of its
+  read, beat 1 within READ_TIMEOUT counted cycles of its beat 0, or of the read when beat 0 is
+  lost;
+- a read is answered when its first transfer is taken at the port, so "answered" at a boundary
+  reads the transfer taken in that cycle, the tags in the response buffer and the pending clear;
+- the 1.1 clear sets both the awaited flag and the phase bit to 0 and goes ahead of the boundary;
+- the pair age counts timing boundaries from the cycle after the first transfer leaves the
+  buffer, and a boundary in that cycle does not count;
+- with READ_TIMEOUT 0 in force the counter marks a boundary in every counted cycle;
+- a hand-over clears both find-first stage registers, and the first stage reads the ending
+  flags of the cycle before;
+- staging takes a hand-over only in a cycle without a straight start or a staging read, with no
+  straight node waiting for its beat 1 and with a free token, which the pseudo-node takes.

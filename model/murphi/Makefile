@@ -13,6 +13,14 @@ CFLAGS ?= -O2 -mcx16
 CHECKS := node_read step_pipeline step_pipeline_one_buffer
 COUNTEREXAMPLES := node_read_short_drain step_pipeline_queue_only_ready
 
+# read time-out (release 1.2)
+CHECKS += node_read_timeout node_read_timeout_late step_pipeline_timeout step_pipeline_timeout_tokens
+COUNTEREXAMPLES += node_read_timeout_zero_stops node_read_timeout_late_step \
+  step_pipeline_timeout_no_port_term step_pipeline_timeout_no_buffer_term \
+  step_pipeline_timeout_boundary_first step_pipeline_timeout_clear_keeps_phase \
+  step_pipeline_timeout_no_withdraw step_pipeline_timeout_straight_pending \
+  step_pipeline_timeout_no_pair_age
+
 node_read.src := node_read.m
 node_read.sed :=
 
@@ -32,6 +40,58 @@ step_pipeline_queue_only_ready.expect := staging overflow
 
 step_pipeline_no_start_rule.src := step_pipeline.m
 step_pipeline_no_start_rule.sed := -e 's/^  START_RULE: true;/  START_RULE: false;/'
+
+node_read_timeout.src := node_read_timeout.m
+node_read_timeout.sed :=
+
+late_sizes := -e 's/^  LATE: 0; /  LATE: 1; /' -e 's/^  LOSSES: 2; /  LOSSES: 1; /' \
+  -e 's/^  CHECK_FAILS: 1; /  CHECK_FAILS: 0; /' -e 's/^  WRITES: 2; /  WRITES: 0; /'
+
+node_read_timeout_late.src := node_read_timeout.m
+node_read_timeout_late.sed := $(late_sizes)
+
+node_read_timeout_late_step.src := node_read_timeout.m
+node_read_timeout_late_step.sed := $(late_sizes) -e 's/^  CHECK_LATE_STEP: false;/  CHECK_LATE_STEP: true;/'
+node_read_timeout_late_step.expect := kept node is not the one its read asked for
+
+node_read_timeout_zero_stops.src := node_read_timeout.m
+node_read_timeout_zero_stops.sed := -e 's/^  ZERO_STOPS: false;/  ZERO_STOPS: true;/'
+node_read_timeout_zero_stops.expect := every time-out ends
+
+step_pipeline_timeout.src := step_pipeline_timeout.m
+step_pipeline_timeout.sed :=
+
+step_pipeline_timeout_tokens.src := step_pipeline_timeout.m
+step_pipeline_timeout_tokens.sed := -e 's/^  NUM_CONTEXTS: 3;/  NUM_CONTEXTS: 4;/' \
+  -e 's/^  TOKENS: 2; /  TOKENS: 3; /' -e 's/^  PROVE_LIVENESS: true;/  PROVE_LIVENESS: false;/'
+
+step_pipeline_timeout_no_port_term.src := step_pipeline_timeout.m
+step_pipeline_timeout_no_port_term.sed := -e 's/^  ANSWER_AT_PORT: true;/  ANSWER_AT_PORT: false;/'
+step_pipeline_timeout_no_port_term.expect := response taken in time was dropped
+
+step_pipeline_timeout_no_buffer_term.src := step_pipeline_timeout.m
+step_pipeline_timeout_no_buffer_term.sed := -e 's/^  ANSWER_IN_BUFFER: true;/  ANSWER_IN_BUFFER: false;/'
+step_pipeline_timeout_no_buffer_term.expect := response taken in time was dropped
+
+step_pipeline_timeout_boundary_first.src := step_pipeline_timeout.m
+step_pipeline_timeout_boundary_first.sed := -e 's/^  CLEAR_FIRST: true;/  CLEAR_FIRST: false;/'
+step_pipeline_timeout_boundary_first.expect := second result for one lookup
+
+step_pipeline_timeout_clear_keeps_phase.src := step_pipeline_timeout.m
+step_pipeline_timeout_clear_keeps_phase.sed := -e 's/^  CLEAR_PHASE: true;/  CLEAR_PHASE: false;/'
+step_pipeline_timeout_clear_keeps_phase.expect := second result for one lookup
+
+step_pipeline_timeout_no_withdraw.src := step_pipeline_timeout.m
+step_pipeline_timeout_no_withdraw.sed := -e 's/^  WITHDRAW: true;/  WITHDRAW: false;/'
+step_pipeline_timeout_no_withdraw.expect := second result for one lookup
+
+step_pipeline_timeout_straight_pending.src := step_pipeline_timeout.m
+step_pipeline_timeout_straight_pending.sed := -e 's/^  WAIT_STRAIGHT: true;/  WAIT_STRAIGHT: false;/'
+step_pipeline_timeout_straight_pending.expect := two nodes at the compare
+
+step_pipeline_timeout_no_pair_age.src := step_pipeline_timeout.m
+step_pipeline_timeout_no_pair_age.sed := -e 's/^  PAIR_AGE: true;/  PAIR_AGE: false;/'
+step_pipeline_timeout_no_pair_age.expect := deadlock
 
 .PHONY: all check counterexamples no-start-rule clean
 .SECONDEXPANSION:
