@@ -100,6 +100,26 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 21 edges (global route)
      - 0
      - 8,559
+   * - eco-1
+     - ``99c7e76``, read time-out ECO on the build of ``dd1f91f``
+     - repair at global route; stopped, the new logic does not fit the frozen layout
+     - 55,672 start + 8,288 new + repair
+     - -2.150 (estimate)
+     - not read
+     - -0.360 (FF, estimate)
+     - 29% of the die over capacity
+     - not run
+     - not read
+   * - eco-full
+     - ``99c7e76`` patched RTL through the whole 1.1 flow (a trial, not the ECO)
+     - final (GDS), flow's figures only
+     - 73,564
+     - +0.055 (flow)
+     - 0.000
+     - +0.012 (FF, flow)
+     - 3 edges (global route)
+     - 0 (detailed route)
+     - 9,841
 
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
@@ -126,4 +146,5 @@ Records:
   DRC rule class that signoff-3 added to the list.
 - ``handoff-2.rst``: the release hand-off, its two model misses, their cause in the router's
   model writer, and the trial of OpenROAD's writer.
-
+- ``eco-1.rst``: the read time-out as an ECO on the release 1.1 routed database, why it does not
+  fit the frozen layout, and the whole-flow trial of the patched RTL.
