@@ -101,6 +101,10 @@ Other tries
   and a fence on the free strip along the east edge (kept out of the commits): synthesis grew
   by 10,134 cells and 1,033 registers, and the strip has only gated leaves of the tree nearby,
   so new flops were up to 200 um from an ungated leaf buffer.
+- A variant that times out every awaited context through the two new bits alone and clears the
+  expired flags one at a time through the release 1.1 clear decoder, passing over tags inside
+  the engine, so that it needs no per-context answer check (kept out of the commits): synthesis
+  grew by 7,333 cells and 755 registers, more than the patch itself.
 - The patched RTL through the whole release 1.1 flow (``make final`` with the patched netlist,
   build ``eco_full``): routed in 3.4 minutes with no violation in detailed routing, setup
   +0.055 ns at SS_aged and hold +0.035 ns at SS and +0.012 ns at FF (the flow's figures, not
@@ -115,8 +119,9 @@ decoders and the boundary broadcast to every context. Laid out, that logic costs
 times its synthesized cell count in buffers (17,892 cells in the whole-flow trial), and on the
 frozen layout it has to sit in the channels around the state register files, where release
 1.1's routes already fill the tracks. Pipelining the find-first or the state update would not
-change that. An ECO needs a time-out with far less logic at each context, for example one new
-bit beside each awaited flag and serial clears through the release 1.1 clear decoder, or a
-release 1.2 that is laid out anew. Neither was done; the ECO's stages up to repair at global
+change that, and the two smaller-logic variants above came out no smaller in synthesis. One new
+bit a context cannot hold the time-out sequence (a read needs its issue interval, its time-out
+and its result told apart from an idle context), so an ECO needs another way to keep time, or
+release 1.2 laid out anew. Neither was done; the ECO's stages up to repair at global
 route are in ``eco/read_timeout`` and run from ``make eco-repaired``, and detailed routing, fill,
 the GDS and the ECO's sign-off were not run.
