@@ -105,6 +105,11 @@ Other tries
   expired flags one at a time through the release 1.1 clear decoder, passing over tags inside
   the engine, so that it needs no per-context answer check (kept out of the commits): synthesis
   grew by 7,333 cells and 755 registers, more than the patch itself.
+- The boundary applied a cycle late, from registers, so that no input port reaches the 256
+  contexts in the same cycle (kept out of the commits): synthesis grew by 5,414 cells, and the
+  whole flow (build ``eco3_full``) ended with 72,236 cells, as many as below. Most of the added
+  cells there are timing repair spread over 9,703 nets of the whole design, since every cell is
+  placed anew, and not buffers on the time-out's own nets.
 - The patched RTL through the whole release 1.1 flow (``make final`` with the patched netlist,
   build ``eco_full``): routed in 3.4 minutes with no violation in detailed routing, setup
   +0.055 ns at SS_aged and hold +0.035 ns at SS and +0.012 ns at FF (the flow's figures, not
