@@ -97,6 +97,11 @@ design in one step, refused the same target:
 Other tries
 ===========
 
+- An own patch by random-simulation signatures in place of the router's netlist change (kept
+  out of the commits): 7,195 cells added and 1,740 removed, proved equal to the patched
+  synthesis register by register once three rules against false matches were added (it had
+  missed changes behind a CRC match and a 128-bit compare). Its logic is the same in kind and
+  about 13% smaller, and it was not taken further.
 - A unit of its own for the time-out, with registered ports, its own copy of the awaited flags
   and a fence on the free strip along the east edge (kept out of the commits): synthesis grew
   by 10,134 cells and 1,033 registers, and the strip has only gated leaves of the tree nearby,
