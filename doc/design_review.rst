@@ -243,3 +243,137 @@ specification. Each case is covered by the testbench run or script named in the 
        enable pin, and OpenROAD's writer leaves the derates out of every model. The models err
        on the safe side there, and the miss is listed in the README.
      - ``make handoff-check``; run handoff-2
+
+Read time-out (release 1.2)
+===========================
+
+The read time-out of release 1.2 was reviewed in the same way before its design was fixed,
+against the requirements and the release 1.1 interface and RTL. Findings R1 to R5 come from that
+review, and their fixes are in margam-te interface, Read time-outs, and margam-te specification,
+Read time-out (release 1.2). Findings R6 to R9 come from a reading of the fixed design and R10
+from run eco-1. R7 and R9 are closed by the fabric contract as now stated, and R6, R8 and R10 are
+open. The directed time-out cases run in three testbench runs: timeout_reads (cases
+timeout_unanswered, timeout_lone_beat1, timeout_lost_beat1, timeout_boundary, timeout_contract,
+timeout_late and timeout_reuse), timeout_limits (timeout_backpressure, timeout_zero and
+timeout_all) and timeout_resets (timeout_core_reset and timeout_ctl_reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Context 17's read is lost. If its TIMEOUT result left as the read timed out and the tag
+       were then held until the next boundary, so that late responses could still be dropped, a
+       host that sends tag 17 again at once would wait at the head of the command queue for up
+       to a whole interval (73 us at READ_TIMEOUT 65,535), with every command behind it. Joining
+       that hold in the response intake to the in-flight check of the host intake would also
+       cross the die.
+     - serious
+     - The time-out ends at the boundary after the one that timed the read out, and only then
+       does the result leave, so taking it frees the tag as in release 1.1 and the host intake
+       does not change.
+     - case timeout_reuse of run timeout_reads
+   * - R2
+     - Context 9's beat 0 begins a pair, so 9 no longer awaits a read, and its beat 1 is lost as
+       the last transfer. Release 1.1 closes a pair only on the next transfer, so the pair stays
+       open, staging never empties, and every new start waits until a core reset.
+     - serious
+     - A pair still open at the second timing boundary after it began, with no transfer
+       waiting, is closed alone as a node that fails its checks.
+     - case timeout_lost_beat1 of run timeout_reads (on the straight and the staged route);
+       step pipeline time-out model, counterexample step_pipeline_timeout_no_pair_age
+   * - R3
+     - Context 17's beat 0 leaves the response buffer in cycle c while 17 is in its second
+       interval. The awaited flag clears only at the end of cycle c+1, so a boundary in c+1
+       times 17 out, and the node then also ends its lookup or issues a read, which gives two
+       results for one lookup.
+     - serious
+     - At a boundary a read counts as answered while its beat 0 is taken at the port, waits in
+       the buffer or is about to clear its flag, so no boundary times out a read whose beat 0 is
+       inside the engine.
+     - case timeout_boundary of run timeout_reads (a beat 0 taken in each cycle around a
+       boundary); step pipeline time-out model (``make model``, run step_pipeline_timeout)
+   * - R4
+     - Software writes 0 just before context 17 times out. If 0 stopped the counter, no boundary
+       would follow, so 17's time-out would never end, and neither a later write nor a control
+       reset, both taking effect at a boundary, could recover it.
+     - serious
+     - With 0 in force a boundary falls in every counted cycle and none of them times a read
+       out, so a time-out under way ends at the next counted cycle and a new value takes effect
+       there.
+     - case timeout_zero of run timeout_limits (0 written just before a time-out, then the
+       reset value written back); counterexample node_read_timeout_zero_stops
+   * - R5
+     - A read is taken in the last counted cycle before a boundary and its beat 0 is offered
+       READ_TIMEOUT counted cycles later, with staging busy. The next boundary falls while that
+       beat 0 waits in the response buffer, before its flag clears, so a lawful answer is dropped
+       and the host gets TIMEOUT.
+     - moderate
+     - As for R3, an answer is judged at the port, and the fabric contract is stated at the
+       port.
+     - case timeout_contract of run timeout_reads (beat 0 offered exactly READ_TIMEOUT counted
+       cycles after its read, staging busy)
+   * - R6
+     - The response port takes a transfer in every cycle, as in the workload run, where a round
+       trip below about 500 cycles leaves lookups waiting at the port. Nodes then issue their
+       step reads in every other cycle, and in each cycle between two issues all three step
+       tokens are taken and a straight node waits for its second beat. Context 17's read is
+       lost and its time-out ends, but staging finds no cycle in which to take the hand-over, so
+       17's TIMEOUT result waits as long as the load lasts, with no bound. A host that sends
+       tag 17 again blocks its command queue until the load has drained.
+     - moderate
+     - Partly fixed in the release 1.2 RTL. Staging may now take a hand-over in the cycle in
+       which the waiting straight node's pair ends, whose compare then comes one cycle ahead of
+       the time-out's. A node holds its token for 5 cycles, so that cycle still has all three
+       tokens taken, and the case above still finds no hand-over. Open. Nodes keep their
+       priority so that steps keep their throughput.
+     - the time-out cases of runs timeout_reads, timeout_limits and timeout_resets, with the
+       response port not fully busy; step pipeline time-out model, which checks the hand-over
+       without the exception for a pair's last cycle. No test checks the hand-over under a
+       fully busy response port.
+   * - R7
+     - The fabric contract bounds beat 0 only, and release 1.1 asks of beat 1 only that it
+       follows its beat 0 with no transfer between them. With READ_TIMEOUT 64 and RETRY_LIMIT 1,
+       context 5's beat 0 comes within the contract and its beat 1 150 counted cycles later.
+       The pair is closed alone at the second timing boundary after it began, so the lookup
+       ends CHECK, and the late beat 1 is then dropped as a pair of its own. With a larger
+       RETRY_LIMIT the node is re-read, and the late beat 1 is taken as the re-read's node once
+       that read is outstanding, which fails it once more.
+     - moderate
+     - The fabric contract is extended to beat 1: within READ_TIMEOUT counted cycles of its
+       beat 0, and for the beat 1 of a lost beat 0 within READ_TIMEOUT counted cycles of the
+       read. The pair age then never closes a pair within the contract.
+     - model check node_read_timeout, which holds the fabric to the contract for both beats.
+       Its counterexample with beat 1 unbound is given in margam-te protocol models, Read
+       time-out findings, but is not kept as a switch of ``make model``
+   * - R8
+     - A read counts as answered at a boundary when any transfer with its tag is at the port or
+       in the response buffer, whether or not that transfer begins its pair. Context 17's read
+       is lost, and at 17's second timing boundary the buffer holds beat 1 of context 40's
+       response with its tag corrupted to 17. 17 is timed out only at the next timing boundary,
+       so its time-out ends between 3 and 4 intervals after the read, not between 2 and 3.
+     - minor
+     - None yet. margam-te interface, Read time-outs, states the rule as it is.
+     - none yet
+   * - R9
+     - A fabric that keeps the contract is to have no read timed out. With READ_TIMEOUT 100 and
+       boundaries at counted cycles 0, 100 and 200, context 17's read is taken at 1 and
+       software writes 4,096 at 150. The boundary at 200 still runs on 100 and times 17 out,
+       although its beat 0 at 250 lies within the 4,096 that READ_TIMEOUT holds by then.
+     - minor
+     - The contract across a write is the smallest value that READ_TIMEOUT holds from the read
+       until beat 0 (margam-te interface, Read time-outs, Writing READ_TIMEOUT).
+     - none yet
+   * - R10
+     - The ECO places the time-out's 5,980 cells and 674 flops on the release 1.1 routed
+       database. After repair at global route 29% of the die is over routing capacity and setup
+       is -2.15 ns at SS_aged, and the router's own ECO command refuses the change with 30% of
+       the die over capacity (3% before), so release 1.2 has no layout.
+     - serious
+     - None yet. A time-out with far less logic at each context, or a new layout of release 1.2.
+     - run eco-1

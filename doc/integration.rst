@@ -27,11 +27,21 @@ The adapter takes node reads on ``mem_req_*`` and returns nodes on ``mem_rsp_*``
   the reset, so the adapter holds those responses, and the engine drops them during its drain. A
   response whose beat 0 was taken before the reset is completed with its beat 1 after it, because
   the engine keeps its count of beats across a core reset.
+- From release 1.2, keep the fabric contract of margam-te interface, Read time-outs. Offer beat 0
+  within READ_TIMEOUT counted cycles of its read, beat 1 within READ_TIMEOUT counted cycles of
+  its beat 0, and the beat 1 of a lost beat 0 within READ_TIMEOUT counted cycles of the read. A
+  counted cycle is a ``clk`` cycle in which ``mem_rsp_ready`` is 1.
 
 RESET_DRAIN (in ``clk`` cycles, reset value 1,024) must exceed the adapter's longest round trip,
 counted from a read's request transfer to its second response transfer. The engine can have 256
 reads outstanding and drains one transfer per cycle, so the round trip here includes the time to
 return all of them, at least 512 cycles.
+
+A response that breaks the contract is dropped while its read is timed out and until the host
+reuses the tag. After the reuse it is taken as the new read's node. A step read cannot tell it
+from the right one, and a late node at the right address shifts the tag's later responses by one,
+so the new lookup can end wrong (margam-te interface, Read time-outs, Late responses). An adapter
+may lose a transfer, but every transfer that it does return must keep the contract.
 
 The west budget gives the adapter 450 ps of the 1.111 ns period on each side. The block's
 constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and a 3 fF load on each output.
@@ -51,6 +61,10 @@ The host engine sends lookups on ``host_cmd_*`` and takes results on ``host_res_
 - ``host_cmd_ready`` is 0 while ENABLE is 0, while the core is in reset and during the drain.
 - Holding ``host_res_ready`` low stops lookups as they end. Staging then fills, and the
   response port and new starts stop too, so the host should hold it low only briefly.
+- From release 1.2 a lookup whose read the fabric never answers ends with TIMEOUT (status 6). Its
+  result frees the tag like any other, and the host may send the lookup again. Nodes go first,
+  so while the response port takes a transfer in every cycle a TIMEOUT result waits until the
+  load eases.
 
 The east budget gives the host engine 550 ps on each side, with a ``BUFx4_ASAP7_75t_R`` driving
 each input and 10 fF on each output for the channel.
@@ -84,7 +98,8 @@ must be held low for at least 16 ``ctl_clk`` cycles (32 ``clk`` cycles) with bot
    * - ``ctl_rst_n`` alone
      - return the configuration to its reset values
      - ENABLE 0, windows disabled, tower valid bits cleared, counters 0; lookups in flight end
-       with WINDOW when they next need a read
+       with WINDOW when they next need a read; from release 1.2 READ_TIMEOUT takes its reset
+       value at the next boundary
 
 STATUS shows CORE_RESET while the core is in reset and DRAINING during the drain. Software waits
 for both to read 0 before it sets ENABLE.
@@ -97,7 +112,8 @@ Bring-up
 
 1. Assert both resets for at least 16 ``ctl_clk`` cycles and release them.
 2. Wait until STATUS reads CORE_RESET 0 and DRAINING 0.
-3. Write HOP_LIMIT, RETRY_LIMIT and RESET_DRAIN where their reset values do not suit.
+3. Write HOP_LIMIT, RETRY_LIMIT, RESET_DRAIN and, from release 1.2, READ_TIMEOUT (see Read
+   time-out) where their reset values do not suit.
 4. Program every window that the lists use, as below.
 5. Program the tower entry of every list, as below.
 6. Write CONTROL with ENABLE 1.
@@ -155,13 +171,42 @@ and pointers, and the engine cannot detect it. The sequence is:
 4. Wait until each of those tags has returned its result.
 5. Reuse the memory.
 
+Read time-out
+-------------
+
+From release 1.2 READ_TIMEOUT sets the time-out interval in counted cycles. It is set from the
+fabric's longest response time at full load, from a read's request transfer to its beat 0 being
+offered, or from beat 0 to beat 1 where that is longer. Cycles in which the engine holds
+``mem_rsp_ready`` low are not counted, so a stall that the engine causes, such as a host holding
+off results, never adds to the count. The time to use is therefore the fabric's own, measured
+while the engine takes every transfer offered. It includes the wait at the port behind the
+responses ahead, up to 255 responses or 510 transfers with every context waiting.
+
+With that time t in ns and a margin m, READ_TIMEOUT is set to at least (1 + m) x t x 0.9, since
+``clk`` runs 0.9 cycles in a nanosecond. A fabric whose longest response at full load is 2.0 us
+gives 1,800 cycles, and 2,700 with a margin of 50%. The reset value covers a longest response of
+up to about 3.0 us at that margin.
+
+A lost read ends its lookup between 2 and 3 intervals after the read, and holds its context and
+tag until then. At 2,700 that is 5,400 to 8,100 counted cycles, 6.0 to 9.0 us while the port is
+never held off, and longer while it is. Its result can wait longer still while the response port
+is fully busy. A larger setting keeps slow but lawful answers from timing out, which would end
+the lookup with TIMEOUT, drop the answer and risk a wrong result once the tag is reused. A
+smaller one returns contexts and their results sooner after a loss, and must still exceed the
+fabric's response time. The setting can be changed in traffic. It takes effect at the next
+boundary, and reads in flight are then held to the smaller of the old and the new value, so it
+is lowered only once the fabric answers within the new value. Writing 0 turns the time-out off,
+as in release 1.1, and a lost read then waits for a core reset.
+
 Counters
 --------
 
-LOOKUPS, RESULTS, READS, CHECK_FAILS and DROPPED are 32 bits wide and wrap. DROPPED counts
-transfers, two for each node dropped. A write of 1 to COUNTER_CLEAR sets them all to 0. A steady
-rise of CHECK_FAILS points to torn reads from writers or to a fabric fault, and DROPPED outside a
-drain to responses for contexts that awaited none.
+LOOKUPS, RESULTS, READS, CHECK_FAILS and DROPPED, and from release 1.2 TIMEOUTS, are 32 bits wide
+and wrap. DROPPED counts transfers, two for each node dropped. A write of 1 to COUNTER_CLEAR sets
+them all to 0. A steady rise of CHECK_FAILS points to torn reads from writers or to a fabric fault,
+and DROPPED outside a drain to responses for contexts that awaited none. A rise of TIMEOUTS points
+to transfers lost in the fabric, or to a READ_TIMEOUT below the fabric's response time, in which
+case DROPPED rises with it as the late answers are dropped.
 
 Scan and test pins
 ==================

@@ -6,7 +6,8 @@ margam-te walks skip lists and plain linked lists in pooled rack memory on behal
 A lookup enters on the east edge, the engine reads one 128-byte node at a time over the west
 edge, and the result leaves on the east edge. The engine holds 256 lookups in flight, one for
 each context. This page gives what is seen at the ports and registers, fully enough to verify
-the block from.
+the block from. It describes release 1.1 and the read time-out that release 1.2 adds. Every rule
+of release 1.2 says so, and everything else holds for both releases.
 
 Clocks and resets
 =================
@@ -141,8 +142,12 @@ Result status
    * - 5
      - HOPS
      - the next read would take the hop count past HOP_LIMIT
+   * - 6
+     - TIMEOUT
+     - from release 1.2: a read of the lookup was not answered in time (see Read time-outs);
+       ``host_res_value`` is 0
 
-Codes 6 and 7 are not used.
+Code 7 is not used. Release 1.1 does not use code 6 either.
 
 Node format
 ===========
@@ -322,7 +327,8 @@ Reads and responses
 
 A context has at most one read outstanding, so the read's tag is the context number. A read is
 outstanding from its request transfer until a transfer with its tag begins a pair, which is
-normally beat 0 of its response. The fabric
+normally beat 0 of its response. From release 1.2 a read also stops being outstanding when it
+times out (see Read time-outs). The fabric
 returns the two transfers of a response one after the other, beat 0 first.
 
 The engine pairs response transfers in arrival order, and returns to the pair boundary by itself
@@ -352,6 +358,149 @@ node is waiting in the staging queue or a continuing lookup's read is in the win
 so new lookups take no room ahead of the reads of lookups in progress. A fabric that accepts a
 read for every response it returns, with at least one buffer, cannot deadlock the engine.
 
+Read time-outs
+==============
+
+From release 1.2 the engine ends a lookup whose read the fabric does not answer. In release 1.1
+such a lookup waits until a core reset, and a later command with its tag blocks the command
+queue. Everything in this section is from release 1.2.
+
+Intervals and boundaries
+------------------------
+
+Time-outs are measured in counted cycles, the ``clk`` cycles in which ``mem_rsp_ready`` is 1.
+Cycles in which the engine holds the response port off, because staging is full or the core is
+in reset, do not count, so the engine's own back-pressure never times a read out.
+
+Time is divided into intervals. At each boundary the engine loads READ_TIMEOUT as the interval
+in force. With an interval T above 0 in force the next boundary falls in the T-th counted cycle
+after the one that loaded it, and with 0 in force in the next counted cycle. A boundary at which
+the interval in force before the load is not 0 is a timing boundary. Only timing boundaries move
+reads and open pairs on.
+
+Reads
+-----
+
+A read counts from the cycle in which its request transfer is taken. The first timing boundary
+after that cycle moves it into its second interval, and the second one times it out unless the
+read has been answered by then. A boundary in the cycle in which the read is taken does not count
+for it.
+
+At a boundary a read counts as answered when a transfer with its tag is taken at the port in
+that cycle, waits in the response buffer, or left the buffer in the cycle before as the beat 0 of
+its read. A read whose beat 0 is taken at the port no later than its second timing boundary is
+therefore never timed out.
+
+A timed-out read is no longer outstanding, so a pair that its tag begins is dropped and counted in
+DROPPED as in Reads and responses. The time-out ends at the next boundary, timing or not. The
+lookup then ends with TIMEOUT, value 0 and the hop count of the reads issued for it, the lost one
+included. No read is issued for it. Its result goes through the result queue like any other, it
+is counted once in TIMEOUTS as it enters the queue, and it is not a check failure. The tag stays
+in flight until the host takes the result, as for every result.
+
+With one interval T in force throughout, a read that is never answered is timed out more than T
+and at most 2T counted cycles after the read, and its time-out ends more than 2T and at most 3T
+counted cycles after it, that is between 2 and 3 intervals after the read. Its result then waits
+for its turn among the time-outs that end at the same boundary (see Many time-outs at one
+boundary).
+
+The fabric contract bounds both beats of a response, each of which may also never come:
+
+- beat 0 is offered within READ_TIMEOUT counted cycles of its read;
+- beat 1 is offered within READ_TIMEOUT counted cycles of its beat 0;
+- the beat 1 of a lost beat 0 is offered within READ_TIMEOUT counted cycles of the read.
+
+The second timing boundary after a read comes at least READ_TIMEOUT + 1 counted cycles after it,
+and the same holds for a pair from the cycle in which it began, so a fabric that keeps the
+contract never has a read timed out or a pair closed by its age (see Open pairs).
+
+Open pairs
+----------
+
+In release 1.1 a pair closes only when the next transfer arrives, so a lost beat 1 that is the
+last transfer leaves its pair open and every start waiting. From release 1.2 a pair that is still
+open at the second timing boundary after its first transfer left the response buffer is closed
+alone in that cycle, provided no transfer waits in the buffer and the pair was not begun in the
+drain. It then makes a node that fails its checks, which is re-read as in Node checks, or a
+dropped pair if its first transfer was dropped. The drain keeps its own rule (see Resets). A
+beat 1 that arrives after its pair was closed this way breaks the fabric contract. It begins a
+pair of its own and is handled as a late response (see Late responses).
+
+Writing READ_TIMEOUT
+--------------------
+
+A write of READ_TIMEOUT takes effect at the next boundary, with the value that the register holds
+then, so the interval in force runs to its end first. While READ_TIMEOUT changes, the fabric
+contract holds each beat to the smallest value that READ_TIMEOUT holds from the read, or from its
+beat 0, until that beat is offered.
+
+With 0 in force a boundary falls in every counted cycle and none of them is a timing boundary.
+No read moves on or times out, and no open pair is closed by its age, as in release 1.1. A
+time-out already under way ends at the next counted cycle, and a later write of a value above 0
+takes effect at the next counted cycle. When 0 is written just before a read would time out, the
+boundary that loads the 0 is still a timing boundary and times the read out, and the time-out ends
+at the next counted cycle.
+
+Many time-outs at one boundary
+------------------------------
+
+Up to 256 time-outs can end at one boundary, and each gives exactly one TIMEOUT result. Among the
+time-outs that end at one boundary the results enter the result queue in ascending context
+number. A time-out that ends at a later boundary can overtake only those with a higher context
+number that still wait. With no other traffic and the host taking results, the k-th TIMEOUT
+result of one boundary (k = 1 to 256) enters the result queue within 3k + 8 cycles of the
+boundary.
+
+Nodes go first, so steps keep their throughput and under load the results come later. A TIMEOUT
+result enters the step only in a cycle that the nodes leave free (margam-te specification, Read
+time-out (release 1.2), Find-first and hand-over). While the response port takes a transfer in
+every cycle no such cycle comes, so no TIMEOUT result leaves until the load eases, and there is
+no bound under full load (margam-te design review, Read time-out (release 1.2), R6).
+
+Resets with time-outs under way
+-------------------------------
+
+A core reset ends every lookup without a result, time-outs under way and time-outs whose result
+has not yet entered the result queue included. It starts a new interval with the value of
+READ_TIMEOUT, which it keeps, like the counters.
+
+A control reset sets READ_TIMEOUT to its reset value, which takes effect at the next boundary,
+and TIMEOUTS to 0. The core runs on, so time-outs under way end and give their results as
+before.
+
+Late responses
+--------------
+
+A response that comes later than the fabric contract allows is handled by the state of its
+context when its first transfer is taken at the port:
+
+- While the time-out is under way, after it has ended, or whenever the context awaits no read,
+  the pair is dropped and both transfers are counted in DROPPED.
+- Once the host has reused the tag and the new lookup's read is outstanding, the late pair is
+  taken as that read's node.
+
+.. list-table:: Late pair taken as the node of a new read
+   :header-rows: 1
+
+   * - new read
+     - outcome
+   * - first read
+     - the own-address check fails unless the late node lies at x, and the read is repeated as in
+       Node checks, with its retry counted. A late node at x passes, and the tag's later
+       responses are then shifted by one (see below)
+   * - predecessor read
+     - as a first read
+   * - step read
+     - there is no own-address check, so the late node is compared and followed as if it were
+       the candidate, and the lookup can end with a wrong status or value
+
+The new read's own response then finds that read already answered and is handled as a late
+response in turn. When it is taken as the node of the lookup's next read, every later response
+of the tag answers the read after its own, until a read whose address check fails. A late
+response can therefore mislead a step read even when its own address matches the read it
+answers. A lookup that goes wrong this way is a limitation of release 1.2, which only the fabric
+contract excludes.
+
 Shared resources
 ================
 
@@ -380,6 +529,18 @@ Shared resources
      - lookups that end wait in the pipeline, then staging fills
    * - counter events and a counter clear in the same cycle
      - the clear wins and the event is lost
+   * - a boundary and a transfer with the tag of an awaited read taken at the port in the same
+       cycle (from release 1.2)
+     - the read counts as answered and is not timed out at that boundary
+   * - a boundary and a read taken in the same cycle (from release 1.2)
+     - the read counts from the next boundary
+   * - a write of READ_TIMEOUT within an interval (from release 1.2)
+     - the interval in force runs to its end, and the value written takes effect at the next
+       boundary
+   * - time-outs ending at one boundary (from release 1.2)
+     - their results enter the result queue in ascending context number
+   * - TIMEOUT results and nodes on the step (from release 1.2)
+     - nodes go first, and under full load the TIMEOUT results wait until it eases
 
 Registers
 =========
@@ -435,6 +596,12 @@ asserted.
      - RO
      - 
      - [4:0] NUM_WINDOWS
+   * - 0x01C
+     - READ_TIMEOUT
+     - RW
+     - 4,096
+     - [15:0] time-out interval in counted cycles of ``clk``; 0 turns the time-out off (from
+       release 1.2)
    * - 0x020
      - LOOKUPS
      - RO
@@ -460,6 +627,11 @@ asserted.
      - RO
      - 0
      - response transfers dropped
+   * - 0x034
+     - TIMEOUTS
+     - RO
+     - 0
+     - TIMEOUT results, counted as they enter the result queue (from release 1.2)
    * - 0x100 + 16i
      - WIN_BASE_LO
      - RW
@@ -507,7 +679,8 @@ asserted.
      - 0
      - valid bits of lists 32 to 63
 
-Unused bits read 0. Window i holds the nodes whose address bits [47:7] lie between its base and
+Unused bits read 0. In release 1.1 the offsets of READ_TIMEOUT and TIMEOUTS decode to no
+register. Window i holds the nodes whose address bits [47:7] lie between its base and
 its last node, both included. Counters are 32 bits wide and wrap. An address is checked against
 every enabled window as its read enters the window-check stage, ahead of the request skid, so a
 read already past that stage goes out even if its window is disabled meanwhile.
@@ -549,3 +722,5 @@ end with WINDOW at their next read. Lookups that end without a read (LIST, NOT_F
 return their results.
 
 Both resets together leave the engine as at power-up once both have ended and the drain is over.
+
+From release 1.2 both resets also act on the read time-out, as Read time-outs states.

@@ -306,9 +306,10 @@ four contexts.
 Left out: node data, CRC and key compare, the key and state memories and the start's writes to
 them (in the release 1.1 model), the tower, windows and HOP_LIMIT, READ_TIMEOUT 0 and its writes
 (in the node-read model), late transfers, core resets and the drain, untrusted transfers, a
-second skid entry, and more than one result queue entry and staging entry. With two lost
-transfers only one read times out in a run, so the order and the bound of many time-outs at one
-boundary are left to the testbench.
+second skid entry, more than one result queue entry and staging entry, and the hand-over in the
+cycle in which a waiting straight node's pair ends, which the RTL takes and the model does not.
+With two lost transfers only one read times out in a run, so the order and the bound of many
+time-outs at one boundary are left to the testbench.
 
 Read time-out findings
 ======================
@@ -379,14 +380,17 @@ Each kept counterexample is a switch in the model and names the directed test th
 - **The hand-over clears both find-first stages.** If the stages keep running after a hand-over,
   the offer still presents the context in the next cycle, because its stages were loaded from
   the ending flags before the hand-over, and staging takes it a second time. One time-out then
-  gives two TIMEOUT results. Clearing
-  both stage registers at the hand-over, with the first stage reading the flags of the cycle
-  before, gives the withdrawal of two cycles. Test ``timeout_single_handover``: one read never
-  answered and no other traffic, exactly one TIMEOUT result and TIMEOUTS at 1.
+  gives two TIMEOUT results. The offer must be withdrawn for the two cycles until the first stage
+  has read the cleared flag. The model clears both stage registers at the hand-over, and the RTL
+  clears the offer and holds it down for one more cycle, with the same timing. Test
+  ``timeout_single_handover``: one read never answered and no other traffic, exactly one TIMEOUT
+  result and TIMEOUTS at 1.
 - **The hand-over waits for a straight node's beat 1.** A straight node that began its pair in
-  the cycle before the hand-over reaches the compare in the same cycle as the pseudo-node. Test
-  ``timeout_handover_straight_pending``: a time-out ends while a straight node's beat 1 is held
-  back by the fabric for one and for two cycles.
+  the cycle before the hand-over reaches the compare in the same cycle as the pseudo-node. The
+  release 1.2 RTL also takes a hand-over in the cycle in which that node's pair ends, when the
+  straight compare comes one cycle ahead of the pseudo-node's. The model does not take that
+  cycle. Test ``timeout_handover_straight_pending``: a time-out ends while a straight node's
+  beat 1 is held back by the fabric for one and for two cycles.
 - **A lost beat 1 needs the pair age (R2).** Context 2's beat 0 reserves the staging entry because
   the step holds both tokens, and its beat 1 is lost. Without the age the pair never closes,
   staging never empties, every start waits and the pipeline stops. Test
@@ -470,7 +474,9 @@ Read time-out:
 - the pair age counts timing boundaries from the cycle after the first transfer leaves the
   buffer, and a boundary in that cycle does not count;
 - with READ_TIMEOUT 0 in force the counter marks a boundary in every counted cycle;
-- a hand-over clears both find-first stage registers, and the first stage reads the ending
-  flags of the cycle before;
-- staging takes a hand-over only in a cycle without a straight start or a staging read, with no
-  straight node waiting for its beat 1 and with a free token, which the pseudo-node takes.
+- after a hand-over the offer is withdrawn for two cycles, until the first stage has read the
+  cleared ending flag;
+- staging takes a hand-over only in a cycle without a straight start or a staging read and with
+  a free token, which the pseudo-node takes, and with no straight node waiting for its beat 1
+  unless that node's pair ends in the same cycle (the RTL's rule, checked in the model without
+  that exception).

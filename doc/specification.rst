@@ -67,14 +67,16 @@ Units
    * - response intake
      - ``u_rsp``
      - response buffer, beat pairing, CRC-32C of each beat, the 256 awaited-read flags and the
-       dropping of unexpected pairs
+       dropping of unexpected pairs; from release 1.2 also the time-out state of each context,
+       the interval counter, the open pair's age and the find-first
    * - staging
      - ``u_staging``
-     - 64-node queue in four macros, the straight path into the step
+     - 64-node queue in four macros, the straight path into the step; from release 1.2 also the
+       hand-over of timed-out contexts
    * - step
      - ``u_step``
      - key and state memories, step tokens, node checks, key compare, pointer select from the
-       node, decision, state write
+       node, decision, state write; from release 1.2 also the time-out decision
    * - request
      - ``u_request``
      - arbitration of starts and steps, window check, hop bound, request skid, result credits
@@ -83,7 +85,8 @@ Units
      - 8-entry result queue and the skid to the east edge
    * - registers
      - ``u_regs``
-     - AXI4-Lite slave on ``ctl_clk``, configuration, counters, tower holding register
+     - AXI4-Lite slave on ``ctl_clk``, configuration, counters, tower holding register; from
+       release 1.2 also READ_TIMEOUT and TIMEOUTS
 
 Every valid/ready pair at the edge has a two-entry buffer, a skid buffer or, on the response
 port, a two-entry buffer with pointers, so each port path starts or ends at a register and no
@@ -234,6 +237,319 @@ hold a start back, so a start's read can follow it into the skid.
 The result unit keeps a credit of 10 (8 queue entries and the 2 skid entries), and a lookup that
 ends takes a credit before it pushes its result.
 
+Read time-out (release 1.2)
+===========================
+
+Release 1.2 adds the read time-out of margam-te interface, Read time-outs, planned as a
+functional ECO on the release 1.1 routed database. The release 1.1 RTL, testbench and scripts
+stay as they are, so ``make`` still builds release 1.1. The ECO applies its RTL patch to a copy
+and builds release 1.2 from it. Ports, outline, macros and clocks do not change. The ECO did not
+fit the layout (see Release 1.2 layout). Everything in this section is from release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - response intake (``u_rsp``)
+     - a phase flag and an ending flag beside each awaited flag, the interval counter, the age of
+       the open pair, and the find-first over the ending flags
+   * - staging (``u_staging``)
+     - hands a timed-out context to the step as a pseudo-node on the staged route
+   * - step (``u_step``)
+     - the time-out decision
+   * - registers (``u_regs``)
+     - READ_TIMEOUT and TIMEOUTS
+   * - top (``margam_te``)
+     - the TIMEOUTS event beside the other counter events
+
+Assumptions
+-----------
+
+- The fabric keeps the contract of margam-te interface, Read time-outs. A response later than
+  that is dropped or taken as a new read's node, as that section states, and the design does
+  nothing more about it.
+- A boundary reads and writes the state of all 256 contexts in one cycle, so the state is kept in
+  flops beside the awaited flags and not in the state register files.
+- The state needs three bits per context. The plan gave it two, whose four codes name idle,
+  awaited in the issue interval, awaited after one boundary, and timed out. A time-out has a fifth
+  phase, ended with its result not yet handed to the step. That phase cannot share the idle code,
+  because the find-first must see it, nor the timed-out code, because a time-out must not give
+  its result before the boundary that ends it. The third bit is the ending flag, which the
+  find-first reads directly.
+- The release 1.1 awaited flag is kept as one of the three bits, so the flag lookup as beat 0
+  leaves the response buffer, and its timing, do not change.
+- The hop count of a TIMEOUT result lies in the context state, whose read port belongs to the
+  step. A timed-out context therefore goes through the step as a pseudo-node, which reads the
+  state, takes a step token and a result credit, and leaves like any decision that ends a lookup.
+
+Context state
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``awaiting_q[i]``
+     - ``phase_q[i]``
+     - state
+     - meaning
+   * - 1
+     - 0
+     - AWAIT_NEW
+     - awaited, read taken in the current interval
+   * - 1
+     - 1
+     - AWAIT_OLD
+     - awaited, one timing boundary seen
+   * - 0
+     - 1
+     - TIMED_OUT
+     - time-out under way, pairs that the tag begins are dropped
+   * - 0
+     - 0
+     - IDLE
+     - no read awaited
+
+``ending_q[i]`` is 1 from the end of a time-out until the find-first hands the context over. It
+is only ever set with the state IDLE, because the tag stays in flight until its result is taken,
+so no new read of it can come first.
+
+Each cycle the first of these rules that applies sets the next state of context i:
+
+.. list-table::
+   :header-rows: 1
+
+   * - priority
+     - event
+     - next state
+   * - 1
+     - core reset
+     - IDLE, ``ending_q[i]`` 0
+   * - 2
+     - a read with tag i taken on the request port
+     - AWAIT_NEW
+   * - 3
+     - the release 1.1 clear, one cycle after a kept beat 0 with tag i left the response buffer
+       (``arrived_q`` with ``arrived_tag_q`` equal to i)
+     - IDLE
+   * - 4
+     - timing boundary
+     - AWAIT_NEW becomes AWAIT_OLD; AWAIT_OLD becomes TIMED_OUT unless i is answered
+   * - 5
+     - any boundary
+     - TIMED_OUT becomes IDLE with ``ending_q[i]`` set
+   * - 6
+     - the find-first hands i to staging
+     - ``ending_q[i]`` cleared
+
+Context i is answered in a boundary cycle when a transfer with tag i, of either beat number, is
+taken at the port in that cycle, stands in a valid entry of the response buffer, or is the
+``arrived_tag_q`` of a pending clear. These three cover a beat 0 without a gap from the port to
+the clear of its flag.
+
+A transfer that begins a pair is kept only if its tag's awaited flag is set, which is the release
+1.1 rule with its buffer shadow. A pair begun by a tag that is TIMED_OUT, ending or IDLE is
+therefore dropped.
+
+Interval counter
+----------------
+
+The counter sits in the response intake. A counted cycle is one in which ``mem_rsp_ready`` is 1.
+It counts down from READ_TIMEOUT - 1 in ``interval_remaining_q`` (16 bits) and registers a flag
+for the last cycle of the interval, ``interval_last_q``, one counted cycle ahead. The boundary
+fans out to all 256 contexts, so it comes from that flop and not from a 16-bit compare. A limit
+of 0 is kept as a flag of its own, ``limit_zero_q``.
+
+- boundary = counted and ``interval_last_q``
+- timing boundary = boundary and not ``limit_zero_q``, the flag of the interval that ends
+- at a boundary and at a core reset: ``interval_remaining_q`` takes READ_TIMEOUT - 1,
+  ``interval_last_q`` takes READ_TIMEOUT <= 1 and ``limit_zero_q`` takes READ_TIMEOUT = 0
+- on any other counted cycle: ``interval_remaining_q`` falls by 1 and ``interval_last_q`` takes
+  ``interval_remaining_q`` = 1
+
+Seen from outside this is the rule of margam-te interface, Read time-outs: a boundary every
+READ_TIMEOUT counted cycles, and in every counted cycle while 0 is in force. READ_TIMEOUT reaches
+the core as a quasi-static setting, read directly from the control register like HOP_LIMIT, and
+the load at the boundary is what makes a write take effect there.
+
+Open pair age
+-------------
+
+One flag beside the pairing registers, ``pair_aged_q``, is cleared when a pair begins and by a
+core reset, and set at a timing boundary while a pair is open. A boundary in the cycle in which
+the first transfer leaves the buffer does not set it. At a timing boundary where the flag is set,
+the pair is still open, no transfer stands at the buffer head and the pair was not begun in the
+drain, the pairing closes the pair alone, by the same path as a release 1.1 lone first transfer.
+Staging and the step then see a node that fails its checks, or a dropped pair.
+
+Find-first and hand-over
+------------------------
+
+The find-first picks the lowest context number among the 256 ending flags in two registered
+stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - b
+     - boundary, ending flags set at its end
+   * - b+1
+     - stage 1: each of 16 groups of 16 flags gives any and the index of its first flag, registered
+   * - b+2
+     - stage 2: the first group with a flag gives valid and the tag, registered
+   * - b+3
+     - the offer stands, and staging may take it
+
+Staging takes the offer (``timeout_take``) in a cycle in which no pair begins at the response
+buffer, no staged node is read and the step has a token (``step_room``), and in which either no
+straight node waits for its beat 1 or that node's pair ends. The response intake signals the
+second case as ``pair_ending``: the pair is open and was not begun in the drain, and a transfer
+stands at the buffer head, or the first transfer was a lone beat 1, or the pair's age closes it.
+The straight node's compare then comes one cycle ahead of the time-out's and uses its own state
+and key registers before the time-out's reads load them. Staged and straight nodes always go
+first.
+
+A take clears the context's ending flag at the end of that cycle. The offer is cleared by the
+take and held down for one more cycle (``offer_hold_q``) until stage 1 has read the cleared flag,
+so the find-first hands over at most one context every 3 cycles.
+
+Under full load the rule finds no cycle. While the response port takes a transfer in every cycle,
+a node issues its reads every other cycle and holds its token for 5 cycles (issue at c, token
+back at c+5), so all three tokens are held in each cycle between two issues, the cycle in which
+a straight pair ends included. A TIMEOUT result then waits until the load eases (margam-te design
+review, Read time-out (release 1.2), R6).
+
+TIMEOUT result path
+-------------------
+
+A taken context goes down the staged route as a pseudo-node with its tag. It issues the key and
+state reads and takes a token as a staged node does, and reaches the compare two cycles later as
+a staged node marked time-out and not intact. For such a node the decision issues no read and
+gives status 6 TIMEOUT, value 0 and the hop count from the state, which counts the reads issued
+for the lookup, the lost one included. The decision leaves through the request unit like any
+decision that ends a lookup, with a result credit. The node is not a check failure and does not
+count in CHECK_FAILS, and it counts once in TIMEOUTS as its result enters the result queue. The
+tag is freed when the host takes the result, as in release 1.1.
+
+.. list-table:: Hand-over to result queue, with no stall
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - c
+     - staging takes the offer, key and state reads issued, token taken
+   * - c+1
+     - state read data out of the register file
+   * - c+2
+     - state registered, compare stage as a staged node marked time-out
+   * - c+3
+     - decision: no read, TIMEOUT, hops from the state
+   * - c+4
+     - the request unit takes the decision into its window stage
+   * - c+5
+     - result pushed into the result queue with a credit, TIMEOUTS event, token returned
+
+With the first take at b+3, the k-th TIMEOUT result of a boundary enters the result queue at
+b + 3k + 5 at the earliest, within the bound of margam-te interface, Read time-outs. With at most
+one hand-over every 3 cycles, the pseudo-nodes hold at most two of the three tokens.
+
+Registers, counter and resets
+-----------------------------
+
+READ_TIMEOUT is word 7 and TIMEOUTS word 13 of the register unit, on ``ctl_clk``. TIMEOUTS is the
+sixth event counter after the five at words 8 to 12. Its event is registered in the top with the
+others (``event_now`` and ``event_previous`` grow to six bits), is counted as the others are, and
+is cleared by COUNTER_CLEAR and by the control reset.
+
+A core reset clears the new state with the rest (see Resets), a pseudo-node in the pipeline
+included, and loads the interval counter from READ_TIMEOUT, which it keeps like the counters. A
+control reset sets READ_TIMEOUT to its reset value, which the core loads at its next boundary, and
+the counters, TIMEOUTS included, to 0. The context states, ending flags, pair age, interval
+counter and the offer's valid and hold flags are reset. The find-first's stage 1 has no reset and
+reads the cleared ending flags in the next cycle, and the time-out marks in staging and the step
+travel under valid flags that are reset. The minimum reset length of Resets therefore stands.
+
+Size
+----
+
+.. list-table:: New flops in the RTL patch
+   :header-rows: 1
+
+   * - part
+     - clock
+     - flops
+   * - phase flags
+     - ``clk``
+     - 256
+   * - ending flags
+     - ``clk``
+     - 256
+   * - interval counter (count, last-cycle flag, zero flag)
+     - ``clk``
+     - 16 + 1 + 1
+   * - open pair age flag
+     - ``clk``
+     - 1
+   * - find-first, stage 1 (16 group flags and indices)
+     - ``clk``
+     - 16 + 64
+   * - find-first, offer (valid, hold, tag)
+     - ``clk``
+     - 1 + 1 + 8
+   * - time-out marks in staging and the step, the top's TIMEOUTS event
+     - ``clk``
+     - 3 + 2
+   * - READ_TIMEOUT
+     - ``ctl_clk``
+     - 16
+   * - TIMEOUTS
+     - ``ctl_clk``
+     - 32
+
+That is 626 new flops on ``clk`` and 48 on ``ctl_clk``, 674 in all, which is what synthesis
+adds. The 256 awaited flags are kept. The patched RTL was synthesized with the release 1.1
+settings (``make eco-synth`` at ``99c7e76``):
+
+.. list-table:: Patched synthesis
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - added
+   * - cells
+     - 38,335
+     - 44,315
+     - 5,980
+   * - registers
+     - 9,301
+     - 9,975
+     - 674
+   * - area with the macros (um2)
+     - 18,431.8
+     - 19,095.0
+     - 663.2
+
+The plan's estimates of about 520 new flops and 2,000 to 3,000 new cells were low. In the ECO the
+new flops are scan flops, stitched into the existing chains and clocked from existing leaf
+buffers of their clock trees, so the trees get no new level.
+
+Release 1.2 layout
+------------------
+
+The read time-out was not laid out. The ECO on the release 1.1 routed database does not fit:
+after repair at global route 29% of the die is over routing capacity and setup is -2.15 ns at
+``SS_aged``, and the router's own ECO command refuses the change, with 30% of the die over
+capacity against 3% before. The new logic wants the channels around the state register files,
+where the release 1.1 routes already fill the tracks. Run eco-1 records the trials. A release 1.2
+layout needs either a time-out with far less logic at each context or a new layout of
+release 1.2 (margam-te design review, Read time-out (release 1.2), R10).
+
+The cases that cover the time-out are named in margam-te design review, Read time-out
+(release 1.2).
+
 Memories
 ========
 
@@ -309,9 +625,11 @@ domains are these:
    * - signals
      - direction
      - method
-   * - configuration (ENABLE, limits, RESET_DRAIN, windows, tower valid bits, holding register)
+   * - configuration (ENABLE, limits, RESET_DRAIN, windows, tower valid bits, holding register,
+       and READ_TIMEOUT from release 1.2)
      - ``ctl_clk`` to ``clk``
      - read directly from the control registers, a write takes effect at the next core edge
+       (READ_TIMEOUT is loaded at the core's next boundary)
    * - status (core in reset, draining)
      - ``clk`` to ``ctl_clk``
      - read directly from core registers
@@ -324,7 +642,8 @@ domains are these:
 
 The plan had the core follow the phase of ``ctl_clk`` with a toggle register. We dropped it,
 because the crossings above need no phase. The core registers each cycle's events (commands
-taken, results taken, reads taken, check failures, dropped transfers) in ``event_now`` and shifts
+taken, results taken, reads taken, check failures, dropped transfers, and from release 1.2
+TIMEOUT results) in ``event_now`` and shifts
 them into ``event_previous`` at the next edge. At every ``ctl_clk`` edge each counter adds both
 copies. A ``ctl_clk`` edge falls on every second ``clk`` edge, so the two copies hold the events
 of the two core cycles since the last ``ctl_clk`` edge, and each core cycle is counted once. A
@@ -355,7 +674,9 @@ scan flops, and ``test_mode`` bypasses them.
      - keeps
    * - ``rst_n`` (core)
      - every lookup (without a result), the in-flight and awaited-read flags, command and result
-       queues, skids, staging, the step tokens, the event registers and the tower acknowledge
+       queues, skids, staging, the step tokens, the event registers and the tower acknowledge;
+       from release 1.2 also the time-out states, ending flags, pair age, interval count and
+       find-first
      - registers, counters, tower entries and valid bits, macro contents, the response port's
        beat parity
    * - ``ctl_rst_n`` (control)
