@@ -12,15 +12,15 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/margam_te.v
 
 .PHONY: eco-sources eco-synth eco eco-repaired
 
-$(ECO_BUILD)/sources.stamp: $(ECO_PATCHES) $(shell cat rtl/files.f) $(wildcard tb/* model/*.py) FORCE
+$(ECO_BUILD)/sources.stamp: $(ECO_PATCHES) $(shell cat rtl/files.f) $(wildcard tb/* model/*.py tests/*.py) FORCE
 	$(content_stamp)
 
-# rtl.patch, tb.patch and model.patch each apply to their own folder
+# rtl.patch, tb.patch, model.patch and tests.patch each apply to their own folder
 $(ECO_SRC)/rtl/files.f: $(ECO_BUILD)/sources.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for part in rtl tb model; do \
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for part in rtl tb model tests; do \
 	  if [ -f $(ECO)/$$part.patch ]; then \
 	    patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch --forward < $(ECO)/$$part.patch; \
 	  fi; \

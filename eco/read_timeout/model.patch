@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ a/model/margam_model.py b/model/margam_model.py
---- a/model/margam_model.py	2026-12-23 18:42:51.937284184 +0000
-+++ b/model/margam_model.py	2026-12-23 19:33:33.936882839 +0000
+--- a/model/margam_model.py
++++ b/model/margam_model.py
 @@ -12,7 +12,8 @@
  CHECK = 3
  WINDOW = 4
