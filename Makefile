@@ -15,7 +15,7 @@ THREADS := 8
 CONFIG := signoff/margam_te.toml
 
 .PHONY: all views synth floorplan place cts route final picture handoff handoff-check model bench check signoff clean ci \
-  ci-function ci-flow ci-equivalence FORCE
+  ci-function ci-flow ci-equivalence ci-eco FORCE
 all: place
 
 # Rewrites a list of its prerequisites' digests only when one of them changes,
@@ -221,15 +221,19 @@ check: $(LAYOUT)/placed.checked
 # SIGN-OFF
 # The command first, then the project's own checks on the final netlist; both
 # run whatever the other gives. SIGNOFF_FLAGS passes --record or --release.
+# The read time-out ECO follows release 1.1. It has no layout yet (run eco-1),
+# so its configuration's layout checks fail and stand in signoff/pending.
 signoff: final
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks SCAN_NETLIST=$(LAYOUT)/final.v X_NETLISTS="$(LAYOUT)/final.v $(NETLIST)" \
 	  VT_DESIGN=$(LAYOUT)/final.def || status=1; \
+	$(MAKE) eco-synth || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/margam_te_read_timeout || status=1; \
 	exit $$status
 
 # CI
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS := ci-function ci-flow ci-equivalence
+CI_STEPS := ci-function ci-flow ci-equivalence ci-eco
 
 # The configuration names the derived views, so they must exist first.
 ci-function: $(VIEWS)/manifest.json
@@ -240,6 +244,11 @@ ci-flow: check
 
 ci-equivalence: place
 	$(MAKE) equivalence-placed
+
+# The read time-out ECO's lock, design and bench checks on the patched copy
+ci-eco: $(VIEWS)/manifest.json eco-sources
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_function
 
 ci:
 	@passed=0; failed=0; \

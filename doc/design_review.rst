@@ -252,10 +252,10 @@ against the requirements and the release 1.1 interface and RTL. Findings R1 to R
 review, and their fixes are in margam-te interface, Read time-outs, and margam-te specification,
 Read time-out (release 1.2). Findings R6 to R9 come from a reading of the fixed design and R10
 from run eco-1. R7 and R9 are closed by the fabric contract as now stated, and R6, R8 and R10 are
-open. The directed time-out cases run in three testbench runs: timeout_reads (cases
-timeout_unanswered, timeout_lone_beat1, timeout_lost_beat1, timeout_boundary, timeout_contract,
-timeout_late and timeout_reuse), timeout_limits (timeout_backpressure, timeout_zero and
-timeout_all) and timeout_resets (timeout_core_reset and timeout_ctl_reset).
+open. The directed time-out tests are testbench runs of their own. The sign-off bench takes 12
+runs, so its bench check runs timeout_unanswered, timeout_boundary and timeout_all beside the
+nine release 1.1 runs, and the other nine time-out runs are an extra bench of the same top,
+which its coverage and mutant checks run, every run passing with no mutant on.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,7 @@ timeout_all) and timeout_resets (timeout_core_reset and timeout_ctl_reset).
      - The time-out ends at the boundary after the one that timed the read out, and only then
        does the result leave, so taking it frees the tag as in release 1.1 and the host intake
        does not change.
-     - case timeout_reuse of run timeout_reads
+     - testbench run timeout_reuse
    * - R2
      - Context 9's beat 0 begins a pair, so 9 no longer awaits a read, and its beat 1 is lost as
        the last transfer. Release 1.1 closes a pair only on the next transfer, so the pair stays
@@ -285,7 +285,7 @@ timeout_all) and timeout_resets (timeout_core_reset and timeout_ctl_reset).
      - serious
      - A pair still open at the second timing boundary after it began, with no transfer
        waiting, is closed alone as a node that fails its checks.
-     - case timeout_lost_beat1 of run timeout_reads (on the straight and the staged route);
+     - testbench run timeout_lost_beat1 (on the straight and the staged route);
        step pipeline time-out model, counterexample step_pipeline_timeout_no_pair_age
    * - R3
      - Context 17's beat 0 leaves the response buffer in cycle c while 17 is in its second
@@ -296,7 +296,7 @@ timeout_all) and timeout_resets (timeout_core_reset and timeout_ctl_reset).
      - At a boundary a read counts as answered while its beat 0 is taken at the port, waits in
        the buffer or is about to clear its flag, so no boundary times out a read whose beat 0 is
        inside the engine.
-     - case timeout_boundary of run timeout_reads (a beat 0 taken in each cycle around a
+     - testbench run timeout_boundary (a beat 0 taken in each cycle around a
        boundary); step pipeline time-out model (``make model``, run step_pipeline_timeout)
    * - R4
      - Software writes 0 just before context 17 times out. If 0 stopped the counter, no boundary
@@ -306,7 +306,7 @@ timeout_all) and timeout_resets (timeout_core_reset and timeout_ctl_reset).
      - With 0 in force a boundary falls in every counted cycle and none of them times a read
        out, so a time-out under way ends at the next counted cycle and a new value takes effect
        there.
-     - case timeout_zero of run timeout_limits (0 written just before a time-out, then the
+     - testbench run timeout_zero (0 written just before a time-out, then the
        reset value written back); counterexample node_read_timeout_zero_stops
    * - R5
      - A read is taken in the last counted cycle before a boundary and its beat 0 is offered
@@ -316,7 +316,7 @@ timeout_all) and timeout_resets (timeout_core_reset and timeout_ctl_reset).
      - moderate
      - As for R3, an answer is judged at the port, and the fabric contract is stated at the
        port.
-     - case timeout_contract of run timeout_reads (beat 0 offered exactly READ_TIMEOUT counted
+     - testbench run timeout_contract (beat 0 offered exactly READ_TIMEOUT counted
        cycles after its read, staging busy)
    * - R6
      - The response port takes a transfer in every cycle, as in the workload run, where a round
@@ -332,8 +332,7 @@ timeout_all) and timeout_resets (timeout_core_reset and timeout_ctl_reset).
        the time-out's. A node holds its token for 5 cycles, so that cycle still has all three
        tokens taken, and the case above still finds no hand-over. Open. Nodes keep their
        priority so that steps keep their throughput.
-     - the time-out cases of runs timeout_reads, timeout_limits and timeout_resets, with the
-       response port not fully busy; step pipeline time-out model, which checks the hand-over
+     - the directed time-out runs, with the response port not fully busy; step pipeline time-out model, which checks the hand-over
        without the exception for a pair's last cycle. No test checks the hand-over under a
        fully busy response port.
    * - R7

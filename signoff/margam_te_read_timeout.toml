@@ -28,3 +28,16 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# TEST
+# The bench takes twelve runs: the nine of release 1.1 and three time-out runs
+# stand in the design; the other time-out runs are this extra bench of the same
+# top, which the coverage and mutant checks run.
+[[extra_bench]]
+top = "margam_te_tb"
+files = ["build/eco/read_timeout/src/tb/margam_te_tb_pkg.sv", "build/eco/read_timeout/src/tb/margam_te_tb.sv"]
+inc = ["build/eco/read_timeout/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=timeout_lone_beat1", "+test=timeout_lost_beat1", "+test=timeout_contract", "+test=timeout_late",
+  "+test=timeout_backpressure", "+test=timeout_zero", "+test=timeout_reuse", "+test=timeout_core_reset",
+  "+test=timeout_ctl_reset"]

@@ -69,9 +69,9 @@
       "+test=core_reset",
       "+test=ctl_reset",
       "+test=resets_min",
-      "+test=timeout_reads",
-      "+test=timeout_limits",
-      "+test=timeout_resets"
+      "+test=timeout_unanswered",
+      "+test=timeout_boundary",
+      "+test=timeout_all"
     ]
   },
   "spec": "doc/specification.rst",
