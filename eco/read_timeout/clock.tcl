@@ -3,41 +3,14 @@ foreach lef $::env(LEFS) {
 }
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] common.tcl]
 source $::env(FLOW_DIR)/clock_nets.tcl
 
-set start [dict create]
-set stream [open $::env(START_CELLS)]
-foreach name [split [read $stream] "\n"] {
-  if { $name != "" } {
-    dict set start $name 1
-  }
-}
-close $stream
+set start [start_cells $::env(START_CELLS)]
 
 # LEAVES
 # Each leaf net of the tree, with its clock, its buffer's place and its
 # count of sinks. Leaves behind a clock gate are left out.
-proc clock_port { net } {
-  for { set depth 0 } { $depth < 64 } { incr depth } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "INPUT" } {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "" || ![regexp {^(BUF|HB|CLKBUF)} [[$driver getMaster] getName]] } {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
 lassign [clock_net_classes {clk ctl_clk}] trunks leaves
 set leaf_list {}
 foreach net $leaves {

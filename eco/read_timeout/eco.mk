@@ -64,7 +64,7 @@ $(ECO_LAYOUT)/netlist.odb: $(ECO_LAYOUT)/netlist.inputs
 	mv $@.new $@
 
 # New cells placed around the locked start cells
-$(ECO_LAYOUT)/placed.inputs: $(ECO)/eco.mk $(ECO_LAYOUT)/netlist.odb $(ECO)/place.tcl FORCE
+$(ECO_LAYOUT)/placed.inputs: $(ECO)/eco.mk $(ECO)/common.tcl $(ECO_LAYOUT)/netlist.odb $(ECO)/place.tcl FORCE
 	$(content_stamp)
 
 $(ECO_LAYOUT)/placed.odb: $(ECO_LAYOUT)/placed.inputs
@@ -73,7 +73,7 @@ $(ECO_LAYOUT)/placed.odb: $(ECO_LAYOUT)/placed.inputs
 	mv $@.new $@
 
 # New flops on the nearest leaf nets of the tree
-$(ECO_LAYOUT)/clocked.inputs: $(ECO)/eco.mk $(ECO_LAYOUT)/placed.odb $(ECO)/clock.tcl flow/clock_nets.tcl FORCE
+$(ECO_LAYOUT)/clocked.inputs: $(ECO)/eco.mk $(ECO)/common.tcl $(ECO_LAYOUT)/placed.odb $(ECO)/clock.tcl flow/clock_nets.tcl FORCE
 	$(content_stamp)
 
 $(ECO_LAYOUT)/clocked.odb: $(ECO_LAYOUT)/clocked.inputs
@@ -82,7 +82,7 @@ $(ECO_LAYOUT)/clocked.odb: $(ECO_LAYOUT)/clocked.inputs
 	mv $@.new $@
 
 # New flops stitched into the chains
-$(ECO_LAYOUT)/scan.inputs: $(ECO)/eco.mk $(ECO_LAYOUT)/clocked.odb $(LAYOUT)/chains.txt $(ECO)/scan.tcl FORCE
+$(ECO_LAYOUT)/scan.inputs: $(ECO)/eco.mk $(ECO)/common.tcl $(ECO_LAYOUT)/clocked.odb $(LAYOUT)/chains.txt $(ECO)/scan.tcl FORCE
 	$(content_stamp)
 
 $(ECO_LAYOUT)/scan.odb: $(ECO_LAYOUT)/scan.inputs
@@ -97,7 +97,7 @@ ECO_ROUTE_ENV = START_CELLS=$(ECO_LAYOUT)/start_cells.txt SDC=$(FUNC_SDC) FLOW_D
   REPAIR_OPTIONS_TCL=tools/eco_repair_options.tcl \
   LIBS_SS_aged='$(call corner_libs_of,SS_aged)' LIBS_SS='$(call corner_libs_of,SS)' LIBS_FF='$(call corner_libs_of,FF)'
 
-$(ECO_LAYOUT)/route.inputs: $(ECO)/eco.mk $(ECO_LAYOUT)/scan.odb $(ECO)/route.tcl flow/clock_nets.tcl tools/trunk_routing.tcl \
+$(ECO_LAYOUT)/route.inputs: $(ECO)/eco.mk $(ECO)/common.tcl $(ECO_LAYOUT)/scan.odb $(ECO)/route.tcl flow/clock_nets.tcl tools/trunk_routing.tcl \
     tools/eco_repair_options.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
 

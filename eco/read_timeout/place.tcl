@@ -6,18 +6,12 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] common.tcl]
 
 # START CELLS
 # Every cell of the start database stays where it is. Its fill goes, to
 # leave the new cells room, and comes back after routing.
-set start [dict create]
-set stream [open $::env(START_CELLS)]
-foreach name [split [read $stream] "\n"] {
-  if { $name != "" } {
-    dict set start $name 1
-  }
-}
-close $stream
+set start [start_cells $::env(START_CELLS)]
 remove_fillers
 
 set locked {}

@@ -14,18 +14,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] common.tcl]
 
 # START CELLS
 # Repair works on the new cells and the nets that reach them; every start
 # cell keeps its size and its place.
-set start [dict create]
-set stream [open $::env(START_CELLS)]
-foreach name [split [read $stream] "\n"] {
-  if { $name != "" } {
-    dict set start $name 1
-  }
-}
-close $stream
+set start [start_cells $::env(START_CELLS)]
 set locked {}
 foreach inst [$block getInsts] {
   if { [dict exists $start [$inst getName]] } {

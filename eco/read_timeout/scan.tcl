@@ -3,6 +3,7 @@ foreach lef $::env(LEFS) {
 }
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] common.tcl]
 
 # CHAINS OF THE START
 set chains [dict create]
@@ -21,29 +22,6 @@ foreach line [split [read $stream] "\n"] {
   dict set clocks $chain $clock
 }
 close $stream
-
-# CLOCK OF A FLOP
-# Followed back through the tree's buffers to its port.
-proc clock_port { net } {
-  for { set depth 0 } { $depth < 64 } { incr depth } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "INPUT" } {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "" || ![regexp {^(BUF|HB|CLKBUF)} [[$driver getMaster] getName]] } {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
 
 # NEW FLOPS
 # Scan flops that no chain holds yet, with their scan input still tied.
