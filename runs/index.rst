@@ -148,3 +148,5 @@ Records:
   model writer, and the trial of OpenROAD's writer.
 - ``eco-1.rst``: the read time-out as an ECO on the release 1.1 routed database, why it does not
   fit the frozen layout, and the whole-flow trial of the patched RTL.
+- ``eco-signoff-1.rst``: the release 1.2 configuration on the patched RTL with no ECO layout:
+  the function checks pass, the layout checks are open.
