@@ -249,13 +249,17 @@ Read time-out (release 1.2)
 
 The read time-out of release 1.2 was reviewed in the same way before its design was fixed,
 against the requirements and the release 1.1 interface and RTL. Findings R1 to R5 come from that
-review, and their fixes are in margam-te interface, Read time-outs, and margam-te specification,
-Read time-out (release 1.2). Findings R6 to R9 come from a reading of the fixed design and R10
-from run eco-1. R7 and R9 are closed by the fabric contract as now stated, and R6, R8 and R10 are
-open. The directed time-out tests are testbench runs of their own. The sign-off bench takes 12
-runs, so its bench check runs timeout_unanswered, timeout_boundary and timeout_all beside the
-nine release 1.1 runs, and the other nine time-out runs are an extra bench of the same top,
-which its coverage and mutant checks run, every run passing with no mutant on.
+review, R6 to R9 from a reading of the fixed design and R10 from run eco-1. That first design did
+not fit the layout, so a sweep that visits one context per step replaced it, and the sweep was
+reviewed again against the requirements, margam-te interface, Read time-outs, and margam-te
+specification, Read time-out (release 1.2). Findings S1 to S3 come from that review. Every fix is
+in those two sections, and rows R1 to R5 give it in the sweep's terms where the sweep changed it.
+
+R6 is closed by the urgent offer and its bound, R7 and R9 by the fabric contract as now stated,
+and R8 by counting only transfers marked beat 0. R10 stays open until the sweep is laid out. The
+directed time-out tests are testbench runs of their own. The sign-off bench takes 12 runs, so its
+bench check runs three time-out runs beside the nine release 1.1 runs, and the other time-out
+runs are an extra bench of the same top, which its coverage and mutant checks run.
 
 .. list-table::
    :header-rows: 1
@@ -268,56 +272,58 @@ which its coverage and mutant checks run, every run passing with no mutant on.
      - covered by
    * - R1
      - Context 17's read is lost. If its TIMEOUT result left as the read timed out and the tag
-       were then held until the next boundary, so that late responses could still be dropped, a
+       were then held until the time-out ended, so that late responses could still be dropped, a
        host that sends tag 17 again at once would wait at the head of the command queue for up
-       to a whole interval (73 us at READ_TIMEOUT 65,535), with every command behind it. Joining
-       that hold in the response intake to the in-flight check of the host intake would also
-       cross the die.
+       to a whole sweep (about 73 us at READ_TIMEOUT 65,535), with every command behind it.
+       Joining that hold in the response intake to the in-flight check of the host intake would
+       also cross the die.
      - serious
-     - The time-out ends at the boundary after the one that timed the read out, and only then
-       does the result leave, so taking it frees the tag as in release 1.1 and the host intake
-       does not change.
+     - The time-out ends at the visit after the one that timed the read out, and only then does
+       the result leave, so taking it frees the tag as in release 1.1 and the host intake does
+       not change.
      - testbench run timeout_reuse
    * - R2
      - Context 9's beat 0 begins a pair, so 9 no longer awaits a read, and its beat 1 is lost as
        the last transfer. Release 1.1 closes a pair only on the next transfer, so the pair stays
        open, staging never empties, and every new start waits until a core reset.
      - serious
-     - A pair still open at the second timing boundary after it began, with no transfer
-       waiting, is closed alone as a node that fails its checks.
+     - A pair still open at the second wrap after it began, with a READ_TIMEOUT above 0 in force
+       at both wraps and no transfer waiting, is closed alone as a node that fails its checks.
      - testbench run timeout_lost_beat1 (on the straight and the staged route);
        step pipeline time-out model, counterexample step_pipeline_timeout_no_pair_age
    * - R3
-     - Context 17's beat 0 leaves the response buffer in cycle c while 17 is in its second
-       interval. The awaited flag clears only at the end of cycle c+1, so a boundary in c+1
-       times 17 out, and the node then also ends its lookup or issues a read, which gives two
-       results for one lookup.
+     - Context 17's beat 0 leaves the response buffer in cycle c while 17 is in its second sweep.
+       The awaited flag clears only at the end of cycle c+1, so a visit to 17 in c+1 times it
+       out, and the node then also ends its lookup or issues a read, which gives two results for
+       one lookup.
      - serious
-     - At a boundary a read counts as answered while its beat 0 is taken at the port, waits in
-       the buffer or is about to clear its flag, so no boundary times out a read whose beat 0 is
-       inside the engine.
-     - testbench run timeout_boundary (a beat 0 taken in each cycle around a
-       boundary); step pipeline time-out model (``make model``, run step_pipeline_timeout)
+     - At a visit a read counts as answered while a transfer with its tag marked beat 0 is taken
+       at the port, waits in the response buffer or is the pending clear of its flag, so no visit
+       times out a read whose beat 0 is inside the engine. The step pipeline's cycle-level model
+       takes the visit as a reader of the awaited state.
+     - testbench run timeout_visit (a visit in each cycle around a beat 0 at the port, in the
+       buffer and in the pending clear); step pipeline time-out model (``make model``, run
+       step_pipeline_timeout)
    * - R4
-     - Software writes 0 just before context 17 times out. If 0 stopped the counter, no boundary
-       would follow, so 17's time-out would never end, and neither a later write nor a control
-       reset, both taking effect at a boundary, could recover it.
+     - Software writes 0 just before context 17 times out. If 0 stopped the sweep, no visit would
+       follow, so 17's time-out would never end, and neither a later write nor a control reset,
+       both taking effect at a wrap, could recover it.
      - serious
-     - With 0 in force a boundary falls in every counted cycle and none of them times a read
-       out, so a time-out under way ends at the next counted cycle and a new value takes effect
-       there.
-     - testbench run timeout_zero (0 written just before a time-out, then the
-       reset value written back); counterexample node_read_timeout_zero_stops
+     - With 0 in force the sweep runs on with steps of one counted cycle and moves no read on,
+       but a time-out under way still ends at its context's next visit, and a new value takes
+       effect at the next wrap.
+     - testbench run timeout_zero (0 written just before a time-out, then the reset value
+       written back); counterexample node_read_timeout_zero_stops
    * - R5
-     - A read is taken in the last counted cycle before a boundary and its beat 0 is offered
-       READ_TIMEOUT counted cycles later, with staging busy. The next boundary falls while that
-       beat 0 waits in the response buffer, before its flag clears, so a lawful answer is dropped
-       and the host gets TIMEOUT.
+     - A read is taken in the counted cycle just before its context's visit, and its beat 0 is
+       offered READ_TIMEOUT counted cycles later, with staging busy. The visit that could time
+       the read out falls while that beat 0 waits in the response buffer, before its flag clears,
+       so a lawful answer is dropped and the host gets TIMEOUT.
      - moderate
-     - As for R3, an answer is judged at the port, and the fabric contract is stated at the
-       port.
-     - testbench run timeout_contract (beat 0 offered exactly READ_TIMEOUT counted
-       cycles after its read, staging busy)
+     - As for R3, an answer is judged from the port on, and the fabric contract is stated at
+       the port.
+     - testbench run timeout_contract (beat 0 offered exactly READ_TIMEOUT counted cycles after
+       its read, staging busy)
    * - R6
      - The response port takes a transfer in every cycle, as in the workload run, where a round
        trip below about 500 cycles leaves lookups waiting at the port. Nodes then issue their
@@ -327,19 +333,20 @@ which its coverage and mutant checks run, every run passing with no mutant on.
        17's TIMEOUT result waits as long as the load lasts, with no bound. A host that sends
        tag 17 again blocks its command queue until the load has drained.
      - moderate
-     - Partly fixed in the release 1.2 RTL. Staging may now take a hand-over in the cycle in
-       which the waiting straight node's pair ends, whose compare then comes one cycle ahead of
-       the time-out's. A node holds its token for 5 cycles, so that cycle still has all three
-       tokens taken, and the case above still finds no hand-over. Open. Nodes keep their
-       priority so that steps keep their throughput.
-     - the directed time-out runs, with the response port not fully busy; step pipeline time-out model, which checks the hand-over
-       without the exception for a pair's last cycle. No test checks the hand-over under a
-       fully busy response port.
+     - Closed by the sweep's hand-over. After 16 cycles of waiting the offer goes ahead of
+       nodes on the next free step token, in a cycle in which no straight pair waits for its
+       second transfer or in the cycle that pair ends, and ``mem_rsp_ready`` keeps its rule. Under
+       a response port busy in every cycle the step takes the offer by the 20th cycle after the
+       visit, counting from the 17th only cycles with ``mem_req_ready`` 1. Steps keep their
+       throughput, since no read times out in the workload.
+     - testbench run timeout_busy_port (a lost read under a response port busy in every cycle,
+       its result within the bound, the workload figures unchanged); step pipeline time-out
+       model (run step_pipeline_timeout)
    * - R7
      - The fabric contract bounds beat 0 only, and release 1.1 asks of beat 1 only that it
        follows its beat 0 with no transfer between them. With READ_TIMEOUT 64 and RETRY_LIMIT 1,
        context 5's beat 0 comes within the contract and its beat 1 150 counted cycles later.
-       The pair is closed alone at the second timing boundary after it began, so the lookup
+       The pair is closed alone by its age, so the lookup
        ends CHECK, and the late beat 1 is then dropped as a pair of its own. With a larger
        RETRY_LIMIT the node is re-read, and the late beat 1 is taken as the re-read's node once
        that read is outstanding, which fails it once more.
@@ -351,28 +358,68 @@ which its coverage and mutant checks run, every run passing with no mutant on.
        Its counterexample with beat 1 unbound is given in margam-te protocol models, Read
        time-out findings, but is not kept as a switch of ``make model``
    * - R8
-     - A read counts as answered at a boundary when any transfer with its tag is at the port or
-       in the response buffer, whether or not that transfer begins its pair. Context 17's read
-       is lost, and at 17's second timing boundary the buffer holds beat 1 of context 40's
-       response with its tag corrupted to 17. 17 is timed out only at the next timing boundary,
-       so its time-out ends between 3 and 4 intervals after the read, not between 2 and 3.
+     - In the first design a read counted as answered when any transfer with its tag was at the
+       port or in the response buffer, whether or not that transfer began its pair. Context 17's
+       read is lost, and at the visit that would time it out the buffer holds beat 1 of context
+       40's response with its tag corrupted to 17. 17 is timed out only one sweep later, outside
+       the stated bound.
      - minor
-     - None yet. margam-te interface, Read time-outs, states the rule as it is.
-     - none yet
+     - Only transfers marked beat 0 count at the port and in the buffer, so a corrupted beat 1
+       never holds a time-out back. A transfer marked beat 0 that begins no pair delays it by one
+       sweep for each visit that sees it, which margam-te interface, Read time-outs, states.
+     - testbench run timeout_visit (a corrupted beat 1 carrying the visited tag)
    * - R9
      - A fabric that keeps the contract is to have no read timed out. With READ_TIMEOUT 100 and
        boundaries at counted cycles 0, 100 and 200, context 17's read is taken at 1 and
        software writes 4,096 at 150. The boundary at 200 still runs on 100 and times 17 out,
        although its beat 0 at 250 lies within the 4,096 that READ_TIMEOUT holds by then.
      - minor
-     - The contract across a write is the smallest value that READ_TIMEOUT holds from the read
-       until beat 0 (margam-te interface, Read time-outs, Writing READ_TIMEOUT).
+     - The contract across a write is the smallest of the value in force when the read is
+       taken and the values that READ_TIMEOUT holds from the read until beat 0, 0 setting no
+       limit (margam-te interface, Read time-outs, READ_TIMEOUT 0 and writes). The value in force
+       counts because a write takes effect only at the next wrap.
      - none yet
    * - R10
-     - The ECO places the time-out's 5,980 cells and 674 flops on the release 1.1 routed
+     - The ECO places the first design's 5,980 cells and 674 flops on the release 1.1 routed
        database. After repair at global route 29% of the die is over routing capacity and setup
        is -2.15 ns at SS_aged, and the router's own ECO command refuses the change with 30% of
        the die over capacity (3% before), so release 1.2 has no layout.
      - serious
-     - None yet. A time-out with far less logic at each context, or a new layout of release 1.2.
-     - run eco-1
+     - The sweep replaces the first design. One context is visited per step, so each context
+       adds one flag and a few gates, and the estimate is about 2,100 cells and 352 flops. Open
+       until the sweep is laid out, which it is not yet.
+     - run eco-1; the sweep is not yet laid out
+   * - S1
+     - An offer has waited its time while context 40's beat 0 is in the step on the straight
+       route and its beat 1 is still due. Holding ``mem_rsp_ready`` low to force the hand-over
+       shuts that beat 1 out, so the pair can neither end on a transfer nor age, and the offer
+       may not be taken while the pair is open. Under full load a fabric that accepts a read only
+       for a response it has returned then stops its request port as well, so no step token comes
+       back and the engine stops.
+     - serious
+     - ``mem_rsp_ready`` keeps its release 1.1 rule. After 16 cycles of waiting the offer takes
+       the next free step token ahead of staged and straight nodes, in a cycle with no straight
+       pair open or in the cycle that pair ends, and its bound is stated in cycles in which the
+       request port accepts a read.
+     - testbench run timeout_busy_port; node-read and step pipeline time-out models (runs
+       node_read_timeout and step_pipeline_timeout)
+   * - S2
+     - Context 17 has timed out, and context 40's beat 1 is lost as the last transfer while 40's
+       pair is open on the straight route. If 17's visit filled the offer and the sweep then
+       stopped until the take, the take would wait for 40's pair to end, and that pair could
+       close only at a wrap that never comes. Every start and every later time-out would wait
+       for a core reset.
+     - serious
+     - The sweep never stops. A visit that finds the offer full leaves its context timed out
+       until its next visit, so the wrap that ages the open pair always comes.
+     - testbench run timeout_pair_wrap; node-read and step pipeline time-out models (runs
+       node_read_timeout and step_pipeline_timeout)
+   * - S3
+     - READ_TIMEOUT is 0. Context 40's pair begins at cycle 0 and its beat 1 comes at cycle 600,
+       which release 1.1 accepts. A wrap that aged pairs whatever the value in force would come
+       every 256 counted cycles and close the pair at its second wrap, so the node is re-read
+       and the late beat 1 then spoils the re-read too.
+     - moderate
+     - A wrap ages the open pair only while a READ_TIMEOUT above 0 is in force, as visits move
+       reads on only then.
+     - testbench run timeout_zero_late_beat1

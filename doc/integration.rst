@@ -99,7 +99,7 @@ must be held low for at least 16 ``ctl_clk`` cycles (32 ``clk`` cycles) with bot
      - return the configuration to its reset values
      - ENABLE 0, windows disabled, tower valid bits cleared, counters 0; lookups in flight end
        with WINDOW when they next need a read; from release 1.2 READ_TIMEOUT takes its reset
-       value at the next boundary
+       value, which the time-out sweep uses from its next wrap
 
 STATUS shows CORE_RESET while the core is in reset and DRAINING during the drain. Software waits
 for both to read 0 before it sets ENABLE.
@@ -187,16 +187,19 @@ With that time t in ns and a margin m, READ_TIMEOUT is set to at least (1 + m) x
 gives 1,800 cycles, and 2,700 with a margin of 50%. The reset value covers a longest response of
 up to about 3.0 us at that margin.
 
-A lost read ends its lookup between 2 and 3 intervals after the read, and holds its context and
-tag until then. At 2,700 that is 5,400 to 8,100 counted cycles, 6.0 to 9.0 us while the port is
-never held off, and longer while it is. Its result can wait longer still while the response port
-is fully busy. A larger setting keeps slow but lawful answers from timing out, which would end
-the lookup with TIMEOUT, drop the answer and risk a wrong result once the tag is reused. A
-smaller one returns contexts and their results sooner after a loss, and must still exceed the
-fabric's response time. The setting can be changed in traffic. It takes effect at the next
-boundary, and reads in flight are then held to the smaller of the old and the new value, so it
-is lowered only once the fabric answers within the new value. Writing 0 turns the time-out off,
-as in release 1.1, and a lost read then waits for a core reset.
+The sweep rounds READ_TIMEOUT up to a whole number of steps, so a sweep lasts P counted cycles,
+with P = 256 x ceil(READ_TIMEOUT / 256) and never less than 256. A lost read ends its lookup
+between 2P and 3P counted cycles after the read, and holds its context and tag until then. At
+2,700 (P = 2,816) that is 5,632 to 8,448 counted cycles, 6.3 to 9.4 us while the port is never
+held off, and longer while it is. A result that finds the hand-over still busy with an earlier
+time-out waits one more sweep. A larger setting keeps slow but lawful answers from timing out,
+which would end the lookup with TIMEOUT, drop the answer and risk a wrong result once the tag is
+reused. A smaller one returns contexts and their results sooner after a loss, and must still
+exceed the fabric's response time. The setting can be changed in traffic. The sweep takes it at
+its next wrap, and reads in flight are then held to the smaller of the old and the new value, so
+it is lowered only once the fabric answers within the new value. Writing 0 turns the time-out
+off for new reads, as in release 1.1, and a lost read then waits for a core reset; a time-out
+already under way still ends with its result.
 
 Counters
 --------

@@ -365,44 +365,112 @@ From release 1.2 the engine ends a lookup whose read the fabric does not answer.
 such a lookup waits until a core reset, and a later command with its tag blocks the command
 queue. Everything in this section is from release 1.2.
 
-Intervals and boundaries
-------------------------
+The sweep
+---------
 
 Time-outs are measured in counted cycles, the ``clk`` cycles in which ``mem_rsp_ready`` is 1.
 Cycles in which the engine holds the response port off, because staging is full or the core is
 in reset, do not count, so the engine's own back-pressure never times a read out.
 
-Time is divided into intervals. At each boundary the engine loads READ_TIMEOUT as the interval
-in force. With an interval T above 0 in force the next boundary falls in the T-th counted cycle
-after the one that loaded it, and with 0 in force in the next counted cycle. A boundary at which
-the interval in force before the load is not 0 is a timing boundary. Only timing boundaries move
-reads and open pairs on.
+The engine looks at one context at a time. A sweep visits contexts 0 to 255 in turn, one visit
+per step, and then starts again at 0. A step lasts S counted cycles, and a sweep P counted
+cycles:
+
+- S = 1 for READ_TIMEOUT 0 to 256, and S = ceil(READ_TIMEOUT / 256) above that;
+- P = 256 S, so READ_TIMEOUT <= P < READ_TIMEOUT + 256 for READ_TIMEOUT of 1 and more.
+
+The visit to a context falls in the counted cycle that ends its step. The step from context 255 to
+context 0 is the wrap. At each wrap the engine loads READ_TIMEOUT as the value in force for the next
+sweep, so a whole sweep runs on one value. After a core reset the sweep starts with context 0 and
+the value that READ_TIMEOUT holds as the reset ends, and the first step begins with the first
+counted cycle, so context 0 is visited in the S-th counted cycle. The sweep does not stop, and
+visits are set by the counted cycles and the value in force alone. With 0 in force the sweep runs
+with S = 1 but moves no read on (see READ_TIMEOUT 0 and writes).
 
 Reads
 -----
 
-A read counts from the cycle in which its request transfer is taken. The first timing boundary
-after that cycle moves it into its second interval, and the second one times it out unless the
-read has been answered by then. A boundary in the cycle in which the read is taken does not count
-for it.
+A read counts from the cycle in which its request transfer is taken. While a value above 0 is in
+force, the first visit to its context after that cycle moves the read into its second sweep, and
+the second visit times it out unless the read is answered. A visit in the cycle in which the read
+is taken does not count for it.
 
-At a boundary a read counts as answered when a transfer with its tag is taken at the port in
-that cycle, waits in the response buffer, or left the buffer in the cycle before as the beat 0 of
-its read. A read whose beat 0 is taken at the port no later than its second timing boundary is
-therefore never timed out.
+A timed-out read is no longer outstanding, so a pair that its tag begins is dropped and counted
+in DROPPED as in Reads and responses. The time-out ends at the next visit to its context, where
+the engine hands the context to the step through a single hand-over register. If that register
+still holds an earlier time-out, the visit leaves this one under way until the context's next
+visit, one sweep later.
 
-A timed-out read is no longer outstanding, so a pair that its tag begins is dropped and counted in
-DROPPED as in Reads and responses. The time-out ends at the next boundary, timing or not. The
-lookup then ends with TIMEOUT, value 0 and the hop count of the reads issued for it, the lost one
-included. No read is issued for it. Its result goes through the result queue like any other, it
-is counted once in TIMEOUTS as it enters the queue, and it is not a check failure. The tag stays
-in flight until the host takes the result, as for every result.
+When the step takes the context, the lookup ends with TIMEOUT, value 0 and the hop count of the
+reads issued for it, the lost one included. No read is issued for it. Its result goes through the
+result queue like any other, it is counted once in TIMEOUTS as it enters the queue, and it is not
+a check failure. The tag stays in flight until the host takes the result, as for every result.
 
-With one interval T in force throughout, a read that is never answered is timed out more than T
-and at most 2T counted cycles after the read, and its time-out ends more than 2T and at most 3T
-counted cycles after it, that is between 2 and 3 intervals after the read. Its result then waits
-for its turn among the time-outs that end at the same boundary (see Many time-outs at one
-boundary).
+With one value in force throughout, a read that is never answered is timed out more than P and
+at most 2P counted cycles after the read. Its time-out ends more than 2P and at most 3P counted
+cycles after the read, plus one sweep, P, for each visit that found the hand-over register full.
+
+Answered reads
+--------------
+
+At a visit the read of the visited context counts as answered when one of these holds:
+
+- a transfer with its tag and beat number 0 (bit 64) is taken at the port in that cycle;
+- such a transfer waits in the response buffer;
+- a transfer with its tag began a pair in the cycle before.
+
+Only the beat number is looked at, not the CRC. A corrupted beat 1 that carries the visited tag
+therefore does not hold a time-out back. A transfer marked beat 0 that then does not begin a pair
+(one without trust in second place, which ends the pair before it) does hold it back, by one sweep
+for each visit at which it is seen. A read answered in this sense is not timed out at that visit,
+and the pair that its transfer begins ends the wait for it as in release 1.1.
+
+A transfer marked beat 1 that begins the read's pair (a lone beat 1, or a beat 0 whose bit 64 was
+corrupted) counts only from the cycle in which it begins the pair. If the read times out while
+that transfer waits in the response buffer, the pair is dropped. If it leaves the buffer in the
+cycle of the visit that times the read out, the pair still begins and ends the time-out, and the
+node fails its checks as in Node checks. Either way the lookup gives exactly one result.
+
+Hand-over to the step
+---------------------
+
+An ended time-out waits in the hand-over register until the step takes it. The step takes it
+only with a free step token, and not while a node that went straight to the step waits for its
+second transfer, except in the cycle in which that pair ends. At first nodes go ahead of it: the
+step takes the register only in a cycle in which no node begins at the response buffer or leaves
+staging. Once it has waited 16 cycles, from its 17th cycle on, it goes ahead of nodes. A beat 0
+that would have gone straight to the step then takes a staging entry instead (or waits at the
+head of the response buffer when staging is full), and a staged node leaves staging one cycle
+later.
+``mem_rsp_ready`` keeps its release 1.1 rule throughout.
+
+With the host taking results, and while no straight pair waits for its second transfer (which
+lasts at most one cycle when the response port takes a transfer in each cycle), the step takes the
+register no later than the 20th cycle after the visit that ended the time-out. From the 17th
+cycle on, only cycles in which the request port accepts a read (``mem_req_ready`` 1) count
+towards the 20. The TIMEOUT result enters the result queue 5 cycles after the step takes the
+register, when a result credit is free. With no other traffic the step takes the register in the
+cycle after the visit, and the result enters the result queue 6 cycles after the visit.
+
+The bound holds under full load too. The workload and latency figures of release 1.1 do not
+change, because with the reset value of READ_TIMEOUT no read times out there.
+
+Time-outs in one sweep
+----------------------
+
+Any number of contexts, up to all 256, can time out in one sweep, and each gives exactly one
+TIMEOUT result. The time-outs end at their visits, in sweep order (ascending context number from
+where the sweep stands, 255 followed by 0), at most one at each visit and so at least one step
+apart, and their results enter the result queue in that order. A time-out whose visit found the
+hand-over register full ends one sweep later and takes its place in the sweep order there.
+
+With no other traffic and the host taking results as they come, every visit finds the register
+empty when S is 2 or more (READ_TIMEOUT above 256), so the results come one per step. When S is 1,
+a visit in the cycle after the visit that filled the register finds it full, so of contexts that
+time out at consecutive visits, the second, fourth and so on give their results one sweep later.
+
+The fabric contract
+-------------------
 
 The fabric contract bounds both beats of a response, each of which may also never come:
 
@@ -410,63 +478,61 @@ The fabric contract bounds both beats of a response, each of which may also neve
 - beat 1 is offered within READ_TIMEOUT counted cycles of its beat 0;
 - the beat 1 of a lost beat 0 is offered within READ_TIMEOUT counted cycles of the read.
 
-The second timing boundary after a read comes at least READ_TIMEOUT + 1 counted cycles after it,
-and the same holds for a pair from the cycle in which it began, so a fabric that keeps the
-contract never has a read timed out or a pair closed by its age (see Open pairs).
+With one value in force, a read is timed out more than P counted cycles after it was taken, and P is
+at least READ_TIMEOUT, so a beat 0 within the contract is always taken at the port before the visit
+that could time its read out. It then counts as answered until its pair begins, which clears the
+read. An open pair is closed by its age only more than P after it began (see Open pairs). A fabric
+that keeps the contract therefore never has a read timed out or a pair closed by its age.
 
 Open pairs
 ----------
 
 In release 1.1 a pair closes only when the next transfer arrives, so a lost beat 1 that is the
-last transfer leaves its pair open and every start waiting. From release 1.2 a pair that is still
-open at the second timing boundary after its first transfer left the response buffer is closed
-alone in that cycle, provided no transfer waits in the buffer and the pair was not begun in the
-drain. It then makes a node that fails its checks, which is re-read as in Node checks, or a
-dropped pair if its first transfer was dropped. The drain keeps its own rule (see Resets). A
-beat 1 that arrives after its pair was closed this way breaks the fabric contract. It begins a
+last transfer leaves its pair open and every start waiting. From release 1.2 the open pair has an
+age. A wrap at which a pair is open and a value above 0 is in force (the value of the sweep that
+the wrap ends) ages the pair. At the next such wrap a pair that is still open is closed alone in
+that cycle, provided no transfer waits in the response buffer and the pair was not begun in the
+drain. A wrap in the cycle in which the pair's first transfer leaves the response buffer does not
+age it. A pair is thus closed more than P and at most 2P counted cycles after it began, with one
+value in force.
+
+A pair closed this way makes a node that fails its checks, which is re-read as in Node checks, or
+a dropped pair if its first transfer was dropped. The drain keeps its own rule (see Resets). A
+beat 1 that arrives after its pair was closed by its age breaks the fabric contract. It begins a
 pair of its own and is handled as a late response (see Late responses).
 
-Writing READ_TIMEOUT
---------------------
+With 0 in force no wrap ages a pair, as in release 1.1, so a beat 1 may follow its beat 0 at any
+distance.
 
-A write of READ_TIMEOUT takes effect at the next boundary, with the value that the register holds
-then, so the interval in force runs to its end first. While READ_TIMEOUT changes, the fabric
-contract holds each beat to the smallest value that READ_TIMEOUT holds from the read, or from its
-beat 0, until that beat is offered.
+READ_TIMEOUT 0 and writes
+-------------------------
 
-With 0 in force a boundary falls in every counted cycle and none of them is a timing boundary.
-No read moves on or times out, and no open pair is closed by its age, as in release 1.1. A
-time-out already under way ends at the next counted cycle, and a later write of a value above 0
-takes effect at the next counted cycle. When 0 is written just before a read would time out, the
-boundary that loads the 0 is still a timing boundary and times the read out, and the time-out ends
-at the next counted cycle.
+A write of READ_TIMEOUT takes effect at the next wrap, with the value that the register holds
+then, so it waits at most one sweep of the value in force. A sweep runs wholly on one value.
 
-Many time-outs at one boundary
-------------------------------
+While the value changes, the fabric contract holds each beat to the smallest of these values:
+the value in force when the read is taken, and the values that READ_TIMEOUT holds from the read
+(for beat 1 of a pair, from its beat 0) until the beat is offered. A value of 0 sets no limit and
+is left out. The value in force counts because the sweep runs on it for up to one sweep after a
+write.
 
-Up to 256 time-outs can end at one boundary, and each gives exactly one TIMEOUT result. Among the
-time-outs that end at one boundary the results enter the result queue in ascending context
-number. A time-out that ends at a later boundary can overtake only those with a higher context
-number that still wait. With no other traffic and the host taking results, the k-th TIMEOUT
-result of one boundary (k = 1 to 256) enters the result queue within 3k + 8 cycles of the
-boundary.
-
-Nodes go first, so steps keep their throughput and under load the results come later. A TIMEOUT
-result enters the step only in a cycle that the nodes leave free (margam-te specification, Read
-time-out (release 1.2), Find-first and hand-over). While the response port takes a transfer in
-every cycle no such cycle comes, so no TIMEOUT result leaves until the load eases, and there is
-no bound under full load (margam-te design review, Read time-out (release 1.2), R6).
+With 0 in force no visit moves a read on or times it out, and no wrap ages a pair. A time-out
+already under way still ends at its context's next visit, so none is left waiting. When 0 is written
+just before a read would time out, the visit that times it out may still fall in a sweep that runs
+on the old value, and the time-out then ends at a later visit as usual. A read taken while 0 is in
+force counts from the wrap that puts a value above 0 in force, and its first visit after that wrap
+moves it into its second sweep.
 
 Resets with time-outs under way
 -------------------------------
 
-A core reset ends every lookup without a result, time-outs under way and time-outs whose result
-has not yet entered the result queue included. It starts a new interval with the value of
-READ_TIMEOUT, which it keeps, like the counters.
+A core reset ends every lookup without a result, time-outs under way and the one in the
+hand-over register included. It restarts the sweep at context 0 with the value that READ_TIMEOUT
+holds, which the core reset keeps, like the counters.
 
-A control reset sets READ_TIMEOUT to its reset value, which takes effect at the next boundary,
-and TIMEOUTS to 0. The core runs on, so time-outs under way end and give their results as
-before.
+A control reset sets READ_TIMEOUT to its reset value, which takes effect at the next wrap, and
+TIMEOUTS to 0. The core and its sweep run on, so time-outs under way end and give their results
+as before.
 
 Late responses
 --------------
@@ -529,18 +595,18 @@ Shared resources
      - lookups that end wait in the pipeline, then staging fills
    * - counter events and a counter clear in the same cycle
      - the clear wins and the event is lost
-   * - a boundary and a transfer with the tag of an awaited read taken at the port in the same
-       cycle (from release 1.2)
-     - the read counts as answered and is not timed out at that boundary
-   * - a boundary and a read taken in the same cycle (from release 1.2)
-     - the read counts from the next boundary
-   * - a write of READ_TIMEOUT within an interval (from release 1.2)
-     - the interval in force runs to its end, and the value written takes effect at the next
-       boundary
-   * - time-outs ending at one boundary (from release 1.2)
-     - their results enter the result queue in ascending context number
-   * - TIMEOUT results and nodes on the step (from release 1.2)
-     - nodes go first, and under full load the TIMEOUT results wait until it eases
+   * - a visit and a transfer marked beat 0 with the visited context's tag taken at the port in
+       the same cycle (from release 1.2)
+     - the read counts as answered and is not timed out at that visit
+   * - a visit and a read of the visited context taken in the same cycle (from release 1.2)
+     - the read counts from the next visit
+   * - a write of READ_TIMEOUT within a sweep (from release 1.2)
+     - the sweep in force runs to its wrap, and the value written takes effect there
+   * - time-outs ending in one sweep (from release 1.2)
+     - one at each visit, in sweep order, and their results enter the result queue in that order
+   * - an ended time-out and nodes on the step (from release 1.2)
+     - nodes go first while the hand-over register has waited up to 16 cycles, then the time-out
+       goes first
 
 Registers
 =========
@@ -600,8 +666,8 @@ asserted.
      - READ_TIMEOUT
      - RW
      - 4,096
-     - [15:0] time-out interval in counted cycles of ``clk``; 0 turns the time-out off (from
-       release 1.2)
+     - [15:0] read time-out in counted cycles of ``clk``, which sets the sweep; 0 turns the
+       time-out off (from release 1.2)
    * - 0x020
      - LOOKUPS
      - RO

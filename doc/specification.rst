@@ -68,7 +68,7 @@ Units
      - ``u_rsp``
      - response buffer, beat pairing, CRC-32C of each beat, the 256 awaited-read flags and the
        dropping of unexpected pairs; from release 1.2 also the time-out state of each context,
-       the interval counter, the open pair's age and the find-first
+       the sweep, the offer and the open pair's age
    * - staging
      - ``u_staging``
      - 64-node queue in four macros, the straight path into the step; from release 1.2 also the
@@ -243,8 +243,10 @@ Read time-out (release 1.2)
 Release 1.2 adds the read time-out of margam-te interface, Read time-outs, planned as a
 functional ECO on the release 1.1 routed database. The release 1.1 RTL, testbench and scripts
 stay as they are, so ``make`` still builds release 1.1. The ECO applies its RTL patch to a copy
-and builds release 1.2 from it. Ports, outline, macros and clocks do not change. The ECO did not
-fit the layout (see Release 1.2 layout). Everything in this section is from release 1.2.
+and builds release 1.2 from it. Ports, outline, macros and clocks do not change. The first
+design of the time-out, with interval boundaries that moved all 256 contexts at once, an ending
+flag per context and a find-first, did not fit the layout (run eco-1, see Release 1.2 layout).
+The sweep described here replaces it. Everything in this section is from release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -252,10 +254,12 @@ fit the layout (see Release 1.2 layout). Everything in this section is from rele
    * - unit
      - change
    * - response intake (``u_rsp``)
-     - a phase flag and an ending flag beside each awaited flag, the interval counter, the age of
-       the open pair, and the find-first over the ending flags
+     - a phase flag beside each awaited flag, the sweep pointer and step count, the visit with
+       its 256-to-1 read and answered compare, the offer and its wait count, the age of the
+       open pair
    * - staging (``u_staging``)
-     - hands a timed-out context to the step as a pseudo-node on the staged route
+     - takes the offer to the step as a pseudo-node on the staged route, ahead of nodes once it
+       is urgent
    * - step (``u_step``)
      - the time-out decision
    * - registers (``u_regs``)
@@ -269,19 +273,61 @@ Assumptions
 - The fabric keeps the contract of margam-te interface, Read time-outs. A response later than
   that is dropped or taken as a new read's node, as that section states, and the design does
   nothing more about it.
-- A boundary reads and writes the state of all 256 contexts in one cycle, so the state is kept in
-  flops beside the awaited flags and not in the state register files.
-- The state needs three bits per context. The plan gave it two, whose four codes name idle,
-  awaited in the issue interval, awaited after one boundary, and timed out. A time-out has a fifth
-  phase, ended with its result not yet handed to the step. That phase cannot share the idle code,
-  because the find-first must see it, nor the timed-out code, because a time-out must not give
-  its result before the boundary that ends it. The third bit is the ending flag, which the
-  find-first reads directly.
-- The release 1.1 awaited flag is kept as one of the three bits, so the flag lookup as beat 0
-  leaves the response buffer, and its timing, do not change.
+- One context is looked at in each step, so each context needs only one new flag and its
+  next-state gates. The step count, the 256-to-1 read, the answered compare and the offer are
+  built once.
+- Two flags per context are enough. The first design needed a third, the ending flag, to hold a
+  finished time-out until the find-first handed it over. Here a time-out ends only at a visit
+  that finds the offer empty, and its context goes idle in that cycle, so the timed-out state
+  itself does the waiting.
+- The release 1.1 awaited flag is one of the two, so the flag lookup as beat 0 leaves the
+  response buffer, and its timing, do not change.
 - The hop count of a TIMEOUT result lies in the context state, whose read port belongs to the
   step. A timed-out context therefore goes through the step as a pseudo-node, which reads the
   state, takes a step token and a result credit, and leaves like any decision that ends a lookup.
+
+Sweep pointer and step count
+----------------------------
+
+The sweep sits in the response intake. A counted cycle is one in which ``mem_rsp_ready`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - function
+   * - ``step_last_q``
+     - 8
+     - last count of a step, S - 1: 0 for READ_TIMEOUT 0, else (READ_TIMEOUT - 1) >> 8
+   * - ``moving_q``
+     - 1
+     - READ_TIMEOUT is not 0, so visits move reads on and wraps age the open pair
+   * - ``step_count_q``
+     - 8
+     - counted cycles left in the step, running down to 0
+   * - ``step_end_q``
+     - 1
+     - the next counted cycle ends the step, registered one count ahead
+   * - ``sweep_pointer_q``
+     - 8
+     - the context that the current step visits
+
+- A visit is a counted cycle with ``step_end_q`` set. The pointer then steps by one, from 255
+  to 0.
+- The wrap is the visit with the pointer at 255. ``step_last_q`` and ``moving_q`` load from
+  READ_TIMEOUT, and the step count loads the new last count, so the next sweep runs wholly on
+  one value.
+- Any other visit reloads the step count from ``step_last_q``, and any other counted cycle
+  counts it down.
+- A core reset sets the pointer to 0 and loads as a wrap does, so context 0 is visited in the
+  S-th counted cycle after the reset.
+
+The visit fans out to one context only, and ``step_end_q`` keeps the count's compare off that
+path, as ``interval_last_q`` did in the first design. READ_TIMEOUT reaches the core as a
+quasi-static setting, read directly from the control register like HOP_LIMIT, and the load at the
+wrap is what makes a write take effect there. The last count needs only a decrement of the upper
+byte and a zero test of the lower one.
 
 Context state
 -------------
@@ -296,11 +342,11 @@ Context state
    * - 1
      - 0
      - AWAIT_NEW
-     - awaited, read taken in the current interval
+     - awaited, no visit since the read was taken
    * - 1
      - 1
      - AWAIT_OLD
-     - awaited, one timing boundary seen
+     - awaited, one visit seen
    * - 0
      - 1
      - TIMED_OUT
@@ -309,10 +355,6 @@ Context state
      - 0
      - IDLE
      - no read awaited
-
-``ending_q[i]`` is 1 from the end of a time-out until the find-first hands the context over. It
-is only ever set with the state IDLE, because the tag stays in flight until its result is taken,
-so no new read of it can come first.
 
 Each cycle the first of these rules that applies sets the next state of context i:
 
@@ -324,114 +366,189 @@ Each cycle the first of these rules that applies sets the next state of context 
      - next state
    * - 1
      - core reset
-     - IDLE, ``ending_q[i]`` 0
+     - IDLE
    * - 2
      - a read with tag i taken on the request port
      - AWAIT_NEW
    * - 3
-     - the release 1.1 clear, one cycle after a kept beat 0 with tag i left the response buffer
-       (``arrived_q`` with ``arrived_tag_q`` equal to i)
+     - the release 1.1 clear, one cycle after a kept first transfer with tag i left the response
+       buffer (``arrived_q`` with ``arrived_tag_q`` equal to i)
      - IDLE
    * - 4
-     - timing boundary
-     - AWAIT_NEW becomes AWAIT_OLD; AWAIT_OLD becomes TIMED_OUT unless i is answered
+     - a visit to i that writes (see The visit)
+     - AWAIT_NEW becomes AWAIT_OLD, AWAIT_OLD becomes TIMED_OUT, TIMED_OUT becomes IDLE
    * - 5
-     - any boundary
-     - TIMED_OUT becomes IDLE with ``ending_q[i]`` set
-   * - 6
-     - the find-first hands i to staging
-     - ``ending_q[i]`` cleared
+     - otherwise
+     - unchanged
 
-Context i is answered in a boundary cycle when a transfer with tag i, of either beat number, is
-taken at the port in that cycle, stands in a valid entry of the response buffer, or is the
-``arrived_tag_q`` of a pending clear. These three cover a beat 0 without a gap from the port to
-the clear of its flag.
+A visit that writes sets ``awaiting_q[i]`` to ``awaiting_q[i]`` and not ``phase_q[i]``, and
+``phase_q[i]`` to ``awaiting_q[i]``. This is one step along the states above and leaves IDLE as
+it is. The write reaches context i through a 16 by 16 decode of the pointer (``visit_row`` and
+``visit_column``), so each context adds one AND gate to its update.
 
-A transfer that begins a pair is kept only if its tag's awaited flag is set, which is the release
-1.1 rule with its buffer shadow. A pair begun by a tag that is TIMED_OUT, ending or IDLE is
-therefore dropped.
+The clear also wipes a time-out. This happens when a first transfer marked beat 1 leaves the
+response buffer in the cycle of the visit that times its read out. It still reads the awaited
+flag set, so its pair is kept, and the node fails its checks and gives the lookup's one result. A
+read is taken only for an idle context, because its tag stays in flight until its result is
+taken.
 
-Interval counter
-----------------
+The visit
+---------
 
-The counter sits in the response intake. A counted cycle is one in which ``mem_rsp_ready`` is 1.
-It counts down from READ_TIMEOUT - 1 in ``interval_remaining_q`` (16 bits) and registers a flag
-for the last cycle of the interval, ``interval_last_q``, one counted cycle ahead. The boundary
-fans out to all 256 contexts, so it comes from that flop and not from a 16-bit compare. A limit
-of 0 is kept as a flag of its own, ``limit_zero_q``.
+The visited context's two flags are read through one 256-to-1 multiplexer a cycle ahead of the
+visit, at the pointer's next value, into ``visited_awaited_q`` and ``visited_phase_q``. This keeps
+the multiplexer off the path into the flags. A read taken for that context in the same cycle is
+folded into the copy as AWAIT_NEW. A clear is not folded in. A clear in the cycle before the visit
+leaves a copy that shows an awaited state, and the visit then steps the context's own flags,
+which are IDLE and stay so. A timed-out context is cleared only in the cycle after the visit that
+timed it out, never in the cycle before its next visit, so the copy never loads the offer for a
+context that is no longer timed out.
 
-- boundary = counted and ``interval_last_q``
-- timing boundary = boundary and not ``limit_zero_q``, the flag of the interval that ends
-- at a boundary and at a core reset: ``interval_remaining_q`` takes READ_TIMEOUT - 1,
-  ``interval_last_q`` takes READ_TIMEOUT <= 1 and ``limit_zero_q`` takes READ_TIMEOUT = 0
-- on any other counted cycle: ``interval_remaining_q`` falls by 1 and ``interval_last_q`` takes
-  ``interval_remaining_q`` = 1
-
-Seen from outside this is the rule of margam-te interface, Read time-outs: a boundary every
-READ_TIMEOUT counted cycles, and in every counted cycle while 0 is in force. READ_TIMEOUT reaches
-the core as a quasi-static setting, read directly from the control register like HOP_LIMIT, and
-the load at the boundary is what makes a write take effect there.
-
-Open pair age
--------------
-
-One flag beside the pairing registers, ``pair_aged_q``, is cleared when a pair begins and by a
-core reset, and set at a timing boundary while a pair is open. A boundary in the cycle in which
-the first transfer leaves the buffer does not set it. At a timing boundary where the flag is set,
-the pair is still open, no transfer stands at the buffer head and the pair was not begun in the
-drain, the pairing closes the pair alone, by the same path as a release 1.1 lone first transfer.
-Staging and the step then see a node that fails its checks, or a dropped pair.
-
-Find-first and hand-over
-------------------------
-
-The find-first picks the lowest context number among the 256 ending flags in two registered
-stages:
+From the copy, the visit writes and loads the offer as follows:
 
 .. list-table::
    :header-rows: 1
 
-   * - cycle
-     - work
-   * - b
-     - boundary, ending flags set at its end
-   * - b+1
-     - stage 1: each of 16 groups of 16 flags gives any and the index of its first flag, registered
-   * - b+2
-     - stage 2: the first group with a flag gives valid and the tag, registered
-   * - b+3
-     - the offer stands, and staging may take it
+   * - copy
+     - visit writes when
+     - offer
+   * - AWAIT_NEW
+     - ``moving_q``
+     - 
+   * - AWAIT_OLD
+     - ``moving_q`` and not answered
+     - 
+   * - TIMED_OUT
+     - the offer is empty (``offer_valid_q`` 0)
+     - loaded with the pointer
+   * - IDLE
+     - never
+     - 
 
-Staging takes the offer (``timeout_take``) in a cycle in which no pair begins at the response
-buffer, no staged node is read and the step has a token (``step_room``), and in which either no
-straight node waits for its beat 1 or that node's pair ends. The response intake signals the
-second case as ``pair_ending``: the pair is open and was not begun in the drain, and a transfer
-stands at the buffer head, or the first transfer was a lone beat 1, or the pair's age closes it.
-The straight node's compare then comes one cycle ahead of the time-out's and uses its own state
-and key registers before the time-out's reads load them. Staged and straight nodes always go
-first.
+A read taken in the visit's cycle needs no term of its own, because the read has priority over
+the visit. An answered AWAIT_OLD context is left as it is, and the clear of its flag follows.
 
-A take clears the context's ending flag at the end of that cycle. The offer is cleared by the
-take and held down for one more cycle (``offer_hold_q``) until stage 1 has read the cleared flag,
-so the find-first hands over at most one context every 3 cycles.
+Answered compare
+----------------
 
-Under full load the rule finds no cycle. While the response port takes a transfer in every cycle,
-a node issues its reads every other cycle and holds its token for 5 cycles (issue at c, token
-back at c+5), so all three tokens are held in each cycle between two issues, the cycle in which
-a straight pair ends included. A TIMEOUT result then waits until the load eases (margam-te design
-review, Read time-out (release 1.2), R6).
+The visited context is answered when one of four terms holds, each an 8-bit compare with
+``sweep_pointer_q``:
+
+- the port: a transfer taken (``port_take``) with ``mem_rsp_tag`` equal and ``mem_rsp_data[64]``
+  0;
+- either response-buffer entry: valid, its ``shadow_tag_q`` equal and its bit 64 0;
+- the pending clear: ``arrived_q`` with ``arrived_tag_q`` equal.
+
+A transfer marked beat 0 is thus seen without a gap from the port to the clear of its flag: in
+the buffer from the edge that takes it until the cycle in which it leaves, and as the pending
+clear in the next cycle. Only the beat bit is used, not the CRC, which keeps the compare out of
+the CRC's cycle. A corrupted beat 1 with the visited tag no longer counts, which closes R8
+(margam-te design review, Read time-out (release 1.2)). An untrusted transfer marked beat 0 in second place does count and
+begins no pair, so no clear follows and the read times out one sweep later.
+
+The port term is the one input path that the time-out adds. It runs from ``mem_rsp_tag`` and
+``mem_rsp_data[64]`` through the compare and the visit's write decode to the flags, against the
+west input budget.
+
+Offer and hand-over
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - function
+   * - ``offer_valid_q``
+     - 1
+     - set by a visit that ends a time-out, cleared by the take
+   * - ``offer_tag_q``
+     - 8
+     - the context whose time-out ended
+   * - ``offer_wait_q``
+     - 4
+     - cycles that the offer has stood untaken, 0 while it is empty
+   * - ``offer_urgent_q``
+     - 1
+     - set in the cycle after the wait count reaches 15, cleared by the take
+
+The offer is thus urgent from its 17th cycle, after it has waited 16 cycles. The wait counts clock
+cycles, not counted cycles, because the point is to bound the delay that nodes cause, and nodes
+move in every cycle.
+
+Staging takes the offer (``timeout_take``) with a free step token (``step_room``) and no straight
+node waiting for its second transfer. That node's state and key are still in the step's
+registers, and the pseudo-node's reads would overwrite them. The test is
+``straight_waiting`` = ``bypass_pending_q`` and ``pair_open`` and not ``pair_ending``, where
+``pair_open`` is the pairing's ``second_beat_q`` and ``pair_ending`` is the first design's signal
+(the pair is open and not begun in the drain, and a transfer stands at the buffer head, or the
+first transfer was a lone beat 1, or the pair's age closes it). Note that ``bypass_pending_q``
+alone would be the wrong test. It stays set through the straight node's compare, the cycle after
+its pair ends, and under full load that is the only cycle with a free token, so with the first
+design's test (``bypass_pending_q`` and not ``pair_ending``) even an urgent offer would find no
+cycle.
+
+- Not urgent: staging also needs a cycle in which no node starts at the response buffer
+  (``node_start``) and no node leaves the queue (``read_now``). Nodes go first.
+- Urgent: the offer goes ahead of both. While it is urgent no beat 0 goes straight
+  (``bypass_ok`` falls), so a beat 0 takes a queue entry or waits at the buffer head when the
+  queue is full, and ``read_now`` waits while the offer can go. ``mem_rsp_ready`` keeps its
+  release 1.1 rule, because holding it low would shut out the beat 1 that a straight node waits
+  for (margam-te design review, Read time-out (release 1.2), S1).
+
+The issue tag is the queue's with ``read_now``, the buffer head's with a straight start, and the
+offer's otherwise.
+
+The bound of margam-te interface, Read time-outs, follows from the release 1.1 step pipeline,
+with the host taking results:
+
+- A node takes its token when its reads issue in cycle c and returns it in c+5, as its decision
+  leaves the window stage, so ``tokens_q`` counts it in cycles c+1 to c+5 and the token is free
+  for an issue in c+6. The straight, staged and pseudo-node paths all reach the compare at c+2.
+- With three tokens, all three held in cycle u means three issues in cycles u-5 to u-1. The
+  earliest is at u-3 or before, so without a stall of the request port a token is free by u+3.
+- A stall of the request port holds the node in the window stage, and the nodes behind it,
+  until the request skid has room. Once the port takes the read at the skid's head, the skid's
+  registered ready rises at the next edge and the node leaves in the next cycle, so counting
+  only cycles with ``mem_req_ready`` 1 the free token still comes within 3 of them.
+- With the response port busy in every cycle a straight pair ends in the cycle after it began,
+  and no straight pair begins while the offer is urgent, so every cycle with a free token is a
+  take cycle.
+
+A visit in cycle v thus gives an offer from v+1, urgent from v+17 and taken by v+20, where the
+cycles from v+17 on count only with ``mem_req_ready`` 1. The result enters the result queue 5
+cycles after the take (see TIMEOUT result path), given a result credit, so the worst case under
+full load is v+25. With no other traffic the take is at v+1 and the result at v+6. In the
+workload and latency runs no read times out, so their figures stay those of release 1.1.
+
+Open pair age
+-------------
+
+One flag beside the pairing registers, ``pair_aged_q``, is cleared when a pair begins
+(``first_exit``) and by a core reset, and set at an aging wrap while a pair is open
+(``second_beat_q``). An aging wrap is a wrap with ``moving_q`` 1, which is the value of the sweep
+that the wrap ends. At an aging wrap where the flag is set, the pair is still open, no transfer
+stands at the buffer head and the pair was not begun in the drain, the pairing closes the pair
+alone (``pair_expired``), by the same path as a release 1.1 lone first transfer. Staging and the
+step then see a node that fails its checks, or a dropped pair. With READ_TIMEOUT 0 in force no
+wrap ages a pair (margam-te design review, Read time-out (release 1.2), S3).
+
+Only one pair can be open at a time, so its age is one flag, moved at the wrap. Because the sweep
+never stops, the wrap always comes, whatever the offer does (margam-te design
+review, Read time-out (release 1.2), S2).
 
 TIMEOUT result path
 -------------------
 
-A taken context goes down the staged route as a pseudo-node with its tag. It issues the key and
+A taken offer goes down the staged route as a pseudo-node with its tag. It issues the key and
 state reads and takes a token as a staged node does, and reaches the compare two cycles later as
 a staged node marked time-out and not intact. For such a node the decision issues no read and
 gives status 6 TIMEOUT, value 0 and the hop count from the state, which counts the reads issued
 for the lookup, the lost one included. The decision leaves through the request unit like any
 decision that ends a lookup, with a result credit. The node is not a check failure and does not
 count in CHECK_FAILS, and it counts once in TIMEOUTS as its result enters the result queue. The
-tag is freed when the host takes the result, as in release 1.1.
+tag is freed when the host takes the result, as in release 1.1. This path is the first design's,
+unchanged.
 
 .. list-table:: Hand-over to result queue, with no stall
    :header-rows: 1
@@ -451,9 +568,10 @@ tag is freed when the host takes the result, as in release 1.1.
    * - c+5
      - result pushed into the result queue with a credit, TIMEOUTS event, token returned
 
-With the first take at b+3, the k-th TIMEOUT result of a boundary enters the result queue at
-b + 3k + 5 at the earliest, within the bound of margam-te interface, Read time-outs. With at most
-one hand-over every 3 cycles, the pseudo-nodes hold at most two of the three tokens.
+The offer is loaded at most once per step, so with no other traffic the pseudo-nodes of a sweep
+are at least one step apart. With a step of one counted cycle a visit in the cycle after a load
+finds the offer still full, so loads are at least two cycles apart and the pseudo-nodes hold at
+most three tokens, which the token count allows.
 
 Registers, counter and resets
 -----------------------------
@@ -463,18 +581,21 @@ sixth event counter after the five at words 8 to 12. Its event is registered in 
 others (``event_now`` and ``event_previous`` grow to six bits), is counted as the others are, and
 is cleared by COUNTER_CLEAR and by the control reset.
 
-A core reset clears the new state with the rest (see Resets), a pseudo-node in the pipeline
-included, and loads the interval counter from READ_TIMEOUT, which it keeps like the counters. A
-control reset sets READ_TIMEOUT to its reset value, which the core loads at its next boundary, and
-the counters, TIMEOUTS included, to 0. The context states, ending flags, pair age, interval
-counter and the offer's valid and hold flags are reset. The find-first's stage 1 has no reset and
-reads the cleared ending flags in the next cycle, and the time-out marks in staging and the step
-travel under valid flags that are reset. The minimum reset length of Resets therefore stands.
+A core reset clears the phase flags with the awaited flags, the pointer, the visited copy, the
+offer's valid, wait and urgent registers, the pair age and the time-out marks in staging and the
+step, and loads the step count, ``step_last_q`` and ``moving_q`` from READ_TIMEOUT, which it keeps
+like the counters. ``offer_tag_q`` has no reset and travels under ``offer_valid_q``. A control
+reset sets READ_TIMEOUT to its reset value, which the core loads at its next wrap, and the
+counters, TIMEOUTS included, to 0. The sweep runs on. Every new register is cleared or loaded in
+one reset cycle, so the minimum reset length of Resets stands.
 
 Size
 ----
 
-.. list-table:: New flops in the RTL patch
+The estimate below was made before the RTL. Synthesis with the release 1.1 settings sets the
+ECO's goals, which allow at most 1.5 times the cells it adds.
+
+.. list-table:: New flops, estimate
    :header-rows: 1
 
    * - part
@@ -483,21 +604,18 @@ Size
    * - phase flags
      - ``clk``
      - 256
-   * - ending flags
+   * - sweep pointer, step count and end flag, last count, moving flag
      - ``clk``
-     - 256
-   * - interval counter (count, last-cycle flag, zero flag)
+     - 8 + 8 + 1 + 8 + 1
+   * - visited copy
      - ``clk``
-     - 16 + 1 + 1
+     - 2
+   * - offer (valid, tag, wait count, urgent)
+     - ``clk``
+     - 1 + 8 + 4 + 1
    * - open pair age flag
      - ``clk``
      - 1
-   * - find-first, stage 1 (16 group flags and indices)
-     - ``clk``
-     - 16 + 64
-   * - find-first, offer (valid, hold, tag)
-     - ``clk``
-     - 1 + 1 + 8
    * - time-out marks in staging and the step, the top's TIMEOUTS event
      - ``clk``
      - 3 + 2
@@ -508,16 +626,49 @@ Size
      - ``ctl_clk``
      - 32
 
-That is 626 new flops on ``clk`` and 48 on ``ctl_clk``, 674 in all, which is what synthesis
-adds. The 256 awaited flags are kept. The patched RTL was synthesized with the release 1.1
-settings (``make eco-synth`` at ``99c7e76``):
+That is 304 new flops on ``clk`` and 48 on ``ctl_clk``, 352 in all, against 674 in the first
+design.
 
-.. list-table:: Patched synthesis
+.. list-table:: New cells, estimate
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - phase flags and their next-state gates, with the visit decode (about 5 a context)
+     - 1,300
+   * - two 256-to-1 multiplexers for the visited copy, with the read fold
+     - 350
+   * - answered compare (four 8-bit compares)
+     - 50
+   * - sweep pointer, step count, last count and wrap
+     - 100
+   * - offer, wait count and urgent flag, pair age
+     - 40
+   * - staging and step changes (take, issue tag, marks, TIMEOUT decision)
+     - 50
+   * - READ_TIMEOUT and TIMEOUTS with their decode, counter and read-back
+     - 210
+   * - total
+     - about 2,100
+
+The per-context gates dominate, and only they scale with the contexts. The estimate is about 35%
+of the first design's 5,980 cells. If synthesis finds more, the per-context update is the place to
+look.
+
+First design, as synthesized
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first design's patch added 626 flops on ``clk`` and 48 on ``ctl_clk``, 674 in all: 256 phase
+flags, 256 ending flags, an interval counter of 18 flops, 80 flops of find-first stage 1, the
+offer's 10 flops, the pair age and the marks. Synthesized with the release 1.1 settings
+(``make eco-synth`` at ``99c7e76``):
+
+.. list-table:: First design, patched synthesis
    :header-rows: 1
 
    * - figure
      - release 1.1
-     - release 1.2
+     - first design
      - added
    * - cells
      - 38,335
@@ -532,20 +683,20 @@ settings (``make eco-synth`` at ``99c7e76``):
      - 19,095.0
      - 663.2
 
-The plan's estimates of about 520 new flops and 2,000 to 3,000 new cells were low. In the ECO the
-new flops are scan flops, stitched into the existing chains and clocked from existing leaf
-buffers of their clock trees, so the trees get no new level.
+The plan's estimates of about 520 new flops and 2,000 to 3,000 new cells were low for that
+design. In the ECO the new flops are scan flops, stitched into the existing chains and clocked
+from existing leaf buffers of their clock trees, so the trees get no new level.
 
 Release 1.2 layout
 ------------------
 
-The read time-out was not laid out. The ECO on the release 1.1 routed database does not fit:
+The first design was not laid out. Its ECO on the release 1.1 routed database does not fit:
 after repair at global route 29% of the die is over routing capacity and setup is -2.15 ns at
 ``SS_aged``, and the router's own ECO command refuses the change, with 30% of the die over
-capacity against 3% before. The new logic wants the channels around the state register files,
-where the release 1.1 routes already fill the tracks. Run eco-1 records the trials. A release 1.2
-layout needs either a time-out with far less logic at each context or a new layout of
-release 1.2 (margam-te design review, Read time-out (release 1.2), R10).
+capacity against 3% before. Its logic wants the channels around the state register files, where
+the release 1.1 routes already fill the tracks. Run eco-1 records the trials. The sweep replaces
+that design to cut the logic at each context (margam-te design review, Read time-out
+(release 1.2), R10). The sweep is not yet laid out.
 
 The cases that cover the time-out are named in margam-te design review, Read time-out
 (release 1.2).
@@ -629,7 +780,7 @@ domains are these:
        and READ_TIMEOUT from release 1.2)
      - ``ctl_clk`` to ``clk``
      - read directly from the control registers, a write takes effect at the next core edge
-       (READ_TIMEOUT is loaded at the core's next boundary)
+       (READ_TIMEOUT is loaded at the sweep's next wrap)
    * - status (core in reset, draining)
      - ``clk`` to ``ctl_clk``
      - read directly from core registers
@@ -675,8 +826,7 @@ scan flops, and ``test_mode`` bypasses them.
    * - ``rst_n`` (core)
      - every lookup (without a result), the in-flight and awaited-read flags, command and result
        queues, skids, staging, the step tokens, the event registers and the tower acknowledge;
-       from release 1.2 also the time-out states, ending flags, pair age, interval count and
-       find-first
+       from release 1.2 also the time-out states, the sweep pointer, the offer and the pair age
      - registers, counters, tower entries and valid bits, macro contents, the response port's
        beat parity
    * - ``ctl_rst_n`` (control)
