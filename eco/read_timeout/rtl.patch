@@ -99,46 +99,64 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
  
    // Memory response port
    input  logic         mem_rsp_valid,
-@@ -27,6 +28,12 @@
+@@ -27,6 +28,14 @@
    output logic [511:0] node_beat0,
    output logic [511:0] node_beat1,
  
 +  // Time-outs handed to staging
 +  output logic         timeout_valid,
++  output logic         timeout_urgent,
 +  output logic [7:0]   timeout_tag,
 +  input  logic         timeout_take,
++  output logic         pair_open,
 +  output logic         pair_ending,
 +
    output logic         dropped_event
  );
  
-@@ -80,6 +87,25 @@
+@@ -80,6 +89,41 @@
    logic [511:0]              beat1_q;
    logic                      beat0_clk;
    logic                      beat1_clk;
 +  logic                      counted;
-+  logic                      boundary;
-+  logic                      timing_boundary;
-+  logic [15:0]               interval_remaining_q;
-+  logic                      interval_last_q;
-+  logic                      limit_zero_q;
-+  logic [1:0]                entry_valid;
-+  logic [255:0]              answered;
++  logic                      visit;
++  logic                      wrap;
++  logic                      aging_wrap;
++  logic [7:0]                step_last_load;
++  logic [7:0]                step_last_q;
++  logic [7:0]                step_count_q;
++  logic                      step_end_q;
++  logic                      moving_q;
++  logic [7:0]                sweep_pointer_q;
++  logic [7:0]                sweep_pointer_next;
++  logic                      pointer_last_q;
 +  logic [255:0]              phase_q;
-+  logic [255:0]              ending_q;
++  logic [255:0]              issue_hit;
++  logic [255:0]              clear_hit;
++  logic [255:0]              visit_hit;
++  logic                      visited_awaited_q;
++  logic                      visited_phase_q;
++  logic                      visit_move_q;
++  logic                      visit_expire_q;
++  logic                      visit_end_q;
++  logic [7:0]                written_pointer;
++  logic [1:0]                entry_valid;
++  logic                      answered;
++  logic                      timing_out;
++  logic                      visit_write;
++  logic [15:0]               visit_row;
++  logic [15:0]               visit_column;
++  logic                      offer_load;
++  logic                      offer_valid_q;
++  logic [7:0]                offer_tag_q;
++  logic [3:0]                offer_wait_q;
++  logic                      offer_urgent_q;
 +  logic                      pair_aged_q;
 +  logic                      pair_expired;
-+  logic [15:0]               group_any_q;
-+  logic [3:0]                group_index_q [16];
-+  logic                      first_any;
-+  logic [7:0]                first_tag;
-+  logic                      offer_valid_q;
-+  logic                      offer_hold_q;
-+  logic [7:0]                offer_tag_q;
  
    // RESPONSE BUFFER
    // Two entries with pointers, so that the pairing decision steers only the
-@@ -150,7 +176,8 @@
+@@ -150,7 +194,8 @@
    assign second_seen = head_valid & second_beat_q & ~pair_drained_q;
    assign pair_close = second_beat_q & (lone_q
                                         | head_valid & ~head_ends_pair
@@ -148,168 +166,231 @@ diff -ruN a/rtl/margam_rsp_intake.sv b/rtl/margam_rsp_intake.sv
    assign pair_closed = pair_close & ~pair_drained_q;
    assign head_awaited = awaiting_q[head_tag] & ~shadow_seen_q[read_pointer_q];
  
-@@ -185,6 +212,28 @@
+@@ -185,6 +230,107 @@
                         | beat0_exit & ~head_awaited
                         | beat1_exit & pair_dropped_q;
  
-+  // INTERVALS
++  // SWEEP
 +  // Time counts only in cycles where the port is ready, so the engine's own
-+  // back-pressure never times a read out. A new limit takes effect at the
-+  // next boundary. With a limit of 0 every counted cycle is a boundary but
-+  // none times anything out, so a time-out under way still ends. The count
-+  // runs down and flags its last cycle a cycle ahead, since the boundary
-+  // fans out to every context.
++  // back-pressure never times a read out. The last counted cycle of each
++  // step visits the context under the pointer. Step length and the moving
++  // flag are loaded at the wrap, so a whole sweep runs on one value.
 +  assign counted = mem_rsp_ready;
-+  assign boundary = counted & interval_last_q;
-+  assign timing_boundary = boundary & ~limit_zero_q;
++  assign visit = counted & step_end_q;
++  assign wrap = visit & pointer_last_q;
++  assign aging_wrap = wrap & moving_q;
++  assign step_last_load = (cfg_read_timeout == 16'd0) ? 8'd0 : 8'((cfg_read_timeout - 16'd1) >> 8);
 +
 +  always_ff @(posedge clk) begin
-+    if (reset | boundary) begin
-+      interval_remaining_q <= cfg_read_timeout - 16'd1;
-+      interval_last_q <= cfg_read_timeout <= 16'd1;
-+      limit_zero_q <= cfg_read_timeout == 16'd0;
-+    end else if (counted) begin
-+      interval_remaining_q <= interval_remaining_q - 16'd1;
-+      interval_last_q <= interval_remaining_q == 16'd1;
++    if (reset | wrap) begin
++      step_last_q <= step_last_load;
++      moving_q <= cfg_read_timeout != 16'd0;
 +    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset | wrap) begin
++      step_count_q <= step_last_load;
++      step_end_q <= step_last_load == 8'd0;
++    end else if (visit) begin
++      step_count_q <= step_last_q;
++      step_end_q <= step_last_q == 8'd0;
++    end else if (counted) begin
++      step_count_q <= step_count_q - 8'd1;
++      step_end_q <= step_count_q == 8'd1;
++    end
++  end
++
++  assign sweep_pointer_next = sweep_pointer_q + {7'd0, visit};
++
++  // The wrap is flagged a step ahead, since it closes an aged pair
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      sweep_pointer_q <= 8'd0;
++      pointer_last_q <= 1'b0;
++    end else begin
++      sweep_pointer_q <= sweep_pointer_next;
++      if (visit) begin
++        pointer_last_q <= sweep_pointer_q == 8'd254;
++      end
++    end
++  end
++
++  // VISITS
++  // The pointed context's flags are read through one multiplexer a cycle
++  // ahead. A read taken for that context in the same cycle is folded in. A
++  // clear is not: each context steps from its own flags, and a timed-out
++  // context is never cleared in the cycle before its next visit.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      visited_awaited_q <= 1'b0;
++      visited_phase_q <= 1'b0;
++    end else if (read_taken_valid && read_taken_tag == sweep_pointer_next) begin
++      visited_awaited_q <= 1'b1;
++      visited_phase_q <= 1'b0;
++    end else begin
++      visited_awaited_q <= awaiting_q[sweep_pointer_next];
++      visited_phase_q <= phase_q[sweep_pointer_next];
++    end
++  end
++
++  // The visit is decided in the counted cycle that ends the step and
++  // written to the flags in the next cycle, so that the port's path ends at
++  // a few registers and not at the 256 flags. Only a transfer marked beat 0
++  // answers, at the port, in either buffer entry or as the pending clear.
++  // Entry validity comes from the write pointer, which keeps these loads off
++  // the read pointer's path through the CRC.
++  assign entry_valid[0] = buffer_count_q[1] | (buffer_count_q[0] & write_pointer_q);
++  assign entry_valid[1] = buffer_count_q[1] | (buffer_count_q[0] & ~write_pointer_q);
++  assign answered = port_take & ~mem_rsp_data[64] & (mem_rsp_tag == sweep_pointer_q)
++                  | entry_valid[0] & ~buffer_q[0][64] & (shadow_tag_q[0] == sweep_pointer_q)
++                  | entry_valid[1] & ~buffer_q[1][64] & (shadow_tag_q[1] == sweep_pointer_q)
++                  | arrived_q & (arrived_tag_q == sweep_pointer_q);
++
++  assign timing_out = visit & moving_q & visited_awaited_q & visited_phase_q & ~answered;
++  assign offer_load = visit & ~visited_awaited_q & visited_phase_q & ~offer_valid_q;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      visit_move_q <= 1'b0;
++      visit_expire_q <= 1'b0;
++      visit_end_q <= 1'b0;
++    end else begin
++      visit_move_q <= visit & moving_q & visited_awaited_q & ~visited_phase_q;
++      visit_expire_q <= timing_out;
++      visit_end_q <= offer_load;
++    end
++  end
++
++  // Write decode, one step behind the pointer
++  assign visit_write = visit_move_q | visit_expire_q | visit_end_q;
++  assign written_pointer = sweep_pointer_q - 8'd1;
++
++  for (genvar k = 0; k < 16; k++) begin : g_visit_decode
++    assign visit_row[k] = visit_write & (written_pointer[7:4] == 4'(k));
++    assign visit_column[k] = written_pointer[3:0] == 4'(k);
 +  end
 +
    // AWAITED READS
    // A read is awaited from its request transfer until its pair arrives. The
    // flag is cleared one cycle after the first beat leaves, which keeps the
-@@ -204,20 +253,115 @@
+@@ -204,30 +350,86 @@
      end
    end
  
-+  // A read counts as answered once its first transfer is taken at the port,
-+  // so the boundary also reads the port, both buffer entries and the tag
-+  // whose flag is about to clear.
-+  assign entry_valid[0] = buffer_count_q[1] | (buffer_count_q[0] & ~read_pointer_q);
-+  assign entry_valid[1] = buffer_count_q[1] | (buffer_count_q[0] & read_pointer_q);
-+
-+  always_comb begin
-+    for (int i = 0; i < 256; i++) begin
-+      answered[i] = port_take & (mem_rsp_tag == 8'(i))
-+                  | entry_valid[0] & (shadow_tag_q[0] == 8'(i))
-+                  | entry_valid[1] & (shadow_tag_q[1] == 8'(i))
-+                  | arrived_q & (arrived_tag_q == 8'(i));
-+    end
++  // Awaited and phase go from awaited in the issue sweep (1, 0) to awaited
++  // after one visit (1, 1), timed out (0, 1) and idle (0, 0), one step at
++  // each visit that the outcome allows. A read is taken only for an idle
++  // context, whose phase is already 0.
++  for (genvar i = 0; i < 256; i++) begin : g_context
++    assign issue_hit[i] = read_taken_valid & (read_taken_tag == 8'(i));
++    assign clear_hit[i] = arrived_q & (arrived_tag_q == 8'(i));
++    assign visit_hit[i] = visit_row[i / 16] & visit_column[i % 16];
 +  end
 +
-+  // Awaited and phase give four states: awaited in the issue interval,
-+  // awaited past one boundary, timed out, and idle. A time-out ends at the
-+  // boundary after the one that timed the read out, and its result then
-+  // waits in the ending flag for the find-first.
++  always_ff @(posedge clk) begin
++    awaiting_q <= ~{256{reset}} & (issue_hit | awaiting_q & ~clear_hit & ~(visit_hit & phase_q));
++    phase_q <= ~{256{reset}} & ~clear_hit & (visit_hit & awaiting_q | ~visit_hit & phase_q);
++  end
++
++  // OFFER
++  // The visit that ends a time-out hands its tag to staging here. After 16
++  // cycles of waiting the offer is urgent and goes ahead of the nodes.
    always_ff @(posedge clk) begin
      if (reset) begin
-       awaiting_q <= '0;
-+      phase_q <= '0;
-+      ending_q <= '0;
-     end else begin
-       for (int i = 0; i < 256; i++) begin
-         if (read_taken_valid && read_taken_tag == 8'(i)) begin
-           awaiting_q[i] <= 1'b1;
-+          phase_q[i] <= 1'b0;
-         end else if (arrived_q && arrived_tag_q == 8'(i)) begin
-           awaiting_q[i] <= 1'b0;
-+          phase_q[i] <= 1'b0;
-+        end else if (awaiting_q[i]) begin
-+          if (timing_boundary && !phase_q[i]) begin
-+            phase_q[i] <= 1'b1;
-+          end else if (timing_boundary && !answered[i]) begin
-+            awaiting_q[i] <= 1'b0;
-+          end
-+        end else if (phase_q[i] && boundary) begin
-+          phase_q[i] <= 1'b0;
-+          ending_q[i] <= 1'b1;
-         end
-+        if (timeout_take && timeout_tag == 8'(i)) begin
-+          ending_q[i] <= 1'b0;
-+        end
-+      end
+-      awaiting_q <= '0;
++      offer_valid_q <= 1'b0;
++    end else if (offer_load) begin
++      offer_valid_q <= 1'b1;
++    end else if (timeout_take) begin
++      offer_valid_q <= 1'b0;
 +    end
 +  end
 +
-+  // FIND-FIRST
-+  // Lowest context first, in two stages. After each hand-over the offer
-+  // stays down for two cycles, until both stages have seen the cleared flag.
 +  always_ff @(posedge clk) begin
-+    for (int g = 0; g < 16; g++) begin
-+      group_any_q[g] <= ending_q[16*g +: 16] != 16'd0;
-+      group_index_q[g] <= 4'd0;
-+      for (int b = 15; b >= 0; b--) begin
-+        if (ending_q[16*g + b]) begin
-+          group_index_q[g] <= 4'(b);
-+        end
-+      end
++    if (offer_load) begin
++      offer_tag_q <= sweep_pointer_q;
 +    end
 +  end
 +
-+  always_comb begin
-+    first_any = 1'b0;
-+    first_tag = 8'd0;
-+    for (int g = 15; g >= 0; g--) begin
-+      if (group_any_q[g]) begin
-+        first_any = 1'b1;
-+        first_tag = {4'(g), group_index_q[g]};
-       end
++  always_ff @(posedge clk) begin
++    if (reset | ~offer_valid_q | timeout_take) begin
++      offer_wait_q <= 4'd0;
++      offer_urgent_q <= 1'b0;
+     end else begin
+-      for (int i = 0; i < 256; i++) begin
+-        if (read_taken_valid && read_taken_tag == 8'(i)) begin
+-          awaiting_q[i] <= 1'b1;
+-        end else if (arrived_q && arrived_tag_q == 8'(i)) begin
+-          awaiting_q[i] <= 1'b0;
+-        end
+-      end
++      offer_wait_q <= offer_wait_q + 4'd1;
++      offer_urgent_q <= offer_urgent_q | (offer_wait_q == 4'd15);
      end
    end
  
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      offer_valid_q <= 1'b0;
-+      offer_hold_q <= 1'b0;
-+    end else begin
-+      offer_valid_q <= first_any & ~timeout_take & ~offer_hold_q;
-+      offer_hold_q <= timeout_take;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    offer_tag_q <= first_tag;
-+  end
-+
 +  assign timeout_valid = offer_valid_q;
++  assign timeout_urgent = offer_urgent_q;
 +  assign timeout_tag = offer_tag_q;
 +
 +  // OPEN PAIR AGE
-+  // A pair still open at the second boundary after it began, with nothing
++  // A pair still open at the second wrap after it began, with nothing
 +  // behind it, is closed alone, so a lost second beat cannot hold staging.
++  // With READ_TIMEOUT 0 in force the wrap ages nothing.
 +  always_ff @(posedge clk) begin
 +    if (reset | first_exit) begin
 +      pair_aged_q <= 1'b0;
-+    end else if (timing_boundary & second_beat_q) begin
++    end else if (aging_wrap & second_beat_q) begin
 +      pair_aged_q <= 1'b1;
 +    end
 +  end
 +
-+  assign pair_expired = timing_boundary & pair_aged_q & ~pair_drained_q & ~head_valid;
++  assign pair_expired = aging_wrap & pair_aged_q & ~pair_drained_q & ~head_valid;
 +
-+  // The open pair ends in this cycle, so staging knows that a straight
-+  // node's compare comes next.
++  // Staging hands a time-out over only while no straight pair waits for its
++  // second beat, or in the cycle in which that pair ends
++  assign pair_open = second_beat_q;
 +  assign pair_ending = second_beat_q & ~pair_drained_q & (head_valid | lone_q | pair_expired);
 +
    // A pair is judged by the flags of the cycle in which its first transfer
    // was taken at the port. These tags follow the buffer's entries and note a
    // read taken for the same tag while the transfer waits in the buffer, so
+-  // such a pair is still dropped.
++  // such a pair is still dropped. They also note a time-out of the tag,
++  // whose awaited flag clears only a cycle after the visit.
+   always_ff @(posedge clk) begin
+     for (int k = 0; k < 2; k++) begin
+       if (port_take && write_pointer_q == 1'(k)) begin
+         shadow_tag_q[k] <= mem_rsp_tag;
+-        shadow_seen_q[k] <= read_taken_valid & (read_taken_tag == mem_rsp_tag);
+-      end else if (read_taken_valid && read_taken_tag == shadow_tag_q[k]) begin
++        shadow_seen_q[k] <= read_taken_valid & (read_taken_tag == mem_rsp_tag)
++                          | timing_out & (mem_rsp_tag == sweep_pointer_q);
++      end else if (read_taken_valid && read_taken_tag == shadow_tag_q[k]
++                   || timing_out && shadow_tag_q[k] == sweep_pointer_q) begin
+         shadow_seen_q[k] <= 1'b1;
+       end
+     end
 diff -ruN a/rtl/margam_staging.sv b/rtl/margam_staging.sv
 --- a/rtl/margam_staging.sv
 +++ b/rtl/margam_staging.sv
-@@ -16,6 +16,12 @@
+@@ -16,6 +16,14 @@
    input  logic [511:0] node_beat0,
    input  logic [511:0] node_beat1,
  
 +  // Time-outs from the response intake
 +  input  logic         timeout_valid,
++  input  logic         timeout_urgent,
 +  input  logic [7:0]   timeout_tag,
 +  output logic         timeout_take,
++  input  logic         pair_open,
 +  input  logic         pair_ending,
 +
    // Step
    input  logic         step_room,
    output logic         issue_read,
-@@ -26,6 +32,7 @@
+@@ -26,6 +34,7 @@
    output logic         staged_compare,
    output logic [7:0]   staged_tag,
    output logic         staged_intact,
@@ -317,30 +398,66 @@ diff -ruN a/rtl/margam_staging.sv b/rtl/margam_staging.sv
    output logic [3:0]   staged_levels,
    output logic [127:0] staged_key,
    output logic [47:0]  staged_value,
-@@ -45,6 +52,8 @@
+@@ -45,9 +54,11 @@
    logic         read_done_q;
    logic [7:0]   read_tag_q;
    logic         read_intact_q;
 +  logic         read_timeout_q;
-+  logic         staged_timeout_q;
    logic         staged_valid_q;
    logic [7:0]   staged_tag_q;
    logic         staged_intact_q;
-@@ -177,28 +186,35 @@
++  logic         staged_timeout_q;
+ 
+   logic         queue_empty;
+   logic         bypass_ok;
+@@ -57,6 +68,8 @@
+   logic         cancel;
+   logic         write_now;
+   logic         read_now;
++  logic         straight_waiting;
++  logic         timeout_ahead;
+   logic         staged_clk;
+ 
+   // ROUTING
+@@ -64,9 +77,10 @@
+   // the step has room; otherwise it takes a queue entry. The route is taken
+   // on the first beat before the awaited flag is known, which keeps the flag
+   // lookup out of the counters; a dropped pair gives its token or entry back
+-  // after its second beat.
++  // after its second beat. An urgent time-out takes the step token of a
++  // first beat, which then takes a queue entry or waits.
+   assign queue_empty = occupied_q == 7'd0;
+-  assign bypass_ok = queue_empty & step_room;
++  assign bypass_ok = queue_empty & step_room & ~timeout_urgent;
+   assign room = ~occupied_q[6];
+   assign node_accept = bypass_ok | room;
+   assign bypass = node_start & bypass_ok;
+@@ -99,7 +113,7 @@
+   // The entry reserved for a node still arriving is written when its second
+   // beat is in, and read at the earliest one cycle later.
+   assign write_now = node_ready & write_pending_q;
+-  assign read_now = (occupied_q > {6'd0, write_pending_q}) & step_room & ~write_now;
++  assign read_now = (occupied_q > {6'd0, write_pending_q}) & step_room & ~write_now & ~timeout_ahead;
+ 
+   always_ff @(posedge clk) begin
+     if (reset) begin
+@@ -177,28 +191,37 @@
    // STEP ISSUE
    // Key and state reads go out with the first beat of a straight node or
    // with the queue read of a staged one, whose data is registered in the
 -  // same cycle as the staged node.
 -  assign issue_read = bypass | read_now;
 -  assign issue_tag = read_now ? entry_tag_q[read_pointer_q] : node_start_tag;
-+  // same cycle as the staged node. A time-out takes a free issue cycle and
-+  // follows the staged route as a node that fails its checks. While a
-+  // straight node waits for its second beat the step's state registers are
-+  // still its own, so a time-out goes only in the cycle in which that pair
-+  // ends, whose compare then comes one cycle ahead of the time-out's.
-+  assign timeout_take = timeout_valid & step_room & ~node_start & ~read_now & (~bypass_pending_q | pair_ending);
++  // same cycle as the staged node. A time-out follows the staged route,
++  // marked as such. While a straight node waits for its second beat the
++  // step's state registers are still its own, so a time-out goes only once
++  // that pair ends. Until it is urgent it waits for a cycle with no node
++  // start and no queue read; then it goes ahead of both.
++  assign straight_waiting = bypass_pending_q & pair_open & ~pair_ending;
++  assign timeout_ahead = timeout_urgent & ~straight_waiting;
++  assign timeout_take = timeout_valid & step_room & ~straight_waiting & (timeout_urgent | ~node_start & ~read_now);
 +  assign issue_read = bypass | read_now | timeout_take;
-+  assign issue_tag = read_now ? entry_tag_q[read_pointer_q] : node_start ? node_start_tag : timeout_tag;
++  assign issue_tag = read_now ? entry_tag_q[read_pointer_q] : bypass ? node_start_tag : timeout_tag;
  
    always_ff @(posedge clk) begin
      if (reset) begin
@@ -369,7 +486,7 @@ diff -ruN a/rtl/margam_staging.sv b/rtl/margam_staging.sv
      end
    end
  
-@@ -225,5 +241,6 @@
+@@ -225,5 +248,6 @@
    assign staged_compare = staged_valid_q;
    assign staged_tag = staged_tag_q;
    assign staged_intact = staged_intact_q;
@@ -439,18 +556,20 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
    logic [NUM_WINDOWS*41-1:0] cfg_window_base;
    logic [NUM_WINDOWS*41-1:0] cfg_window_limit;
    logic [NUM_WINDOWS-1:0]    cfg_window_enable;
-@@ -229,6 +230,10 @@
+@@ -229,6 +230,12 @@
    logic [511:0] node_beat0;
    logic [511:0] node_beat1;
    logic         dropped_event;
 +  logic         timeout_valid;
++  logic         timeout_urgent;
 +  logic [7:0]   timeout_tag;
 +  logic         timeout_take;
++  logic         pair_open;
 +  logic         pair_ending;
  
    assign read_taken = mem_req_valid & mem_req_ready;
  
-@@ -237,6 +242,7 @@
+@@ -237,6 +244,7 @@
      .reset(rsp_reset_q),
      .scan_en(scan_en),
      .draining(draining),
@@ -458,18 +577,20 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
      .mem_rsp_valid(mem_rsp_valid),
      .mem_rsp_ready(mem_rsp_ready),
      .mem_rsp_data(mem_rsp_data),
-@@ -253,6 +259,10 @@
+@@ -253,6 +261,12 @@
      .node_intact(node_intact),
      .node_beat0(node_beat0),
      .node_beat1(node_beat1),
 +    .timeout_valid(timeout_valid),
++    .timeout_urgent(timeout_urgent),
 +    .timeout_tag(timeout_tag),
 +    .timeout_take(timeout_take),
++    .pair_open(pair_open),
 +    .pair_ending(pair_ending),
      .dropped_event(dropped_event)
    );
  
-@@ -266,6 +276,7 @@
+@@ -266,6 +280,7 @@
    logic         staged_compare;
    logic [7:0]   staged_tag;
    logic         staged_intact;
@@ -477,18 +598,20 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
    logic [3:0]   staged_levels;
    logic [127:0] staged_key;
    logic [47:0]  staged_value;
-@@ -287,6 +298,10 @@
+@@ -287,6 +302,12 @@
      .node_intact(node_intact),
      .node_beat0(node_beat0),
      .node_beat1(node_beat1),
 +    .timeout_valid(timeout_valid),
++    .timeout_urgent(timeout_urgent),
 +    .timeout_tag(timeout_tag),
 +    .timeout_take(timeout_take),
++    .pair_open(pair_open),
 +    .pair_ending(pair_ending),
      .step_room(step_room),
      .issue_read(issue_read),
      .token_return(token_return),
-@@ -296,6 +311,7 @@
+@@ -296,6 +317,7 @@
      .staged_compare(staged_compare),
      .staged_tag(staged_tag),
      .staged_intact(staged_intact),
@@ -496,7 +619,7 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
      .staged_levels(staged_levels),
      .staged_key(staged_key),
      .staged_value(staged_value),
-@@ -339,6 +355,7 @@
+@@ -339,6 +361,7 @@
      .node_beat1(node_beat1),
      .staged_tag(staged_tag),
      .staged_intact(staged_intact),
@@ -504,7 +627,7 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
      .staged_levels(staged_levels),
      .staged_key(staged_key),
      .staged_value(staged_value),
-@@ -438,8 +455,8 @@
+@@ -438,8 +461,8 @@
    // STATUS AND EVENTS
    logic       core_in_reset_q;
    logic       core_draining_q;
@@ -515,7 +638,7 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
  
    always_ff @(posedge clk) begin
      core_in_reset_q <= status_reset_q;
-@@ -454,6 +471,7 @@
+@@ -454,6 +477,7 @@
      event_now_q[2] <= read_taken;
      event_now_q[3] <= check_fail_event;
      event_now_q[4] <= dropped_event;
@@ -523,7 +646,7 @@ diff -ruN a/rtl/margam_te.sv b/rtl/margam_te.sv
      event_previous_q <= event_now_q;
    end
  
-@@ -485,6 +503,7 @@
+@@ -485,6 +509,7 @@
      .cfg_hop_limit(cfg_hop_limit),
      .cfg_retry_limit(cfg_retry_limit),
      .cfg_reset_drain(cfg_reset_drain),
