@@ -78,7 +78,7 @@ $(ECO_LAYOUT)/clocked.inputs: $(ECO)/eco.mk $(ECO)/common.tcl $(ECO_LAYOUT)/plac
 
 $(ECO_LAYOUT)/clocked.odb: $(ECO_LAYOUT)/clocked.inputs
 	$(call eco_session,DATABASE=$(ECO_LAYOUT)/placed.odb START_CELLS=$(ECO_LAYOUT)/start_cells.txt FLOW_DIR=flow \
-	  MAX_ADDED=12 MAX_SINKS=40 OUT=$@.new,$(ECO)/clock.tcl,$(ECO_LAYOUT)/clocked.log)
+	  MAX_ADDED=12 MAX_SINKS=40 MAX_LEAF_DISTANCE=15 OUT=$@.new,$(ECO)/clock.tcl,$(ECO_LAYOUT)/clocked.log)
 	mv $@.new $@
 
 # New flops stitched into the chains

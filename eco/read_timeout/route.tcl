@@ -10,6 +10,10 @@ foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_db $::env(DATABASE)
+
+# Port budgets count from the registers' mean clock arrival, as in the
+# release 1.1 flow after its tree.
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl

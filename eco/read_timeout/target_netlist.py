@@ -34,8 +34,10 @@ def main():
 
     routed_masters = {}
     routed_names = {}
+    routed_cells = set()
     unscanned = set()
     for _, master, name, _ in instances(open(arguments.routed).read()):
+        routed_cells.add(name)
         if master.startswith("SDF"):
             routed_masters[register_name(name)] = master
             routed_names[register_name(name)] = name
@@ -108,13 +110,29 @@ def main():
     if scan_output:
         sys.exit(f"target_netlist: no buffer drives {sorted(scan_output)}")
 
+    # GATE NAMES
+    # Synthesis numbers its gates afresh, so a new gate can carry the name of
+    # a start cell that goes. It is renamed, or the start cells could not be
+    # told from the new ones by name.
+    renamed = 0
+
+    def rename(match):
+        nonlocal renamed
+        master, name = match.group(2), match.group(3)
+        if name not in routed_cells or master.startswith(("SDF", "DFF")):
+            return match.group(0)
+        renamed += 1
+        return f"{match.group(1)}eco{name}{match.group(4)}"
+
+    text = re.sub(r"^(\s*(\w+)\s+)(_\d+_)(\s*\()", rename, text, flags=re.M)
+
     missing = (set(routed_masters) | unscanned) - set(flops)
     if missing:
         sys.exit(f"target_netlist: {len(missing)} registers of the routed netlist are gone, e.g. {sorted(missing)[:3]}")
 
     open(arguments.out, "w").write(text)
     open(arguments.new_registers, "w").write("".join(register_name(name) + "\n" for name in new_registers))
-    print(f"target_netlist: {replaced} registers, {len(new_registers)} of them new")
+    print(f"target_netlist: {replaced} registers, {len(new_registers)} of them new, {renamed} gates renamed")
 
 
 if __name__ == "__main__":
