@@ -64,11 +64,11 @@ $(ECO_LAYOUT)/netlist.odb: $(ECO_LAYOUT)/netlist.inputs
 	mv $@.new $@
 
 # New cells placed around the locked start cells
-$(ECO_LAYOUT)/placed.inputs: $(ECO)/eco.mk $(ECO)/common.tcl $(ECO_LAYOUT)/netlist.odb $(ECO)/place.tcl FORCE
+$(ECO_LAYOUT)/placed.inputs: $(ECO)/eco.mk $(ECO)/common.tcl $(ECO_LAYOUT)/netlist.odb $(ECO)/place.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
 
 $(ECO_LAYOUT)/placed.odb: $(ECO_LAYOUT)/placed.inputs
-	$(call eco_session,DATABASE=$(ECO_LAYOUT)/netlist.odb START_CELLS=$(ECO_LAYOUT)/start_cells.txt PLACE_DENSITY=$(ECO_PLACE_DENSITY) OUT=$@.new,\
+	$(call eco_session,DATABASE=$(ECO_LAYOUT)/netlist.odb START_CELLS=$(ECO_LAYOUT)/start_cells.txt SDC=$(FUNC_SDC) PLACE_DENSITY=$(ECO_PLACE_DENSITY) OUT=$@.new,\
 	  $(ECO)/place.tcl,$(ECO_LAYOUT)/placed.log)
 	mv $@.new $@
 
@@ -110,3 +110,15 @@ $(ECO_LAYOUT)/routed.odb: $(ECO_LAYOUT)/route.inputs
 eco-repaired:
 	$(call eco_session,$(ECO_ROUTE_ENV) SKIP_DETAILED_ROUTE=1 DATABASE=$(ECO_LAYOUT)/scan.odb \
 	  REPAIRED=$(ECO_LAYOUT)/repaired.odb OUT=/dev/null,$(ECO)/route.tcl,$(ECO_LAYOUT)/repaired.log)
+	$(call eco_session,$(ECO_ROUTE_ENV) DATABASE=$(ECO_LAYOUT)/repaired.odb REPORT=$(abspath $(ECO_LAYOUT))/congestion.rpt,\
+	  $(ECO)/congestion.tcl,$(ECO_LAYOUT)/congestion.log)
+	grep -h "GRT-9011" $(ECO_LAYOUT)/congestion.log
+
+# RELEASE 1.2 LAID OUT ANEW
+# Where the ECO misses its bars, the patched synthesis goes through the whole
+# release 1.1 flow, with the same floorplan, pins, constraints and scripts.
+RELEASE_1_2_LAYOUT := $(BUILD)/release_1_2/layout
+.PHONY: release-1.2-final
+
+release-1.2-final: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory final NETLIST=$(ECO_NETLIST) LAYOUT=$(RELEASE_1_2_LAYOUT)

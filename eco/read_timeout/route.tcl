@@ -90,6 +90,17 @@ foreach inst $locked {
 detailed_placement
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 40
+
+# Start cells on the failing paths may change to a cell of the same
+# footprint, another threshold voltage or drive, in their own place: run
+# eco-2 missed setup by 1.3 ns with every start cell at its release 1.1 size.
+foreach inst $locked {
+  $inst setDoNotTouch 0
+}
+repair_timing -setup -setup_margin 20 -match_cell_footprint
+foreach inst $locked {
+  $inst setDoNotTouch 1
+}
 unset_dont_use [get_lib_cells */HB*xp67_*]
 repair_timing -hold -hold_margin 15
 detailed_placement
