@@ -127,14 +127,16 @@ $(LAYOUT)/route.def: $(LAYOUT)/route.inputs
 	mv $@.new $@
 
 # FINAL
-# Fill, the final report and the GDS merge
-FINAL_INPUTS = $(SETTINGS) $(LAYOUT)/route.def flow/report_final.tcl
+# Fill, the final report and the GDS merge. FINAL_START names the routed
+# database that the stage starts from (a later ECO stage's, for example).
+FINAL_START ?= $(LAYOUT)/route
+FINAL_INPUTS = $(SETTINGS) $(FINAL_START).def flow/report_final.tcl
 
 $(LAYOUT)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(content_stamp)
 
 $(LAYOUT)/final.def: $(LAYOUT)/final.inputs
-	cp $(LAYOUT)/route.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(FINAL_START).odb $(ORFS_RESULTS)/5_route.odb
 	cp $(LAYOUT)/route.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(ORFS_LATE) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $(LAYOUT)/final.odb
