@@ -118,7 +118,28 @@ eco-repaired:
 # Where the ECO misses its bars, the patched synthesis goes through the whole
 # release 1.1 flow, with the same floorplan, pins, constraints and scripts.
 RELEASE_1_2_LAYOUT := $(BUILD)/release_1_2/layout
+RELEASE_1_2 = NETLIST=$(ECO_NETLIST) LAYOUT=$(RELEASE_1_2_LAYOUT)
 .PHONY: release-1.2-final
 
+# Trunk nets that detailed routing took below M5 outside pin access, by the
+# clock-layer check, are routed again on the routed database before fill.
+$(RELEASE_1_2_LAYOUT)/trunk_faults.txt: $(RELEASE_1_2_LAYOUT)/route.def scripts/clock_layers.py
+	python3 scripts/clock_layers.py --def $< $(addprefix --lef ,$(TECH_LEFS)) --clock clk --clock ctl_clk \
+	  > $@.report || grep -q "^clock_layers: [0-9]* faults" $@.report
+	sed -n 's/^FAULT trunk net \([^:]*\):.*/\1/p' $@.report | sort -u > $@
+
+$(RELEASE_1_2_LAYOUT)/route_trunks.def: $(RELEASE_1_2_LAYOUT)/trunk_faults.txt eco/read_timeout/trunk_reroute.tcl
+	if [ -s $< ]; then \
+	  $(call eco_session,DATABASE=$(RELEASE_1_2_LAYOUT)/route.odb NETS=$< FLOW_DIR=flow MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	    TRUNK_ROUTING_TCL=tools/trunk_routing.tcl DRC_REPORT=$(abspath $(RELEASE_1_2_LAYOUT))/route_trunks_drc.rpt \
+	    OUT=$(RELEASE_1_2_LAYOUT)/route_trunks.odb,eco/read_timeout/trunk_reroute.tcl,$(RELEASE_1_2_LAYOUT)/route_trunks.log); \
+	else \
+	  cp $(RELEASE_1_2_LAYOUT)/route.odb $(RELEASE_1_2_LAYOUT)/route_trunks.odb; \
+	fi
+	$(call write_def,$(RELEASE_1_2_LAYOUT)/route_trunks.odb,$@.new)
+	mv $@.new $@
+
 release-1.2-final: $(ECO_NETLIST)
-	$(MAKE) --no-print-directory final NETLIST=$(ECO_NETLIST) LAYOUT=$(RELEASE_1_2_LAYOUT)
+	$(MAKE) --no-print-directory route $(RELEASE_1_2)
+	$(MAKE) --no-print-directory $(RELEASE_1_2_LAYOUT)/route_trunks.def $(RELEASE_1_2)
+	$(MAKE) --no-print-directory final $(RELEASE_1_2) FINAL_START=$(RELEASE_1_2_LAYOUT)/route_trunks
