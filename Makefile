@@ -92,18 +92,20 @@ model:
 	$(MAKE) -C model/murphi
 
 # HAND-OFF
-# Built from the layout that 'make final' left. The layout and the views
+# Built from the layout that 'make release-1.2-final' left. The layout and the views
 # enter by content and not as targets, so that a hand-off never starts the
 # layout flow or rebuilds the views. The constraint sessions run on OpenROAD,
 # sign-off's timer, since the router picks other reference registers; every
 # other session runs on the router.
+# The hand-off set comes from the released design, release 1.2.
+HANDOFF_LAYOUT := $(RELEASE_1_2_LAYOUT)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := SS_aged SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_SOURCES = $(LAYOUT)/final.def $(LAYOUT)/final.gds $(LAYOUT)/chains.txt $(LAYOUT)/clock_layers.txt \
+HANDOFF_SOURCES = $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/chains.txt $(HANDOFF_LAYOUT)/clock_layers.txt \
   $(VIEWS)/manifest.json
-HANDOFF_ENV = LEFS='$(TECH_LEFS)' DEF=$(LAYOUT)/final.def
+HANDOFF_ENV = LEFS='$(TECH_LEFS)' DEF=$(HANDOFF_LAYOUT)/final.def
 HANDOFF_SPEF := $(HANDOFF)/margam_te.spef
 MODEL_WRITER = $(PNR)
 corner_libs = $(sort $(wildcard $(VIEWS)/$(1)/asap7sc7p5t_*.lib)) $(wildcard $(VIEWS)/$(1)/fake*.lib)
@@ -121,11 +123,11 @@ $(HANDOFF_WORK)/layout.stamp: FORCE
 
 $(HANDOFF)/margam_te.gds: $(HANDOFF_WORK)/layout.stamp
 	@mkdir -p $(dir $@)
-	cp $(LAYOUT)/final.gds $@
+	cp $(HANDOFF_LAYOUT)/final.gds $@
 
 $(HANDOFF)/reports/clock_layers.txt: $(HANDOFF_WORK)/layout.stamp
 	@mkdir -p $(dir $@)
-	cp $(LAYOUT)/clock_layers.txt $@
+	cp $(HANDOFF_LAYOUT)/clock_layers.txt $@
 
 $(HANDOFF)/views/manifest.json: $(HANDOFF_WORK)/layout.stamp flow/views.py
 	rm -rf $(dir $@)
@@ -146,7 +148,7 @@ $(HANDOFF)/margam_te.lef: $(HANDOFF_WORK)/abstract.lef scripts/handoff_lef.py
 	python3 scripts/handoff_lef.py --raw $< --out $@ | tee $(HANDOFF_WORK)/lef.log
 
 $(HANDOFF)/margam_te_scan.txt: $(HANDOFF)/margam_te.v $(HANDOFF_WORK)/layout.stamp scripts/scan_description.py
-	python3 scripts/scan_description.py --netlist $< --chains $(LAYOUT)/chains.txt --lef $(TECH_LEFS) --out $@ \
+	python3 scripts/scan_description.py --netlist $< --chains $(HANDOFF_LAYOUT)/chains.txt --lef $(TECH_LEFS) --out $@ \
 	  | tee $(HANDOFF_WORK)/scan.log
 
 # One corner and one mode a session: the constraints with their reference
@@ -208,7 +210,7 @@ handoff: $(HANDOFF)/MANIFEST.txt
 
 # Reads every view back; fails on a mismatch or on anything it cannot read.
 handoff-check: handoff
-	python3 scripts/check_handoff.py --handoff $(HANDOFF) --def $(LAYOUT)/final.def --work $(HANDOFF_WORK)/check \
+	python3 scripts/check_handoff.py --handoff $(HANDOFF) --def $(HANDOFF_LAYOUT)/final.def --work $(HANDOFF_WORK)/check \
 	  --libs $(foreach corner,$(HANDOFF_CORNERS),'$(corner)=$(VIEWS)/$(corner)/*.lib') --timer $(PNR) --jobs 4
 
 # CHECKS
@@ -221,14 +223,22 @@ check: $(LAYOUT)/placed.checked
 # SIGN-OFF
 # The command first, then the project's own checks on the final netlist; both
 # run whatever the other gives. SIGNOFF_FLAGS passes --record or --release.
-# The read time-out ECO follows release 1.1. It has no layout yet (run eco-1),
-# so its configuration's layout checks fail and stand in signoff/pending.
+# Release 1.2 follows release 1.1, laid out anew (make release-1.2-final),
+# and then the read time-out ECO's configuration, which has no layout (runs
+# eco-2 and eco-3): its layout checks stand in signoff/pending, so it runs
+# without the release flags and its verdict is open.
+RELEASE_1_2_CONFIG := signoff/margam_te_release_1_2.toml
+
 signoff: final
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks SCAN_NETLIST=$(LAYOUT)/final.v X_NETLISTS="$(LAYOUT)/final.v $(NETLIST)" \
 	  VT_DESIGN=$(LAYOUT)/final.def || status=1; \
-	$(MAKE) eco-synth || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/margam_te_read_timeout || status=1; \
+	$(MAKE) release-1.2-final || status=1; \
+	signoff run $(RELEASE_1_2_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/margam_te_release_1_2 || status=1; \
+	$(MAKE) own-checks CHECKS_DIR=$(BUILD)/checks_1_2 SCAN_NETLIST=$(RELEASE_1_2_LAYOUT)/final.v \
+	  SCAN_CHAINS=$(RELEASE_1_2_LAYOUT)/chains.txt X_NETLISTS="$(RELEASE_1_2_LAYOUT)/final.v $(ECO_NETLIST)" \
+	  VT_DESIGN=$(RELEASE_1_2_LAYOUT)/final.def || status=1; \
+	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/margam_te_read_timeout || status=1; \
 	exit $$status
 
 # CI
@@ -245,10 +255,10 @@ ci-flow: check
 ci-equivalence: place
 	$(MAKE) equivalence-placed
 
-# The read time-out ECO's lock, design and bench checks on the patched copy
+# Release 1.2's lock, design and bench checks on the patched copy
 ci-eco: $(VIEWS)/manifest.json eco-sources
 	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_function
+	signoff run $(RELEASE_1_2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_function
 
 ci:
 	@passed=0; failed=0; \

@@ -16,11 +16,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.2 is a functional change on the released 1.1 layout"
 
 # GOALS
-# The patched synthesis adds 5,715 cells to release 1.1's 38,335 (44,050),
+# The patched synthesis adds 2,397 cells to release 1.1's 38,335 (40,732),
 # so the layout may add at most 1.5 times that.
 [[goal]]
 figure = "cells_added"
-max = 8572
+max = 3595
 
 [[goal]]
 figure = "cells_moved"
@@ -39,5 +39,5 @@ files = ["build/eco/read_timeout/src/tb/margam_te_tb_pkg.sv", "build/eco/read_ti
 inc = ["build/eco/read_timeout/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=timeout_lone_beat1", "+test=timeout_lost_beat1", "+test=timeout_contract", "+test=timeout_late",
-  "+test=timeout_backpressure", "+test=timeout_zero", "+test=timeout_reuse", "+test=timeout_core_reset",
-  "+test=timeout_ctl_reset"]
+  "+test=timeout_backpressure", "+test=timeout_zero", "+test=timeout_zero_late_beat1", "+test=timeout_reuse",
+  "+test=timeout_core_reset", "+test=timeout_ctl_reset", "+test=timeout_busy_port", "+test=timeout_pair_wrap"]

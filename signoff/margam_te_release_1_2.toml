@@ -18,5 +18,5 @@ files = ["build/eco/read_timeout/src/tb/margam_te_tb_pkg.sv", "build/eco/read_ti
 inc = ["build/eco/read_timeout/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=timeout_lone_beat1", "+test=timeout_lost_beat1", "+test=timeout_contract", "+test=timeout_late",
-  "+test=timeout_backpressure", "+test=timeout_zero", "+test=timeout_reuse", "+test=timeout_core_reset",
-  "+test=timeout_ctl_reset"]
+  "+test=timeout_backpressure", "+test=timeout_zero", "+test=timeout_zero_late_beat1", "+test=timeout_reuse",
+  "+test=timeout_core_reset", "+test=timeout_ctl_reset", "+test=timeout_busy_port", "+test=timeout_pair_wrap"]

@@ -70,7 +70,7 @@
       "+test=ctl_reset",
       "+test=resets_min",
       "+test=timeout_unanswered",
-      "+test=timeout_boundary",
+      "+test=timeout_visit",
       "+test=timeout_all"
     ]
   },

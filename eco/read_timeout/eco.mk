@@ -139,7 +139,18 @@ $(RELEASE_1_2_LAYOUT)/route_trunks.def: $(RELEASE_1_2_LAYOUT)/trunk_faults.txt e
 	$(call write_def,$(RELEASE_1_2_LAYOUT)/route_trunks.odb,$@.new)
 	mv $@.new $@
 
+# Nets over the slew limit by extraction are repaired on the routed
+# database, since the flow's repair judged them on global routes.
+$(RELEASE_1_2_LAYOUT)/route_electrical.def: $(RELEASE_1_2_LAYOUT)/route_trunks.def eco/read_timeout/electrical.tcl $(SDC_FILES)
+	$(call eco_session,DATABASE=$(RELEASE_1_2_LAYOUT)/route_trunks.odb SDC=$(FUNC_SDC) MAX_SLEW=70 MARGIN=0 REPAIR_MARGIN=10 SPEF=$(abspath $(RELEASE_1_2_LAYOUT))/route_electrical.spef \
+	  RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DRC_REPORT=$(abspath $(RELEASE_1_2_LAYOUT))/route_electrical_drc.rpt \
+	  LIBS_SS_aged='$(call corner_libs_of,SS_aged)' LIBS_SS='$(call corner_libs_of,SS)' LIBS_FF='$(call corner_libs_of,FF)' \
+	  OUT=$(RELEASE_1_2_LAYOUT)/route_electrical.odb,eco/read_timeout/electrical.tcl,$(RELEASE_1_2_LAYOUT)/route_electrical.log)
+	grep -h "FLW-0979\|FLW-0980" $(RELEASE_1_2_LAYOUT)/route_electrical.log | cut -c1-200
+	$(call write_def,$(RELEASE_1_2_LAYOUT)/route_electrical.odb,$@.new)
+	mv $@.new $@
+
 release-1.2-final: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory route $(RELEASE_1_2)
-	$(MAKE) --no-print-directory $(RELEASE_1_2_LAYOUT)/route_trunks.def $(RELEASE_1_2)
-	$(MAKE) --no-print-directory final $(RELEASE_1_2) FINAL_START=$(RELEASE_1_2_LAYOUT)/route_trunks
+	$(MAKE) --no-print-directory $(RELEASE_1_2_LAYOUT)/route_electrical.def $(RELEASE_1_2)
+	$(MAKE) --no-print-directory final $(RELEASE_1_2) FINAL_START=$(RELEASE_1_2_LAYOUT)/route_electrical
