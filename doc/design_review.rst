@@ -249,17 +249,19 @@ Read time-out (release 1.2)
 
 The read time-out of release 1.2 was reviewed in the same way before its design was fixed,
 against the requirements and the release 1.1 interface and RTL. Findings R1 to R5 come from that
-review, R6 to R9 from a reading of the fixed design and R10 from run eco-1. That first design did
-not fit the layout, so a sweep that visits one context per step replaced it, and the sweep was
-reviewed again against the requirements, margam-te interface, Read time-outs, and margam-te
-specification, Read time-out (release 1.2). Findings S1 to S3 come from that review. Every fix is
-in those two sections, and rows R1 to R5 give it in the sweep's terms where the sweep changed it.
+review, R6 to R9 from a reading of the fixed design and R10 from the ECO runs eco-1 to eco-3.
+The first design did not fit the layout (run eco-1), so a sweep that visits one context per step
+replaced it, and the sweep was reviewed again against the requirements, margam-te interface, Read
+time-outs, and margam-te specification, Read time-out (release 1.2). Findings S1 to S3 come from
+that review. Every fix is in those two sections, and rows R1 to R5 give it in the sweep's terms
+where the sweep changed it.
 
 R6 is closed by the urgent offer and its bound, R7 and R9 by the fabric contract as now stated,
-and R8 by counting only transfers marked beat 0. R10 stays open until the sweep is laid out. The
-directed time-out tests are testbench runs of their own. The sign-off bench takes 12 runs, so its
-bench check runs three time-out runs beside the nine release 1.1 runs, and the other time-out
-runs are an extra bench of the same top, which its coverage and mutant checks run.
+and R8 by counting only transfers marked beat 0. R10 is closed by laying release 1.2 out anew
+through the release 1.1 flow (run release-1.2), and the ECO stays a listed miss. The directed
+time-out tests are testbench runs of their own. The sign-off bench takes 12 runs, so its bench
+check runs three time-out runs beside the nine release 1.1 runs, and the other time-out runs are
+an extra bench of the same top, which its coverage and mutant checks run.
 
 .. list-table::
    :header-rows: 1
@@ -383,12 +385,17 @@ runs are an extra bench of the same top, which its coverage and mutant checks ru
      - The ECO places the first design's 5,980 cells and 674 flops on the release 1.1 routed
        database. After repair at global route 29% of the die is over routing capacity and setup
        is -2.15 ns at SS_aged, and the router's own ECO command refuses the change with 30% of
-       the die over capacity (3% before), so release 1.2 has no layout.
+       the die over capacity (3% before). The sweep's ECO, with 2,397 cells and 356 flops, also
+       misses its bars at global route after repair. In run eco-2 setup is -1.337 ns at SS_aged
+       and 4.0% of the die is over capacity, against release 1.1's 2.3%. Run eco-3 adds a
+       timing-driven spread of the new cells and resizing of start cells within their
+       footprint, and ends at -2.161 ns and 17.5%.
      - serious
-     - The sweep replaces the first design. One context is visited per step, so each context
-       adds one flag and a few gates, and the estimate is about 2,100 cells and 352 flops. Open
-       until the sweep is laid out, which it is not yet.
-     - run eco-1; the sweep is not yet laid out
+     - The sweep replaced the first design, with one new flag and a few gates per context. After
+       its ECO missed as well, release 1.2 was laid out anew through the release 1.1 flow with
+       the same floorplan, pins, constraints and scripts. Closed by the new layout. The ECO
+       stays a listed miss.
+     - runs eco-1 and eco-2 (with eco-3); run release-1.2
    * - S1
      - An offer has waited its time while context 40's beat 0 is in the step on the straight
        route and its beat 1 is still due. Holding ``mem_rsp_ready`` low to force the hand-over

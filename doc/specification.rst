@@ -213,7 +213,7 @@ are always waiting, and must reach 480 hops per 1,000 cycles (96% of the port ra
    * - hops per 1,000 cycles
      - workload
      - at least 480
-     - 500
+     - 499
    * - hop latency (cycles)
      - latency
      - at most 10
@@ -240,13 +240,14 @@ ends takes a credit before it pushes its result.
 Read time-out (release 1.2)
 ===========================
 
-Release 1.2 adds the read time-out of margam-te interface, Read time-outs, planned as a
-functional ECO on the release 1.1 routed database. The release 1.1 RTL, testbench and scripts
-stay as they are, so ``make`` still builds release 1.1. The ECO applies its RTL patch to a copy
-and builds release 1.2 from it. Ports, outline, macros and clocks do not change. The first
-design of the time-out, with interval boundaries that moved all 256 contexts at once, an ending
-flag per context and a find-first, did not fit the layout (run eco-1, see Release 1.2 layout).
-The sweep described here replaces it. Everything in this section is from release 1.2.
+Release 1.2 adds the read time-out of margam-te interface, Read time-outs. The release 1.1 RTL,
+testbench and scripts stay as they are, so ``make`` still builds release 1.1. Release 1.2 is
+built from a copy of the RTL with the time-out's patch applied. Ports, outline, macros and clocks
+do not change. The time-out was planned as a functional ECO on the release 1.1 routed database.
+The first design, with interval boundaries that moved all 256 contexts at once, an ending flag
+per context and a find-first, did not fit that layout (run eco-1), and the sweep described here
+replaced it. The sweep's ECO did not fit either, so release 1.2 is laid out anew (see Release 1.2
+layout). Everything in this section is from release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +256,8 @@ The sweep described here replaces it. Everything in this section is from release
      - change
    * - response intake (``u_rsp``)
      - a phase flag beside each awaited flag, the sweep pointer and step count, the visit with
-       its 256-to-1 read and answered compare, the offer and its wait count, the age of the
-       open pair
+       its 256-to-1 read, answered compare and registered actions, the offer and its wait count,
+       the age of the open pair
    * - staging (``u_staging``)
      - takes the offer to the step as a pseudo-node on the staged route, ahead of nodes once it
        is urgent
@@ -278,8 +279,8 @@ Assumptions
   built once.
 - Two flags per context are enough. The first design needed a third, the ending flag, to hold a
   finished time-out until the find-first handed it over. Here a time-out ends only at a visit
-  that finds the offer empty, and its context goes idle in that cycle, so the timed-out state
-  itself does the waiting.
+  that finds the offer empty, and that visit's write takes its context to idle, so the timed-out
+  state itself does the waiting.
 - The release 1.1 awaited flag is one of the two, so the flag lookup as beat 0 leaves the
   response buffer, and its timing, do not change.
 - The hop count of a TIMEOUT result lies in the context state, whose read port belongs to the
@@ -312,22 +313,29 @@ The sweep sits in the response intake. A counted cycle is one in which ``mem_rsp
    * - ``sweep_pointer_q``
      - 8
      - the context that the current step visits
+   * - ``pointer_last_q``
+     - 1
+     - the pointer is at 255, so the current step ends in the wrap
 
 - A visit is a counted cycle with ``step_end_q`` set. The pointer then steps by one, from 255
   to 0.
-- The wrap is the visit with the pointer at 255. ``step_last_q`` and ``moving_q`` load from
-  READ_TIMEOUT, and the step count loads the new last count, so the next sweep runs wholly on
-  one value.
+- The wrap is the visit with ``pointer_last_q`` set. The visit to context 254 sets that flag and
+  the wrap clears it. At the wrap ``step_last_q`` and ``moving_q`` load from READ_TIMEOUT, and
+  the step count and ``step_end_q`` load from the new last count, so the next sweep runs wholly
+  on one value.
 - Any other visit reloads the step count from ``step_last_q``, and any other counted cycle
   counts it down.
-- A core reset sets the pointer to 0 and loads as a wrap does, so context 0 is visited in the
-  S-th counted cycle after the reset.
+- A core reset sets the pointer to 0, clears ``pointer_last_q`` and loads the rest as a wrap
+  does, with the step count at the step's last count. Context 0 is therefore visited in the S-th
+  counted cycle after the reset.
 
-The visit fans out to one context only, and ``step_end_q`` keeps the count's compare off that
-path, as ``interval_last_q`` did in the first design. READ_TIMEOUT reaches the core as a
-quasi-static setting, read directly from the control register like HOP_LIMIT, and the load at the
-wrap is what makes a write take effect there. The last count needs only a decrement of the upper
-byte and a zero test of the lower one.
+``step_end_q`` and ``pointer_last_q`` are registered a count and a step ahead, which keeps the
+count's compare and a compare of the pointer off the paths that start at the visit. This matters
+most for the wrap, since an aging wrap can close the open pair and so reaches the pairing and the
+take (see Open pair age). READ_TIMEOUT reaches the core as a quasi-static setting, read directly
+from the control register like HOP_LIMIT, and the load at the wrap is what makes a write take
+effect there. The last count needs only a decrement of the upper byte and a zero test of the
+lower one.
 
 Context state
 -------------
@@ -375,58 +383,83 @@ Each cycle the first of these rules that applies sets the next state of context 
        buffer (``arrived_q`` with ``arrived_tag_q`` equal to i)
      - IDLE
    * - 4
-     - a visit to i that writes (see The visit)
+     - the write of a visit to i, in the cycle after the visit (see The visit)
      - AWAIT_NEW becomes AWAIT_OLD, AWAIT_OLD becomes TIMED_OUT, TIMED_OUT becomes IDLE
    * - 5
      - otherwise
      - unchanged
 
-A visit that writes sets ``awaiting_q[i]`` to ``awaiting_q[i]`` and not ``phase_q[i]``, and
-``phase_q[i]`` to ``awaiting_q[i]``. This is one step along the states above and leaves IDLE as
-it is. The write reaches context i through a 16 by 16 decode of the pointer (``visit_row`` and
-``visit_column``), so each context adds one AND gate to its update.
+The visit is decided in the visit's cycle and written to the flags in the next cycle. The decision
+is registered in three action flags, ``visit_move_q``, ``visit_expire_q`` and ``visit_end_q``, one
+for each row of the table in The visit. In the next cycle any of them writes context i through a
+16 by 16 decode (``visit_row`` and ``visit_column``) of ``sweep_pointer_q`` - 1, which names the
+visited context once the pointer has moved on, so no register holds the visited pointer. The
+write sets ``awaiting_q[i]`` to ``awaiting_q[i]`` and not ``phase_q[i]``, and ``phase_q[i]`` to
+``awaiting_q[i]``. This is one step along the states above, taken from the context's own flags
+whichever action flag is set, and it leaves IDLE as it is. Each context adds one AND gate to its
+update.
 
-The clear also wipes a time-out. This happens when a first transfer marked beat 1 leaves the
-response buffer in the cycle of the visit that times its read out. It still reads the awaited
-flag set, so its pair is kept, and the node fails its checks and gives the lookup's one result. A
-read is taken only for an idle context, because its tag stays in flight until its result is
-taken.
+A read sets only ``awaiting_q[i]``. It is taken only for an idle context, because its tag stays in
+flight until its result is taken, so its phase flag is already 0 and no rule covers a read for a
+context in phase 1.
+
+The clear also wipes a time-out. A first transfer marked beat 1 that leaves the response buffer
+in the cycle of the visit that times its read out still reads the awaited flag set, so its pair
+is kept. Its clear lands in the next cycle together with the visit's write, and wins. The node
+then fails its checks and gives the lookup's one result. The awaited flag is still set in that
+next cycle, so a first transfer with the tag that leaves the buffer then would be kept as well.
+To drop it, the time-out marks the tag in ``shadow_seen_q``, for each buffer entry with that tag
+and for a transfer with it taken at the port in the visit's cycle, as release 1.1 marks a read
+taken while a transfer waits. From the cycle after the write the awaited flag itself is clear.
 
 The visit
 ---------
 
 The visited context's two flags are read through one 256-to-1 multiplexer a cycle ahead of the
-visit, at the pointer's next value, into ``visited_awaited_q`` and ``visited_phase_q``. This keeps
-the multiplexer off the path into the flags. A read taken for that context in the same cycle is
-folded into the copy as AWAIT_NEW. A clear is not folded in. A clear in the cycle before the visit
-leaves a copy that shows an awaited state, and the visit then steps the context's own flags,
-which are IDLE and stay so. A timed-out context is cleared only in the cycle after the visit that
-timed it out, never in the cycle before its next visit, so the copy never loads the offer for a
-context that is no longer timed out.
+visit, at the pointer's next value, into ``visited_awaited_q`` and ``visited_phase_q``. The copy
+is loaded each cycle. This keeps the multiplexer off the path into the flags. A read taken for
+that context in the cycle before the visit is folded into the copy as AWAIT_NEW. A clear is not
+folded in. A clear in the cycle before the visit leaves a copy that shows an awaited state, and
+the visit's write then steps the context's own flags, which are IDLE and stay so. A stale
+AWAIT_OLD copy with no answer left also marks the tag in ``shadow_seen_q`` as a time-out does.
+The context awaits no read then, and its next read is taken some cycles after the visit, so the
+marked transfers arrived ahead of that read and would be dropped in any case. A timed-out context
+is cleared only in the cycle after the visit that timed it out, never in the cycle before its
+next visit, so the copy never loads the offer for a context that is no longer timed out.
 
-From the copy, the visit writes and loads the offer as follows:
+From the copy, the visit sets an action flag and loads the offer as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - copy
-     - visit writes when
+     - action flag
+     - set when
      - offer
    * - AWAIT_NEW
+     - ``visit_move_q``
      - ``moving_q``
      - 
    * - AWAIT_OLD
+     - ``visit_expire_q``
      - ``moving_q`` and not answered
      - 
    * - TIMED_OUT
+     - ``visit_end_q``
      - the offer is empty (``offer_valid_q`` 0)
      - loaded with the pointer
    * - IDLE
+     - none
      - never
      - 
 
-A read taken in the visit's cycle needs no term of its own, because the read has priority over
-the visit. An answered AWAIT_OLD context is left as it is, and the clear of its flag follows.
+The offer loads at the end of the visit's cycle and not from the action flags, so it is valid
+from the next cycle, at whose end the write takes the context to IDLE. The hand-over below counts
+from the visit.
+
+A read taken in the visit's cycle needs no term of its own. It is taken for an idle context, some
+cycles after the clear that made it idle, so the copy shows IDLE and the visit sets no action
+flag. An answered AWAIT_OLD context is left as it is, and the clear of its flag follows.
 
 Answered compare
 ----------------
@@ -439,16 +472,21 @@ The visited context is answered when one of four terms holds, each an 8-bit comp
 - either response-buffer entry: valid, its ``shadow_tag_q`` equal and its bit 64 0;
 - the pending clear: ``arrived_q`` with ``arrived_tag_q`` equal.
 
+An entry's valid is taken from the buffer's count and write pointer, to keep these loads off the
+read pointer's path through the CRC.
+
 A transfer marked beat 0 is thus seen without a gap from the port to the clear of its flag: in
 the buffer from the edge that takes it until the cycle in which it leaves, and as the pending
 clear in the next cycle. Only the beat bit is used, not the CRC, which keeps the compare out of
 the CRC's cycle. A corrupted beat 1 with the visited tag no longer counts, which closes R8
-(margam-te design review, Read time-out (release 1.2)). An untrusted transfer marked beat 0 in second place does count and
-begins no pair, so no clear follows and the read times out one sweep later.
+(margam-te design review, Read time-out (release 1.2)). An untrusted transfer marked beat 0 in
+second place does count and begins no pair, so no clear follows and the read times out one sweep
+later.
 
 The port term is the one input path that the time-out adds. It runs from ``mem_rsp_tag`` and
-``mem_rsp_data[64]`` through the compare and the visit's write decode to the flags, against the
-west input budget.
+``mem_rsp_data[64]`` through the compare to three flops, ``visit_expire_q`` and the two
+``shadow_seen_q``, against the west input budget. It does not reach the 256 flags, which
+``visit_expire_q`` writes in the next cycle.
 
 Offer and hand-over
 -------------------
@@ -581,11 +619,13 @@ sixth event counter after the five at words 8 to 12. Its event is registered in 
 others (``event_now`` and ``event_previous`` grow to six bits), is counted as the others are, and
 is cleared by COUNTER_CLEAR and by the control reset.
 
-A core reset clears the phase flags with the awaited flags, the pointer, the visited copy, the
-offer's valid, wait and urgent registers, the pair age and the time-out marks in staging and the
-step, and loads the step count, ``step_last_q`` and ``moving_q`` from READ_TIMEOUT, which it keeps
-like the counters. ``offer_tag_q`` has no reset and travels under ``offer_valid_q``. A control
-reset sets READ_TIMEOUT to its reset value, which the core loads at its next wrap, and the
+A core reset clears the phase flags with the awaited flags, the pointer and ``pointer_last_q``,
+the visited copy, the three action flags, the offer's valid, wait and urgent registers and the
+pair age. It loads the step count, ``step_end_q``, ``step_last_q`` and ``moving_q`` from
+READ_TIMEOUT, which it keeps like the counters. ``offer_tag_q`` has no reset and travels under
+``offer_valid_q``. The time-out marks in staging and the step have none either and travel under
+the valid flags of their stages, which the core reset clears, so no pseudo-node outlives it. A
+control reset sets READ_TIMEOUT to its reset value, which the core loads at its next wrap, and the
 counters, TIMEOUTS included, to 0. The sweep runs on. Every new register is cleared or loaded in
 one reset cycle, so the minimum reset length of Resets stands.
 
@@ -652,8 +692,43 @@ design.
      - about 2,100
 
 The per-context gates dominate, and only they scale with the contexts. The estimate is about 35%
-of the first design's 5,980 cells. If synthesis finds more, the per-context update is the place to
-look.
+of the first design's 5,980 cells.
+
+Sweep, as synthesized
+~~~~~~~~~~~~~~~~~~~~~
+
+The patch adds 308 flops on ``clk`` and 48 on ``ctl_clk``, 356 in all. That is four more than
+the estimate, the three action flags of the visit and ``pointer_last_q``, which keep the port and
+the wrap off long paths. Synthesized with the release 1.1 settings (``make eco-synth``, patch of
+``5492b6b``):
+
+.. list-table:: Sweep, patched synthesis
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - added
+     - estimate
+   * - cells
+     - 38,335
+     - 40,732
+     - 2,397
+     - about 2,100
+   * - registers
+     - 9,301
+     - 9,657
+     - 356
+     - 352
+   * - area with the macros (um2)
+     - 18,431.8
+     - 18,775.0
+     - 343.2
+     - 
+
+About 1,860 of the added cells are the new logic, under the estimate. The rest comes from
+synthesis restructuring release 1.1 logic that gains loads from the new logic. The ECO's goal is
+therefore at most 3,595 added cells.
 
 First design, as synthesized
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -690,13 +765,32 @@ from existing leaf buffers of their clock trees, so the trees get no new level.
 Release 1.2 layout
 ------------------
 
-The first design was not laid out. Its ECO on the release 1.1 routed database does not fit:
-after repair at global route 29% of the die is over routing capacity and setup is -2.15 ns at
-``SS_aged``, and the router's own ECO command refuses the change, with 30% of the die over
-capacity against 3% before. Its logic wants the channels around the state register files, where
-the release 1.1 routes already fill the tracks. Run eco-1 records the trials. The sweep replaces
-that design to cut the logic at each context (margam-te design review, Read time-out
-(release 1.2), R10). The sweep is not yet laid out.
+Neither design's ECO fits the release 1.1 routed database, so release 1.2 is laid out anew.
+
+- The first design's ECO ends after repair at global route with 29% of the die over routing
+  capacity and setup at -2.15 ns at ``SS_aged``. The router's own ECO command refuses the change,
+  with 30% of the die over capacity against 3% before (run eco-1).
+- The sweep's ECO misses its bars at global route after repair. In run eco-2 setup is -1.337 ns
+  at ``SS_aged`` and 4.0% of the die is over routing capacity, against release 1.1's 2.3%. Run
+  eco-3 adds a timing-driven spread of the new cells and resizing of start cells within their
+  footprint, and ends worse, at -2.161 ns and 17.5% (run eco-2 records both).
+
+In both designs the new logic wants the channels around the state register files, where the
+release 1.1 routes already fill the tracks. The ECO stays a listed miss (margam-te design review,
+Read time-out (release 1.2), R10).
+
+Release 1.2 goes through the release 1.1 flow with the same floorplan, pins, constraints and
+scripts (``make release-1.2-final``). Two stages run on the routed database before fill:
+
+- a trunk reroute of the one clock trunk net that detailed routing took 0.1 um onto M4, which
+  routes that net again with its runs on M6 and M7;
+- an electrical repair of the 5 nets that extraction finds over the 70 ps slew limit, with 7
+  buffers, because the flow's repair judged slew on global routes.
+
+The layout has 59,310 cells and 9,201.7 um2 of cells placed, against release 1.1's 55,672 and
+8,559.1. The flow reports setup +0.041 ns at ``SS_aged`` and hold +0.008 ns at ``FF``. Release
+1.2 is signed off under a separate configuration with the limits of release 1.1, and its
+sign-off figures are those of run release-1.2.
 
 The cases that cover the time-out are named in margam-te design review, Read time-out
 (release 1.2).
