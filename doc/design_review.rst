@@ -343,7 +343,7 @@ an extra bench of the same top, which its coverage and mutant checks run.
        throughput, since no read times out in the workload.
      - testbench run timeout_busy_port (a lost read under a response port busy in every cycle,
        its result within the bound, the workload figures unchanged); step pipeline time-out
-       model (run step_pipeline_timeout)
+       model (run step_pipeline_timeout_full_load)
    * - R7
      - The fabric contract bounds beat 0 only, and release 1.1 asks of beat 1 only that it
        follows its beat 0 with no transfer between them. With READ_TIMEOUT 64 and RETRY_LIMIT 1,
@@ -408,8 +408,9 @@ an extra bench of the same top, which its coverage and mutant checks run.
        the next free step token ahead of staged and straight nodes, in a cycle with no straight
        pair open or in the cycle that pair ends, and its bound is stated in cycles in which the
        request port accepts a read.
-     - testbench run timeout_busy_port; node-read and step pipeline time-out models (runs
-       node_read_timeout and step_pipeline_timeout)
+     - testbench run timeout_busy_port; step pipeline time-out model (run
+       step_pipeline_timeout_full_load, counterexamples step_pipeline_timeout_no_urgent and
+       step_pipeline_timeout_hold_ready)
    * - S2
      - Context 17 has timed out, and context 40's beat 1 is lost as the last transfer while 40's
        pair is open on the straight route. If 17's visit filled the offer and the sweep then
@@ -419,8 +420,8 @@ an extra bench of the same top, which its coverage and mutant checks run.
      - serious
      - The sweep never stops. A visit that finds the offer full leaves its context timed out
        until its next visit, so the wrap that ages the open pair always comes.
-     - testbench run timeout_pair_wrap; node-read and step pipeline time-out models (runs
-       node_read_timeout and step_pipeline_timeout)
+     - testbench run timeout_pair_wrap; step pipeline time-out model (run
+       step_pipeline_timeout, counterexample step_pipeline_timeout_sweep_stops)
    * - S3
      - READ_TIMEOUT is 0. Context 40's pair begins at cycle 0 and its beat 1 comes at cycle 600,
        which release 1.1 accepts. A wrap that aged pairs whatever the value in force would come

@@ -10,11 +10,12 @@ list. ``step_pipeline.m`` follows the response intake, staging, step, start path
 port cycle by cycle. Both are cut down to the smallest size at which requests meet.
 
 Release 1.2 adds the read time-out in two models of its own, so that the release 1.1 models and
-their results stay as they were. ``node_read_timeout.m`` adds interval boundaries, lost and late
-transfers and the TIMEOUT result to the node-read protocol. ``step_pipeline_timeout.m`` follows
-the release 1.1 RTL of the response buffer, pairing, staging, step tokens and request and
-result units cycle by cycle, with the awaited state of each context, the boundary, the open
-pair's age and the time-out hand-over added.
+their results stay as they were. Both follow the sweep of margam-te specification, Read time-out
+(release 1.2). ``node_read_timeout.m`` adds the sweep's visits, lost and late transfers, writes
+of READ_TIMEOUT and the TIMEOUT result to the node-read protocol. ``step_pipeline_timeout.m``
+follows the release 1.2 RTL of the response intake, staging, step tokens and request and result
+units cycle by cycle, with the two flags of each context, the visit, the offer and the open
+pair's age.
 
 Running
 =======
@@ -64,36 +65,55 @@ pipeline without the start rule.
      - 0.6 s
      - pass
    * - ``node_read_timeout``
-     - 2 contexts, 3 nodes on 2 levels, 2 lost transfers, 1 failed check, READ_TIMEOUT
-       written to 0 and back
-     - 1,683,065
-     - 30 s
+     - 2 contexts, 3 nodes on 2 levels, 2 lost transfers, 1 failed check
+     - 1,352,084
+     - 23 s
+     - pass
+   * - ``node_read_timeout_zero``
+     - as ``node_read_timeout`` with READ_TIMEOUT written to 0 and back, no failed check
+     - 1,971,838
+     - 44 to 72 s
      - pass
    * - ``node_read_timeout_late``
-     - 2 contexts, 1 late response, 1 lost transfer
-     - 2,510,432
-     - 51 s
+     - 2 contexts, keys 30 and 40, 1 late response, 1 lost transfer
+     - 4,870,249
+     - 103 to 109 s
      - pass
    * - ``step_pipeline_timeout``
-     - 3 contexts, 2 step tokens, 1 staging entry, 2 fabric buffers, 2 lost transfers
-     - 94,888
-     - 12 s
+     - 3 contexts, 2 step tokens, 1 staging entry, 2 reads in the fabric, 2 lost transfers, 1
+       corrupted beat 1
+     - 1,009,185
+     - 113 s
+     - pass
+   * - ``step_pipeline_timeout_zero``
+     - as ``step_pipeline_timeout`` with READ_TIMEOUT 0 or not at each wrap, no corrupted transfer
+     - 670,560
+     - 78 s
      - pass
    * - ``step_pipeline_timeout_tokens``
-     - as ``step_pipeline_timeout`` with 4 contexts and 3 step tokens, no liveness proof
-     - 1,060,774
-     - 28 s
+     - 4 contexts, 3 step tokens, no corrupted transfer, no liveness proof
+     - 5,733,667
+     - 132 s
+     - pass
+   * - ``step_pipeline_timeout_full_load``
+     - 3 contexts and the other contexts' traffic, 3 step tokens, 3 reads in the fabric, 1 lost
+       read, response port busy, no liveness proof
+     - 10,661,538
+     - 174 s
      - pass
 
-The node-read states are explored in about 17 s, and the rest of its time goes into the
-liveness proof. The same holds for the time-out models, whose states are explored in 1 to 7 s.
-At four contexts the liveness proof would take three minutes, so ``step_pipeline_timeout_tokens``
-keeps the deadlock check and leaves liveness to the three-context run. A whole ``make model``
-takes about 5 minutes. The counts of the failing runs depend on how the 4 threads meet the
-error.
+The sweep of each time-out model runs over the model's own contexts, 2 in the node-read model and
+3 (4 in ``step_pipeline_timeout_tokens``) in the step pipeline model, so a sweep has 2 to 4 steps
+in place of 256. A step ends at a free event that the model may fire in any counted cycle, so a
+step lasts any number of counted cycles from 1 up, and the models cover every READ_TIMEOUT and
+every step length. The fabric contract is stated in visits to match (see the two models below).
 
-The kept counterexamples of the time-out models are listed under Read time-out findings. Each
-fails within 50 s, most within a few seconds.
+Most of the time of the runs with a liveness proof goes into that proof. The full-load run and
+``step_pipeline_timeout_tokens`` keep the deadlock check and leave liveness to the other runs,
+because their exploration alone takes two to three minutes. A whole ``make model`` takes about
+18 minutes, 17 of them in the release 1.2 runs. The counts of the failing runs depend on how the 4 threads meet the error.
+
+The kept counterexamples of the time-out models are listed under Read time-out findings.
 
 Node-read model
 ===============
@@ -214,25 +234,34 @@ Two contexts run lookups for keys 20, 30 and 40 on a skip list or a chain over A
 both levels and C(30) on level 0. The list does not change, because the writer's cases are in
 the release 1.1 model. The engine follows the same traversal rules, and each context is in one
 of these phases: idle, a read waiting in the request path, AWAIT_NEW, AWAIT_OLD, a node under way
-(the first transfer of its response taken), TIMED_OUT, ending, and a result waiting for the
-host. The host takes a result at any time and may reuse the tag at once.
+(the first transfer of its response taken), TIMED_OUT, OFFERED (in the offer, waiting for
+staging), and a result waiting for the host. The host takes a result at any time and may reuse
+the tag at once.
 
-An interval boundary is a free event. With a non-zero limit in force it is a timing boundary:
-AWAIT_NEW becomes AWAIT_OLD, AWAIT_OLD becomes TIMED_OUT, and an open pair that has already seen
-one timing boundary is closed alone. Every boundary ends a TIMED_OUT context, and then loads the
-limit from READ_TIMEOUT. Software may write 0 once and write a non-zero value back. An ending
-context is handed to the result path in any order.
+The sweep visits the two contexts in turn, and every second visit is the wrap. A visit is a free
+event. While a non-zero READ_TIMEOUT is in force for the sweep (``moving``), a visit moves
+AWAIT_NEW to AWAIT_OLD and AWAIT_OLD to TIMED_OUT. A visit to a TIMED_OUT context loads the offer
+when no context is OFFERED, whatever value is in force, and otherwise leaves the context for its
+next visit. Staging takes the offer at any time, and the lookup then ends with its TIMEOUT
+result. A wrap with ``moving`` ages the open pair and closes it alone at the second such wrap,
+and every wrap loads ``moving`` from READ_TIMEOUT. In ``node_read_timeout_zero`` software writes
+0 once and a non-zero value back. With two contexts visited in turn the context type stays a
+scalarset, so the model merges states that differ only by the contexts' names.
 
-The fabric returns beat 1 right after beat 0 and may lose either one, in which case the beat 1 of
-a lost beat 0 comes alone. The engine pairs transfers as margam-te interface, Reads and
-responses, states for trusted transfers, so a lone beat 1 is closed alone and a beat 0 closes an
-open pair alone. The fabric keeps to this contract:
+The fabric returns beat 1 right after beat 0 and may lose either one, in which case the beat 1
+of a lost beat 0 comes alone. The engine pairs transfers as margam-te interface, Reads and
+responses, states for trusted transfers. The fabric keeps to this contract:
 
-- beat 0 comes before the second timing boundary after its read;
-- beat 1 comes before the second timing boundary after its beat 0, or after its read when beat 0
-  was lost.
+- the first transfer of a response comes before the second moving visit to its context after its
+  read;
+- a beat 1 whose beat 0 was taken comes before the second moving wrap after that beat 0.
 
-``node_read_timeout_late`` lets one read break the contract, with either beat late.
+This follows from the contract of margam-te interface, Read time-outs, because a read's second
+visit comes more than P counted cycles after the read, and the second wrap after a pair began
+more than P after it began, with P at least READ_TIMEOUT. With 0 in force the contract binds
+nothing, so a beat 1 may come any number of sweeps after its beat 0 (S3).
+``node_read_timeout_late`` lets one read break the contract, with either beat late, and runs
+keys 30 and 40 only to stay within its time.
 
 The checks are:
 
@@ -242,74 +271,108 @@ The checks are:
   whose node is under way;
 - within the contract, no tag has a second read while a response of its earlier read is still in
   the fabric, and no read times out while its response is on the way;
-- liveness: every lookup ends with its result and the fabric empties, and every time-out ends.
+- no pair is closed by its age while its beat 1 is still due within the contract, so with 0 in
+  force no pair is closed by its age at all (S3);
+- liveness: every lookup ends with its result and the fabric empties, and every time-out ends,
+  also across a 0 written and written back (R4).
 
 Exactly one result per lookup follows from the phases: a result is given only from a node under
-way or from an ending context, and either moves the context to its result. Covers show a
-predecessor, a step and a first read each timing out. With late responses the data check is
-waived for a lookup whose step read took a late node, and every other check still holds.
+way or from the offer, and either moves the context to its result. Covers show a predecessor, a
+step and a first read each timing out. With late responses the data check is waived for a lookup
+whose step read took a late node, and every other check still holds.
 
 Left out: the writer, core resets and the drain (a core reset clears the time-out state with the
 awaited flags, and the release 1.1 model covers old responses after a reset), untrusted
-transfers, hop counts, windows and HOP_LIMIT, and the result queue order. With two lost
-transfers at most one read goes unanswered in a run, so several contexts ending at one boundary
-are not covered here. The fabric reads memory when beat 0 leaves, so a late node carries the
-node as it stands then.
+transfers, hop counts, windows and HOP_LIMIT, and the result queue order. A lone beat 1 is taken
+here in the same step as it arrives, so it answers its read, and at most one read goes
+unanswered in a run with two lost transfers. A visit that finds the offer full is therefore left
+to the step pipeline model. The fabric reads memory when beat 0 leaves, so a late node carries
+the node as it stands then.
 
 Step pipeline time-out model
 ============================
 
-One rule firing is one cycle. The registers follow the release 1.1 RTL:
+One rule firing is one cycle. The registers follow the release 1.2 RTL:
 
-- the two-entry response buffer with its registered ready, the shadow flag of each entry and the
-  pairing registers (second beat, lone beat 1, pair tag, drop decision);
-- the pending clear one cycle after an awaited beat 0 leaves the buffer, and the awaited,
-  phase and ending flags of each context;
+- the two-entry response buffer with its registered ready, each entry's tag, beat number bit,
+  trust and shadow flag, and the pairing registers (second beat, lone beat 1, pair tag, drop
+  decision);
+- the pending clear one cycle after a kept first transfer leaves the buffer, and the awaited and
+  phase flags of each context;
+- the sweep pointer and ``moving``, the copy of the visited context's flags, the visit's write,
+  the offer (valid, tag, urgent) and the open pair's age;
 - staging with reservation on beat 0, the straight route, cancel on a dropped pair, one queue
   entry, the staging read and the staged node register;
-- the step tokens, the compare, decision and window-stage registers, a one-entry request skid
-  and the start path into the window stage;
-- result credits, a one-entry result queue, the registered taken flag that frees a tag, and the
-  two-stage find-first.
+- the step tokens, the state and key registers, the compare, decision and window-stage registers,
+  the two-entry request skid and the start path into the window stage;
+- result credits, a one-entry result queue and the registered taken flag that frees a tag.
 
-The boundary is a free input in every counted cycle (``mem_rsp_ready`` at 1), so every
-READ_TIMEOUT from 1 up is covered. The next state of each context follows the priority of the
-design: a read taken, then the 1.1 clear, then the timing boundary, then the end of a time-out,
-with "answered" made of the transfer taken at the port, the tags in the response buffer and the
-pending clear. The open pair ages on timing boundaries from the cycle after its first transfer
-leaves the buffer, and is closed alone at the second if no transfer stands at the buffer head.
-The find-first offers the lowest ending context. Staging takes it in a cycle with no other
-issue, no straight node waiting for its beat 1 and a free token, and it then runs as a staged
-node marked time-out that ends with a result. A node's decision picks at random between ending
-and another read.
+A visit can fall in any counted cycle (``mem_rsp_ready`` at 1), and the wrap is the visit to the
+last context. As in the RTL, the visit decides from a copy of the visited context's flags that
+was read a cycle ahead, with a read taken in that cycle folded in, and its step along the states
+lands on the flags in the next cycle, behind the read issue and the 1.1 clear. A time-out marks
+the buffer entries of its tag as shadowed, since the flag clears a cycle later. "Answered" is
+made of the transfer taken at the port, either buffer entry and the pending clear, each counted
+only with the beat number bit 0. In ``step_pipeline_timeout_zero`` any wrap may load READ_TIMEOUT
+0 or a non-zero value.
 
-The fabric loses up to two transfers and keeps the contract above, stated in cycles: the first
-transfer of a response is taken at the port by the cycle of the second timing boundary after its
-read, and beat 1 before the second timing boundary after its pair began.
+The offer becomes urgent after any wait from 0 cycles up, which covers the design's 16. Staging
+takes it with a free token and no straight node waiting for its second transfer (a straight
+pair open and not ending). Until it is urgent it also needs a cycle in which no node starts at
+the buffer and none leaves the queue. Once it is urgent no beat 0 goes straight and the queue
+read waits. It then runs as a staged node marked time-out that ends with a result. A node's
+decision picks at random between ending and another read.
+
+The fabric loses up to two transfers. In the main run it also sends one beat 1 with another
+context's tag, either with its beat number bit as it is or cleared, so that it fails its CRC and
+is marked beat 0. It keeps the contract above, stated in cycles: the first transfer of a
+response is taken at the port by the cycle of the second moving visit to its tag after its read,
+and a beat 1 before the second moving wrap after its pair began.
+
+``step_pipeline_timeout_full_load`` runs the case of S1 (margam-te design review, Read time-out
+(release 1.2)). The response port takes a transfer in every cycle in which it is ready. The
+other 253 contexts send the transfers that the model's own contexts do not, and their pairs are
+kept, take tokens and staging entries, and issue reads through the request skid. The host takes
+every result at once, the fabric holds a read of every context, and one read is lost whole.
+``mem_req_ready`` is a free input in every cycle, which covers a fabric that takes a read only
+after it has returned a response, as well as every other.
 
 The checks are:
 
 - no lookup gets a second result, and every result belongs to a lookup in flight;
-- a first transfer taken at the port while its read is awaited is never dropped, so a beat 0 in
-  the port, the response buffer or the beat register is never timed out;
-- at most one node reaches the compare in a cycle, and it always finds room;
-- no deadlock (a state that every cycle leaves unchanged), with a lost beat 1 as the last
-  transfer on either route, and the liveness that every lookup can end.
+- a beat 0 taken at the port while its read is awaited is never dropped, so no visit times out a
+  read whose beat 0 is at the port, in the buffer or in the pending clear (R3, R5);
+- a visit keeps an AWAIT_OLD read only for a first transfer of its own response, or for a
+  transfer without trust that is marked beat 0 and carries its tag, so a corrupted beat 1 with
+  the visited tag never holds a time-out back (R8);
+- at most one node reaches the compare in a cycle, it always finds room, and it uses the state
+  and key read for that node;
+- at full load, an urgent offer is taken before its fourth cycle with ``mem_req_ready`` 1, the
+  bound of margam-te specification, Read time-out (release 1.2);
+- no deadlock (a state that every cycle leaves unchanged), and the liveness that every lookup can
+  end, which covers a lost beat 1 as the last transfer on either route while another context's
+  time-out ends (S2) and a READ_TIMEOUT of 0 loaded at a wrap.
 
-Covers show a time-out handed over, a pair closed by its age, and a beat 0 waiting in the buffer
-while its read is AWAIT_OLD.
+At full load the model also reaches no more than two such cycles, one fewer than the stated
+bound allows. Covers show a time-out handed over, a pair closed by its age, a visit that finds
+the offer full, a beat 0 waiting in the buffer while its read is AWAIT_OLD, and an urgent offer
+waiting through a cycle with ``mem_req_ready`` 1.
 
-A third step token is short only with four lookups in the step, so the main run uses two tokens
-with three contexts, and ``step_pipeline_timeout_tokens`` runs the design's three tokens with
-four contexts.
+The main run uses two step tokens with three contexts, since a third token is short only with
+four lookups in the step. ``step_pipeline_timeout_tokens`` runs the design's three tokens with
+four contexts, and the full-load run three tokens with three contexts and the other contexts'
+traffic.
+
+The registered copy needs at least three contexts in the sweep. With two, the visit's write in
+the cycle after a visit lands on the context that the next visit reads, which the RTL with 256
+contexts never does. ``step_pipeline_timeout_sweep_stops`` therefore keeps three contexts in the
+sweep and sends commands for two of them.
 
 Left out: node data, CRC and key compare, the key and state memories and the start's writes to
-them (in the release 1.1 model), the tower, windows and HOP_LIMIT, READ_TIMEOUT 0 and its writes
-(in the node-read model), late transfers, core resets and the drain, untrusted transfers, a
-second skid entry, more than one result queue entry and staging entry, and the hand-over in the
-cycle in which a waiting straight node's pair ends, which the RTL takes and the model does not.
-With two lost transfers only one read times out in a run, so the order and the bound of many
-time-outs at one boundary are left to the testbench.
+them (in the release 1.1 model), the tower, windows and HOP_LIMIT, the count of a step and the
+16-cycle wait (both free here), late transfers, core resets and the drain, more than one result
+queue entry and staging entry, and the order of many time-outs in one sweep, which the testbench
+checks with all 256 contexts.
 
 Read time-out findings
 ======================
@@ -321,107 +384,180 @@ Each kept counterexample is a switch in the model and names the directed test th
 
    * - counterexample
      - message
+     - states, time
      - test
    * - ``step_pipeline_timeout_no_port_term``
      - response taken in time was dropped
-     - ``beat0_port_at_boundary``
+     - 10,620, 0.1 s
+     - ``timeout_visit``
    * - ``step_pipeline_timeout_no_buffer_term``
      - response taken in time was dropped
-     - ``beat0_buffer_at_boundary``
-   * - ``step_pipeline_timeout_boundary_first``
-     - second result for one lookup
-     - ``beat0_clear_at_boundary``
+     - 22,581, 0.2 s
+     - ``timeout_visit``, ``timeout_contract``
+   * - ``step_pipeline_timeout_any_beat``
+     - read kept by a transfer that does not answer it
+     - 7,328, 0.1 s
+     - ``timeout_visit``
+   * - ``step_pipeline_timeout_visit_first``
+     - response taken in time was dropped
+     - 294,455, 3 s
+     - ``timeout_visit``
    * - ``step_pipeline_timeout_clear_keeps_phase``
+     - response taken in time was dropped
+     - 114,337, 1 s
+     - ``timeout_contract``
+   * - ``step_pipeline_timeout_offer_keeps_timed_out``
      - second result for one lookup
-     - ``answer_in_second_interval``
-   * - ``step_pipeline_timeout_no_withdraw``
-     - second result for one lookup
-     - ``timeout_single_handover``
+     - 666,095, 10 s
+     - ``timeout_unanswered``
    * - ``step_pipeline_timeout_straight_pending``
      - two nodes at the compare
-     - ``timeout_handover_straight_pending``
+     - 82,036, 1 s
+     - ``timeout_busy_port``
    * - ``step_pipeline_timeout_no_pair_age``
+     - every lookup can end
+     - 359,110, 42 s
+     - ``timeout_lost_beat1``
+   * - ``step_pipeline_timeout_sweep_stops``
      - deadlock
-     - ``lost_beat1_last_staged``
+     - 8,043, 0.1 s
+     - ``timeout_pair_wrap``
+   * - ``step_pipeline_timeout_no_urgent``
+     - offer not handed over within its bound
+     - 2,086,461, 23 s
+     - ``timeout_busy_port``
+   * - ``step_pipeline_timeout_hold_ready``
+     - offer not handed over within its bound
+     - 3,737,662, 44 s
+     - ``timeout_busy_port``
+   * - ``step_pipeline_timeout_wait_compare``
+     - offer not handed over within its bound
+     - 4,001,628, 45 s
+     - ``timeout_busy_port``
    * - ``node_read_timeout_zero_stops``
      - every time-out ends
-     - ``timeout_zero_written``
+     - 1,585,232, 51 s
+     - ``timeout_zero``
+   * - ``node_read_timeout_zero_ages``
+     - pair closed by its age with its beat 1 due
+     - 1,244, 0.1 s
+     - ``timeout_zero_late_beat1``
    * - ``node_read_timeout_late_step``
      - kept node is not the one its read asked for
-     - ``late_response_tag_reuse``
+     - 54,217, 0.3 s
+     - ``timeout_late``
 
-- **The port term.** Context 0's read sees one boundary, and its beat 0 is taken at the port in
-  the cycle of the next one. Without the port in "answered" the context times out in that cycle,
-  the beat 0 leaves the buffer one cycle later, is dropped because its read is no longer
-  awaited, and the lookup ends TIMEOUT. Test ``beat0_port_at_boundary``: READ_TIMEOUT 1 and 2,
-  beat 0 offered in each counted cycle around the second boundary after the read.
-- **The buffer term.** Context 0's beat 1 is lost, so its pair is still open when context 2's
-  beat 0 is taken at the port in the cycle of its read's first boundary. In the next cycle the
-  beat 0 stands at the buffer head while the open pair is closed alone, and a second boundary in
-  that cycle (READ_TIMEOUT 1) times context 2 out without the buffer in "answered". Its beat 0
-  leaves one cycle later and is dropped. With a longer interval the same happens while beat 0
-  waits for staging room. Test ``beat0_buffer_at_boundary``: staging full (``host_res_ready`` low) and a
-  lost beat 1 ahead, each with a beat 0 taken one interval after its read.
-- **The boundary and the 1.1 clear.** Context 0's beat 0 leaves the buffer in the cycle of the
-  boundary that makes its read AWAIT_OLD, and its clear is pending in the next cycle, which is
-  again a boundary (READ_TIMEOUT 1, or a read already AWAIT_OLD with any interval). If the boundary goes
-  ahead of the clear and does not read the pending clear, the context becomes TIMED_OUT and the
-  clear is lost. Its node ends the lookup (here as a failed node with its beat 1 lost), and the
-  next boundary ends the time-out, so the host gets a second, TIMEOUT result. With the clear
-  ahead of the boundary, as designed, the pending clear in "answered" is redundant: a run
-  without it passes with the same 94,888 states. We keep it. Test ``beat0_clear_at_boundary``:
-  the beat 0 of a read in its second interval leaves the buffer one cycle before a boundary.
-- **The clear must reset the phase.** Release 1.1 clears only ``awaiting_q``. With that clear
-  kept as it is, a read answered in its second interval (awaited and phase 1) is left as
-  TIMED_OUT (awaited 0 and phase 1), and the next boundary ends it with a TIMEOUT result beside
-  the node's own result. The clear must set both bits to 0. Test ``answer_in_second_interval``:
-  a read answered after one boundary, with the result checked for one result only and DROPPED
-  and TIMEOUTS unchanged.
-- **The hand-over clears both find-first stages.** If the stages keep running after a hand-over,
-  the offer still presents the context in the next cycle, because its stages were loaded from
-  the ending flags before the hand-over, and staging takes it a second time. One time-out then
-  gives two TIMEOUT results. The offer must be withdrawn for the two cycles until the first stage
-  has read the cleared flag. The model clears both stage registers at the hand-over, and the RTL
-  clears the offer and holds it down for one more cycle, with the same timing. Test
-  ``timeout_single_handover``: one read never answered and no other traffic, exactly one TIMEOUT
-  result and TIMEOUTS at 1.
-- **The hand-over waits for a straight node's beat 1.** A straight node that began its pair in
-  the cycle before the hand-over reaches the compare in the same cycle as the pseudo-node. The
-  release 1.2 RTL also takes a hand-over in the cycle in which that node's pair ends, when the
-  straight compare comes one cycle ahead of the pseudo-node's. The model does not take that
-  cycle. Test ``timeout_handover_straight_pending``: a time-out ends while a straight node's
-  beat 1 is held back by the fabric for one and for two cycles.
-- **A lost beat 1 needs the pair age (R2).** Context 2's beat 0 reserves the staging entry because
-  the step holds both tokens, and its beat 1 is lost. Without the age the pair never closes,
-  staging never empties, every start waits and the pipeline stops. Test
-  ``lost_beat1_last_staged``: a lost beat 1 as the last transfer on the staged route, and the
-  same on the straight route (``lost_beat1_last_straight``), each ending in a re-read.
-- **READ_TIMEOUT 0 must not stop the counter (R4).** Context 0's beat 1 is lost, context 1's
-  beat 0 is lost and context 1's lone beat 1 ends context 0's pair, so context 1's read is never
-  answered. Software writes 0 after its first boundary, and the next boundary times it out and
-  loads 0. A counter that stops at 0 marks no further boundary, so the written-back value never
-  takes effect and the time-out never ends. Test ``timeout_zero_written``: 0 written just before
-  a time-out, then 4,096 written back, with the TIMEOUT result leaving at the next counted cycle.
-- **A late response reaches a step read even when its address matches.** Context 1's
-  predecessor read of A is answered late, after the read timed out, the TIMEOUT result was
-  taken and the tag was reused for a lookup that also starts with a predecessor read of A. The
-  late node passes the own-address check, the lookup issues a step read of D, and the new
-  predecessor read's own response is taken as the node of that step read. So the own-address
-  check does not confine a late response to first and predecessor reads: any late response
-  shifts the tag's later responses by one until a read checks an address that differs. Beyond
-  the contract every lookup still ends with exactly one result (``node_read_timeout_late``
-  passes). Test ``late_response_tag_reuse``: a late response after tag reuse, with the new
-  lookup's first read to the same node, where the testbench expects a wrong result as the listed
-  limitation and checks only that one result leaves.
+- **The port term.** Context 2's read has seen one visit, and its beat 0 is taken at the port in
+  the cycle of the next. Without the port in "answered" the visit times the read out, the beat 0
+  waits in the buffer under the shadow of the time-out, is dropped as it leaves, and the lookup
+  ends TIMEOUT. Test ``timeout_visit``: a visit in each cycle around a beat 0 at the port, with
+  READ_TIMEOUT 1 and 2.
+- **The buffer term.** Context 0's beat 1 is lost, so its pair is still open when context 2's beat
+  0 is taken at the port. In the next cycle that beat 0 stands at the buffer head while the open
+  pair is closed alone, and the visit in that cycle, the second after context 2's read, times the
+  read out without the buffer in "answered". The beat 0 is dropped as it leaves. With a longer
+  step the same happens while a beat 0 waits for staging room. Test ``timeout_contract``: beat 0
+  offered exactly READ_TIMEOUT counted cycles after its read with staging busy, and
+  ``timeout_visit`` with the beat 0 in the buffer.
+- **Only beat 0 answers (R8).** Both transfers of context 2's response are lost. In the cycle of
+  its second visit, context 0's beat 1 is taken at the port with its tag corrupted to 2.
+  If any transfer with the tag answered, that visit would keep the read a sweep longer. Counting
+  only transfers marked beat 0 times it out there. A transfer without trust that is marked beat 0
+  still keeps the read, once per visit at which it is seen, and the check allows it. Test
+  ``timeout_visit``: a corrupted beat 1 that carries the visited tag.
+- **The clear goes ahead of the visit.** Context 0's beat 0 leaves the buffer and its clear is
+  pending while a visit steps the context, and the pending clear is not in "answered". If the
+  visit's write lands on top of the clear, the answered read goes back to AWAIT_OLD with its
+  phase set. The node's next read then starts with that phase, the next visit times it out at
+  once, and its beat 0, taken in time, is dropped. With the clear ahead of the write, as designed,
+  the pending clear in "answered" is redundant: a run without it passes (1,008,145 states,
+  without the liveness proof). We keep it. Test ``timeout_visit``: a visit in the cycle of the pending clear.
+- **The clear resets the phase.** Release 1.1 clears only ``awaiting_q``. With that clear kept as
+  it is, a read answered after one visit is left TIMED_OUT. A read is taken only for an idle
+  context and does not clear the phase, so the node's next read starts as AWAIT_OLD, the next
+  visit times it out and its beat 0 is dropped, or the visit hands the stale time-out over beside
+  the node's own result. The clear must set both flags to 0. Test ``timeout_contract``: a read
+  answered after one visit, with the next read of the lookup answered in time and one result.
+- **Loading the offer ends the time-out.** If the visit that loads the offer left its context
+  TIMED_OUT, the next visit to it would load the offer a second time and the lookup would get two
+  TIMEOUT results. The write of that visit sets the context idle. Test ``timeout_unanswered``:
+  one read never answered, exactly one TIMEOUT result and TIMEOUTS at 1.
+- **The hand-over waits for a straight node's beat 1.** A straight node that began its pair in the
+  cycle before a take reaches the compare together with the pseudo-node, and its state and key
+  registers are overwritten. The take is allowed in the cycle in which that pair ends, whose
+  compare comes one cycle ahead of the pseudo-node's. Test ``timeout_busy_port``, where straight
+  pairs end in the cycle after they begin.
+- **A lost beat 1 needs the pair age (R2).** A beat 0 reserves the staging entry and its beat 1 is
+  lost. Without the age the pair never closes, staging never
+  empties, every start waits and no lookup can end. Test ``timeout_lost_beat1``: a lost beat 1 as
+  the last transfer on the staged and the straight route, each ending in a re-read.
+- **The sweep never stops (S2).** Context 0 has timed out and its visit fills the offer, while
+  context 1's beat 1 is lost as the last transfer with its pair open on the straight route. A
+  sweep that stopped while the offer is full would never reach the wrap that closes the pair, so
+  the take would wait for that pair for ever. Any other lookup's response closes the pair, so the
+  run sends commands for two contexts only. Test ``timeout_pair_wrap``.
+- **Urgency goes ahead of nodes (S1, R6).** At full load a node starts or leaves the queue in
+  every cycle with a free token, so an offer that only takes cycles without them is never taken,
+  while the request port keeps taking reads. Test ``timeout_busy_port``: a lost read under a
+  response port busy in every cycle, with its TIMEOUT result within the bound.
+- **``mem_rsp_ready`` keeps its release 1.1 rule (S1).** Holding ``mem_rsp_ready`` low while the
+  offer is urgent, in place of the urgent priority, misses the bound too, since the nodes already
+  in the buffer still go first. With ``HANDOVER_BOUND`` raised to 7 the run still fails
+  (7,711,033 states, 109 s), and its trace ends in the deadlock of S1: the offer is urgent, the
+  port is held low, and a straight pair is open whose beat 1 can no longer be taken, so neither
+  the take nor the pair's age can come while ``mem_req_ready`` cycles go by. Test
+  ``timeout_busy_port``.
+- **The straight test needs the open pair.** ``bypass_pending_q`` stays set through the straight
+  node's compare, the cycle after its pair ends. At full load that cycle is the only one with a
+  free token, and a new beat 0 takes the token in it whenever the offer waits for
+  ``bypass_pending_q`` alone, as the first design's test did. The test must be
+  ``bypass_pending_q`` and ``second_beat_q`` and not ``pair_ending``. Test
+  ``timeout_busy_port``.
+- **READ_TIMEOUT 0 must not stop the sweep (R4).** Context 1's read is timed out, software writes
+  0, and the next wrap loads it. A sweep that stopped while 0 is in force would never visit
+  context 1 again, its time-out would never end, and a value written back would never be loaded,
+  since that takes a wrap. Test ``timeout_zero``: 0 written just before a time-out, then 4,096
+  written back.
+- **With READ_TIMEOUT 0 a wrap ages nothing (S3).** If every wrap aged the open pair, a beat 1
+  that comes several sweeps after its beat 0, which 0 allows, would find its pair already closed
+  alone. Test ``timeout_zero_late_beat1``.
+- **A late response reaches a step read even when its address matches.** Context 1's predecessor
+  read of A is answered late, after the read timed out, the TIMEOUT result was taken and the tag
+  was reused for a lookup that also starts with a predecessor read of A. The late node passes the
+  own-address check, the lookup issues a step read of D, and the new predecessor read's own
+  response is taken as the node of that step read. So the own-address check does not confine a
+  late response to first and predecessor reads: any late response shifts the tag's later
+  responses by one until a read checks an address that differs. Beyond the contract every lookup
+  still ends with exactly one result (``node_read_timeout_late`` passes). Test
+  ``timeout_late``: a late response after tag reuse, with the new lookup's first read to the same
+  node, where the testbench expects a wrong result as the listed limitation and checks only that
+  one result leaves.
 - **The contract needs beat 1.** A contract on beat 0 alone is not enough. In a run with beat 1
   unbound, context 0's beat 0 is lost and its beat 1 is held back past the time-out, the tag's
   next lookup takes it as the answer to its first read (closed alone as a failed node), the
   re-read takes the first read's own response, and the step read after it takes the re-read's
   response: a wrong node with one lost transfer and no late beat 0. A beat 1 later than the
-  second boundary after its beat 0 does the same inside one lookup, because the pair is closed
-  alone first. The models therefore state the contract for both beats, as above. Test
-  ``lost_beat0_lone_beat1``: beat 0 lost and beat 1 delivered just before the time-out, which
-  gives one re-read and a right result.
+  second moving wrap after its beat 0 does the same inside one lookup, because the pair is closed
+  alone first. The models therefore state the contract for both beats. Test
+  ``timeout_lone_beat1``: beat 0 lost and beat 1 delivered just before the time-out.
+
+Three counterexamples of the first design no longer apply as they were:
+
+- ``step_pipeline_timeout_no_withdraw`` showed that the find-first had to withdraw its offer for
+  two cycles after a hand-over. The sweep has no find-first, and the offer is loaded only while it
+  is empty, so it cannot present a context twice. What remains of that finding is that loading the
+  offer must end the time-out, now ``step_pipeline_timeout_offer_keeps_timed_out``.
+- ``step_pipeline_timeout_boundary_first`` put the boundary ahead of the 1.1 clear. The visit
+  takes its place in ``step_pipeline_timeout_visit_first``, where the failure shows as a dropped
+  beat 0 rather than a second result, because the visit's write now lands a cycle later.
+- ``node_read_timeout_zero_stops`` stopped the interval counter at 0. It now stops the sweep, the
+  same fault in the sweep's terms.
+
+The first design also let a lone beat 1 answer its read at the port and in the buffer. Now only
+a transfer marked beat 0 answers, so a lone beat 1 that waits in the buffer when its read times
+out is dropped under the time-out's shadow, and the lookup ends TIMEOUT. One that leaves the buffer
+in the cycle of that visit still begins its pair, whose clear wipes the time-out, and the node
+fails its checks. Either way the lookup gives one result.
 
 Rules for the RTL
 =================
@@ -468,15 +604,20 @@ Read time-out:
 - the fabric contract is stated for both beats: beat 0 within READ_TIMEOUT counted cycles of its
   read, beat 1 within READ_TIMEOUT counted cycles of its beat 0, or of the read when beat 0 is
   lost;
-- a read is answered when its first transfer is taken at the port, so "answered" at a boundary
-  reads the transfer taken in that cycle, the tags in the response buffer and the pending clear;
-- the 1.1 clear sets both the awaited flag and the phase bit to 0 and goes ahead of the boundary;
-- the pair age counts timing boundaries from the cycle after the first transfer leaves the
-  buffer, and a boundary in that cycle does not count;
-- with READ_TIMEOUT 0 in force the counter marks a boundary in every counted cycle;
-- after a hand-over the offer is withdrawn for two cycles, until the first stage has read the
-  cleared ending flag;
-- staging takes a hand-over only in a cycle without a straight start or a staging read and with
-  a free token, which the pseudo-node takes, and with no straight node waiting for its beat 1
-  unless that node's pair ends in the same cycle (the RTL's rule, checked in the model without
-  that exception).
+- a visit counts a read as answered only for a transfer with its tag and beat number bit 0,
+  taken at the port or waiting in either buffer entry, or for its pending clear;
+- the 1.1 clear sets both flags to 0, goes ahead of the visit's write, and so also wipes a
+  time-out;
+- the visit's write steps the context from its own flags and not from the copy, so a clear that
+  the copy missed is not undone, and a read taken in the cycle that loads the copy is folded into
+  it;
+- a time-out marks the buffer entries of its tag as shadowed, since its awaited flag clears a
+  cycle later;
+- the visit that loads the offer also sets its context idle, and a visit that finds the offer
+  full leaves its context timed out; the sweep never stops;
+- staging takes the offer only with a free token and no straight node waiting for its second
+  transfer (``bypass_pending_q`` and ``second_beat_q`` and not ``pair_ending``);
+- once the offer is urgent, ``bypass_ok`` and the queue read fall while it can go, and
+  ``mem_rsp_ready`` keeps its release 1.1 rule;
+- the open pair ages only at a wrap with ``moving_q`` 1, and is closed at the second such wrap
+  with no transfer at the buffer head.

@@ -14,12 +14,17 @@ CHECKS := node_read step_pipeline step_pipeline_one_buffer
 COUNTEREXAMPLES := node_read_short_drain step_pipeline_queue_only_ready
 
 # read time-out (release 1.2)
-CHECKS += node_read_timeout node_read_timeout_late step_pipeline_timeout step_pipeline_timeout_tokens
-COUNTEREXAMPLES += node_read_timeout_zero_stops node_read_timeout_late_step \
+CHECKS += node_read_timeout node_read_timeout_zero node_read_timeout_late \
+  step_pipeline_timeout step_pipeline_timeout_zero step_pipeline_timeout_tokens \
+  step_pipeline_timeout_full_load
+COUNTEREXAMPLES += node_read_timeout_zero_stops node_read_timeout_zero_ages \
+  node_read_timeout_late_step \
   step_pipeline_timeout_no_port_term step_pipeline_timeout_no_buffer_term \
-  step_pipeline_timeout_boundary_first step_pipeline_timeout_clear_keeps_phase \
-  step_pipeline_timeout_no_withdraw step_pipeline_timeout_straight_pending \
-  step_pipeline_timeout_no_pair_age
+  step_pipeline_timeout_any_beat step_pipeline_timeout_visit_first \
+  step_pipeline_timeout_clear_keeps_phase step_pipeline_timeout_offer_keeps_timed_out \
+  step_pipeline_timeout_straight_pending step_pipeline_timeout_no_pair_age \
+  step_pipeline_timeout_sweep_stops step_pipeline_timeout_no_urgent \
+  step_pipeline_timeout_hold_ready step_pipeline_timeout_wait_compare
 
 node_read.src := node_read.m
 node_read.sed :=
@@ -44,8 +49,21 @@ step_pipeline_no_start_rule.sed := -e 's/^  START_RULE: true;/  START_RULE: fals
 node_read_timeout.src := node_read_timeout.m
 node_read_timeout.sed :=
 
+zero_sizes := -e 's/^  WRITES: 0; /  WRITES: 2; /' -e 's/^  CHECK_FAILS: 1; /  CHECK_FAILS: 0; /'
+
+node_read_timeout_zero.src := node_read_timeout.m
+node_read_timeout_zero.sed := $(zero_sizes)
+
+node_read_timeout_zero_stops.src := node_read_timeout.m
+node_read_timeout_zero_stops.sed := $(zero_sizes) -e 's/^  ZERO_STOPS: false;/  ZERO_STOPS: true;/'
+node_read_timeout_zero_stops.expect := every time-out ends
+
+node_read_timeout_zero_ages.src := node_read_timeout.m
+node_read_timeout_zero_ages.sed := $(zero_sizes) -e 's/^  ZERO_AGES: false;/  ZERO_AGES: true;/'
+node_read_timeout_zero_ages.expect := pair closed by its age with its beat 1 due
+
 late_sizes := -e 's/^  LATE: 0; /  LATE: 1; /' -e 's/^  LOSSES: 2; /  LOSSES: 1; /' \
-  -e 's/^  CHECK_FAILS: 1; /  CHECK_FAILS: 0; /' -e 's/^  WRITES: 2; /  WRITES: 0; /'
+  -e 's/^  CHECK_FAILS: 1; /  CHECK_FAILS: 0; /' -e 's/^  LOW_KEY: 2; /  LOW_KEY: 3; /'
 
 node_read_timeout_late.src := node_read_timeout.m
 node_read_timeout_late.sed := $(late_sizes)
@@ -54,44 +72,75 @@ node_read_timeout_late_step.src := node_read_timeout.m
 node_read_timeout_late_step.sed := $(late_sizes) -e 's/^  CHECK_LATE_STEP: false;/  CHECK_LATE_STEP: true;/'
 node_read_timeout_late_step.expect := kept node is not the one its read asked for
 
-node_read_timeout_zero_stops.src := node_read_timeout.m
-node_read_timeout_zero_stops.sed := -e 's/^  ZERO_STOPS: false;/  ZERO_STOPS: true;/'
-node_read_timeout_zero_stops.expect := every time-out ends
+# Only the step pipeline's main run corrupts a transfer
+no_corruption := -e 's/^  CORRUPTIONS: 1; /  CORRUPTIONS: 0; /'
+full_load_sizes := $(no_corruption) -e 's/^  FULL_LOAD: false;/  FULL_LOAD: true;/' \
+  -e 's/^  TOKENS: 2; /  TOKENS: 3; /' -e 's/^  FABRIC_READS: 2; /  FABRIC_READS: 3; /' \
+  -e 's/^  LOSSES: 2; /  LOSSES: 1; /' -e 's/^  PROVE_LIVENESS: true;/  PROVE_LIVENESS: false;/'
 
 step_pipeline_timeout.src := step_pipeline_timeout.m
 step_pipeline_timeout.sed :=
 
+step_pipeline_timeout_zero.src := step_pipeline_timeout.m
+step_pipeline_timeout_zero.sed := $(no_corruption) -e 's/^  ZERO_WRITES: false;/  ZERO_WRITES: true;/'
+
 step_pipeline_timeout_tokens.src := step_pipeline_timeout.m
-step_pipeline_timeout_tokens.sed := -e 's/^  NUM_CONTEXTS: 3;/  NUM_CONTEXTS: 4;/' \
+step_pipeline_timeout_tokens.sed := $(no_corruption) -e 's/^  NUM_CONTEXTS: 3;/  NUM_CONTEXTS: 4;/' \
   -e 's/^  TOKENS: 2; /  TOKENS: 3; /' -e 's/^  PROVE_LIVENESS: true;/  PROVE_LIVENESS: false;/'
 
+step_pipeline_timeout_full_load.src := step_pipeline_timeout.m
+step_pipeline_timeout_full_load.sed := $(full_load_sizes)
+
 step_pipeline_timeout_no_port_term.src := step_pipeline_timeout.m
-step_pipeline_timeout_no_port_term.sed := -e 's/^  ANSWER_AT_PORT: true;/  ANSWER_AT_PORT: false;/'
+step_pipeline_timeout_no_port_term.sed := $(no_corruption) -e 's/^  ANSWER_AT_PORT: true;/  ANSWER_AT_PORT: false;/'
 step_pipeline_timeout_no_port_term.expect := response taken in time was dropped
 
 step_pipeline_timeout_no_buffer_term.src := step_pipeline_timeout.m
-step_pipeline_timeout_no_buffer_term.sed := -e 's/^  ANSWER_IN_BUFFER: true;/  ANSWER_IN_BUFFER: false;/'
+step_pipeline_timeout_no_buffer_term.sed := $(no_corruption) -e 's/^  ANSWER_IN_BUFFER: true;/  ANSWER_IN_BUFFER: false;/'
 step_pipeline_timeout_no_buffer_term.expect := response taken in time was dropped
 
-step_pipeline_timeout_boundary_first.src := step_pipeline_timeout.m
-step_pipeline_timeout_boundary_first.sed := -e 's/^  CLEAR_FIRST: true;/  CLEAR_FIRST: false;/'
-step_pipeline_timeout_boundary_first.expect := second result for one lookup
+step_pipeline_timeout_any_beat.src := step_pipeline_timeout.m
+step_pipeline_timeout_any_beat.sed := -e 's/^  BEAT0_ONLY: true;/  BEAT0_ONLY: false;/'
+step_pipeline_timeout_any_beat.expect := read kept by a transfer that does not answer it
+
+step_pipeline_timeout_visit_first.src := step_pipeline_timeout.m
+step_pipeline_timeout_visit_first.sed := $(no_corruption) -e 's/^  CLEAR_FIRST: true;/  CLEAR_FIRST: false;/'
+step_pipeline_timeout_visit_first.expect := response taken in time was dropped
 
 step_pipeline_timeout_clear_keeps_phase.src := step_pipeline_timeout.m
-step_pipeline_timeout_clear_keeps_phase.sed := -e 's/^  CLEAR_PHASE: true;/  CLEAR_PHASE: false;/'
-step_pipeline_timeout_clear_keeps_phase.expect := second result for one lookup
+step_pipeline_timeout_clear_keeps_phase.sed := $(no_corruption) -e 's/^  CLEAR_PHASE: true;/  CLEAR_PHASE: false;/'
+step_pipeline_timeout_clear_keeps_phase.expect := response taken in time was dropped
 
-step_pipeline_timeout_no_withdraw.src := step_pipeline_timeout.m
-step_pipeline_timeout_no_withdraw.sed := -e 's/^  WITHDRAW: true;/  WITHDRAW: false;/'
-step_pipeline_timeout_no_withdraw.expect := second result for one lookup
+step_pipeline_timeout_offer_keeps_timed_out.src := step_pipeline_timeout.m
+step_pipeline_timeout_offer_keeps_timed_out.sed := $(no_corruption) -e 's/^  OFFER_CLEARS: true;/  OFFER_CLEARS: false;/'
+step_pipeline_timeout_offer_keeps_timed_out.expect := second result for one lookup
 
 step_pipeline_timeout_straight_pending.src := step_pipeline_timeout.m
-step_pipeline_timeout_straight_pending.sed := -e 's/^  WAIT_STRAIGHT: true;/  WAIT_STRAIGHT: false;/'
+step_pipeline_timeout_straight_pending.sed := $(no_corruption) -e 's/^  WAIT_STRAIGHT: true;/  WAIT_STRAIGHT: false;/'
 step_pipeline_timeout_straight_pending.expect := two nodes at the compare
 
 step_pipeline_timeout_no_pair_age.src := step_pipeline_timeout.m
-step_pipeline_timeout_no_pair_age.sed := -e 's/^  PAIR_AGE: true;/  PAIR_AGE: false;/'
-step_pipeline_timeout_no_pair_age.expect := deadlock
+step_pipeline_timeout_no_pair_age.sed := $(no_corruption) -e 's/^  PAIR_AGE: true;/  PAIR_AGE: false;/'
+step_pipeline_timeout_no_pair_age.expect := every lookup can end
+
+# Two lookups, so that no third one can close the open pair
+step_pipeline_timeout_sweep_stops.src := step_pipeline_timeout.m
+step_pipeline_timeout_sweep_stops.sed := $(no_corruption) -e 's/^  ACTIVE_CONTEXTS: NUM_CONTEXTS;/  ACTIVE_CONTEXTS: 2;/' \
+  -e 's/^  SWEEP_STOPS: false;/  SWEEP_STOPS: true;/'
+step_pipeline_timeout_sweep_stops.expect := deadlock
+
+step_pipeline_timeout_no_urgent.src := step_pipeline_timeout.m
+step_pipeline_timeout_no_urgent.sed := $(full_load_sizes) -e 's/^  URGENT_FIRST: true;/  URGENT_FIRST: false;/'
+step_pipeline_timeout_no_urgent.expect := offer not handed over within its bound
+
+step_pipeline_timeout_hold_ready.src := step_pipeline_timeout.m
+step_pipeline_timeout_hold_ready.sed := $(full_load_sizes) -e 's/^  URGENT_FIRST: true;/  URGENT_FIRST: false;/' \
+  -e 's/^  HOLD_READY: false;/  HOLD_READY: true;/'
+step_pipeline_timeout_hold_ready.expect := offer not handed over within its bound
+
+step_pipeline_timeout_wait_compare.src := step_pipeline_timeout.m
+step_pipeline_timeout_wait_compare.sed := $(full_load_sizes) -e 's/^  WAIT_COMPARE: false;/  WAIT_COMPARE: true;/'
+step_pipeline_timeout_wait_compare.expect := offer not handed over within its bound
 
 .PHONY: all check counterexamples no-start-rule clean
 .SECONDEXPANSION:

@@ -1,6 +1,3 @@
--- Node-read protocol of margam-te with the release 1.2 read time-out: lost
--- transfers, interval boundaries, the TIMEOUT result and late responses.
-
 -- SIZES AND SWITCHES
 const
   NUM_CONTEXTS: 2;
@@ -8,14 +5,17 @@ const
   CHECK_FAILS: 1;      -- failed node checks the fabric may produce in a run
   LOSSES: 2;           -- transfers the fabric may lose
   LATE: 0;             -- responses delivered after their read timed out
-  WRITES: 2;           -- READ_TIMEOUT written to 0 and back
+  WRITES: 0;           -- 2 writes READ_TIMEOUT to 0 and back
+  LOW_KEY: 2;          -- keys from 10 x LOW_KEY to 40
   -- A step read does not check the node's address, so it takes a late
   -- response as its own. false lets such a lookup end without the data
   -- checks, true keeps them, the counterexample for the listed limitation.
   CHECK_LATE_STEP: false;
-  -- true stops the interval counter while 0 is in force, the
-  -- counterexample in which a time-out under way never ends
+  -- true stops the sweep while 0 is in force, the counterexample in which
+  -- a time-out under way never ends
   ZERO_STOPS: false;
+  -- true ages the open pair at every wrap, also while 0 is in force
+  ZERO_AGES: false;
 
 type
   context_t: scalarset(NUM_CONTEXTS);
@@ -28,11 +28,11 @@ type
   phase_t: enum {
     IDLE,              -- no lookup, tag free for the host
     ISSUE,             -- read waits in the request path
-    AWAIT_NEW,         -- read taken in the current interval
-    AWAIT_OLD,         -- read has seen one timing boundary
+    AWAIT_NEW,         -- awaited in the issue sweep
+    AWAIT_OLD,         -- awaited after one moving visit
     NODE,              -- first transfer of a response taken, node under way
     TIMED_OUT,         -- time-out under way
-    ENDING,            -- time-out ended, waits for the find-first
+    OFFERED,           -- in the offer, waits for staging
     DONE               -- result in the result queue
   };
 
@@ -53,7 +53,7 @@ type
     address: address_t;
     current: boolean;    -- the tag's last read
     late: boolean;       -- exempt from the fabric contract
-    age: 0..1;           -- timing boundaries since the read was taken
+    age: 0..1;           -- moving visits to its tag since the read was taken
   end;
 
   transfer_t: record
@@ -63,7 +63,8 @@ type
     current: boolean;
     good: boolean;       -- the node passes its version and CRC checks
     late: boolean;
-    age: 0..1;           -- timing boundaries since beat 0, or the read if lost
+    lone: boolean;       -- its beat 0 was lost
+    age: 0..1;           -- moving wraps since beat 0, or moving visits since the read if lone
   end;
 
   pair_t: record
@@ -73,7 +74,7 @@ type
     current: boolean;
     good: boolean;
     drop: boolean;       -- decided on the first transfer
-    age: 0..1;           -- timing boundaries since the pair began
+    age: 0..1;           -- moving wraps since the pair began
   end;
 
 var
@@ -82,7 +83,11 @@ var
   wire: transfer_t;      -- beat 1 owed by the fabric right after beat 0
   open: pair_t;          -- first transfer of the pair in progress
   timeout_register: boolean;   -- READ_TIMEOUT is not 0
-  limit_in_force: boolean;     -- the interval limit L is not 0
+  moving: boolean;             -- READ_TIMEOUT loaded at the last wrap is not 0
+  -- With two contexts the sweep visits them in turn, and every second
+  -- visit ends the sweep, so the pointer stays a scalarset.
+  pointer: context_t;          -- the context that the sweep visits next
+  wrap_next: boolean;          -- that visit is the wrap
   fails_left: 0..CHECK_FAILS;
   losses_left: 0..LOSSES;
   late_left: 0..LATE;
@@ -234,7 +239,7 @@ begin
 end;
 
 -- The pair is kept only if its tag awaits a read, and the read is then
--- answered, so no later boundary can time it out.
+-- answered, so no later visit can time it out.
 procedure begin_pair(t: transfer_t);
 begin
   open.valid := true;
@@ -266,8 +271,11 @@ begin
 end;
 
 -- INITIAL STATE
+ruleset first: context_t do
 startstate
 begin
+  pointer := first;
+  wrap_next := false;
   for c: context_t do
     undefine context[c];
     context[c].phase := IDLE;
@@ -282,17 +290,18 @@ begin
   undefine open;
   open.valid := false;
   timeout_register := true;
-  limit_in_force := true;
+  moving := true;
   fails_left := CHECK_FAILS;
   losses_left := LOSSES;
   late_left := LATE;
   writes_left := WRITES;
 end;
+endruleset;
 
 -- HOST
 -- The tower holds key 10 and pointer A on both levels, so every key here
 -- starts a skip list with a predecessor read of A on level 1.
-ruleset c: context_t; key: 2..4; chain: boolean do  -- keys 20, 30 and 40
+ruleset c: context_t; key: LOW_KEY..4; chain: boolean do
   rule "start lookup"
     context[c].phase = IDLE
   ==>
@@ -367,6 +376,7 @@ ruleset c: context_t; s: slot_t; good: boolean; lost: boolean do
     wire.current := fabric[c][s].current;
     wire.good := good;
     wire.late := fabric[c][s].late;
+    wire.lone := lost;
     wire.age := (lost ? fabric[c][s].age : 0);
     undefine fabric[c][s];
     fabric[c][s].valid := false;
@@ -399,68 +409,91 @@ ruleset lost: boolean do
   end;
 endruleset;
 
--- INTERVAL BOUNDARIES
--- The fabric contract: beat 0 comes before the second timing boundary
--- after its read, and beat 1 before the second after its beat 0 (after the
--- read if beat 0 was lost).
-function contract_holds(): boolean;
+-- SWEEP
+-- The fabric contract, in moving visits and wraps: the first transfer of a
+-- response comes before the second moving visit to its tag after its read,
+-- and a beat 1 whose beat 0 was taken comes before the second moving wrap
+-- after that beat 0.
+function visit_allowed(c: context_t): boolean;
 begin
-  if wire.valid & !wire.late & wire.age = 1 then
+  if !moving then
+    return true;
+  end;
+  if wire.valid & !wire.late & wire.age = 1
+     & (wire.lone & wire.tag = c | !wire.lone & wrap_next) then
     return false;
-  endif;
-  return forall c: context_t do forall s: slot_t do
-    !fabric[c][s].valid | fabric[c][s].late | fabric[c][s].age = 0 end end;
+  end;
+  return forall s: slot_t do
+    !fabric[c][s].valid | fabric[c][s].late | fabric[c][s].age = 0 end;
 end;
 
-rule "boundary"
-  (!ZERO_STOPS | limit_in_force) & (!limit_in_force | contract_holds())
+-- One rule firing is the counted cycle that ends a step. A visit to a
+-- timed-out context loads the offer whether or not READ_TIMEOUT is 0.
+rule "visit"
+  (!ZERO_STOPS | moving) & visit_allowed(pointer)
 ==>
+var
+  c: context_t;
 begin
-  for c: context_t do
-    switch context[c].phase
-    case AWAIT_NEW:
-      if limit_in_force then
-        context[c].phase := AWAIT_OLD;
+  c := pointer;
+  switch context[c].phase
+  case AWAIT_NEW:
+    if moving then
+      context[c].phase := AWAIT_OLD;
+    end;
+  case AWAIT_OLD:
+    if moving then
+      if LATE = 0 then
+        assert !exists s: slot_t do fabric[c][s].valid end
+          "read timed out with its response on the way";
       endif;
-    case AWAIT_OLD:
-      if limit_in_force then
-        if LATE = 0 then
-          assert !exists s: slot_t do fabric[c][s].valid end
-            "read timed out with its response on the way";
-        endif;
-        context[c].phase := TIMED_OUT;
-      endif;
-    case TIMED_OUT:
-      context[c].phase := ENDING;
-    endswitch;
-  endfor;
+      context[c].phase := TIMED_OUT;
+    end;
+  case TIMED_OUT:
+    if !exists d: context_t do context[d].phase = OFFERED end then
+      context[c].phase := OFFERED;
+    end;
+  endswitch;
 
-  if limit_in_force then
-    for c: context_t do
-      for s: slot_t do
-        if fabric[c][s].valid then
-          fabric[c][s].age := 1;
-        endif;
-      endfor;
+  if moving then
+    for s: slot_t do
+      if fabric[c][s].valid then
+        fabric[c][s].age := 1;
+      end;
     endfor;
-    if wire.valid then
+    if wire.valid & wire.lone & wire.tag = c then
       wire.age := 1;
-    endif;
-    if open.valid then
-      if open.age = 1 then
-        close_pair(false);
-      else
-        open.age := 1;
-      endif;
-    endif;
-  endif;
+    end;
+  end;
 
-  limit_in_force := timeout_register;
+  if wrap_next then
+    if moving & wire.valid & !wire.lone then
+      wire.age := 1;
+    end;
+    if moving | ZERO_AGES then
+      if open.valid then
+        if open.age = 1 then
+          assert !(wire.valid & !wire.lone & !wire.late)
+            "pair closed by its age with its beat 1 due";
+          close_pair(false);
+        else
+          open.age := 1;
+        end;
+      end;
+    end;
+    moving := timeout_register;
+  end;
+  wrap_next := !wrap_next;
+  for d: context_t do
+    if d != c then
+      pointer := d;
+    end;
+  endfor;
 end;
 
--- Software writes 0 and later writes a non-zero value back. A 0 left in
--- force keeps a lost read waiting for ever, as in release 1.1, which the
--- liveness check would otherwise report.
+-- Software writes 0 and later writes a non-zero value back, which the
+-- next wrap loads. A 0 left in force keeps a lost read waiting for ever,
+-- as in release 1.1, which the liveness check would otherwise report.
 rule "READ_TIMEOUT written to 0"
   timeout_register & writes_left >= 2
 ==>
@@ -479,8 +512,8 @@ end;
 
 -- TIME-OUT RESULT
 ruleset c: context_t do
-  rule "find-first hands over a time-out"
-    context[c].phase = ENDING
+  rule "staging takes the offer"
+    context[c].phase = OFFERED
   ==>
   begin
     give_result(c);
@@ -494,11 +527,11 @@ liveness "every lookup ends and the fabric empties"
     & forall s: slot_t do !fabric[c][s].valid end end;
 
 liveness "every time-out ends"
-  forall c: context_t do context[c].phase != TIMED_OUT & context[c].phase != ENDING end;
+  forall c: context_t do context[c].phase != TIMED_OUT & context[c].phase != OFFERED end;
 
 cover "a predecessor read times out"
-  exists c: context_t do context[c].phase = ENDING & context[c].kind = PREDECESSOR end;
+  exists c: context_t do context[c].phase = OFFERED & context[c].kind = PREDECESSOR end;
 cover "a step read times out"
-  exists c: context_t do context[c].phase = ENDING & context[c].kind = STEP end;
+  exists c: context_t do context[c].phase = OFFERED & context[c].kind = STEP end;
 cover "a first read times out"
-  exists c: context_t do context[c].phase = ENDING & context[c].kind = FIRST end;
+  exists c: context_t do context[c].phase = OFFERED & context[c].kind = FIRST end;
