@@ -64,10 +64,11 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS='$(TECH_LEFS)' DEF=$< IMAGE=$@ \
 	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT)/final_picture.log 2>&1
 
-# The README's picture, at 0.5 um a pixel
-picture: $(LAYOUT)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen RESOLUTION=0.5 LEFS='$(TECH_LEFS)' DEF=$< IMAGE=doc/layout.png \
-	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT)/doc_picture.log 2>&1
+# The README's picture of the released layout, at 0.5 um a pixel. The
+# layout enters as a file, so that the picture never starts a layout flow.
+picture: flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen RESOLUTION=0.5 LEFS='$(TECH_LEFS)' DEF=$(RELEASE_1_2_LAYOUT)/final.def IMAGE=doc/layout.png \
+	  openroad -exit -no_splash flow/picture.tcl > $(RELEASE_1_2_LAYOUT)/doc_picture.log 2>&1
 
 # Clock trunk wire by layer; fails on trunk wire below M5
 $(LAYOUT)/clock_layers.txt: $(LAYOUT)/final.def scripts/clock_layers.py

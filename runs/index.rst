@@ -120,6 +120,26 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 3 edges (global route)
      - 0 (detailed route)
      - 9,841
+   * - eco-2
+     - ``5492b6b`` swept time-out, ECO on the build of ``f8d0064``
+     - repair at global route; stopped, misses the ECO's bars
+     - 55,672 start + 5,554 new + 4,631 repair
+     - -1.337 (estimate)
+     - not read
+     - -0.009 (FF, estimate)
+     - 4.0% of the die over capacity (1.1: 2.3%)
+     - not run
+     - not read
+   * - eco-3
+     - ``e538000``, eco-2 with timing-driven spread and footprint-kept resizing
+     - repair at global route; stopped, worse than eco-2
+     - 55,672 start + 5,476 new + 9,020 repair
+     - -2.161 (estimate)
+     - not read
+     - -0.080 (FF, estimate)
+     - 17.5% of the die over capacity
+     - not run
+     - not read
 
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
@@ -150,3 +170,5 @@ Records:
   fit the frozen layout, and the whole-flow trial of the patched RTL.
 - ``eco-signoff-1.rst``: the release 1.2 configuration on the patched RTL with no ECO layout:
   the function checks pass, the layout checks are open.
+- ``eco-2.rst``: the swept time-out as an ECO (eco-2, and eco-3 from its paths): both miss the
+  bars at global route, so release 1.2 is laid out anew.
