@@ -36,11 +36,16 @@ if {$::env(SPEF) ne ""} {
     }
     set driver [string trim $line]
     if {[string first / $driver] >= 0} {
-      set net [get_nets -of_objects [get_pins $driver]]
+      set net [get_nets -quiet -of_objects [get_pins $driver]]
     } else {
       set net [get_nets $driver]
     }
-    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    # An output pin left unconnected has no net, and so no load.
+    if {$net eq "" || $net eq "NULL"} {
+      set loads 0
+    } else {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    }
     puts "UNANNOTATED $driver loads $loads"
   }
   close $stream
