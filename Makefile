@@ -226,8 +226,9 @@ check: $(LAYOUT)/placed.checked
 # run whatever the other gives. SIGNOFF_FLAGS passes --record or --release.
 # Release 1.2 follows release 1.1, laid out anew (make release-1.2-final),
 # and then the read time-out ECO's configuration, which has no layout (runs
-# eco-2 and eco-3): its layout checks stand in signoff/pending, so it runs
-# without the release flags and its verdict is open.
+# eco-2 and eco-3). Its bench, coverage and mutants are release 1.2's, which
+# that run has judged, so it runs the checks that are its own: lock and
+# design, and the frozen table, which stands in signoff/pending.
 RELEASE_1_2_CONFIG := signoff/margam_te_release_1_2.toml
 
 signoff: final
@@ -239,7 +240,7 @@ signoff: final
 	$(MAKE) own-checks CHECKS_DIR=$(BUILD)/checks_1_2 SCAN_NETLIST=$(RELEASE_1_2_LAYOUT)/final.v \
 	  SCAN_CHAINS=$(RELEASE_1_2_LAYOUT)/chains.txt X_NETLISTS="$(RELEASE_1_2_LAYOUT)/final.v $(ECO_NETLIST)" \
 	  VT_DESIGN=$(RELEASE_1_2_LAYOUT)/final.def || status=1; \
-	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/margam_te_read_timeout || status=1; \
+	signoff run $(ECO_CONFIG) --only lock,design,frozen --out $(BUILD)/signoff/margam_te_read_timeout || status=1; \
 	exit $$status
 
 # CI
