@@ -140,6 +140,16 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 17.5% of the die over capacity
      - not run
      - not read
+   * - signoff-4
+     - ``09aff9a``, release 1.2 laid out anew through the release 1.1 flow
+     - sign-off, SIGNOFF PASS
+     - 59,310
+     - +0.043
+     - 0.000
+     - +0.0075 (FF)
+     - 24 edges (global route), 1.2% of the die above capacity
+     - 0 (detailed route)
+     - 9,201.7
 
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
@@ -172,3 +182,4 @@ Records:
   the function checks pass, the layout checks are open.
 - ``eco-2.rst``: the swept time-out as an ECO (eco-2, and eco-3 from its paths): both miss the
   bars at global route, so release 1.2 is laid out anew.
+- ``signoff-4.rst``: release 1.2's sign-off with ``--record``, against release 1.1's signoff-3.
