@@ -183,3 +183,5 @@ Records:
 - ``eco-2.rst``: the swept time-out as an ECO (eco-2, and eco-3 from its paths): both miss the
   bars at global route, so release 1.2 is laid out anew.
 - ``signoff-4.rst``: release 1.2's sign-off with ``--record``, against release 1.1's signoff-3.
+- ``release-1.2.rst``: the release run of release 1.2 from a clean clone, its verdict lines and
+  times.
