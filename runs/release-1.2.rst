@@ -1,6 +1,6 @@
-=========================================
+===========================================
 release-1.2: the release run of release 1.2
-=========================================
+===========================================
 
 We ran the README's commands in a clean clone in ``/work/rel12`` with ``build/`` an empty link
 to a folder under ``/var/cache``, on 8 threads. ``make ci`` ran at ``1d26b0c``, beside the
