@@ -126,10 +126,16 @@ $(LAYOUT)/route.def: $(LAYOUT)/route.inputs
 	$(call write_def,$(LAYOUT)/route.odb,$@.new)
 	mv $@.new $@
 
+# A session of the router on a saved database: settings, script, log
+define pnr_session
+	$(PNR_ENV) $(1) $(PNR) -exit -no_splash -threads $(THREADS) $(2) > $(3) 2>&1 || (tail -20 $(3); exit 1)
+endef
+
 # FINAL
 # Fill, the final report and the GDS merge. FINAL_START names the routed
-# database that the stage starts from (a later ECO stage's, for example).
-FINAL_START ?= $(LAYOUT)/route
+# database that the stage starts from: the last repair stage on the routed
+# database, in the Makefile.
+FINAL_START ?= $(LAYOUT)/route_electrical
 FINAL_INPUTS = $(SETTINGS) $(FINAL_START).def flow/report_final.tcl
 
 $(LAYOUT)/final.inputs: $(FINAL_INPUTS) FORCE

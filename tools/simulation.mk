@@ -1,7 +1,8 @@
 # SIMULATION
 # The top-level testbench, built by Verilator as sign-off builds it, and run by poppy.
 BENCH_DIR ?= build/bench
-BENCH_TESTS ?= workload latency lists checks tags registers core_reset ctl_reset resets_min
+BENCH_TESTS ?= workload latency lists checks tags registers core_reset ctl_reset resets_min \
+  timeout_unanswered timeout_visit timeout_all
 BENCH_PERIOD_NS ?= 1.111
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4

@@ -1,96 +1,0 @@
-{
-  "top": "margam_te",
-  "files": [
-    "build/eco/read_timeout/src/rtl/margam_clock_gate.sv",
-    "build/eco/read_timeout/src/rtl/margam_reset_sync.sv",
-    "build/eco/read_timeout/src/rtl/margam_skid.sv",
-    "build/eco/read_timeout/src/rtl/margam_sram_64x256.sv",
-    "build/eco/read_timeout/src/rtl/margam_sram_256x128.sv",
-    "build/eco/read_timeout/src/rtl/margam_regfile_128x64.sv",
-    "build/eco/read_timeout/src/rtl/margam_crc32c.sv",
-    "build/eco/read_timeout/src/rtl/margam_comparator.sv",
-    "build/eco/read_timeout/src/rtl/margam_window_check.sv",
-    "build/eco/read_timeout/src/rtl/margam_result.sv",
-    "build/eco/read_timeout/src/rtl/margam_regs.sv",
-    "build/eco/read_timeout/src/rtl/margam_host_intake.sv",
-    "build/eco/read_timeout/src/rtl/margam_tower.sv",
-    "build/eco/read_timeout/src/rtl/margam_rsp_intake.sv",
-    "build/eco/read_timeout/src/rtl/margam_staging.sv",
-    "build/eco/read_timeout/src/rtl/margam_step.sv",
-    "build/eco/read_timeout/src/rtl/margam_request.sv",
-    "build/eco/read_timeout/src/rtl/margam_te.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
-    },
-    {
-      "port": "ctl_clk",
-      "period_ns": 2.222,
-      "target_ns": 2.222
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "ctl_rst_n",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "margam_te_tb",
-    "files": [
-      "build/eco/read_timeout/src/tb/margam_te_tb_pkg.sv",
-      "build/eco/read_timeout/src/tb/margam_te_tb.sv"
-    ],
-    "inc": [
-      "build/eco/read_timeout/src/tb"
-    ],
-    "data": [
-      "tests/cases/lists.txt"
-    ],
-    "seconds": 20,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=lists",
-      "+test=checks",
-      "+test=tags",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=ctl_reset",
-      "+test=resets_min",
-      "+test=timeout_unanswered",
-      "+test=timeout_visit",
-      "+test=timeout_all"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/read_timeout/src/model/margam_model.py",
-  "macros": [
-    "fakeram7_64x256",
-    "fakeram_256x128",
-    "fakeregfile_128x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
