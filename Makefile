@@ -15,7 +15,7 @@ THREADS := 8
 CONFIG := signoff/margam_te.toml
 
 .PHONY: all views synth floorplan place cts route final picture handoff handoff-check model bench check signoff clean ci \
-  ci-function ci-flow ci-equivalence ci-eco FORCE
+  ci-function ci-flow ci-equivalence ci-model FORCE
 all: place
 
 # Rewrites a list of its prerequisites' digests only when one of them changes,
@@ -27,7 +27,6 @@ define content_stamp
 endef
 
 include $(wildcard tools/*.mk)
-include eco/read_timeout/eco.mk
 
 # VIEWS
 views: $(VIEWS)/manifest.json
@@ -60,6 +59,42 @@ route: $(LAYOUT)/route.def
 
 final: $(LAYOUT)/final.def $(LAYOUT)/final.png $(LAYOUT)/clock_layers.txt
 
+# Trunk nets that detailed routing took below M5 away from pin access, by the
+# clock-layer check, are routed again on M6 and M7 on the routed database.
+$(LAYOUT)/trunks.inputs: $(LAYOUT)/route.def scripts/clock_layers.py flow/trunk_reroute.tcl flow/clock_nets.tcl \
+    tools/trunk_routing.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT)/route_trunks.def: $(LAYOUT)/trunks.inputs
+	python3 scripts/clock_layers.py --def $(LAYOUT)/route.def $(addprefix --lef ,$(TECH_LEFS)) --clock clk --clock ctl_clk \
+	  > $(LAYOUT)/trunk_faults.report || grep -q "^clock_layers: [0-9]* faults" $(LAYOUT)/trunk_faults.report
+	sed -n 's/^FAULT trunk net \([^:]*\):.*/\1/p' $(LAYOUT)/trunk_faults.report | sort -u > $(LAYOUT)/trunk_faults.txt
+	if [ -s $(LAYOUT)/trunk_faults.txt ]; then \
+	  $(call pnr_session,DATABASE=$(LAYOUT)/route.odb NETS=$(LAYOUT)/trunk_faults.txt FLOW_DIR=flow MIN_ROUTING_LAYER=M2 \
+	    MAX_ROUTING_LAYER=M7 TRUNK_ROUTING_TCL=tools/trunk_routing.tcl DRC_REPORT=$(abspath $(LAYOUT))/route_trunks_drc.rpt \
+	    OUT=$(LAYOUT)/route_trunks.odb,flow/trunk_reroute.tcl,$(LAYOUT)/route_trunks.log); \
+	else \
+	  cp $(LAYOUT)/route.odb $(LAYOUT)/route_trunks.odb; \
+	fi
+	echo "  trunk reroute: $$(wc -l < $(LAYOUT)/trunk_faults.txt) nets" >> $(LAYOUT)/RUNS.txt
+	$(call write_def,$(LAYOUT)/route_trunks.odb,$@.new)
+	mv $@.new $@
+
+# Nets whose extracted slew comes near the limit are repaired on the routed
+# database, since the flow's repair judged them on global routes.
+$(LAYOUT)/electrical.inputs: $(LAYOUT)/route_trunks.def flow/electrical.tcl $(SDC_FILES) FORCE
+	$(content_stamp)
+
+$(LAYOUT)/route_electrical.def: $(LAYOUT)/electrical.inputs
+	$(call pnr_session,DATABASE=$(LAYOUT)/route_trunks.odb MAX_SLEW=70 MARGIN=0 REPAIR_MARGIN=10 \
+	  SPEF=$(abspath $(LAYOUT))/route_electrical.spef RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  DRC_REPORT=$(abspath $(LAYOUT))/route_electrical_drc.rpt \
+	  LIBS_SS_aged='$(call corner_libs,SS_aged)' LIBS_SS='$(call corner_libs,SS)' LIBS_FF='$(call corner_libs,FF)' \
+	  OUT=$(LAYOUT)/route_electrical.odb,flow/electrical.tcl,$(LAYOUT)/route_electrical.log)
+	grep -h "FLW-0979\|FLW-0980" $(LAYOUT)/route_electrical.log | cut -c1-200 | sed 's/^/  electrical: /' >> $(LAYOUT)/RUNS.txt
+	$(call write_def,$(LAYOUT)/route_electrical.odb,$@.new)
+	mv $@.new $@
+
 $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS='$(TECH_LEFS)' DEF=$< IMAGE=$@ \
 	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT)/final_picture.log 2>&1
@@ -67,8 +102,8 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 # The README's picture of the released layout, at 0.5 um a pixel. The
 # layout enters as a file, so that the picture never starts a layout flow.
 picture: flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen RESOLUTION=0.5 LEFS='$(TECH_LEFS)' DEF=$(RELEASE_1_2_LAYOUT)/final.def IMAGE=doc/layout.png \
-	  openroad -exit -no_splash flow/picture.tcl > $(RELEASE_1_2_LAYOUT)/doc_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen RESOLUTION=0.5 LEFS='$(TECH_LEFS)' DEF=$(LAYOUT)/final.def IMAGE=doc/layout.png \
+	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT)/doc_picture.log 2>&1
 
 # Clock trunk wire by layer; fails on trunk wire below M5
 $(LAYOUT)/clock_layers.txt: $(LAYOUT)/final.def scripts/clock_layers.py
@@ -93,13 +128,12 @@ model:
 	$(MAKE) -C model/murphi
 
 # HAND-OFF
-# Built from the layout that 'make release-1.2-final' left. The layout and the views
+# Built from the layout that 'make final' left. The layout and the views
 # enter by content and not as targets, so that a hand-off never starts the
 # layout flow or rebuilds the views. The constraint sessions run on OpenROAD,
 # sign-off's timer, since the router picks other reference registers; every
 # other session runs on the router.
-# The hand-off set comes from the released design, release 1.2.
-HANDOFF_LAYOUT := $(RELEASE_1_2_LAYOUT)
+HANDOFF_LAYOUT := $(LAYOUT)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := SS_aged SS TT FF
@@ -224,43 +258,32 @@ check: $(LAYOUT)/placed.checked
 # SIGN-OFF
 # The command first, then the project's own checks on the final netlist; both
 # run whatever the other gives. SIGNOFF_FLAGS passes --record or --release.
-# Release 1.2 follows release 1.1, laid out anew (make release-1.2-final),
-# and then the read time-out ECO's configuration, which has no layout (runs
-# eco-2 and eco-3). Its bench, coverage and mutants are release 1.2's, which
-# that run has judged, so it runs the checks that are its own: lock and
-# design, and the frozen table, which stands in signoff/pending.
-RELEASE_1_2_CONFIG := signoff/margam_te_release_1_2.toml
-
 signoff: final
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks SCAN_NETLIST=$(LAYOUT)/final.v X_NETLISTS="$(LAYOUT)/final.v $(NETLIST)" \
 	  VT_DESIGN=$(LAYOUT)/final.def || status=1; \
-	$(MAKE) release-1.2-final || status=1; \
-	signoff run $(RELEASE_1_2_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/margam_te_release_1_2 || status=1; \
-	$(MAKE) own-checks CHECKS_DIR=$(BUILD)/checks_1_2 SCAN_NETLIST=$(RELEASE_1_2_LAYOUT)/final.v \
-	  SCAN_CHAINS=$(RELEASE_1_2_LAYOUT)/chains.txt X_NETLISTS="$(RELEASE_1_2_LAYOUT)/final.v $(ECO_NETLIST)" \
-	  VT_DESIGN=$(RELEASE_1_2_LAYOUT)/final.def || status=1; \
-	signoff run $(ECO_CONFIG) --only lock,design,frozen --out $(BUILD)/signoff/margam_te_read_timeout || status=1; \
 	exit $$status
 
 # CI
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS := ci-function ci-flow ci-equivalence ci-eco
+CI_STEPS := ci-function ci-flow ci-equivalence ci-model
 
 # The configuration names the derived views, so they must exist first.
 ci-function: $(VIEWS)/manifest.json
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
-ci-flow: check
+ci-flow: $(LAYOUT)/placed.checked
+	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --netlist $(NETLIST) \
+	  --floorplan $(LAYOUT)/floorplan/floorplan.json --config flow/config.mk --pdn flow/pdn.tcl \
+	  --chains $(LAYOUT)/chains.txt
 	signoff run $(CONFIG) --early $(LAYOUT)/placed.def --out $(BUILD)/signoff/early
 
 ci-equivalence: place
 	$(MAKE) equivalence-placed
 
-# Release 1.2's lock, design and bench checks on the patched copy
-ci-eco: $(VIEWS)/manifest.json eco-sources
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
-	signoff run $(RELEASE_1_2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_function
+# The model's and the scripts' unit tests
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests
 
 ci:
 	@passed=0; failed=0; \

@@ -68,7 +68,10 @@
       "+test=registers",
       "+test=core_reset",
       "+test=ctl_reset",
-      "+test=resets_min"
+      "+test=resets_min",
+      "+test=timeout_unanswered",
+      "+test=timeout_visit",
+      "+test=timeout_all"
     ]
   },
   "spec": "doc/specification.rst",

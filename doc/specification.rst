@@ -780,7 +780,8 @@ release 1.1 routes already fill the tracks. The ECO stays a listed miss (margam-
 Read time-out (release 1.2), R10).
 
 Release 1.2 goes through the release 1.1 flow with the same floorplan, pins, constraints and
-scripts (``make release-1.2-final``). Two stages run on the routed database before fill:
+scripts (``make final``; ``make release-1.2-final`` while release 1.2 was a patch). Two stages
+run on the routed database before fill, as stages of the flow:
 
 - a trunk reroute of the one clock trunk net that detailed routing took 0.1 um onto M4, which
   routes that net again with its runs on M6 and M7;
@@ -789,8 +790,9 @@ scripts (``make release-1.2-final``). Two stages run on the routed database befo
 
 The layout has 59,310 cells and 9,201.7 um2 of cells placed, against release 1.1's 55,672 and
 8,559.1. The flow reports setup +0.041 ns at ``SS_aged`` and hold +0.008 ns at ``FF``. Release
-1.2 is signed off under a separate configuration with the limits of release 1.1, and its
-sign-off figures are those of run release-1.2.
+1.2 was signed off under a separate configuration with the limits of release 1.1, and its
+sign-off figures are those of run release-1.2; on the main line, ``signoff/margam_te.toml`` is
+its configuration.
 
 The cases that cover the time-out are named in margam-te design review, Read time-out
 (release 1.2).

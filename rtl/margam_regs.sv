@@ -34,6 +34,7 @@ module margam_regs #(
   output logic [11:0]               cfg_hop_limit,
   output logic [2:0]                cfg_retry_limit,
   output logic [15:0]               cfg_reset_drain,
+  output logic [15:0]               cfg_read_timeout,
   output logic [NUM_WINDOWS*41-1:0] cfg_window_base,
   output logic [NUM_WINDOWS*41-1:0] cfg_window_limit,
   output logic [NUM_WINDOWS-1:0]    cfg_window_enable,
@@ -50,8 +51,8 @@ module margam_regs #(
   // Core status and events
   input  logic                      core_in_reset,
   input  logic                      core_draining,
-  input  logic [4:0]                event_now,
-  input  logic [4:0]                event_previous
+  input  logic [5:0]                event_now,
+  input  logic [5:0]                event_previous
 );
 
   localparam logic [1:0] RESPONSE_OKAY = 2'd0;
@@ -65,6 +66,7 @@ module margam_regs #(
   localparam logic [9:0] INDEX_RESET_DRAIN = 10'd4;
   localparam logic [9:0] INDEX_COUNTER_CLEAR = 10'd5;
   localparam logic [9:0] INDEX_PARAMETERS = 10'd6;
+  localparam logic [9:0] INDEX_READ_TIMEOUT = 10'd7;
   localparam logic [9:0] INDEX_COUNTERS = 10'd8;
   localparam logic [9:0] INDEX_WINDOWS = 10'd64;
   localparam logic [9:0] INDEX_TOWER_DATA = 10'd128;
@@ -73,7 +75,7 @@ module margam_regs #(
   localparam logic [9:0] INDEX_TOWER_VALID_LOW = 10'd154;
   localparam logic [9:0] INDEX_TOWER_VALID_HIGH = 10'd155;
 
-  localparam int COUNTERS = 5;
+  localparam int COUNTERS = 6;
   localparam int HOLD_WORDS = 24;
 
   typedef enum logic [3:0] {
@@ -118,6 +120,7 @@ module margam_regs #(
   logic [2:0]  retry_limit_q;
   logic [2:0]  retry_effective_q;
   logic [15:0] reset_drain_q;
+  logic [15:0] read_timeout_q;
   logic [31:0] counter_q [COUNTERS];
   logic [63:0] tower_valid_q;
 
@@ -140,7 +143,7 @@ module margam_regs #(
   function automatic logic index_decoded(input logic [9:0] index);
     logic decoded;
     decoded = 1'b0;
-    if (index <= INDEX_PARAMETERS) begin
+    if (index <= INDEX_READ_TIMEOUT) begin
       decoded = 1'b1;
     end
     if (index >= INDEX_COUNTERS && index < INDEX_COUNTERS + 10'(COUNTERS)) begin
@@ -317,6 +320,7 @@ module margam_regs #(
       retry_limit_q <= 3'd3;
       retry_effective_q <= 3'd3;
       reset_drain_q <= 16'd1024;
+      read_timeout_q <= 16'd4096;
     end else if (write_execute) begin
       if (write_index == INDEX_CONTROL) begin
         control_enable_q <= (control_enable_q & ~write_mask[0]) | (write_data[0] & write_mask[0]);
@@ -331,6 +335,9 @@ module margam_regs #(
       if (write_index == INDEX_RESET_DRAIN) begin
         reset_drain_q <= (reset_drain_q & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
       end
+      if (write_index == INDEX_READ_TIMEOUT) begin
+        read_timeout_q <= (read_timeout_q & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
+      end
     end
   end
 
@@ -338,6 +345,7 @@ module margam_regs #(
   assign cfg_hop_limit = hop_limit_q;
   assign cfg_retry_limit = retry_effective_q;
   assign cfg_reset_drain = reset_drain_q;
+  assign cfg_read_timeout = read_timeout_q;
 
   // COUNTERS
   // Both event flags are added because a ctl_clk cycle spans two clk cycles.
@@ -516,6 +524,7 @@ module margam_regs #(
       INDEX_RETRY_LIMIT: read_value[2:0] = retry_limit_q;
       INDEX_RESET_DRAIN: read_value[15:0] = reset_drain_q;
       INDEX_PARAMETERS: read_value[4:0] = 5'(NUM_WINDOWS);
+      INDEX_READ_TIMEOUT: read_value[15:0] = read_timeout_q;
       INDEX_TOWER_VALID_LOW: read_value = tower_valid_q[31:0];
       INDEX_TOWER_VALID_HIGH: read_value = tower_valid_q[63:32];
       default: read_value = 32'd0;

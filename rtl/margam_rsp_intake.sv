@@ -4,6 +4,7 @@ module margam_rsp_intake (
   input  logic         reset,
   input  logic         scan_en,
   input  logic         draining,
+  input  logic [15:0]  cfg_read_timeout,
 
   // Memory response port
   input  logic         mem_rsp_valid,
@@ -26,6 +27,14 @@ module margam_rsp_intake (
   output logic         node_intact,
   output logic [511:0] node_beat0,
   output logic [511:0] node_beat1,
+
+  // Time-outs handed to staging
+  output logic         timeout_valid,
+  output logic         timeout_urgent,
+  output logic [7:0]   timeout_tag,
+  input  logic         timeout_take,
+  output logic         pair_open,
+  output logic         pair_ending,
 
   output logic         dropped_event
 );
@@ -80,6 +89,41 @@ module margam_rsp_intake (
   logic [511:0]              beat1_q;
   logic                      beat0_clk;
   logic                      beat1_clk;
+  logic                      counted;
+  logic                      visit;
+  logic                      wrap;
+  logic                      aging_wrap;
+  logic [7:0]                step_last_load;
+  logic [7:0]                step_last_q;
+  logic [7:0]                step_count_q;
+  logic                      step_end_q;
+  logic                      moving_q;
+  logic [7:0]                sweep_pointer_q;
+  logic [7:0]                sweep_pointer_next;
+  logic                      pointer_last_q;
+  logic [255:0]              phase_q;
+  logic [255:0]              issue_hit;
+  logic [255:0]              clear_hit;
+  logic [255:0]              visit_hit;
+  logic                      visited_awaited_q;
+  logic                      visited_phase_q;
+  logic                      visit_move_q;
+  logic                      visit_expire_q;
+  logic                      visit_end_q;
+  logic [7:0]                written_pointer;
+  logic [1:0]                entry_valid;
+  logic                      answered;
+  logic                      timing_out;
+  logic                      visit_write;
+  logic [15:0]               visit_row;
+  logic [15:0]               visit_column;
+  logic                      offer_load;
+  logic                      offer_valid_q;
+  logic [7:0]                offer_tag_q;
+  logic [3:0]                offer_wait_q;
+  logic                      offer_urgent_q;
+  logic                      pair_aged_q;
+  logic                      pair_expired;
 
   // RESPONSE BUFFER
   // Two entries with pointers, so that the pairing decision steers only the
@@ -150,7 +194,8 @@ module margam_rsp_intake (
   assign second_seen = head_valid & second_beat_q & ~pair_drained_q;
   assign pair_close = second_beat_q & (lone_q
                                        | head_valid & ~head_ends_pair
-                                       | pair_drained_q & ~draining & ~head_valid);
+                                       | pair_drained_q & ~draining & ~head_valid
+                                       | pair_expired);
   assign pair_closed = pair_close & ~pair_drained_q;
   assign head_awaited = awaiting_q[head_tag] & ~shadow_seen_q[read_pointer_q];
 
@@ -185,6 +230,107 @@ module margam_rsp_intake (
                        | beat0_exit & ~head_awaited
                        | beat1_exit & pair_dropped_q;
 
+  // SWEEP
+  // Time counts only in cycles where the port is ready, so the engine's own
+  // back-pressure never times a read out. The last counted cycle of each
+  // step visits the context under the pointer. Step length and the moving
+  // flag are loaded at the wrap, so a whole sweep runs on one value.
+  assign counted = mem_rsp_ready;
+  assign visit = counted & step_end_q;
+  assign wrap = visit & pointer_last_q;
+  assign aging_wrap = wrap & moving_q;
+  assign step_last_load = (cfg_read_timeout == 16'd0) ? 8'd0 : 8'((cfg_read_timeout - 16'd1) >> 8);
+
+  always_ff @(posedge clk) begin
+    if (reset | wrap) begin
+      step_last_q <= step_last_load;
+      moving_q <= cfg_read_timeout != 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | wrap) begin
+      step_count_q <= step_last_load;
+      step_end_q <= step_last_load == 8'd0;
+    end else if (visit) begin
+      step_count_q <= step_last_q;
+      step_end_q <= step_last_q == 8'd0;
+    end else if (counted) begin
+      step_count_q <= step_count_q - 8'd1;
+      step_end_q <= step_count_q == 8'd1;
+    end
+  end
+
+  assign sweep_pointer_next = sweep_pointer_q + {7'd0, visit};
+
+  // The wrap is flagged a step ahead, since it closes an aged pair
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_pointer_q <= 8'd0;
+      pointer_last_q <= 1'b0;
+    end else begin
+      sweep_pointer_q <= sweep_pointer_next;
+      if (visit) begin
+        pointer_last_q <= sweep_pointer_q == 8'd254;
+      end
+    end
+  end
+
+  // VISITS
+  // The pointed context's flags are read through one multiplexer a cycle
+  // ahead. A read taken for that context in the same cycle is folded in. A
+  // clear is not: each context steps from its own flags, and a timed-out
+  // context is never cleared in the cycle before its next visit.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      visited_awaited_q <= 1'b0;
+      visited_phase_q <= 1'b0;
+    end else if (read_taken_valid && read_taken_tag == sweep_pointer_next) begin
+      visited_awaited_q <= 1'b1;
+      visited_phase_q <= 1'b0;
+    end else begin
+      visited_awaited_q <= awaiting_q[sweep_pointer_next];
+      visited_phase_q <= phase_q[sweep_pointer_next];
+    end
+  end
+
+  // The visit is decided in the counted cycle that ends the step and
+  // written to the flags in the next cycle, so that the port's path ends at
+  // a few registers and not at the 256 flags. Only a transfer marked beat 0
+  // answers, at the port, in either buffer entry or as the pending clear.
+  // Entry validity comes from the write pointer, which keeps these loads off
+  // the read pointer's path through the CRC.
+  assign entry_valid[0] = buffer_count_q[1] | (buffer_count_q[0] & write_pointer_q);
+  assign entry_valid[1] = buffer_count_q[1] | (buffer_count_q[0] & ~write_pointer_q);
+  assign answered = port_take & ~mem_rsp_data[64] & (mem_rsp_tag == sweep_pointer_q)
+                  | entry_valid[0] & ~buffer_q[0][64] & (shadow_tag_q[0] == sweep_pointer_q)
+                  | entry_valid[1] & ~buffer_q[1][64] & (shadow_tag_q[1] == sweep_pointer_q)
+                  | arrived_q & (arrived_tag_q == sweep_pointer_q);
+
+  assign timing_out = visit & moving_q & visited_awaited_q & visited_phase_q & ~answered;
+  assign offer_load = visit & ~visited_awaited_q & visited_phase_q & ~offer_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      visit_move_q <= 1'b0;
+      visit_expire_q <= 1'b0;
+      visit_end_q <= 1'b0;
+    end else begin
+      visit_move_q <= visit & moving_q & visited_awaited_q & ~visited_phase_q;
+      visit_expire_q <= timing_out;
+      visit_end_q <= offer_load;
+    end
+  end
+
+  // Write decode, one step behind the pointer
+  assign visit_write = visit_move_q | visit_expire_q | visit_end_q;
+  assign written_pointer = sweep_pointer_q - 8'd1;
+
+  for (genvar k = 0; k < 16; k++) begin : g_visit_decode
+    assign visit_row[k] = visit_write & (written_pointer[7:4] == 4'(k));
+    assign visit_column[k] = written_pointer[3:0] == 4'(k);
+  end
+
   // AWAITED READS
   // A read is awaited from its request transfer until its pair arrives. The
   // flag is cleared one cycle after the first beat leaves, which keeps the
@@ -204,30 +350,86 @@ module margam_rsp_intake (
     end
   end
 
+  // Awaited and phase go from awaited in the issue sweep (1, 0) to awaited
+  // after one visit (1, 1), timed out (0, 1) and idle (0, 0), one step at
+  // each visit that the outcome allows. A read is taken only for an idle
+  // context, whose phase is already 0.
+  for (genvar i = 0; i < 256; i++) begin : g_context
+    assign issue_hit[i] = read_taken_valid & (read_taken_tag == 8'(i));
+    assign clear_hit[i] = arrived_q & (arrived_tag_q == 8'(i));
+    assign visit_hit[i] = visit_row[i / 16] & visit_column[i % 16];
+  end
+
+  always_ff @(posedge clk) begin
+    awaiting_q <= ~{256{reset}} & (issue_hit | awaiting_q & ~clear_hit & ~(visit_hit & phase_q));
+    phase_q <= ~{256{reset}} & ~clear_hit & (visit_hit & awaiting_q | ~visit_hit & phase_q);
+  end
+
+  // OFFER
+  // The visit that ends a time-out hands its tag to staging here. After 16
+  // cycles of waiting the offer is urgent and goes ahead of the nodes.
   always_ff @(posedge clk) begin
     if (reset) begin
-      awaiting_q <= '0;
-    end else begin
-      for (int i = 0; i < 256; i++) begin
-        if (read_taken_valid && read_taken_tag == 8'(i)) begin
-          awaiting_q[i] <= 1'b1;
-        end else if (arrived_q && arrived_tag_q == 8'(i)) begin
-          awaiting_q[i] <= 1'b0;
-        end
-      end
+      offer_valid_q <= 1'b0;
+    end else if (offer_load) begin
+      offer_valid_q <= 1'b1;
+    end else if (timeout_take) begin
+      offer_valid_q <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (offer_load) begin
+      offer_tag_q <= sweep_pointer_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | ~offer_valid_q | timeout_take) begin
+      offer_wait_q <= 4'd0;
+      offer_urgent_q <= 1'b0;
+    end else begin
+      offer_wait_q <= offer_wait_q + 4'd1;
+      offer_urgent_q <= offer_urgent_q | (offer_wait_q == 4'd15);
+    end
+  end
+
+  assign timeout_valid = offer_valid_q;
+  assign timeout_urgent = offer_urgent_q;
+  assign timeout_tag = offer_tag_q;
+
+  // OPEN PAIR AGE
+  // A pair still open at the second wrap after it began, with nothing
+  // behind it, is closed alone, so a lost second beat cannot hold staging.
+  // With READ_TIMEOUT 0 in force the wrap ages nothing.
+  always_ff @(posedge clk) begin
+    if (reset | first_exit) begin
+      pair_aged_q <= 1'b0;
+    end else if (aging_wrap & second_beat_q) begin
+      pair_aged_q <= 1'b1;
+    end
+  end
+
+  assign pair_expired = aging_wrap & pair_aged_q & ~pair_drained_q & ~head_valid;
+
+  // Staging hands a time-out over only while no straight pair waits for its
+  // second beat, or in the cycle in which that pair ends
+  assign pair_open = second_beat_q;
+  assign pair_ending = second_beat_q & ~pair_drained_q & (head_valid | lone_q | pair_expired);
 
   // A pair is judged by the flags of the cycle in which its first transfer
   // was taken at the port. These tags follow the buffer's entries and note a
   // read taken for the same tag while the transfer waits in the buffer, so
-  // such a pair is still dropped.
+  // such a pair is still dropped. They also note a time-out of the tag,
+  // whose awaited flag clears only a cycle after the visit.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (port_take && write_pointer_q == 1'(k)) begin
         shadow_tag_q[k] <= mem_rsp_tag;
-        shadow_seen_q[k] <= read_taken_valid & (read_taken_tag == mem_rsp_tag);
-      end else if (read_taken_valid && read_taken_tag == shadow_tag_q[k]) begin
+        shadow_seen_q[k] <= read_taken_valid & (read_taken_tag == mem_rsp_tag)
+                          | timing_out & (mem_rsp_tag == sweep_pointer_q);
+      end else if (read_taken_valid && read_taken_tag == shadow_tag_q[k]
+                   || timing_out && shadow_tag_q[k] == sweep_pointer_q) begin
         shadow_seen_q[k] <= 1'b1;
       end
     end

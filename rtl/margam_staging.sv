@@ -16,6 +16,14 @@ module margam_staging (
   input  logic [511:0] node_beat0,
   input  logic [511:0] node_beat1,
 
+  // Time-outs from the response intake
+  input  logic         timeout_valid,
+  input  logic         timeout_urgent,
+  input  logic [7:0]   timeout_tag,
+  output logic         timeout_take,
+  input  logic         pair_open,
+  input  logic         pair_ending,
+
   // Step
   input  logic         step_room,
   output logic         issue_read,
@@ -26,6 +34,7 @@ module margam_staging (
   output logic         staged_compare,
   output logic [7:0]   staged_tag,
   output logic         staged_intact,
+  output logic         staged_timeout,
   output logic [3:0]   staged_levels,
   output logic [127:0] staged_key,
   output logic [47:0]  staged_value,
@@ -45,9 +54,11 @@ module margam_staging (
   logic         read_done_q;
   logic [7:0]   read_tag_q;
   logic         read_intact_q;
+  logic         read_timeout_q;
   logic         staged_valid_q;
   logic [7:0]   staged_tag_q;
   logic         staged_intact_q;
+  logic         staged_timeout_q;
 
   logic         queue_empty;
   logic         bypass_ok;
@@ -57,6 +68,8 @@ module margam_staging (
   logic         cancel;
   logic         write_now;
   logic         read_now;
+  logic         straight_waiting;
+  logic         timeout_ahead;
   logic         staged_clk;
 
   // ROUTING
@@ -64,9 +77,10 @@ module margam_staging (
   // the step has room; otherwise it takes a queue entry. The route is taken
   // on the first beat before the awaited flag is known, which keeps the flag
   // lookup out of the counters; a dropped pair gives its token or entry back
-  // after its second beat.
+  // after its second beat. An urgent time-out takes the step token of a
+  // first beat, which then takes a queue entry or waits.
   assign queue_empty = occupied_q == 7'd0;
-  assign bypass_ok = queue_empty & step_room;
+  assign bypass_ok = queue_empty & step_room & ~timeout_urgent;
   assign room = ~occupied_q[6];
   assign node_accept = bypass_ok | room;
   assign bypass = node_start & bypass_ok;
@@ -99,7 +113,7 @@ module margam_staging (
   // The entry reserved for a node still arriving is written when its second
   // beat is in, and read at the earliest one cycle later.
   assign write_now = node_ready & write_pending_q;
-  assign read_now = (occupied_q > {6'd0, write_pending_q}) & step_room & ~write_now;
+  assign read_now = (occupied_q > {6'd0, write_pending_q}) & step_room & ~write_now & ~timeout_ahead;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -177,28 +191,37 @@ module margam_staging (
   // STEP ISSUE
   // Key and state reads go out with the first beat of a straight node or
   // with the queue read of a staged one, whose data is registered in the
-  // same cycle as the staged node.
-  assign issue_read = bypass | read_now;
-  assign issue_tag = read_now ? entry_tag_q[read_pointer_q] : node_start_tag;
+  // same cycle as the staged node. A time-out follows the staged route,
+  // marked as such. While a straight node waits for its second beat the
+  // step's state registers are still its own, so a time-out goes only once
+  // that pair ends. Until it is urgent it waits for a cycle with no node
+  // start and no queue read; then it goes ahead of both.
+  assign straight_waiting = bypass_pending_q & pair_open & ~pair_ending;
+  assign timeout_ahead = timeout_urgent & ~straight_waiting;
+  assign timeout_take = timeout_valid & step_room & ~straight_waiting & (timeout_urgent | ~node_start & ~read_now);
+  assign issue_read = bypass | read_now | timeout_take;
+  assign issue_tag = read_now ? entry_tag_q[read_pointer_q] : bypass ? node_start_tag : timeout_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_done_q <= 1'b0;
       staged_valid_q <= 1'b0;
     end else begin
-      read_done_q <= read_now;
+      read_done_q <= read_now | timeout_take;
       staged_valid_q <= read_done_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_now) begin
-      read_tag_q <= entry_tag_q[read_pointer_q];
-      read_intact_q <= entry_intact_q[read_pointer_q];
+    if (read_now | timeout_take) begin
+      read_tag_q <= read_now ? entry_tag_q[read_pointer_q] : timeout_tag;
+      read_intact_q <= read_now & entry_intact_q[read_pointer_q];
+      read_timeout_q <= ~read_now;
     end
     if (read_done_q) begin
       staged_tag_q <= read_tag_q;
       staged_intact_q <= read_intact_q;
+      staged_timeout_q <= read_timeout_q;
     end
   end
 
@@ -225,5 +248,6 @@ module margam_staging (
   assign staged_compare = staged_valid_q;
   assign staged_tag = staged_tag_q;
   assign staged_intact = staged_intact_q;
+  assign staged_timeout = staged_timeout_q;
 
 endmodule

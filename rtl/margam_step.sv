@@ -26,6 +26,7 @@ module margam_step (
   input  logic         staged_compare,
   input  logic [7:0]   staged_tag,
   input  logic         staged_intact,
+  input  logic         staged_timeout,
   input  logic [3:0]   staged_levels,
   input  logic [127:0] staged_key,
   input  logic [47:0]  staged_value,
@@ -63,6 +64,7 @@ module margam_step (
   localparam logic [2:0] STATUS_FOUND = 3'd0;
   localparam logic [2:0] STATUS_NOT_FOUND = 3'd1;
   localparam logic [2:0] STATUS_CHECK = 3'd3;
+  localparam logic [2:0] STATUS_TIMEOUT = 3'd6;
 
   localparam logic [1:0] KIND_PREDECESSOR = 2'd0;
   localparam logic [1:0] KIND_STEP = 2'd1;
@@ -319,6 +321,7 @@ module margam_step (
   logic           compared_move;
   logic [7:0]     compared_tag_q;
   logic           compared_good_q;
+  logic           compared_timeout_q;
   logic           compared_high_below_q;
   logic           compared_high_equal_q;
   logic           compared_low_below_q;
@@ -344,6 +347,7 @@ module margam_step (
     if (compare_now) begin
       compared_tag_q <= compare_tag;
       compared_good_q <= compare_intact & ((state.kind == KIND_STEP) | address_match);
+      compared_timeout_q <= staged_compare & staged_timeout;
       compared_high_below_q <= high_below;
       compared_high_equal_q <= high_equal;
       compared_low_below_q <= low_below;
@@ -427,9 +431,15 @@ module margam_step (
       next_state.retry = 3'd0;
       next_state.kind = KIND_PREDECESSOR;
     end
+
+    // a time-out ends the lookup with the hop count of its lost read
+    if (compared_timeout_q) begin
+      next_read = 1'b0;
+      next_status = STATUS_TIMEOUT;
+    end
   end
 
-  assign check_fail_event = compared_move & ~compared_good_q;
+  assign check_fail_event = compared_move & ~compared_good_q & ~compared_timeout_q;
 
   // DECISION REGISTER
   // A copy of the valid flag drives the request unit's input mux, away from

@@ -115,6 +115,7 @@ module margam_te #(
   logic [11:0]               cfg_hop_limit;
   logic [2:0]                cfg_retry_limit;
   logic [15:0]               cfg_reset_drain;
+  logic [15:0]               cfg_read_timeout;
   logic [NUM_WINDOWS*41-1:0] cfg_window_base;
   logic [NUM_WINDOWS*41-1:0] cfg_window_limit;
   logic [NUM_WINDOWS-1:0]    cfg_window_enable;
@@ -229,6 +230,12 @@ module margam_te #(
   logic [511:0] node_beat0;
   logic [511:0] node_beat1;
   logic         dropped_event;
+  logic         timeout_valid;
+  logic         timeout_urgent;
+  logic [7:0]   timeout_tag;
+  logic         timeout_take;
+  logic         pair_open;
+  logic         pair_ending;
 
   assign read_taken = mem_req_valid & mem_req_ready;
 
@@ -237,6 +244,7 @@ module margam_te #(
     .reset(rsp_reset_q),
     .scan_en(scan_en),
     .draining(draining),
+    .cfg_read_timeout(cfg_read_timeout),
     .mem_rsp_valid(mem_rsp_valid),
     .mem_rsp_ready(mem_rsp_ready),
     .mem_rsp_data(mem_rsp_data),
@@ -253,6 +261,12 @@ module margam_te #(
     .node_intact(node_intact),
     .node_beat0(node_beat0),
     .node_beat1(node_beat1),
+    .timeout_valid(timeout_valid),
+    .timeout_urgent(timeout_urgent),
+    .timeout_tag(timeout_tag),
+    .timeout_take(timeout_take),
+    .pair_open(pair_open),
+    .pair_ending(pair_ending),
     .dropped_event(dropped_event)
   );
 
@@ -266,6 +280,7 @@ module margam_te #(
   logic         staged_compare;
   logic [7:0]   staged_tag;
   logic         staged_intact;
+  logic         staged_timeout;
   logic [3:0]   staged_levels;
   logic [127:0] staged_key;
   logic [47:0]  staged_value;
@@ -287,6 +302,12 @@ module margam_te #(
     .node_intact(node_intact),
     .node_beat0(node_beat0),
     .node_beat1(node_beat1),
+    .timeout_valid(timeout_valid),
+    .timeout_urgent(timeout_urgent),
+    .timeout_tag(timeout_tag),
+    .timeout_take(timeout_take),
+    .pair_open(pair_open),
+    .pair_ending(pair_ending),
     .step_room(step_room),
     .issue_read(issue_read),
     .token_return(token_return),
@@ -296,6 +317,7 @@ module margam_te #(
     .staged_compare(staged_compare),
     .staged_tag(staged_tag),
     .staged_intact(staged_intact),
+    .staged_timeout(staged_timeout),
     .staged_levels(staged_levels),
     .staged_key(staged_key),
     .staged_value(staged_value),
@@ -339,6 +361,7 @@ module margam_te #(
     .node_beat1(node_beat1),
     .staged_tag(staged_tag),
     .staged_intact(staged_intact),
+    .staged_timeout(staged_timeout),
     .staged_levels(staged_levels),
     .staged_key(staged_key),
     .staged_value(staged_value),
@@ -438,8 +461,8 @@ module margam_te #(
   // STATUS AND EVENTS
   logic       core_in_reset_q;
   logic       core_draining_q;
-  logic [4:0] event_now_q;
-  logic [4:0] event_previous_q;
+  logic [5:0] event_now_q;
+  logic [5:0] event_previous_q;
 
   always_ff @(posedge clk) begin
     core_in_reset_q <= status_reset_q;
@@ -454,6 +477,7 @@ module margam_te #(
     event_now_q[2] <= read_taken;
     event_now_q[3] <= check_fail_event;
     event_now_q[4] <= dropped_event;
+    event_now_q[5] <= result_push & (result_status == 3'd6);
     event_previous_q <= event_now_q;
   end
 
@@ -485,6 +509,7 @@ module margam_te #(
     .cfg_hop_limit(cfg_hop_limit),
     .cfg_retry_limit(cfg_retry_limit),
     .cfg_reset_drain(cfg_reset_drain),
+    .cfg_read_timeout(cfg_read_timeout),
     .cfg_window_base(cfg_window_base),
     .cfg_window_limit(cfg_window_limit),
     .cfg_window_enable(cfg_window_enable),

@@ -111,6 +111,7 @@ module margam_te_tb;
   int          num_windows = 8;
   bit          pins_random = 1'b0;     // noise on the inputs during a reset
   int          traffic_running = 0;    // traffic tasks still sending
+  bit          trace_on = 1'b0;        // +trace prints every transfer
 
   // CLOCKS
   // ctl_clk toggles at every clk rising edge, so its rising edges fall on
@@ -178,6 +179,8 @@ module margam_te_tb;
   int          fab_dup_pct = 0;        // a copy of a response follows it at once
   int          fab_spoil_next = 0;     // spoil kind for the next response to a live read
   bit          err_lines [bit [40:0]];      // every read of these carries mem_rsp_err
+  bit          lost_lines [bit [40:0]];     // every read of these is lost
+  longint      fab_req_open_at = -1;        // mem_req_ready 1 at this edge whatever the percentage
   int          inject_once [bit [40:0]];    // spoil the next read of a line
 
   // FABRIC STATE
@@ -188,6 +191,7 @@ module margam_te_tb;
   int          fab_used = 0;
   Response     fab_dup = null;
   longint      fab_dup_count = 0;
+  int          fab_gap_left = 0;
 
   // writer fired by the response to one node
   bit          trig_armed = 1'b0;
@@ -238,6 +242,112 @@ module margam_te_tb;
   longint      lone_failed = 0;    // first transfers closed alone as failed nodes
   longint      lone_dropped = 0;   // first transfers closed alone in dropped pairs
 
+  // READ TIME-OUT MODEL
+  // The sweep and each context's time-out state, judged at the ports. A
+  // counted cycle is an edge that samples mem_rsp_ready 1, every S counted
+  // cycles a visit looks at one context, and a read is answered by a
+  // transfer marked beat 0 with its tag, from the port until its pair begins.
+  localparam int TMO_IDLE        = 0;
+  localparam int TMO_NEW         = 1;  // no visit since the read
+  localparam int TMO_OLD         = 2;  // one visit seen
+  localparam int TMO_TIMED_OUT   = 3;
+  localparam int TMO_NEAR        = 4;  // counted cycles that a transfer may wait in the response buffer
+  localparam int RES_PORT_CYCLES = 2;  // result queue to the transfer on the result port, as for every result
+  localparam int HANDOVER_QUIET  = 6;  // visit to result queue with no other traffic
+  localparam int HANDOVER_URGENT = 17; // first cycle after the visit in which the offer goes ahead of nodes
+  localparam int HANDOVER_TAKE   = 4;  // cycles with mem_req_ready 1 from then until the take
+  localparam int HANDOVER_RESULT = 5;  // take to result queue
+
+  int          rt_reg = 4096;            // READ_TIMEOUT as written
+  int          rt_old = 4096;            // its value before the change in progress
+  longint      rt_from = -1;             // after this edge the core may see either value,
+  longint      rt_to = -1;               // up to this one; -1 while a write is open
+  bit          rt_writing = 1'b0;
+
+  longint      tmo_counted = 0;          // counted cycles since power-up
+  int          sweep_pointer = 0;        // context of the next visit
+  int          sweep_left = 15;          // counted cycles before the next visit
+  int          sweep_value = 4096;       // READ_TIMEOUT in force
+  int          sweep_step = 16;          // S of the value in force
+  bit          sweep_moving = 1'b1;      // the value in force is not 0
+  bit          sweep_exact = 1'b1;       // the model's visits are the engine's
+  bit          sweep_warned = 1'b0;
+  bit          visit_moving = 1'b0;      // the value in force at the visit of this edge
+  longint      sweep_visits = 0;
+  longint      sweep_wraps = 0;
+  longint      sweep_wrap_at = -1;       // last wrap
+  longint      aging_wraps [$];          // recent wraps that aged the open pair
+  longint      visit_at [256];           // last visit to each context
+  bit          req_ready_ring [65536];   // mem_req_ready of each recent edge
+
+  int          tmo_state [256];
+  bit          tmo_maybe [256];          // answered at the last visit only if a transfer still stood in the buffer
+  longint      tmo_beat0_counted [256];  // counted cycle of a transfer marked beat 0 that began no pair
+  longint      tmo_begin1_counted [256]; // counted cycle of a transfer marked beat 1 that began the read's pair
+  longint      tmo_read_at [256];        // last read taken
+  longint      tmo_out_at [256];         // visit that timed the read out
+  longint      tmo_end_at [256];         // visit that handed the time-out over
+  longint      tmo_handover [256][$];    // visits that may have handed the time-out over
+  int          tmo_full_visits [256];    // visits that found the offer full
+  bit          tmo_waiting [256];        // timed out, its result not yet taken
+  int          tmo_active = 0;           // contexts not idle
+  bit          tmo_bound_on = 1'b0;      // no other traffic and the host takes results at once
+  bit          tmo_bound_load = 1'b0;    // the host takes results at once, whatever the traffic
+  int          tmo_results [$];          // tags of the TIMEOUT results, in order
+  longint      tmo_result_at [256];
+  longint      tmo_result_visit [256];   // visit to which the result is attributed
+  longint      tmo_last_visit = -1;      // that visit for the last TIMEOUT result
+  longint      tmo_loose_count = 0;
+  longint      tmo_timed_out_count = 0;
+  longint      tmo_full_count = 0;
+  longint      tmo_lost_to_reset = 0;    // time-outs whose result a core reset discarded
+  longint      handover_min = -1;        // visit to result, with no other traffic
+  longint      handover_max = -1;
+
+  // offer loads whose take the bench has not yet seen
+  int          offer_tag [$];
+  longint      offer_at [$];
+  bit          offer_sure [$];           // the visit surely loaded it
+  bit          offer_quiet [$];          // loaded with no other traffic, so taken in the next cycle
+
+  longint      pair_begin_at [256];      // last pair begun by the tag
+  longint      pair_begin_counted [256];
+  int          start_lat_of [256];       // command to first read of the tag's last lookup
+  Command      reuse_next [256];         // sent as soon as the tag's result is taken
+  longint      reuse_offered [256];
+  longint      cmd_offered_at [256];     // the host began to offer the tag's last command
+
+  // open pair
+  int          pair_age = 0;
+  longint      pair_counted = 0;         // counted cycle in which the open pair began
+  bit          pair_loose = 1'b0;
+  longint      pair_loose_count = 0;     // closed where the engine may close one wrap later
+  longint      pair_age_closes = 0;
+  longint      pair_age_close_at = -1;
+
+  initial begin
+    foreach (tmo_state[t]) begin
+      tmo_state[t] = TMO_IDLE;
+      tmo_maybe[t] = 1'b0;
+      tmo_beat0_counted[t] = -1000;
+      tmo_begin1_counted[t] = -1000;
+      tmo_read_at[t] = -1;
+      tmo_out_at[t] = -1;
+      tmo_end_at[t] = -1;
+      tmo_full_visits[t] = 0;
+      tmo_waiting[t] = 1'b0;
+      tmo_result_at[t] = -1;
+      tmo_result_visit[t] = -1;
+      visit_at[t] = -1;
+      pair_begin_at[t] = -1;
+      pair_begin_counted[t] = -1;
+      start_lat_of[t] = -1;
+      reuse_next[t] = null;
+      reuse_offered[t] = -1;
+      cmd_offered_at[t] = -1;
+    end
+  end
+
   // core reset as seen by the bench
   bit          core_quiet = 1'b0;        // from the reset until the drain is over
   longint      core_fall = -1;
@@ -260,10 +370,10 @@ module margam_te_tb;
   int          start_lat_count = 0;
 
   // EVENT COUNTS
-  longint      ev [5];
-  longint      ev_phase [5][2];
-  longint      ev_total [5];
-  longint      ev_first [5];          // first event since set to -1
+  longint      ev [COUNTERS];
+  longint      ev_phase [COUNTERS][2];
+  longint      ev_total [COUNTERS];
+  longint      ev_first [COUNTERS];   // first event since set to -1
 
   // COVERAGE OF HANDSHAKE STALLS
   longint      cov_cmd_wait = 0;      // valid 1, ready 0
@@ -278,7 +388,7 @@ module margam_te_tb;
   longint      cov_axi_wait = 0;
   longint      cov_axi_gap = 0;
   longint      cov_blocked = 0;
-  longint      cov_fail_kind [13];
+  longint      cov_fail_kind [14];
   longint      status_count [8];
   longint      cov_alternative = 0;   // results that matched a possible outcome
 
@@ -322,6 +432,7 @@ module margam_te_tb;
   function automatic void store_clear();
     lib.clear();
     err_lines.delete();
+    lost_lines.delete();
     inject_once.delete();
   endfunction
 
@@ -329,9 +440,10 @@ module margam_te_tb;
   // 1, 2 CRC of beat 0 or 1; 3 version; 4 swapped beats; 5, 6 mem_rsp_err
   // on beat 0 or 1; 7 tag of the second transfer; 8 beat 1 replaced by a
   // copy of beat 0; 9 beat 0 lost; 10, 11 beat number of beat 0 set or of
-  // beat 1 cleared, CRC left as it was; 12 beat 1 lost
+  // beat 1 cleared, CRC left as it was; 12 beat 1 lost; 13 both lost
   localparam int SPOIL_KINDS = 12;
-  int          random_spoils [$] = '{1, 2, 3, 4, 5, 6, 7, 8, 10, 11};
+  localparam int SPOIL_LOST = 13;
+  int          random_spoils [$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13};
 
   function automatic void spoil(Response r, int kind);
     beat_t swap;
@@ -363,6 +475,7 @@ module margam_te_tb;
       10: r.b0[64] = 1'b1;
       11: r.b1[64] = 1'b0;
       12: r.lone = 1'b1;
+      13: r.lost = 1'b1;
       default: ;
     endcase
     cov_fail_kind[kind]++;
@@ -385,18 +498,18 @@ module margam_te_tb;
       r.e1 = 1'b1;
     end
     r.ready = cyc + fab_rt_min + rnd(fab_rt_max - fab_rt_min + 1);
-    if (err_lines.exists(line)) begin
+    if (lost_lines.exists(line)) begin
+      spoil(r, SPOIL_LOST);
+    end else if (err_lines.exists(line)) begin
       if (chance(50)) r.e0 = 1'b1;
       else r.e1 = 1'b1;
     end else if (inject_once.exists(line)) begin
       spoil(r, inject_once[line]);
       inject_once.delete(line);
     end else if (fab_inject_pct > 0 && chance(fab_inject_pct)) begin
-      // Lost transfers are left out. Behind a beat 0 left without its read,
-      // a lone beat 1 ends that dropped pair and its own read is never
-      // answered, as the pairing rule has it.
       spoil(r, random_spoils[rnd(random_spoils.size())]);
     end
+    if (r.lost) return;
     fab_queue.push_back(r);
     fab_used++;
   endfunction
@@ -418,7 +531,7 @@ module margam_te_tb;
     int pick;
     Response r;
     foreach (fab_queue[i]) begin
-      if (fab_queue[i].ready <= cyc) begin
+      if (fab_queue[i].ready <= cyc && (fab_queue[i].offer_counted < 0 || tmo_counted >= fab_queue[i].offer_counted)) begin
         ready_idx.push_back(i);
         if (!fab_reorder || ready_idx.size() >= 8) break;
       end
@@ -480,6 +593,11 @@ module margam_te_tb;
       end
     end
     fab_gap_now = start_beat1 && fab_beat_gap_pct > 0 && chance(fab_beat_gap_pct);
+    if (start_beat1) fab_gap_left = fab_cur.gap1;
+    if (fab_beat == 1 && fab_gap_left > 0) begin
+      fab_gap_now = 1'b1;
+      fab_gap_left--;
+    end
     if (fab_beat == 1 && fab_beat1_hold) fab_gap_now = 1'b1;
     if (fab_cur == null || fab_gap_now) begin
       mem_rsp_valid <= 1'b0;
@@ -494,7 +612,8 @@ module margam_te_tb;
       mem_rsp_tag   <= 8'(fab_beat == 0 ? fab_cur.tag : fab_cur.tag1);
       mem_rsp_err   <= fab_beat == 0 ? fab_cur.e0 : fab_cur.e1;
     end
-    mem_req_ready <= fab_used < fab_buffers && (fab_req_ready_pct >= 100 || chance(fab_req_ready_pct));
+    mem_req_ready <= (fab_used < fab_buffers && (fab_req_ready_pct >= 100 || chance(fab_req_ready_pct)))
+                     || cyc == fab_req_open_at - 1;
   endfunction
 
   // SCOREBOARD
@@ -593,6 +712,7 @@ module margam_te_tb;
     count_event(C_READS);
     if (a[6:0] != 0) fail($sformatf("read of unaligned address %h, tag %0d", a, t));
     else if (!window_possible(a)) fail($sformatf("read of %h outside every enabled window, tag %0d", a, t));
+    if (!core_quiet) tmo_read(t);
     if (outstanding[t]) begin
       fail($sformatf("second read outstanding for tag %0d (address %h)", t, a));
       return;
@@ -658,8 +778,309 @@ module margam_te_tb;
     pair_t0    = tag;
     pair_drain = core_quiet;
     pair_drop  = core_quiet || !outstanding[tag];
-    if (pair_drop) count_event(C_DROPPED);
+    pair_age   = 0;
+    pair_loose = 1'b0;
+    pair_counted = tmo_counted;
+    pair_begin_at[tag] = cyc;
+    pair_begin_counted[tag] = tmo_counted;
+    if (pair_drop) begin
+      count_event(C_DROPPED);
+    end else begin
+      if (data[64] && tmo_state[tag] == TMO_OLD) tmo_begin1_counted[tag] = tmo_counted;
+      tmo_answered(tag);
+    end
     if (trusted(data, err) && data[64]) close_alone();
+  endfunction
+
+  // READ_TIMEOUT ON ITS WAY TO THE CORE
+  // A write can reach the core in any edge from its start to a little after
+  // its response, and a control reset within 16 edges of its start.
+  function automatic void rt_change_begin(int value);
+    if (rt_from < 0 || (rt_to >= 0 && cyc > rt_to)) begin
+      rt_old = rt_reg;
+      rt_from = cyc;
+    end
+    rt_reg = value;
+    rt_to = -1;
+  endfunction
+
+  function automatic void rt_change_end(longint last);
+    if (rt_to < last) rt_to = last;
+  endfunction
+
+  // the value that a wrap in this edge loads; either is set when the engine
+  // may load the one before it
+  function automatic int rt_value(output bit either);
+    either = 1'b0;
+    if (rt_from < 0) return rt_reg;
+    if (cyc <= rt_from) return rt_old;
+    if (rt_to >= 0 && cyc > rt_to) return rt_reg;
+    either = rt_old != rt_reg;
+    return rt_reg;
+  endfunction
+
+  function automatic int step_of(int value);
+    return value == 0 ? 1 : ((value - 1) >> 8) + 1;
+  endfunction
+
+  // the value in force from a wrap or a core reset in this edge
+  function automatic void sweep_load();
+    bit either;
+    int value;
+    value = rt_value(either);
+    if (either && (step_of(rt_old) != step_of(rt_reg) || (rt_old == 0) != (rt_reg == 0))) sweep_exact = 1'b0;
+    sweep_value = value;
+    sweep_step = step_of(value);
+    sweep_moving = value != 0;
+  endfunction
+
+  // SWEEP, ONE EDGE
+  // returns the context visited in this edge, or -1
+  function automatic int sweep_cycle(output bit aging);
+    int v;
+    aging = 1'b0;
+    if (mem_rsp_ready !== 1'b1) return -1;
+    tmo_counted++;
+    if (sweep_left > 0) begin
+      sweep_left--;
+      return -1;
+    end
+    v = sweep_pointer;
+    visit_moving = sweep_moving;
+    visit_at[v] = cyc;
+    sweep_visits++;
+    if (v == 255) begin
+      aging = sweep_moving;
+      if (aging) begin
+        aging_wraps.push_back(cyc);
+        if (aging_wraps.size() > 64) void'(aging_wraps.pop_front());
+      end
+      sweep_wraps++;
+      sweep_wrap_at = cyc;
+      sweep_load();
+      sweep_pointer = 0;
+      if (trace_on) $display("%0d wrap, READ_TIMEOUT %0d in force", cyc, sweep_value);
+    end else begin
+      sweep_pointer = v + 1;
+    end
+    sweep_left = sweep_step - 1;
+    return v;
+  endfunction
+
+  // CONTEXT TIME-OUT STATE
+  function automatic void tmo_set(int t, int state);
+    if (tmo_state[t] == TMO_IDLE && state != TMO_IDLE) tmo_active++;
+    if (tmo_state[t] != TMO_IDLE && state == TMO_IDLE) tmo_active--;
+    tmo_state[t] = state;
+  endfunction
+
+  function automatic void tmo_read(int t);
+    tmo_read_at[t] = cyc;
+    tmo_maybe[t] = 1'b0;
+    tmo_full_visits[t] = 0;
+    tmo_out_at[t] = -1;
+    tmo_end_at[t] = -1;
+    tmo_handover[t].delete();
+    tmo_set(t, TMO_NEW);
+  endfunction
+
+  // A pair begun after a visit that may have timed the read out is judged
+  // both ways by the engine, so the bench only counts it.
+  function automatic void tmo_answered(int t);
+    if (tmo_maybe[t]) tmo_loose_count++;
+    tmo_maybe[t] = 1'b0;
+    tmo_set(t, TMO_IDLE);
+  endfunction
+
+  // The lookup's walks end with TIMEOUT at once: no transfer can answer the
+  // read from here on, and the result follows the visit that hands it over.
+  function automatic void tmo_time_out(int t);
+    tmo_set(t, TMO_TIMED_OUT);
+    tmo_out_at[t] = cyc;
+    tmo_waiting[t] = 1'b1;
+    tmo_timed_out_count++;
+    outstanding[t] = 1'b0;
+    for (int i = 0; i < cand[t].size(); i++) if (cand[t][i].outstanding) cand[t][i].timed_out();
+    lat_mark[t] = -1;
+    if (trace_on) $display("%0d tag %0d timed out", cyc, t);
+  endfunction
+
+  // A visit to a timed-out context loads the offer unless the offer is full.
+  // It is surely full in the cycle after a load, and surely empty when every
+  // earlier load has been taken: with no other traffic the take follows the
+  // load at once, and otherwise the bench knows it only from the result.
+  function automatic void tmo_offer(int t, bit maybe_only);
+    bit full = 1'b0;
+    bit occupied = 1'b0;
+    for (int i = offer_tag.size() - 1; i >= 0; i--) begin
+      if (offer_at[i] == cyc - 1 && offer_sure[i]) begin
+        full = 1'b1;
+      end else if (offer_quiet[i] && offer_sure[i] && tmo_bound_on && cyc >= offer_at[i] + 2) begin
+        offer_tag.delete(i);
+        offer_at.delete(i);
+        offer_sure.delete(i);
+        offer_quiet.delete(i);
+      end else begin
+        occupied = 1'b1;
+      end
+    end
+    if (full) begin
+      if (!maybe_only) begin
+        tmo_full_visits[t]++;
+        tmo_full_count++;
+      end
+      if (trace_on) $display("%0d tag %0d finds the offer full", cyc, t);
+      return;
+    end
+    tmo_handover[t].push_back(cyc);
+    offer_tag.push_back(t);
+    offer_at.push_back(cyc);
+    offer_sure.push_back(!occupied && !maybe_only);
+    offer_quiet.push_back(tmo_bound_on);
+    if (!occupied && !maybe_only) begin
+      tmo_end_at[t] = cyc;
+      tmo_set(t, TMO_IDLE);
+      if (trace_on) $display("%0d tag %0d handed over", cyc, t);
+    end
+  endfunction
+
+  // The visit of this edge, judged before the transfer of the same edge is
+  // paired. A transfer marked beat 0 at the port answers the read, and one
+  // that begins no pair may still stand in the buffer for a few cycles. A
+  // transfer marked beat 1 at the port does not, so the pair it begins is
+  // dropped.
+  function automatic void tmo_visit(int t);
+    bit port_beat0;
+    if (core_quiet) return;
+    if (!sweep_exact && tmo_active != 0 && !sweep_warned) begin
+      sweep_warned = 1'b1;
+      fail("bench set-up: reads wait while a write of READ_TIMEOUT has left the model's sweep uncertain");
+    end
+    port_beat0 = mem_rsp_valid === 1'b1 && mem_rsp_ready === 1'b1 && int'(mem_rsp_tag) == t && !mem_rsp_data[64];
+    if (tmo_state[t] == TMO_IDLE && visit_moving && !tmo_bound_on && tmo_counted - tmo_begin1_counted[t] <= TMO_NEAR)
+      tmo_loose_count++;
+    case (tmo_state[t])
+      TMO_NEW: if (visit_moving) tmo_set(t, TMO_OLD);
+      TMO_OLD: begin
+        if (!visit_moving || port_beat0) begin
+        end else if (tmo_maybe[t]) begin
+          // the engine may have timed it out one sweep ago and ends it now
+          tmo_maybe[t] = 1'b0;
+          tmo_time_out(t);
+          tmo_offer(t, 1'b1);
+        end else if (tmo_counted - tmo_beat0_counted[t] <= TMO_NEAR) begin
+          tmo_maybe[t] = 1'b1;
+          tmo_loose_count++;
+        end else begin
+          tmo_time_out(t);
+        end
+      end
+      TMO_TIMED_OUT: tmo_offer(t, 1'b0);
+      default: ;
+    endcase
+  endfunction
+
+  // the take of a hand-over in cycle v comes by the 4th cycle with
+  // mem_req_ready 1 from its 17th on
+  function automatic longint handover_deadline(longint v);
+    longint e = v + HANDOVER_URGENT - 1;
+    int     n = 0;
+    while (n < HANDOVER_TAKE && e < cyc) begin
+      e++;
+      if (req_ready_ring[16'(e)]) n++;
+    end
+    return e;
+  endfunction
+
+  // An open pair is aged at a wrap with a value above 0 in force and closed
+  // alone at the next one. This is judged before the transfer of the same
+  // edge, which does not yet stand in the buffer.
+  function automatic void pair_age_wrap();
+    if (core_quiet || !pair_half || pair_drain) return;
+    if (tmo_counted - pair_counted <= TMO_NEAR) begin
+      if (pair_age == 0) pair_loose = 1'b1;
+      return;
+    end
+    if (pair_age >= 1 || pair_loose) begin
+      // the engine may close it here or at the next aging wrap
+      if (pair_age == 0) pair_loose_count++;
+      pair_age_closes++;
+      pair_age_close_at = cyc;
+      if (trace_on) $display("%0d open pair of tag %0d closed by its age", cyc, pair_t0);
+      close_alone();
+    end else begin
+      pair_age++;
+    end
+  endfunction
+
+  // A TIMEOUT result is attributed to the last visit before it that may
+  // have handed its time-out over. Results follow those visits in order.
+  function automatic void tmo_result(int t);
+    longint v = -1;
+    longint deadline;
+    count_event(C_TIMEOUTS);
+    tmo_results.push_back(t);
+    tmo_result_at[t] = cyc;
+    for (int i = offer_tag.size() - 1; i >= 0; i--) begin
+      if (offer_tag[i] == t) begin
+        offer_tag.delete(i);
+        offer_at.delete(i);
+        offer_sure.delete(i);
+        offer_quiet.delete(i);
+      end
+    end
+    if (!tmo_waiting[t]) return;
+    tmo_waiting[t] = 1'b0;
+    if (tmo_state[t] == TMO_TIMED_OUT) tmo_set(t, TMO_IDLE);
+    foreach (tmo_handover[t][i]) if (tmo_handover[t][i] < cyc) v = tmo_handover[t][i];
+    tmo_handover[t].delete();
+    tmo_result_visit[t] = v;
+    if (v < 0) begin
+      fail($sformatf("TIMEOUT result of tag %0d before any visit that could hand its time-out over", t));
+      return;
+    end
+    if (v <= tmo_last_visit)
+      fail($sformatf("TIMEOUT result of tag %0d, handed over at cycle %0d, follows one handed over at %0d", t, v,
+                     tmo_last_visit));
+    tmo_last_visit = v;
+    if (tmo_bound_on && tmo_end_at[t] == v) begin
+      if (handover_min < 0 || cyc - v < handover_min) handover_min = cyc - v;
+      if (cyc - v > handover_max) handover_max = cyc - v;
+      if (cyc - v != HANDOVER_QUIET + RES_PORT_CYCLES)
+        fail($sformatf("TIMEOUT result of tag %0d taken %0d cycles after the visit at %0d that handed it over, expected %0d",
+                       t, cyc - v, v, HANDOVER_QUIET + RES_PORT_CYCLES));
+    end else if (tmo_bound_load) begin
+      deadline = handover_deadline(v);
+      if (cyc > deadline + HANDOVER_RESULT + RES_PORT_CYCLES)
+        fail($sformatf("TIMEOUT result of tag %0d taken %0d cycles after the visit at %0d, %0d after the latest take at %0d",
+                       t, cyc - v, v, cyc - deadline, deadline));
+    end
+  endfunction
+
+  // the sweep starts again at context 0 with the value of READ_TIMEOUT
+  function automatic void tmo_reset();
+    foreach (tmo_state[t]) begin
+      if (tmo_waiting[t]) tmo_lost_to_reset++;
+      tmo_state[t] = TMO_IDLE;
+      tmo_maybe[t] = 1'b0;
+      tmo_waiting[t] = 1'b0;
+      tmo_handover[t].delete();
+      tmo_beat0_counted[t] = -1000;
+      tmo_begin1_counted[t] = -1000;
+      reuse_next[t] = null;
+    end
+    tmo_active = 0;
+    offer_tag.delete();
+    offer_at.delete();
+    offer_sure.delete();
+    offer_quiet.delete();
+    pair_age = 0;
+    pair_loose = 1'b0;
+    sweep_exact = 1'b1;
+    sweep_warned = 1'b0;
+    sweep_pointer = 0;
+    sweep_load();
+    sweep_left = sweep_step - 1;
   endfunction
 
   // PAIRING
@@ -673,6 +1094,7 @@ module margam_te_tb;
       close_alone();
       pair_begin(data, err, tag);
     end else begin
+      if (!data[64]) tmo_beat0_counted[tag] = tmo_counted;
       pair_half = 1'b0;
       if (pair_drop) count_event(C_DROPPED);
       else on_pair(pair_b0, pair_e0, pair_t0, data, err, tag);
@@ -726,6 +1148,7 @@ module margam_te_tb;
     if (expect_status.exists(match.id) && expect_status[match.id] != status)
       fail($sformatf("tag %0d ended %s, the case demands %s", t, status_name(status),
                      status_name(expect_status[match.id])));
+    if (status == ST_TIMEOUT) tmo_result(t);
     cand[t].delete();
     in_flight--;
     lat_mark[t] = -1;
@@ -737,6 +1160,12 @@ module margam_te_tb;
     end else begin
       tag_busy[t] = 1'b0;
       if (refill) refill_tags.push_back(t);
+    end
+    if (reuse_next[t] != null) begin
+      host_queue.push_front(reuse_next[t]);
+      tag_busy[t] = 1'b1;
+      reuse_offered[t] = cyc;
+      reuse_next[t] = null;
     end
   endfunction
 
@@ -754,6 +1183,7 @@ module margam_te_tb;
     blocked_seq = 32'h7FFF_FFFF;
     pair_half = 1'b0;
     foreach (fab_queue[i]) fab_queue[i].old = 1'b1;
+    tmo_reset();
   endfunction
 
   // PORT MONITORS AND DRIVERS
@@ -818,7 +1248,10 @@ module margam_te_tb;
       tag_busy[t] = 1'b1;
     end
     if (host_cur == null) begin
-      if (host_queue.size() != 0 && (host_valid_pct >= 100 || chance(host_valid_pct))) host_cur = host_queue.pop_front();
+      if (host_queue.size() != 0 && (host_valid_pct >= 100 || chance(host_valid_pct))) begin
+        host_cur = host_queue.pop_front();
+        cmd_offered_at[host_cur.tag] = cyc;
+      end
     end
     if (host_cur != null) begin
       host_cmd_valid <= 1'b1;
@@ -843,6 +1276,8 @@ module margam_te_tb;
   bit     drivers_on = 1'b0;
 
   function automatic void sample_cycle();
+    int visited;
+    bit aging;
     protocol_checks();
 
     // drain end
@@ -873,6 +1308,7 @@ module margam_te_tb;
       int l;
       l = int'(cyc - lat_mark[mem_req_tag]);
       if (lat_start[mem_req_tag]) begin
+        start_lat_of[mem_req_tag] = l;
         if (l > start_lat_max) start_lat_max = l;
         start_lat_count++;
       end else begin
@@ -883,7 +1319,13 @@ module margam_te_tb;
     end
 
     // response transfer, before a read of the same cycle: a read is not
-    // outstanding for a transfer that arrives with it
+    // outstanding for a transfer that arrives with it. A wrap closes an old
+    // open pair before that transfer, and a visit judges its context before
+    // it too, looking at the port.
+    req_ready_ring[16'(cyc)] = mem_req_ready;
+    visited = sweep_cycle(aging);
+    if (aging) pair_age_wrap();
+    if (visited >= 0) tmo_visit(visited);
     if (mem_rsp_valid && mem_rsp_ready === 1'b1) on_transfer(mem_rsp_data, mem_rsp_err, mem_rsp_tag);
 
     // read request
@@ -988,6 +1430,8 @@ module margam_te_tb;
       if (!(aw_on || w_on || ar_on || b_on || r_on)) begin
         axi_active = 1'b0;
         acc_done++;
+        if (rt_writing) rt_change_end(cyc + 2);
+        rt_writing = 1'b0;
       end
     end
     if (!axi_active && !axi_abort && acc_kind.size() != 0) begin
@@ -998,6 +1442,14 @@ module margam_te_tb;
       cur_addr = acc_addr.pop_front();
       cur_data = acc_data.pop_front();
       cur_strb = acc_strb.pop_front();
+      if (kind != 0 && cur_addr[11:2] == R_READ_TIMEOUT[11:2]) begin
+        bit [15:0] value;
+        value = 16'(rt_reg);
+        if (cur_strb[0]) value[7:0] = cur_data[7:0];
+        if (cur_strb[1]) value[15:8] = cur_data[15:8];
+        rt_change_begin(int'(value));
+        rt_writing = 1'b1;
+      end
       acc_rdata[acc_done] = '0;
       acc_resp[acc_done] = 2'b11;
       acc_wresp[acc_done] = 2'b11;
@@ -1052,9 +1504,6 @@ module margam_te_tb;
   logic        prev_rvalid = 1'b0;
   logic        prev_rready = 1'b0;
   logic [33:0] prev_r = '0;
-
-  // +trace prints every transfer
-  bit          trace_on = 1'b0;
 
   always @(posedge clk) begin
     if (trace_on) begin
@@ -1180,24 +1629,24 @@ module margam_te_tb;
     end
   endtask
 
-  function automatic void snap_counts(output longint s [5]);
+  function automatic void snap_counts(output longint s [COUNTERS]);
     foreach (s[i]) s[i] = ev[i];
   endfunction
 
   task automatic check_counters(string what);
     bit [31:0] d;
-    string     names [5] = '{"LOOKUPS", "RESULTS", "READS", "CHECK_FAILS", "DROPPED"};
-    for (int i = 0; i < 5; i++) begin
+    string     names [COUNTERS] = '{"LOOKUPS", "RESULTS", "READS", "CHECK_FAILS", "DROPPED", "TIMEOUTS"};
+    for (int i = 0; i < COUNTERS; i++) begin
       reg_read(R_LOOKUPS + 12'(4*i), d);
       if (d != 32'(ev[i])) fail($sformatf("%s: %s reads %0d, the bench counted %0d", what, names[i], d, ev[i]));
     end
   endtask
 
   // counters between two snapshots of the bench's counts
-  task automatic check_counters_between(string what, longint low [5], longint high [5]);
+  task automatic check_counters_between(string what, longint low [COUNTERS], longint high [COUNTERS]);
     bit [31:0] d;
-    string     names [5] = '{"LOOKUPS", "RESULTS", "READS", "CHECK_FAILS", "DROPPED"};
-    for (int i = 0; i < 5; i++) begin
+    string     names [COUNTERS] = '{"LOOKUPS", "RESULTS", "READS", "CHECK_FAILS", "DROPPED", "TIMEOUTS"};
+    for (int i = 0; i < COUNTERS; i++) begin
       reg_read(R_LOOKUPS + 12'(4*i), d);
       if (longint'(d) < ev[i] - high[i] || longint'(d) > ev[i] - low[i]) begin
         if (low[i] == high[i])
@@ -1451,6 +1900,8 @@ module margam_te_tb;
     ctl_rst_req = 1'b1;
     ctl_fall = cyc;
     ctl_quiet = 1'b1;
+    rt_change_begin(4096);
+    rt_change_end(ctl_fall + 16);
     repeat (ctl_cycles) @(posedge ctl_clk);
     ctl_rst_req = 1'b0;
     ctl_rise = cyc;
@@ -1552,15 +2003,22 @@ module margam_te_tb;
     errors += lib.errors;
     $display("lookups %0d, results %0d, reads %0d, failed checks %0d, dropped transfers %0d",
              ev_total[C_LOOKUPS], ev_total[C_RESULTS], ev_total[C_READS], ev_total[C_FAILS], ev_total[C_DROPPED]);
-    $display("results: FOUND %0d, NOT_FOUND %0d, LIST %0d, CHECK %0d, WINDOW %0d, HOPS %0d, a possible outcome %0d",
+    $display("results: FOUND %0d, NOT_FOUND %0d, LIST %0d, CHECK %0d, WINDOW %0d, HOPS %0d, TIMEOUT %0d, a possible outcome %0d",
              status_count[ST_FOUND], status_count[ST_NOT_FOUND], status_count[ST_LIST], status_count[ST_CHECK],
-             status_count[ST_WINDOW], status_count[ST_HOPS], cov_alternative);
+             status_count[ST_WINDOW], status_count[ST_HOPS], status_count[ST_TIMEOUT], cov_alternative);
     $display("spoiled responses: CRC %0d and %0d, version %0d, swapped %0d, mem_rsp_err %0d and %0d, tag %0d",
              cov_fail_kind[1], cov_fail_kind[2], cov_fail_kind[3], cov_fail_kind[4], cov_fail_kind[5],
              cov_fail_kind[6], cov_fail_kind[7]);
-    $display("misplaced beats: beat 0 twice %0d, beat 0 lost %0d, beat number %0d and %0d, beat 1 lost %0d",
-             cov_fail_kind[8], cov_fail_kind[9], cov_fail_kind[10], cov_fail_kind[11], cov_fail_kind[12]);
+    $display("misplaced beats: beat 0 twice %0d, beat 0 lost %0d, beat number %0d and %0d, beat 1 lost %0d, both lost %0d",
+             cov_fail_kind[8], cov_fail_kind[9], cov_fail_kind[10], cov_fail_kind[11], cov_fail_kind[12],
+             cov_fail_kind[13]);
+    $display("time-outs: %0d reads timed out, %0d visits found the offer full, %0d pairs closed by their age, %0d visits (%0d wraps), %0d reads and %0d pairs near a visit or wrap",
+             tmo_timed_out_count, tmo_full_count, pair_age_closes, sweep_visits, sweep_wraps, tmo_loose_count,
+             pair_loose_count);
     $display("first transfers closed alone: %0d as failed nodes, %0d in dropped pairs", lone_failed, lone_dropped);
+    if (handover_min >= 0)
+      $display("TIMEOUT results taken %0d to %0d cycles after the visit that handed them over, with no other traffic",
+               handover_min, handover_max);
     $display("cycles %0d", cyc);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1603,6 +2061,21 @@ module margam_te_tb;
       "core_reset": test_core_reset();
       "ctl_reset":  test_ctl_reset();
       "resets_min": test_resets_min();
+      "timeout_unanswered":  test_timeout_unanswered();
+      "timeout_visit":       test_timeout_visit();
+      "timeout_all":         test_timeout_all();
+      "timeout_lone_beat1":  test_timeout_lone_beat1();
+      "timeout_lost_beat1":  test_timeout_lost_beat1();
+      "timeout_contract":    test_timeout_contract();
+      "timeout_late":        test_timeout_late();
+      "timeout_backpressure": test_timeout_backpressure();
+      "timeout_zero":        test_timeout_zero();
+      "timeout_zero_late_beat1": test_timeout_zero_late_beat1();
+      "timeout_reuse":       test_timeout_reuse();
+      "timeout_core_reset":  test_timeout_core_reset();
+      "timeout_ctl_reset":   test_timeout_ctl_reset();
+      "timeout_busy_port":   test_timeout_busy_port();
+      "timeout_pair_wrap":   test_timeout_pair_wrap();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

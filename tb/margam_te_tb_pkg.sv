@@ -11,6 +11,7 @@ package margam_te_tb_pkg;
   localparam int ST_CHECK     = 3;
   localparam int ST_WINDOW    = 4;
   localparam int ST_HOPS      = 5;
+  localparam int ST_TIMEOUT   = 6;
 
   // READ KINDS
   localparam int RD_PRED  = 0;
@@ -25,11 +26,13 @@ package margam_te_tb_pkg;
   localparam bit [11:0] R_RESET_DRAIN    = 12'h010;
   localparam bit [11:0] R_COUNTER_CLEAR  = 12'h014;
   localparam bit [11:0] R_PARAMETERS     = 12'h018;
+  localparam bit [11:0] R_READ_TIMEOUT   = 12'h01C;
   localparam bit [11:0] R_LOOKUPS        = 12'h020;
   localparam bit [11:0] R_RESULTS        = 12'h024;
   localparam bit [11:0] R_READS          = 12'h028;
   localparam bit [11:0] R_CHECK_FAILS    = 12'h02C;
   localparam bit [11:0] R_DROPPED        = 12'h030;
+  localparam bit [11:0] R_TIMEOUTS       = 12'h034;
   localparam bit [11:0] R_WIN            = 12'h100;
   localparam bit [11:0] R_TOWER_DATA     = 12'h200;
   localparam bit [11:0] R_TOWER_COMMIT   = 12'h260;
@@ -46,6 +49,8 @@ package margam_te_tb_pkg;
   localparam int C_READS   = 2;
   localparam int C_FAILS   = 3;
   localparam int C_DROPPED = 4;
+  localparam int C_TIMEOUTS = 5;
+  localparam int COUNTERS  = 6;
 
   typedef struct packed {
     bit [31:0]       version;
@@ -72,6 +77,7 @@ package margam_te_tb_pkg;
       ST_CHECK:     return "CHECK";
       ST_WINDOW:    return "WINDOW";
       ST_HOPS:      return "HOPS";
+      ST_TIMEOUT:   return "TIMEOUT";
       default:      return $sformatf("code %0d", s);
     endcase
   endfunction
@@ -360,6 +366,12 @@ package margam_te_tb_pkg;
       else read(x, kind == RD_FIRST ? RD_FIRST : RD_PRED);
     endfunction
 
+    // the read was not answered in time
+    function void timed_out();
+      outstanding = 1'b0;
+      finish(ST_TIMEOUT);
+    endfunction
+
     // returns 1 when the node passed its checks
     function bit node(beat_t b0, beat_t b1, bit e0, bit e1, bit [7:0] t0, bit [7:0] t1);
       key_t node_key;
@@ -413,10 +425,13 @@ package margam_te_tb_pkg;
     bit     stray;
     bit     old;       // read taken before the last core reset
     bit     lone;      // beat 0 alone, the other transfer lost
+    bit     lost;      // neither transfer comes
+    longint offer_counted;  // offered once this many counted cycles have passed
+    int     gap1;      // cycles between the beats
 
     function new();
       tag = 0; tag1 = 0; addr = '0; b0 = '0; b1 = '0; e0 = 0; e1 = 0;
-      ready = 0; stray = 0; old = 0; lone = 0;
+      ready = 0; stray = 0; old = 0; lone = 0; lost = 0; offer_counted = -1; gap1 = 0;
     endfunction
   endclass
 

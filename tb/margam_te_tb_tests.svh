@@ -286,7 +286,7 @@
   // CHECK_FAILS and DROPPED added by one case, against counts made by hand
   bit [31:0] mark_fails = '0;
   bit [31:0] mark_dropped = '0;
-  longint    mark_ev [5];
+  longint    mark_ev [COUNTERS];
 
   task automatic count_mark();
     reg_read(R_CHECK_FAILS, mark_fails);
@@ -764,8 +764,8 @@
     tower_t    t40;
     ListImage  s, c, sa, sb;
     ListImage  group [$];
-    longint    snap_lo [5];
-    longint    snap_hi [5];
+    longint    snap_lo [COUNTERS];
+    longint    snap_hi [COUNTERS];
     longint    t0;
     run_limit = 200000;
     power_up(1'b0);
@@ -780,19 +780,20 @@
     reg_expect(R_HOP_LIMIT, 256, "reset value");
     reg_expect(R_RETRY_LIMIT, 3, "reset value");
     reg_expect(R_RESET_DRAIN, 1024, "reset value");
+    reg_expect(R_READ_TIMEOUT, 4096, "reset value");
     reg_expect(R_COUNTER_CLEAR, 0, "write-only");
     reg_expect(R_TOWER_COMMIT, 0, "write-only");
     reg_expect(R_TOWER_READ, 0, "write-only");
     reg_expect(R_TOWER_VALID_LO, 0, "reset value");
     reg_expect(R_TOWER_VALID_HI, 0, "reset value");
-    for (int i = 0; i < 5; i++) reg_expect(R_LOOKUPS + 12'(4*i), 0, "reset value");
+    for (int i = 0; i < COUNTERS; i++) reg_expect(R_LOOKUPS + 12'(4*i), 0, "reset value");
     for (int i = 0; i < num_windows; i++)
       for (int k = 0; k < 4; k++) reg_expect(R_WIN + 12'(16*i + 4*k), 0, "reset value");
     for (int k = 0; k < 24; k++) reg_expect(R_TOWER_DATA + 12'(4*k), 0, "reset value");
 
     // read-write registers and their widths
-    rw_addr = '{R_CONTROL, R_HOP_LIMIT, R_RETRY_LIMIT, R_RESET_DRAIN};
-    rw_mask = '{32'h1, 32'hFFF, 32'h7, 32'hFFFF};
+    rw_addr = '{R_CONTROL, R_HOP_LIMIT, R_RETRY_LIMIT, R_RESET_DRAIN, R_READ_TIMEOUT};
+    rw_mask = '{32'h1, 32'hFFF, 32'h7, 32'hFFFF, 32'hFFFF};
     for (int i = 0; i < num_windows; i++) begin
       rw_addr.push_back(R_WIN + 12'(16*i));
       rw_mask.push_back(32'hFFFF_FF80);
@@ -813,7 +814,7 @@
     rw_hold(rw_addr, rw_mask, 1, 1'b1);
 
     // undecoded addresses and windows at and above NUM_WINDOWS
-    bad = '{12'h01C, 12'h034, 12'h038, 12'h0FC, 12'h270, 12'h274, 12'h2FC, 12'h300, 12'h7F0, 12'hFFC};
+    bad = '{12'h038, 12'h0FC, 12'h270, 12'h274, 12'h2FC, 12'h300, 12'h7F0, 12'hFFC};
     for (int i = num_windows; i < 16; i++)
       for (int k = 0; k < 4; k++) bad.push_back(R_WIN + 12'(16*i + 4*k));
     foreach (rw_addr[i]) begin
@@ -847,12 +848,19 @@
     reg_write(R_WIN + 12'hC, 32'h8000_1234, OKAY, 4'b1000);
     reg_expect(R_WIN + 12'hC, 32'h8000_0000, "strobe 1000");
     reg_write(R_WIN + 12'hC, 32'h0, OKAY, 4'b1000);
+    reg_write(R_READ_TIMEOUT, 32'h0);
+    reg_write(R_READ_TIMEOUT, 32'hFEDC_BA98, OKAY, 4'b0110);
+    reg_expect(R_READ_TIMEOUT, 32'h0000_BA00, "strobe 0110");
+    reg_write(R_READ_TIMEOUT, 32'h0000_0076, OKAY, 4'b0001);
+    reg_expect(R_READ_TIMEOUT, 32'h0000_BA76, "strobe 0001");
 
     // read-only registers ignore writes
     reg_write(R_PARAMETERS, 32'hFFFF_FFFF);
     reg_expect(R_PARAMETERS, p, "write to PARAMETERS");
     reg_write(R_LOOKUPS, 32'hFFFF_FFFF);
     reg_expect(R_LOOKUPS, 0, "write to LOOKUPS");
+    reg_write(R_TIMEOUTS, 32'hFFFF_FFFF);
+    reg_expect(R_TIMEOUTS, 0, "write to TIMEOUTS");
     reg_write(R_TOWER_VALID_LO, 32'hFFFF_FFFF);
     reg_write(R_TOWER_VALID_HI, 32'hFFFF_FFFF);
     check_tower_valid("write to TOWER_VALID");
@@ -872,6 +880,7 @@
     reg_write(R_HOP_LIMIT, 32'd256);
     reg_write(R_RETRY_LIMIT, 32'd3);
     reg_write(R_RESET_DRAIN, 32'd1024);
+    reg_write(R_READ_TIMEOUT, 32'd4096);
     reg_write(R_WIN + 12'h10, 32'h0);
 
     // tower commit, read-back and valid bits
@@ -897,6 +906,11 @@
     check_tower_valid("after clearing list 40");
     tower_commit(3, t3, 1'b0);
 
+    // The writes above may have reached the interval counter in any cycle.
+    // A core reset loads it from READ_TIMEOUT again, so that the bench knows
+    // its boundaries for the traffic below.
+    core_reset_pulse(32);
+
     // STATUS once the drain is over
     while (cyc < core_rise + 1100) @(posedge clk);
     reg_expect(R_STATUS, 0, "STATUS after the drain");
@@ -913,6 +927,7 @@
     fab_rt_min = 10;
     fab_rt_max = 40;
     fab_inject_pct = 10;
+    inject_once[c.nodes[0][47:7]] = SPOIL_LOST;
     traffic_running++;
     fork
       begin
@@ -926,6 +941,8 @@
     traffic(group, 250, 64, 0, 239);
     wait_quiet("counters");
     check_counters("after traffic");
+    reg_read(R_TIMEOUTS, d);
+    if (d == 0) fail("TIMEOUTS reads 0 after traffic with a lost read");
     for (int i = 0; i < 5; i++)
       if (ev_phase[i][0] == 0 || ev_phase[i][1] == 0)
         fail($sformatf("counter %0d saw events in one clk phase only (%0d, %0d)", i, ev_phase[i][0], ev_phase[i][1]));
@@ -1139,8 +1156,8 @@
     ListImage s, c, n;
     ListImage group [$];
     longint    t0;
-    longint    snap_lo [5];
-    longint    snap_hi [5];
+    longint    snap_lo [COUNTERS];
+    longint    snap_hi [COUNTERS];
     longint    b_cycle;
     run_limit = 200000;
     fab_rt_min = 40;
@@ -1238,8 +1255,8 @@
     longint seen;
     longint late_from;
     longint late_drops;
-    longint exact [5];
-    longint late [5];
+    longint exact [COUNTERS];
+    longint late [COUNTERS];
     counter_clear();
     tag = free_tag();
     case (kind)
@@ -1605,4 +1622,1834 @@
     $display("FIGURE hop_latency_cycles %0d", hop_lat_max);
     $display("FIGURE start_latency_cycles %0d", start_lat_max);
     if (hop_lat_count == 0 || start_lat_count == 0) fail("the latency run measured nothing");
+  endtask
+
+  // READ TIME-OUT
+  // Directed cases place their transfers against the bench's model of the
+  // sweep. They act at a falling edge of clk, when the model has taken the
+  // rising edge before it.
+  task automatic settle();
+    @(negedge clk);
+  endtask
+
+  task automatic until_edge(longint e);
+    while (cyc < e) @(negedge clk);
+  endtask
+
+  function automatic int sweep_of(int value);
+    return 256 * step_of(value);
+  endfunction
+
+  // the n-th visit to context t after this edge, with every cycle counted
+  // from now; a wrap to come loads READ_TIMEOUT as written
+  function automatic longint visit_next(int t, int n = 1);
+    longint at = cyc + sweep_left + 1;
+    int     later = step_of(rt_reg);
+    if (t >= sweep_pointer) at += longint'(t - sweep_pointer) * sweep_step;
+    else at += longint'(255 - sweep_pointer) * sweep_step + longint'(t + 1) * later;
+    for (int i = 1; i < n; i++) begin
+      if (i == 1 && t >= sweep_pointer) at += longint'(255 - t) * sweep_step + longint'(t + 1) * later;
+      else at += 256 * later;
+    end
+    return at;
+  endfunction
+
+  function automatic longint wrap_next(int n = 1);
+    return visit_next(255, n);
+  endfunction
+
+  // the visit that times the read of context t out, the second after it
+  function automatic longint timing_visit(int t);
+    if (visit_at[t] > tmo_read_at[t]) return visit_next(t, 1);
+    return visit_next(t, 2);
+  endfunction
+
+  // the n-th aging wrap after edge e, past or to come
+  function automatic longint aging_wrap_after(longint e, int n = 1);
+    int k = 0;
+    foreach (aging_wraps[i]) begin
+      if (aging_wraps[i] > e) begin
+        k++;
+        if (k == n) return aging_wraps[i];
+      end
+    end
+    for (int i = 1; i < 1000; i++) begin
+      longint w;
+      w = wrap_next(i);
+      if (w > e) begin
+        k++;
+        if (k == n) return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  // an edge at least `margin` cycles from every wrap, at or after e
+  function automatic longint clear_of_wraps(longint e, int margin = 8);
+    longint w;
+    for (int tries = 0; tries < 4; tries++) begin
+      w = aging_wrap_after(e - margin - 1, 1);
+      if (w < 0 || w > e + margin) return e;
+      e = w + margin + 1;
+    end
+    return e;
+  endfunction
+
+  // Written, and loaded by the core at a wrap. The write lands well clear
+  // of a wrap, so the bench knows the value that each wrap loads.
+  task automatic set_read_timeout(int value);
+    longint t0;
+    settle();
+    while (wrap_next(1) - cyc < 60) @(negedge clk);
+    reg_write(R_READ_TIMEOUT, 32'(value));
+    settle();
+    t0 = cyc;
+    while (!(sweep_value == value && rt_to >= 0 && sweep_wrap_at > rt_to)) begin
+      @(negedge clk);
+      if (cyc - t0 > 300000) begin
+        fail($sformatf("READ_TIMEOUT %0d not in force %0d cycles after its write", value, cyc - t0));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic timeout_start(int value, int drain = 200);
+    standard_start();
+    reg_write(R_RESET_DRAIN, 32'(drain));
+    drain_cycles = drain;
+    set_read_timeout(value);
+  endtask
+
+  // the newest response owed for the tag
+  task automatic await_response(int tag, output Response r);
+    longint t0 = cyc;
+    r = null;
+    while (r == null) begin
+      foreach (fab_queue[i])
+        if (fab_queue[i].tag == tag && !fab_queue[i].stray && !fab_queue[i].old) r = fab_queue[i];
+      if (r == null) begin
+        @(negedge clk);
+        if (cyc - t0 > 20000) begin
+          fail($sformatf("bench set-up: no response owed for tag %0d", tag));
+          finish_run();
+        end
+      end
+    end
+  endtask
+
+  task automatic await_read(int tag, longint after);
+    longint t0 = cyc;
+    while (!(tmo_read_at[tag] > after)) begin
+      @(negedge clk);
+      if (cyc - t0 > 20000) begin
+        fail($sformatf("bench set-up: no read for tag %0d after cycle %0d", tag, after));
+        finish_run();
+      end
+    end
+  endtask
+
+  // CHECK_FAILS, DROPPED and TIMEOUTS added by one case
+  bit [31:0] mark_reg [COUNTERS];
+
+  task automatic counters_mark();
+    for (int i = 0; i < COUNTERS; i++) reg_read(R_LOOKUPS + 12'(4*i), mark_reg[i]);
+    snap_counts(mark_ev);
+  endtask
+
+  task automatic counters_expect(string what, int fails, int dropped, int timeouts);
+    int        which [3] = '{C_FAILS, C_DROPPED, C_TIMEOUTS};
+    int        want [3];
+    string     names [3] = '{"CHECK_FAILS", "DROPPED", "TIMEOUTS"};
+    bit [31:0] d;
+    want = '{fails, dropped, timeouts};
+    for (int k = 0; k < 3; k++) begin
+      // -1: as many as the bench's model counted
+      if (want[k] < 0) want[k] = int'(ev[which[k]] - mark_ev[which[k]]);
+      reg_read(R_LOOKUPS + 12'(4*which[k]), d);
+      if (d - mark_reg[which[k]] != 32'(want[k]))
+        fail($sformatf("%s: %s rose by %0d, expected %0d", what, names[k], d - mark_reg[which[k]], want[k]));
+      if (ev[which[k]] - mark_ev[which[k]] != want[k])
+        fail($sformatf("%s: the bench counted %0d for %s, expected %0d", what, ev[which[k]] - mark_ev[which[k]],
+                       names[k], want[k]));
+    end
+  endtask
+
+  task automatic tmo_check_exact(string what);
+    if (tmo_loose_count != 0 || pair_loose_count != 0)
+      fail($sformatf("bench set-up: %s placed %0d reads and %0d open pairs too near a visit or wrap", what,
+                     tmo_loose_count, pair_loose_count));
+    if (!sweep_exact) fail($sformatf("bench set-up: %s left the model's sweep uncertain", what));
+  endtask
+
+  // a key whose static walk has a read of the kind at or after position
+  // `from`, the first read of its address; -1 when none is found
+  function automatic int pick_read(ListImage li, int read_kind, int from, output key_t key, output Walk m,
+                                   input bit repeated = 1'b0);
+    for (int tries = 0; tries < 400; tries++) begin
+      key = li.keys[rnd(li.keys.size())];
+      m = static_walk(li.id, key);
+      for (int i = from; i < m.trace_addr.size(); i++) begin
+        bit first;
+        first = 1'b1;
+        for (int j = 0; j < i; j++) if (m.trace_addr[j] == m.trace_addr[i]) first = 1'b0;
+        if (first != repeated && m.trace_kind[i] == read_kind) return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // UNANSWERED READS
+  // The lost read is the walk's read number `pick`, so the result reports
+  // pick + 1 hops. It is timed out more than P and at most 2P counted
+  // cycles after the read, and its result follows the next visit.
+  // A repeated read of a node is lost once the read before it is issued.
+  task automatic lost_read_case(string name, ListImage li, int read_kind, int from, int value, bit repeated);
+    key_t   key;
+    Walk    m;
+    int     pick;
+    int     id;
+    int     tag;
+    int     period;
+    longint gap;
+    period = sweep_of(value);
+    pick = pick_read(li, read_kind, from, key, m, repeated);
+    if (pick < 0) begin
+      fail($sformatf("bench set-up: %s: no walk of list %0d has such a read", name, li.id));
+      return;
+    end
+    counters_mark();
+    tag = free_tag();
+    if (!repeated) inject_once[m.trace_addr[pick][47:7]] = SPOIL_LOST;
+    id = send(tag, li.id, key);
+    expect_status[id] = ST_TIMEOUT;
+    if (repeated) begin
+      while (!(cand[tag].size() != 0 && cand[tag][0].hops == pick)) @(negedge clk);
+      inject_once[m.trace_addr[pick][47:7]] = SPOIL_LOST;
+    end
+    wait_quiet(name);
+    if (!res_status.exists(id)) return;
+    if (res_hops[id] != pick + 1 || res_value[id] != 0)
+      fail($sformatf("%s: TIMEOUT with value %h and %0d hops, expected 0 and %0d", name, res_value[id],
+                     res_hops[id], pick + 1));
+    gap = res_cycle[id] - tmo_read_at[tag];
+    if (gap <= 2 * period + HANDOVER_QUIET || gap > 3 * period + HANDOVER_QUIET + RES_PORT_CYCLES)
+      fail($sformatf("%s: TIMEOUT result %0d cycles after the lost read, sweep of %0d cycles", name, gap, period));
+    $display("%s: read %0d of %0d lost, timed out %0d and TIMEOUT taken %0d cycles after it, sweep %0d", name,
+             pick + 1, m.hops, tmo_out_at[tag] - tmo_read_at[tag], gap, period);
+    counters_expect(name, 0, 0, 1);
+  endtask
+
+  task automatic test_timeout_unanswered();
+    ListImage s, c;
+    ListImage group [$];
+    int       value = 300;
+    int       edges [2] = '{256, 257};
+    int       ids [3];
+    int       tags [3];
+    int       kinds [3] = '{RD_FIRST, RD_PRED, RD_STEP};
+    string    case_names [5] = '{"first read", "step read of a chain", "predecessor read",
+                                 "predecessor read after a descent", "step read"};
+    bit       case_lists [5] = '{0, 0, 1, 1, 1};
+    int       case_kinds [5] = '{RD_FIRST, RD_STEP, RD_PRED, RD_PRED, RD_STEP};
+    int       case_from [5] = '{0, 2, 0, 2, 0};
+    longint   timeouts;
+    ListImage where [3];
+    run_limit = 100000;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    timeout_start(value);
+    s = build_skip(0, 60, 7, std_index[0]);
+    c = build_chain(1, 12, std_index[2]);
+    group = '{s, c};
+    commit_lists(group);
+
+    tmo_bound_on = 1'b1;
+    foreach (case_names[i])
+      lost_read_case(case_names[i], case_lists[i] ? s : c, case_kinds[i], case_from[i], value,
+                     case_names[i] == "predecessor read after a descent");
+    // the step at its edge: 256 gives steps of one counted cycle, 257 of two
+    foreach (edges[i]) begin
+      set_read_timeout(edges[i]);
+      lost_read_case($sformatf("first read, READ_TIMEOUT %0d", edges[i]), c, RD_FIRST, 0, edges[i], 1'b0);
+    end
+    tmo_check_exact("single lost reads");
+
+    // one read of each kind lost, in three different sweeps
+    set_read_timeout(value);
+    tmo_bound_on = 1'b0;
+    counters_mark();
+    where = '{c, s, s};
+    for (int k = 0; k < 3; k++) begin
+      key_t key;
+      Walk  m;
+      int   pick;
+      pick = pick_read(where[k], kinds[k], 0, key, m);
+      if (pick < 0) begin
+        fail("bench set-up: no read to lose");
+        continue;
+      end
+      inject_once[m.trace_addr[pick][47:7]] = SPOIL_LOST;
+      tags[k] = free_tag();
+      ids[k] = send(tags[k], where[k].id, key);
+      expect_status[ids[k]] = ST_TIMEOUT;
+      repeat (sweep_of(value) + 20) @(posedge clk);
+    end
+    // The fabric answers the others in order of arrival, well within the contract.
+    fab_reorder = 1'b0;
+    traffic(group, 100, 16);
+    wait_quiet("lost reads beside traffic");
+    fab_reorder = 1'b1;
+    counters_expect("lost reads beside traffic", 0, 0, 3);
+
+    // random lost transfers under traffic
+    timeouts = status_count[ST_TIMEOUT];
+    set_read_timeout(400);
+    fab_rt_min = 20;
+    fab_rt_max = 80;
+    fab_inject_pct = 15;
+    traffic(group, 300, 64);
+    wait_quiet("random lost transfers");
+    fab_inject_pct = 0;
+    $display("random lost transfers: %0d TIMEOUT results", status_count[ST_TIMEOUT] - timeouts);
+    if (status_count[ST_TIMEOUT] - timeouts < 3) fail("random lost transfers gave fewer than 3 TIMEOUT results");
+    check_counters("timeout_unanswered");
+  endtask
+
+  // VISITS AROUND AN ANSWER
+  // A read in its second sweep gets its beat 0 at `offset` cycles from the
+  // visit that would time it out. Taken at the port by that visit, waiting
+  // in the response buffer or as the pending clear, it answers the read.
+  task automatic visit_case(ListImage c, int offset, int gap);
+    Response r;
+    int      tag;
+    int      id;
+    longint  v2;
+    bit      answered;
+    string   name;
+    name = $sformatf("beat 0 at %0d from the visit%s", offset, gap != 0 ? $sformatf(", beat 1 %0d cycles behind", gap) : "");
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    counters_mark();
+    tag = free_tag();
+    id = send(tag, c.id, c.keys[0]);
+    await_response(tag, r);
+    settle();
+    v2 = timing_visit(tag);
+    answered = offset <= 0;
+    expect_status[id] = answered ? ST_FOUND : ST_TIMEOUT;
+    r.ready = v2 + offset - 1;
+    r.gap1 = gap;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    until_edge(v2 + offset + 1);
+    if (pair_begin_at[tag] != v2 + offset)
+      fail($sformatf("bench set-up: %s: beat 0 taken at %0d, planned %0d", name, pair_begin_at[tag], v2 + offset));
+    until_edge(v2 + 1);
+    if (visit_at[tag] != v2) fail($sformatf("bench set-up: %s: no visit to tag %0d at %0d", name, tag, v2));
+    wait_quiet(name);
+    if (res_hops.exists(id) && res_hops[id] != 1) fail($sformatf("%s: %0d hops, expected 1", name, res_hops[id]));
+    counters_expect(name, 0, answered ? 0 : 2, answered ? 0 : 1);
+  endtask
+
+  // A lost read's visit sees the second transfer of another context's pair,
+  // spoiled to carry the lost read's tag. Marked beat 1 it does not answer
+  // the read. Marked beat 0, without trust, it begins no pair but answers
+  // the read while it is seen, so the time-out comes one sweep later.
+  task automatic stray_tag_case(ListImage c, ListImage lost, int offset, bit beat0, int value);
+    Response r;
+    int      a;
+    int      b;
+    int      id_a;
+    int      id_b;
+    longint  v2;
+    longint  t0;
+    longint  loose;
+    bit      either;
+    string   name;
+    name = $sformatf("second transfer marked beat %0d with the visited tag at %0d from the visit", beat0 ? 0 : 1, offset);
+    counters_mark();
+    t0 = cyc;
+    a = free_tag();
+    id_a = send(a, lost.id, lost.keys[0]);
+    expect_status[id_a] = ST_TIMEOUT;
+    await_read(a, t0);
+    settle();
+    v2 = timing_visit(a);
+    // the other read comes late enough for its answer to keep the contract
+    until_edge(v2 - value / 2);
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    b = free_tag();
+    id_b = send(b, c.id, c.keys[0]);
+    expect_status[id_b] = ST_FOUND;
+    await_response(b, r);
+    settle();
+    r.tag1 = a;
+    if (beat0) r.b1[64] = 1'b0;
+    r.ready = v2 + offset - 2;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    loose = tmo_loose_count;
+    until_edge(v2 + 1);
+    if (pair_begin_at[b] != v2 + offset - 1)
+      fail($sformatf("bench set-up: %s: beat 0 taken at %0d, planned %0d", name, pair_begin_at[b], v2 + offset - 1));
+    wait_quiet(name);
+    // seen at the port it surely answers the read; a cycle earlier it may
+    // still stand in the buffer
+    either = beat0 && offset < 0;
+    if (either) begin
+      if (tmo_out_at[a] != v2 && tmo_out_at[a] != v2 + sweep_of(value))
+        fail($sformatf("%s: tag %0d timed out at %0d, expected %0d or one sweep later", name, a, tmo_out_at[a], v2));
+      tmo_loose_count = loose;
+    end else if (tmo_out_at[a] != v2 + (beat0 ? sweep_of(value) : 0)) begin
+      fail($sformatf("%s: tag %0d timed out at %0d, expected %0d", name, a, tmo_out_at[a], v2 + (beat0 ? sweep_of(value) : 0)));
+    end
+    if (res_cycle.exists(id_a))
+      $display("%s: the visit at %0d, TIMEOUT taken %0d cycles after it", name, v2, res_cycle[id_a] - v2);
+    if (res_hops.exists(id_b) && res_hops[id_b] != 2)
+      fail($sformatf("%s: the spoiled lookup took %0d hops, expected 2", name, res_hops[id_b]));
+    counters_expect(name, 1, 0, 1);
+  endtask
+
+  // A lost read taken `offset` cycles before its context's visit. A read
+  // taken in the visit's cycle is not moved on by it, one taken in the
+  // cycle before is.
+  task automatic read_at_visit_case(ListImage lost, int offset);
+    int      tag;
+    int      id;
+    longint  v;
+    string   name;
+    name = $sformatf("lost read taken %0d cycles before its context's visit", offset);
+    counters_mark();
+    fab_req_ready_pct = 0;
+    tag = free_tag();
+    id = send(tag, lost.id, lost.keys[0]);
+    expect_status[id] = ST_TIMEOUT;
+    while (!(mem_req_valid === 1'b1 && mem_req_tag == tag)) @(negedge clk);
+    settle();
+    v = visit_next(tag, 1);
+    if (v - offset < cyc + 4) v = visit_next(tag, 2);
+    fab_req_open_at = v - offset;
+    until_edge(v - offset);
+    fab_req_ready_pct = 100;
+    if (tmo_read_at[tag] != v - offset)
+      fail($sformatf("bench set-up: %s: read taken at %0d, planned %0d", name, tmo_read_at[tag], v - offset));
+    wait_quiet(name);
+    if (tmo_out_at[tag] != v + (offset > 0 ? 1 : 2) * sweep_of(sweep_value))
+      fail($sformatf("bench set-up: %s: the bench timed it out at %0d", name, tmo_out_at[tag]));
+    counters_expect(name, 0, 0, 1);
+  endtask
+
+  // Staging is full of ended lookups whose results the host holds, so the
+  // beat 0 taken just before the visit waits in the response buffer across
+  // it, and beat 1 comes later still.
+  task automatic visit_in_buffer_case(ListImage c, int capacity);
+    Response r;
+    Response others [$];
+    int      tag;
+    int      id;
+    longint  v2;
+    longint  t0;
+    string   name = "beat 0 waiting in the response buffer across the visit";
+    counters_mark();
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    tag = free_tag();
+    id = send(tag, c.id, c.keys[1]);
+    expect_status[id] = ST_FOUND;
+    for (int i = 0; i < capacity; i++) begin
+      int filler;
+      filler = send(free_tag(), c.id, c.keys[0]);
+      expect_status[filler] = ST_FOUND;
+    end
+    while (fab_queue.size() < capacity + 1) @(negedge clk);
+    await_response(tag, r);
+    settle();
+    v2 = timing_visit(tag);
+    if (v2 - cyc < 2 * capacity + 60) fail($sformatf("bench set-up: %s: the visit at %0d comes too soon", name, v2));
+    res_hold = 1'b1;
+    for (int i = 0; i < fab_queue.size(); i++) if (fab_queue[i] == r) begin
+      fab_queue.delete(i);
+      break;
+    end
+    foreach (fab_queue[i]) fab_queue[i].ready = cyc;
+    r.ready = v2 - 4;
+    r.gap1 = 30;
+    fab_queue.push_back(r);
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    until_edge(v2 + 1);
+    if (pair_begin_at[tag] != v2 - 3)
+      fail($sformatf("bench set-up: %s: beat 0 taken at %0d, planned %0d", name, pair_begin_at[tag], v2 - 3));
+    if (visit_at[tag] != v2) fail($sformatf("bench set-up: %s: no visit at %0d", name, v2));
+    until_edge(v2 + 60);
+    res_hold = 1'b0;
+    wait_quiet(name);
+    counters_expect(name, 0, 0, 0);
+  endtask
+
+  task automatic test_timeout_visit();
+    ListImage c;
+    ListImage lost;
+    ListImage group [$];
+    int       value = 200;
+    int       capacity;
+    run_limit = 100000;
+    fab_reorder = 1'b0;
+    // the capacity is found with the reset value, which nothing reaches
+    standard_start();
+    reg_write(R_RESET_DRAIN, 32'd200);
+    drain_cycles = 200;
+    c = build_chain(1, 12, std_index[2]);
+    lost = build_chain(2, 4, std_index[2]);
+    group = '{c, lost};
+    commit_lists(group);
+    lost_lines[lost.nodes[0][47:7]] = 1'b1;
+    staging_capacity(c, capacity);
+    set_read_timeout(1000);
+    visit_in_buffer_case(c, capacity);
+
+    set_read_timeout(value);
+    tmo_bound_on = 1'b1;
+    // offsets -6 to 3 with beat 1 right behind, then -3 to 1 with it 3 cycles behind
+    for (int k = 0; k < 15; k++) visit_case(c, k < 10 ? k - 6 : k - 13, k < 10 ? 0 : 3);
+    for (int offset = -2; offset <= 0; offset++) stray_tag_case(c, lost, offset, 1'b0, value);
+    for (int offset = -1; offset <= 0; offset++) stray_tag_case(c, lost, offset, 1'b1, value);
+    for (int offset = 2; offset >= 0; offset--) read_at_visit_case(lost, offset);
+    tmo_check_exact("timeout_visit");
+    check_counters("timeout_visit");
+  endtask
+
+  // TIME-OUTS IN ONE SWEEP
+  // Commands in ascending tag order right after a wrap give reads that each
+  // come after their context's visit in that sweep, so every read is timed
+  // out in the next sweep and handed over in the one after.
+  task automatic all_in_one_sweep(ListImage c, int first, int count, int value, output longint out0);
+    longint w;
+    int     period = sweep_of(value);
+    settle();
+    w = wrap_next(1);
+    until_edge(w + 2);
+    for (int t = first; t < first + count; t++) begin
+      int id;
+      id = send(t, c.id, c.keys[0]);
+      expect_status[id] = ST_TIMEOUT;
+    end
+    for (int t = first; t < first + count; t++) await_read(t, w);
+    until_edge(w + 3 * period);
+    out0 = tmo_out_at[first];
+    for (int t = first; t < first + count; t++) begin
+      if (tmo_out_at[t] != out0 + longint'(t - first) * step_of(value)) begin
+        fail($sformatf("bench set-up: tag %0d timed out at %0d, not in the sweep of tag %0d at %0d", t, tmo_out_at[t],
+                       first, out0));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_timeout_all();
+    ListImage c;
+    int       value = 300;
+    int       period;
+    int       later;
+    int       order [$];
+    longint   out0;
+    longint   hold_from;
+    longint   last;
+    run_limit = 100000;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    timeout_start(value);
+    c = build_chain(1, 6, std_index[2]);
+    tower_commit(1, c.entry);
+    lost_lines[c.nodes[0][47:7]] = 1'b1;
+    tmo_bound_on = 1'b1;
+
+    // All 256 contexts time out in one sweep, with steps of two cycles. The
+    // host holds the result port for a while as they are handed over, so
+    // the offer stays full at some visits and those come a sweep later.
+    period = sweep_of(value);
+    counters_mark();
+    all_in_one_sweep(c, 0, 256, value, out0);
+    hold_from = out0 + period + 64 * step_of(value);
+    until_edge(hold_from - 1);
+    tmo_bound_on = 1'b0;
+    res_hold = 1'b1;
+    until_edge(hold_from + 200);
+    res_hold = 1'b0;
+    until_edge(hold_from + 260);
+    tmo_bound_on = 1'b1;
+    wait_quiet("256 time-outs in one sweep");
+    if (tmo_results.size() != 256) fail($sformatf("%0d TIMEOUT results, expected 256", tmo_results.size()));
+    later = 0;
+    last = 0;
+    for (int t = 0; t < 256; t++) begin
+      if (tmo_result_visit[t] > tmo_out_at[t] + period) later++;
+      if (tmo_result_at[t] > last) last = tmo_result_at[t];
+    end
+    $display("256 time-outs: timed out from cycle %0d, %0d handed over a sweep later, last result %0d cycles after the first time-out",
+             out0, later, last - out0);
+    if (later == 0) fail("256 time-outs: no visit found the offer full while the host held the results");
+    if (ev_phase[C_TIMEOUTS][0] == 0 || ev_phase[C_TIMEOUTS][1] == 0)
+      fail($sformatf("TIMEOUT results taken in one clk phase only (%0d, %0d)", ev_phase[C_TIMEOUTS][0],
+                     ev_phase[C_TIMEOUTS][1]));
+    counters_expect("256 time-outs in one sweep", 0, 0, 256);
+
+    // With steps of one cycle and no other traffic, a visit in the cycle
+    // after a hand-over finds the offer full: of 64 consecutive time-outs
+    // every other one is handed over a sweep later.
+    set_read_timeout(200);
+    period = sweep_of(200);
+    counters_mark();
+    tmo_results.delete();
+    all_in_one_sweep(c, 100, 64, 200, out0);
+    wait_quiet("64 consecutive time-outs");
+    for (int i = 0; i < 64; i += 2) order.push_back(100 + i);
+    for (int i = 1; i < 64; i += 2) order.push_back(100 + i);
+    if (tmo_results.size() != 64) fail($sformatf("%0d TIMEOUT results, expected 64", tmo_results.size()));
+    foreach (order[i]) begin
+      int t;
+      t = order[i];
+      if (i < tmo_results.size() && tmo_results[i] != t) begin
+        fail($sformatf("TIMEOUT result %0d has tag %0d, expected %0d", i, tmo_results[i], t));
+        break;
+      end
+      if (tmo_result_visit[t] != tmo_out_at[t] + period * ((t - 100) % 2 + 1)) begin
+        fail($sformatf("tag %0d handed over at %0d, timed out at %0d", t, tmo_result_visit[t], tmo_out_at[t]));
+        break;
+      end
+    end
+    counters_expect("64 consecutive time-outs", 0, 0, 64);
+    tmo_check_exact("timeout_all");
+    check_counters("timeout_all");
+  endtask
+
+  // BUSY RESPONSE PORT
+  // The workload's lists with a round trip well below 500 cycles keep the
+  // response port busy in every cycle. One lookup's read is lost; its
+  // TIMEOUT result must come within the hand-over bound, which counts only
+  // cycles with mem_req_ready 1 from the offer's 17th cycle on.
+  task automatic busy_port_lost(ListImage lost, int tag, string name, bit busy);
+    int     id;
+    longint t0;
+    longint v;
+    longint idle = 0;
+    longint span = 0;
+    t0 = cyc;
+    id = send(tag, lost.id, lost.keys[0]);
+    expect_status[id] = ST_TIMEOUT;
+    while (!res_status.exists(id)) begin
+      @(posedge clk);
+      if (tmo_end_at[tag] >= 0 && tmo_read_at[tag] > t0) begin
+        span++;
+        if (!(mem_rsp_valid && mem_rsp_ready === 1'b1)) idle++;
+      end
+      if (cyc - t0 > 40000) begin
+        fail($sformatf("%s: no result %0d cycles after the command", name, cyc - t0));
+        return;
+      end
+    end
+    v = tmo_result_visit[tag];
+    $display("%s: handed over at %0d, TIMEOUT taken %0d cycles later (latest take %0d), response port idle in %0d of those cycles",
+             name, v, res_cycle[id] - v, handover_deadline(v) - v, idle);
+    if (busy && idle * 10 > span)
+      fail($sformatf("bench set-up: %s: the response port was idle in %0d of %0d cycles", name, idle, span));
+  endtask
+
+  task automatic test_timeout_busy_port();
+    ListImage lists [$];
+    ListImage lost;
+    longint   reads0;
+    longint   t0;
+    run_limit = 100000;
+    fab_rt_min = 100;
+    fab_rt_max = 140;
+    timeout_start(2048);
+    for (int i = 0; i < 4; i++) lists.push_back(build_skip(i, 400, 10, std_index[i % 2]));
+    for (int i = 0; i < 4; i++) lists.push_back(build_chain(4 + i, 24, std_index[2]));
+    lost = build_chain(8, 4, std_index[2]);
+    commit_lists(lists);
+    tower_commit(8, lost.entry);
+    lost_lines[lost.nodes[0][47:7]] = 1'b1;
+    refill_lists = lists;
+    refill = 1'b1;
+    for (int t = 0; t < 255; t++) refill_tags.push_back(t);
+    repeat (3000) @(posedge clk);
+    tmo_bound_load = 1'b1;
+    counters_mark();
+    reads0 = ev_total[C_READS];
+    t0 = cyc;
+    busy_port_lost(lost, 255, "request port always ready", 1'b1);
+    $display("request port always ready: %0d hops per 1,000 cycles", (ev_total[C_READS] - reads0) * 1000 / (cyc - t0));
+    fab_req_ready_pct = 70;
+    reads0 = ev_total[C_READS];
+    t0 = cyc;
+    busy_port_lost(lost, 255, "request port ready in 70% of cycles", 1'b0);
+    $display("request port ready in 70%% of cycles: %0d hops per 1,000 cycles", (ev_total[C_READS] - reads0) * 1000 / (cyc - t0));
+    fab_req_ready_pct = 100;
+    refill = 1'b0;
+    tmo_bound_load = 1'b0;
+    wait_quiet("busy response port");
+    counters_expect("busy response port", 0, 0, 2);
+    check_counters("timeout_busy_port");
+  endtask
+
+  // OPEN PAIR AND A TIME-OUT ENDING
+  // Tag 40's beat 1 is lost as the last transfer while its pair is open on
+  // the straight route, and tag 17's time-out ends meanwhile. The offer
+  // waits, the sweep goes on, the pair is closed alone at its second aging
+  // wrap and the offer is taken in that cycle. Tag 60's time-out ends at a
+  // visit that finds the offer full, and tag 250 times out while the pair
+  // is open. Each is handed over at its first visit after the pair closed.
+  task automatic test_timeout_pair_wrap();
+    ListImage c;
+    ListImage lost;
+    ListImage group [$];
+    Response  r;
+    Walk      m;
+    int       value = 100;
+    int       period;
+    int       id_a;
+    int       id_b;
+    int       id_c;
+    int       id_d;
+    longint   t0;
+    longint   end_a;
+    longint   begin_b;
+    longint   close_at;
+    longint   after;
+    int       ids_late [2] = '{60, 250};
+    run_limit = 60000;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    fab_reorder = 1'b0;
+    timeout_start(value);
+    period = sweep_of(value);
+    c = build_chain(1, 12, std_index[2]);
+    lost = build_chain(2, 4, std_index[2]);
+    group = '{c, lost};
+    commit_lists(group);
+    lost_lines[lost.nodes[0][47:7]] = 1'b1;
+    m = static_walk(1, c.keys[0]);
+    counters_mark();
+    t0 = cyc;
+    id_a = send(17, 2, lost.keys[0]);
+    expect_status[id_a] = ST_TIMEOUT;
+    id_c = send(60, 2, lost.keys[0]);
+    expect_status[id_c] = ST_TIMEOUT;
+    await_read(17, t0);
+    await_read(60, t0);
+    settle();
+    end_a = timing_visit(17) + period;
+    begin_b = clear_of_wraps(end_a - 30);
+    if (begin_b >= end_a) fail("bench set-up: no room for the open pair before the time-out ends");
+    // tag 250 is visited 23 steps ahead of tag 17, so read in the sweep
+    // before 17's time-out it times out 23 cycles before 17's ends
+    until_edge(end_a - period - 100);
+    t0 = cyc;
+    id_d = send(250, 2, lost.keys[0]);
+    expect_status[id_d] = ST_TIMEOUT;
+    await_read(250, t0);
+    // tag 40's read comes late enough for its beat 0 to keep the contract
+    until_edge(begin_b - value / 2);
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    id_b = send(40, 1, c.keys[0]);
+    expect_status[id_b] = ST_FOUND;
+    await_response(40, r);
+    spoil(r, 12);
+    settle();
+    r.ready = begin_b - 1;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    until_edge(begin_b + 1);
+    if (pair_begin_at[40] != begin_b) fail($sformatf("bench set-up: beat 0 of tag 40 taken at %0d, planned %0d", pair_begin_at[40], begin_b));
+    close_at = aging_wrap_after(begin_b, 2);
+    until_edge(end_a + 1);
+    if (tmo_end_at[17] != end_a) fail($sformatf("bench set-up: tag 17 handed over at %0d, planned %0d", tmo_end_at[17], end_a));
+    until_edge(close_at + 11);
+    if (pair_age_close_at != close_at) fail($sformatf("the bench closed the pair at %0d, not at the second aging wrap %0d", pair_age_close_at, close_at));
+    if (tmo_read_at[40] <= close_at || tmo_read_at[40] > close_at + 10)
+      fail($sformatf("tag 40 read again at %0d, its pair closes at %0d", tmo_read_at[40], close_at));
+    wait_quiet("open pair while a time-out ends");
+    if (res_cycle.exists(id_a) &&
+        res_cycle[id_a] != close_at + HANDOVER_RESULT + RES_PORT_CYCLES)
+      fail($sformatf("tag 17's TIMEOUT taken %0d cycles after the pair closed at %0d", res_cycle[id_a] - close_at, close_at));
+    if (tmo_out_at[60] + period <= begin_b || tmo_out_at[60] + period >= close_at)
+      fail("bench set-up: tag 60's time-out does not end while the pair is open");
+    if (tmo_out_at[250] <= begin_b || tmo_out_at[250] >= close_at)
+      fail("bench set-up: tag 250 does not time out while the pair is open");
+    foreach (ids_late[k]) begin
+      int t;
+      t = ids_late[k];
+      after = visit_at[t];
+      while (after - period > close_at) after -= period;
+      if (tmo_result_visit[t] != after)
+        fail($sformatf("tag %0d handed over at %0d, expected its first visit after the pair closed, at %0d", t,
+                       tmo_result_visit[t], after));
+    end
+    if (res_hops.exists(id_b) && res_hops[id_b] != m.hops + 1)
+      fail($sformatf("tag 40: %0d hops, expected %0d", res_hops[id_b], m.hops + 1));
+    $display("pair begun at %0d, tag 17 handed over at %0d, pair closed at %0d, tag 17's TIMEOUT %0d cycles later",
+             begin_b, end_a, close_at, res_cycle[id_a] - close_at);
+    $display("tag 60 timed out at %0d and handed over at %0d, tag 250 timed out at %0d and handed over at %0d",
+             tmo_out_at[60], tmo_result_visit[60], tmo_out_at[250], tmo_result_visit[250]);
+    counters_expect("open pair while a time-out ends", 1, 0, 3);
+    check_counters("timeout_pair_wrap");
+  endtask
+
+  // LONE BEAT 1
+  // A lone beat 1 placed `offset` cycles from the visit that times its
+  // read out: taken at the port before it, it begins the read's pair, and
+  // taken with it or later the pair is dropped.
+  task automatic lone_at_visit_case(ListImage c, int offset, Walk m);
+    Response r;
+    int      tag;
+    int      id;
+    longint  v2;
+    bit      kept;
+    string   name;
+    name = $sformatf("lone beat 1 at %0d from the visit", offset);
+    counters_mark();
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    tag = free_tag();
+    id = send(tag, 1, c.keys[0]);
+    await_response(tag, r);
+    spoil(r, 9);
+    settle();
+    v2 = timing_visit(tag);
+    kept = offset < 0;
+    expect_status[id] = kept ? ST_FOUND : ST_TIMEOUT;
+    r.ready = v2 + offset - 1;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    until_edge(v2 + offset + 1);
+    if (pair_begin_at[tag] != v2 + offset)
+      fail($sformatf("bench set-up: %s: taken at %0d, planned %0d", name, pair_begin_at[tag], v2 + offset));
+    wait_quiet(name);
+    if (res_hops.exists(id) && res_hops[id] != (kept ? m.hops + 1 : 1))
+      fail($sformatf("%s: %0d hops, expected %0d", name, res_hops[id], kept ? m.hops + 1 : 1));
+    counters_expect(name, kept ? 1 : 0, kept ? 0 : 1, kept ? 0 : 1);
+  endtask
+
+  task automatic test_timeout_lone_beat1();
+    ListImage c;
+    Response  r;
+    Response  stray;
+    Walk      m;
+    int       value = 120;
+    int       period;
+    int       tag;
+    int       id;
+    longint   at;
+    longint   close_at;
+    longint   closes;
+    run_limit = 60000;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    fab_reorder = 1'b0;
+    timeout_start(value);
+    period = sweep_of(value);
+    c = build_chain(1, 12, std_index[2]);
+    tower_commit(1, c.entry);
+    tmo_bound_on = 1'b1;
+    m = static_walk(1, c.keys[0]);
+
+    // trusted: closed alone at once and read again
+    counters_mark();
+    inject_once[c.nodes[0][47:7]] = 9;
+    id = send(free_tag(), 1, c.keys[0]);
+    expect_status[id] = ST_FOUND;
+    wait_quiet("trusted lone beat 1");
+    if (res_hops.exists(id) && res_hops[id] != m.hops + 1)
+      fail($sformatf("trusted lone beat 1: %0d hops, expected %0d", res_hops[id], m.hops + 1));
+    counters_expect("trusted lone beat 1", 1, 0, 0);
+
+    // with mem_rsp_err it begins a pair, which its age closes
+    counters_mark();
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    tag = free_tag();
+    id = send(tag, 1, c.keys[0]);
+    expect_status[id] = ST_FOUND;
+    await_response(tag, r);
+    spoil(r, 9);
+    r.e0 = 1'b1;
+    settle();
+    at = clear_of_wraps(tmo_read_at[tag] + period / 2);
+    close_at = aging_wrap_after(at, 2);
+    r.ready = at - 1;
+    closes = pair_age_closes;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    until_edge(at + 1);
+    if (pair_begin_at[tag] != at) fail($sformatf("bench set-up: lone beat 1 taken at %0d, planned %0d", pair_begin_at[tag], at));
+    until_edge(close_at + 11);
+    if (tmo_read_at[tag] <= close_at || tmo_read_at[tag] > close_at + 10)
+      fail($sformatf("lone beat 1 with mem_rsp_err: last read at cycle %0d, the pair closes at its second aging wrap %0d",
+                     tmo_read_at[tag], close_at));
+    wait_quiet("lone beat 1 with mem_rsp_err");
+    if (pair_age_closes != closes + 1) fail("lone beat 1 with mem_rsp_err: the bench closed no pair by its age");
+    else if (pair_age_close_at != close_at)
+      fail($sformatf("bench set-up: pair closed at %0d, not at the second aging wrap after %0d", pair_age_close_at, at));
+    if (res_hops.exists(id) && res_hops[id] != m.hops + 1)
+      fail($sformatf("lone beat 1 with mem_rsp_err: %0d hops, expected %0d", res_hops[id], m.hops + 1));
+    counters_expect("lone beat 1 with mem_rsp_err", 1, 0, 0);
+
+    // behind a stray beat 0 it ends that dropped pair, and its own read
+    // is never answered
+    counters_mark();
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    tag = free_tag();
+    id = send(tag, 1, c.keys[0]);
+    expect_status[id] = ST_TIMEOUT;
+    await_response(tag, r);
+    spoil(r, 9);
+    fabric_stray(tag ^ 8'h80, 0);
+    stray = fab_queue[$];
+    fab_queue.delete(fab_queue.size() - 1);
+    stray.lone = 1'b1;
+    fab_queue.push_front(stray);
+    settle();
+    at = tmo_read_at[tag] + period / 2;
+    stray.ready = at - 1;
+    r.ready = at - 1;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    wait_quiet("lone beat 1 behind a stray beat 0");
+    if (res_hops.exists(id) && res_hops[id] != 1)
+      fail($sformatf("lone beat 1 behind a stray beat 0: %0d hops, expected 1", res_hops[id]));
+    counters_expect("lone beat 1 behind a stray beat 0", 0, 2, 1);
+
+    // at the visit that times its read out
+    for (int offset = -2; offset <= 2; offset++) lone_at_visit_case(c, offset, m);
+    tmo_check_exact("timeout_lone_beat1");
+    check_counters("timeout_lone_beat1");
+  endtask
+
+  // LOST BEAT 1
+  // The pair is closed alone at the second aging wrap after it began, and
+  // the node is read again.
+  task automatic lost_beat1_straight(string name, ListImage c, int read_kind, int value);
+    key_t   key;
+    Walk    m;
+    Response r;
+    int     pick;
+    int     tag;
+    int     id;
+    int     extra;
+    int     other;
+    longint at;
+    longint close_at;
+    longint closes;
+    longint t0;
+    pick = pick_read(c, read_kind, 0, key, m);
+    if (pick < 0) begin
+      fail($sformatf("bench set-up: %s: no such read", name));
+      return;
+    end
+    extra = read_kind == RD_STEP ? 2 : 1;
+    counters_mark();
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    inject_once[m.trace_addr[pick][47:7]] = 12;
+    tag = free_tag();
+    id = send(tag, c.id, key);
+    expect_status[id] = m.status;
+    r = null;
+    t0 = cyc;
+    while (r == null && cyc - t0 < 5000) begin
+      foreach (fab_queue[i]) if (fab_queue[i].tag == tag && fab_queue[i].lone) r = fab_queue[i];
+      if (r == null) @(negedge clk);
+    end
+    if (r == null) begin
+      fail($sformatf("bench set-up: %s: the read was never issued", name));
+      return;
+    end
+    settle();
+    at = clear_of_wraps(tmo_read_at[tag] + sweep_of(value) / 2);
+    close_at = aging_wrap_after(at, 2);
+    r.ready = at - 1;
+    closes = pair_age_closes;
+    until_edge(at + 1);
+    if (pair_begin_at[tag] != at) fail($sformatf("bench set-up: %s: beat 0 taken at %0d, planned %0d", name, pair_begin_at[tag], at));
+    // nothing comes behind the beat 0 until the pair is closed, and the
+    // node is read again within the hop latency
+    until_edge(close_at + 11);
+    if (tmo_read_at[tag] <= close_at || tmo_read_at[tag] > close_at + 10)
+      fail($sformatf("%s: last read at cycle %0d, the pair closes at its second aging wrap %0d", name, tmo_read_at[tag],
+                     close_at));
+    other = send(tag ^ 8'h40, c.id, c.keys[0]);
+    expect_status[other] = ST_FOUND;
+    wait_quiet(name);
+    if (pair_age_closes != closes + 1) fail($sformatf("%s: the bench closed no pair by its age", name));
+    else if (pair_age_close_at != close_at)
+      fail($sformatf("bench set-up: %s: pair closed at %0d, not at the second aging wrap after %0d", name,
+                     pair_age_close_at, at));
+    if (res_hops.exists(id) && res_hops[id] != m.hops + extra)
+      fail($sformatf("%s: %0d hops, expected %0d", name, res_hops[id], m.hops + extra));
+    $display("%s: pair begun at %0d and closed %0d cycles later", name, at, close_at - at);
+    counters_expect(name, 1, 0, 0);
+  endtask
+
+  task automatic test_timeout_lost_beat1();
+    ListImage c;
+    Response  r;
+    int       value = 120;
+    int       tag;
+    int       id;
+    int       fillers = 16;
+    int       ended;
+    longint   at;
+    longint   close_at;
+    longint   closes;
+    Walk      m;
+    run_limit = 60000;
+    fab_reorder = 1'b0;
+    timeout_start(value);
+    c = build_chain(1, 12, std_index[2]);
+    tower_commit(1, c.entry);
+    tmo_bound_on = 1'b1;
+    for (int k = 0; k < 2; k++)
+      lost_beat1_straight(k == 0 ? "first read, straight route" : "step read, straight route", c,
+                          k == 0 ? RD_FIRST : RD_STEP, value);
+
+    // Staged route: the results of the other lookups are held, so their
+    // nodes stand in staging when the lost beat 1's pair is closed.
+    tmo_bound_on = 1'b0;
+    counters_mark();
+    m = static_walk(1, c.keys[0]);
+    fab_hold = 1'b1;
+    fab_rt_min = 20;
+    fab_rt_max = 20;
+    res_hold = 1'b1;
+    settle();
+    for (int i = 0; i < fillers; i++) begin
+      id = send(free_tag(), 1, c.keys[0]);
+      expect_status[id] = ST_FOUND;
+    end
+    tag = free_tag();
+    id = send(tag, 1, c.keys[0]);
+    expect_status[id] = ST_FOUND;
+    while (fab_queue.size() < fillers + 1) @(negedge clk);
+    await_response(tag, r);
+    spoil(r, 12);
+    settle();
+    at = clear_of_wraps(cyc + 2 * fillers + 40);
+    close_at = aging_wrap_after(at, 2);
+    foreach (fab_queue[i]) if (fab_queue[i] != r) fab_queue[i].ready = at - 2 * fillers - 10;
+    r.ready = at - 1;
+    for (int i = 0; i < fab_queue.size(); i++) if (fab_queue[i] == r) begin
+      fab_queue.delete(i);
+      break;
+    end
+    fab_queue.push_back(r);
+    closes = pair_age_closes;
+    fab_hold = 1'b0;
+    until_edge(at + 1);
+    if (pair_begin_at[tag] != at) fail($sformatf("bench set-up: staged route: beat 0 taken at %0d, planned %0d", pair_begin_at[tag], at));
+    ended = 0;
+    for (int t = 0; t < 256; t++) if (t != tag && cand[t].size() != 0 && cand[t][0].done) ended++;
+    if (ended < fillers) fail($sformatf("bench set-up: only %0d lookups ended before the lost beat 1", ended));
+    until_edge(close_at + 40);
+    res_hold = 1'b0;
+    wait_quiet("staged route");
+    if (pair_age_closes != closes + 1) fail("staged route: the bench closed no pair by its age");
+    else if (pair_age_close_at != close_at)
+      fail($sformatf("staged route: pair closed at %0d, not at the second aging wrap %0d", pair_age_close_at, close_at));
+    if (res_hops.exists(id) && res_hops[id] != m.hops + 1)
+      fail($sformatf("staged route: %0d hops, expected %0d", res_hops[id], m.hops + 1));
+    counters_expect("staged route", 1, 0, 0);
+    tmo_check_exact("timeout_lost_beat1");
+    check_counters("timeout_lost_beat1");
+  endtask
+
+  // FABRIC CONTRACT
+  // READ_TIMEOUT is a whole number of steps, so P equals it. A step read is
+  // taken `ahead` counted cycles before its context's visit, and its beat 0
+  // is offered exactly READ_TIMEOUT counted cycles after it, which is
+  // `ahead` before the visit that could time it out. The results of other
+  // lookups are held, so their nodes stand in staging meanwhile.
+  task automatic contract_case(string name, ListImage c, int ahead, int fillers, int gap, int value);
+    Response r;
+    int      tag;
+    int      id;
+    int      ended;
+    longint  read_at;
+    longint  read_counted;
+    longint  v1;
+    counters_mark();
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    tag = free_tag();
+    id = send(tag, c.id, c.keys[1]);
+    expect_status[id] = ST_FOUND;
+
+    // the target's first node passes; its step read waits at the port,
+    // and the others' reads follow it there
+    await_response(tag, r);
+    fab_req_ready_pct = 0;
+    r.ready = cyc;
+    while (!(mem_req_valid === 1'b1 && mem_req_tag == tag)) @(negedge clk);
+    settle();
+    v1 = visit_next(tag, 1);
+    if (v1 - ahead < cyc + 40) v1 = visit_next(tag, 2);
+    read_at = v1 - ahead;
+    for (int i = 0; i < fillers; i++) begin
+      int filler;
+      filler = send(free_tag(), c.id, c.keys[0]);
+      expect_status[filler] = ST_FOUND;
+    end
+    fab_req_open_at = read_at;
+    until_edge(read_at);
+    fab_req_ready_pct = 100;
+    if (tmo_read_at[tag] != read_at)
+      fail($sformatf("bench set-up: %s: step read taken at %0d, planned %0d", name, tmo_read_at[tag], read_at));
+    read_counted = tmo_counted;
+    while (fab_queue.size() < fillers + 1) @(negedge clk);
+
+    // the others' nodes arrive and stay, then the target's beat 0
+    res_hold = 1'b1;
+    await_response(tag, r);
+    r.ready = 0;
+    r.offer_counted = read_counted + value - 1;
+    r.gap1 = gap;
+    for (int i = 0; i < fab_queue.size(); i++) if (fab_queue[i] == r) begin
+      fab_queue.delete(i);
+      break;
+    end
+    foreach (fab_queue[i]) fab_queue[i].ready = cyc;
+    fab_queue.push_back(r);
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    until_edge(v1 + sweep_of(value) - 2);
+    ended = 0;
+    for (int t = 0; t < 256; t++) if (t != tag && cand[t].size() != 0 && cand[t][0].done) ended++;
+    if (ended < fillers)
+      fail($sformatf("bench set-up: %s: %0d of %0d other lookups ended before the visit", name, ended, fillers));
+    until_edge(v1 + sweep_of(value) + 40);
+    res_hold = 1'b0;
+    wait_quiet(name);
+    if (pair_begin_counted[tag] != read_counted + value)
+      fail($sformatf("bench set-up: %s: beat 0 taken %0d counted cycles after its read, planned %0d", name,
+                     pair_begin_counted[tag] - read_counted, value));
+    if (visit_at[tag] < v1 + sweep_of(value))
+      fail($sformatf("bench set-up: %s: no visit to tag %0d after %0d", name, tag, v1 + sweep_of(value)));
+    $display("%s: read at %0d, beat 0 taken at cycle %0d, the visit at %0d", name, read_at, pair_begin_at[tag],
+             v1 + sweep_of(value));
+    counters_expect(name, 0, 0, 0);
+  endtask
+
+  // Lookups of one read each, whose results are held, are answered one at
+  // a time until a node finds no room: its two transfers then stay in the
+  // response buffer and mem_rsp_ready falls.
+  task automatic staging_capacity(ListImage c, output int capacity);
+    int      ids [$];
+    int      delivered;
+    longint  t0;
+    capacity = -1;
+    fab_hold = 1'b1;
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    res_hold = 1'b1;
+    for (int i = 0; i < 120; i++) begin
+      ids.push_back(send(i, c.id, c.keys[0]));
+      expect_status[ids[$]] = ST_FOUND;
+    end
+    while (fab_queue.size() < 120) @(negedge clk);
+    fab_hold = 1'b0;
+    for (delivered = 0; delivered < 120 && capacity < 0; delivered++) begin
+      fab_queue[0].ready = cyc;
+      t0 = cyc;
+      while (fab_queue.size() + delivered >= 120 || fab_cur != null) @(negedge clk);
+      repeat (8) @(negedge clk);
+      if (mem_rsp_ready !== 1'b1) capacity = delivered;
+    end
+    foreach (fab_queue[i]) fab_queue[i].ready = cyc;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    res_hold = 1'b0;
+    wait_quiet("staging capacity");
+    $display("staging and the result path hold %0d nodes of ended lookups", capacity);
+    if (capacity < 64) fail($sformatf("bench set-up: staging took only %0d nodes", capacity));
+  endtask
+
+  task automatic test_timeout_contract();
+    ListImage c;
+    int       value = 1024;
+    int       capacity;
+    string    name;
+    run_limit = 60000;
+    fab_reorder = 1'b0;
+    // the capacity is found with the reset value, which nothing reaches
+    standard_start();
+    c = build_chain(1, 12, std_index[2]);
+    tower_commit(1, c.entry);
+    staging_capacity(c, capacity);
+    set_read_timeout(value);
+    // staging empty, then busy, then full with beat 1 held back so that
+    // beat 0 waits in the response buffer across the visit
+    for (int k = 0; k < 6; k++) begin
+      if (k == 0) name = "staging empty, read 1 before a visit";
+      else if (k < 4) name = $sformatf("staging busy, read %0d before a visit", k);
+      else name = $sformatf("staging full, read %0d before a visit", k - 3);
+      contract_case(name, c, k == 0 ? 1 : k < 4 ? k : k - 3, k == 0 ? 0 : k < 4 ? 16 : capacity, k < 4 ? 0 : k + 17,
+                    value);
+    end
+    tmo_check_exact("timeout_contract");
+    check_counters("timeout_contract");
+  endtask
+
+  // LATE RESPONSES
+  // The read is held until after its time-out; `place` says where its
+  // response comes: 0 while the time-out is under way, 1 after it ended
+  // with the result held, 2 after the result was taken, 3 after the tag
+  // was reused for a first read, 4 after it was reused for a step read.
+  task automatic late_case(string name, ListImage c, ListImage other, int place, int value,
+                           int fails, int dropped);
+    Response r;
+    Response again;
+    int      tag;
+    int      id;
+    int      next_id;
+    longint  v2;
+    longint  v3;
+    key_t    next_key;
+    counters_mark();
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    tag = free_tag();
+    id = send(tag, c.id, c.keys[0]);
+    expect_status[id] = ST_TIMEOUT;
+    await_response(tag, r);
+    settle();
+    v2 = timing_visit(tag);
+    v3 = v2 + sweep_of(value);
+    case (place)
+      0: r.ready = v2 + sweep_of(value) / 2 - 1;
+      1: begin
+        until_edge(v3 - 10);
+        res_hold = 1'b1;
+        tmo_bound_on = 1'b0;
+        r.ready = v3 + 30;
+        until_edge(v3 + 60);
+        res_hold = 1'b0;
+      end
+      2: r.ready = v3 + 60;
+      default: begin
+        longint first_at;
+        next_key = place == 3 ? other.keys[0] : other.keys[2];
+        next_id = next_cmd_id++;
+        reuse_next[tag] = new(next_id, tag, other.id, next_key);
+        until_edge(v3);
+        await_read(tag, v3);
+        first_at = tmo_read_at[tag];
+        await_response(tag, again);
+        fab_rt_min = 30;
+        fab_rt_max = 50;
+        if (place == 4) begin
+          again.ready = cyc + 1;
+          await_read(tag, first_at);
+          await_response(tag, again);
+        end
+        r.ready = cyc + 1;
+        again.ready = cyc + 40;
+      end
+    endcase
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    wait_quiet(name);
+    tmo_bound_on = 1'b1;
+    if (place <= 2 && pair_begin_at[tag] <= v2)
+      fail($sformatf("bench set-up: %s: late beat 0 taken at %0d, not after %0d", name, pair_begin_at[tag], v2));
+    if (place == 2 && tmo_result_at[tag] >= r.ready)
+      fail($sformatf("bench set-up: %s: result taken at %0d, after the late beat 0", name, tmo_result_at[tag]));
+    if (place >= 3 && res_status.exists(next_id))
+      $display("%s: the new lookup ended %s after %0d hops", name, status_name(res_status[next_id]), res_hops[next_id]);
+    counters_expect(name, fails, dropped, 1);
+  endtask
+
+  task automatic test_timeout_late();
+    ListImage c;
+    ListImage other;
+    ListImage group [$];
+    int       value = 100;
+    string    names [5] = '{"late during the time-out", "late after the time-out, result held",
+                            "late after the result was taken", "late after reuse for a first read",
+                            "late after reuse for a step read"};
+    int       fails [5] = '{0, 0, 0, 1, -1};
+    int       dropped [5] = '{2, 2, 2, 2, -1};
+    run_limit = 60000;
+    fab_reorder = 1'b0;
+    timeout_start(value);
+    c = build_chain(1, 12, std_index[2]);
+    other = build_chain(2, 12, std_index[0]);
+    group = '{c, other};
+    commit_lists(group);
+    tmo_bound_on = 1'b1;
+    // After reuse for a first read, the late node fails the own-address
+    // check, the first read's own response answers the re-read, and the
+    // re-read's response comes to an idle tag. A step read has no such
+    // check, and the lookup follows the late node as its model does.
+    for (int place = 0; place < 5; place++)
+      late_case(names[place], c, other, place, value, fails[place], dropped[place]);
+    check_counters("timeout_late");
+  endtask
+
+  // BACK-PRESSURE
+  // The host holds the result port for more than three sweeps. Staging
+  // fills, mem_rsp_ready falls and the sweep stops, so reads that wait
+  // behind it all that time are not timed out.
+  task automatic test_timeout_backpressure();
+    ListImage s, c;
+    ListImage group [$];
+    int       value = 1000;
+    int       period;
+    int       old_reads;
+    longint   held = 0;
+    longint   closed = 0;
+    bit [31:0] d;
+    run_limit = 60000;
+    fab_rt_min = 40;
+    fab_rt_max = 80;
+    timeout_start(value);
+    period = sweep_of(value);
+    s = build_skip(0, 200, 8, std_index[0]);
+    c = build_chain(1, 24, std_index[2]);
+    group = '{s, c};
+    commit_lists(group);
+    fork
+      traffic(group, 700, 160);
+    join_none
+    while (in_flight < 150) @(posedge clk);
+    res_hold = 1'b1;
+    while (closed < 3 * period + 500 && held < 20000) begin
+      @(posedge clk);
+      held++;
+      if (mem_rsp_ready !== 1'b1) closed++;
+    end
+    old_reads = 0;
+    foreach (outstanding[t]) if (outstanding[t] && cyc - tmo_read_at[t] > 3 * period) old_reads++;
+    $display("back-pressure: results held %0d cycles, mem_rsp_ready low in %0d, %0d reads outstanding for more than %0d cycles",
+             held, closed, old_reads, 3 * period);
+    if (closed <= 3 * period) fail($sformatf("mem_rsp_ready low in only %0d of %0d held cycles", closed, held));
+    if (old_reads == 0) fail("bench set-up: no read waited through the back-pressure");
+    res_hold = 1'b0;
+    wait_quiet("back-pressure");
+    if (status_count[ST_TIMEOUT] != 0) fail($sformatf("%0d lookups timed out under back-pressure", status_count[ST_TIMEOUT]));
+    reg_read(R_TIMEOUTS, d);
+    if (d != 0) fail($sformatf("TIMEOUTS reads %0d after back-pressure", d));
+    check_counters("timeout_backpressure");
+  endtask
+
+  // READ_TIMEOUT 0
+  task automatic test_timeout_zero();
+    ListImage s, c;
+    ListImage group [$];
+    int       value = 64;
+    int       period;
+    int       kinds [3] = '{RD_FIRST, RD_PRED, RD_STEP};
+    int       ids [$];
+    int       tags [$];
+    int       open_tag;
+    int       open_id;
+    int       id;
+    int       tag;
+    Walk      open_walk;
+    longint   in_force;
+    longint   v2;
+    longint   w;
+    longint   t0;
+    longint   closes;
+    longint   results;
+    run_limit = 100000;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    fab_reorder = 1'b0;
+    timeout_start(0, 100);
+    period = sweep_of(value);
+    s = build_skip(0, 60, 7, std_index[0]);
+    c = build_chain(1, 12, std_index[2]);
+    group = '{s, c};
+    commit_lists(group);
+    counters_mark();
+
+    // nothing times out, and an open pair stays open
+    for (int k = 0; k < 3; k++) begin
+      key_t     key;
+      Walk      m;
+      int       pick;
+      ListImage li;
+      li = k == 0 ? c : s;
+      pick = pick_read(li, kinds[k], 0, key, m);
+      if (pick < 0) begin
+        fail("bench set-up: no read to lose");
+        continue;
+      end
+      inject_once[m.trace_addr[pick][47:7]] = SPOIL_LOST;
+      tags.push_back(free_tag());
+      ids.push_back(send(tags[$], li.id, key));
+      expect_status[ids[$]] = ST_TIMEOUT;
+      repeat (100) @(posedge clk);
+    end
+    open_walk = static_walk(1, c.keys[0]);
+    inject_once[c.nodes[0][47:7]] = 12;
+    open_tag = free_tag();
+    open_id = send(open_tag, 1, c.keys[0]);
+    expect_status[open_id] = ST_FOUND;
+    closes = pair_age_closes;
+    results = ev_total[C_RESULTS];
+    repeat (3000) @(posedge clk);
+    if (ev_total[C_RESULTS] != results) fail("a result came with READ_TIMEOUT 0 in force");
+    if (!pair_half || pair_t0 != open_tag) fail("bench set-up: the pair with the lost beat 1 is not open");
+    counters_expect("READ_TIMEOUT 0", 0, 0, 0);
+
+    // A value written now comes into force at the next wrap. The reads
+    // count from there, and the open pair is aged at the wrap after it.
+    tmo_bound_on = 1'b1;
+    set_read_timeout(value);
+    in_force = sweep_wrap_at;
+    wait_quiet("READ_TIMEOUT written after 0");
+    foreach (ids[k]) begin
+      if (res_cycle.exists(ids[k]) && (res_cycle[ids[k]] - in_force <= 2 * period + HANDOVER_QUIET ||
+                                       res_cycle[ids[k]] - in_force > 3 * period + HANDOVER_QUIET + RES_PORT_CYCLES))
+        fail($sformatf("READ_TIMEOUT written after 0: TIMEOUT %0d cycles after the wrap that put it in force", res_cycle[ids[k]] - in_force));
+    end
+    if (pair_age_closes != closes + 1) fail("READ_TIMEOUT written after 0: the bench closed no pair by its age");
+    else if (pair_age_close_at != in_force + 2 * period)
+      fail($sformatf("READ_TIMEOUT written after 0: pair closed %0d cycles after the wrap that put the value in force, expected %0d",
+                     pair_age_close_at - in_force, 2 * period));
+    if (res_hops.exists(open_id) && res_hops[open_id] != open_walk.hops + 1)
+      fail($sformatf("READ_TIMEOUT written after 0: the lost beat 1 gave %0d hops, expected %0d", res_hops[open_id],
+                     open_walk.hops + 1));
+    counters_expect("READ_TIMEOUT written after 0", 1, 0, 3);
+
+    // 0 written just before a read times out: the visit still runs on the
+    // old value and times the read out, and the time-out ends at the next
+    // visit, in the sweep that runs on 0
+    core_reset_pulse(32);
+    wait_command_port("after a core reset", drain_cycles + 200);
+    counters_mark();
+    inject_once[c.nodes[0][47:7]] = SPOIL_LOST;
+    tag = free_tag(200, 250);
+    id = send(tag, 1, c.keys[0]);
+    expect_status[id] = ST_TIMEOUT;
+    await_read(tag, core_rise);
+    settle();
+    v2 = timing_visit(tag);
+    w = v2 - (tag + 1) * step_of(value);
+    until_edge(w + 8 > v2 - 60 ? w + 8 : v2 - 60);
+    reg_write(R_READ_TIMEOUT, 32'd0);
+    if (rt_to < 0 || rt_to >= v2) fail($sformatf("bench set-up: the write of 0 may land at %0d, after the visit at %0d", rt_to, v2));
+    wait_quiet("0 written before a time-out");
+    if (tmo_out_at[tag] != v2) fail($sformatf("0 written before a time-out: timed out at %0d, not at %0d", tmo_out_at[tag], v2));
+    if (tmo_result_visit[tag] != w + period + tag + 1)
+      fail($sformatf("0 written before a time-out: handed over at %0d, expected %0d in the sweep on 0", tmo_result_visit[tag],
+                     w + period + tag + 1));
+    counters_expect("0 written before a time-out", 0, 0, 1);
+
+    // with 0 in force a lost read waits; 4,096 written back comes into
+    // force at the next wrap, and the read times out 1 to 2 sweeps later
+    counters_mark();
+    inject_once[c.nodes[0][47:7]] = SPOIL_LOST;
+    tag = free_tag();
+    id = send(tag, 1, c.keys[0]);
+    expect_status[id] = ST_TIMEOUT;
+    repeat (2000) @(posedge clk);
+    if (res_status.exists(id)) fail("a lost read timed out with READ_TIMEOUT 0 in force");
+    set_read_timeout(4096);
+    in_force = sweep_wrap_at;
+    wait_quiet("4,096 written back", 20000);
+    if (res_cycle.exists(id) && (res_cycle[id] - in_force <= 2 * 4096 + HANDOVER_QUIET ||
+                                 res_cycle[id] - in_force > 3 * 4096 + HANDOVER_QUIET + RES_PORT_CYCLES))
+      fail($sformatf("4,096 written back: TIMEOUT %0d cycles after the wrap that put it in force", res_cycle[id] - in_force));
+    counters_expect("4,096 written back", 0, 0, 1);
+
+    // a read seen by one visit when 0 comes into force waits, and the first
+    // visit after a value comes into force again times it out
+    set_read_timeout(value);
+    counters_mark();
+    inject_once[c.nodes[0][47:7]] = SPOIL_LOST;
+    tag = free_tag(150, 200);
+    t0 = cyc;
+    id = send(tag, 1, c.keys[0]);
+    expect_status[id] = ST_TIMEOUT;
+    await_read(tag, t0);
+    while (!(visit_at[tag] > tmo_read_at[tag])) @(negedge clk);
+    w = wrap_next(1);
+    reg_write(R_READ_TIMEOUT, 32'd0);
+    if (rt_to < 0 || rt_to >= w) fail($sformatf("bench set-up: the write of 0 may land at %0d, after the wrap at %0d", rt_to, w));
+    repeat (2000) @(posedge clk);
+    if (res_status.exists(id) || tmo_state[tag] != TMO_OLD) fail("a read seen by one visit timed out with READ_TIMEOUT 0 in force");
+    set_read_timeout(4096);
+    in_force = sweep_wrap_at;
+    wait_quiet("read seen once, then 4,096", 20000);
+    if (tmo_out_at[tag] != in_force + 16 * (tag + 1))
+      fail($sformatf("read seen once, then 4,096: timed out at %0d, expected the first visit after the wrap at %0d",
+                     tmo_out_at[tag], in_force + 16 * (tag + 1)));
+    counters_expect("read seen once, then 4,096", 0, 0, 1);
+    check_counters("timeout_zero");
+  endtask
+
+  // READ_TIMEOUT 0 AND A LATE BEAT 1
+  // With 0 in force no wrap ages the open pair, so a beat 1 that follows
+  // its beat 0 several sweeps later still completes the node.
+  task automatic late_beat1_case(string name, ListImage c, int gap, output longint begun);
+    Response r;
+    Walk     m;
+    int      tag;
+    int      id;
+    longint  wraps;
+    longint  closes;
+    m = static_walk(1, c.keys[1]);
+    counters_mark();
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    tag = free_tag();
+    id = send(tag, 1, c.keys[1]);
+    expect_status[id] = ST_FOUND;
+    await_response(tag, r);
+    settle();
+    r.ready = cyc;
+    r.gap1 = gap;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    wraps = sweep_wraps;
+    closes = pair_age_closes;
+    until_edge(cyc + 3);
+    begun = pair_begin_at[tag];
+    wait_quiet(name);
+    $display("%s: beat 1 %0d cycles behind its beat 0, %0d wraps between them", name, gap, sweep_wraps - wraps);
+    if (pair_age_closes != closes) fail($sformatf("%s: the bench closed the pair by its age", name));
+    if (res_hops.exists(id) && res_hops[id] != m.hops) fail($sformatf("%s: %0d hops, expected %0d", name, res_hops[id], m.hops));
+    counters_expect(name, 0, 0, 0);
+  endtask
+
+  task automatic test_timeout_zero_late_beat1();
+    ListImage c;
+    Response  r;
+    int       tag;
+    int       id;
+    longint   begun;
+    longint   in_force;
+    run_limit = 60000;
+    fab_reorder = 1'b0;
+    timeout_start(0);
+    c = build_chain(1, 12, std_index[2]);
+    tower_commit(1, c.entry);
+    tmo_bound_on = 1'b1;
+    late_beat1_case("READ_TIMEOUT 0, beat 1 after 600 cycles", c, 600, begun);
+    late_beat1_case("READ_TIMEOUT 0, beat 1 after 1,500 cycles", c, 1500, begun);
+
+    // A value written while the pair is open comes into force at a wrap
+    // that ends a sweep on 0 and ages nothing; the two wraps after it age
+    // and close the pair. Its beat 1 then breaks the contract and is taken
+    // as a late response.
+    counters_mark();
+    tmo_bound_on = 1'b0;
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    tag = free_tag();
+    id = send(tag, 1, c.keys[1]);
+    await_response(tag, r);
+    settle();
+    r.ready = cyc;
+    r.gap1 = 1500;
+    fab_rt_min = 20;
+    fab_rt_max = 40;
+    until_edge(cyc + 3);
+    begun = pair_begin_at[tag];
+    set_read_timeout(100);
+    in_force = sweep_wrap_at;
+    wait_quiet("value written while the pair is open");
+    if (pair_age_close_at != in_force + 2 * sweep_of(100))
+      fail($sformatf("value written while the pair is open: the bench closed it at %0d, expected %0d", pair_age_close_at,
+                     in_force + 2 * sweep_of(100)));
+    $display("value written while the pair is open: pair begun at %0d, value in force at %0d, closed at %0d",
+             begun, in_force, pair_age_close_at);
+    if (res_status.exists(id)) $display("value written while the pair is open: the lookup ended %s after %0d hops",
+                                        status_name(res_status[id]), res_hops[id]);
+    counters_expect("value written while the pair is open", -1, -1, -1);
+    tmo_check_exact("timeout_zero_late_beat1");
+    check_counters("timeout_zero_late_beat1");
+  endtask
+
+  // TAG REUSE
+  // The host sends the tag again as soon as it takes the TIMEOUT result.
+  // Its command must be taken and started as after any other result.
+  task automatic test_timeout_reuse();
+    ListImage c;
+    ListImage lost;
+    ListImage group [$];
+    int       value = 100;
+    int       tag = 17;
+    int       id;
+    int       next_id;
+    int       ref_accept;
+    int       ref_start;
+    int       tags [$];
+    int       next_ids [$];
+    run_limit = 60000;
+    fab_rt_min = 20;
+    fab_rt_max = 30;
+    timeout_start(value);
+    c = build_chain(1, 12, std_index[2]);
+    lost = build_chain(2, 4, std_index[2]);
+    group = '{c, lost};
+    commit_lists(group);
+    lost_lines[lost.nodes[0][47:7]] = 1'b1;
+    tmo_bound_on = 1'b1;
+
+    // reference: the tag reused after an ordinary result
+    next_id = next_cmd_id++;
+    reuse_next[tag] = new(next_id, tag, 1, c.keys[2]);
+    id = send(tag, 1, c.keys[0]);
+    expect_status[id] = ST_FOUND;
+    expect_status[next_id] = ST_FOUND;
+    wait_quiet("reuse after FOUND");
+    ref_accept = int'(cmd_cycle_of[tag] - cmd_offered_at[tag]);
+    ref_start = start_lat_of[tag];
+    $display("reuse after FOUND: command taken %0d cycles after it was offered, first read %0d cycles after that",
+             ref_accept, ref_start);
+
+    // after a TIMEOUT result, with another tag's command right behind
+    counters_mark();
+    next_id = next_cmd_id++;
+    reuse_next[tag] = new(next_id, tag, 1, c.keys[3]);
+    expect_status[next_id] = ST_FOUND;
+    id = send(tag, 2, lost.keys[0]);
+    expect_status[id] = ST_TIMEOUT;
+    while (reuse_offered[tag] < 0 || res_cycle.exists(id) == 0) @(posedge clk);
+    id = send(tag + 1, 1, c.keys[4]);
+    expect_status[id] = ST_FOUND;
+    wait_quiet("reuse after TIMEOUT");
+    reuse_check("reuse after TIMEOUT", tag, ref_accept, ref_start);
+    if (start_lat_of[tag + 1] > (ref_start > 8 ? ref_start : 8))
+      fail($sformatf("reuse after TIMEOUT: the command behind the reused tag started %0d cycles after it was taken",
+                     start_lat_of[tag + 1]));
+    counters_expect("reuse after TIMEOUT", 0, 0, 1);
+
+    // eight tags time out in one sweep and each is reused at once
+    counters_mark();
+    for (int i = 0; i < 8; i++) begin
+      int t;
+      t = 40 + 3 * i;
+      tags.push_back(t);
+      next_ids.push_back(next_cmd_id++);
+      reuse_next[t] = new(next_ids[i], t, 1, c.keys[i % 12]);
+      expect_status[next_ids[i]] = ST_FOUND;
+      id = send(t, 2, lost.keys[0]);
+      expect_status[id] = ST_TIMEOUT;
+    end
+    wait_quiet("eight tags reused");
+    foreach (tags[i]) reuse_check($sformatf("tag %0d reused", tags[i]), tags[i], ref_accept, ref_start);
+    counters_expect("eight tags reused", 0, 0, 8);
+    tmo_check_exact("timeout_reuse");
+    check_counters("timeout_reuse");
+  endtask
+
+  task automatic reuse_check(string what, int tag, int ref_accept, int ref_start);
+    int accept;
+    accept = int'(cmd_cycle_of[tag] - cmd_offered_at[tag]);
+    $display("%s: command offered %0d cycles after the TIMEOUT result and taken %0d after that, first read %0d cycles later",
+             what, cmd_offered_at[tag] - reuse_offered[tag], accept, start_lat_of[tag]);
+    if (accept > (ref_accept > 1 ? ref_accept : 1))
+      fail($sformatf("%s: command taken %0d cycles after it was offered, %0d after an ordinary result", what, accept,
+                     ref_accept));
+    if (start_lat_of[tag] > (ref_start > 8 ? ref_start : 8))
+      fail($sformatf("%s: first read %0d cycles after the command, %0d after an ordinary result", what,
+                     start_lat_of[tag], ref_start));
+  endtask
+
+  // CORE RESET
+  // Time-outs in every phase when the core reset comes: read new, read old,
+  // timed out, handed over with its result held, and an open pair with a
+  // lost beat 1. None of them gives a result after the reset, the sweep
+  // starts again at context 0, and a command in the first cycle after the
+  // drain times out on that sweep.
+  task automatic test_timeout_core_reset();
+    ListImage c;
+    ListImage lost;
+    ListImage group [$];
+    Response  r;
+    int       value = 100;
+    int       period;
+    int       ids [$];
+    int       id;
+    int       first_tag;
+    longint   w;
+    longint   low [COUNTERS];
+    longint   high [COUNTERS];
+    longint   taken_before;
+    bit [31:0] d;
+    run_limit = 60000;
+    fab_rt_min = 20;
+    fab_rt_max = 30;
+    fab_reorder = 1'b0;
+    timeout_start(value, 300);
+    period = sweep_of(value);
+    c = build_chain(1, 12, std_index[2]);
+    lost = build_chain(2, 4, std_index[2]);
+    group = '{c, lost};
+    commit_lists(group);
+    lost_lines[lost.nodes[0][47:7]] = 1'b1;
+    counters_clear_all();
+
+    res_hold = 1'b1;
+    settle();
+    w = wrap_next(1);
+    until_edge(w + 40);
+    void'(send(10, 2, lost.keys[0]));
+    until_edge(w + period + 40);
+    void'(send(11, 2, lost.keys[0]));
+    until_edge(w + 2 * period + 40);
+    void'(send(12, 2, lost.keys[0]));
+    until_edge(w + 3 * period + 40);
+    fab_rt_min = 100000;
+    fab_rt_max = 100000;
+    void'(send(13, 2, lost.keys[0]));
+    void'(send(14, 1, c.keys[1]));
+    void'(send(15, 1, c.keys[0]));
+    await_response(15, r);
+    spoil(r, 12);
+    r.ready = w + 3 * period + 60;
+    until_edge(w + 3 * period + 80);
+    if (tmo_end_at[10] < 0 || !tmo_waiting[10] || tmo_state[11] != TMO_TIMED_OUT || tmo_state[12] != TMO_OLD ||
+        tmo_state[13] != TMO_NEW || !pair_half || pair_t0 != 15)
+      fail("bench set-up: the time-outs are not in the planned phases at the core reset");
+    core_reset_pulse(32);
+    res_hold = 1'b0;
+    // the response owed for tag 14 comes in the drain
+    if (fab_queue.size() != 1) fail($sformatf("bench set-up: %0d responses owed at the core reset", fab_queue.size()));
+    foreach (fab_queue[i]) fab_queue[i].ready = core_rise + 50;
+
+    // a command waiting when the drain ends, on a timed-out tag
+    first_tag = 11;
+    id = send(first_tag, 2, lost.keys[0]);
+    expect_status[id] = ST_TIMEOUT;
+    for (int t = 10; t <= 15; t++) if (t != first_tag) begin
+      ids.push_back(send(t, 1, c.keys[t - 10]));
+      expect_status[ids[$]] = ST_FOUND;
+    end
+    fab_rt_min = 20;
+    fab_rt_max = 30;
+    wait (!core_quiet);
+    if (!drain_offer) fail("no command offered when the drain ended");
+    tmo_bound_on = 1'b1;
+    wait_quiet("after a core reset with time-outs under way");
+    tmo_bound_on = 1'b0;
+    if (res_cycle.exists(id) && (res_cycle[id] - tmo_read_at[first_tag] <= 2 * period + HANDOVER_QUIET ||
+                                 res_cycle[id] - tmo_read_at[first_tag] > 3 * period + HANDOVER_QUIET + RES_PORT_CYCLES))
+      fail($sformatf("after the core reset: TIMEOUT %0d cycles after its read", res_cycle[id] - tmo_read_at[first_tag]));
+    // tag 10's result entered the result queue before the reset and was
+    // counted then
+    reg_read(R_TIMEOUTS, d);
+    if (longint'(d) != ev[C_TIMEOUTS] + 1)
+      fail($sformatf("after the core reset: TIMEOUTS reads %0d, %0d taken and one held at the reset", d, ev[C_TIMEOUTS]));
+    ev[C_TIMEOUTS]++;
+    check_counters("core reset with time-outs in every phase");
+
+    // a core reset while the results of 16 time-outs of one sweep leave,
+    // one of them in the offer
+    counters_clear_all();
+    settle();
+    w = wrap_next(1);
+    until_edge(w + 2);
+    for (int t = 100; t < 116; t++) void'(send(t, 2, lost.keys[0]));
+    while (tmo_end_at[100] < 0) @(negedge clk);
+    until_edge(tmo_end_at[100] + 15);
+    taken_before = ev_total[C_TIMEOUTS];
+    core_reset_pulse(32);
+    foreach (low[i]) begin
+      low[i] = 0;
+      high[i] = 0;
+    end
+    // the results still to come at the reset may have entered the queue
+    low[C_TIMEOUTS] = -(16 - (ev_total[C_TIMEOUTS] - taken_before));
+    $display("core reset 15 cycles after the first of 16 time-outs was handed over: %0d results taken",
+             ev_total[C_TIMEOUTS] - taken_before);
+    for (int t = 100; t < 116; t++) begin
+      id = send(t, 1, c.keys[t % 12]);
+      expect_status[id] = ST_FOUND;
+    end
+    wait_command_port("after the second core reset", drain_cycles + 200);
+    wait_quiet("after the second core reset");
+    check_counters_between("core reset after 16 time-outs", low, high);
+    tmo_check_exact("timeout_core_reset");
+  endtask
+
+  task automatic counters_clear_all();
+    counter_clear();
+    settle();
+  endtask
+
+  // CONTROL RESET
+  // The control reset falls with reads new, old and timed out. READ_TIMEOUT
+  // returns to 4,096 at the next wrap, and each time-out goes on from there.
+  task automatic test_timeout_ctl_reset();
+    ListImage c;
+    ListImage lost;
+    ListImage group [$];
+    int       value = 100;
+    int       period;
+    int       ids [3];
+    longint   w;
+    longint   in_force;
+    longint   snap_lo [COUNTERS];
+    longint   snap_hi [COUNTERS];
+    bit [31:0] d;
+    run_limit = 60000;
+    fab_rt_min = 20;
+    fab_rt_max = 30;
+    timeout_start(value);
+    period = sweep_of(value);
+    c = build_chain(1, 12, std_index[2]);
+    lost = build_chain(2, 4, std_index[2]);
+    group = '{c, lost};
+    commit_lists(group);
+    lost_lines[lost.nodes[0][47:7]] = 1'b1;
+    counters_clear_all();
+
+    settle();
+    w = wrap_next(1);
+    for (int i = 0; i < 3; i++) begin
+      until_edge(w + i * period + 40);
+      ids[i] = send(20 + i, 2, lost.keys[0]);
+      expect_status[ids[i]] = ST_TIMEOUT;
+    end
+    until_edge(w + 2 * period + 60);
+    if (tmo_state[20] != TMO_TIMED_OUT || tmo_state[21] != TMO_OLD || tmo_state[22] != TMO_NEW)
+      fail("bench set-up: the time-outs are not in the planned phases at the control reset");
+    snap_counts(snap_lo);
+    begin_uncertain();
+    ctl_reset_pulse(16);
+    ctl_reset_model();
+    snap_counts(snap_hi);
+    tmo_bound_on = 1'b1;
+    reg_expect(R_READ_TIMEOUT, 4096, "after the control reset");
+    reg_read(R_TIMEOUTS, d);
+    if (d != 0) fail($sformatf("TIMEOUTS reads %0d after the control reset", d));
+    wait_quiet("control reset with time-outs under way", 20000);
+    in_force = w + 3 * period;
+    if (sweep_value != 4096) fail("bench set-up: 4,096 not in force after the control reset");
+    // each visit after the wrap comes with steps of 16 cycles
+    if (res_cycle.exists(ids[0]) && tmo_result_visit[20] != in_force + 16 * 21)
+      fail($sformatf("control reset: tag 20 handed over at %0d, expected %0d", tmo_result_visit[20], in_force + 16 * 21));
+    if (res_cycle.exists(ids[1]) && tmo_result_visit[21] != in_force + 16 * 22 + 4096)
+      fail($sformatf("control reset: tag 21 handed over at %0d, expected %0d", tmo_result_visit[21], in_force + 16 * 22 + 4096));
+    if (res_cycle.exists(ids[2]) && tmo_result_visit[22] != in_force + 16 * 23 + 2 * 4096)
+      fail($sformatf("control reset: tag 22 handed over at %0d, expected %0d", tmo_result_visit[22], in_force + 16 * 23 + 2 * 4096));
+    check_counters_between("control reset with time-outs under way", snap_lo, snap_hi);
+    tmo_bound_on = 1'b0;
+
+    // back to work, with the reset value
+    standard_windows();
+    commit_lists(group);
+    set_enable(1'b1);
+    wait_command_port("after the control reset");
+    traffic(group, 60, 32);
+    wait_quiet("after the control reset");
+    tmo_check_exact("timeout_ctl_reset");
   endtask
