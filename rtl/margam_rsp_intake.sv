@@ -152,9 +152,12 @@ module margam_rsp_intake (
     end
   end
 
+  // The free entry under the write pointer follows the port, and the take
+  // moves the pointer past it, so mem_rsp_valid reaches none of the 1,044
+  // data enables. An entry is free whenever the buffer is ready.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (port_take && write_pointer_q == 1'(k)) begin
+      if (buffer_ready_q && write_pointer_q == 1'(k)) begin
         buffer_q[k] <= {draining, mem_rsp_err, mem_rsp_tag, mem_rsp_data};
       end
     end
@@ -424,7 +427,7 @@ module margam_rsp_intake (
   // whose awaited flag clears only a cycle after the visit.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (port_take && write_pointer_q == 1'(k)) begin
+      if (buffer_ready_q && write_pointer_q == 1'(k)) begin
         shadow_tag_q[k] <= mem_rsp_tag;
         shadow_seen_q[k] <= read_taken_valid & (read_taken_tag == mem_rsp_tag)
                           | timing_out & (mem_rsp_tag == sweep_pointer_q);

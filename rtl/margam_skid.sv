@@ -46,8 +46,10 @@ module margam_skid #(
     end
   end
 
+  // The empty spare entry follows the input, so that no port handshake
+  // reaches the enables of its data flops. Its flag says whether it counts.
   always_ff @(posedge clk) begin
-    if (~out_free & ~spare_valid_q & push) begin
+    if (~spare_valid_q) begin
       spare_data_q <= in_data;
     end
   end
@@ -61,13 +63,12 @@ module margam_skid #(
     end
   end
 
+  // A free output entry loads whatever is in front of it, and its valid
+  // flag says whether that counts, so the input's handshake stays off the
+  // data enables.
   always_ff @(posedge clk) begin
     if (out_free) begin
-      if (spare_valid_q) begin
-        out_data_q <= spare_data_q;
-      end else if (push) begin
-        out_data_q <= in_data;
-      end
+      out_data_q <= spare_valid_q ? spare_data_q : in_data;
     end
   end
 
