@@ -1,6 +1,6 @@
 # CLOCKS
-set core_period 1111
-set control_period 2222
+set core_period 1000
+set control_period 2000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ctl_clk -period $control_period -waveform [list 0 [expr {$control_period / 2}]] [get_ports ctl_clk]
 
