@@ -3,7 +3,7 @@
 BENCH_DIR ?= build/bench
 BENCH_TESTS ?= workload latency lists checks tags registers core_reset ctl_reset resets_min \
   timeout_unanswered timeout_visit timeout_all
-BENCH_PERIOD_NS ?= 1.111
+BENCH_PERIOD_NS ?= 1.0
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
 BENCH_FILES := tb/margam_te_tb_pkg.sv tb/margam_te_tb.sv
