@@ -12,7 +12,11 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 LAYOUT := $(BUILD)/layout
 THREADS := 8
-CONFIG := signoff/margam_te.toml
+CONFIG := signoff/margam_te_1ghz.toml
+MISSION_CONFIG := signoff/margam_te.toml
+# Release 1.1's netlist sized the die, which the locked outline keeps. Later
+# netlists start above the 53% utilization that sized it (README, Open items).
+FROZEN_DIE := 268.92,134.46
 
 .PHONY: all views synth floorplan place cts route final picture handoff handoff-check model bench check signoff clean ci \
   ci-function ci-flow ci-equivalence ci-model FORCE
@@ -252,14 +256,16 @@ handoff-check: handoff
 check: $(LAYOUT)/placed.checked
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --netlist $(NETLIST) \
 	  --floorplan $(LAYOUT)/floorplan/floorplan.json --config flow/config.mk --pdn flow/pdn.tcl \
-	  --chains $(LAYOUT)/chains.txt
+	  --chains $(LAYOUT)/chains.txt --frozen-die $(FROZEN_DIE)
 	python3 -m pytest -q tests
 
 # SIGN-OFF
-# The command first, then the project's own checks on the final netlist; both
-# run whatever the other gives. SIGNOFF_FLAGS passes --record or --release.
+# The command on the 1 GHz grade and on the mission's limits, then the
+# project's own checks on the final netlist; each runs whatever the others
+# give. SIGNOFF_FLAGS passes --record or --release.
 signoff: final
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(MISSION_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks SCAN_NETLIST=$(LAYOUT)/final.v X_NETLISTS="$(LAYOUT)/final.v $(NETLIST)" \
 	  VT_DESIGN=$(LAYOUT)/final.def || status=1; \
 	exit $$status
@@ -275,7 +281,7 @@ ci-function: $(VIEWS)/manifest.json
 ci-flow: $(LAYOUT)/placed.checked
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --netlist $(NETLIST) \
 	  --floorplan $(LAYOUT)/floorplan/floorplan.json --config flow/config.mk --pdn flow/pdn.tcl \
-	  --chains $(LAYOUT)/chains.txt
+	  --chains $(LAYOUT)/chains.txt --frozen-die $(FROZEN_DIE)
 	signoff run $(CONFIG) --early $(LAYOUT)/placed.def --out $(BUILD)/signoff/early
 
 ci-equivalence: place
@@ -285,12 +291,19 @@ ci-equivalence: place
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests
 
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# The function checks, which build the bench, run beside the flow's steps.
+ci: $(VIEWS)/manifest.json
+	@mkdir -p $(BUILD)/ci; \
+	$(MAKE) --no-print-directory ci-function > $(BUILD)/ci/ci-function.log 2>&1 & function_job=$$!; \
+	passed=0; failed=0; \
+	for step in $(filter-out ci-function,$(CI_STEPS)); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
+	if wait $$function_job; then passed=$$((passed + 1)); function_result=passed; \
+	else failed=$$((failed + 1)); function_result=failed; fi; \
+	cat $(BUILD)/ci/ci-function.log; \
+	echo "CI step ci-function $$function_result"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -21,6 +21,18 @@ def test_bad_floorplan_fails():
         assert fault in result.stdout, fault
 
 
+def test_frozen_die_of_another_size_fails():
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts/check_floorplan.py"),
+         "--def", str(CASE / "placed.def"), "--netlist", str(CASE / "margam_te.v"),
+         "--floorplan", str(CASE / "floorplan.json"), "--config", str(CASE / "config.mk"),
+         "--pdn", str(CASE / "pdn.tcl"), "--chains", str(CASE / "chains.txt"), "--frozen-die", "270.00,135.00"],
+        capture_output=True, text=True, timeout=120)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "not the frozen 270.00 x 135.00 um" in result.stdout
+    assert "UNMET utilization at the floorplan" in result.stdout
+
+
 def outline_faults(die):
     sys.path.insert(0, str(ROOT / "scripts"))
     import check_floorplan
