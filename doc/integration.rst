@@ -35,7 +35,9 @@ The adapter takes node reads on ``mem_req_*`` and returns nodes on ``mem_rsp_*``
 RESET_DRAIN (in ``clk`` cycles, reset value 1,024) must exceed the adapter's longest round trip,
 counted from a read's request transfer to its second response transfer. The engine can have 256
 reads outstanding and drains one transfer per cycle, so the round trip here includes the time to
-return all of them, at least 512 cycles.
+return all of them, at least 512 cycles. A round trip known in nanoseconds is turned into cycles
+at 0.9 cycles per ns for the 900 MHz grade and 1.0 for the 1 GHz grade. The reset value lasts
+1.138 us at 900 MHz and 1.024 us at 1 GHz.
 
 A response that breaks the contract is dropped while its read is timed out and until the host
 reuses the tag. After the reuse it is taken as the new read's node. A step read cannot tell it
@@ -43,8 +45,9 @@ from the right one, and a late node at the right address shifts the tag's later 
 so the new lookup can end wrong (margam-te interface, Read time-outs, Late responses). An adapter
 may lose a transfer, but every transfer that it does return must keep the contract.
 
-The west budget gives the adapter 450 ps of the 1.111 ns period on each side. The block's
-constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and a 3 fF load on each output.
+The west budget gives the adapter 450 ps of the period on each side in both grades (Clocks and
+resets). The block's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and a 3 fF load
+on each output.
 
 Host queue engine
 =================
@@ -66,18 +69,51 @@ The host engine sends lookups on ``host_cmd_*`` and takes results on ``host_res_
   so while the response port takes a transfer in every cycle a TIMEOUT result waits until the
   load eases.
 
-The east budget gives the host engine 550 ps on each side, with a ``BUFx4_ASAP7_75t_R`` driving
-each input and 10 fF on each output for the channel.
+The east budget gives the host engine 550 ps of the period on each side in both grades, with a
+``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output for the channel.
 
 Clocks and resets
 =================
 
-``clk`` (900 MHz) and ``ctl_clk`` (450 MHz) come from one root. ``ctl_clk`` is ``clk`` divided by
-two outside the block, with its rising edges on rising edges of ``clk``. The block times every
-path between them as a single-cycle path of ``clk``, taking the two pins as aligned. Their
-difference in arrival at the pins must therefore stay within the block's hold uncertainty of
-8 ps, or be given to the block as a larger uncertainty on the paths between the clocks. In the
-scan shift mode both pins carry the 100 MHz shift clock.
+The block comes in two speed grades of the same design. Release 1.2 is the 900 MHz grade and
+release 1.3 the 1 GHz grade. Only the two clock periods differ. The port budgets outside the
+block and every cycle rule of margam-te interface are the same in both, so only the rules in these
+notes that start from a time in nanoseconds differ by grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - 900 MHz grade (release 1.2)
+     - 1 GHz grade (release 1.3)
+   * - ``clk``
+     - 900 MHz (1.111 ns)
+     - 1 GHz (1.000 ns)
+   * - ``ctl_clk``
+     - 450 MHz (2.222 ns)
+     - 500 MHz (2.000 ns)
+   * - ``clk`` cycles in a nanosecond
+     - 0.9
+     - 1.0
+   * - west budget, each side
+     - 450 ps of 1.111 ns
+     - 450 ps of 1.000 ns
+   * - east budget, each side
+     - 550 ps of 1.111 ns
+     - 550 ps of 1.000 ns
+   * - AXI4-Lite budget, each side
+     - 1.1 ns of 2.222 ns
+     - 1.1 ns of 2.000 ns
+   * - scan ports in ``func``, each side (40% of the period)
+     - 444 ps on ``clk``, 889 ps on ``ctl_clk``
+     - 400 ps on ``clk``, 800 ps on ``ctl_clk``
+
+``clk`` and ``ctl_clk`` come from one root. ``ctl_clk`` is ``clk`` divided by two outside the
+block, with its rising edges on rising edges of ``clk``. The block times every path between them as
+a single-cycle path of ``clk``, taking the two pins as aligned. Their difference in arrival at the
+pins must therefore stay within the block's hold uncertainty of 8 ps, or be given to the block as a
+larger uncertainty on the paths between the clocks. In the scan shift mode both pins carry the
+100 MHz shift clock.
 
 ``rst_n`` and ``ctl_rst_n`` are active low and may be asserted and released at any time. Each
 must be held low for at least 16 ``ctl_clk`` cycles (32 ``clk`` cycles) with both clocks running.
@@ -182,24 +218,50 @@ off results, never adds to the count. The time to use is therefore the fabric's 
 while the engine takes every transfer offered. It includes the wait at the port behind the
 responses ahead, up to 255 responses or 510 transfers with every context waiting.
 
-With that time t in ns and a margin m, READ_TIMEOUT is set to at least (1 + m) x t x 0.9, since
-``clk`` runs 0.9 cycles in a nanosecond. A fabric whose longest response at full load is 2.0 us
-gives 1,800 cycles, and 2,700 with a margin of 50%. The reset value covers a longest response of
-up to about 3.0 us at that margin.
+With that time t in ns and a margin m, READ_TIMEOUT is set to at least (1 + m) x t x 0.9 for the
+900 MHz grade and (1 + m) x t x 1.0 for the 1 GHz grade, the ``clk`` cycles in a nanosecond of
+each. A value worked out for 900 MHz covers only 90% of the time at 1 GHz, so it is worked out
+again when a part moves to the faster grade.
 
 The sweep rounds READ_TIMEOUT up to a whole number of steps, so a sweep lasts P counted cycles,
 with P = 256 x ceil(READ_TIMEOUT / 256) and never less than 256. A lost read ends its lookup
-between 2P and 3P counted cycles after the read, and holds its context and tag until then. At
-2,700 (P = 2,816) that is 5,632 to 8,448 counted cycles, 6.3 to 9.4 us while the port is never
-held off, and longer while it is. A result that finds the hand-over still busy with an earlier
-time-out waits one more sweep. A larger setting keeps slow but lawful answers from timing out,
-which would end the lookup with TIMEOUT, drop the answer and risk a wrong result once the tag is
-reused. A smaller one returns contexts and their results sooner after a loss, and must still
-exceed the fabric's response time. The setting can be changed in traffic. The sweep takes it at
-its next wrap, and reads in flight are then held to the smaller of the old and the new value, so
-it is lowered only once the fabric answers within the new value. Writing 0 turns the time-out
-off for new reads, as in release 1.1, and a lost read then waits for a core reset; a time-out
-already under way still ends with its result.
+between 2P and 3P counted cycles after the read, and holds its context and tag until then, or
+longer while the port is held off. For a fabric whose longest response at full load is 2.0 us,
+with a margin of 50%, the figures are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - 900 MHz grade
+     - 1 GHz grade
+   * - READ_TIMEOUT, no margin
+     - 1,800
+     - 2,000
+   * - READ_TIMEOUT, 50% margin
+     - 2,700
+     - 3,000
+   * - sweep P at that setting
+     - 2,816
+     - 3,072
+   * - a lost read ends, counted cycles after it
+     - 5,632 to 8,448
+     - 6,144 to 9,216
+   * - the same in time, with the port never held off
+     - 6.3 to 9.4 us
+     - 6.1 to 9.2 us
+   * - longest response that the reset value (4,096) covers at a 50% margin
+     - about 3.0 us
+     - about 2.7 us
+
+A result that finds the hand-over still busy with an earlier time-out waits one more sweep. A larger
+setting keeps slow but lawful answers from timing out, which would end the lookup with TIMEOUT, drop
+the answer and risk a wrong result once the tag is reused. A smaller one returns contexts and their
+results sooner after a loss, and must still exceed the fabric's response time. The setting can be
+changed in traffic. The sweep takes it at its next wrap, and reads in flight are then held to the
+smaller of the old and the new value, so it is lowered only once the fabric answers within the new
+value. Writing 0 turns the time-out off for new reads, as in release 1.1, and a lost read then waits
+for a core reset; a time-out already under way still ends with its result.
 
 Counters
 --------
@@ -219,7 +281,8 @@ are 1 and both clock pins carry the 100 MHz shift clock. Chain i runs from ``sca
 ``scan_out[i]``, chains 0 to 13 on ``clk`` and chains 14 and 15 on ``ctl_clk``. ``test_mode``
 bypasses the reset synchronizers, so the reset pins act directly. The macros are not in the
 chains, and their enables are held low while ``test_mode`` is 1, so their contents survive shift.
-The scan ports keep 40% of the period outside the block.
+The scan ports keep 40% of the period outside the block in ``func`` (Clocks and resets gives the
+figures for each grade).
 
 Power
 =====
