@@ -12,10 +12,15 @@ of release 1.2 says so, and everything else holds for both releases.
 Clocks and resets
 =================
 
-``clk`` runs at 900 MHz (1.111 ns) and ``ctl_clk`` at 450 MHz (2.222 ns). Both come from one
-root outside the block, and every rising edge of ``ctl_clk`` falls on a rising edge of ``clk``.
-Every port but the AXI4-Lite port is timed on ``clk``. There is no asynchronous input apart
-from the two reset pins.
+The block comes in two speed grades. In the 900 MHz grade (release 1.2) ``clk`` runs at 900 MHz
+(1.111 ns) and ``ctl_clk`` at 450 MHz (2.222 ns). In the 1 GHz grade (release 1.3) ``clk`` runs at
+1 GHz (1.000 ns) and ``ctl_clk`` at 500 MHz (2.000 ns). Both come from one root outside the
+block, and every rising edge of ``ctl_clk`` falls on a rising edge of ``clk``. Every port but the
+AXI4-Lite port is timed on ``clk``. There is no asynchronous input apart from the two reset pins.
+
+Every timing rule on this page is stated in cycles of ``clk`` or ``ctl_clk``, and each holds
+unchanged in both grades. margam-te integration turns the ones that software sets from a time in
+nanoseconds into cycles for each grade.
 
 ``rst_n`` resets the core and ``ctl_rst_n`` the control registers. Both are active low and are
 sampled by a two-flop synchronizer on their own clock, so assertion and release each take effect
