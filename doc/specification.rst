@@ -857,11 +857,13 @@ Clocks, resets and test
 Clocks
 ------
 
-``clk`` runs at 900 MHz (1.111 ns) and ``ctl_clk`` at 450 MHz (2.222 ns). ``ctl_clk`` is divided
-by two from ``clk``'s root outside the block, and its rising edges are aligned with rising edges
-of ``clk``. The two clocks are therefore one synchronous system. Every path between them is
-timed as a single-cycle path of the core clock, 1.111 ns, with no multicycle or false path. The
-sign-off configuration declares them related clocks.
+``clk`` runs at 900 MHz (1.111 ns) and ``ctl_clk`` at 450 MHz (2.222 ns) in release 1.2. Release
+1.3, the 1 GHz grade, runs them at 1 GHz (1.000 ns) and 500 MHz (2.000 ns), and these two periods
+are all that the grades' constraints differ in. ``ctl_clk`` is divided by two from ``clk``'s root
+outside the block, and its rising edges are aligned with rising edges of ``clk``. The two clocks
+are therefore one synchronous system. Every path between them is timed as a single-cycle path of
+the core clock, 1.111 ns or 1.000 ns, with no multicycle or false path. The sign-off
+configuration declares them related clocks.
 
 Only the register unit and the AXI4-Lite port run on ``ctl_clk``. The signals between the two
 domains are these:
@@ -1125,21 +1127,42 @@ Core clock
 ----------
 
 Setup is closed on the ``SS_aged`` view (the SS tables scaled by 1.05) with 5% OCV on cells and
-nets. Of the 1.111 ns period, the 30 ps setup uncertainty leaves 1.081 ns, or about 1.03 ns of
-delay before the 5% late derate. A register's clock-to-output (about 70 ps for LVT at
-``SS_aged``) and setup (about 40 ps) leave about 920 ps of gates and wire per stage. The RTL
-keeps to about 20 gate levels between registers and registers every macro output before any
-logic.
+nets. The 30 ps setup uncertainty comes off the period, and the rest is divided by 1.05 for the
+late derate. A register's clock-to-output (about 70 ps for LVT at ``SS_aged``) and setup (about
+40 ps) then leave the gates and wire of one stage:
 
-Paths between the clocks are single-cycle paths of 1.111 ns. They have 1.081 ns into ``clk`` and
-1.051 ns into ``ctl_clk``, whose setup uncertainty is 60 ps. Hold is closed on the fresh SS and
-FF views with 8 ps uncertainty.
+.. list-table::
+   :header-rows: 1
+
+   * - core stage
+     - 1.111 ns (release 1.2)
+     - 1.000 ns (release 1.3)
+   * - after the setup uncertainty
+     - 1.081 ns
+     - 0.970 ns
+   * - before the late derate
+     - 1.030 ns
+     - 0.924 ns
+   * - gates and wire
+     - about 920 ps
+     - about 810 ps
+
+The release 1.2 RTL keeps to about 20 gate levels between registers and registers every macro
+output before any logic. At the same 46 ps a level, the 1.000 ns stage holds about 17 levels.
+
+Paths between the clocks are single-cycle paths of the core period. The constraints put the 60 ps
+setup uncertainty on both directions between the clocks as well as on ``ctl_clk`` itself, so these
+paths have 1.051 ns at 1.111 ns and 0.940 ns at 1.000 ns. Hold is closed on the fresh SS and FF
+views with 8 ps uncertainty, the same in both grades.
 
 Ports
 -----
 
 Port budgets are counted from the mean clock arrival at the registers. The registers on port
-paths must sit near that mean, so they are on one balanced level of the tree.
+paths must sit near that mean, so they are on one balanced level of the tree. The outside budgets
+are the same in both grades, so the shorter period comes entirely out of the inside, which is the
+period less the outside budget and the setup uncertainty (30 ps on ``clk``, 60 ps on
+``ctl_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -1147,28 +1170,34 @@ paths must sit near that mean, so they are on one balanced level of the tree.
    * - ports
      - clock
      - outside
-     - inside, after uncertainty
+     - inside at 1.111 ns
+     - inside at 1.000 ns
    * - west, ``mem_*``
      - ``clk``
      - 450 ps
      - 631 ps
+     - 520 ps
    * - east, ``host_*``
      - ``clk``
      - 550 ps
      - 531 ps
+     - 420 ps
    * - north, ``s_axil_*``
      - ``ctl_clk``
-     - 1.1 ns of 2.222 ns
-     - 1,062 ps
+     - 1.1 ns
+     - 1,062 ps of 2.222 ns
+     - 840 ps of 2.000 ns
    * - north, ``scan_*``, ``test_mode``
      - their chain's clock
      - 40% of the period
-     - 637 ps on ``clk``, 1,273 ps on ``ctl_clk``, about 5.9 ns in ``shift``
+     - 637 ps on ``clk``, 1,273 ps on ``ctl_clk``
+     - 570 ps on ``clk``, 1,140 ps on ``ctl_clk``
 
+In ``shift`` both clocks run at 10 ns in both grades, and the scan ports have about 5.9 ns inside.
 Inside each budget the port has one input buffer or output buffer and the wire to its register,
 which stands beside the pins. In the functional mode ``scan_en`` and ``test_mode`` are timed like
 any other input, so their buffer trees must reach every scan flop, clock gate and macro wrapper
-within the 637 ps.
+within 637 ps, or 570 ps at 1.000 ns.
 
 SRAM paths
 ----------
@@ -1180,9 +1209,28 @@ macro clock pin has a buffer of its own, joined to a tree net directly or, where
 pass 40 ps of slew, through a repeater at that net's nearest pin. After the clock tree of run
 signoff-3 the taps land 58 to 69 ps ahead of the registers' mean at SS_aged for the staging, key
 and tower macros and 50 to 56 ps ahead for both state register files. A read into a register
-then has about 1.14 ns. The read takes 252 ps of it, which leaves about 0.85 ns
-for the wire, the pass-through mux and the register's setup (estimate). A path into a macro has
-about 1.081 - 0.060 - 0.055 = 0.966 ns after the 50 ps setup (55 ps derated, estimate).
+then has the period less the 30 ps uncertainty plus the tap's 60 ps, and the read takes 252 ps of
+it. A path into a macro has the period less the uncertainty, the tap and the 50 ps setup (55 ps
+derated). All of these figures are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM path
+     - 1.111 ns
+     - 1.000 ns
+   * - read into a register
+     - 1.141 ns
+     - 1.030 ns
+   * - left after the read, for the wire, the pass-through mux and the register's setup
+     - 0.889 ns
+     - 0.778 ns
+   * - into a macro, after its setup
+     - 1.081 - 0.060 - 0.055 = 0.966 ns
+     - 0.970 - 0.060 - 0.055 = 0.855 ns
+
+A register file whose tap lands 50 ps ahead has 10 ps less on its reads and 10 ps more on its
+writes.
 
 The macros' 50 ps hold (55 ps derated) and the 8 ps hold uncertainty are covered mostly by the
 early tap. Its advance shrinks at FF to about 30 ps, and the registers' clock-to-output of about
