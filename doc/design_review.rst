@@ -431,3 +431,81 @@ an extra bench of the same top, which its coverage and mutant checks run.
      - A wrap ages the open pair only while a READ_TIMEOUT above 0 is in force, as visits move
        reads on only then.
      - testbench run timeout_zero_late_beat1
+
+1 GHz grade (release 1.3)
+=========================
+
+Release 1.3 keeps release 1.2's function, views, outline, macros, pins and port budgets, and runs
+``clk`` at 1.000 ns and ``ctl_clk`` at 2.000 ns. Its plan was reviewed against the requirements
+and against release 1.2's specification, interface, integration notes and constraints, for the
+same three kinds of failure. Findings G1 to G5 come from that review. G1 and G2 are closed by
+keeping every added cycle out of the step token's hold and off the result push, G3 by planning
+the grid change from the floorplan on, G4 by timing release 1.2's own layout at the new periods
+before the RTL changes, and G5 by giving the integration notes' nanosecond rules for each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - A register is added between the node compare and the decision to meet 1.000 ns. The
+       TIMEOUT pseudo-node passes through the same stages, so its result enters the result
+       queue 6 cycles after the take and 7 after the visit instead of 5 and 6. With no other
+       traffic the host then takes it one cycle later than margam-te interface, Read time-outs,
+       allows, and the locked testbench fails the run on that cycle.
+     - serious
+     - No cycle goes between the state and key reads and the window stage's exit, or on the
+       result push. The node compare and the CRC decision are closed by restructuring or by LVT
+       and SLVT cells, and a hop cycle, if one is needed, goes only on the read branch after the
+       window stage.
+     - the 15 time-out runs of the locked testbench (timeout_unanswered to timeout_pair_wrap) on
+       the release 1.3 RTL, release 1.3 sign-off run
+   * - G2
+     - A node holds its step token from its state and key reads until its decision leaves the
+       window stage, 6 cycles, so three tokens carry one hop every two cycles. One more stage in
+       that hold makes it 7 cycles, three tokens then allow three reads in 7 cycles, and the
+       workload falls to about 429 hops per 1,000 cycles against the 480 required. A count of
+       contexts against the round trip does not show this.
+     - serious
+     - As for G1. A change to the token hold takes ceil(hold / 2) tokens and a new run of the
+       step pipeline's cycle-level model.
+     - testbench run workload (at least 480) on the release 1.3 RTL, release 1.3 sign-off run;
+       ``make model`` after any change to the step's stages or tokens
+   * - G3
+     - The drop at 1 GHz was estimated from the logic's power alone. The SRAMs' Liberty power is
+       an energy on every clock edge and rises with the clock as well. Of release 1.2's 79.13 mW,
+       everything but the stated 32 mW and the 1.39 mW of leakage, 45.74 mW, scales by 1.111,
+       which gives about 84.2 mW and a drop near 2.49% against the 2.5% limit before repair adds
+       any cell.
+     - moderate
+     - The grid change is planned at the floorplan from release 1.2's drop map scaled to the
+       1 GHz power: more via stacks from the M8 and M9 straps to the register files' M4 rails and
+       around the key column first, and closer M8 lanes only if that is not enough, since each
+       lane takes two rows.
+     - sign-off's IR-drop check under both configurations (``signoff/margam_te.toml`` and
+       ``signoff/margam_te_1ghz.toml``), release 1.3 sign-off run
+   * - G4
+     - The paths failing at 1.000 ns were counted on release 1.1's layout. Release 1.2's worst
+       path of +43 ps at 1.111 ns puts it near -68 ps at 1.000 ns, and it adds time-out paths
+       that release 1.1 lacks: the answered compare's port term into ``visit_expire_q`` and
+       ``shadow_seen_q`` within the 520 ps west budget, the 256-to-1 read into the visited copy,
+       and the urgent offer into the step's bypass and read selects.
+     - moderate
+     - Release 1.2's routed layout is timed at 1.000 and 2.000 ns with the sign-off command's
+       own extraction, and each failing class is traced to its cause before the RTL changes.
+     - run census-1ghz
+   * - G5
+     - The integration notes turned a fabric response time into READ_TIMEOUT at 0.9 cycles per
+       ns. At 1 GHz such a setting lasts 90% of the time it was worked out for: a 2.56 us
+       response with no margin gives 2,304, a sweep of 2.304 us, so a lawful beat 0 at 2.5 us
+       can be timed out and its answer dropped. RESET_DRAIN's reset value likewise lasts
+       1.024 us, not 1.138 us.
+     - moderate
+     - The notes give each such rule and its example for both grades, at 0.9 cycles per ns for
+       900 MHz and 1.0 for 1 GHz. Registers and reset values do not change.
+     - margam-te integration, Clocks and resets and Read time-out; a document rule, with no test
