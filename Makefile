@@ -19,7 +19,7 @@ MISSION_CONFIG := signoff/margam_te.toml
 FROZEN_DIE := 268.92,134.46
 
 .PHONY: all views synth floorplan place cts route final picture handoff handoff-check model bench check signoff clean ci \
-  ci-function ci-flow ci-equivalence ci-model FORCE
+  ci-function ci-mutants ci-flow ci-equivalence ci-model FORCE
 all: place
 
 # Rewrites a list of its prerequisites' digests only when one of them changes,
@@ -272,11 +272,15 @@ signoff: final
 
 # CI
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS := ci-function ci-flow ci-equivalence ci-model
+CI_STEPS := ci-function ci-mutants ci-flow ci-equivalence ci-model
+CI_BACKGROUND := ci-function ci-mutants
 
 # The configuration names the derived views, so they must exist first.
 ci-function: $(VIEWS)/manifest.json
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/function
+
+ci-mutants: $(VIEWS)/manifest.json
+	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
 ci-flow: $(LAYOUT)/placed.checked
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --netlist $(NETLIST) \
@@ -291,19 +295,25 @@ ci-equivalence: place
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests
 
-# The function checks, which build the bench, run beside the flow's steps.
+# The function and mutant checks, which build the bench, run beside the
+# flow's steps, each with its own log.
 ci: $(VIEWS)/manifest.json
-	@mkdir -p $(BUILD)/ci; \
-	$(MAKE) --no-print-directory ci-function > $(BUILD)/ci/ci-function.log 2>&1 & function_job=$$!; \
+	@mkdir -p $(BUILD)/ci; jobs=""; \
+	for step in $(CI_BACKGROUND); do \
+	  $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1 & jobs="$$jobs $$step:$$!"; \
+	done; \
 	passed=0; failed=0; \
-	for step in $(filter-out ci-function,$(CI_STEPS)); do \
+	for step in $(filter-out $(CI_BACKGROUND),$(CI_STEPS)); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
-	if wait $$function_job; then passed=$$((passed + 1)); function_result=passed; \
-	else failed=$$((failed + 1)); function_result=failed; fi; \
-	cat $(BUILD)/ci/ci-function.log; \
-	echo "CI step ci-function $$function_result"; \
+	for job in $$jobs; do \
+	  step=$${job%%:*}; \
+	  if wait $${job##*:}; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=failed; fi; \
+	  cat $(BUILD)/ci/$$step.log; \
+	  echo "CI step $$step $$result"; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
