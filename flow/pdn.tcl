@@ -23,7 +23,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# MACRO GRID
+# MACRO GRIDS
 # The macros' rails are horizontal M4 wires, reached by stacks from the M9 straps.
+# The state register files draw the most current for their size and set the
+# worst drop, so their rails take a stack at every strap crossing.
+define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid register_files -layers {M4 M9} -cut_pitch {0.114 0.114}
+
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}

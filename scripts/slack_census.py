@@ -8,6 +8,7 @@ import sys
 # First match wins: (class, endpoint pattern, start point pattern)
 CLASSES = [
     ("command skid data (host_cmd_valid)", r"u_host\.u_command_skid\.", r"host_cmd_valid"),
+    ("command skid data (command fields)", r"u_host\.u_command_skid\.", r"host_cmd_"),
     ("request skid data (mem_req_ready)", r"u_request\.u_request_skid\.", r"mem_req_ready"),
     ("result skid data (host_res_ready)", r"u_result\.u_skid\.", r"host_res_ready"),
     ("response buffer data (mem_rsp_valid)", r"u_rsp\.buffer_q", r"mem_rsp_valid"),
