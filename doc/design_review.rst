@@ -462,9 +462,10 @@ before the RTL changes, and G5 by giving the integration notes' nanosecond rules
      - No cycle goes between the state and key reads and the window stage's exit, or on the
        result push. The node compare and the CRC decision are closed by restructuring or by LVT
        and SLVT cells, and a hop cycle, if one is needed, goes only on the read branch after the
-       window stage.
+       window stage. Release 1.3 adds no cycle anywhere: the handshake fix keeps every cycle,
+       and the flow's sizing and Vt closed the compare and CRC classes (run trial-1ghz).
      - the 15 time-out runs of the locked testbench (timeout_unanswered to timeout_pair_wrap) on
-       the release 1.3 RTL, release 1.3 sign-off run
+       the release 1.3 RTL, run release-1.3
    * - G2
      - A node holds its step token from its state and key reads until its decision leaves the
        window stage, 6 cycles, so three tokens carry one hop every two cycles. One more stage in
@@ -474,7 +475,7 @@ before the RTL changes, and G5 by giving the integration notes' nanosecond rules
      - serious
      - As for G1. A change to the token hold takes ceil(hold / 2) tokens and a new run of the
        step pipeline's cycle-level model.
-     - testbench run workload (at least 480) on the release 1.3 RTL, release 1.3 sign-off run;
+     - testbench run workload (at least 480) on the release 1.3 RTL, run release-1.3;
        ``make model`` after any change to the step's stages or tokens
    * - G3
      - The drop at 1 GHz was estimated from the logic's power alone. The SRAMs' Liberty power is
@@ -486,9 +487,10 @@ before the RTL changes, and G5 by giving the integration notes' nanosecond rules
      - The grid change is planned at the floorplan from release 1.2's drop map scaled to the
        1 GHz power: more via stacks from the M8 and M9 straps to the register files' M4 rails and
        around the key column first, and closer M8 lanes only if that is not enough, since each
-       lane takes two rows.
+       lane takes two rows. The register files' rails alone took a stack at every strap
+       crossing, which brought the drop from 2.49% to 1.90% (run trial-1ghz).
      - sign-off's IR-drop check under both configurations (``signoff/margam_te.toml`` and
-       ``signoff/margam_te_1ghz.toml``), release 1.3 sign-off run
+       ``signoff/margam_te_1ghz.toml``), run release-1.3
    * - G4
      - The paths failing at 1.000 ns were counted on release 1.1's layout. Release 1.2's worst
        path of +43 ps at 1.111 ns puts it near -68 ps at 1.000 ns, and it adds time-out paths

@@ -6,8 +6,8 @@ margam-te is the remote skip-list traversal engine of the memory-disaggregation 
 skip lists and plain linked lists held in pooled rack memory for host lookups, with 256 lookups
 in flight, one per context. A lookup enters on the east edge, is started from a head-tower cache
 of 64 lists, reads one 128-byte node at a time over the west edge and returns its result on the
-east edge. The block is closed flat on ASAP7 at 900 MHz on the long-life views, with ten SRAM
-macros and about 56,000 placed cells.
+east edge. The block is closed flat on ASAP7 on the long-life views, at 900 MHz in release 1.2
+and at 1 GHz in release 1.3, with ten SRAM macros and about 59,000 placed cells.
 
 What is seen at the ports and registers, the node format and the traversal rules are given in
 margam-te interface. This document gives the design behind them. The top module is
@@ -92,6 +92,17 @@ Every valid/ready pair at the edge has a two-entry buffer, a skid buffer or, on 
 port, a two-entry buffer with pointers, so each port path starts or ends at a register and no
 ready passes combinationally from one port to another. SRAMs, clock gates
 and reset synchronizers sit behind wrappers of their own.
+
+From release 1.3 no handshake input steers the enables of wide data registers. A skid's spare
+entry loads its input in every cycle in which it is empty, and its output entry loads the spare
+or the input in every cycle in which it is free. A response buffer entry, with its shadow tag,
+loads the port in every cycle in which the buffer is ready and the write pointer selects it. The
+valid flags and pointers move only on a transfer, exactly as before, so they alone say whether the
+data counts, and no cycle changes at any port. At 1.000 ns ``host_cmd_valid``, ``mem_req_ready``,
+``host_res_ready`` and ``mem_rsp_valid`` had reached these enables through 10 to 17 gates and
+buffers, and 79 of release 1.2's 115 failing endpoints were theirs (run census-1ghz). The data
+flops then toggle with the port's data while no transfer is under way, which the workload's
+power includes.
 
 Pipeline
 ========
@@ -1110,7 +1121,10 @@ so that the narrowest macro (8.36 um) always has a whole strap of both nets. The
 east-west over lanes of two removed rows, one lane every 10.8 um (40 rows) with the nets taking
 turns. A strap over live rails would block the via stacks of the other net's rails, which is why
 the rows under it are removed. Via stacks join the M9 straps to every rail of their net and to
-the macros' M4 power rails.
+the macros' M4 power rails, at most two stacks at each crossing. The two state register files,
+which draw the most current for their size and set the worst drop, take a stack at every
+crossing of their M4 rails from release 1.3: at 1 GHz the VDD drop at the odd file fell from
+2.49% to 1.90% with it (run trial-1ghz).
 
 The supply enters on every M9 strap every 21.6 um along it (294 points per net at the first
 floorplan). These points are given to sign-off as the sources.
