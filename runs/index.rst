@@ -150,7 +150,56 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 24 edges (global route), 1.2% of the die above capacity
      - 0 (detailed route)
      - 9,201.7
-
+   * - signoff-5
+     - ``79b3fc7``, release 1.2 merged into the main line
+     - sign-off, SIGNOFF PASS, equal to signoff-4
+     - 59,310
+     - +0.043
+     - 0.000
+     - +0.0075 (FF)
+     - 24 edges (global route), 1.2% of the die above capacity
+     - 0 (detailed route)
+     - 9,201.7
+   * - census-1ghz
+     - signoff-5's layout timed at 1.000 ns
+     - timing only
+     - 59,310
+     - -0.068
+     - -2.277
+     - +0.0075 (FF)
+     - as signoff-5
+     - as signoff-5
+     - 9,201.7
+   * - trial-1ghz-1
+     - ``07e06b5`` (handshake fix), 1 GHz constraints
+     - GDS; slack, electrical, power, IR
+     - 59,160
+     - +0.041
+     - 0.000
+     - +0.0100 (FF)
+     - 42 edges (global route), 2.0% of the die above capacity
+     - 0 (detailed route)
+     - 9,069.7
+   * - trial-1ghz-2
+     - ``398d1a9`` (register file grid), release 1.3's layout
+     - GDS; slack, electrical, power, IR
+     - 59,346
+     - +0.049
+     - 0.000
+     - +0.0003 (FF)
+     - 28 edges (global route), 2.0% of the die above capacity
+     - 0 (detailed route)
+     - 9,092.2
+   * - signoff-6
+     - ``398d1a9``, release 1.3 from a clean clone
+     - sign-off, SIGNOFF PASS under both configurations
+     - 59,346
+     - +0.049
+     - 0.000
+     - +0.0003 (FF)
+     - 28 edges (global route), 2.0% of the die above capacity
+     - 0 (detailed route)
+     - 9,092.2
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
 capacity; detailed routing closed it in every run.
@@ -185,3 +234,12 @@ Records:
 - ``signoff-4.rst``: release 1.2's sign-off with ``--record``, against release 1.1's signoff-3.
 - ``release-1.2.rst``: the release run of release 1.2 from a clean clone, its verdict lines and
   times.
+- ``signoff-5.rst``: release 1.2's sign-off on the merged main line, equal to signoff-4.
+- ``census-1ghz.rst``: release 1.2's routed layout at 1.000 ns, its failing endpoints by class
+  and their causes.
+- ``trial-1ghz.rst``: the first two 1 GHz layouts, the handshake fix and the register files'
+  grid.
+- ``signoff-6.rst``: release 1.3's sign-off with ``--record`` under the 1 GHz grade and the
+  mission's limits, against release 1.2's signoff-4.
+- ``release-1.3.rst``: the release run of release 1.3 from a clean clone, its commands, verdicts
+  and times.
