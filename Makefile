@@ -14,9 +14,9 @@ LAYOUT := $(BUILD)/layout
 THREADS := 8
 CONFIG := signoff/margam_te_1ghz.toml
 MISSION_CONFIG := signoff/margam_te.toml
-# Release 1.1's netlist sized the die, which the locked outline keeps. Later
-# netlists start above the 53% utilization that sized it (README, Open items).
-FROZEN_DIE := 268.92,134.46
+# The freeze netlist (release 1.4's synthesized netlist) sizes the die at 53%
+# starting utilization; it moves together with the area in flow/floorplan.py.
+FROZEN_DIE := 274.86,137.43
 
 .PHONY: all views synth floorplan place cts route final picture handoff handoff-check model bench check signoff clean ci \
   ci-function ci-mutants ci-flow ci-equivalence ci-model FORCE

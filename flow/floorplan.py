@@ -14,7 +14,7 @@ DBU = 1000
 UTILIZATION = 0.53
 ASPECT = 2.0                      # die width over height
 MARGIN_UM = 2.16                  # core to die, a multiple of rows, sites and M4 tracks
-FROZEN_AREA_UM2 = 18249.96        # cells and macros of the netlist at RTL freeze
+FROZEN_AREA_UM2 = 19077.40        # cells and macros of the freeze netlist (release 1.4: 6,218.43 + 12,858.97)
 
 # ROLES, by master and instance name
 STAGING = ("fakeram7_64x256", re.compile(r"stag", re.I))
@@ -230,7 +230,7 @@ def main():
         sys.exit(f"floorplan: no LEF for {missing}")
 
     # AREA
-    # The outline is fixed at RTL freeze: it holds the frozen netlist at the
+    # The outline is frozen at the freeze netlist: it holds that netlist at the
     # target utilization, and a later netlist is reported against it.
     cell_area = sum(masters[m]["width"] * masters[m]["height"] for m, _ in instances if masters[m]["class"] != "BLOCK")
     macro_list = [(m, n) for m, n in instances if masters[m]["class"] == "BLOCK"]

@@ -117,8 +117,7 @@ def main():
     parser.add_argument("--pdn", required=True, help="the power grid script")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--frozen-die", metavar="WIDTH,HEIGHT",
-                        help="a die that an earlier netlist sized: the die must equal it, and the starting "
-                             "utilization is reported against its target without failing")
+                        help="the die that the freeze netlist sized, which the placed die must equal")
     arguments = parser.parse_args()
 
     faults = []
@@ -139,17 +138,14 @@ def main():
     macro_area = sum(masters[m["master"]][0] * masters[m["master"]][1] for m in macros)
     cell_area = read_netlist_area(arguments.netlist, masters)
     utilization = (cell_area + macro_area) / (core["width"] * core["height"])
-    utilization_miss = (f"utilization at the floorplan {100 * utilization:.2f}%, not {100 * UTILIZATION:.0f}% "
-                        f"within {100 * UTILIZATION_TOLERANCE} points")
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        faults.append(f"utilization at the floorplan {100 * utilization:.2f}%, not {100 * UTILIZATION:.0f}% "
+                      f"within {100 * UTILIZATION_TOLERANCE} points")
     if arguments.frozen_die:
         frozen = [float(size) for size in arguments.frozen_die.split(",")]
         if abs(die[2] - die[0] - frozen[0]) > 0.001 or abs(die[3] - die[1] - frozen[1]) > 0.001:
             faults.append(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, not the frozen "
                           f"{frozen[0]:.2f} x {frozen[1]:.2f} um")
-        if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-            print(f"UNMET {utilization_miss}, on the frozen die")
-    elif abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(utilization_miss)
     unknown = sorted({c["master"] for c in design["components"]} - set(masters))
     if unknown:
         faults.append(f"masters without a LEF: {unknown[:5]}")

@@ -30,7 +30,7 @@ def test_frozen_die_of_another_size_fails():
         capture_output=True, text=True, timeout=120)
     assert result.returncode == 1, result.stdout + result.stderr
     assert "not the frozen 270.00 x 135.00 um" in result.stdout
-    assert "UNMET utilization at the floorplan" in result.stdout
+    assert "FAULT utilization at the floorplan" in result.stdout
 
 
 def outline_faults(die):
