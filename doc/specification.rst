@@ -1015,26 +1015,56 @@ Floorplan
 
 The floorplan is written by ``flow/floorplan.py``, which finds the macros by master and instance
 name in the synthesized netlist, and checked on the placed design by
-``scripts/check_floorplan.py``.
+``scripts/check_floorplan.py``. The check holds the placed die to the frozen die and fails when
+the starting utilization lies outside 53% +/- 1.5 points.
 
 Outline
 -------
 
 The die is a rectangle exactly twice as wide east-west as it is tall, on the row and site grid,
-and its core holds the netlist at RTL freeze at 53% starting utilization. Utilization counts the
+and its core holds the freeze netlist at 53% starting utilization. Utilization counts the
 synthesized netlist's cell area and the macro area against the core area. The core sits 2.16 um
 inside the die on every side, a whole number of rows, sites and M4 tracks, so a die of exactly
-2:1 needs a core width of twice its height plus 4.32 um:
+2:1 needs a core width of twice its height plus 4.32 um.
 
-- core area = 18,250 um2 / 0.53, where 18,250 um2 is the frozen netlist's 5,391 um2 of cells and
-  12,859 um2 of macros
-- (2h + 4.32) x h = core area, with the height h rounded to whole rows of 0.27 um
+The outline of release 1.4 is frozen at release 1.3's synthesized netlist, since the RTL is
+unchanged. That netlist has 41,071 cells of 6,218.43 um2 and 12,858.97 um2 of macros, 19,077.40 um2
+in all, which is the area that the floorplan script sizes the core for (``FROZEN_AREA_UM2``):
 
-This gives a core of 264.60 by 130.14 um (34,435 um2, 482 rows) at 53.00% for the frozen
-netlist, and a die of 268.92 by 134.46 um (36,159 um2). The outline stays fixed after RTL freeze,
-so a later netlist is reported against it: the netlist with the pairing rule of margam-te
-interface, Reads and responses, has 5,654 um2 of cells and starts at 53.76%. The coordinates
-below are in um of the die.
+- core area = 19,077.40 um2 / 0.53 = 35,995 um2
+- (2h + 4.32) x h = core area gives h = 133.08 um, rounded to 493 rows of 0.27 um (133.11 um)
+- core width = 2 x 133.11 + 4.32 = 270.54 um, 5,010 sites of 0.054 um
+
+This gives a core of 270.54 by 133.11 um (36,012 um2), which the freeze netlist fills to 52.98%,
+and a die of 274.86 by 137.43 um (37,774 um2). The sized area and the frozen die that the check
+holds the placed design to are set together, because either one alone gives a die that the check
+rejects.
+
+.. list-table:: Outline by freeze
+   :header-rows: 1
+
+   * - 
+     - releases 1.0 to 1.3
+     - release 1.4
+   * - freeze netlist, cells and macros
+     - 18,250 um2 (5,391 um2 of cells at RTL freeze)
+     - 19,077.40 um2 (release 1.3's 6,218.43 um2 of cells)
+   * - core
+     - 264.60 x 130.14 um, 482 rows, 34,435 um2
+     - 270.54 x 133.11 um, 493 rows, 36,012 um2
+   * - die
+     - 268.92 x 134.46 um, 36,159 um2
+     - 274.86 x 137.43 um, 37,774 um2 (+4.5%)
+   * - release 1.3's netlist starts at
+     - 55.40%
+     - 52.98%
+
+The first outline was frozen at RTL freeze and kept, so later netlists were reported against it.
+Release 1.2 then added the read time-out, which changed the function after that freeze, and its
+netlist started at 55.43% and release 1.3's at 55.40%, outside the check's 1.5 points. The target
+is the 53%, and the die follows from it, so the outline is frozen again at release 1.3's netlist.
+Releases 1.0 to 1.3 are rebuilt from their own commits, whose limits files hold the outline that
+they were signed off on. The coordinates below are in um of the die.
 
 Macros
 ------
@@ -1045,31 +1075,63 @@ turned by 90 degrees. R0 and MX face the pins west, MY and R180 east. Every macr
 keep-out (4 rows, 20 sites) on all sides, and a gap under 5 um between a macro and the core edge
 or another macro is blocked.
 
-.. list-table::
+A north macro is placed on the highest row at which it fits under the core's top edge and its
+pins fall on the M4 track grid. That grid recurs every 8 rows (2.16 um), so the north macros move
+in steps of 2.16 um and not with the core's height. In release 1.4 the north staging pair and
+tower 1 stand at y 87.48 um, 0.99 um under the core's top edge at 135.27 um, and both register
+files at y 101.52 um, 0.15 um under it. Both slivers are blocked. Against release 1.3 (y 85.32 and
+97.20 um) they moved up by 2.16 and 4.32 um, while the core grew by 2.97 um. The south macros stand
+at y 2.16 um.
+
+.. list-table:: Macro columns, release 1.4
    :header-rows: 1
 
    * - x (um)
      - contents
-   * - 2.2 to 22.1
+   * - 2.16 to 22.14
      - Response intake, CRC, request skid and window check, beside the west pins.
-   * - 22.1 to 108.6
-     - Staging in two pairs, macros 0 (MY) and 1 (R0) on the south edge and 2 (R180) and 3 (MX)
-       on the north edge, at x 22.14 and 75.38. Both macros of a pair face one 20 um pin
-       channel. The step logic and the node mux sit in the channels and in the band between the
-       pairs.
-   * - 108.6 to 145.4
+   * - 22.14 to 108.63
+     - Staging in two pairs, macros 0 (MY) and 1 (R0) on the south edge at x 22.14 and 75.38,
+       and 2 (R180) and 3 (MX) on the north edge at the same x and y 87.48. Both macros of a pair
+       face one 20 um pin channel (55.39 to 75.38). The step logic and the node mux sit in the
+       channels and in the band between the pairs.
+   * - 108.63 to 145.36
      - The key column: a 10 um channel, then the key SRAM (R0) at (118.64, 2.16) on the south
        edge, and both state register files (R0) on the north edge, the even one at
-       (118.64, 97.20) and the odd one at (137.00, 97.20) behind a 10 um channel of its own.
-   * - 145.4 to 160.3
+       (118.64, 101.52) and the odd one at (137.00, 101.52) behind a 10 um channel of its own
+       (127.00 to 137.00).
+   * - 145.36 to 166.21
      - Control registers under the AXI4-Lite pins. The start path and the result queue cross
        the middle here.
-   * - 160.3 to 246.8
-     - Towers 0 (MY, south) and 1 (R180, north) at x 160.27, and tower 2 (R0, south) at
-       x 213.52, facing tower 0 across a 20 um channel that holds the comparators and the
-       start choice.
-   * - 246.8 to 266.8
+   * - 166.21 to 252.71
+     - Towers 0 (MY, south) and 1 (R180, north, y 87.48) at x 166.21, and tower 2 (R0, south)
+       at x 219.46, facing tower 0 across a 20 um channel (199.46 to 219.46) that holds the
+       comparators and the start choice.
+   * - 252.71 to 272.70
      - Host intake, result queue and skids, beside the east pins.
+
+The staging pairs and the key column are placed from the west edge and the towers from the east
+edge, so the 5.94 um that the core gained in width all goes to the control band, and the towers
+move east by as much. Against release 1.3 the bands change as follows:
+
+.. list-table:: Bands between macros
+   :header-rows: 1
+
+   * - band
+     - release 1.3 (um)
+     - release 1.4 (um)
+   * - between the staging pairs (y 48.96 to 87.48)
+     - 36.36
+     - 38.52
+   * - key column, key SRAM to register files (y 86.16 to 101.52)
+     - 11.04
+     - 15.36
+   * - control band, key column to towers (x 145.36 to 166.21)
+     - 14.91
+     - 20.85
+   * - west and east pin edges (die height)
+     - 134.46
+     - 137.43
 
 The staging channels are 20 um wide because each pair has 1,042 pins in its channel. At 12 um
 global routing overflowed, with 1,243 tracks over capacity against 339 at 20 um.
@@ -1078,7 +1140,7 @@ The key SRAM's pins cover its whole 84 um west edge. At the plan's x of 107 um t
 faced the backs of the staging macros, so the key column stands 10 um east of them.
 
 The key SRAM (84 um) and both register files (33.6 um each) stacked with their pins west need
-151 um, more than the 130 um core. The plan put the odd register file in the band between the
+151 um, more than the 133 um core. The plan put the odd register file in the band between the
 staging pairs. Both register files now stand in the key column instead, side by side on the north
 edge, nearest the step and start logic that read and write them, and the band is left to the node
 mux. A trial at global route gave +124 ps against +84 ps and 236 against 339 tracks over the
@@ -1110,24 +1172,34 @@ Pins
 
 The pin placer orders the pins within each edge. ``clk`` and ``ctl_clk`` are placed above the
 west third, where most registers are. The AXI4-Lite pins are above the gap between the key column
-and the towers, over a span of at least 20 um.
+and the towers, over a span of at least 20 um. In release 1.4 the west and east edges are
+137.43 um long and the north edge 274.86 um, the clocks lie within x 0 to 91.62 um and the
+AXI4-Lite pins within x 145.36 to 166.20 um.
 
 Power grid and IR drop
 ======================
 
-The cells' rails are on M1 and M2, and the straps on M8 and M9 only, so M3 to M7 carry only
-signals and via stacks. The M9 straps run north-south, 0.8 um wide, one of each net every 5.4 um,
-so that the narrowest macro (8.36 um) always has a whole strap of both nets. The M8 straps run
-east-west over lanes of two removed rows, one lane every 10.8 um (40 rows) with the nets taking
-turns. A strap over live rails would block the via stacks of the other net's rails, which is why
-the rows under it are removed. Via stacks join the M9 straps to every rail of their net and to
-the macros' M4 power rails, at most two stacks at each crossing. The two state register files,
-which draw the most current for their size and set the worst drop, take a stack at every
-crossing of their M4 rails from release 1.3: at 1 GHz the VDD drop at the odd file fell from
-2.49% to 1.90% with it (run trial-1ghz).
+The cells' rails are on M1 and M2, and the straps on M8 and M9 only, so M3 to M7 carry only signals
+and via stacks. The M9 straps run north-south, 0.8 um wide, one of each net every 5.4 um, so that
+the narrowest macro (8.36 um) always has a whole strap of both nets. The M8 straps run east-west
+over lanes of two removed rows, one lane every 10.8 um (40 rows) from row 20, with the nets taking
+turns. At 493 rows the lanes are at rows 20 to 460 (12 lanes), and 32 rows lie above the last one
+(21 at the first outline's 482 rows). A strap over live rails would block the via stacks of the
+other net's rails, which is why the rows under it are removed. Via stacks join the M9 straps to
+every rail of their net and to the macros' M4 power rails, at most two stacks at each crossing.
 
-The supply enters on every M9 strap every 21.6 um along it (294 points per net at the first
-floorplan). These points are given to sign-off as the sources.
+The two state register files, which draw the most current for their size and set the worst drop,
+take a stack at every crossing of their M4 rails from release 1.3, their own macro grid, and keep it
+as they move up with the north edge. At 1 GHz the VDD drop at the odd file fell from 2.49% to 1.90%
+with it (run trial-1ghz). Release 1.3 was signed off at 1.90% on VDD and 1.31% on VSS (run
+signoff-6), on the first outline. Release 1.4's figures are in the README.
+
+The supply enters on every M9 strap every 21.6 um along it, VDD at y = 5.4 + 21.6k um and VSS
+at y = 16.2 + 21.6k um from the die's lower edge. The core of release 1.4 has 50 straps of each
+net. VDD enters at 7 heights, the last at 135.00 um just under the core's top edge, and VSS at 6,
+since its next height of 145.80 um lies beyond the die. That gives 350 points on VDD and 300 on
+VSS, against 294 each (49 straps at 6 heights) on the first outline. These points are given to
+sign-off as the sources.
 
 The static drop limit is 2.5% of 0.7 V, 17.5 mV, on each rail at TT. The block is one level, so
 the whole limit applies from the source points to every cell and macro. The power is the
