@@ -8,6 +8,51 @@ edge. These notes say what the neighbours, the clock and reset source and the so
 The ports, registers and node format are in margam-te interface, and the block's design is in
 margam-te specification.
 
+Outline
+=======
+
+Release 1.4 is release 1.3, the 1 GHz grade, laid out on an outline sized again for its own
+netlist. Ports, port budgets and clocks are release 1.3's, and so is the rule by which the chip
+feeds the supply (Power). The die, the pin positions and the hand-off views come from the new
+layout. Releases 1.0 to 1.3 keep the first outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - releases 1.0 to 1.3
+     - release 1.4
+   * - die, width x height
+     - 268.92 x 134.46 um (36,159 um2)
+     - 274.86 x 137.43 um (37,774 um2)
+   * - west edge, toward the adapter
+     - 134.46 um, 581 pins on M4 and M6
+     - 137.43 um, 581 pins on M4 and M6
+   * - east edge, toward the host engine
+     - 134.46 um, 217 pins on M4 and M6
+     - 137.43 um, 217 pins on M4 and M6
+   * - north edge
+     - 268.92 um, 144 pins on M5 and M7
+     - 274.86 um, 144 pins on M5 and M7
+   * - pin region of ``clk`` and ``ctl_clk``, north edge
+     - above the west third
+     - within x 0 to 91.62 um
+   * - pin region of ``s_axil_*``, north edge
+     - over the gap between the key column and the towers
+     - within x 145.36 to 166.20 um
+   * - M9 supply straps
+     - 49 of each net
+     - 50 of each net
+   * - supply points (Power)
+     - 294 on VDD, 294 on VSS
+     - 350 on VDD, 300 on VSS
+
+The west edge carries ``mem_req_*`` and ``mem_rsp_*``, the east edge ``host_cmd_*`` and
+``host_res_*``, and the north edge every other port, as margam-te specification, Pins, gives them.
+The pin placer orders the pins within each edge on every layout, so the adapter's abutting edge
+and the host channel take the pin positions from release 1.4's abstract and not from release
+1.3's. Coordinates are in um from the die's lower left corner.
+
 Memory-fabric adapter
 =====================
 
@@ -75,17 +120,17 @@ The east budget gives the host engine 550 ps of the period on each side in both 
 Clocks and resets
 =================
 
-The block comes in two speed grades of the same design. Release 1.2 is the 900 MHz grade and
-release 1.3 the 1 GHz grade. Only the two clock periods differ. The port budgets outside the
-block and every cycle rule of margam-te interface are the same in both, so only the rules in these
-notes that start from a time in nanoseconds differ by grade.
+The block comes in two speed grades of the same design. Release 1.2 is the 900 MHz grade, and
+releases 1.3 and 1.4 are the 1 GHz grade. Only the two clock periods differ. The port budgets
+outside the block and every cycle rule of margam-te interface are the same in both, so only the
+rules in these notes that start from a time in nanoseconds differ by grade.
 
 .. list-table::
    :header-rows: 1
 
    * - 
      - 900 MHz grade (release 1.2)
-     - 1 GHz grade (release 1.3)
+     - 1 GHz grade (releases 1.3 and 1.4)
    * - ``clk``
      - 900 MHz (1.111 ns)
      - 1 GHz (1.000 ns)
@@ -290,9 +335,10 @@ Power
 The block takes VDD and VSS at 0.7 V on its M9 straps, which run north to south across the whole
 core, 0.8 um wide, every 5.4 um for each net. The chip's supply straps cross them every 21.6 um for
 each net, VDD at y = 5.4 + 21.6k um and VSS at y = 16.2 + 21.6k um from the die's lower edge, and
-drop a via on every strap of the net at each crossing. The block's static drop limit, 2.5%
-(17.5 mV) on each rail, is measured from those points. The drop in the chip's grid above them adds
-to it and is part of the chip's budget.
+drop a via on every strap of the net at each crossing. The block's static drop limit, 2.5% (17.5 mV)
+on each rail, is measured from those points. The drop in the chip's grid above them adds to it and
+is part of the chip's budget. On release 1.4's die the crossings give 7 heights on VDD and 6 on VSS
+over 50 straps of each net, 350 and 300 points, against 294 each on the first outline.
 
 Hand-off
 ========
@@ -349,10 +395,10 @@ Abstract and netlist
 
 The router's abstract writer closes each occupied layer over the whole die, M9 included, so the
 supply straps lie under an obstruction. ``scripts/handoff_lef.py`` keeps only the straps (49 for
-each net) in the supply pins, turns any other supply shape into an obstruction and opens the M9
-obstruction over the straps. The signal pins are the placed pin shapes, a few tens of nanometres
-on a side at the die edge, and they stay inside the obstruction of their layer as the writer
-leaves them. No route of the chip to them has been tried.
+each net on the first outline, 50 on release 1.4's) in the supply pins, turns any other supply shape
+into an obstruction and opens the M9 obstruction over the straps. The signal pins are the placed pin
+shapes, a few tens of nanometres on a side at the die edge, and they stay inside the obstruction of
+their layer as the writer leaves them. No route of the chip to them has been tried.
 
 The netlist is written in the same session from the final DEF, so it names the nets of the SPEF.
 The scan description is traced through that netlist from each ``scan_in`` to its ``scan_out`` and
