@@ -511,3 +511,70 @@ before the RTL changes, and G5 by giving the integration notes' nanosecond rules
      - The notes give each such rule and its example for both grades, at 0.9 cycles per ns for
        900 MHz and 1.0 for 1 GHz. Registers and reset values do not change.
      - margam-te integration, Clocks and resets and Read time-out; a document rule, with no test
+
+53% outline (release 1.4)
+=========================
+
+Release 1.4 is release 1.3 on an outline derived again at 53% starting utilization from its own
+synthesized netlist. Its plan was reviewed against the requirements, release 1.3's specification
+(outline, macros, pins, power grid, sizes and margins), the floorplan and power grid scripts,
+release 1.3's run records and the locked limits. Findings O1 to O4 come from that review. O1 is
+closed by rebuilding each earlier release from its own commit, O2 by moving both outline settings
+in one commit, O3 by stating the snapped macro rows and their bands, and O4 by writing every
+hand-off view again from the new layout. A row marked "run: pending" names the run that will
+cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - O1
+     - The locked limits of both grades now take the new outline's die, 37,400 to 38,150 um2, as
+       their goal. Releases 1.2 and 1.3 have 36,159 um2, and the lock check compares every
+       build with the current lock, so a rebuild of ``5010297`` or ``398d1a9`` against it fails.
+       The higher ceiling (38,150 against 36,200 um2) can also be read as a looser target.
+     - serious
+     - None to the goal. The target is the 53% starting utilization, which releases 1.2 and 1.3
+       miss by 2.4 points, and the die goal only follows from it for the netlist that carries
+       the read time-out, frozen again at release 1.3's netlist. Each earlier release is rebuilt
+       from its own commit, whose limits files hold the outline that it was signed off on
+       (margam-te specification, Floorplan, Outline).
+     - release 1.4 sign-off under both configurations, run signoff-7 (run: pending)
+   * - O2
+     - The floorplan script sizes the core from a fixed area, not from the netlist, and CI holds
+       the placed die to a fixed size. A change to the area alone gives a die of
+       274.86 x 137.43 um, which the floorplan check rejects against the frozen
+       268.92 x 134.46 um. With neither changed, the old outline comes back at 55.40%.
+     - serious
+     - Both settings move together in one commit, from the freeze netlist (19,077.40 um2 and
+       274.86 x 137.43 um), and the check fails again outside 53% +/- 1.5 points.
+     - floorplan check at ``20023e1`` (run outline-1): passes at 52.98% on the new die, fails on
+       the old frozen die 268.92 x 134.46 um and on release 1.3's placed design at 55.40%
+   * - O3
+     - A north macro is snapped down to a row whose pins fall on the M4 track grid, which recurs
+       every 8 rows (2.16 um). At 493 rows the north staging pair and tower 1 therefore move up
+       by 2.16 um to y 87.48 um, not by the 2.97 um that the core grew, with a 0.99 um sliver
+       above them, and both register files move up by 4.32 um to y 101.52 um. The north inputs
+       of the node mux and the state reads then grow by 2.16 and 4.32 um, which the plan had
+       counted as unchanged.
+     - moderate
+     - The specification gives the snapped positions and the bands between the macros, and the
+       plan counts about 1 to 2 ps on those paths (estimate).
+     - setup by path class against release 1.3, placement trial run trial-53-1 (run: pending)
+   * - O4
+     - The stand-alone constraints resolve each port budget against the reference register's
+       clock arrival on the layout, for example ``host_cmd_ready``'s ``-max`` delay as its
+       550 ps budget less that register's late arrival (margam-te integration, Constraints). A
+       new placement builds a new clock tree, so release 1.3's files would shift every
+       chip-level port delay by the change in arrival, the abutted west edge included.
+     - moderate
+     - Every hand-off view, the stand-alone constraints and the scan-inserted netlist included,
+       is written again from the release 1.4 layout, and the integration notes'
+       reference-register table is replaced from that hand-off.
+     - ``make handoff handoff-check`` on release 1.4, hand-off read-back run release-1.4 (run:
+       pending)
