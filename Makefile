@@ -18,6 +18,10 @@ MISSION_CONFIG := signoff/margam_te.toml
 # starting utilization; it moves together with the area in flow/floorplan.py.
 FROZEN_DIE := 274.86,137.43
 
+# The last repair stage on the routed database, where fill and the final
+# report start
+FINAL_START := $(LAYOUT)/route_hold
+
 .PHONY: all views synth floorplan place cts route final picture handoff handoff-check model bench check signoff clean ci \
   ci-function ci-mutants ci-flow ci-equivalence ci-model FORCE
 all: place
@@ -97,6 +101,29 @@ $(LAYOUT)/route_electrical.def: $(LAYOUT)/electrical.inputs
 	  OUT=$(LAYOUT)/route_electrical.odb,flow/electrical.tcl,$(LAYOUT)/route_electrical.log)
 	grep -h "FLW-0979\|FLW-0980" $(LAYOUT)/route_electrical.log | cut -c1-200 | sed 's/^/  electrical: /' >> $(LAYOUT)/RUNS.txt
 	$(call write_def,$(LAYOUT)/route_electrical.odb,$@.new)
+	mv $@.new $@
+
+# Hold at FF on the routed database: delay cells in front of each endpoint
+# under TARGET ps, the command skid's spare entry first among them, with
+# CELL_DELAY ps as the cell's slow delay for the setup guard.
+HOLD_ECO = TARGET=18 SETUP_FLOOR=10 CELL_DELAY=40 ROUNDS=3 DELAY_CELL=HB1xp67_ASAP7_75t_R
+
+$(LAYOUT)/hold.settings: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(HOLD_ECO)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT)/hold.inputs: $(LAYOUT)/route_electrical.def $(LAYOUT)/hold.settings flow/hold_eco.tcl $(SDC_FILES) FORCE
+	$(content_stamp)
+
+$(LAYOUT)/route_hold.def: $(LAYOUT)/hold.inputs
+	$(call pnr_session,DATABASE=$(LAYOUT)/route_electrical.odb $(HOLD_ECO) \
+	  SPEF=$(abspath $(LAYOUT))/route_hold.spef RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  DRC_REPORT=$(abspath $(LAYOUT))/route_hold_drc.rpt \
+	  LIBS_SS_aged='$(call corner_libs,SS_aged)' LIBS_SS='$(call corner_libs,SS)' LIBS_FF='$(call corner_libs,FF)' \
+	  OUT=$(LAYOUT)/route_hold.odb,flow/hold_eco.tcl,$(LAYOUT)/route_hold.log)
+	grep -h "FLW-099[0-4]" $(LAYOUT)/route_hold.log | cut -c1-240 | sed 's/^/  hold ECO: /' >> $(LAYOUT)/RUNS.txt
+	$(call write_def,$(LAYOUT)/route_hold.odb,$@.new)
 	mv $@.new $@
 
 $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
