@@ -296,23 +296,28 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests
 
 # The function and mutant checks, which build the bench, run beside the
-# flow's steps, each with its own log.
+# flow's steps, each with its own log. Every step's line gives its wall time.
 ci: $(VIEWS)/manifest.json
 	@mkdir -p $(BUILD)/ci; jobs=""; \
 	for step in $(CI_BACKGROUND); do \
-	  $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1 & jobs="$$jobs $$step:$$!"; \
+	  ( start=$$(date +%s); status=0; \
+	    $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1 || status=$$?; \
+	    echo $$(( $$(date +%s) - start )) > $(BUILD)/ci/$$step.seconds; exit $$status ) & \
+	  jobs="$$jobs $$step:$$!"; \
 	done; \
 	passed=0; failed=0; \
 	for step in $(filter-out $(CI_BACKGROUND),$(CI_STEPS)); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=failed; fi; \
+	  echo "CI step $$step $$result, $$(( $$(date +%s) - start )) s"; \
 	done; \
 	for job in $$jobs; do \
 	  step=$${job%%:*}; \
 	  if wait $${job##*:}; then passed=$$((passed + 1)); result=passed; \
 	  else failed=$$((failed + 1)); result=failed; fi; \
 	  cat $(BUILD)/ci/$$step.log; \
-	  echo "CI step $$step $$result"; \
+	  echo "CI step $$step $$result, $$(cat $(BUILD)/ci/$$step.seconds) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
