@@ -347,13 +347,14 @@ Hand-off
 left in ``build/layout``. It reads the layout and the derived views by their content, so it never
 starts the layout flow or rebuilds the views, and a new layout is handed off by ``make final``
 followed by ``make handoff``. Every session loads one corner. The sessions that resolve the
-constraints run on OpenROAD, the timer of sign-off, and all others on the router. The figures in
-this section come from run handoff-2, the hand-off of the release 1.1 run. It was made from a clean
-clone of ``dd1f91f`` with ``build/`` empty, by ``make ci``, ``make signoff SIGNOFF_FLAGS=--release``
-and then ``make handoff handoff-check``. Its layout is that of run signoff-3 (55,672 cells). With 8
-threads the two hand-off targets took 569 s together. By the file times in ``build/handoff_work``,
-the set took 353 s, 289 s of it in the eight constraint sessions of 34 to 41 s each, and the
-read-back took 216 s.
+constraints run on OpenROAD, the timer of sign-off, and all others on the router.
+
+The figures in this section come from run handoff-3, the hand-off of the release 1.4 layout. It was
+made by ``make handoff handoff-check`` at ``2bf24a4`` on that commit's layout, with 8 threads a
+session and 4 read-back jobs, and the two targets took 656 s together. The read-back ended with
+HANDOFF CHECK PASSED. Release 1.4's own hand-off will repeat the run on the release commit. A figure
+that handoff-3 does not give names its run, which is mostly run handoff-2, the hand-off of release
+1.1 at 900 MHz on the layout of run signoff-3 (clean clone of ``dd1f91f``).
 
 .. list-table::
    :header-rows: 1
@@ -402,8 +403,8 @@ their layer as the writer leaves them. No route of the chip to them has been tri
 
 The netlist is written in the same session from the final DEF, so it names the nets of the SPEF.
 The scan description is traced through that netlist from each ``scan_in`` to its ``scan_out`` and
-compared with the chain list of the scan stitch. Chains 0 to 13 hold 558 or 559 flops on ``clk``,
-and chains 14 and 15 hold 737 on ``ctl_clk``. A scan flop drives the chain from QN, so a chain of
+compared with the chain list of the scan stitch. Chains 0 to 13 hold 580 or 581 flops on ``clk``,
+and chains 14 and 15 hold 761 on ``ctl_clk``. A scan flop drives the chain from QN, so a chain of
 an odd length hands out its bits complemented.
 
 Parasitics
@@ -411,11 +412,12 @@ Parasitics
 
 The same session extracts the final DEF on the router with the platform's wire rules, and gives
 each via layer the platform's resistance per cut, which neither the rules nor the technology LEF
-carry. The rules hold one process corner, so one SPEF serves all four timing corners. The router's
-extraction gives 8% more net capacitance than OpenROAD's, which the sign-off command uses (100.5 pF
-against 93.3 pF summed over the nets of this layout). Timed on OpenROAD with the project's
-constraints, worst setup at ``SS_aged`` reads 33.3 ps on the hand-off SPEF and 44.8 ps on
-sign-off's own extraction in run release-1.1, and worst hold at ``FF`` 12.6 ps and 13.0 ps.
+carry. The rules hold one process corner, so one SPEF serves all four timing corners. On release
+1.1's layout (runs handoff-2 and release-1.1) the router's extraction gave 8% more net capacitance
+than OpenROAD's, which the sign-off command uses (100.5 pF against 93.3 pF summed over the nets).
+Timed there on OpenROAD with the project's constraints, worst setup at ``SS_aged`` read 33.3 ps on
+the hand-off SPEF and 44.8 ps on sign-off's own extraction, and worst hold at ``FF`` 12.6 ps and
+13.0 ps. The comparison was not made again on release 1.4's layout.
 
 Constraints
 -----------
@@ -426,38 +428,37 @@ lies nearest that mean, and a chip cannot name a register inside the block. A se
 corner and mode therefore reads the project's constraints on the hand-off netlist and SPEF and
 writes them with every reference resolved to a number. It reads them as sign-off does: on
 OpenROAD, from the project's root, with one corner loaded and every clock propagated. The
-reference register differs between corners and between the two modes.
+reference register differs between corners, and between the two modes except for ``ctl_clk`` at
+``TT``.
 
 Sign-off's timer counts a ``-max`` budget from the reference register's late clock arrival and a
 ``-min`` budget from its early arrival, on inputs and outputs alike, and gives no credit for the
 clock path that a launching register shares with the reference register. The resolved input
 delay is the budget plus that arrival, and the resolved output delay is the budget less it. At
-``SS_aged`` in ``func`` the east output ``host_cmd_ready`` is captured on
-``u_result.queue[2][13]``, late for setup and early for hold:
+``SS_aged`` in ``func`` every ``clk`` budget counts from ``u_step.compared_pointer_q[34]``, the
+reference register of the table below, at 313.787 ps late and 269.232 ps early. The session writes
+the budgets of the east output ``host_cmd_ready`` back with that register:
 
 .. code-block:: text
 
-   setup
-     36.602 1418.554 ^ clkbuf_leaf_66_clk/Y (BUFx12f_ASAP7_75t_L)
-      1.288 1419.842 ^ u_result.queue[2][13]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-    -30.000 1389.842   clock uncertainty
-      0.000 1389.842   clock reconvergence pessimism
-   -550.000  839.842   output external delay
-             290.886   slack (MET)
+   set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_step.compared_pointer_q[34]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
+   set_output_delay 550.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_step.compared_pointer_q[34]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
 
-   hold
-     29.716  261.688 ^ clkbuf_leaf_66_clk/Y (BUFx12f_ASAP7_75t_L)
-      0.932  262.620 ^ u_result.queue[2][13]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-      8.000  270.620   clock uncertainty
-      0.000  270.620   clock reconvergence pessimism
-      0.000  270.620   output external delay
-             198.244   slack (MET)
+The stand-alone file (``sdc/margam_te_func_SS_aged.sdc``) holds them resolved:
 
-The inputs launch from the same two arrivals (858.842 ps for ``host_cmd_key[0]`` with its 550 ps
-budget, 262.620 ps for hold). The stand-alone file therefore holds 241.158 ps (``-max``) and
--262.620 ps (``-min``) for that output, and each file's header names its registers.
+.. code-block:: text
 
-.. list-table:: Reference registers as sign-off reads the constraints, clock arrival in ps, late and early (mean over the registers)
+   set_output_delay -269.232 -clock [get_clocks {clk}] -min -add_delay [get_ports {host_cmd_ready}]
+   set_output_delay 236.213 -clock [get_clocks {clk}] -max -add_delay [get_ports {host_cmd_ready}]
+
+Setup at the port is therefore required at 1,000 + 313.787 - 30 - 550 = 733.787 ps, and hold at
+269.232 + 8 = 277.232 ps. Sign-off's timer gives ``host_cmd_ready`` 240.531 ps of setup slack
+(falling) and 142.392 ps of hold slack (rising), under the stand-alone file and under the project's
+constraints alike within 0.001 ps. The inputs launch from the same two arrivals, so
+``host_cmd_key[0]``, with its 550 ps budget, is held at 863.787 ps (``-max``) and 269.232 ps
+(``-min``). Each file's header names its registers.
+
+.. list-table:: Reference registers as sign-off reads the constraints (handoff-3), clock arrival in ps, late and early (mean over the registers)
    :header-rows: 1
 
    * - corner
@@ -466,68 +467,69 @@ budget, 262.620 ps for hold). The stand-alone file therefore holds 241.158 ps (`
      - ``ctl_clk``
    * - ``SS_aged``
      - ``func``
-     - ``u_result.queue[2][13]``, 308.8, 262.6 (285.7)
-     - ``u_regs.retry_effective_q[2]``, 294.9, 253.2 (274.0)
+     - ``u_step.compared_pointer_q[34]``, 313.8, 269.2 (291.5)
+     - ``u_regs.g_hold[15].word_q[25]``, 311.1, 264.5 (287.8)
    * - ``SS_aged``
      - ``shift``
-     - ``u_step.compared_state_q[8]``, 307.4, 261.5 (284.4)
-     - ``u_regs.counter_q[4][2]``, 292.1, 251.0 (271.6)
+     - ``u_result.queue[2][19]``, 315.9, 269.5 (292.7)
+     - ``u_regs.counter_q[4][9]``, 307.2, 265.2 (286.2)
    * - ``SS``
      - ``func``
-     - ``u_rsp.buffer_q[0][105]``, 292.1, 249.9 (271.0)
-     - ``u_regs.g_hold[19].word_q[7]``, 280.5, 239.0 (259.7)
+     - ``u_rsp.beat0_q[28]``, 298.3, 254.8 (276.5)
+     - ``u_regs.g_window[2].base_high_q[7]``, 294.3, 251.1 (272.7)
    * - ``SS``
      - ``shift``
-     - ``u_staging.entry_tag_q[58][5]``, 291.6, 247.9 (269.8)
-     - ``u_regs.counter_q[3][31]``, 277.1, 237.9 (257.5)
+     - ``u_step.decided_address_q[38]``, 299.2, 256.1 (277.6)
+     - ``u_regs.tower_valid_q[55]``, 290.6, 251.7 (271.2)
    * - ``TT``
      - ``func``
-     - ``u_rsp.buffer_q[0][23]``, 217.6, 188.1 (202.8)
-     - ``u_regs.counter_q[2][12]``, 207.9, 179.1 (193.5)
+     - ``u_tower.entry_data_q[326]``, 224.0, 190.9 (207.4)
+     - ``u_regs.tower_valid_q[44]``, 216.7, 188.3 (202.5)
    * - ``TT``
      - ``shift``
-     - ``u_staging.entry_tag_q[31][6]``, 218.5, 187.2 (202.9)
-     - ``u_regs.counter_q[1][27]``, 207.7, 179.2 (193.5)
+     - ``u_tower.slots_pointer_q[2][31]``, 224.9, 192.8 (208.8)
+     - ``u_regs.tower_valid_q[44]``, 216.7, 188.3 (202.5)
    * - ``FF``
      - ``func``
-     - ``u_step.compared_state_q[59]``, 176.7, 152.4 (164.6)
-     - ``u_regs.g_hold[11].word_q[2]``, 168.2, 144.7 (156.5)
+     - ``u_result.u_skid.out_data_q[47]``, 180.9, 156.6 (168.8)
+     - ``u_regs.g_hold[15].word_q[4]``, 175.1, 150.8 (162.9)
    * - ``FF``
      - ``shift``
-     - ``u_step.state_even_q[52]``, 177.5, 153.1 (165.3)
-     - ``u_regs.counter_q[0][16]``, 169.0, 146.2 (157.6)
+     - ``u_step.decided_tag_q[6]``, 182.8, 157.8 (170.3)
+     - ``u_regs.tower_valid_q[5]``, 174.7, 152.4 (163.6)
 
 The session runs on OpenROAD and not on the router, on which every other hand-off session runs,
 because the router reads the same constraints differently and its numbers cannot give sign-off's
 slack within 1 ps:
 
-- It picks other reference registers at every corner, except for ``ctl_clk`` in ``func`` at ``SS``
-  and ``FF``, and the same one in both modes. Their arrivals lie up to 3.4 ps from those of
-  sign-off's registers (``ctl_clk`` late at ``SS`` in ``shift``).
+- It picks another reference register than sign-off for each clock at every corner and in both
+  modes, and at each corner the same one in both modes. Their arrivals lie up to 4.7 ps from those
+  of sign-off's registers (``ctl_clk`` late at ``SS`` in ``shift``).
 - It captures an output on the reference register's early arrival for ``-max`` and its late
   arrival for ``-min``, and then credits the path with the clock pessimism of the tree that the
   launching register shares with the reference register. The credit lies between 0 and the
-  register's late less early arrival (44.3 ps for ``clk`` at ``SS_aged``).
+  register's late less early arrival (47.9 ps for ``clk`` at ``SS_aged``, on
+  ``u_tower.entry_data_q[57]``).
 
 Apart from the few picoseconds between the two registers, the router therefore gives an output
 between 0 and that spread less slack under the project's constraints than sign-off does, up to
-32.7 ps less on this layout. Its reading of the outputs is the more pessimistic one, which errs on
-the safe side for the repair that runs on it. The release 1.0 hand-off resolved the budgets on the
-router without the credit, which made its outputs up to 46.0 ps tighter than sign-off's reading on
-the layout of signoff-2.
+34.5 ps less in handoff-3 (``scan_out[0]`` at ``SS_aged`` in ``shift``). Its reading of the
+outputs is the more pessimistic one, which errs on the safe side for the repair that runs on it.
+The release 1.0 hand-off resolved the budgets on the router without the credit, which made its
+outputs up to 46.0 ps tighter than sign-off's reading on the layout of signoff-2.
 
-``scripts/check_handoff.py`` times every port, the clock ports included, under each stand-alone
-file and under the project's constraints on the hand-off netlist and SPEF, late and early, for a
-rising and a falling port. On OpenROAD, read as sign-off reads them, the two slacks must agree
-within 1 ps. Sign-off's reading holds no credit that a number cannot carry, so nothing of the
-difference is left to bound, and on this build the largest is 0.002 ps. The check repeats both on the router and bounds the difference there as well, to
-the span that the router's reading allows plus 1 ps. For an input that span is the difference of
-the two registers' arrivals. For an output it also holds the credit, from 0 to the router's
-register's late less early arrival, and a clock port, whose slack is the worst of the paths
-that its clock times, takes the span of both. The delays are written to 0.001 ps, and the derates
-name the macros' views by their library names, which differ by corner, so there is one file for
-each mode and corner. The release 1.0 columns below come from the earlier hand-off of signoff-2's
-layout. The release 1.0 constraints were not read again on this layout.
+``scripts/check_handoff.py`` times every port, the clock ports included, under each stand-alone file
+and under the project's constraints on the hand-off netlist and SPEF, late and early, for a rising
+and a falling port. On OpenROAD, read as sign-off reads them, the two slacks must agree within 1 ps.
+Sign-off's reading holds no credit that a number cannot carry, so nothing of the difference is left
+to bound, and in handoff-3 the largest is 0.002 ps. The check repeats both on the router and bounds
+the difference there as well, to the span that the router's reading allows plus 1 ps. For an input
+that span is the difference of the two registers' arrivals. For an output it also holds the credit,
+from 0 to the router's register's late less early arrival, and a clock port, whose slack is the
+worst of the paths that its clock times, takes the span of both. The delays are written to 0.001 ps,
+and the derates name the macros' views by their library names, which differ by corner, so there is
+one file for each mode and corner. The release 1.0 columns below come from the earlier hand-off of
+signoff-2's layout. The release 1.0 constraints were not read again on a later layout.
 
 .. list-table:: Stand-alone less project slack on sign-off's timer, largest at any port, ps
    :header-rows: 1
@@ -537,7 +539,7 @@ layout. The release 1.0 constraints were not read again on this layout.
      - release 1.0, inputs
      - release 1.0, outputs
      - release 1.0, clock ports
-     - these files, any port
+     - release 1.4 (handoff-3), any port
    * - ``SS_aged``
      - ``func``
      - -0.22
@@ -555,13 +557,13 @@ layout. The release 1.0 constraints were not read again on this layout.
      - -0.98
      - -42.87
      - -19.93
-     - 0.000
+     - 0.001
    * - ``SS``
      - ``shift``
      - -2.05
      - -44.05
      - 0.00
-     - 0.002
+     - 0.001
    * - ``TT``
      - ``func``
      - +0.77
@@ -585,9 +587,9 @@ layout. The release 1.0 constraints were not read again on this layout.
      - -2.60
      - -26.65
      - 0.00
-     - 0.002
+     - 0.001
 
-.. list-table:: Stand-alone less project slack on the router, largest at any port, ps
+.. list-table:: Stand-alone less project slack on the router, largest at any port (handoff-3), ps
    :header-rows: 1
 
    * - corner
@@ -597,44 +599,44 @@ layout. The release 1.0 constraints were not read again on this layout.
      - clock ports
    * - ``SS_aged``
      - ``func``
-     - -1.08
-     - +31.79
+     - +1.79
+     - +32.39
      - 0.00
    * - ``SS_aged``
      - ``shift``
-     - +2.89
-     - +32.69
-     - +25.54
+     - +3.96
+     - +34.47
+     - +34.47
    * - ``SS``
      - ``func``
-     - -1.11
-     - +28.30
+     - +1.00
+     - +30.98
      - 0.00
    * - ``SS``
      - ``shift``
-     - +3.40
-     - +30.06
-     - +21.23
+     - +4.69
+     - +31.88
+     - +26.95
    * - ``TT``
      - ``func``
-     - +0.99
-     - +21.04
-     - +17.86
+     - -0.79
+     - +22.53
+     - +22.53
    * - ``TT``
      - ``shift``
-     - +0.10
-     - +21.97
-     - +21.97
+     - -1.70
+     - +23.44
+     - +23.44
    * - ``FF``
      - ``func``
-     - -0.06
-     - +16.82
-     - +11.14
+     - +0.19
+     - +16.61
+     - +11.03
    * - ``FF``
      - ``shift``
-     - +1.53
-     - +17.57
-     - +17.57
+     - -1.84
+     - +18.53
+     - +13.90
 
 On the router every difference lies within its span to 0.001 ps.
 
@@ -657,13 +659,14 @@ ports' included, so that no driver delay enters an arc. These constraints are ke
 
 The timer checks a scan flop's D and SI inputs whatever ``scan_en`` holds, so both models carry
 the same arcs at the data and scan ports. Their tables differ at the reset ports, which in
-``shift`` reach their registers around the synchronizers, by 55 to 119 ps. They also differ at
-``mem_req_ready``, although flat timing of its path is the same in both modes. The shift model's
-whole falling hold table for that port lies above the func one, by 2.7 ps at ``SS_aged``, 2.4 ps
-at ``SS`` and 0.6 to 0.7 ps at ``TT`` and ``FF``. The offset comes from the router's model writer
-under the constant on a scan enable pin (run handoff-2 and the open items of the README). It errs
-on the safe side, but at ``SS_aged`` and ``SS`` it exceeds the tolerance below, so the check fails
-those two models. Elsewhere the tables differ by less than 0.5 ps.
+``shift`` reach their registers around the synchronizers, by 64 to 214 ps, and elsewhere by at
+most 0.14 ps. In run handoff-2 they also differed at ``mem_req_ready``, although flat timing of its
+path is the same in both modes. The shift model's whole falling hold table for that port lay above
+the func one, by 2.7 ps at ``SS_aged``, 2.4 ps at ``SS`` and 0.6 to 0.7 ps at ``TT`` and ``FF``,
+from the router's model writer under the constant on a scan enable pin (open items of the README).
+At ``SS_aged`` and ``SS`` that exceeded the tolerance below, so the check failed those two models.
+In handoff-3 the two models hold equal tables for ``mem_req_ready`` at every corner, and the
+read-backs of releases 1.2 and 1.3 passed as well. Why the offset went was not examined.
 
 ``scripts/check_handoff.py`` compares each model with flat timing of the netlist and SPEF under the
 constraints that the model was written from, port by port, late and early, for a rising and a
@@ -672,17 +675,18 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
 
 - The tables are written to 0.01 ps.
 - The timer interpolates linearly between the tables' index points. The error is at most
-  :math:`h^2 |f''| / 8` over a step :math:`h`. The checks step the clock and data slew by 5 to
-  25 ps around the ports' 6.4 to 45.9 ps, which gives at most 0.42 ps by the tables' own second
-  differences. The clock-to-output arcs step the clock slew by 10 to 40 ps between 0 and 69 ps,
-  which also gives at most 0.42 ps. They also step the load widely (at the west outputs from 1.3
-  to 4.7 fF up to 5.8 to 184 fF), where the delay is nearly linear in load. That error is not
-  bounded from the tables, and the margins below cover it.
+  :math:`h^2 |f''| / 8` over a step :math:`h`. In run handoff-2 the checks stepped the clock and
+  data slew by 5 to 25 ps around the ports' 6.4 to 45.9 ps, which gave at most 0.42 ps by the
+  tables' own second differences. The clock-to-output arcs stepped the clock slew by 10 to 40 ps
+  between 0 and 69 ps, which also gave at most 0.42 ps. They also stepped the load widely (at the
+  west outputs from 1.3 to 4.7 fF up to 5.8 to 184 fF), where the delay is nearly linear in load.
+  That error is not bounded from the tables, and the margins below cover it. The steps and the
+  bound were not worked out again for handoff-3, whose port slews lie between 5.6 and 46.1 ps.
 - The model lumps each port net into its pin, where flat timing carries the distributed net. The
-  two can differ by no more than the net's own wire delay, which is up to 3.9 ps at the inputs
-  and 7.5 ps at the outputs.
+  two can differ by no more than the net's own wire delay, which in handoff-3 is up to 5.8 ps at
+  the inputs and 7.3 ps at the outputs.
 
-.. list-table:: Models against flat timing, model less flat slack, ps
+.. list-table:: Models against flat timing, model less flat slack (handoff-3), ps
    :header-rows: 1
 
    * - corner
@@ -695,69 +699,72 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
    * - ``SS_aged``
      - ``func``
      - 3,728
-     - +1.28
-     - -0.83
-     - 0.99
+     - +1.73
+     - -0.70
+     - 0.85
      - pass
    * - ``SS_aged``
      - ``shift``
      - 3,728
-     - -2.74
-     - -0.83
-     - -1.28
-     - fails at ``mem_req_ready``
+     - +1.73
+     - -0.70
+     - 0.85
+     - pass
    * - ``SS``
      - ``func``
      - 3,728
-     - +1.31
-     - -0.79
-     - 1.00
+     - +1.74
+     - -0.67
+     - 0.88
      - pass
    * - ``SS``
      - ``shift``
      - 3,728
-     - -2.42
-     - -0.79
-     - -0.96
-     - fails at ``mem_req_ready``
+     - +1.74
+     - -0.67
+     - 0.88
+     - pass
    * - ``TT``
      - ``func``
      - 3,728
-     - +1.39
+     - +1.91
      - -0.63
-     - 1.01
+     - 0.92
      - pass
    * - ``TT``
      - ``shift``
      - 3,728
-     - +1.39
+     - +1.91
      - -0.63
-     - 0.83
+     - 0.92
      - pass
    * - ``FF``
      - ``func``
      - 3,728
-     - +1.14
-     - -0.62
-     - 1.03
+     - +1.50
+     - -0.58
+     - 1.02
      - pass
    * - ``FF``
      - ``shift``
      - 3,728
-     - +1.14
-     - -0.62
-     - 0.78
+     - +1.50
+     - -0.58
+     - 1.02
      - pass
 
-Both failures are the falling hold check at ``mem_req_ready``, where the model gives 126.098 ps
-against 128.835 ps flat at ``SS_aged`` and 118.531 ps against 120.948 ps at ``SS``, each against a
-tolerance of 1.455 ps. Every other slack of the eight models agrees within its tolerance.
+Every slack of the eight models agrees within its tolerance. The least margin is 0.85 ps
+(``mem_req_addr[41]``, late fall at ``SS_aged``), and the largest difference is +1.91 ps
+(``s_axil_wdata[3]`` at ``TT``, against a tolerance of 6.70 ps). In run handoff-2 the shift models
+failed at ``mem_req_ready``, where the model gave 126.098 ps against 128.835 ps flat at
+``SS_aged`` and 118.531 ps against 120.948 ps at ``SS``, each against a tolerance of 1.455 ps.
 
 A timer that picks the conditional arcs of the kit's cells differently reads other flat numbers.
 On the earlier hand-off of signoff-2's layout, OpenROAD's timer read the models as the router
 does, within 0.002 ps at every port with a path at ``SS_aged`` in both modes. That was not
-repeated for run handoff-2. On the same SPEF under the stand-alone constraints, OpenROAD's flat
-port slacks lie up to 17.3 ps above the router's (``mem_rsp_tag[6]`` at ``SS_aged``).
+repeated for runs handoff-2 and handoff-3. In handoff-3, on the same SPEF under the stand-alone
+constraints, OpenROAD's flat slacks at every port but the clock ports lie from 1.9 ps below to
+15.7 ps above the router's (``s_axil_wdata[12]`` at ``SS_aged``, early fall).
 
 Timing reports
 --------------
@@ -768,21 +775,21 @@ slack and TNS, and then the worst 20 paths of each group in full with slew, load
 output paths follow the router's reading of the budgets (Constraints), which is tighter than
 sign-off's.
 
-.. list-table:: Worst slack, ps
+.. list-table:: Worst slack (handoff-3), ps
    :header-rows: 1
 
    * - report
      - ``func``
      - ``shift``
    * - setup, ``SS_aged``
-     - 32.5
-     - 5,632.1
+     - 54.3
+     - 5,612.9
    * - hold, ``SS``
-     - 31.1
-     - 31.1
+     - 31.5
+     - 31.5
    * - hold, ``FF``
-     - 12.4
-     - 12.4
+     - 14.6
+     - 14.6
 
 Read-back check
 ---------------
@@ -798,17 +805,17 @@ view, report or session that it cannot read. It checks these points:
   layer and shape, each reaches the die edge, and VDD and VSS lie on M9 clear of every
   obstruction.
 - The netlist links against the kit's and the macros' LEF and Liberty.
-- The SPEF annotates every net of the netlist that has a load. The 268 drivers without a load,
+- The SPEF annotates every net of the netlist that has a load. The drivers without a load,
   unread macro data bits and unused adder carries, have no wire.
 - Each stand-alone SDC reads on the netlist and SPEF without a warning. Its slack at every port
   lies within 1 ps of that under the project's constraints as sign-off's timer reads them, and on
   the router within the span of the router's own reading plus 1 ps.
 - The models of both modes agree with flat timing as above, at each corner.
 
-On this build the abstract is 268.92 x 134.46 um with 942 signal pins and the netlist links 55,682
-instances and 58,531 nets. Six of the seven parts pass. The liberty part fails on the shift models
-at ``SS_aged`` and ``SS`` (Timing models), so ``make handoff-check`` ends with HANDOFF CHECK
-FAILED. ``tests/test_check_handoff.py`` makes each part fail once on small hand-made blocks. One
+In handoff-3 the GDS and the abstract are 274.86 x 137.43 um, the abstract has 942 signal pins
+and VDD and VSS on M9, the netlist links 59,870 instances and 62,688 nets, and 245 drivers have
+no load and no wire. All seven parts pass, so ``make handoff-check`` ends with HANDOFF CHECK
+PASSED. ``tests/test_check_handoff.py`` makes each part fail once on small hand-made blocks. One
 of them has a clock tree, and its constraints, resolved from the early arrival for output ``-max``
 and the late one for ``-min`` as the release 1.0 hand-off did, fail on both timers.
 
