@@ -200,6 +200,27 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 28 edges (global route), 2.0% of the die above capacity
      - 0 (detailed route)
      - 9,092.2
+   * - trial-53-1
+     - ``20023e1``, the outline at 53% (52.98%)
+     - GDS; slack, electrical
+     - 59,456
+     - +0.066
+     - 0.000
+     - +0.0046 (FF)
+     - 7 edges (global route), 2.2% of the die above capacity
+     - 0 (detailed route)
+     - 9,088.0
+   * - trial-53-2
+     - ``2bf24a4`` (hold stage on the routed database), release 1.4's layout
+     - GDS; slack, electrical, power, IR
+     - 59,860
+     - +0.066
+     - 0.000
+     - +0.0127 (FF)
+     - 7 edges (global route), 2.2% of the die above capacity
+     - 0 (detailed route, hold stage)
+     - 9,111.6
+
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
 capacity; detailed routing closed it in every run.
@@ -243,3 +264,6 @@ Records:
   mission's limits, against release 1.2's signoff-4.
 - ``release-1.3.rst``: the release run of release 1.3 from a clean clone, its commands, verdicts
   and times.
+- ``trial-53.rst``: the outline at 53% (outline-1, the floorplan check on the new and old dies),
+  its first layout and the hold stage, by class against release 1.3.
+- ``handoff-3.rst``: the hand-off set of the release 1.4 layout and its read-back.
