@@ -521,8 +521,7 @@ synthesized netlist. Its plan was reviewed against the requirements, release 1.3
 release 1.3's run records and the locked limits. Findings O1 to O4 come from that review. O1 is
 closed by rebuilding each earlier release from its own commit, O2 by moving both outline settings
 in one commit, O3 by stating the snapped macro rows and their bands, and O4 by writing every
-hand-off view again from the new layout. A row marked "run: pending" names the run that will
-cover it.
+hand-off view again from the new layout.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +543,9 @@ cover it.
        the read time-out, frozen again at release 1.3's netlist. Each earlier release is rebuilt
        from its own commit, whose limits files hold the outline that it was signed off on
        (margam-te specification, Floorplan, Outline).
-     - release 1.4 sign-off under both configurations, run signoff-7 (run: pending)
+     - release 1.4 sign-off under both configurations with the new goal (run signoff-7, the
+       lock check and the die goal in both); earlier releases rebuilt from their own commits
+       (README, Building and testing)
    * - O2
      - The floorplan script sizes the core from a fixed area, not from the netlist, and CI holds
        the placed die to a fixed size. A change to the area alone gives a die of
@@ -565,7 +566,8 @@ cover it.
      - moderate
      - The specification gives the snapped positions and the bands between the macros, and the
        plan counts about 1 to 2 ps on those paths (estimate).
-     - setup by path class against release 1.3, placement trial run trial-53-1 (run: pending)
+     - setup by path class against release 1.3 (runs trial-53-1 and trial-53-2): no class in
+       the grown bands lies near the limit, the node compare is at +72.6 ps against +71.0 ps
    * - O4
      - The stand-alone constraints resolve each port budget against the reference register's
        clock arrival on the layout, for example ``host_cmd_ready``'s ``-max`` delay as its
@@ -576,5 +578,6 @@ cover it.
      - Every hand-off view, the stand-alone constraints and the scan-inserted netlist included,
        is written again from the release 1.4 layout, and the integration notes'
        reference-register table is replaced from that hand-off.
-     - ``make handoff handoff-check`` on release 1.4, hand-off read-back run release-1.4 (run:
-       pending)
+     - ``make handoff handoff-check`` on the release 1.4 layout (run handoff-3: every
+       reference register moved, read-back passed), again on the release commit (run
+       release-1.4)

@@ -1008,6 +1008,16 @@ pins under two levels of eight. Hold repair after the tree may use the delay cel
 HB4xp67, which the platform's list otherwise bars. Run area-1 counts the cells by class and
 judges each of these.
 
+The command fields have a 0 ps minimum budget into the command skid. Each field's net feeds the
+spare entry's register and, through the free entry's select, the output entry, which is the
+setup-critical path, so the flow's hold repair is kept off the skid's D nets and leaves the
+spare entry short at FF. From release 1.4 a stage on the routed database, after the electrical
+repair, extracts the layout and puts one HB1xp67 in front of each endpoint under 18 ps at FF, on
+that endpoint's own pin, so the net's other loads keep their arrival. An endpoint whose setup at
+``SS_aged`` would keep less than 10 ps after the cell's slow delay (taken as 40 ps) gets none.
+On release 1.4's layout the stage adds 404 cells, the command skid's spare entry among them, and
+hold at FF rises from +4.6 to +12.7 ps in sign-off (run trial-53).
+
 The plan's estimate of about 4,000 um2 of synthesized cells was low, so the outline grew.
 
 Floorplan
