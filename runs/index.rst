@@ -243,3 +243,5 @@ Records:
   mission's limits, against release 1.2's signoff-4.
 - ``release-1.3.rst``: the release run of release 1.3 from a clean clone, its commands, verdicts
   and times.
+- ``mutants-1.rst``: the mutant check as the release bars judge it, under both configurations,
+  and why survivor 26 (the step's mapping of a retry limit of 0) changes no output.
