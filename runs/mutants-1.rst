@@ -92,4 +92,7 @@ mutant 21 proved, so its proof of mutant 26 most likely ended within the limit t
 verdict on 26 thus rests on the proof alone, with or without the extra bench. The main run list
 and the simulator target's list stay as they were.
 
-Not run: a whole ``--release`` run.
+Not run: a whole ``--release`` run. Runs of ``--only lock,design,bench,coverage`` under both
+configurations passed lock and design and were stopped while the bench was still compiling, so
+bench and coverage are unjudged on this commit. The 12 main runs on the mutant build, three at a
+time, took 30.4 s together (tags 6.5 s the longest), against the 40 s of the function help.
