@@ -267,3 +267,5 @@ Records:
 - ``trial-53.rst``: the outline at 53% (outline-1, the floorplan check on the new and old dies),
   its first layout and the hold stage, by class against release 1.3.
 - ``handoff-3.rst``: the hand-off set of the release 1.4 layout and its read-back.
+- ``mutants-1.rst``: the mutant check as the release bars judge it, under both configurations,
+  and why survivor 26 (the step's mapping of a retry limit of 0) changes no output.
