@@ -220,6 +220,16 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 7 edges (global route), 2.2% of the die above capacity
      - 0 (detailed route, hold stage)
      - 9,111.6
+   * - signoff-7
+     - ``f329d3b`` (layout of ``2bf24a4``), release 1.4 from a clean clone
+     - sign-off, SIGNOFF PASS under both configurations
+     - 59,860
+     - +0.066
+     - 0.000
+     - +0.0127 (FF)
+     - 7 edges (global route), 2.2% of the die above capacity
+     - 0 (detailed route)
+     - 9,111.6
 
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
@@ -267,5 +277,7 @@ Records:
 - ``trial-53.rst``: the outline at 53% (outline-1, the floorplan check on the new and old dies),
   its first layout and the hold stage, by class against release 1.3.
 - ``handoff-3.rst``: the hand-off set of the release 1.4 layout and its read-back.
+- ``signoff-7.rst``: release 1.4's sign-off with ``--record`` under both configurations, against
+  release 1.3's signoff-6.
 - ``mutants-1.rst``: the mutant check as the release bars judge it, under both configurations,
   and why survivor 26 (the step's mapping of a retry limit of 0) changes no output.
