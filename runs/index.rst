@@ -230,6 +230,16 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 7 edges (global route), 2.2% of the die above capacity
      - 0 (detailed route)
      - 9,111.6
+   * - release-1.4
+     - ``3abd552``, release commit, from a clean clone
+     - sign-off with the release bars, SIGNOFF PASS under both configurations; CI; hand-off
+     - 59,860
+     - +0.066
+     - 0.000
+     - +0.0127 (FF)
+     - as signoff-7
+     - 0 (detailed route)
+     - 9,111.6
 
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
@@ -281,3 +291,5 @@ Records:
   release 1.3's signoff-6.
 - ``mutants-1.rst``: the mutant check as the release bars judge it, under both configurations,
   and why survivor 26 (the step's mapping of a retry limit of 0) changes no output.
+- ``release-1.4.rst``: the release run of release 1.4 on its release commit, its commands,
+  verdicts and times.
