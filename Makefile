@@ -90,7 +90,7 @@ $(LAYOUT)/route_trunks.def: $(LAYOUT)/trunks.inputs
 
 # Nets whose extracted slew comes near the limit are repaired on the routed
 # database, since the flow's repair judged them on global routes.
-$(LAYOUT)/electrical.inputs: $(LAYOUT)/route_trunks.def flow/electrical.tcl $(SDC_FILES) FORCE
+$(LAYOUT)/electrical.inputs: $(LAYOUT)/route_trunks.def flow/electrical.tcl flow/routed_session.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
 
 $(LAYOUT)/route_electrical.def: $(LAYOUT)/electrical.inputs
@@ -113,7 +113,8 @@ $(LAYOUT)/hold.settings: FORCE
 	@echo '$(HOLD_ECO)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(LAYOUT)/hold.inputs: $(LAYOUT)/route_electrical.def $(LAYOUT)/hold.settings flow/hold_eco.tcl $(SDC_FILES) FORCE
+$(LAYOUT)/hold.inputs: $(LAYOUT)/route_electrical.def $(LAYOUT)/hold.settings flow/hold_eco.tcl flow/routed_session.tcl \
+    $(SDC_FILES) FORCE
 	$(content_stamp)
 
 $(LAYOUT)/route_hold.def: $(LAYOUT)/hold.inputs

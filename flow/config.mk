@@ -48,6 +48,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export SCAN_CHAINS_FILE = $(CHAINS)
+export SPARE_SITES = $(FLOORPLAN_DIR)/spare_sites.txt
 
 # CORNERS AFTER PLACEMENT
 # The make that runs the clock tree and later stages sets LATE_STAGES, so that

@@ -293,6 +293,15 @@ repair_slew
 detailed_placement
 estimate_parasitics -placement
 
+# SPARES
+# The tree has its sinks now, so the spare flops join the gates under
+# dont_touch, and no repair from here on resizes or moves a spare.
+foreach inst [$block getInsts] {
+  if { [string match spare_c* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # TIMING REPAIR
 # Setup at SS_aged, hold at SS and FF, with parasitics from the placement.
 # The platform's list bars every xp cell, the delay cells HB1xp67 to HB4xp67

@@ -36,6 +36,12 @@ LANE_FIRST_ROW = 20               # rows below the first M8 strap lane
 LANE_PITCH_ROWS = 40              # rows from one M8 strap lane to the next
 SLIVER = 5.0                      # gaps narrower than this next to a macro are blocked
 
+# SPARE CLUSTERS
+DENSE_PITCH = 12.0                # control band, east strip, band between the staging pairs
+SPARSE_PITCH = 20.0               # every other part of the core
+SPARSE_MIN_AREA = 8.0            # um2 of free area that a sparse tile needs for a cluster
+SAMPLE = 0.5                      # um, grid on which free area is measured
+
 # PINS
 PIN_EDGES = (
     (re.compile(r"^mem_"), "left"),
@@ -210,6 +216,76 @@ def core_size(area, row_height, site_width, margin):
     return width, height
 
 
+# SPARE CLUSTERS
+def spare_sites(plan, origin, blockages, key_end, x_tower_west):
+    """Grid points of the spare clusters: dense areas by the macro table, sparse tiles elsewhere."""
+    halo = um(HALO)
+    stage = [m for m in plan.macros if m["role"] == "staging"]
+    towers = [m for m in plan.macros if m["role"] == "tower"]
+    south = max(m["y"] + m["height"] for m in stage if m["y"] < plan.height // 2)
+    north = min(m["y"] for m in stage if m["y"] > plan.height // 2)
+    areas = {
+        "control": (key_end, 0, x_tower_west, plan.height),
+        "east": (max(m["x"] + m["width"] for m in towers), 0, plan.width, plan.height),
+        "staging_band": (min(m["x"] for m in stage), south, max(m["x"] + m["width"] for m in stage), north),
+    }
+    keepouts = [(m["x"] - halo, m["y"] - halo, m["x"] + m["width"] + halo, m["y"] + m["height"] + halo)
+                for m in plan.macros] + list(blockages)
+
+    def inside(point, rect):
+        return rect[0] <= point[0] < rect[2] and rect[1] <= point[1] < rect[3]
+
+    def free(point):
+        return 0 <= point[0] < plan.width and 0 <= point[1] < plan.height and \
+            not any(inside(point, rect) for rect in keepouts)
+
+    def area_of(point):
+        return next((name for name, rect in areas.items() if inside(point, rect)), "other")
+
+    def tiles(rect, pitch):
+        x1, y1, x2, y2 = rect
+        columns = max(1, round((x2 - x1) / um(pitch)))
+        rows = max(1, round((y2 - y1) / um(pitch)))
+        for row in range(rows):
+            for column in range(columns):
+                yield (x1 + (x2 - x1) * column // columns, y1 + (y2 - y1) * row // rows,
+                       x1 + (x2 - x1) * (column + 1) // columns, y1 + (y2 - y1) * (row + 1) // rows)
+
+    def samples(tile, area):
+        step = um(SAMPLE)
+        found = []
+        for y in range(tile[1] + step // 2, tile[3], step):
+            for x in range(tile[0] + step // 2, tile[2], step):
+                if free((x, y)) and area_of((x, y)) == area:
+                    found.append((x, y))
+        return found
+
+    def target(points):
+        """Free sample nearest the centroid of the tile's free samples."""
+        cx = sum(p[0] for p in points) / len(points)
+        cy = sum(p[1] for p in points) / len(points)
+        return min(points, key=lambda p: abs(p[0] - cx) + abs(p[1] - cy))
+
+    sites = []
+    for name, rect in areas.items():
+        for tile in tiles(rect, DENSE_PITCH):
+            points = samples(tile, name)
+            if points:
+                sites.append((name, DENSE_PITCH, target(points)))
+    # A sparse tile takes a cluster only for the free area that no cluster so far reaches.
+    core = (0, 0, plan.width, plan.height)
+    for tile in tiles(core, SPARSE_PITCH):
+        reach = um(SPARSE_PITCH)
+        points = [p for p in samples(tile, "other")
+                  if all(abs(p[0] - s[0]) + abs(p[1] - s[1]) > reach for _, _, s in sites)]
+        if len(points) * SAMPLE * SAMPLE >= SPARSE_MIN_AREA:
+            sites.append(("other", SPARSE_PITCH, target(points)))
+    clusters = [{"name": f"c{index:03d}", "x": to_um(origin + x), "y": to_um(origin + y), "area": name, "reach": reach}
+                for index, (name, reach, (x, y)) in enumerate(sites)]
+    absolute = {name: [to_um(origin + v) for v in rect] for name, rect in areas.items()}
+    return absolute, clusters
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", type=Path, required=True)
@@ -376,6 +452,12 @@ def main():
                  f"-pin_names [list {names(groups['axi'])}]")
     (arguments.out / "pins.tcl").write_text("\n".join(lines) + "\n")
 
+    spare_areas, clusters = spare_sites(plan, origin, blockages, key_end, x_tower_west)
+    with open(arguments.out / "spare_sites.txt", "w") as stream:
+        stream.write("# cluster x_um y_um area reach_um\n")
+        for cluster in clusters:
+            stream.write(f"{cluster['name']} {cluster['x']:.3f} {cluster['y']:.3f} {cluster['area']} {cluster['reach']:g}\n")
+
     utilization = (cell_area + macro_area) / (width * height)
     record = {
         "core": {"x": to_um(origin), "y": to_um(origin), "width": to_um(width), "height": to_um(height),
@@ -398,12 +480,17 @@ def main():
                  "clock_region": [to_um(v) for v in west_third], "axi_region": [to_um(v) for v in control]},
         "blockages": [[to_um(origin + v) for v in b] for b in blockages],
         "m8_lanes": [to_um(origin + row * site[1]) for row in lanes],
+        "spares": {"areas": spare_areas, "clusters": clusters},
     }
     (arguments.out / "floorplan.json").write_text(json.dumps(record, indent=1) + "\n")
 
     print(f"floorplan: core {to_um(width):.3f} x {to_um(height):.3f} um ({record['core']['area']:.0f} um2), "
           f"die {record['die']['width']:.3f} x {record['die']['height']:.3f} um, {cells} cells of "
           f"{record['cell_area']:.0f} um2, macros {record['macro_area']:.0f} um2, utilization {100 * utilization:.2f}%")
+    counts = {}
+    for cluster in clusters:
+        counts[cluster["area"]] = counts.get(cluster["area"], 0) + 1
+    print(f"floorplan: {len(clusters)} spare clusters: " + ", ".join(f"{n} {a}" for a, n in counts.items()))
     for text in note:
         print(f"floorplan: {text}")
     for macro in record["macros"]:

@@ -4,32 +4,7 @@
 # is the command skid's spare entry, whose field net also feeds the output
 # entry's setup-critical path, and which the flow's repair leaves short.
 
-# CORNERS
-define_corners SS_aged SS FF
-foreach corner {SS_aged SS FF} {
-  foreach lib $::env(LIBS_$corner) {
-    read_liberty -corner $corner $lib
-  }
-}
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-read_db $::env(DATABASE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set block [ord::get_db_block]
-
-# EXTRACTION
-# As for the electrical repair before it
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(SPEF)
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] routed_session.tcl]
 
 set target $::env(TARGET)
 set setup_floor $::env(SETUP_FLOOR)
@@ -48,7 +23,7 @@ proc short_ends { target } {
   foreach end [find_timing_paths -path_delay min -scenes FF -group_path_count 100000 -endpoint_path_count 1 \
                  -slack_max $target] {
     set pin [get_property $end endpoint]
-    if { [get_property $pin is_port] } {
+    if { [get_property $pin is_port] || [string match spare_c* [get_full_name $pin]] } {
       continue
     }
     lappend pins [list [get_full_name $pin] [get_property $end slack]]
@@ -59,15 +34,7 @@ proc short_ends { target } {
 # ROUTED DATABASE
 # The electrical repair before this stage leaves every net it kept under
 # dont_touch. A net that gets a delay cell is released first.
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [regexp {^(FILLER|DECAP)} $master] } {
-    lappend fillers $master
-    odb::dbInst_destroy $inst
-  }
-}
-set fillers [lsort -unique $fillers]
+set fillers [remove_fill $block]
 set start {}
 foreach inst [$block getInsts] {
   lappend start [$inst getName]
@@ -116,34 +83,6 @@ foreach end $before {
 }
 utl::info FLW 994 "Hold ECO: setup at SS_aged: worst [worst_slack -max -scene SS_aged], worst at the changed endpoints $worst, before [set setup_before]"
 
-# PLACEMENT
-# Only the new cells move.
-set old [dict create]
-foreach name $start {
-  dict set old $name 1
-}
-foreach inst [$block getInsts] {
-  if { [dict exists $old [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { $net != "NULL" && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-
-# ROUTE AND FILL
-detailed_route -output_drc $::env(DRC_REPORT) -verbose 0
-filler_placement $fillers
-global_connect
-write_db $::env(OUT)
+# PLACEMENT AND ROUTE
+place_new_cells $block $start
+route_and_fill $block [dict keys $touched] $fillers

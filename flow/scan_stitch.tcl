@@ -194,3 +194,4 @@ foreach chain $chains {
 close $stream
 
 source [file join [file dirname [info script]] scan_enable.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
