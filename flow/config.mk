@@ -75,10 +75,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_inverters -max_slew 36 -max_skew 30 \
   -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
 export HOLD_SLACK_MARGIN = 15
-# Setup aims 40 ps past the clock, since the repair after the tree now keeps
-# to the cells of failing paths, and the layout must keep the 39 ps that
-# release 1.0 signed off.
-export SETUP_SLACK_MARGIN = 40
+# Setup aims 60 ps past the clock, since the repair after the tree keeps to
+# the cells of failing paths and stops at its margin. At 40 ps the layout
+# with spare cells kept only 51 ps at sign-off, where release 1.4 had 66 ps
+# from its placement alone.
+export SETUP_SLACK_MARGIN = 60
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
