@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from spare_names import FLOP, flop_faults
+
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 LEFS = ["asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a",
         "fakeram7_64x256", "fakeram_256x128", "fakeregfile_128x64"]
@@ -54,7 +56,7 @@ def outline_faults(die):
 
 def def_sections(text):
     sections = {}
-    for name in ("COMPONENTS", "PINS", "SPECIALNETS"):
+    for name in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
         found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
         sections[name] = [s.strip() for s in found.group(1).split(";") if s.strip()] if found else []
     return sections
@@ -92,7 +94,12 @@ def read_def(path):
             coordinates = re.findall(r"\( (\S+) (\S+)", points)
             if len(coordinates) > 1:
                 wires.append((layer, shape, coordinates, units))
-    return {"die": die, "components": components, "pins": pins, "wires": wires}
+    connections = {}
+    for statement in sections["NETS"]:
+        net = re.match(r"- (\S+)", statement).group(1).replace("\\", "")
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", re.split(r"\s\+\s", statement)[0]):
+            connections.setdefault(instance.replace("\\", ""), {})[pin] = net
+    return {"die": die, "components": components, "pins": pins, "wires": wires, "connections": connections}
 
 
 def read_netlist_area(path, masters):
@@ -250,10 +257,15 @@ def main():
         faults.append("a flop stands in two chain places")
     if any("sync_stage" in cell for cell in listed):
         faults.append("a synchronizer flop is in a chain")
-    scan_flops = {c["name"] for c in design["components"] if c["master"].startswith("SDFH")}
-    if set(listed) != scan_flops:
-        faults.append(f"{len(scan_flops - set(listed))} scan flops in no chain, "
-                      f"{len(set(listed) - scan_flops)} chain places that are no scan flop")
+    scan_flops = {c["name"] for c in design["components"]
+                  if c["master"].startswith("SDFH") and not FLOP.match(c["name"])}
+    chained = {cell for cell in listed if not FLOP.match(cell)}
+    if chained != scan_flops:
+        faults.append(f"{len(scan_flops - chained)} scan flops in no chain, "
+                      f"{len(chained - scan_flops)} chain places that are no scan flop")
+
+    # SPARE FLOPS
+    faults += flop_faults({c["name"]: c["master"] for c in design["components"]}, design["connections"], set(listed))
 
     for fault in faults[:40]:
         print(f"FAULT {fault}")
