@@ -7,6 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from spare_names import FLOP, flop_faults
+
 CELLS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 CELL_FILES = ["asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
@@ -45,10 +47,19 @@ def read_netlist(path):
     top = re.search(r"^module (\w+)", text, re.M).group(1)
     ports = re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", text, re.M)
     instances = re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M)
-    flops = [name.lstrip("\\") for master, name in instances if master.startswith("SDF")]
+    flops = [name.lstrip("\\") for master, name in instances
+             if master.startswith("SDF") and not FLOP.match(name.lstrip("\\"))]
     macros = [(master, name.lstrip("\\")) for master, name in instances
               if any(master.startswith(kind) for kind in MACRO_ENABLES)]
     return text, top, ports, flops, macros
+
+
+def read_spares(text):
+    masters, pins = {}, {}
+    for master, name, body in re.findall(r"^\s*(\w+)\s+\\?(spare_\S*)\s*\((.*?)\);", text, re.M | re.S):
+        masters[name] = master
+        pins[name] = {pin: net.lstrip("\\") for pin, net in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)", body) if net}
+    return masters, pins
 
 
 def reference(instance, pin):
@@ -242,6 +253,7 @@ def main():
     try:
         chains = read_chains(args.chains)
         text, top, ports, flops, macros = read_netlist(args.netlist)
+        spare_faults = flop_faults(*read_spares(text), {name for chain in chains.values() for name in chain})
 
         write_if_changed(work / "netlist.v", flavored(text))
         write_if_changed(work / "scan_shift_tb.sv", bench_text(top, ports, flops, macros))
@@ -258,7 +270,7 @@ def main():
                                     cwd=work, stdout=log, stderr=subprocess.STDOUT, timeout=600)
         if result.returncode or not trace.exists():
             raise CheckError(f"simulation failed, see {work / 'run.log'}")
-        faults = judge(trace, chains, flops, macros, stimulus)
+        faults = spare_faults + judge(trace, chains, flops, macros, stimulus)
     except (CheckError, OSError, subprocess.TimeoutExpired) as error:
         print(f"SCAN CHECK FAIL: {error}")
         return 1
@@ -267,7 +279,7 @@ def main():
         print(f"chain {chain}: {len(members)} flops, {len(members) % 2 and 'inverting' or 'non-inverting'}")
     print(f"{len(stimulus)} shift cycles, {len(flops)} scan flops, {len(macros)} macros watched")
     for fault in faults[:40]:
-        print(fault)
+        print(f"FAULT {fault}")
     if len(faults) > 40:
         print(f"{len(faults) - 40} more faults")
     print("SCAN CHECK FAIL" if faults else "SCAN CHECK PASS")

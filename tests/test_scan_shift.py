@@ -45,3 +45,44 @@ def test_macro_enable_in_shift_fails(tmp_path):
     assert result.returncode == 1
     assert "u_ram.u_macro.ce_in:" in result.stdout
     assert "u_ram.u_macro.we_in:" in result.stdout
+
+
+# SPARE FLOPS
+SPARE = """ wire spare_c000_lo;
+ TIELOx1_ASAP7_75t_L spare_c000_tie (.L(spare_c000_lo));
+ SDFHx1_ASAP7_75t_L spare_c000_flop (.CLK(clk),
+    .QN(),
+    .D(spare_c000_lo),
+    .SE(spare_c000_lo),
+    .SI(spare_c000_lo));
+endmodule"""
+
+
+def with_spare(tmp_path, spare=SPARE):
+    netlist = tmp_path / "spare.v"
+    netlist.write_text((CASES / "tiny.v").read_text().replace("endmodule", spare, 1))
+    return netlist
+
+
+def test_tied_spare_flop_passes(work, tmp_path):
+    result = run(work, with_spare(tmp_path), "chains.txt")
+    assert result.returncode == 0, result.stdout
+    assert "SCAN CHECK PASS" in result.stdout
+    assert "31 scan flops" in result.stdout
+
+
+def test_spare_flop_on_scan_enable_fails(work, tmp_path):
+    result = run(work, with_spare(tmp_path, SPARE.replace(".SE(spare_c000_lo)", ".SE(scan_en)")), "chains.txt")
+    assert result.returncode == 1
+    assert "FAULT spare flop spare_c000_flop: SE on scan_en, not on the tie net spare_c000_lo" in result.stdout
+
+
+def test_spare_flop_in_the_chain_list_fails(tmp_path):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import scan_shift
+    import spare_names
+    masters, pins = scan_shift.read_spares(with_spare(tmp_path).read_text())
+    assert pins["spare_c000_flop"] == {"CLK": "clk", "D": "spare_c000_lo", "SE": "spare_c000_lo", "SI": "spare_c000_lo"}
+    assert spare_names.flop_faults(masters, pins, {"u_chain.stage_0_0$_DFF_P_"}) == []
+    assert spare_names.flop_faults(masters, pins, {"spare_c000_flop"}) == \
+        ["spare flop spare_c000_flop stands in the chain list"]
