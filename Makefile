@@ -65,7 +65,7 @@ cts: $(LAYOUT)/cts.def
 
 route: $(LAYOUT)/route.def
 
-final: $(LAYOUT)/final.def $(LAYOUT)/final.png $(LAYOUT)/clock_layers.txt
+final: $(LAYOUT)/final.def $(LAYOUT)/final.png $(LAYOUT)/clock_layers.txt $(LAYOUT)/spare_report.txt
 
 # Trunk nets that detailed routing took below M5 away from pin access, by the
 # clock-layer check, are routed again on M6 and M7 on the routed database.
@@ -133,9 +133,17 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 
 # The README's picture of the released layout, at 0.5 um a pixel. The
 # layout enters as a file, so that the picture never starts a layout flow.
-picture: flow/picture.tcl
+picture: flow/picture.tcl scripts/spare_picture.py
 	QT_QPA_PLATFORM=offscreen RESOLUTION=0.5 LEFS='$(TECH_LEFS)' DEF=$(LAYOUT)/final.def IMAGE=doc/layout.png \
 	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT)/doc_picture.log 2>&1
+	python3 scripts/spare_picture.py --def $(LAYOUT)/final.def $(addprefix --lef ,$(TECH_LEFS)) --out doc/spares.png
+
+# Spare clusters of the final layout; fails on a spare wired into the logic
+$(LAYOUT)/spare_report.txt: $(LAYOUT)/final.def $(LAYOUT)/floorplan/floorplan.json scripts/spare_report.py \
+    scripts/spare_names.py
+	python3 scripts/spare_report.py --def $< $(addprefix --lef ,$(TECH_LEFS)) \
+	  --floorplan $(LAYOUT)/floorplan/floorplan.json > $@.new || (tail -20 $@.new; exit 1)
+	mv $@.new $@
 
 # Clock trunk wire by layer; fails on trunk wire below M5
 $(LAYOUT)/clock_layers.txt: $(LAYOUT)/final.def scripts/clock_layers.py
@@ -285,6 +293,8 @@ check: $(LAYOUT)/placed.checked
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --netlist $(NETLIST) \
 	  --floorplan $(LAYOUT)/floorplan/floorplan.json --config flow/config.mk --pdn flow/pdn.tcl \
 	  --chains $(LAYOUT)/chains.txt --frozen-die $(FROZEN_DIE)
+	python3 scripts/spare_report.py --def $(LAYOUT)/placed.def $(addprefix --lef ,$(TECH_LEFS)) \
+	  --floorplan $(LAYOUT)/floorplan/floorplan.json --before-tree
 	python3 -m pytest -q tests
 
 # SIGN-OFF
@@ -314,6 +324,8 @@ ci-flow: $(LAYOUT)/placed.checked
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --netlist $(NETLIST) \
 	  --floorplan $(LAYOUT)/floorplan/floorplan.json --config flow/config.mk --pdn flow/pdn.tcl \
 	  --chains $(LAYOUT)/chains.txt --frozen-die $(FROZEN_DIE)
+	python3 scripts/spare_report.py --def $(LAYOUT)/placed.def $(addprefix --lef ,$(TECH_LEFS)) \
+	  --floorplan $(LAYOUT)/floorplan/floorplan.json --before-tree
 	signoff run $(CONFIG) --early $(LAYOUT)/placed.def --out $(BUILD)/signoff/early
 
 ci-equivalence: place

@@ -20,6 +20,10 @@ REGISTER_FLOPS = 6                # on ctl_clk
 REGISTER_GATES = 40
 CLOCKS = ("clk", "ctl_clk")
 NEIGHBOURS = 16                   # scan flops whose clock a spare flop takes
+# Placement after the tree moves flops a little, so a spare flop near the
+# edge of the register unit may lose its majority; it fails only when fewer
+# than a quarter of its neighbours share its clock.
+LEAST_SHARED = 4
 
 CLOCK_BUFFER = re.compile(r"^(BUF|HB)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -308,6 +312,10 @@ def reach_table(rows, grid, field, covers, areas, units):
     return results
 
 
+def shared_clock(clock, votes):
+    return votes if clock == "ctl_clk" else NEIGHBOURS - votes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="placed or final layout")
@@ -441,7 +449,8 @@ def main():
                 faults.append(f"{flop} CLK on ctl_clk, where the flops around it are on clk")
             else:
                 checked["clocks"] += 1
-        elif clock_of[cluster] != expected_of[cluster]:
+        elif clock_of[cluster] not in CLOCKS or (clock_of[cluster] != expected_of[cluster] and
+                                                 shared_clock(clock_of[cluster], votes_of[cluster]) < LEAST_SHARED):
             faults.append(f"{flop} CLK on {net} of {clock_of[cluster] or 'no clock port'}'s tree, not on the "
                           f"{expected_of[cluster]} tree of the flops around it "
                           f"({votes_of[cluster]} of {NEIGHBOURS} on ctl_clk)")
