@@ -1186,6 +1186,129 @@ and the towers, over a span of at least 20 um. In release 1.4 the west and east 
 137.43 um long and the north edge 274.86 um, the clocks lie within x 0 to 91.62 um and the
 AXI4-Lite pins within x 145.36 to 166.20 um.
 
+Spare cells
+===========
+
+From release 1.5 the layout holds 101 clusters of spare cells, so that a fix after tape-out can
+be wired in the metal layers alone. Every cell, fill cell and tap is then a base layer and stays
+where it is. A cluster is one tie cell and eleven spares, all LVT, since the implant cannot change
+in a metal-only fix. The sizes are the smallest that the flow may use and that drive 4 to 20 fF
+within the 70 ps transition limit at ``SS_aged``, because a spare that turns out too weak cannot
+be upsized later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - instance names
+     - use in a fix
+   * - 2 NAND2x2, 2 NOR2x1, 2 INVx2
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``
+     - any gate, an inversion
+   * - AOI22x1, OAI22x1
+     - ``aoi22``, ``oai22``
+     - a two-way select, an and-or term into an existing bit
+   * - XOR2x1
+     - ``xor2``
+     - compares, parity
+   * - BUFx4
+     - ``buf``
+     - a long new net, a hold delay
+   * - SDFHx1
+     - ``flop``
+     - a new register bit
+   * - TIELOx1
+     - ``tie``
+     - holds every spare input at 0
+
+The cells of cluster ``cNNN`` are named ``spare_cNNN_`` and the name in the table, and its tie
+drives the net ``spare_cNNN_lo``. A cluster takes two rows, 3.08 um wide, and 1.56 um2. Every spare
+input is on the tie's net, the flop's D, SI and SE among them, and every spare output is open.
+The flop's clock pin is on the tree of the clock of the logic around it, so that a fix which uses
+it changes no clock connection. Spare flops are in no scan chain.
+
+Sites
+-----
+
+``flow/floorplan.py`` writes a grid point for each cluster from the macro table. Where fixes are
+likeliest the grid is about 12 um, elsewhere about 20 um. Each area is cut into tiles of that
+pitch, and a tile's point is the free site nearest the centre of its free area. A sparse tile gets
+a cluster only for free area that no earlier cluster reaches within 20 um. The placement hook puts
+each cluster on the nearest two free rows within 10 um of its point.
+
+.. list-table:: Spare clusters, release 1.5 (run trial-spares-2, ``scripts/spare_report.py``)
+   :header-rows: 1
+
+   * - area
+     - extent (um)
+     - pitch
+     - clusters
+     - largest distance from a site (um)
+   * - control band (registers, start path, result queue)
+     - x 145.36 to 166.21
+     - 12 um
+     - 22
+     - 10.4
+   * - east strip (host intake, result skid)
+     - x 252.71 to 272.70
+     - 12 um
+     - 22
+     - 9.9
+   * - band between the staging pairs (step logic, node mux)
+     - x 22.14 to 108.63, y 48.96 to 87.48
+     - 12 um
+     - 21
+     - 11.1
+   * - every other part of the core
+     -
+     - 20 um
+     - 36
+     - 20.4
+
+The distance is the Manhattan gap from a standard-cell site to the nearest spare cell. The
+report fails an area whose largest distance exceeds its reach by more than a quarter.
+
+Clocks
+------
+
+The hook joins each spare flop to ``clk``. Once placement is final, the tree's prepare hook moves
+a spare flop to ``ctl_clk`` where more than half of the 16 scan flops nearest to it are on
+``ctl_clk``, and the tree then takes it as a sink of that clock. Release 1.5 has 83 spare flops
+on ``clk`` and 18 on ``ctl_clk``.
+
+The placer puts the register unit between the towers (x 161 to 246 um, y 22 to 133 um) and not
+under the AXI4-Lite pins, so the ``ctl_clk`` spares follow it there. The first planned fix (three
+sticky error flags in STATUS, set when their counters count and cleared with them) needs about 3
+``ctl_clk`` flops and 20 gates in the register unit. The clusters within 12 um of a register unit
+cell must hold at least twice that. In release 1.5 these are the 18 clusters c019, c020, c021,
+c032, c034, c036, c073, c075, c076, c077, c079, c080, c081, c086, c087, c092, c093 and c099, with 11
+``ctl_clk`` flops and 180 gates.
+
+Flow
+----
+
+The clusters are made in the hook after the first global placement, after the scan chains are
+stitched, so that no chain takes a spare flop. They are placed FIRM, so the later global and
+detailed placements place the logic around them. The spare gates, the ties and the tie nets are
+dont_touch from the start. The flops stay free until the tree is built, because a dont_touch flop
+stops the tree builder, and are dont_touch from the tree's post hook on. The electrical and hold
+stages on the routed database also keep off every instance named ``spare_c*``.
+
+The floorplan check and the scan shift check leave spare flops out of the chain rule and fail a
+spare flop whose D, SI or SE is off its cluster's tie, or that a chain names.
+``scripts/spare_report.py`` reports the clusters of a layout and fails any spare connection other
+than its tie and its clock.
+
+Using a spare
+-------------
+
+A fix connects spare pins to nets and breaks their tie connections, and the metal-only stage
+routes only the nets that it touched. A spare flop that a fix uses is stitched in metal into a
+chain of its own clock, between two flops of that chain near it (SI from the earlier flop's QN,
+its QN to the later flop's SI), with SE on the nearest leaf of the scan-enable tree. The chain list
+of the hand-off is written again with it, so that every register but the reset synchronizers
+stays a scan flop.
+
 Power grid and IR drop
 ======================
 
