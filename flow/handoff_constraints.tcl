@@ -2,7 +2,15 @@ source [file join [file dirname [info script]] reference_registers.tcl]
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
-foreach lib $::env(LIBS) {
+
+# LIBRARIES
+# Read as sign-off reads the kit, with the clock gates' enabled fall arc made
+# unconditional. With the kit's condition the timer passes no rising edge
+# through a gate while scan_en holds 1, so in shift the registers behind the
+# gates would drop out of the mean clock arrival.
+set libraries [exec python3 [file join [file dirname [info script]] .. scripts handoff_liberty.py] \
+  --out $::env(WORK)/liberty {*}$::env(LIBS)]
+foreach lib $libraries {
   read_liberty $lib
 }
 read_verilog $::env(NETLIST)
