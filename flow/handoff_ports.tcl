@@ -28,6 +28,23 @@ if {$::env(REFERENCES) ne ""} {
   write_reference_registers $::env(REFERENCES).sdc $::env(REFERENCES)
 }
 
+# CLOCKED REGISTERS
+# Every register's clock pin must see both edges of a clock. A register that
+# misses one, as behind a clock gate that the timer does not pass, drops out
+# of every port slack below without a warning.
+set registers [all_registers -edge_triggered -clock_pins]
+set unclocked {}
+foreach pin $registers {
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+      lappend unclocked [get_full_name $pin]
+      break
+    }
+  }
+}
+puts "REGISTERS [llength $registers], [llength $unclocked] without both clock edges: [lrange $unclocked 0 4]"
+
 # PORT FIGURES
 # A line a port: direction, name, the loads of an input or 1 for an output,
 # the worst slack through the port (late rise, late fall, early rise, early

@@ -14,6 +14,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import handoff_lef  # noqa: E402
+import handoff_liberty  # noqa: E402
 import handoff_sdc  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -340,6 +341,7 @@ PORT_DELAY = re.compile(r"^set_(?:input|output)_delay .* -clock \[get_clocks \{(
 CLOCK_PORT = re.compile(r"^create_clock -name (\S+) .*\[get_ports \{([^}]+)\}\]$")
 SIDES = ("late rise", "late fall", "early rise", "early fall")
 KINDS = ("input", "output", "clock")
+REGISTERS = re.compile(r"^REGISTERS (\d+), (\d+) without both clock edges: (.*)$", re.M)
 
 
 def read_references(path):
@@ -421,12 +423,13 @@ def compare_ports(alone, project, clock_ports, label, span):
     return faults, worst, margin, compared
 
 
-def check_constraints(corner, mode, files, top, libs, work, project_sdc):
+def check_constraints(corner, mode, files, top, libs, work, project_sdc, signoff_libs):
     """Reads one stand-alone SDC on the netlist and SPEF, where any warning is a
     fault, and compares the slack at every port, late and early, rising and
-    falling, with that under the project's own constraints. On sign-off's timer
-    the two must agree within the tolerance, and on the router within the span
-    of its own reading of the reference pins."""
+    falling, with that under the project's own constraints. On sign-off's timer,
+    which reads signoff_libs, the two must agree within the tolerance, and on
+    the router within the span of its own reading of the reference pins. Every
+    register must see both edges of its clock in each session."""
     folder = work / corner / mode
     folder.mkdir(parents=True, exist_ok=True)
     sdc = existing(files["sdc"][mode])
@@ -435,10 +438,12 @@ def check_constraints(corner, mode, files, top, libs, work, project_sdc):
     if not named:
         raise CheckError(f"{sdc} names no reference register")
     delayed, clock_ports = port_clocks(sdc)
-    environment = {"LEFS": " ".join(map(str, [TECH_LEF, *KIT_LEFS, *MACRO_LEFS])), "LIBS": " ".join(map(str, libs)),
+    environment = {"LEFS": " ".join(map(str, [TECH_LEF, *KIT_LEFS, *MACRO_LEFS])),
                    "NETLIST": str(existing(files["netlist"])), "TOP": top, "SPEF": str(existing(files["spef"]))}
+    timer_libs = {"signoff": signoff_libs, "router": libs}
     runs = {}
     for timer in TIMERS:
+        environment["LIBS"] = " ".join(map(str, timer_libs[timer]))
         runs[timer, "alone"] = {**environment, "SDC": str(sdc), "FIGURES": str(folder / f"{timer}_alone.txt")}
         runs[timer, "project"] = {**environment, "SDC": str(existing(project_sdc)),
                                   "FIGURES": str(folder / f"{timer}_project.txt"),
@@ -455,6 +460,17 @@ def check_constraints(corner, mode, files, top, libs, work, project_sdc):
             raise CheckError(f"{label}: the constraints session on the {timer} timer did not finish")
         faults += [f"{label}: {line.strip()}" for line in read.split("CONSTRAINTS READ")[0].splitlines()
                    if SESSION_FAULT.search(line)]
+    registers = {}
+    for key, output in outputs.items():
+        counted = REGISTERS.search(output)
+        if not counted:
+            raise CheckError(f"{label}: the {key[1]} session on the {key[0]} timer gave no count of clocked registers")
+        total, unclocked, names = int(counted.group(1)), int(counted.group(2)), counted.group(3).replace("{", "").replace("}", "").split()
+        registers[key] = total
+        if unclocked:
+            faults.append(f"{label}: {unclocked} of {total} registers see only one edge of their clock or none on "
+                          f"the {key[0]} timer under the {'stand-alone' if key[1] == 'alone' else 'project'} "
+                          f"constraints, such as {', '.join(names)}")
     slacks = dict(re.findall(r"worst slack (max|min) (-?[\d.]+)", outputs["signoff", "alone"]))
     if len(slacks) != 2:
         raise CheckError(f"{label}: no worst slack reported")
@@ -483,15 +499,16 @@ def check_constraints(corner, mode, files, top, libs, work, project_sdc):
         return ", ".join(f"on {'a clock port' if kind == 'clock' else f'an {kind}'} {difference:+.3f} ps ({where})"
                          for kind, (difference, where) in figures_by_kind.items())
 
-    def registers(references):
+    def references_text(references):
         return "; ".join(f"{clock} {pin}, {late:.3f} late, {early:.3f} early"
                          for clock, (pin, late, early) in references.items()) or "none"
 
     return faults, [f"sdc {mode} {corner}: read alone on the netlist and SPEF, worst setup {slacks['max']} ps, "
-                    f"worst hold {slacks['min']} ps; counts from {registers(named)}",
+                    f"worst hold {slacks['min']} ps; counts from {references_text(named)}; "
+                    f"{registers['signoff', 'alone']} registers clocked on both edges",
                     f"sdc {mode} {corner}: {compared} port slacks on sign-off's timer, alone less with the project's "
                     f"constraints, largest {largest(worst)}",
-                    f"sdc {mode} {corner} router: counts from {registers(router_references)}; "
+                    f"sdc {mode} {corner} router: counts from {references_text(router_references)}; "
                     f"largest {largest(router_worst)}; least margin to its span {margin[0]:.3f} ps ({margin[1]})"]
 
 
@@ -666,9 +683,12 @@ def main():
             if "spef" in args.only:
                 faults["spef"] = spef
         if "sdc" in args.only:
+            signoff_libs = {corner: handoff_liberty.signoff_libraries(libs[corner], work / "liberty" / corner)
+                            for corner in args.corners}
             with ThreadPoolExecutor(max_workers=max(1, args.jobs // 2)) as pool:
                 runs = [pool.submit(check_constraints, corner, mode, handoff_files(args.handoff, args.top, corner),
-                                    args.top, libs[corner], work, Path(args.constraints) / f"{mode}.sdc")
+                                    args.top, libs[corner], work, Path(args.constraints) / f"{mode}.sdc",
+                                    signoff_libs[corner])
                         for corner in args.corners for mode in MODES]
                 faults["sdc"] = []
                 for run in runs:
@@ -685,7 +705,8 @@ def main():
                     found, notes = run.result()
                     faults["liberty"] += found
                     print("\n".join(notes))
-    except (CheckError, handoff_lef.LefError, handoff_sdc.SdcError, OSError, ValueError) as error:
+    except (CheckError, handoff_lef.LefError, handoff_liberty.LibertyError, handoff_sdc.SdcError, OSError, EOFError,
+            ValueError) as error:
         print(f"FAULT {error}")
         print("HANDOFF CHECK FAILED")
         return 1

@@ -111,15 +111,32 @@ def tree_constraints(tmp_path_factory):
     return folder
 
 
-def tree_set(folder, constraints, func=None):
-    """A hand-off set of the tree block for the constraints check."""
-    (folder / "sdc").mkdir(parents=True)
-    shutil.copy(CASE / "tree.v", folder / "tree.v")
-    shutil.copy(CASE / "tree.spef", folder / "tree.spef")
+@pytest.fixture(scope="module")
+def gated_constraints(tmp_path_factory):
+    """Stand-alone constraints of the gated block, one register behind a clock
+    gate whose scan enable shift holds at 1."""
+    folder = tmp_path_factory.mktemp("gated")
     for mode in ("func", "shift"):
-        shutil.copy(constraints / f"tree_{mode}_TT.sdc", folder / f"sdc/tree_{mode}_TT.sdc")
+        work = folder / mode
+        work.mkdir()
+        session("handoff_constraints.tcl", timer="openroad", LEFS=f"{TECH_LEF} {CELL_LEFS[0]}",
+                LIBS=" ".join(map(str, TREE_LIBS)), NETLIST=CASE / "gated.v", TOP="gated", SPEF=CASE / "gated.spef",
+                ROOT=ROOT, SDC=CASE / "gated_constraints" / f"{mode}.sdc", WORK=work)
+        result = run("handoff_sdc.py", "--written", work / "written.sdc", "--arrivals", work / "arrivals.txt",
+                     "--mode", mode, "--corner", "TT", "--out", folder / f"gated_{mode}_TT.sdc")
+        assert result.returncode == 0, result.stdout
+    return folder
+
+
+def tree_set(folder, constraints, func=None, block="tree"):
+    """A hand-off set of the tree or the gated block for the constraints check."""
+    (folder / "sdc").mkdir(parents=True)
+    shutil.copy(CASE / f"{block}.v", folder / f"{block}.v")
+    shutil.copy(CASE / f"{block}.spef", folder / f"{block}.spef")
+    for mode in ("func", "shift"):
+        shutil.copy(constraints / f"{block}_{mode}_TT.sdc", folder / f"sdc/{block}_{mode}_TT.sdc")
     if func is not None:
-        shutil.copy(CASE / func, folder / "sdc/tree_func_TT.sdc")
+        shutil.copy(func if Path(func).is_absolute() else CASE / func, folder / f"sdc/{block}_func_TT.sdc")
     return folder
 
 
@@ -239,6 +256,39 @@ def test_early_capture_fails(tmp_path, tree_constraints):
     assert re.search(r"FAULT sdc: TT func router y early rise: .* -11\.49\d against -1\.000 to \+12\.499",
                      result.stdout)
     assert "FAULT sdc: TT func a " not in result.stdout
+    assert "FAULT sdc: TT shift" not in result.stdout
+
+
+def test_gated_registers_keep_their_clock(tmp_path, gated_constraints):
+    result = check(tree_set(tmp_path, gated_constraints, block="gated"), "sdc", top="gated", libs=TREE_LIBS,
+                   constraints="gated_constraints")
+    assert result.returncode == 0, result.stdout
+    for mode in ("func", "shift"):
+        assert re.search(rf"^sdc {mode} TT: .* 2 registers clocked on both edges$", result.stdout, re.M), result.stdout
+    shift = (gated_constraints / "shift/arrivals.txt").read_text().split()
+    func = (gated_constraints / "func/arrivals.txt").read_text().split()
+    assert shift[4] == func[4], "the mean clock arrival differs between the modes"
+
+
+def test_kit_clock_gate_passes_no_rise_in_shift(gated_constraints):
+    # On the kit's own libraries OpenSTA drops the gated register in shift;
+    # this is why the sessions of sign-off's timer read the changed copies.
+    result = session("handoff_ports.tcl", timer="openroad", LEFS=f"{TECH_LEF} {CELL_LEFS[0]}",
+                     LIBS=" ".join(map(str, TREE_LIBS)), NETLIST=CASE / "gated.v", TOP="gated",
+                     SPEF=CASE / "gated.spef", SDC=gated_constraints / "gated_shift_TT.sdc", REFERENCES="",
+                     FIGURES=gated_constraints / "kit_shift.txt")
+    assert re.search(r"^REGISTERS 2, 1 without both clock edges: r1/CLK$", result.stdout, re.M), result.stdout
+
+
+def test_register_without_a_clock_fails(tmp_path, gated_constraints):
+    held = tmp_path / "held_off.sdc"
+    held.write_text((gated_constraints / "gated_func_TT.sdc").read_text()
+                    + "set_case_analysis 0 [get_ports {en}]\n")
+    result = check(tree_set(tmp_path / "set", gated_constraints, func=held, block="gated"), "sdc", top="gated",
+                   libs=TREE_LIBS, constraints="gated_constraints")
+    assert result.returncode == 1
+    assert re.search(r"FAULT sdc: TT func: 1 of 2 registers see only one edge of their clock or none on the "
+                     r"signoff timer under the stand-alone constraints, such as r1/CLK", result.stdout), result.stdout
     assert "FAULT sdc: TT shift" not in result.stdout
 
 
