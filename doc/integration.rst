@@ -346,15 +346,22 @@ Hand-off
 ``make handoff`` builds the hand-off set into ``build/handoff`` from the layout that ``make final``
 left in ``build/layout``. It reads the layout and the derived views by their content, so it never
 starts the layout flow or rebuilds the views, and a new layout is handed off by ``make final``
-followed by ``make handoff``. Every session loads one corner. The sessions that resolve the
-constraints run on OpenROAD, the timer of sign-off, and all others on the router.
+followed by ``make handoff``. Every session loads one corner. The extraction and the sessions that
+resolve the constraints run on OpenROAD, the timer of sign-off, and all others on the router.
 
-The figures in this section come from run handoff-3, the hand-off of the release 1.4 layout. It was
-made by ``make handoff handoff-check`` at ``2bf24a4`` on that commit's layout, with 8 threads a
-session and 4 read-back jobs, and the two targets took 656 s together. The read-back ended with
-HANDOFF CHECK PASSED. Release 1.4's own hand-off will repeat the run on the release commit. A figure
-that handoff-3 does not give names its run, which is mostly run handoff-2, the hand-off of release
-1.1 at 900 MHz on the layout of run signoff-3 (clean clone of ``dd1f91f``).
+The figures in this section come from run handoff-4, the hand-off of the release 1.4 layout made
+again with the extraction and the reading of the clock gates described below. It was made by ``make
+handoff handoff-check`` at ``9ea05db`` on release 1.4's layout and views, with 4 threads a session
+and 4 read-back jobs, and the two targets took 745 s together. The read-back ended with HANDOFF
+CHECK PASSED. A figure that handoff-4 does not give names its run, which is mostly run handoff-3,
+the first hand-off of the release 1.4 layout, or run handoff-2, the hand-off of release 1.1 at
+900 MHz on the layout of run signoff-3 (clean clone of ``dd1f91f``).
+
+The set that release 1.4 shipped was made as in run handoff-3, before these changes. Its SPEF is
+the router's extraction, with 7.9% more wire capacitance than sign-off's (Parasitics), and its
+``shift`` constraints count from reference registers that leave out the registers behind the clock
+gates (Constraints). A consumer of that set should take the SPEF and the constraints from a hand-off
+made as these notes describe.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +379,7 @@ that handoff-3 does not give names its run, which is mostly run handoff-2, the h
      - each chain's scan-in and scan-out port, clock, length and order, and where a bit is held
        complemented
    * - ``margam_te.spef``
-     - parasitics extracted from the final layout, for every corner
+     - parasitics extracted from the final layout as sign-off extracts it, for every corner
    * - ``liberty/margam_te_MODE_CORNER.lib``
      - timing model of the ports for ``func`` and ``shift`` at ``SS_aged``, ``SS``, ``TT`` and
        ``FF``
@@ -410,14 +417,68 @@ an odd length hands out its bits complemented.
 Parasitics
 ----------
 
-The same session extracts the final DEF on the router with the platform's wire rules, and gives
-each via layer the platform's resistance per cut, which neither the rules nor the technology LEF
-carry. The rules hold one process corner, so one SPEF serves all four timing corners. On release
-1.1's layout (runs handoff-2 and release-1.1) the router's extraction gave 8% more net capacitance
-than OpenROAD's, which the sign-off command uses (100.5 pF against 93.3 pF summed over the nets).
-Timed there on OpenROAD with the project's constraints, worst setup at ``SS_aged`` read 33.3 ps on
-the hand-off SPEF and 44.8 ps on sign-off's own extraction, and worst hold at ``FF`` 12.6 ps and
-13.0 ps. The comparison was not made again on release 1.4's layout.
+A session of its own extracts the final DEF on OpenROAD with the settings of sign-off's own
+extraction: the platform's wire rules, their one process corner and the platform's resistance per
+cut on each via layer, which neither the rules nor the technology LEF carry. One SPEF therefore
+serves all four timing corners. In handoff-4 the hand-off SPEF equals sign-off's ``SS_aged.spef``
+of run release-1.4 byte for byte below the header, so a consumer times the parasitics that sign-off
+timed.
+
+Up to run handoff-3 the router extracted the SPEF in the abstract's session, with the same rules,
+corner and cut resistances. That extraction is still written to the work folder
+(``build/handoff_work/router.spef``) for comparison. On release 1.4's layout it holds 7.9% more wire
+capacitance than OpenROAD's, summed over the 62,439 nets that both annotate
+(``scripts/spef_compare.py``, capacitance in fF):
+
+.. list-table:: Router's extraction against the hand-off SPEF, release 1.4's layout (handoff-4)
+   :header-rows: 1
+
+   * - nets
+     - count
+     - router, total
+     - hand-off, total
+     - ratio
+     - router, ground and coupling
+     - hand-off, ground and coupling
+   * - clock
+     - 788
+     - 2,793.6
+     - 2,468.3
+     - 1.132
+     - 2,580.8 and 212.8
+     - 1,786.4 and 681.8
+   * - port
+     - 936
+     - 1,395.7
+     - 1,329.9
+     - 1.049
+     - 980.9 and 414.8
+     - 749.7 and 580.3
+   * - signal
+     - 60,715
+     - 101,351.7
+     - 94,016.0
+     - 1.078
+     - 64,832.7 and 36,519.0
+     - 37,687.4 and 56,328.6
+   * - all
+     - 62,439
+     - 105,541.0
+     - 97,814.2
+     - 1.079
+     - 68,394.4 and 37,146.6
+     - 40,223.5 and 57,590.7
+
+The inputs of the two extractions are the same, so the difference lies in the router's extractor.
+Its resistance agrees within 1.7% (21.80 against 22.17 Mohm over the nets). It grounds most of what
+OpenROAD keeps as coupling, and it carries more capacitance per um on the lower layers. Fitted over
+the nets against their routed length, it gives 244 against 198 aF/um on M2, 181 against 165 on M3,
+183 against 171 on M4, 204 against 190 on M5, 154 against 152 on M6 and 205 against 214 on M7. The
+extra load made the release 1.4 set pessimistic for setup and optimistic for hold. On OpenROAD
+under the stand-alone constraints it read 57.7 ps of setup at ``SS_aged`` and 15.1 ps of hold at
+``FF`` in ``func`` (handoff-3), where sign-off's record of release 1.4 and handoff-4 both read
+65.6 ps and 12.7 ps. On release 1.1's layout (runs handoff-2 and release-1.1) the router's
+extraction had also given 8% more (100.5 pF against 93.3 pF).
 
 Constraints
 -----------
@@ -427,102 +488,111 @@ registers. After the tree is built, each budget names a reference register, the 
 lies nearest that mean, and a chip cannot name a register inside the block. A session for each
 corner and mode therefore reads the project's constraints on the hand-off netlist and SPEF and
 writes them with every reference resolved to a number. It reads them as sign-off does: on
-OpenROAD, from the project's root, with one corner loaded and every clock propagated. The
-reference register differs between corners, and between the two modes except for ``ctl_clk`` at
-``TT``.
+OpenROAD, from the project's root, with one corner loaded, every clock propagated and the kit's
+clock gates read as below. The reference register differs between corners and is the same in both
+modes, since both modes time the same tree. In handoff-4 every register is the one that sign-off's
+own timing of release 1.4 names.
+
+Sign-off reads the kit's integrated clock gates (``ICGx1_ASAP7_75t_R`` and its sizes) with the
+condition ``(ENA) + (!ENA * SE)`` taken off their falling ``CLK`` to ``GCLK`` arc. With the kit's
+condition, OpenSTA disables the gate's plain clock arc, which alone carries the rise, wherever the
+condition is held true. In ``shift`` ``scan_en`` holds it true at all 45 gates of the block, so
+4,209 of the 9,667 registers get no rising clock and none of their paths is timed.
+``scripts/handoff_liberty.py`` writes copies of the corner's libraries with the same change, byte
+for byte equal to sign-off's at every corner, and every OpenROAD session of the hand-off reads
+those. The router passes the rise with the kit's libraries as they are, and its sessions read them
+unchanged. A consumer that times the netlist in ``shift`` on OpenSTA must make the same change, or
+the registers behind the gates go untimed without a warning.
+
+Before handoff-4 the constraint sessions read the kit's libraries unchanged. In ``shift`` the mean
+clock arrival then left out the gated registers, so each corner counted from another register than
+in ``func`` (at ``SS_aged`` ``u_result.queue[2][19]``, 315.9 ps late and 269.5 ps early, in place of
+``u_step.compared_pointer_q[34]``, 313.8 ps and 269.2 ps). Read as sign-off reads the gates, those
+``shift`` constraints of release 1.4 differ from the project's by up to 3.95 ps at ``SS_aged``
+(``ctl_clk`` and ``ctl_rst_n``), where the read-back allows 1 ps. The same reading explains the
+clock ports' negative slack in ``shift``. On the kit's libraries OpenROAD reported no path through
+``clk``, and its slack at the port, -176.8 ps at ``SS_aged``, was the slack of the clock pin of the
+first gate on the tree, ``u_rsp.u_beat1_gate.u_icg/CLK``. The rise arrives there at 176.8 ps and
+goes no further, so no check sets its required time, and the timer gave the pin its arrival with the
+sign changed as slack. The falling edge, which alone passes the gates, read -5,184.7 ps the same
+way. The router's +5,647 ps was the worst path of ``clk``. With the gates read as sign-off reads
+them, both timers read the worst path at the clock ports, and the two agree within 0.15 ps in
+``shift`` (Read-back check).
 
 Sign-off's timer counts a ``-max`` budget from the reference register's late clock arrival and a
 ``-min`` budget from its early arrival, on inputs and outputs alike, and gives no credit for the
 clock path that a launching register shares with the reference register. The resolved input
 delay is the budget plus that arrival, and the resolved output delay is the budget less it. At
-``SS_aged`` in ``func`` every ``clk`` budget counts from ``u_step.compared_pointer_q[34]``, the
-reference register of the table below, at 313.787 ps late and 269.232 ps early. The session writes
+``SS_aged`` in ``func`` every ``clk`` budget counts from ``u_staging.entry_tag_q[7][5]``, the
+reference register of the table below, at 314.758 ps late and 268.282 ps early. The session writes
 the budgets of the east output ``host_cmd_ready`` back with that register:
 
 .. code-block:: text
 
-   set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_step.compared_pointer_q[34]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
-   set_output_delay 550.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_step.compared_pointer_q[34]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
+   set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_staging.entry_tag_q[7][5]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
+   set_output_delay 550.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_staging.entry_tag_q[7][5]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
 
 The stand-alone file (``sdc/margam_te_func_SS_aged.sdc``) holds them resolved:
 
 .. code-block:: text
 
-   set_output_delay -269.232 -clock [get_clocks {clk}] -min -add_delay [get_ports {host_cmd_ready}]
-   set_output_delay 236.213 -clock [get_clocks {clk}] -max -add_delay [get_ports {host_cmd_ready}]
+   set_output_delay -268.282 -clock [get_clocks {clk}] -min -add_delay [get_ports {host_cmd_ready}]
+   set_output_delay 235.242 -clock [get_clocks {clk}] -max -add_delay [get_ports {host_cmd_ready}]
 
-Setup at the port is therefore required at 1,000 + 313.787 - 30 - 550 = 733.787 ps, and hold at
-269.232 + 8 = 277.232 ps. Sign-off's timer gives ``host_cmd_ready`` 240.531 ps of setup slack
-(falling) and 142.392 ps of hold slack (rising), under the stand-alone file and under the project's
+Setup at the port is therefore required at 1,000 + 314.758 - 30 - 550 = 734.758 ps, and hold at
+268.282 + 8 = 276.282 ps. Sign-off's timer gives ``host_cmd_ready`` 241.984 ps of setup slack
+(falling) and 142.990 ps of hold slack (rising), under the stand-alone file and under the project's
 constraints alike within 0.001 ps. The inputs launch from the same two arrivals, so
-``host_cmd_key[0]``, with its 550 ps budget, is held at 863.787 ps (``-max``) and 269.232 ps
+``host_cmd_key[0]``, with its 550 ps budget, is held at 864.758 ps (``-max``) and 268.282 ps
 (``-min``). Each file's header names its registers.
 
-.. list-table:: Reference registers as sign-off reads the constraints (handoff-3), clock arrival in ps, late and early (mean over the registers)
+.. list-table:: Reference registers as sign-off reads the constraints, both modes (handoff-4), clock arrival in ps, late and early (mean over the registers)
    :header-rows: 1
 
    * - corner
-     - mode
      - ``clk``
      - ``ctl_clk``
    * - ``SS_aged``
-     - ``func``
-     - ``u_step.compared_pointer_q[34]``, 313.8, 269.2 (291.5)
-     - ``u_regs.g_hold[15].word_q[25]``, 311.1, 264.5 (287.8)
-   * - ``SS_aged``
-     - ``shift``
-     - ``u_result.queue[2][19]``, 315.9, 269.5 (292.7)
-     - ``u_regs.counter_q[4][9]``, 307.2, 265.2 (286.2)
+     - ``u_staging.entry_tag_q[7][5]``, 314.8, 268.3 (291.5)
+     - ``u_regs.g_window[1].limit_high_q[12]``, 311.9, 264.5 (288.2)
    * - ``SS``
-     - ``func``
-     - ``u_rsp.beat0_q[28]``, 298.3, 254.8 (276.5)
-     - ``u_regs.g_window[2].base_high_q[7]``, 294.3, 251.1 (272.7)
-   * - ``SS``
-     - ``shift``
-     - ``u_step.decided_address_q[38]``, 299.2, 256.1 (277.6)
-     - ``u_regs.tower_valid_q[55]``, 290.6, 251.7 (271.2)
+     - ``u_result.u_skid.out_data_q[50]``, 298.1, 255.0 (276.5)
+     - ``u_regs.counter_q[2][0]``, 292.5, 253.6 (273.1)
    * - ``TT``
-     - ``func``
-     - ``u_tower.entry_data_q[326]``, 224.0, 190.9 (207.4)
-     - ``u_regs.tower_valid_q[44]``, 216.7, 188.3 (202.5)
-   * - ``TT``
-     - ``shift``
-     - ``u_tower.slots_pointer_q[2][31]``, 224.9, 192.8 (208.8)
-     - ``u_regs.tower_valid_q[44]``, 216.7, 188.3 (202.5)
+     - ``u_host.in_flight_q[132]``, 223.5, 191.7 (207.6)
+     - ``u_regs.g_window[2].base_high_q[1]``, 218.6, 187.6 (203.1)
    * - ``FF``
-     - ``func``
-     - ``u_result.u_skid.out_data_q[47]``, 180.9, 156.6 (168.8)
-     - ``u_regs.g_hold[15].word_q[4]``, 175.1, 150.8 (162.9)
-   * - ``FF``
-     - ``shift``
-     - ``u_step.decided_tag_q[6]``, 182.8, 157.8 (170.3)
-     - ``u_regs.tower_valid_q[5]``, 174.7, 152.4 (163.6)
+     - ``u_staging.staged_key[118]``, 181.6, 156.4 (169.0)
+     - ``u_regs.g_hold[17].word_q[17]``, 175.2, 152.0 (163.6)
 
-The session runs on OpenROAD and not on the router, on which every other hand-off session runs,
-because the router reads the same constraints differently and its numbers cannot give sign-off's
-slack within 1 ps:
+The session runs on OpenROAD and not on the router, on which the other hand-off sessions but the
+extraction run, because the router reads the same constraints differently and its numbers cannot
+give sign-off's slack within 1 ps:
 
 - It picks another reference register than sign-off for each clock at every corner and in both
-  modes, and at each corner the same one in both modes. Their arrivals lie up to 4.7 ps from those
-  of sign-off's registers (``ctl_clk`` late at ``SS`` in ``shift``).
+  modes, and at each corner the same one in both modes. Their arrivals lie up to 3.1 ps from those
+  of sign-off's registers (``ctl_clk`` late at ``SS``).
 - It captures an output on the reference register's early arrival for ``-max`` and its late
   arrival for ``-min``, and then credits the path with the clock pessimism of the tree that the
   launching register shares with the reference register. The credit lies between 0 and the
-  register's late less early arrival (47.9 ps for ``clk`` at ``SS_aged``, on
-  ``u_tower.entry_data_q[57]``).
+  register's late less early arrival (47.1 ps for ``clk`` at ``SS_aged``, on
+  ``u_staging.staged_key[106]``).
 
 Apart from the few picoseconds between the two registers, the router therefore gives an output
 between 0 and that spread less slack under the project's constraints than sign-off does, up to
-34.5 ps less in handoff-3 (``scan_out[0]`` at ``SS_aged`` in ``shift``). Its reading of the
+33.0 ps less in handoff-4 (``mem_req_addr[17]`` at ``SS_aged`` in ``shift``). Its reading of the
 outputs is the more pessimistic one, which errs on the safe side for the repair that runs on it.
 The release 1.0 hand-off resolved the budgets on the router without the credit, which made its
 outputs up to 46.0 ps tighter than sign-off's reading on the layout of signoff-2.
 
 ``scripts/check_handoff.py`` times every port, the clock ports included, under each stand-alone file
 and under the project's constraints on the hand-off netlist and SPEF, late and early, for a rising
-and a falling port. On OpenROAD, read as sign-off reads them, the two slacks must agree within 1 ps.
-Sign-off's reading holds no credit that a number cannot carry, so nothing of the difference is left
-to bound, and in handoff-3 the largest is 0.002 ps. The check repeats both on the router and bounds
+and a falling port. On OpenROAD, with the constraints and the clock gates read as sign-off reads
+them, the two slacks must agree within 1 ps. Sign-off's reading holds no credit that
+a number cannot carry, so nothing of the difference is left to bound, and in handoff-4 the largest
+is 0.002 ps. Every session also counts the registers whose clock pin misses an edge of its clock
+and fails on any, since their paths would drop out of every port slack. In handoff-4 all 9,667
+registers see both edges in every session. The check repeats both on the router and bounds
 the difference there as well, to the span that the router's reading allows plus 1 ps. For an input
 that span is the difference of the two registers' arrivals. For an output it also holds the credit,
 from 0 to the router's register's late less early arrival, and a clock port, whose slack is the
@@ -539,7 +609,7 @@ signoff-2's layout. The release 1.0 constraints were not read again on a later l
      - release 1.0, inputs
      - release 1.0, outputs
      - release 1.0, clock ports
-     - release 1.4 (handoff-3), any port
+     - release 1.4 (handoff-4), any port
    * - ``SS_aged``
      - ``func``
      - -0.22
@@ -557,31 +627,31 @@ signoff-2's layout. The release 1.0 constraints were not read again on a later l
      - -0.98
      - -42.87
      - -19.93
-     - 0.001
+     - 0.000
    * - ``SS``
      - ``shift``
      - -2.05
      - -44.05
      - 0.00
-     - 0.001
+     - 0.000
    * - ``TT``
      - ``func``
      - +0.77
      - -31.94
      - -31.94
-     - 0.001
+     - 0.000
    * - ``TT``
      - ``shift``
      - -1.54
      - -31.81
      - 0.00
-     - 0.002
+     - 0.001
    * - ``FF``
      - ``func``
      - -0.76
      - -25.03
      - -25.03
-     - 0.000
+     - 0.001
    * - ``FF``
      - ``shift``
      - -2.60
@@ -589,7 +659,7 @@ signoff-2's layout. The release 1.0 constraints were not read again on a later l
      - 0.00
      - 0.001
 
-.. list-table:: Stand-alone less project slack on the router, largest at any port (handoff-3), ps
+.. list-table:: Stand-alone less project slack on the router, largest at any port (handoff-4), ps
    :header-rows: 1
 
    * - corner
@@ -599,44 +669,44 @@ signoff-2's layout. The release 1.0 constraints were not read again on a later l
      - clock ports
    * - ``SS_aged``
      - ``func``
-     - +1.79
-     - +32.39
+     - +0.42
+     - +33.01
      - 0.00
    * - ``SS_aged``
      - ``shift``
-     - +3.96
-     - +34.47
-     - +34.47
+     - +0.42
+     - +33.01
+     - +27.81
    * - ``SS``
      - ``func``
-     - +1.00
-     - +30.98
-     - 0.00
+     - +3.05
+     - +30.32
+     - +1.44
    * - ``SS``
      - ``shift``
-     - +4.69
-     - +31.88
-     - +26.95
+     - +3.05
+     - +30.32
+     - +30.32
    * - ``TT``
      - ``func``
-     - -0.79
-     - +22.53
-     - +22.53
+     - +0.32
+     - +22.33
+     - +18.60
    * - ``TT``
      - ``shift``
-     - -1.70
-     - +23.44
-     - +23.44
+     - +0.32
+     - +22.33
+     - +18.60
    * - ``FF``
      - ``func``
-     - +0.19
-     - +16.61
-     - +11.03
+     - -0.27
+     - +17.10
+     - +17.10
    * - ``FF``
      - ``shift``
-     - -1.84
-     - +18.53
-     - +13.90
+     - -0.27
+     - +17.10
+     - +17.10
 
 On the router every difference lies within its span to 0.001 ps.
 
@@ -665,8 +735,8 @@ path is the same in both modes. The shift model's whole falling hold table for t
 the func one, by 2.7 ps at ``SS_aged``, 2.4 ps at ``SS`` and 0.6 to 0.7 ps at ``TT`` and ``FF``,
 from the router's model writer under the constant on a scan enable pin (open items of the README).
 At ``SS_aged`` and ``SS`` that exceeded the tolerance below, so the check failed those two models.
-In handoff-3 the two models hold equal tables for ``mem_req_ready`` at every corner, and the
-read-backs of releases 1.2 and 1.3 passed as well. Why the offset went was not examined.
+In handoff-3 and handoff-4 the two models hold equal tables for ``mem_req_ready`` at every corner,
+and the read-backs of releases 1.2 and 1.3 passed as well. Why the offset went was not examined.
 
 ``scripts/check_handoff.py`` compares each model with flat timing of the netlist and SPEF under the
 constraints that the model was written from, port by port, late and early, for a rising and a
@@ -686,7 +756,7 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
   two can differ by no more than the net's own wire delay, which in handoff-3 is up to 5.8 ps at
   the inputs and 7.3 ps at the outputs.
 
-.. list-table:: Models against flat timing, model less flat slack (handoff-3), ps
+.. list-table:: Models against flat timing, model less flat slack (handoff-4), ps
    :header-rows: 1
 
    * - corner
@@ -699,72 +769,73 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
    * - ``SS_aged``
      - ``func``
      - 3,728
-     - +1.73
-     - -0.70
-     - 0.85
+     - +1.61
+     - -0.71
+     - 0.82
      - pass
    * - ``SS_aged``
      - ``shift``
      - 3,728
-     - +1.73
+     - +1.61
+     - -0.71
+     - 0.82
+     - pass
+   * - ``SS``
+     - ``func``
+     - 3,728
+     - +1.64
      - -0.70
      - 0.85
      - pass
    * - ``SS``
-     - ``func``
-     - 3,728
-     - +1.74
-     - -0.67
-     - 0.88
-     - pass
-   * - ``SS``
      - ``shift``
      - 3,728
-     - +1.74
-     - -0.67
-     - 0.88
+     - +1.64
+     - -0.70
+     - 0.85
      - pass
    * - ``TT``
      - ``func``
      - 3,728
-     - +1.91
-     - -0.63
-     - 0.92
+     - +1.54
+     - -0.58
+     - 0.93
      - pass
    * - ``TT``
      - ``shift``
      - 3,728
-     - +1.91
-     - -0.63
-     - 0.92
+     - +1.54
+     - -0.58
+     - 0.93
      - pass
    * - ``FF``
      - ``func``
      - 3,728
-     - +1.50
+     - +1.31
      - -0.58
      - 1.02
      - pass
    * - ``FF``
      - ``shift``
      - 3,728
-     - +1.50
+     - +1.31
      - -0.58
      - 1.02
      - pass
 
-Every slack of the eight models agrees within its tolerance. The least margin is 0.85 ps
-(``mem_req_addr[41]``, late fall at ``SS_aged``), and the largest difference is +1.91 ps
-(``s_axil_wdata[3]`` at ``TT``, against a tolerance of 6.70 ps). In run handoff-2 the shift models
+Every slack of the eight models agrees within its tolerance. The least margin is 0.82 ps
+(``mem_req_addr[41]``, late fall at ``SS_aged``), and the largest difference is +1.64 ps
+(``s_axil_wdata[3]`` at ``SS``, against a tolerance of 6.06 ps). In run handoff-2 the shift models
 failed at ``mem_req_ready``, where the model gave 126.098 ps against 128.835 ps flat at
 ``SS_aged`` and 118.531 ps against 120.948 ps at ``SS``, each against a tolerance of 1.455 ps.
 
 A timer that picks the conditional arcs of the kit's cells differently reads other flat numbers.
 On the earlier hand-off of signoff-2's layout, OpenROAD's timer read the models as the router
 does, within 0.002 ps at every port with a path at ``SS_aged`` in both modes. That was not
-repeated for runs handoff-2 and handoff-3. In handoff-3, on the same SPEF under the stand-alone
-constraints, OpenROAD's flat slacks at every port but the clock ports lie from 1.9 ps below to
-15.7 ps above the router's (``s_axil_wdata[12]`` at ``SS_aged``, early fall).
+repeated for runs handoff-2 to handoff-4. In handoff-4, on the same SPEF under the stand-alone
+constraints at ``SS_aged``, OpenROAD's flat slacks at the ports lie from 2.0 ps below
+(``ctl_rst_n`` in ``shift``, late rise) to 15.6 ps above the router's (``s_axil_wdata[12]``, early
+fall), and at the clock ports within 0.9 ps of them.
 
 Timing reports
 --------------
@@ -775,21 +846,21 @@ slack and TNS, and then the worst 20 paths of each group in full with slew, load
 output paths follow the router's reading of the budgets (Constraints), which is tighter than
 sign-off's.
 
-.. list-table:: Worst slack (handoff-3), ps
+.. list-table:: Worst slack (handoff-4), ps
    :header-rows: 1
 
    * - report
      - ``func``
      - ``shift``
    * - setup, ``SS_aged``
-     - 54.3
-     - 5,612.9
+     - 65.2
+     - 5,622.5
    * - hold, ``SS``
-     - 31.5
-     - 31.5
+     - 30.8
+     - 30.8
    * - hold, ``FF``
-     - 14.6
-     - 14.6
+     - 12.7
+     - 12.7
 
 Read-back check
 ---------------
@@ -809,15 +880,19 @@ view, report or session that it cannot read. It checks these points:
   unread macro data bits and unused adder carries, have no wire.
 - Each stand-alone SDC reads on the netlist and SPEF without a warning. Its slack at every port
   lies within 1 ps of that under the project's constraints as sign-off's timer reads them, and on
-  the router within the span of the router's own reading plus 1 ps.
+  the router within the span of the router's own reading plus 1 ps. Every register sees both edges
+  of its clock on both timers.
 - The models of both modes agree with flat timing as above, at each corner.
 
-In handoff-3 the GDS and the abstract are 274.86 x 137.43 um, the abstract has 942 signal pins
-and VDD and VSS on M9, the netlist links 59,870 instances and 62,688 nets, and 245 drivers have
+In handoff-4 the GDS and the abstract are 274.86 x 137.43 um, the abstract has 942 signal pins
+and VDD and VSS on M9, the netlist links 59,870 instances and 62,688 nets, and 249 drivers have
 no load and no wire. All seven parts pass, so ``make handoff-check`` ends with HANDOFF CHECK
 PASSED. ``tests/test_check_handoff.py`` makes each part fail once on small hand-made blocks. One
 of them has a clock tree, and its constraints, resolved from the early arrival for output ``-max``
-and the late one for ``-min`` as the release 1.0 hand-off did, fail on both timers.
+and the late one for ``-min`` as the release 1.0 hand-off did, fail on both timers. Another has a
+register behind a clock gate. On the kit's libraries OpenROAD leaves that register without a rising
+clock in ``shift``, read as sign-off reads the gate it passes, and with the gate's enable held at 0
+the check fails.
 
 What the chip provides
 ----------------------
