@@ -211,13 +211,20 @@ $(HANDOFF)/views/manifest.json: $(HANDOFF_WORK)/layout.stamp flow/views.py
 	cp -r $(addprefix $(VIEWS)/,$(HANDOFF_CORNERS)) $(dir $@)
 	cp $(VIEWS)/manifest.json $@
 
-# Abstract, netlist and one extraction, which serves every corner
-$(HANDOFF_WORK)/abstract.lef $(HANDOFF)/margam_te.v $(HANDOFF_SPEF) &: $(HANDOFF_WORK)/layout.stamp \
+# Abstract and netlist on the router. The router's own extraction stays in
+# the work folder for comparison only.
+$(HANDOFF_WORK)/abstract.lef $(HANDOFF)/margam_te.v $(HANDOFF_WORK)/router.spef &: $(HANDOFF_WORK)/layout.stamp \
     flow/handoff_export.tcl
 	@mkdir -p $(HANDOFF)
-	$(HANDOFF_ENV) ABSTRACT=$(HANDOFF_WORK)/abstract.lef NETLIST=$(HANDOFF)/margam_te.v SPEF=$(HANDOFF_SPEF) \
+	$(HANDOFF_ENV) ABSTRACT=$(HANDOFF_WORK)/abstract.lef NETLIST=$(HANDOFF)/margam_te.v SPEF=$(HANDOFF_WORK)/router.spef \
 	  RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(PNR) -exit -no_splash -threads $(THREADS) flow/handoff_export.tcl > $(HANDOFF_WORK)/export.log 2>&1
+
+# One extraction, which serves every corner, on OpenROAD as sign-off extracts
+$(HANDOFF_SPEF): $(HANDOFF_WORK)/layout.stamp flow/handoff_extract.tcl
+	@mkdir -p $(HANDOFF)
+	$(HANDOFF_ENV) SPEF=$@ RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  openroad -exit -no_splash -threads $(THREADS) flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1
 
 $(HANDOFF)/margam_te.lef: $(HANDOFF_WORK)/abstract.lef scripts/handoff_lef.py
 	python3 scripts/handoff_lef.py --raw $< --out $@ | tee $(HANDOFF_WORK)/lef.log
@@ -230,7 +237,7 @@ $(HANDOFF)/margam_te_scan.txt: $(HANDOFF)/margam_te.v $(HANDOFF_WORK)/layout.sta
 # registers on OpenROAD, and the reports and port slews on the router
 define handoff_timing
 $(HANDOFF_WORK)/$(1)_$(2)/arrivals.txt: $(HANDOFF)/margam_te.v $(HANDOFF_SPEF) flow/handoff_constraints.tcl \
-    flow/reference_registers.tcl $(SDC_FILES)
+    flow/reference_registers.tcl scripts/handoff_liberty.py $(SDC_FILES)
 	@mkdir -p $$(dir $$@)
 	LEFS='$(TECH_LEFS)' LIBS='$(call corner_libs,$(1))' NETLIST=$(HANDOFF)/margam_te.v TOP=margam_te \
 	  SPEF=$(HANDOFF_SPEF) ROOT=$(CURDIR) SDC=constraints/$(2).sdc WORK=$$(dir $$@) \
