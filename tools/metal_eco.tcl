@@ -9,6 +9,11 @@ proc eco_route { drc_report } {
   detailed_route -output_drc $drc_report -verbose 1 -bridge_antennas -no_timing
 }
 
+# Layers of the given nets, a range such as M6-M7
+proc eco_trunk_layers { names layers } {
+  set_net_routing -layers $layers $names
+}
+
 # Opens, dead ends, rings and joints of the wiring, by metal alone
 proc eco_wiring_faults { } {
   return [check_wiring -verbose]
