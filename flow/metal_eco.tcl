@@ -67,6 +67,22 @@ foreach line [split [read $stream] "\n"] {
   }
 }
 close $stream
+
+# TRUNK NETS
+# Trunk nets that the clock-layer check faulted after a first pass are
+# routed again in a second one, on M6 and above as the trunk reroute does.
+set trunks {}
+if { [info exists ::env(TRUNKS)] } {
+  set stream [open $::env(TRUNKS)]
+  foreach name [split [string trim [read $stream]]] {
+    if { [$block findNet $name] == "NULL" } {
+      utl::error FLW 961 "Metal ECO: no trunk net $name."
+    }
+    lappend trunks $name
+    dict set edited $name 1
+  }
+  close $stream
+}
 set names [lsort [dict keys $edited]]
 utl::info FLW 957 "Metal ECO: [llength $names] nets edited: $names"
 
@@ -75,6 +91,10 @@ utl::info FLW 957 "Metal ECO: [llength $names] nets edited: $names"
 # while every net is still a plain net, since the router refuses layers for
 # a special one.
 source $::env(FLOW_DIR)/route_prepare.tcl
+source $::env(METAL_ECO_TCL)
+if { [llength $trunks] } {
+  eco_trunk_layers $trunks M6-$::env(MAX_ROUTING_LAYER)
+}
 
 # HELD NETS
 # A via's shape is its outline, so its origin is found from the via's own
@@ -120,8 +140,6 @@ foreach name $names {
 }
 
 # ROUTE
-# The router on the edited nets alone
-source $::env(METAL_ECO_TCL)
 eco_route $::env(DRC_REPORT)
 
 if { [llength [$block getInsts]] != $cells } {
