@@ -1,1 +1,5 @@
 include = ["signoff/margam_te.limits.toml", "signoff/margam_te_common.toml"]
+
+[files]
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
