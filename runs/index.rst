@@ -293,3 +293,5 @@ Records:
   and why survivor 26 (the step's mapping of a retry limit of 0) changes no output.
 - ``release-1.4.rst``: the release run of release 1.4 on its release commit, its commands,
   verdicts and times.
+- ``metal-eco-1.rst``: the metal-only stage's first runs, two development edits on release 1.4
+  and the trial edit on the spare-stage layout, with the trunk reroute that moved neighbours.
