@@ -116,12 +116,12 @@ Faults seen
 Routed by the project's trunk reroute. In the first version of the trunk pass, the spliced DEF
 was written to a database and ``flow/trunk_reroute.tcl`` ran on it as the flow's trunk stage
 does, and only the trunk's wiring was taken back. That route itself ended with 0 violations,
-because it had moved the neighbours; against the held neighbours the check found 13:
+because it had moved the neighbours. Against the held neighbours the check found 13 violations,
+six of them shorts on M6 and M7, and warned of metal inside the trunk's double spacing at 26
+places. The first short:
 
 .. code-block:: text
 
-   [WARNING DRT-9801] Metal lies inside the spacing of a non-default rule at 26 places; the first is of net clknet_leaf_2_clk.
-   [INFO DRT-9903] check_drc: 13 violations.
    violation type: Short
    	srcs: net:clknet_leaf_2_clk net:net140113
    	bbox = (60.0320, 71.9250) - (60.0640, 73.0030) on Layer M7
@@ -131,14 +131,15 @@ trunk reroute does. The same edit then left 0 violations, and the trunk's wire c
 M5, 31.32 on M6 and 15.42 on M7 (before the edit: 1.72, 31.37 and 15.42).
 
 Unrouted edit. To see the check session fail, it ran on a copy of release 1.4's DEF with the
-bypass's connections but the old wires. It stopped the stage with FLW-0966:
+bypass's connections but the old wires. It found an open on ``_05951_`` at the inverter's pin,
+two dead ends of ``net132612``'s old wire and a short on M1, and stopped the stage with FLW-0966:
 
 .. code-block:: text
 
-   Open _05951_ M1 (225.197, 98.955)
-   DeadEnd net132612 M1 (225.207, 98.865)
-   [INFO DRT-9903] check_drc: 2 violations.
    [INFO FLW-0965] Metal ECO check: 0 antenna violations, 3 wiring faults, 2 DRC violations.
+   violation type: Short
+   	srcs: net:_05951_ net:net132612
+   	bbox = (225.1980, 98.8540) - (225.2160, 98.8760) on Layer M1
 
 Not checked
 ===========
