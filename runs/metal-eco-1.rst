@@ -95,6 +95,12 @@ Worst setup and hold of the whole design did not move (+54.5 and +18.0 ps on the
 +54.3 and +17.9 ps on release 1.4). The bypass brings the inverter's slew to 65 ps, near the
 70 ps limit, which is acceptable for a test only.
 
+A later spare layout from the main line's build folder (``final.def`` with SHA-256 beginning
+``6d2da466``) gave the same result: the chooser took ``_55112_/A1`` on ``net144928``, 0.27 um
+from cluster c044 (setup 140.3 ps through the pin and 100.4 ps through the net's driver, hold
+81.3 ps), and the stage rerouted 4 nets with 0 violations in 49 s, every other net unchanged.
+The nearest pin that passes the bars can thus sit just over them.
+
 Merge and netlist
 =================
 
@@ -105,6 +111,7 @@ result with the flow's own GDS record by record:
 
    release 1.4:  metal_eco: 10544764 GDS records alike, 322 differing only in their dates
    4790625:      metal_eco: 10482490 GDS records alike, 326 differing only in their dates
+   6d2da466:     metal_eco: 10537299 GDS records alike, 324 differing only in their dates
 
 KLayout's ``strmcmp`` also found the first pair equal. The netlist that the check session writes
 from release 1.4's DEF has the instances of the flow's ``final.v`` in the same order; only the
