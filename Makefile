@@ -214,7 +214,7 @@ $(HANDOFF)/views/manifest.json: $(HANDOFF_WORK)/layout.stamp flow/views.py
 # Abstract and netlist on the router. The router's own extraction stays in
 # the work folder for comparison only.
 $(HANDOFF_WORK)/abstract.lef $(HANDOFF)/margam_te.v $(HANDOFF_WORK)/router.spef &: $(HANDOFF_WORK)/layout.stamp \
-    flow/handoff_export.tcl
+    flow/handoff_export.tcl flow/logic_netlist.tcl
 	@mkdir -p $(HANDOFF)
 	$(HANDOFF_ENV) ABSTRACT=$(HANDOFF_WORK)/abstract.lef NETLIST=$(HANDOFF)/margam_te.v SPEF=$(HANDOFF_WORK)/router.spef \
 	  RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \

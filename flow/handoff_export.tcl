@@ -9,23 +9,8 @@ read_def $::env(DEF)
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
 
 # NETLIST
-# Fill, decap and tap cells have no signal pin and stay out of the netlist.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signal 0
-    foreach terminal [$master getMTerms] {
-      if {[$terminal getSigType] ni {POWER GROUND}} {
-        set signal 1
-        break
-      }
-    }
-    if {!$signal} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $::env(NETLIST)
+source [file join [file dirname [info script]] logic_netlist.tcl]
+write_logic_netlist $::env(NETLIST)
 
 # PARASITICS
 # The platform's wire rules have one process corner, so one extraction serves

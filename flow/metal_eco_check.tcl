@@ -16,24 +16,8 @@ close $stream
 utl::info FLW 965 "Metal ECO check: $antennas antenna violations, $wiring wiring faults, $violations DRC violations."
 
 # NETLIST
-# As for the hand-off: fill, decap and tap cells have no signal pin and stay
-# out of the netlist.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signal 0
-    foreach terminal [$master getMTerms] {
-      if {[$terminal getSigType] ni {POWER GROUND}} {
-        set signal 1
-        break
-      }
-    }
-    if {!$signal} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $::env(NETLIST)
+source [file join [file dirname [info script]] logic_netlist.tcl]
+write_logic_netlist $::env(NETLIST)
 write_db $::env(DATABASE)
 
 if { $antennas || $wiring || $violations } {

@@ -8,7 +8,11 @@ foreach corner {SS_aged SS FF} {
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
-read_db $::env(DATABASE)
+if { [info exists ::env(DATABASE)] } {
+  read_db $::env(DATABASE)
+} else {
+  read_def $::env(DEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -3,32 +3,7 @@
 # at SS_aged through the load pin and through its net's driver, hold at FF
 # through the load pin, in ps. A pin that no timed path passes gets none.
 
-# CORNERS
-define_corners SS_aged FF
-foreach corner {SS_aged FF} {
-  foreach lib $::env(LIBS_$corner) {
-    read_liberty -corner $corner $lib
-  }
-}
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-read_def $::env(DEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set block [ord::get_db_block]
-
-# EXTRACTION
-# As for the hold stage, and read back from SPEF for the same reason
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(SPEF)
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] routed_session.tcl]
 
 proc worst_slack_through { pin delay corner } {
   set paths [find_timing_paths -through $pin -path_delay $delay -scenes $corner -group_path_count 1 \
