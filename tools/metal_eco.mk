@@ -40,7 +40,7 @@ eco: $(ECO_DIR)/final.gds
 
 # The start and the edit list enter by content and not as targets, so that
 # the stage never starts the layout flow.
-ECO_SOURCES = $(ECO) $(ECO_START) flow/metal_eco.tcl flow/metal_eco_check.tcl flow/route_prepare.tcl \
+ECO_SOURCES = $(ECO) $(ECO_START) flow/metal_eco.tcl flow/metal_eco_check.tcl flow/logic_netlist.tcl flow/route_prepare.tcl \
   flow/clock_nets.tcl scripts/metal_eco.py scripts/clock_layers.py \
   tools/metal_eco.tcl tools/trunk_routing.tcl tools/layout.mk
 
@@ -109,7 +109,8 @@ eco-merge-check:
 # The inverter pair of the spare cluster nearest an input pin with setup and
 # hold to spare on the start layout, as an edit list for 'make eco'.
 ECO_TRIAL := $(BUILD)/eco/spare_trial.eco
-ECO_TRIAL_SOURCES = $(ECO_START) $(VIEWS)/manifest.json $(FUNC_SDC) flow/spare_slack.tcl scripts/spare_trial.py
+ECO_TRIAL_SOURCES = $(ECO_START) $(VIEWS)/manifest.json $(FUNC_SDC) flow/spare_slack.tcl flow/routed_session.tcl \
+  scripts/spare_trial.py
 
 $(BUILD)/eco/spare_slack.inputs: FORCE
 	@mkdir -p $(dir $@)
@@ -117,7 +118,8 @@ $(BUILD)/eco/spare_slack.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_TRIAL): $(BUILD)/eco/spare_slack.inputs
-	$(call pnr_session,DEF=$(ECO_START) LIBS_SS_aged='$(call corner_libs,SS_aged)' LIBS_FF='$(call corner_libs,FF)' \
+	$(call pnr_session,DEF=$(ECO_START) LIBS_SS_aged='$(call corner_libs,SS_aged)' LIBS_SS='$(call corner_libs,SS)' \
+	  LIBS_FF='$(call corner_libs,FF)' \
 	  RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(abspath $(BUILD))/eco/spare_slack.spef RADIUS=5 \
 	  REPORT=$(BUILD)/eco/spare_slack.txt,flow/spare_slack.tcl,$(BUILD)/eco/spare_slack.log)
 	python3 scripts/spare_trial.py --report $(BUILD)/eco/spare_slack.txt --out $@
