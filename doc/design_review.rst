@@ -581,3 +581,83 @@ hand-off view again from the new layout.
      - ``make handoff handoff-check`` on the release 1.4 layout (run handoff-3: every
        reference register moved, read-back passed), again on the release commit (run
        release-1.4)
+
+Spare cells (release 1.5)
+=========================
+
+Release 1.5 is release 1.4 with spare cells for metal-only fixes and a metal-only stage. Its plan
+was reviewed against the requirements, release 1.4's specification (units, clocks, floorplan,
+scan, hold stage), the flow's hooks and settings, the sign-off command's notes on frozen layouts,
+ECOs and spares, and the kit's cell tables. Findings P1 to P7 come from that review, and the plan
+took each fix before the spare stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - Every spare flop was on ``clk``, but the fix that sizes the spares (three sticky flags in
+       STATUS) sits in the register unit on ``ctl_clk``. A ``clk`` spare wired in gives a
+       register on another clock than the RTL's, and moving its clock pin adds a tree sink that
+       neither the clock balance nor the hold stage has seen.
+     - serious
+     - A spare flop takes the clock of most of its 16 nearest scan flops once placement is
+       final, before the tree is built: 18 are on ``ctl_clk``, 83 on ``clk``. The placer puts
+       the register unit between the towers, so the ``ctl_clk`` spares stand there.
+     - spare report on the final layout, flops by clock and by their neighbours' clock (runs
+       trial-spares-2, signoff-8); release 1.6's equivalence, not yet run
+   * - P2
+     - The hook after the first global placement stitches the chains. Spares made before it
+       would be chained and lose their ties, and spares made after it would be moved by the
+       next global placement. Either way the floorplan check fails on scan flops in no chain.
+     - serious
+     - The clusters are made after the stitch, FIRM at legal sites. The floorplan and scan shift
+       checks know the spare names and fail a spare flop whose D, SI or SE is off its tie, or
+       that a chain names.
+     - floorplan check on the placed design (0 faults, 101 faults with the old script); unit
+       tests with SI and SE untied and a chained spare
+   * - P3
+     - The router's incremental route also moves neighbouring nets and the clock trunks, so a
+       metal-only change reroutes more than it touches, and a trial with a few checks would
+       not see trunk wire below M5, a clock slew miss or a DRC marker.
+     - serious
+     - The metal-only stage holds every untouched net as a special net in a scratch session,
+       routes the edited nets alone, splices their wiring into a copy of the start and proves
+       every other net byte-identical. Faulted trunks get a second held pass on M6 and M7. The
+       trial runs the whole sign-off and the own checks.
+     - run metal-eco-1 (4 nets rerouted, 62,521 unchanged, 0 violations); run metal-trial-1
+   * - P4
+     - The xp sizes reach 70 ps at SS_aged at 1.7 to 5.2 fF, 6 to 12 um of wire, against 15 to
+       20 um to a cluster. They are barred in the flow, and a metal-only change cannot upsize.
+     - serious
+     - Clusters of NAND2x2, NOR2x1, INVx2, AOI22x1, OAI22x1, XOR2x1 and BUFx4, every site
+       within about 12 um of a cluster where fixes are likeliest and about 20 um elsewhere, and
+       a fix sized by its nets as well as its gates.
+     - spare report (largest distance 10.4, 9.9, 11.1 and 20.4 um by area); the electrical
+       check of run metal-trial-1
+   * - P5
+     - At the plan's first count the three dense areas needed about 61 clusters and the rest
+       about 36, more than it had.
+     - moderate
+     - 101 clusters, 1,212 cells and 157.6 um2, with the cost restated.
+     - spare report (101 clusters, 18 within 12 um of the register unit with 11 ``ctl_clk``
+       flops and 180 gates)
+   * - P6
+     - A spare flop that a fix uses had no scan rule. A ``clk`` spare cannot join a
+       ``ctl_clk`` chain, and an unscanned one breaks the rule that every register but the
+       synchronizers is a scan flop.
+     - moderate
+     - A fix stitches a used spare flop in metal into a chain of its own clock and writes the
+       chain list again (margam-te specification, Spare cells).
+     - release 1.6's scan shift check, not yet run
+   * - P7
+     - CI's equivalence of the placed netlist sees registers with no RTL counterpart.
+     - moderate
+     - Seen to pass with the spares in before the stage landed, so no spare comes off the
+       checker's copy.
+     - CI's equivalence step on the spare stage's landing (EQUIVALENT, run trial-spares-1)

@@ -329,6 +329,31 @@ chains, and their enables are held low while ``test_mode`` is 1, so their conten
 The scan ports keep 40% of the period outside the block in ``func`` (Clocks and resets gives the
 figures for each grade).
 
+Spare cells
+===========
+
+From release 1.5 the block holds 101 clusters of spare cells for metal-only fixes after tape-out.
+Cluster ``cNNN`` (``c000`` to ``c100``) has two NAND2x2, two NOR2x1, two INVx2, an AOI22x1, an
+OAI22x1, an XOR2x1, a BUFx4 and an SDFHx1 flop, all LVT, with every input on its TIELOx1's net
+``spare_cNNN_lo`` and every output open. They are in the netlist and the GDS as
+``spare_cNNN_KIND`` and carry no function. 65 clusters stand about 12 um apart in the control
+band, the east strip and the band between the staging pairs, and 36 about 20 um apart elsewhere.
+83 spare flops are clocked from ``clk`` and 18 from ``ctl_clk``, each on the tree of the flops
+around it. Clusters c019, c020, c021, c032, c034, c036, c073, c075, c076, c077, c079, c080, c081,
+c086, c087, c092, c093 and c099 lie within 12 um of the register unit. ``scripts/spare_report.py``
+lists every cluster with its site and flop clock for a given layout (``make final`` writes it as
+``build/layout/spare_report.txt``).
+
+A metal-only change is an edit list (spare pins onto nets, ties broken, new nets) applied to the
+release's routed DEF by ``make eco ECO=LIST``. The stage routes only the edited nets, holds every
+other wire in place, and fails unless every untouched net, cell, fill cell and pin is byte for
+byte the release's and the edited nets route without a DRC, wiring or antenna fault
+(margam-te metal-only ECOs). The edited layout is then signed off under a configuration with a
+``[frozen]`` table that keeps the base layers, pins, pin order and outline of the release, with the
+same limits, and the own checks run on its netlist. A spare flop that a fix uses joins a scan chain
+of its own clock in metal, and the chain description of the hand-off is written again with it.
+Every hand-off view is then written again from the edited layout.
+
 Power
 =====
 
