@@ -2,11 +2,13 @@
 handoff-4
 =========
 
-The hand-off set of the release 1.4 layout made again, to close the two hand-off items that release
-1.4 left open: the clock ports' negative slack in ``shift`` on OpenROAD and the 8% of extra wire
-capacitance in the hand-off SPEF. Both came from reading the layout otherwise than sign-off does.
-The run took copies of release 1.4's final DEF, GDS, chain list, clock-layer report and views into
-the build folder (``build/rel14``) and ran
+Release 1.4's layout handed off again with the extraction and the reading of the clock gates that
+sign-off uses. Release 1.4 left two hand-off items open (handoff-3). On OpenROAD the clock ports
+read a negative slack in ``shift``, and the hand-off SPEF held about 8% more wire capacitance than
+sign-off's extraction. Both came from reading the layout otherwise than sign-off does.
+
+The run copied release 1.4's final DEF, GDS, chain list, clock-layer report and views into the
+build folder (``build/rel14``) and ran
 
 .. code-block:: text
 
@@ -14,8 +16,8 @@ the build folder (``build/rel14``) and ran
      HANDOFF=build/h4/handoff HANDOFF_WORK=build/h4/handoff_work THREADS=4
 
 at ``9ea05db`` in 745 s. ``build/Makefile.handoff4`` is the Makefile with the extraction rule of
-flow/handoff_extract.tcl in place of the router's (the rule is not yet in the Makefile). The
-read-back passed every part:
+``flow/handoff_extract.tcl`` in place of the router's, because the rule was not yet in the
+Makefile. The read-back passed every part:
 
 .. code-block:: text
 
@@ -30,9 +32,10 @@ Clock ports in shift
 
 On the release set, an OpenROAD session with the netlist, the SPEF and
 ``sdc/margam_te_shift_SS_aged.sdc`` found no path through ``clk`` (``report_checks -through [get_ports
-clk]`` gave "No paths found") while the port's slack read -176.840 ps and the design's worst setup
-+5,647.226 ps. Walking the tree from the port along the worst pin slack led to the first clock gate,
-whose plain clock arc the timer disables under the constant that ``scan_en`` puts on ``SE``:
+clk]`` gave "No paths found"), while the port's slack read -176.840 ps and the design's worst setup
++5,647.226 ps. We walked the tree from the port along the worst pin slack and came to the first
+clock gate, whose plain clock arc the timer disables under the constant that ``scan_en`` puts on
+``SE``:
 
 .. code-block:: text
 
@@ -46,23 +49,25 @@ whose plain clock arc the timer disables under the constant that ``scan_en`` put
      Condition: ENA+(!ENA*SE)
      v -> v 25.62:27.90
 
-No constraint gives the required time. The slack at the gate's clock pin and at the port is the
-rise arrival there with its sign changed, because the rise goes no further. All 45 gates pass only
+No constraint gives a required time there. The slack at the gate's clock pin, and so at the port,
+is the rise arrival with its sign changed, because the rise goes no further. All 45 gates pass only
 the fall in ``shift``, so 4,209 of the 9,667 registers had no rising clock and their paths went
-untimed on OpenROAD. The router passes the rise, and its +5,647.373 ps is the worst path of ``clk``.
-Sign-off's run folder holds its own copies of the kit's SEQ libraries, in which the condition
-``(ENA) + (!ENA * SE)`` is taken off each gate's fall arc, so sign-off times those registers. So the
-stand-alone constraints were not wrong against the project's on the same timer, and the router was
-not wrong. The read-back compared a path slack on the router with a clock-pin slack on OpenROAD, and
-it read the libraries otherwise than sign-off. The constraint sessions shared that reading, so in
-``shift`` the mean clock arrival left out the gated registers and every corner counted from another
-register than in ``func``.
+untimed on OpenROAD. The router passes the rise, and its +5,647.373 ps is the worst path of
+``clk``.
 
-``scripts/handoff_liberty.py`` now writes copies of a corner's libraries with the same change, byte
-for byte equal to sign-off's for the twelve SEQ libraries of the four corners. The constraint
+Sign-off's run folder holds its own copies of the kit's SEQ libraries, in which the condition
+``(ENA) + (!ENA * SE)`` is taken off each gate's fall arc, so sign-off times those registers. The
+stand-alone constraints therefore agreed with the project's on the same timer, and the router's
+figure was right. The read-back had compared a path slack on the router with a clock-pin slack on
+OpenROAD, and it read the libraries otherwise than sign-off. The constraint sessions shared that
+reading. In ``shift`` the mean clock arrival then left out the gated registers, and every corner
+counted from another register than in ``func``.
+
+``scripts/handoff_liberty.py`` now writes copies of a corner's libraries with the same change,
+byte for byte equal to sign-off's for the twelve SEQ libraries of the four corners. The constraint
 sessions and the read-back's OpenROAD sessions read them, and every read-back session counts the
-registers that miss an edge of their clock. Run on the release set at ``SS_aged``, the new read-back
-fails it:
+registers that miss an edge of their clock. Run on the release set at ``SS_aged``, the new
+read-back fails that set:
 
 .. code-block:: text
 
@@ -73,22 +78,23 @@ fails it:
    FAULT sdc: SS_aged shift ctl_clk late rise: slack 5730.433 alone, 5734.386 ps with the project's constraints, -3.953 against -1.000 to +1.000
    HANDOFF CHECK FAILED
 
-In handoff-4 the clock ports read the worst path on both timers: ``clk`` at ``SS_aged`` in
-``shift`` has +5,650.136 ps on OpenROAD and +5,650.280 ps on the router, the path from
-``u_request.u_request_skid.out_data_q[16]`` to ``scan_out[13]``, required at 6,284.758 ps by the
-stand-alone ``-max`` output delay of 3,685.242 ps (the 4,000 ps budget less the reference
-register's late arrival).
+In handoff-4 both timers read the worst path at the clock ports. ``clk`` at ``SS_aged`` in
+``shift`` has +5,650.136 ps on OpenROAD and +5,650.280 ps on the router, on the path from
+``u_request.u_request_skid.out_data_q[16]`` to ``scan_out[13]``. The path is required at
+6,284.758 ps by the stand-alone ``-max`` output delay of 3,685.242 ps (the 4,000 ps budget less the
+reference register's late arrival).
 
 Parasitics
 ==========
 
-The router's extraction with the platform's rules, corner and cut resistances was compared with
-sign-off's ``SS_aged.spef`` of the release run (``python3 scripts/spef_compare.py
-build/h4/handoff_work/router.spef build/h4/handoff/margam_te.spef --labels router hand-off --def
-build/rel14/layout/final.def``; the router's extraction is byte for byte release 1.4's hand-off
-SPEF below the header):
+We compared the router's extraction, with the platform's rules, corner and cut resistances, with
+sign-off's ``SS_aged.spef`` of the release run. Below the header the router's extraction is byte
+for byte release 1.4's hand-off SPEF.
 
 .. code-block:: text
+
+   python3 scripts/spef_compare.py build/h4/handoff_work/router.spef build/h4/handoff/margam_te.spef --labels router hand-off \
+     --def build/rel14/layout/final.def
 
    nets     count |             total, fF  ratio |          ground, fF |        coupling, fF |  resistance, kohm
    all      62439 |   105541.0    97814.2 1.0790 |   68394.4   40223.5 |   37146.6   57590.7 |  21799.4  22174.2
@@ -98,22 +104,20 @@ SPEF below the header):
    capacitance per routed um, fitted over the nets in both, aF: M2 244.1 against 197.9, M3 180.5 against 164.6, M4 183.3 against 171.3, M5 203.8 against 190.2, M6 153.9 against 151.8, M7 204.7 against 213.8
 
 The rules file, process corner and cut resistances are the same in both, and the resistance agrees
-within 1.7%, so the difference is the router's extractor. It grounds most of the coupling and
-carries more capacitance per um on M2 to M5. flow/handoff_extract.tcl extracts on OpenROAD with
+within 1.7%, so the difference lies in the router's extractor. It grounds most of the coupling and
+carries more capacitance per um on M2 to M5. ``flow/handoff_extract.tcl`` extracts on OpenROAD with
 sign-off's settings. On the release DEF its SPEF equals sign-off's below the five header lines
-(``cmp`` of the two with the header cut), and the hand-off SPEF of handoff-4 does too.
+(``cmp`` of the two with the header cut), and so does the hand-off SPEF of handoff-4.
 
 Figures
 =======
 
-Worst slack on OpenROAD under the stand-alone constraints, ps:
-
-.. list-table::
+.. list-table:: Worst slack on OpenROAD under the stand-alone constraints, setup and hold, ps
    :header-rows: 1
 
    * - corner, mode
-     - release 1.4 set, setup and hold
-     - handoff-4, setup and hold
+     - release 1.4 set
+     - handoff-4
      - sign-off's record of release 1.4
    * - ``SS_aged``, ``func``
      - 57.651, 36.379
@@ -132,20 +136,21 @@ Worst slack on OpenROAD under the stand-alone constraints, ps:
      - 5,811.374, 12.690
      - 5,811.374, 12.690
 
-Every one of the sixteen worst slacks of the read-back agrees with sign-off's record within
-0.001 ps, and at every corner and in both modes the stand-alone files count from the registers that
+Each of the sixteen worst slacks of the read-back agrees with sign-off's record within 0.001 ps,
+and at every corner and in both modes the stand-alone files count from the registers that
 sign-off's ``effective.sdc`` names. The router's reports read 65.2 ps of setup at ``SS_aged`` in
 ``func`` (54.3 ps in handoff-3) and 12.7 ps of hold at ``FF`` (14.6 ps).
 
 Not examined or not run
 =======================
 
-- The extraction rule is a snippet for the Makefile's HAND-OFF section; until it lands, ``make
-  handoff`` still ships the router's SPEF.
-- The hand-off's ``views/`` are the derived views as the flow reads them, with the kit's condition on
-  the clock gates. A consumer that times ``shift`` on OpenSTA must change them as the integration
-  notes say.
+- At the time of this run the extraction rule was only a snippet for the Makefile's hand-off
+  section, so ``make handoff`` still shipped the router's SPEF. The rule landed in ``2204438``,
+  and handoff-5 is the first hand-off made with it.
+- The hand-off's ``views/`` are the derived views as the flow reads them, with the kit's condition
+  on the clock gates. A consumer that times ``shift`` on OpenSTA must change them as the
+  integration notes say.
 - Which setting of the router's extractor gives the extra capacitance was not looked into.
 - The release set was read again with the new check at ``SS_aged`` only.
-- ``tests/test_views.py`` was not run against views in this build folder (it looks for
-  ``build/views``). The other tests passed.
+- ``tests/test_views.py`` was not run against the views in this build folder, since it looks for
+  ``build/views``. The other tests passed.
