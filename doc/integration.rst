@@ -14,14 +14,16 @@ Outline
 Release 1.4 is release 1.3, the 1 GHz grade, laid out on an outline sized again for its own
 netlist. Ports, port budgets and clocks are release 1.3's, and so is the rule by which the chip
 feeds the supply (Power). The die, the pin positions and the hand-off views come from the new
-layout. Releases 1.0 to 1.3 keep the first outline.
+layout. Releases 1.0 to 1.3 keep the first outline. Release 1.5 adds spare cells (Spare cells) and
+keeps release 1.4's die, pins and supply straps. Its abstract is byte for byte release 1.4's (run
+handoff-5).
 
 .. list-table::
    :header-rows: 1
 
    * - 
      - releases 1.0 to 1.3
-     - release 1.4
+     - releases 1.4 and 1.5
    * - die, width x height
      - 268.92 x 134.46 um (36,159 um2)
      - 274.86 x 137.43 um (37,774 um2)
@@ -50,8 +52,8 @@ layout. Releases 1.0 to 1.3 keep the first outline.
 The west edge carries ``mem_req_*`` and ``mem_rsp_*``, the east edge ``host_cmd_*`` and
 ``host_res_*``, and the north edge every other port, as margam-te specification, Pins, gives them.
 The pin placer orders the pins within each edge on every layout, so the adapter's abutting edge
-and the host channel take the pin positions from release 1.4's abstract and not from release
-1.3's. Coordinates are in um from the die's lower left corner.
+and the host channel take the pin positions from the abstract of release 1.4 or 1.5 and not from
+release 1.3's. Coordinates are in um from the die's lower left corner.
 
 Memory-fabric adapter
 =====================
@@ -362,8 +364,9 @@ core, 0.8 um wide, every 5.4 um for each net. The chip's supply straps cross the
 each net, VDD at y = 5.4 + 21.6k um and VSS at y = 16.2 + 21.6k um from the die's lower edge, and
 drop a via on every strap of the net at each crossing. The block's static drop limit, 2.5% (17.5 mV)
 on each rail, is measured from those points. The drop in the chip's grid above them adds to it and
-is part of the chip's budget. On release 1.4's die the crossings give 7 heights on VDD and 6 on VSS
-over 50 straps of each net, 350 and 300 points, against 294 each on the first outline.
+is part of the chip's budget. On release 1.4's die, which release 1.5 keeps, the crossings give 7
+heights on VDD and 6 on VSS over 50 straps of each net, 350 and 300 points, against 294 each on the
+first outline.
 
 Hand-off
 ========
