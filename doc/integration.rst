@@ -377,19 +377,21 @@ starts the layout flow or rebuilds the views, and a new layout is handed off by 
 followed by ``make handoff``. Every session loads one corner. The extraction and the sessions that
 resolve the constraints run on OpenROAD, the timer of sign-off, and all others on the router.
 
-The figures in this section come from run handoff-4, the hand-off of the release 1.4 layout made
-again with the extraction and the reading of the clock gates described below. It was made by ``make
-handoff handoff-check`` at ``9ea05db`` on release 1.4's layout and views, with 4 threads a session
-and 4 read-back jobs, and the two targets took 745 s together. The read-back ended with HANDOFF
-CHECK PASSED. A figure that handoff-4 does not give names its run, which is mostly run handoff-3,
-the first hand-off of the release 1.4 layout, or run handoff-2, the hand-off of release 1.1 at
-900 MHz on the layout of run signoff-3 (clean clone of ``dd1f91f``).
+The figures in this section come from run handoff-5, the hand-off of the release 1.5 layout, made
+with the extraction and the reading of the clock gates described below. It was made by ``make
+handoff handoff-check THREADS=4`` at ``fa19610`` on release 1.5's layout and views, with 4 threads a
+session and 4 read-back jobs, and the two targets took 811 s together. The read-back ended with
+HANDOFF CHECK PASSED. A figure that handoff-5 does not give names its run. That is mostly run
+handoff-4, release 1.4's layout handed off again as these notes describe, run handoff-3, the first
+hand-off of the release 1.4 layout, or run handoff-2, the hand-off of release 1.1 at 900 MHz on
+the layout of run signoff-3 (clean clone of ``dd1f91f``).
 
-The set that release 1.4 shipped was made as in run handoff-3, before these changes. Its SPEF is
-the router's extraction, with 7.9% more wire capacitance than sign-off's (Parasitics), and its
-``shift`` constraints count from reference registers that leave out the registers behind the clock
-gates (Constraints). A consumer of that set should take the SPEF and the constraints from a hand-off
-made as these notes describe.
+Release 1.5's set is the one of handoff-5. The set that release 1.4 shipped was made as in run
+handoff-3, before these changes. Its SPEF is the router's extraction, with 7.9% more wire
+capacitance than sign-off's (Parasitics), and its ``shift`` constraints count from reference
+registers that leave out the registers behind the clock gates (Constraints). A consumer of that set
+should take the SPEF and the constraints from handoff-4, which made them again from the same
+layout as these notes describe.
 
 .. list-table::
    :header-rows: 1
@@ -431,10 +433,10 @@ Abstract and netlist
 
 The router's abstract writer closes each occupied layer over the whole die, M9 included, so the
 supply straps lie under an obstruction. ``scripts/handoff_lef.py`` keeps only the straps (49 for
-each net on the first outline, 50 on release 1.4's) in the supply pins, turns any other supply shape
-into an obstruction and opens the M9 obstruction over the straps. The signal pins are the placed pin
-shapes, a few tens of nanometres on a side at the die edge, and they stay inside the obstruction of
-their layer as the writer leaves them. No route of the chip to them has been tried.
+each net on the first outline, 50 on that of releases 1.4 and 1.5) in the supply pins, turns any
+other supply shape into an obstruction and opens the M9 obstruction over the straps. The signal
+pins are the placed pin shapes, a few tens of nanometres on a side at the die edge, and they stay
+inside the obstruction of their layer as the writer leaves them. No route of the chip to them has been tried.
 
 The netlist is written in the same session from the final DEF, so it names the nets of the SPEF.
 The scan description is traced through that netlist from each ``scan_in`` to its ``scan_out`` and
@@ -448,17 +450,19 @@ Parasitics
 A session of its own extracts the final DEF on OpenROAD with the settings of sign-off's own
 extraction: the platform's wire rules, their one process corner and the platform's resistance per
 cut on each via layer, which neither the rules nor the technology LEF carry. One SPEF therefore
-serves all four timing corners. In handoff-4 the hand-off SPEF equals sign-off's ``SS_aged.spef``
-of run release-1.4 byte for byte below the header, so a consumer times the parasitics that sign-off
-timed.
+serves all four timing corners. In handoff-5 the hand-off SPEF equals byte for byte below the
+header the ``SS_aged.spef`` that sign-off extracted from the same layout in the slack run of
+trial-spares-2, as that of handoff-4 equals the one of run release-1.4. A consumer therefore times
+the parasitics that sign-off timed.
 
 Up to run handoff-3 the router extracted the SPEF in the abstract's session, with the same rules,
 corner and cut resistances. That extraction is still written to the work folder
-(``build/handoff_work/router.spef``) for comparison. On release 1.4's layout it holds 7.9% more wire
-capacitance than OpenROAD's, summed over the 62,439 nets that both annotate
-(``scripts/spef_compare.py``, capacitance in fF):
+(``build/handoff_work/router.spef``) for comparison. On release 1.5's layout it holds 7.7% more wire
+capacitance than OpenROAD's, summed over the 62,274 nets that both annotate
+(``scripts/spef_compare.py``, capacitance in fF). On release 1.4's layout the figure was 7.9% over
+62,439 nets (handoff-4).
 
-.. list-table:: Router's extraction against the hand-off SPEF, release 1.4's layout (handoff-4)
+.. list-table:: Router's extraction against the hand-off SPEF, release 1.5's layout (handoff-5)
    :header-rows: 1
 
    * - nets
@@ -469,44 +473,45 @@ capacitance than OpenROAD's, summed over the 62,439 nets that both annotate
      - router, ground and coupling
      - hand-off, ground and coupling
    * - clock
-     - 788
-     - 2,793.6
-     - 2,468.3
-     - 1.132
-     - 2,580.8 and 212.8
-     - 1,786.4 and 681.8
+     - 739
+     - 2,887.1
+     - 2,555.7
+     - 1.130
+     - 2,675.8 and 211.3
+     - 1,857.8 and 697.9
    * - port
      - 936
-     - 1,395.7
-     - 1,329.9
-     - 1.049
-     - 980.9 and 414.8
-     - 749.7 and 580.3
+     - 1,341.0
+     - 1,280.5
+     - 1.047
+     - 973.7 and 367.3
+     - 749.4 and 531.1
    * - signal
-     - 60,715
-     - 101,351.7
-     - 94,016.0
-     - 1.078
-     - 64,832.7 and 36,519.0
-     - 37,687.4 and 56,328.6
+     - 60,599
+     - 102,589.8
+     - 95,323.8
+     - 1.076
+     - 65,013.5 and 37,576.4
+     - 37,979.7 and 57,344.1
    * - all
-     - 62,439
-     - 105,541.0
-     - 97,814.2
-     - 1.079
-     - 68,394.4 and 37,146.6
-     - 40,223.5 and 57,590.7
+     - 62,274
+     - 106,818.0
+     - 99,159.9
+     - 1.077
+     - 68,663.0 and 38,155.0
+     - 40,586.9 and 58,573.1
 
 The inputs of the two extractions are the same, so the difference lies in the router's extractor.
-Its resistance agrees within 1.7% (21.80 against 22.17 Mohm over the nets). It grounds most of what
+Its resistance agrees within 1.7% (21.88 against 22.25 Mohm over the nets). It grounds most of what
 OpenROAD keeps as coupling, and it carries more capacitance per um on the lower layers. Fitted over
-the nets against their routed length, it gives 244 against 198 aF/um on M2, 181 against 165 on M3,
-183 against 171 on M4, 204 against 190 on M5, 154 against 152 on M6 and 205 against 214 on M7. The
-extra load made the release 1.4 set pessimistic for setup and optimistic for hold. On OpenROAD
-under the stand-alone constraints it read 57.7 ps of setup at ``SS_aged`` and 15.1 ps of hold at
-``FF`` in ``func`` (handoff-3), where sign-off's record of release 1.4 and handoff-4 both read
-65.6 ps and 12.7 ps. On release 1.1's layout (runs handoff-2 and release-1.1) the router's
-extraction had also given 8% more (100.5 pF against 93.3 pF).
+the nets against their routed length, it gives 240 against 193 aF/um on M2, 179 against 164 on M3,
+185 against 172 on M4, 205 against 191 on M5, 156 against 155 on M6 and 203 against 212 on M7. The
+effect of the extra load on timing was measured on release 1.4 only, since no set of release 1.5
+was made with the router's SPEF. It made the release 1.4 set pessimistic for setup and optimistic
+for hold. On OpenROAD under the stand-alone constraints that set read 57.7 ps of setup at
+``SS_aged`` and 15.1 ps of hold at ``FF`` in ``func`` (handoff-3), where sign-off's record of
+release 1.4 and handoff-4 both read 65.6 ps and 12.7 ps. On release 1.1's layout (runs handoff-2
+and release-1.1) the router's extraction had also given 8% more (100.5 pF against 93.3 pF).
 
 Constraints
 -----------
