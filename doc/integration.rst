@@ -523,14 +523,15 @@ corner and mode therefore reads the project's constraints on the hand-off netlis
 writes them with every reference resolved to a number. It reads them as sign-off does: on
 OpenROAD, from the project's root, with one corner loaded, every clock propagated and the kit's
 clock gates read as below. The reference register differs between corners and is the same in both
-modes, since both modes time the same tree. In handoff-4 every register is the one that sign-off's
-own timing of release 1.4 names.
+modes, since both modes time the same tree. In handoff-5 every register is the one that sign-off's
+timing of the same layout names (the slack run of trial-spares-2), as in handoff-4 on release 1.4.
 
 Sign-off reads the kit's integrated clock gates (``ICGx1_ASAP7_75t_R`` and its sizes) with the
 condition ``(ENA) + (!ENA * SE)`` taken off their falling ``CLK`` to ``GCLK`` arc. With the kit's
 condition, OpenSTA disables the gate's plain clock arc, which alone carries the rise, wherever the
 condition is held true. In ``shift`` ``scan_en`` holds it true at all 45 gates of the block, so
-4,209 of the 9,667 registers get no rising clock and none of their paths is timed.
+the registers behind them get no rising clock and none of their paths is timed (4,209 of release
+1.4's 9,667 registers, handoff-4).
 ``scripts/handoff_liberty.py`` writes copies of the corner's libraries with the same change, byte
 for byte equal to sign-off's at every corner, and every OpenROAD session of the hand-off reads
 those. The router passes the rise with the kit's libraries as they are, and its sessions read them
@@ -549,71 +550,71 @@ first gate on the tree, ``u_rsp.u_beat1_gate.u_icg/CLK``. The rise arrives there
 goes no further, so no check sets its required time, and the timer gave the pin its arrival with the
 sign changed as slack. The falling edge, which alone passes the gates, read -5,184.7 ps the same
 way. The router's +5,647 ps was the worst path of ``clk``. With the gates read as sign-off reads
-them, both timers read the worst path at the clock ports, and the two agree within 0.15 ps in
-``shift`` (Read-back check).
+them, both timers read the worst path at the clock ports, and in handoff-4 and handoff-5 the two
+agree within 0.15 ps in ``shift`` (Read-back check).
 
 Sign-off's timer counts a ``-max`` budget from the reference register's late clock arrival and a
 ``-min`` budget from its early arrival, on inputs and outputs alike, and gives no credit for the
 clock path that a launching register shares with the reference register. The resolved input
 delay is the budget plus that arrival, and the resolved output delay is the budget less it. At
-``SS_aged`` in ``func`` every ``clk`` budget counts from ``u_staging.entry_tag_q[7][5]``, the
-reference register of the table below, at 314.758 ps late and 268.282 ps early. The session writes
+``SS_aged`` in ``func`` every ``clk`` budget counts from ``u_tower.key_copy_q[3][22]``, the
+reference register of the table below, at 306.854 ps late and 259.358 ps early. The session writes
 the budgets of the east output ``host_cmd_ready`` back with that register:
 
 .. code-block:: text
 
-   set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_staging.entry_tag_q[7][5]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
-   set_output_delay 550.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_staging.entry_tag_q[7][5]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
+   set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_tower.key_copy_q[3][22]$_DFF_P_/CLK}] [get_ports {host_cmd_ready}]
+   set_output_delay 550.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_tower.key_copy_q[3][22]$_DFF_P_/CLK}] [get_ports {host_cmd_ready}]
 
 The stand-alone file (``sdc/margam_te_func_SS_aged.sdc``) holds them resolved:
 
 .. code-block:: text
 
-   set_output_delay -268.282 -clock [get_clocks {clk}] -min -add_delay [get_ports {host_cmd_ready}]
-   set_output_delay 235.242 -clock [get_clocks {clk}] -max -add_delay [get_ports {host_cmd_ready}]
+   set_output_delay -259.358 -clock [get_clocks {clk}] -min -add_delay [get_ports {host_cmd_ready}]
+   set_output_delay 243.146 -clock [get_clocks {clk}] -max -add_delay [get_ports {host_cmd_ready}]
 
-Setup at the port is therefore required at 1,000 + 314.758 - 30 - 550 = 734.758 ps, and hold at
-268.282 + 8 = 276.282 ps. Sign-off's timer gives ``host_cmd_ready`` 241.984 ps of setup slack
-(falling) and 142.990 ps of hold slack (rising), under the stand-alone file and under the project's
+Setup at the port is therefore required at 1,000 + 306.854 - 30 - 550 = 726.854 ps, and hold at
+259.358 + 8 = 267.358 ps. Sign-off's timer gives ``host_cmd_ready`` 248.856 ps of setup slack
+(falling) and 139.154 ps of hold slack (rising), under the stand-alone file and under the project's
 constraints alike within 0.001 ps. The inputs launch from the same two arrivals, so
-``host_cmd_key[0]``, with its 550 ps budget, is held at 864.758 ps (``-max``) and 268.282 ps
+``host_cmd_key[0]``, with its 550 ps budget, is held at 856.854 ps (``-max``) and 259.358 ps
 (``-min``). Each file's header names its registers.
 
-.. list-table:: Reference registers as sign-off reads the constraints, both modes (handoff-4), clock arrival in ps, late and early (mean over the registers)
+.. list-table:: Reference registers as sign-off reads the constraints, both modes (handoff-5), clock arrival in ps, late and early (mean over the registers)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``ctl_clk``
    * - ``SS_aged``
-     - ``u_staging.entry_tag_q[7][5]``, 314.8, 268.3 (291.5)
-     - ``u_regs.g_window[1].limit_high_q[12]``, 311.9, 264.5 (288.2)
+     - ``u_tower.key_copy_q[3][22]``, 306.9, 259.4 (283.1)
+     - ``u_regs.g_hold[11].word_q[13]``, 292.6, 250.1 (271.3)
    * - ``SS``
-     - ``u_result.u_skid.out_data_q[50]``, 298.1, 255.0 (276.5)
-     - ``u_regs.counter_q[2][0]``, 292.5, 253.6 (273.1)
+     - ``u_result.queue[1][46]``, 289.5, 247.2 (268.4)
+     - ``u_regs.g_hold[20].word_q[27]``, 276.9, 237.1 (257.0)
    * - ``TT``
-     - ``u_host.in_flight_q[132]``, 223.5, 191.7 (207.6)
-     - ``u_regs.g_window[2].base_high_q[1]``, 218.6, 187.6 (203.1)
+     - ``u_host.in_flight_q[52]``, 216.7, 185.9 (201.3)
+     - ``u_regs.g_hold[20].word_q[4]``, 204.0, 175.8 (189.9)
    * - ``FF``
-     - ``u_staging.staged_key[118]``, 181.6, 156.4 (169.0)
-     - ``u_regs.g_hold[17].word_q[17]``, 175.2, 152.0 (163.6)
+     - ``u_host.in_flight_q[49]``, 176.2, 151.9 (164.0)
+     - ``u_regs.g_window[1].base_low_q[22]``, 162.9, 141.5 (152.2)
 
 The session runs on OpenROAD and not on the router, on which the other hand-off sessions but the
 extraction run, because the router reads the same constraints differently and its numbers cannot
 give sign-off's slack within 1 ps:
 
 - It picks another reference register than sign-off for each clock at every corner and in both
-  modes, and at each corner the same one in both modes. Their arrivals lie up to 3.1 ps from those
-  of sign-off's registers (``ctl_clk`` late at ``SS``).
+  modes, and at each corner the same one in both modes. Their arrivals lie up to 0.43 ps from those
+  of sign-off's registers (``clk`` early at ``SS``), and in handoff-4 up to 3.1 ps.
 - It captures an output on the reference register's early arrival for ``-max`` and its late
   arrival for ``-min``, and then credits the path with the clock pessimism of the tree that the
   launching register shares with the reference register. The credit lies between 0 and the
-  register's late less early arrival (47.1 ps for ``clk`` at ``SS_aged``, on
-  ``u_staging.staged_key[106]``).
+  register's late less early arrival (47.3 ps for ``clk`` at ``SS_aged``, on
+  ``u_tower.key_copy_q[0][73]``).
 
-Apart from the few picoseconds between the two registers, the router therefore gives an output
+Apart from the small difference between the two registers, the router therefore gives an output
 between 0 and that spread less slack under the project's constraints than sign-off does, up to
-33.0 ps less in handoff-4 (``mem_req_addr[17]`` at ``SS_aged`` in ``shift``). Its reading of the
+34.0 ps less in handoff-5 (``scan_out[5]`` at ``SS_aged`` in ``shift``). Its reading of the
 outputs is the more pessimistic one, which errs on the safe side for the repair that runs on it.
 The release 1.0 hand-off resolved the budgets on the router without the credit, which made its
 outputs up to 46.0 ps tighter than sign-off's reading on the layout of signoff-2.
@@ -622,12 +623,12 @@ outputs up to 46.0 ps tighter than sign-off's reading on the layout of signoff-2
 and under the project's constraints on the hand-off netlist and SPEF, late and early, for a rising
 and a falling port. On OpenROAD, with the constraints and the clock gates read as sign-off reads
 them, the two slacks must agree within 1 ps. Sign-off's reading holds no credit that
-a number cannot carry, so nothing of the difference is left to bound, and in handoff-4 the largest
+a number cannot carry, so nothing of the difference is left to bound, and in handoff-5 the largest
 is 0.002 ps. Every session also counts the registers whose clock pin misses an edge of its clock
-and fails on any, since their paths would drop out of every port slack. In handoff-4 all 9,667
-registers see both edges in every session. The check repeats both on the router and bounds
-the difference there as well, to the span that the router's reading allows plus 1 ps. For an input
-that span is the difference of the two registers' arrivals. For an output it also holds the credit,
+and fails on any, since their paths would drop out of every port slack. In handoff-5 all 9,768
+registers, the 101 spare flops among them, see both edges in every session. The check repeats both
+on the router and bounds the difference there as well, to the span that the router's reading
+allows plus 1 ps. For an input that span is the difference of the two registers' arrivals. For an output it also holds the credit,
 from 0 to the router's register's late less early arrival, and a clock port, whose slack is the
 worst of the paths that its clock times, takes the span of both. The delays are written to 0.001 ps,
 and the derates name the macros' views by their library names, which differ by corner, so there is
@@ -642,13 +643,13 @@ signoff-2's layout. The release 1.0 constraints were not read again on a later l
      - release 1.0, inputs
      - release 1.0, outputs
      - release 1.0, clock ports
-     - release 1.4 (handoff-4), any port
+     - release 1.5 (handoff-5), any port
    * - ``SS_aged``
      - ``func``
      - -0.22
      - -45.97
      - 0.00
-     - 0.000
+     - 0.001
    * - ``SS_aged``
      - ``shift``
      - -1.98
@@ -660,19 +661,19 @@ signoff-2's layout. The release 1.0 constraints were not read again on a later l
      - -0.98
      - -42.87
      - -19.93
-     - 0.000
+     - 0.001
    * - ``SS``
      - ``shift``
      - -2.05
      - -44.05
      - 0.00
-     - 0.000
+     - 0.001
    * - ``TT``
      - ``func``
      - +0.77
      - -31.94
      - -31.94
-     - 0.000
+     - 0.001
    * - ``TT``
      - ``shift``
      - -1.54
@@ -684,15 +685,15 @@ signoff-2's layout. The release 1.0 constraints were not read again on a later l
      - -0.76
      - -25.03
      - -25.03
-     - 0.001
+     - 0.000
    * - ``FF``
      - ``shift``
      - -2.60
      - -26.65
      - 0.00
-     - 0.001
+     - 0.000
 
-.. list-table:: Stand-alone less project slack on the router, largest at any port (handoff-4), ps
+.. list-table:: Stand-alone less project slack on the router, largest at any port (handoff-5), ps
    :header-rows: 1
 
    * - corner
@@ -702,44 +703,44 @@ signoff-2's layout. The release 1.0 constraints were not read again on a later l
      - clock ports
    * - ``SS_aged``
      - ``func``
-     - +0.42
-     - +33.01
+     - -0.24
+     - +34.03
      - 0.00
    * - ``SS_aged``
      - ``shift``
-     - +0.42
-     - +33.01
-     - +27.81
+     - -0.24
+     - +34.03
+     - +34.03
    * - ``SS``
      - ``func``
-     - +3.05
-     - +30.32
-     - +1.44
+     - +0.43
+     - +29.86
+     - 0.00
    * - ``SS``
      - ``shift``
-     - +3.05
-     - +30.32
-     - +30.32
+     - +0.43
+     - +29.86
+     - +29.86
    * - ``TT``
      - ``func``
-     - +0.32
-     - +22.33
-     - +18.60
+     - -0.36
+     - +21.11
+     - +21.11
    * - ``TT``
      - ``shift``
-     - +0.32
-     - +22.33
-     - +18.60
+     - -0.36
+     - +21.11
+     - +21.11
    * - ``FF``
      - ``func``
-     - -0.27
-     - +17.10
-     - +17.10
+     - -0.16
+     - +16.62
+     - +16.62
    * - ``FF``
      - ``shift``
-     - -0.27
-     - +17.10
-     - +17.10
+     - -0.16
+     - +16.62
+     - +7.75
 
 On the router every difference lies within its span to 0.001 ps.
 
