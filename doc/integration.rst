@@ -434,9 +434,10 @@ Abstract and netlist
 The router's abstract writer closes each occupied layer over the whole die, M9 included, so the
 supply straps lie under an obstruction. ``scripts/handoff_lef.py`` keeps only the straps (49 for
 each net on the first outline, 50 on that of releases 1.4 and 1.5) in the supply pins, turns any
-other supply shape into an obstruction and opens the M9 obstruction over the straps. The signal
-pins are the placed pin shapes, a few tens of nanometres on a side at the die edge, and they stay
-inside the obstruction of their layer as the writer leaves them. No route of the chip to them has been tried.
+other supply shape into an obstruction and opens the M9 obstruction over the straps. The signal pins
+are the placed pin shapes, a few tens of nanometres on a side at the die edge, and they stay inside
+the obstruction of their layer as the writer leaves them. No route of the chip to them has been
+tried.
 
 The netlist is written in the same session from the final DEF, so it names the nets of the SPEF.
 The scan description is traced through that netlist from each ``scan_in`` to its ``scan_out`` and
@@ -622,18 +623,18 @@ outputs up to 46.0 ps tighter than sign-off's reading on the layout of signoff-2
 ``scripts/check_handoff.py`` times every port, the clock ports included, under each stand-alone file
 and under the project's constraints on the hand-off netlist and SPEF, late and early, for a rising
 and a falling port. On OpenROAD, with the constraints and the clock gates read as sign-off reads
-them, the two slacks must agree within 1 ps. Sign-off's reading holds no credit that
-a number cannot carry, so nothing of the difference is left to bound, and in handoff-5 the largest
-is 0.002 ps. Every session also counts the registers whose clock pin misses an edge of its clock
-and fails on any, since their paths would drop out of every port slack. In handoff-5 all 9,768
-registers, the 101 spare flops among them, see both edges in every session. The check repeats both
-on the router and bounds the difference there as well, to the span that the router's reading
-allows plus 1 ps. For an input that span is the difference of the two registers' arrivals. For an output it also holds the credit,
-from 0 to the router's register's late less early arrival, and a clock port, whose slack is the
-worst of the paths that its clock times, takes the span of both. The delays are written to 0.001 ps,
-and the derates name the macros' views by their library names, which differ by corner, so there is
-one file for each mode and corner. The release 1.0 columns below come from the earlier hand-off of
-signoff-2's layout. The release 1.0 constraints were not read again on a later layout.
+them, the two slacks must agree within 1 ps. Sign-off's reading holds no credit that a number cannot
+carry, so nothing of the difference is left to bound, and in handoff-5 the largest is 0.002 ps.
+Every session also counts the registers whose clock pin misses an edge of its clock and fails on
+any, since their paths would drop out of every port slack. In handoff-5 all 9,768 registers, the 101
+spare flops among them, see both edges in every session. The check repeats both on the router and
+bounds the difference there as well, to the span that the router's reading allows plus 1 ps. For an
+input that span is the difference of the two registers' arrivals. For an output it also holds the
+credit, from 0 to the router's register's late less early arrival, and a clock port, whose slack is
+the worst of the paths that its clock times, takes the span of both. The delays are written to 0.001
+ps, and the derates name the macros' views by their library names, which differ by corner, so there
+is one file for each mode and corner. The release 1.0 columns below come from the earlier hand-off
+of signoff-2's layout. The release 1.0 constraints were not read again on a later layout.
 
 .. list-table:: Stand-alone less project slack on sign-off's timer, largest at any port, ps
    :header-rows: 1
@@ -769,7 +770,7 @@ path is the same in both modes. The shift model's whole falling hold table for t
 the func one, by 2.7 ps at ``SS_aged``, 2.4 ps at ``SS`` and 0.6 to 0.7 ps at ``TT`` and ``FF``,
 from the router's model writer under the constant on a scan enable pin (open items of the README).
 At ``SS_aged`` and ``SS`` that exceeded the tolerance below, so the check failed those two models.
-In handoff-3 and handoff-4 the two models hold equal tables for ``mem_req_ready`` at every corner,
+In handoff-3 to handoff-5 the two models hold equal tables for ``mem_req_ready`` at every corner,
 and the read-backs of releases 1.2 and 1.3 passed as well. Why the offset went was not examined.
 
 ``scripts/check_handoff.py`` compares each model with flat timing of the netlist and SPEF under the
@@ -785,12 +786,13 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
   between 0 and 69 ps, which also gave at most 0.42 ps. They also stepped the load widely (at the
   west outputs from 1.3 to 4.7 fF up to 5.8 to 184 fF), where the delay is nearly linear in load.
   That error is not bounded from the tables, and the margins below cover it. The steps and the
-  bound were not worked out again for handoff-3, whose port slews lie between 5.6 and 46.1 ps.
+  bound were not worked out again after handoff-2. The port slews lie between 5.6 and 46.1 ps in
+  handoff-3 and between 5.6 and 44.7 ps in handoff-5.
 - The model lumps each port net into its pin, where flat timing carries the distributed net. The
-  two can differ by no more than the net's own wire delay, which in handoff-3 is up to 5.8 ps at
-  the inputs and 7.3 ps at the outputs.
+  two can differ by no more than the net's own wire delay, which in handoff-5 is up to 4.3 ps at
+  the inputs and 7.4 ps at the outputs (5.8 ps and 7.3 ps in handoff-3).
 
-.. list-table:: Models against flat timing, model less flat slack (handoff-4), ps
+.. list-table:: Models against flat timing, model less flat slack (handoff-5), ps
    :header-rows: 1
 
    * - corner
@@ -803,73 +805,76 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
    * - ``SS_aged``
      - ``func``
      - 3,728
-     - +1.61
-     - -0.71
-     - 0.82
+     - +1.54
+     - -0.67
+     - 1.00
      - pass
    * - ``SS_aged``
      - ``shift``
      - 3,728
-     - +1.61
-     - -0.71
-     - 0.82
+     - +1.54
+     - -0.67
+     - 1.00
      - pass
    * - ``SS``
      - ``func``
      - 3,728
-     - +1.64
-     - -0.70
-     - 0.85
+     - +1.58
+     - -0.66
+     - 1.01
      - pass
    * - ``SS``
      - ``shift``
      - 3,728
-     - +1.64
-     - -0.70
-     - 0.85
+     - +1.58
+     - -0.66
+     - 1.01
      - pass
    * - ``TT``
      - ``func``
      - 3,728
-     - +1.54
-     - -0.58
-     - 0.93
+     - +1.49
+     - -0.60
+     - 0.94
      - pass
    * - ``TT``
      - ``shift``
      - 3,728
-     - +1.54
-     - -0.58
-     - 0.93
+     - +1.49
+     - -0.60
+     - 0.94
      - pass
    * - ``FF``
      - ``func``
      - 3,728
-     - +1.31
-     - -0.58
-     - 1.02
+     - +1.23
+     - -0.56
+     - 0.96
      - pass
    * - ``FF``
      - ``shift``
      - 3,728
-     - +1.31
-     - -0.58
-     - 1.02
+     - +1.23
+     - -0.56
+     - 0.96
      - pass
 
-Every slack of the eight models agrees within its tolerance. The least margin is 0.82 ps
-(``mem_req_addr[41]``, late fall at ``SS_aged``), and the largest difference is +1.64 ps
-(``s_axil_wdata[3]`` at ``SS``, against a tolerance of 6.06 ps). In run handoff-2 the shift models
-failed at ``mem_req_ready``, where the model gave 126.098 ps against 128.835 ps flat at
+Every slack of the eight models agrees within its tolerance. The least margin is 0.94 ps
+(``mem_req_tag[2]``, early rise at ``TT``), and the largest difference is +1.58 ps
+(``s_axil_wdata[8]``, late fall at ``SS``, against a tolerance of 5.10 ps). In run handoff-2 the
+shift models failed at ``mem_req_ready``, where the model gave 126.098 ps against 128.835 ps flat at
 ``SS_aged`` and 118.531 ps against 120.948 ps at ``SS``, each against a tolerance of 1.455 ps.
 
 A timer that picks the conditional arcs of the kit's cells differently reads other flat numbers.
 On the earlier hand-off of signoff-2's layout, OpenROAD's timer read the models as the router
 does, within 0.002 ps at every port with a path at ``SS_aged`` in both modes. That was not
-repeated for runs handoff-2 to handoff-4. In handoff-4, on the same SPEF under the stand-alone
-constraints at ``SS_aged``, OpenROAD's flat slacks at the ports lie from 2.0 ps below
-(``ctl_rst_n`` in ``shift``, late rise) to 15.6 ps above the router's (``s_axil_wdata[12]``, early
-fall), and at the clock ports within 0.9 ps of them.
+repeated for runs handoff-2 to handoff-5. In handoff-5, on the same SPEF under the stand-alone
+constraints at ``SS_aged``, OpenROAD's flat slacks at the ports lie from 1.8 ps below
+(``rst_n`` in ``shift``, late rise) to 15.7 ps above the router's (``s_axil_wdata[12]``, early
+fall, ``func``). At the clock ports they lie within 0.13 ps of the router's in ``shift``. In
+``func`` ``clk`` reads 72.1 ps on OpenROAD and 68.6 ps on the router, because the router reads
+the clock-gating check of ``u_rsp.u_beat0_gate.u_icg``, the design's worst path, 3.5 ps tighter.
+In handoff-4 the ports lay from 2.0 ps below to 15.6 ps above, and the clock ports within 0.9 ps.
 
 Timing reports
 --------------
@@ -880,21 +885,21 @@ slack and TNS, and then the worst 20 paths of each group in full with slew, load
 output paths follow the router's reading of the budgets (Constraints), which is tighter than
 sign-off's.
 
-.. list-table:: Worst slack (handoff-4), ps
+.. list-table:: Worst slack (handoff-5), ps
    :header-rows: 1
 
    * - report
      - ``func``
      - ``shift``
    * - setup, ``SS_aged``
-     - 65.2
-     - 5,622.5
+     - 68.6
+     - 5,598.4
    * - hold, ``SS``
-     - 30.8
-     - 30.8
+     - 36.8
+     - 36.8
    * - hold, ``FF``
-     - 12.7
-     - 12.7
+     - 16.4
+     - 16.4
 
 Read-back check
 ---------------
@@ -910,23 +915,25 @@ view, report or session that it cannot read. It checks these points:
   layer and shape, each reaches the die edge, and VDD and VSS lie on M9 clear of every
   obstruction.
 - The netlist links against the kit's and the macros' LEF and Liberty.
-- The SPEF annotates every net of the netlist that has a load. The drivers without a load,
-  unread macro data bits and unused adder carries, have no wire.
+- The SPEF annotates every net of the netlist that has a load. The drivers without a load have
+  no wire. They are the unread macro data bits, unused adder carries and unread address bits, and
+  from release 1.5 the open outputs of the spare cells.
 - Each stand-alone SDC reads on the netlist and SPEF without a warning. Its slack at every port
   lies within 1 ps of that under the project's constraints as sign-off's timer reads them, and on
   the router within the span of the router's own reading plus 1 ps. Every register sees both edges
   of its clock on both timers.
 - The models of both modes agree with flat timing as above, at each corner.
 
-In handoff-4 the GDS and the abstract are 274.86 x 137.43 um, the abstract has 942 signal pins
-and VDD and VSS on M9, the netlist links 59,870 instances and 62,688 nets, and 249 drivers have
-no load and no wire. All seven parts pass, so ``make handoff-check`` ends with HANDOFF CHECK
-PASSED. ``tests/test_check_handoff.py`` makes each part fail once on small hand-made blocks. One
-of them has a clock tree, and its constraints, resolved from the early arrival for output ``-max``
-and the late one for ``-min`` as the release 1.0 hand-off did, fail on both timers. Another has a
-register behind a clock gate. On the kit's libraries OpenROAD leaves that register without a rising
-clock in ``shift``, read as sign-off reads the gate it passes, and with the gate's enable held at 0
-the check fails.
+In handoff-5 the GDS and the abstract are 274.86 x 137.43 um, the abstract has 942 signal pins and
+VDD and VSS on M9, the netlist links 60,816 instances and 62,523 nets, and 1,360 drivers have no
+load and no wire. Of those, 1,111 are spare outputs and 249 are the logic's own, the same 249 as in
+handoff-4, whose netlist linked 59,870 instances and 62,688 nets. All seven parts pass, so
+``make handoff-check`` ends with HANDOFF CHECK PASSED. ``tests/test_check_handoff.py`` makes each part fail
+once on small hand-made blocks. One of them has a clock tree, and its constraints, resolved from the
+early arrival for output ``-max`` and the late one for ``-min`` as the release 1.0 hand-off did,
+fail on both timers. Another has a register behind a clock gate. On the kit's libraries OpenROAD
+leaves that register without a rising clock in ``shift``, read as sign-off reads the gate it passes,
+and with the gate's enable held at 0 the check fails.
 
 What the chip provides
 ----------------------
