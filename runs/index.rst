@@ -240,6 +240,26 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - as signoff-7
      - 0 (detailed route)
      - 9,111.6
+   * - handoff-4
+     - ``9ea05db``, release 1.4's layout handed off again
+     - hand-off set and read-back, HANDOFF CHECK PASSED
+     - 59,860
+     - +0.066 (read-back)
+     - 0.000
+     - +0.0127 (FF, read-back)
+     - as signoff-7
+     - 0 (detailed route)
+     - 9,111.6
+   * - handoff-5
+     - ``fa19610``, release 1.5's layout (trial-spares-2)
+     - hand-off set and read-back, HANDOFF CHECK PASSED
+     - 60,806
+     - +0.072 (read-back)
+     - 0.000
+     - +0.0164 (FF, read-back)
+     - 26 edges (global route), 2.0% of the die above capacity
+     - 0 (detailed route)
+     - 9,354.4
 
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
@@ -295,3 +315,8 @@ Records:
   verdicts and times.
 - ``metal-eco-1.rst``: the metal-only stage's first runs, two development edits on release 1.4
   and the trial edit on the spare-stage layout, with the trunk reroute that moved neighbours.
+- ``handoff-4.rst``: release 1.4's layout handed off again with sign-off's extraction and reading
+  of the clock gates, the cause of the clock ports' negative slack in ``shift`` and the router's
+  extra wire capacitance.
+- ``handoff-5.rst``: release 1.5's hand-off set, its read-back against handoff-4 (spare outputs
+  among the drivers without a load, the new tree's reference registers) and its SPEF comparison.
