@@ -4,8 +4,8 @@ handoff-5
 
 The hand-off set of release 1.5, whose layout is release 1.4's netlist with 101 spare clusters
 (1,212 cells) laid out anew (margam-te specification, Spare cells, and run trial-spares-2, whose
-``final.def`` has sha256 ``6d2da466``). It was written and read back by ``make handoff
-handoff-check THREADS=4`` in the main work tree, with the SPEF from sign-off's extraction and the
+``final.def`` has sha256 ``6d2da466``). It was written and read back by
+``make handoff handoff-check THREADS=4`` in the main work tree, with the SPEF from sign-off's extraction and the
 clock gates read as sign-off reads them (handoff-4). The two targets took 811 s (13 min 31 s),
 about 550 s for the set and 260 s for the read-back by the files' times, against 745 s in
 handoff-4. ``MANIFEST.txt`` lists 110 files built from ``fa19610``. The read-back passed every
@@ -45,7 +45,8 @@ Every count that moved has its cause in the spares or in the new layout:
    * - cell masters of the netlist in the GDS
      - 253
      - 255
-     - ``TIELOx1_ASAP7_75t_L`` of the spares, and 8 masters in and 7 out from the repairs' resizing
+     - ``TIELOx1_ASAP7_75t_L`` of the spares, and 8 other masters in and 7 out with the new
+       layout's sizing
    * - instances
      - 59,870
      - 60,816
@@ -78,8 +79,8 @@ and the 249 of handoff-4, name for name: the four unread address bits, 18 unused
 62,274 here).
 
 The new trees have 674 buffers against 725 in release 1.4 (529 leaf buffers against 560) for 101
-more sinks, and the SPEF has 739 clock nets against 788. Its arrivals are earlier by 7.9 ps on ``clk`` and 19.3 ps on
-``ctl_clk`` at ``SS_aged``, so every reference register moved:
+more sinks, and the SPEF has 739 clock nets against 788. Their arrivals are earlier by 7.9 ps on
+``clk`` and 19.3 ps on ``ctl_clk`` at ``SS_aged``, so every reference register moved:
 
 .. list-table:: Reference registers as sign-off reads the constraints, both modes, clock arrival late and early, ps
    :header-rows: 1
@@ -122,8 +123,8 @@ more sinks, and the SPEF has 739 clock nets against 788. Its arrivals are earlie
      - ``u_regs.g_window[1].base_low_q[22]``, 162.889, 141.545
 
 Each register of handoff-5 is the one that sign-off's ``effective.sdc`` names at that corner and
-mode in the slack run of trial-spares-2 on the same ``final.def`` (``signoff run
-signoff/margam_te_1ghz.toml --only slack,electrical``). On the router each clock counts from
+mode in the slack run of trial-spares-2 on the same ``final.def``
+(``signoff run signoff/margam_te_1ghz.toml --only slack,electrical``). On the router each clock counts from
 another register, within 0.43 ps of sign-off's arrivals (``clk`` early at ``SS``), where handoff-4
 had up to 3.05 ps.
 
@@ -296,7 +297,7 @@ Not examined or not run
   written. The set should therefore equal what ``fa19610`` builds, but no run has built it from a
   fixed checkout.
 - Why the trees hold 51 buffers fewer with 101 more sinks, and why the router reads the
-  clock-gating check of ``u_rsp.u_beat0_gate.u_icg`` 3.5 ps tighter than sign-off, was not
+  clock-gating check of ``u_rsp.u_beat0_gate.u_icg`` 3.5 ps tighter than sign-off, were not
   examined.
 - The read-back counts the spare outputs among the drivers without a load and does not tell them
   apart from the logic's own. The spare report of the final layout is the check that every spare
