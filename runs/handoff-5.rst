@@ -5,10 +5,10 @@ handoff-5
 The hand-off set of release 1.5, whose layout is release 1.4's netlist with 101 spare clusters
 (1,212 cells) laid out anew (margam-te specification, Spare cells, and run trial-spares-2, whose
 ``final.def`` has sha256 ``6d2da466``). It was written and read back by
-``make handoff handoff-check THREADS=4`` in the main work tree, with the SPEF from sign-off's extraction and the
-clock gates read as sign-off reads them (handoff-4). The two targets took 811 s (13 min 31 s),
-about 550 s for the set and 260 s for the read-back by the files' times, against 745 s in
-handoff-4. ``MANIFEST.txt`` lists 110 files built from ``fa19610``. The read-back passed every
+``make handoff handoff-check THREADS=4`` in the main work tree, with the SPEF from sign-off's
+extraction and the clock gates read as sign-off reads them (handoff-4). The two targets took 811 s
+(13 min 31 s), about 550 s for the set and 260 s for the read-back by the files' times, against
+745 s in handoff-4. ``MANIFEST.txt`` lists 110 files built from ``fa19610``. The read-back passed every
 part:
 
 .. code-block:: text
@@ -124,9 +124,9 @@ more sinks, and the SPEF has 739 clock nets against 788. Their arrivals are earl
 
 Each register of handoff-5 is the one that sign-off's ``effective.sdc`` names at that corner and
 mode in the slack run of trial-spares-2 on the same ``final.def``
-(``signoff run signoff/margam_te_1ghz.toml --only slack,electrical``). On the router each clock counts from
-another register, within 0.43 ps of sign-off's arrivals (``clk`` early at ``SS``), where handoff-4
-had up to 3.05 ps.
+(``signoff run signoff/margam_te_1ghz.toml --only slack,electrical``). On the router each clock
+counts from another register, within 0.43 ps of sign-off's arrivals (``clk`` early at ``SS``), where
+handoff-4 had up to 3.05 ps.
 
 Worst slacks
 ============
