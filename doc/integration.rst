@@ -14,14 +14,16 @@ Outline
 Release 1.4 is release 1.3, the 1 GHz grade, laid out on an outline sized again for its own
 netlist. Ports, port budgets and clocks are release 1.3's, and so is the rule by which the chip
 feeds the supply (Power). The die, the pin positions and the hand-off views come from the new
-layout. Releases 1.0 to 1.3 keep the first outline.
+layout. Releases 1.0 to 1.3 keep the first outline. Release 1.5 adds spare cells (Spare cells) and
+keeps release 1.4's die, pins and supply straps. Its abstract is byte for byte release 1.4's (run
+handoff-5).
 
 .. list-table::
    :header-rows: 1
 
    * - 
      - releases 1.0 to 1.3
-     - release 1.4
+     - releases 1.4 and 1.5
    * - die, width x height
      - 268.92 x 134.46 um (36,159 um2)
      - 274.86 x 137.43 um (37,774 um2)
@@ -50,8 +52,8 @@ layout. Releases 1.0 to 1.3 keep the first outline.
 The west edge carries ``mem_req_*`` and ``mem_rsp_*``, the east edge ``host_cmd_*`` and
 ``host_res_*``, and the north edge every other port, as margam-te specification, Pins, gives them.
 The pin placer orders the pins within each edge on every layout, so the adapter's abutting edge
-and the host channel take the pin positions from release 1.4's abstract and not from release
-1.3's. Coordinates are in um from the die's lower left corner.
+and the host channel take the pin positions from the abstract of release 1.4 or 1.5 and not from
+release 1.3's. Coordinates are in um from the die's lower left corner.
 
 Memory-fabric adapter
 =====================
@@ -362,8 +364,9 @@ core, 0.8 um wide, every 5.4 um for each net. The chip's supply straps cross the
 each net, VDD at y = 5.4 + 21.6k um and VSS at y = 16.2 + 21.6k um from the die's lower edge, and
 drop a via on every strap of the net at each crossing. The block's static drop limit, 2.5% (17.5 mV)
 on each rail, is measured from those points. The drop in the chip's grid above them adds to it and
-is part of the chip's budget. On release 1.4's die the crossings give 7 heights on VDD and 6 on VSS
-over 50 straps of each net, 350 and 300 points, against 294 each on the first outline.
+is part of the chip's budget. On release 1.4's die, which release 1.5 keeps, the crossings give 7
+heights on VDD and 6 on VSS over 50 straps of each net, 350 and 300 points, against 294 each on the
+first outline.
 
 Hand-off
 ========
@@ -374,19 +377,21 @@ starts the layout flow or rebuilds the views, and a new layout is handed off by 
 followed by ``make handoff``. Every session loads one corner. The extraction and the sessions that
 resolve the constraints run on OpenROAD, the timer of sign-off, and all others on the router.
 
-The figures in this section come from run handoff-4, the hand-off of the release 1.4 layout made
-again with the extraction and the reading of the clock gates described below. It was made by ``make
-handoff handoff-check`` at ``9ea05db`` on release 1.4's layout and views, with 4 threads a session
-and 4 read-back jobs, and the two targets took 745 s together. The read-back ended with HANDOFF
-CHECK PASSED. A figure that handoff-4 does not give names its run, which is mostly run handoff-3,
-the first hand-off of the release 1.4 layout, or run handoff-2, the hand-off of release 1.1 at
-900 MHz on the layout of run signoff-3 (clean clone of ``dd1f91f``).
+The figures in this section come from run handoff-5, the hand-off of the release 1.5 layout, made
+with the extraction and the reading of the clock gates described below. It was made by ``make
+handoff handoff-check THREADS=4`` at ``fa19610`` on release 1.5's layout and views, with 4 threads a
+session and 4 read-back jobs, and the two targets took 811 s together. The read-back ended with
+HANDOFF CHECK PASSED. A figure that handoff-5 does not give names its run. That is mostly run
+handoff-4, release 1.4's layout handed off again as these notes describe, run handoff-3, the first
+hand-off of the release 1.4 layout, or run handoff-2, the hand-off of release 1.1 at 900 MHz on
+the layout of run signoff-3 (clean clone of ``dd1f91f``).
 
-The set that release 1.4 shipped was made as in run handoff-3, before these changes. Its SPEF is
-the router's extraction, with 7.9% more wire capacitance than sign-off's (Parasitics), and its
-``shift`` constraints count from reference registers that leave out the registers behind the clock
-gates (Constraints). A consumer of that set should take the SPEF and the constraints from a hand-off
-made as these notes describe.
+Release 1.5's set is the one of handoff-5. The set that release 1.4 shipped was made as in run
+handoff-3, before these changes. Its SPEF is the router's extraction, with 7.9% more wire
+capacitance than sign-off's (Parasitics), and its ``shift`` constraints count from reference
+registers that leave out the registers behind the clock gates (Constraints). A consumer of that set
+should take the SPEF and the constraints from handoff-4, which made them again from the same
+layout as these notes describe.
 
 .. list-table::
    :header-rows: 1
@@ -428,10 +433,11 @@ Abstract and netlist
 
 The router's abstract writer closes each occupied layer over the whole die, M9 included, so the
 supply straps lie under an obstruction. ``scripts/handoff_lef.py`` keeps only the straps (49 for
-each net on the first outline, 50 on release 1.4's) in the supply pins, turns any other supply shape
-into an obstruction and opens the M9 obstruction over the straps. The signal pins are the placed pin
-shapes, a few tens of nanometres on a side at the die edge, and they stay inside the obstruction of
-their layer as the writer leaves them. No route of the chip to them has been tried.
+each net on the first outline, 50 on that of releases 1.4 and 1.5) in the supply pins, turns any
+other supply shape into an obstruction and opens the M9 obstruction over the straps. The signal pins
+are the placed pin shapes, a few tens of nanometres on a side at the die edge, and they stay inside
+the obstruction of their layer as the writer leaves them. No route of the chip to them has been
+tried.
 
 The netlist is written in the same session from the final DEF, so it names the nets of the SPEF.
 The scan description is traced through that netlist from each ``scan_in`` to its ``scan_out`` and
@@ -445,17 +451,19 @@ Parasitics
 A session of its own extracts the final DEF on OpenROAD with the settings of sign-off's own
 extraction: the platform's wire rules, their one process corner and the platform's resistance per
 cut on each via layer, which neither the rules nor the technology LEF carry. One SPEF therefore
-serves all four timing corners. In handoff-4 the hand-off SPEF equals sign-off's ``SS_aged.spef``
-of run release-1.4 byte for byte below the header, so a consumer times the parasitics that sign-off
-timed.
+serves all four timing corners. In handoff-5 the hand-off SPEF equals byte for byte below the
+header the ``SS_aged.spef`` that sign-off extracted from the same layout in the slack run of
+trial-spares-2, as that of handoff-4 equals the one of run release-1.4. A consumer therefore times
+the parasitics that sign-off timed.
 
 Up to run handoff-3 the router extracted the SPEF in the abstract's session, with the same rules,
 corner and cut resistances. That extraction is still written to the work folder
-(``build/handoff_work/router.spef``) for comparison. On release 1.4's layout it holds 7.9% more wire
-capacitance than OpenROAD's, summed over the 62,439 nets that both annotate
-(``scripts/spef_compare.py``, capacitance in fF):
+(``build/handoff_work/router.spef``) for comparison. On release 1.5's layout it holds 7.7% more wire
+capacitance than OpenROAD's, summed over the 62,274 nets that both annotate
+(``scripts/spef_compare.py``, capacitance in fF). On release 1.4's layout the figure was 7.9% over
+62,439 nets (handoff-4).
 
-.. list-table:: Router's extraction against the hand-off SPEF, release 1.4's layout (handoff-4)
+.. list-table:: Router's extraction against the hand-off SPEF, release 1.5's layout (handoff-5)
    :header-rows: 1
 
    * - nets
@@ -466,44 +474,45 @@ capacitance than OpenROAD's, summed over the 62,439 nets that both annotate
      - router, ground and coupling
      - hand-off, ground and coupling
    * - clock
-     - 788
-     - 2,793.6
-     - 2,468.3
-     - 1.132
-     - 2,580.8 and 212.8
-     - 1,786.4 and 681.8
+     - 739
+     - 2,887.1
+     - 2,555.7
+     - 1.130
+     - 2,675.8 and 211.3
+     - 1,857.8 and 697.9
    * - port
      - 936
-     - 1,395.7
-     - 1,329.9
-     - 1.049
-     - 980.9 and 414.8
-     - 749.7 and 580.3
+     - 1,341.0
+     - 1,280.5
+     - 1.047
+     - 973.7 and 367.3
+     - 749.4 and 531.1
    * - signal
-     - 60,715
-     - 101,351.7
-     - 94,016.0
-     - 1.078
-     - 64,832.7 and 36,519.0
-     - 37,687.4 and 56,328.6
+     - 60,599
+     - 102,589.8
+     - 95,323.8
+     - 1.076
+     - 65,013.5 and 37,576.4
+     - 37,979.7 and 57,344.1
    * - all
-     - 62,439
-     - 105,541.0
-     - 97,814.2
-     - 1.079
-     - 68,394.4 and 37,146.6
-     - 40,223.5 and 57,590.7
+     - 62,274
+     - 106,818.0
+     - 99,159.9
+     - 1.077
+     - 68,663.0 and 38,155.0
+     - 40,586.9 and 58,573.1
 
 The inputs of the two extractions are the same, so the difference lies in the router's extractor.
-Its resistance agrees within 1.7% (21.80 against 22.17 Mohm over the nets). It grounds most of what
+Its resistance agrees within 1.7% (21.88 against 22.25 Mohm over the nets). It grounds most of what
 OpenROAD keeps as coupling, and it carries more capacitance per um on the lower layers. Fitted over
-the nets against their routed length, it gives 244 against 198 aF/um on M2, 181 against 165 on M3,
-183 against 171 on M4, 204 against 190 on M5, 154 against 152 on M6 and 205 against 214 on M7. The
-extra load made the release 1.4 set pessimistic for setup and optimistic for hold. On OpenROAD
-under the stand-alone constraints it read 57.7 ps of setup at ``SS_aged`` and 15.1 ps of hold at
-``FF`` in ``func`` (handoff-3), where sign-off's record of release 1.4 and handoff-4 both read
-65.6 ps and 12.7 ps. On release 1.1's layout (runs handoff-2 and release-1.1) the router's
-extraction had also given 8% more (100.5 pF against 93.3 pF).
+the nets against their routed length, it gives 240 against 193 aF/um on M2, 179 against 164 on M3,
+185 against 172 on M4, 205 against 191 on M5, 156 against 155 on M6 and 203 against 212 on M7. The
+effect of the extra load on timing was measured on release 1.4 only, since no set of release 1.5
+was made with the router's SPEF. It made the release 1.4 set pessimistic for setup and optimistic
+for hold. On OpenROAD under the stand-alone constraints that set read 57.7 ps of setup at
+``SS_aged`` and 15.1 ps of hold at ``FF`` in ``func`` (handoff-3), where sign-off's record of
+release 1.4 and handoff-4 both read 65.6 ps and 12.7 ps. On release 1.1's layout (runs handoff-2
+and release-1.1) the router's extraction had also given 8% more (100.5 pF against 93.3 pF).
 
 Constraints
 -----------
@@ -515,14 +524,15 @@ corner and mode therefore reads the project's constraints on the hand-off netlis
 writes them with every reference resolved to a number. It reads them as sign-off does: on
 OpenROAD, from the project's root, with one corner loaded, every clock propagated and the kit's
 clock gates read as below. The reference register differs between corners and is the same in both
-modes, since both modes time the same tree. In handoff-4 every register is the one that sign-off's
-own timing of release 1.4 names.
+modes, since both modes time the same tree. In handoff-5 every register is the one that sign-off's
+timing of the same layout names (the slack run of trial-spares-2), as in handoff-4 on release 1.4.
 
 Sign-off reads the kit's integrated clock gates (``ICGx1_ASAP7_75t_R`` and its sizes) with the
 condition ``(ENA) + (!ENA * SE)`` taken off their falling ``CLK`` to ``GCLK`` arc. With the kit's
 condition, OpenSTA disables the gate's plain clock arc, which alone carries the rise, wherever the
 condition is held true. In ``shift`` ``scan_en`` holds it true at all 45 gates of the block, so
-4,209 of the 9,667 registers get no rising clock and none of their paths is timed.
+the registers behind them get no rising clock and none of their paths is timed (4,209 of release
+1.4's 9,667 registers, handoff-4).
 ``scripts/handoff_liberty.py`` writes copies of the corner's libraries with the same change, byte
 for byte equal to sign-off's at every corner, and every OpenROAD session of the hand-off reads
 those. The router passes the rise with the kit's libraries as they are, and its sessions read them
@@ -541,71 +551,71 @@ first gate on the tree, ``u_rsp.u_beat1_gate.u_icg/CLK``. The rise arrives there
 goes no further, so no check sets its required time, and the timer gave the pin its arrival with the
 sign changed as slack. The falling edge, which alone passes the gates, read -5,184.7 ps the same
 way. The router's +5,647 ps was the worst path of ``clk``. With the gates read as sign-off reads
-them, both timers read the worst path at the clock ports, and the two agree within 0.15 ps in
-``shift`` (Read-back check).
+them, both timers read the worst path at the clock ports, and in handoff-4 and handoff-5 the two
+agree within 0.15 ps in ``shift`` (Read-back check).
 
 Sign-off's timer counts a ``-max`` budget from the reference register's late clock arrival and a
 ``-min`` budget from its early arrival, on inputs and outputs alike, and gives no credit for the
 clock path that a launching register shares with the reference register. The resolved input
 delay is the budget plus that arrival, and the resolved output delay is the budget less it. At
-``SS_aged`` in ``func`` every ``clk`` budget counts from ``u_staging.entry_tag_q[7][5]``, the
-reference register of the table below, at 314.758 ps late and 268.282 ps early. The session writes
+``SS_aged`` in ``func`` every ``clk`` budget counts from ``u_tower.key_copy_q[3][22]``, the
+reference register of the table below, at 306.854 ps late and 259.358 ps early. The session writes
 the budgets of the east output ``host_cmd_ready`` back with that register:
 
 .. code-block:: text
 
-   set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_staging.entry_tag_q[7][5]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
-   set_output_delay 550.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_staging.entry_tag_q[7][5]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
+   set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_tower.key_copy_q[3][22]$_DFF_P_/CLK}] [get_ports {host_cmd_ready}]
+   set_output_delay 550.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_tower.key_copy_q[3][22]$_DFF_P_/CLK}] [get_ports {host_cmd_ready}]
 
 The stand-alone file (``sdc/margam_te_func_SS_aged.sdc``) holds them resolved:
 
 .. code-block:: text
 
-   set_output_delay -268.282 -clock [get_clocks {clk}] -min -add_delay [get_ports {host_cmd_ready}]
-   set_output_delay 235.242 -clock [get_clocks {clk}] -max -add_delay [get_ports {host_cmd_ready}]
+   set_output_delay -259.358 -clock [get_clocks {clk}] -min -add_delay [get_ports {host_cmd_ready}]
+   set_output_delay 243.146 -clock [get_clocks {clk}] -max -add_delay [get_ports {host_cmd_ready}]
 
-Setup at the port is therefore required at 1,000 + 314.758 - 30 - 550 = 734.758 ps, and hold at
-268.282 + 8 = 276.282 ps. Sign-off's timer gives ``host_cmd_ready`` 241.984 ps of setup slack
-(falling) and 142.990 ps of hold slack (rising), under the stand-alone file and under the project's
+Setup at the port is therefore required at 1,000 + 306.854 - 30 - 550 = 726.854 ps, and hold at
+259.358 + 8 = 267.358 ps. Sign-off's timer gives ``host_cmd_ready`` 248.856 ps of setup slack
+(falling) and 139.154 ps of hold slack (rising), under the stand-alone file and under the project's
 constraints alike within 0.001 ps. The inputs launch from the same two arrivals, so
-``host_cmd_key[0]``, with its 550 ps budget, is held at 864.758 ps (``-max``) and 268.282 ps
+``host_cmd_key[0]``, with its 550 ps budget, is held at 856.854 ps (``-max``) and 259.358 ps
 (``-min``). Each file's header names its registers.
 
-.. list-table:: Reference registers as sign-off reads the constraints, both modes (handoff-4), clock arrival in ps, late and early (mean over the registers)
+.. list-table:: Reference registers as sign-off reads the constraints, both modes (handoff-5), clock arrival in ps, late and early (mean over the registers)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``ctl_clk``
    * - ``SS_aged``
-     - ``u_staging.entry_tag_q[7][5]``, 314.8, 268.3 (291.5)
-     - ``u_regs.g_window[1].limit_high_q[12]``, 311.9, 264.5 (288.2)
+     - ``u_tower.key_copy_q[3][22]``, 306.9, 259.4 (283.1)
+     - ``u_regs.g_hold[11].word_q[13]``, 292.6, 250.1 (271.3)
    * - ``SS``
-     - ``u_result.u_skid.out_data_q[50]``, 298.1, 255.0 (276.5)
-     - ``u_regs.counter_q[2][0]``, 292.5, 253.6 (273.1)
+     - ``u_result.queue[1][46]``, 289.5, 247.2 (268.4)
+     - ``u_regs.g_hold[20].word_q[27]``, 276.9, 237.1 (257.0)
    * - ``TT``
-     - ``u_host.in_flight_q[132]``, 223.5, 191.7 (207.6)
-     - ``u_regs.g_window[2].base_high_q[1]``, 218.6, 187.6 (203.1)
+     - ``u_host.in_flight_q[52]``, 216.7, 185.9 (201.3)
+     - ``u_regs.g_hold[20].word_q[4]``, 204.0, 175.8 (189.9)
    * - ``FF``
-     - ``u_staging.staged_key[118]``, 181.6, 156.4 (169.0)
-     - ``u_regs.g_hold[17].word_q[17]``, 175.2, 152.0 (163.6)
+     - ``u_host.in_flight_q[49]``, 176.2, 151.9 (164.0)
+     - ``u_regs.g_window[1].base_low_q[22]``, 162.9, 141.5 (152.2)
 
 The session runs on OpenROAD and not on the router, on which the other hand-off sessions but the
 extraction run, because the router reads the same constraints differently and its numbers cannot
 give sign-off's slack within 1 ps:
 
 - It picks another reference register than sign-off for each clock at every corner and in both
-  modes, and at each corner the same one in both modes. Their arrivals lie up to 3.1 ps from those
-  of sign-off's registers (``ctl_clk`` late at ``SS``).
+  modes, and at each corner the same one in both modes. Their arrivals lie up to 0.43 ps from those
+  of sign-off's registers (``clk`` early at ``SS``), and in handoff-4 up to 3.1 ps.
 - It captures an output on the reference register's early arrival for ``-max`` and its late
   arrival for ``-min``, and then credits the path with the clock pessimism of the tree that the
   launching register shares with the reference register. The credit lies between 0 and the
-  register's late less early arrival (47.1 ps for ``clk`` at ``SS_aged``, on
-  ``u_staging.staged_key[106]``).
+  register's late less early arrival (47.3 ps for ``clk`` at ``SS_aged``, on
+  ``u_tower.key_copy_q[0][73]``).
 
-Apart from the few picoseconds between the two registers, the router therefore gives an output
+Apart from the small difference between the two registers, the router therefore gives an output
 between 0 and that spread less slack under the project's constraints than sign-off does, up to
-33.0 ps less in handoff-4 (``mem_req_addr[17]`` at ``SS_aged`` in ``shift``). Its reading of the
+34.0 ps less in handoff-5 (``scan_out[5]`` at ``SS_aged`` in ``shift``). Its reading of the
 outputs is the more pessimistic one, which errs on the safe side for the repair that runs on it.
 The release 1.0 hand-off resolved the budgets on the router without the credit, which made its
 outputs up to 46.0 ps tighter than sign-off's reading on the layout of signoff-2.
@@ -613,18 +623,18 @@ outputs up to 46.0 ps tighter than sign-off's reading on the layout of signoff-2
 ``scripts/check_handoff.py`` times every port, the clock ports included, under each stand-alone file
 and under the project's constraints on the hand-off netlist and SPEF, late and early, for a rising
 and a falling port. On OpenROAD, with the constraints and the clock gates read as sign-off reads
-them, the two slacks must agree within 1 ps. Sign-off's reading holds no credit that
-a number cannot carry, so nothing of the difference is left to bound, and in handoff-4 the largest
-is 0.002 ps. Every session also counts the registers whose clock pin misses an edge of its clock
-and fails on any, since their paths would drop out of every port slack. In handoff-4 all 9,667
-registers see both edges in every session. The check repeats both on the router and bounds
-the difference there as well, to the span that the router's reading allows plus 1 ps. For an input
-that span is the difference of the two registers' arrivals. For an output it also holds the credit,
-from 0 to the router's register's late less early arrival, and a clock port, whose slack is the
-worst of the paths that its clock times, takes the span of both. The delays are written to 0.001 ps,
-and the derates name the macros' views by their library names, which differ by corner, so there is
-one file for each mode and corner. The release 1.0 columns below come from the earlier hand-off of
-signoff-2's layout. The release 1.0 constraints were not read again on a later layout.
+them, the two slacks must agree within 1 ps. Sign-off's reading holds no credit that a number cannot
+carry, so nothing of the difference is left to bound, and in handoff-5 the largest is 0.002 ps.
+Every session also counts the registers whose clock pin misses an edge of its clock and fails on
+any, since their paths would drop out of every port slack. In handoff-5 all 9,768 registers, the 101
+spare flops among them, see both edges in every session. The check repeats both on the router and
+bounds the difference there as well, to the span that the router's reading allows plus 1 ps. For an
+input that span is the difference of the two registers' arrivals. For an output it also holds the
+credit, from 0 to the router's register's late less early arrival, and a clock port, whose slack is
+the worst of the paths that its clock times, takes the span of both. The delays are written to 0.001
+ps, and the derates name the macros' views by their library names, which differ by corner, so there
+is one file for each mode and corner. The release 1.0 columns below come from the earlier hand-off
+of signoff-2's layout. The release 1.0 constraints were not read again on a later layout.
 
 .. list-table:: Stand-alone less project slack on sign-off's timer, largest at any port, ps
    :header-rows: 1
@@ -634,13 +644,13 @@ signoff-2's layout. The release 1.0 constraints were not read again on a later l
      - release 1.0, inputs
      - release 1.0, outputs
      - release 1.0, clock ports
-     - release 1.4 (handoff-4), any port
+     - release 1.5 (handoff-5), any port
    * - ``SS_aged``
      - ``func``
      - -0.22
      - -45.97
      - 0.00
-     - 0.000
+     - 0.001
    * - ``SS_aged``
      - ``shift``
      - -1.98
@@ -652,19 +662,19 @@ signoff-2's layout. The release 1.0 constraints were not read again on a later l
      - -0.98
      - -42.87
      - -19.93
-     - 0.000
+     - 0.001
    * - ``SS``
      - ``shift``
      - -2.05
      - -44.05
      - 0.00
-     - 0.000
+     - 0.001
    * - ``TT``
      - ``func``
      - +0.77
      - -31.94
      - -31.94
-     - 0.000
+     - 0.001
    * - ``TT``
      - ``shift``
      - -1.54
@@ -676,15 +686,15 @@ signoff-2's layout. The release 1.0 constraints were not read again on a later l
      - -0.76
      - -25.03
      - -25.03
-     - 0.001
+     - 0.000
    * - ``FF``
      - ``shift``
      - -2.60
      - -26.65
      - 0.00
-     - 0.001
+     - 0.000
 
-.. list-table:: Stand-alone less project slack on the router, largest at any port (handoff-4), ps
+.. list-table:: Stand-alone less project slack on the router, largest at any port (handoff-5), ps
    :header-rows: 1
 
    * - corner
@@ -694,44 +704,44 @@ signoff-2's layout. The release 1.0 constraints were not read again on a later l
      - clock ports
    * - ``SS_aged``
      - ``func``
-     - +0.42
-     - +33.01
+     - -0.24
+     - +34.03
      - 0.00
    * - ``SS_aged``
      - ``shift``
-     - +0.42
-     - +33.01
-     - +27.81
+     - -0.24
+     - +34.03
+     - +34.03
    * - ``SS``
      - ``func``
-     - +3.05
-     - +30.32
-     - +1.44
+     - +0.43
+     - +29.86
+     - 0.00
    * - ``SS``
      - ``shift``
-     - +3.05
-     - +30.32
-     - +30.32
+     - +0.43
+     - +29.86
+     - +29.86
    * - ``TT``
      - ``func``
-     - +0.32
-     - +22.33
-     - +18.60
+     - -0.36
+     - +21.11
+     - +21.11
    * - ``TT``
      - ``shift``
-     - +0.32
-     - +22.33
-     - +18.60
+     - -0.36
+     - +21.11
+     - +21.11
    * - ``FF``
      - ``func``
-     - -0.27
-     - +17.10
-     - +17.10
+     - -0.16
+     - +16.62
+     - +16.62
    * - ``FF``
      - ``shift``
-     - -0.27
-     - +17.10
-     - +17.10
+     - -0.16
+     - +16.62
+     - +7.75
 
 On the router every difference lies within its span to 0.001 ps.
 
@@ -760,7 +770,7 @@ path is the same in both modes. The shift model's whole falling hold table for t
 the func one, by 2.7 ps at ``SS_aged``, 2.4 ps at ``SS`` and 0.6 to 0.7 ps at ``TT`` and ``FF``,
 from the router's model writer under the constant on a scan enable pin (open items of the README).
 At ``SS_aged`` and ``SS`` that exceeded the tolerance below, so the check failed those two models.
-In handoff-3 and handoff-4 the two models hold equal tables for ``mem_req_ready`` at every corner,
+In handoff-3 to handoff-5 the two models hold equal tables for ``mem_req_ready`` at every corner,
 and the read-backs of releases 1.2 and 1.3 passed as well. Why the offset went was not examined.
 
 ``scripts/check_handoff.py`` compares each model with flat timing of the netlist and SPEF under the
@@ -776,12 +786,13 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
   between 0 and 69 ps, which also gave at most 0.42 ps. They also stepped the load widely (at the
   west outputs from 1.3 to 4.7 fF up to 5.8 to 184 fF), where the delay is nearly linear in load.
   That error is not bounded from the tables, and the margins below cover it. The steps and the
-  bound were not worked out again for handoff-3, whose port slews lie between 5.6 and 46.1 ps.
+  bound were not worked out again after handoff-2. The port slews lie between 5.6 and 46.1 ps in
+  handoff-3 and between 5.6 and 44.7 ps in handoff-5.
 - The model lumps each port net into its pin, where flat timing carries the distributed net. The
-  two can differ by no more than the net's own wire delay, which in handoff-3 is up to 5.8 ps at
-  the inputs and 7.3 ps at the outputs.
+  two can differ by no more than the net's own wire delay, which in handoff-5 is up to 4.3 ps at
+  the inputs and 7.4 ps at the outputs (5.8 ps and 7.3 ps in handoff-3).
 
-.. list-table:: Models against flat timing, model less flat slack (handoff-4), ps
+.. list-table:: Models against flat timing, model less flat slack (handoff-5), ps
    :header-rows: 1
 
    * - corner
@@ -794,73 +805,76 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
    * - ``SS_aged``
      - ``func``
      - 3,728
-     - +1.61
-     - -0.71
-     - 0.82
+     - +1.54
+     - -0.67
+     - 1.00
      - pass
    * - ``SS_aged``
      - ``shift``
      - 3,728
-     - +1.61
-     - -0.71
-     - 0.82
+     - +1.54
+     - -0.67
+     - 1.00
      - pass
    * - ``SS``
      - ``func``
      - 3,728
-     - +1.64
-     - -0.70
-     - 0.85
+     - +1.58
+     - -0.66
+     - 1.01
      - pass
    * - ``SS``
      - ``shift``
      - 3,728
-     - +1.64
-     - -0.70
-     - 0.85
+     - +1.58
+     - -0.66
+     - 1.01
      - pass
    * - ``TT``
      - ``func``
      - 3,728
-     - +1.54
-     - -0.58
-     - 0.93
+     - +1.49
+     - -0.60
+     - 0.94
      - pass
    * - ``TT``
      - ``shift``
      - 3,728
-     - +1.54
-     - -0.58
-     - 0.93
+     - +1.49
+     - -0.60
+     - 0.94
      - pass
    * - ``FF``
      - ``func``
      - 3,728
-     - +1.31
-     - -0.58
-     - 1.02
+     - +1.23
+     - -0.56
+     - 0.96
      - pass
    * - ``FF``
      - ``shift``
      - 3,728
-     - +1.31
-     - -0.58
-     - 1.02
+     - +1.23
+     - -0.56
+     - 0.96
      - pass
 
-Every slack of the eight models agrees within its tolerance. The least margin is 0.82 ps
-(``mem_req_addr[41]``, late fall at ``SS_aged``), and the largest difference is +1.64 ps
-(``s_axil_wdata[3]`` at ``SS``, against a tolerance of 6.06 ps). In run handoff-2 the shift models
-failed at ``mem_req_ready``, where the model gave 126.098 ps against 128.835 ps flat at
+Every slack of the eight models agrees within its tolerance. The least margin is 0.94 ps
+(``mem_req_tag[2]``, early rise at ``TT``), and the largest difference is +1.58 ps
+(``s_axil_wdata[8]``, late fall at ``SS``, against a tolerance of 5.10 ps). In run handoff-2 the
+shift models failed at ``mem_req_ready``, where the model gave 126.098 ps against 128.835 ps flat at
 ``SS_aged`` and 118.531 ps against 120.948 ps at ``SS``, each against a tolerance of 1.455 ps.
 
 A timer that picks the conditional arcs of the kit's cells differently reads other flat numbers.
 On the earlier hand-off of signoff-2's layout, OpenROAD's timer read the models as the router
 does, within 0.002 ps at every port with a path at ``SS_aged`` in both modes. That was not
-repeated for runs handoff-2 to handoff-4. In handoff-4, on the same SPEF under the stand-alone
-constraints at ``SS_aged``, OpenROAD's flat slacks at the ports lie from 2.0 ps below
-(``ctl_rst_n`` in ``shift``, late rise) to 15.6 ps above the router's (``s_axil_wdata[12]``, early
-fall), and at the clock ports within 0.9 ps of them.
+repeated for runs handoff-2 to handoff-5. In handoff-5, on the same SPEF under the stand-alone
+constraints at ``SS_aged``, OpenROAD's flat slacks at the ports lie from 1.8 ps below
+(``rst_n`` in ``shift``, late rise) to 15.7 ps above the router's (``s_axil_wdata[12]``, early
+fall, ``func``). At the clock ports they lie within 0.13 ps of the router's in ``shift``. In
+``func`` ``clk`` reads 72.1 ps on OpenROAD and 68.6 ps on the router, because the router reads
+the clock-gating check of ``u_rsp.u_beat0_gate.u_icg``, the design's worst path, 3.5 ps tighter.
+In handoff-4 the ports lay from 2.0 ps below to 15.6 ps above, and the clock ports within 0.9 ps.
 
 Timing reports
 --------------
@@ -871,21 +885,21 @@ slack and TNS, and then the worst 20 paths of each group in full with slew, load
 output paths follow the router's reading of the budgets (Constraints), which is tighter than
 sign-off's.
 
-.. list-table:: Worst slack (handoff-4), ps
+.. list-table:: Worst slack (handoff-5), ps
    :header-rows: 1
 
    * - report
      - ``func``
      - ``shift``
    * - setup, ``SS_aged``
-     - 65.2
-     - 5,622.5
+     - 68.6
+     - 5,598.4
    * - hold, ``SS``
-     - 30.8
-     - 30.8
+     - 36.8
+     - 36.8
    * - hold, ``FF``
-     - 12.7
-     - 12.7
+     - 16.4
+     - 16.4
 
 Read-back check
 ---------------
@@ -901,23 +915,25 @@ view, report or session that it cannot read. It checks these points:
   layer and shape, each reaches the die edge, and VDD and VSS lie on M9 clear of every
   obstruction.
 - The netlist links against the kit's and the macros' LEF and Liberty.
-- The SPEF annotates every net of the netlist that has a load. The drivers without a load,
-  unread macro data bits and unused adder carries, have no wire.
+- The SPEF annotates every net of the netlist that has a load. The drivers without a load have
+  no wire. They are the unread macro data bits, unused adder carries and unread address bits, and
+  from release 1.5 the open outputs of the spare cells.
 - Each stand-alone SDC reads on the netlist and SPEF without a warning. Its slack at every port
   lies within 1 ps of that under the project's constraints as sign-off's timer reads them, and on
   the router within the span of the router's own reading plus 1 ps. Every register sees both edges
   of its clock on both timers.
 - The models of both modes agree with flat timing as above, at each corner.
 
-In handoff-4 the GDS and the abstract are 274.86 x 137.43 um, the abstract has 942 signal pins
-and VDD and VSS on M9, the netlist links 59,870 instances and 62,688 nets, and 249 drivers have
-no load and no wire. All seven parts pass, so ``make handoff-check`` ends with HANDOFF CHECK
-PASSED. ``tests/test_check_handoff.py`` makes each part fail once on small hand-made blocks. One
-of them has a clock tree, and its constraints, resolved from the early arrival for output ``-max``
-and the late one for ``-min`` as the release 1.0 hand-off did, fail on both timers. Another has a
-register behind a clock gate. On the kit's libraries OpenROAD leaves that register without a rising
-clock in ``shift``, read as sign-off reads the gate it passes, and with the gate's enable held at 0
-the check fails.
+In handoff-5 the GDS and the abstract are 274.86 x 137.43 um, the abstract has 942 signal pins and
+VDD and VSS on M9, the netlist links 60,816 instances and 62,523 nets, and 1,360 drivers have no
+load and no wire. Of those, 1,111 are spare outputs and 249 are the logic's own, the same 249 as in
+handoff-4, whose netlist linked 59,870 instances and 62,688 nets. All seven parts pass, so
+``make handoff-check`` ends with HANDOFF CHECK PASSED. ``tests/test_check_handoff.py`` makes each part fail
+once on small hand-made blocks. One of them has a clock tree, and its constraints, resolved from the
+early arrival for output ``-max`` and the late one for ``-min`` as the release 1.0 hand-off did,
+fail on both timers. Another has a register behind a clock gate. On the kit's libraries OpenROAD
+leaves that register without a rising clock in ``shift``, read as sign-off reads the gate it passes,
+and with the gate's enable held at 0 the check fails.
 
 What the chip provides
 ----------------------
