@@ -123,7 +123,7 @@ Clocks and resets
 =================
 
 The block comes in two speed grades of the same design. Release 1.2 is the 900 MHz grade, and
-releases 1.3 and 1.4 are the 1 GHz grade. Only the two clock periods differ. The port budgets
+releases 1.3 to 1.5 are the 1 GHz grade. Only the two clock periods differ. The port budgets
 outside the block and every cycle rule of margam-te interface are the same in both, so only the
 rules in these notes that start from a time in nanoseconds differ by grade.
 
@@ -132,7 +132,7 @@ rules in these notes that start from a time in nanoseconds differ by grade.
 
    * - 
      - 900 MHz grade (release 1.2)
-     - 1 GHz grade (releases 1.3 and 1.4)
+     - 1 GHz grade (releases 1.3 to 1.5)
    * - ``clk``
      - 900 MHz (1.111 ns)
      - 1 GHz (1.000 ns)

@@ -240,6 +240,26 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - as signoff-7
      - 0 (detailed route)
      - 9,111.6
+   * - trial-spares-1
+     - ``3792e17`` (spare stage), release 1.4's flow otherwise
+     - GDS; slack, electrical, clocks, constrained, structure
+     - 60,907
+     - +0.051
+     - 0.000
+     - +0.0167 (FF)
+     - 48 edges (global route), 2.0% of the die above capacity
+     - 0 (detailed route)
+     - 9,354.9
+   * - trial-spares-2
+     - ``229f242`` (setup margin 60 ps), release 1.5's layout
+     - GDS; slack, electrical
+     - 60,806
+     - +0.072
+     - 0.000
+     - +0.0164 (FF)
+     - 26 edges (global route), 2.0% of the die above capacity
+     - 0 (detailed route, hold stage)
+     - 9,354.4
    * - handoff-4
      - ``9ea05db``, release 1.4's layout handed off again
      - hand-off set and read-back, HANDOFF CHECK PASSED
@@ -313,6 +333,8 @@ Records:
   and why survivor 26 (the step's mapping of a retry limit of 0) changes no output.
 - ``release-1.4.rst``: the release run of release 1.4 on its release commit, its commands,
   verdicts and times.
+- ``trial-spares.rst``: the first spare layouts against release 1.4, by class, and the 60 ps setup
+  margin that restores setup.
 - ``metal-eco-1.rst``: the metal-only stage's first runs, two development edits on release 1.4
   and the trial edit on the spare-stage layout, with the trunk reroute that moved neighbours.
 - ``handoff-4.rst``: release 1.4's layout handed off again with sign-off's extraction and reading
