@@ -105,8 +105,9 @@ $(LAYOUT)/route_electrical.def: $(LAYOUT)/electrical.inputs
 
 # Hold at FF on the routed database: delay cells in front of each endpoint
 # under TARGET ps, the command skid's spare entry first among them, with
-# CELL_DELAY ps as the cell's slow delay for the setup guard.
-HOLD_ECO = TARGET=18 SETUP_FLOOR=10 CELL_DELAY=40 ROUNDS=3 DELAY_CELL=HB1xp67_ASAP7_75t_R
+# CELL_DELAY ps as the cell's slow delay for the setup guard, then a slew
+# repair of the nets that took a cell.
+HOLD_ECO = TARGET=18 SETUP_FLOOR=10 CELL_DELAY=40 ROUNDS=3 DELAY_CELL=HB1xp67_ASAP7_75t_R MAX_SLEW=70 REPAIR_MARGIN=10
 
 $(LAYOUT)/hold.settings: FORCE
 	@mkdir -p $(dir $@)
@@ -123,7 +124,7 @@ $(LAYOUT)/route_hold.def: $(LAYOUT)/hold.inputs
 	  DRC_REPORT=$(abspath $(LAYOUT))/route_hold_drc.rpt \
 	  LIBS_SS_aged='$(call corner_libs,SS_aged)' LIBS_SS='$(call corner_libs,SS)' LIBS_FF='$(call corner_libs,FF)' \
 	  OUT=$(LAYOUT)/route_hold.odb,flow/hold_eco.tcl,$(LAYOUT)/route_hold.log)
-	grep -h "FLW-099[0-4]" $(LAYOUT)/route_hold.log | cut -c1-240 | sed 's/^/  hold ECO: /' >> $(LAYOUT)/RUNS.txt
+	grep -h "FLW-099[0-5]" $(LAYOUT)/route_hold.log | cut -c1-240 | sed 's/^/  hold ECO: /' >> $(LAYOUT)/RUNS.txt
 	$(call write_def,$(LAYOUT)/route_hold.odb,$@.new)
 	mv $@.new $@
 

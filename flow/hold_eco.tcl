@@ -83,6 +83,17 @@ foreach end $before {
 }
 utl::info FLW 994 "Hold ECO: setup at SS_aged: worst [worst_slack -max -scene SS_aged], worst at the changed endpoints $worst, before [set setup_before]"
 
+# SLEW
+# A delay cell adds its pin, and its wire, to a net that the electrical
+# repair may have left just under the limit, such as a flop's QN that also
+# drives the next flop's SI. The nets that got a cell are repaired once more
+# with REPAIR_MARGIN percent in hand; every other net is still dont_touch.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition $::env(MAX_SLEW) [current_design]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+repair_design -slew_margin $::env(REPAIR_MARGIN)
+utl::info FLW 995 "Hold ECO: [expr { [llength [$block getInsts]] - [llength $start] - $added }] cells added by the slew repair."
+
 # PLACEMENT AND ROUTE
 place_new_cells $block $start
 route_and_fill $block [dict keys $touched] $fillers
