@@ -28,9 +28,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The state register files draw the most current for their size and set the
 # worst drop, so their rails take a stack at every strap crossing. A stack as
 # wide as the strap (7 cuts) leaves 0.716 um of M7 across, over the deck's
-# 0.64 um limit (M7.W.2), so it takes 5 cuts.
+# 0.64 um limit (M7.W.2), and one of 5 cuts leaves M5 pads at an even multiple
+# of the minimum width (M5.W.3), so it takes 4 cuts.
 define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid register_files -layers {M4 M9} -max_columns 5 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid register_files -layers {M4 M9} -max_columns 4 -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
