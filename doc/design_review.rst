@@ -610,7 +610,7 @@ took each fix before the spare stage was written.
        final, before the tree is built: 18 are on ``ctl_clk``, 83 on ``clk``. The placer puts
        the register unit between the towers, so the ``ctl_clk`` spares stand there.
      - spare report on the final layout, flops by clock and by their neighbours' clock (runs
-       trial-spares-2, signoff-8); release 1.6's equivalence, not yet run
+       trial-spares-4, signoff-8); release 1.6's equivalence, not yet run
    * - P2
      - The hook after the first global placement stitches the chains. Spares made before it
        would be chained and lose their ties, and spares made after it would be moved by the

@@ -1236,7 +1236,7 @@ pitch, and a tile's point is the free site nearest the centre of its free area. 
 a cluster only for free area that no earlier cluster reaches within 20 um. The placement hook puts
 each cluster on the nearest two free rows within 10 um of its point.
 
-.. list-table:: Spare clusters, release 1.5 (run trial-spares-2, ``scripts/spare_report.py``)
+.. list-table:: Spare clusters, release 1.5 (run trial-spares-4, ``scripts/spare_report.py``)
    :header-rows: 1
 
    * - area

@@ -65,7 +65,7 @@ layout ends with 101 cells fewer.
        1     72.1 ps  response intake and visits: u_rsp.read_pointer_q$_DFFE_PP_/QN -> u_rsp.u_beat0_gate.u_icg/ENA
 
 A run on 6 threads and one on 8 gave the same ``final.def`` (sha256 ``6d2da466``). This layout
-is release 1.5's.
+was meant as release 1.5's until the DRC draws below found a fault in the power grid.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,88 @@ The spare report on trial-spares-2's final layout passes: 101 clusters of 12 cel
 1,111 outputs open, and the largest distance from a site to a spare 10.4 um in the control band,
 9.9 um in the east strip, 11.1 um in the staging band and 20.4 um elsewhere. CI's equivalence of
 the placed netlist passes with the spares in (EQUIVALENT, 5,359 candidate instances dropped).
+
+DRC on further draws
+====================
+
+The command's DRC runs on 79 of the die's 392 windows. Three further draws on trial-spares-2's
+layout (``signoff run signoff/margam_te_1ghz.toml --only drc --seed N``, each with its own
+``--out``) gave:
+
+.. code-block:: text
+
+   seed 11  PASS  drc  3 of 3 items passed, 406 s   (68452 stock markers in 15 rules)
+   seed 12  PASS  drc  3 of 3 items passed, 321 s
+   seed 13  FAIL  drc  3 of 4 items passed, 322 s
+            fail rule/M7.W.2: 25 of 'Max. horizontal width of M7 : 640nm' at (122.31, 101.57) in
+            margam_te, (119.61, 101.95) in margam_te, (125.01, 101.95) in margam_te and 22 more;
+            stock blocks have none
+
+Seed 13 draws a window over the even register file (x 117.18 to 128.21 um, y 97.58 to
+108.59 um), which neither the default draw nor seeds 11 and 12 take. Every marker is the M7 pad
+of a via stack from an M9 strap to one of the file's M4 rails. Release 1.3 gave the register
+files a stack at every strap crossing, as wide as the 0.8 um strap (7 cuts at 0.114 um), and
+that leaves 0.716 um of M7 across. The layouts of releases 1.3 and 1.4 carry the same stacks,
+since the grid script has not changed since; their sign-off draws did not take these windows.
+A count of the DEF's via definitions finds 528 uses of the two 7-cut vias with M7 in them.
+
+trial-spares-3 and trial-spares-4
+=================================
+
+The register files' stacks were narrowed with ``-max_columns`` (``flow/pdn.tcl``). The grid
+enters the placer's routability model, so each change gave a new placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stack
+     - M7 across
+     - DRC seed 13
+     - flow setup at ``SS_aged``, final
+     - sign-off
+   * - trial-spares-3 (``91ab63d``)
+     - 5 cuts
+     - 0.488 um
+     - FAIL: 50 markers of M5.W.3 (an M5 width at an even multiple of its minimum) on the same
+       stacks
+     - +27 ps
+     - setup +35.6 ps; electrical FAIL (below)
+   * - 6 cuts (side trial)
+     - 6 cuts
+     - 0.602 um
+     - PASS
+     - +10 ps
+     - not run
+   * - trial-spares-4 (``d58a040``)
+     - 4 cuts
+     - 0.374 um
+     - PASS (window 69 over the even file, 63,496 stock markers in 17 rules)
+     - +46 ps
+     - setup +56.6 ps, hold +15.0 ps, electrical 17 of 17
+
+On trial-spares-3 the electrical check failed at eight pins, worst 79.8 ps at SS_aged on
+``u_regs.g_hold[8].word_q[29]``'s QN, whose net also carries the next flop's SI and had taken a
+hold stage delay cell. The electrical repair runs before the hold stage, so nothing repaired the
+net after the cell joined it. From ``471532a`` the hold stage repairs the slew of the nets that
+got a cell (8 cells on trial-spares-4), with every other net dont_touch.
+
+trial-spares-4 is release 1.5's layout: 60,477 placed cells (386 hold cells, 8 slew cells),
+9,294.7 um2, SLVT 8.26%, 21 global-route edges over the adjusted capacity (1.9% of the die above
+100%), detailed route 0 violations. Its worst setup class is the response intake at +56.6 ps
+(``u_rsp.read_pointer_q`` to ``u_rsp.buffer_ready_q``), 9 ps under release 1.4's +65.6 ps:
+
+.. code-block:: text
+
+   25 endpoints below 80 ps, TNS 0.000 ns
+       5     56.6 ps  response intake and visits: u_rsp.read_pointer_q$_DFFE_PP_/QN -> u_rsp.buffer_ready_q$_DFF_P_/D
+      13     69.0 ps  node compare: u_step.select_staged_q[1]$_DFF_P_/QN -> u_step.compared_pointer_q[31]$_DFFE_PP_/D
+       3     70.4 ps  request unit status and request: u_step.decided_select_q$_DFF_P_/QN -> u_request.step_out_request_q$_DFFE_PP_/D
+       4     77.0 ps  command skid data (command fields): host_cmd_key[26] -> u_host.u_command_skid.out_data_q[40]$_DFFE_PP_/D
+
+The spare clusters are placed where they were on trial-spares-2, since their sites are fixed
+before the placement that the grid changes, and the spare report gives the same figures. The
+SLVT share fell back to 8.26%, against 13.91% on trial-spares-2, whose repair at global route
+had resized 7,229 cells; here it resized few. The share follows the placement, and we did not
+trace the cause further. The odd register file's stacks are the same as the even file's, but
+no draw so far has taken a window over them.
