@@ -251,7 +251,7 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 0 (detailed route)
      - 9,354.9
    * - trial-spares-2
-     - ``229f242`` (setup margin 60 ps), release 1.5's layout
+     - ``229f242`` (setup margin 60 ps); DRC seed 13 fails on the register files' stacks
      - GDS; slack, electrical
      - 60,806
      - +0.072
@@ -260,6 +260,26 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 26 edges (global route), 2.0% of the die above capacity
      - 0 (detailed route, hold stage)
      - 9,354.4
+   * - trial-spares-3
+     - ``91ab63d`` (register files' stacks 5 cuts)
+     - GDS; slack, electrical, DRC seed 13
+     - 60,857
+     - +0.036
+     - 0.000
+     - +0.0142 (FF)
+     - 22 edges (global route)
+     - 0 (detailed route); deck seed 13: 50 markers of M5.W.3; electrical: 8 pins over
+     - 9,259.7
+   * - trial-spares-4
+     - ``d58a040`` (4 cuts, the hold stage's slew repair), release 1.5's layout
+     - GDS; slack, electrical, DRC seeds 13, 21, 22
+     - 60,477
+     - +0.057
+     - 0.000
+     - +0.0150 (FF)
+     - 21 edges (global route), 1.9% of the die above capacity
+     - 0 (detailed route, hold stage)
+     - 9,294.7
    * - handoff-4
      - ``9ea05db``, release 1.4's layout handed off again
      - hand-off set and read-back, HANDOFF CHECK PASSED
