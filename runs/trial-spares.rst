@@ -200,5 +200,7 @@ The spare clusters are placed where they were on trial-spares-2, since their sit
 before the placement that the grid changes, and the spare report gives the same figures. The
 SLVT share fell back to 8.26%, against 13.91% on trial-spares-2, whose repair at global route
 had resized 7,229 cells; here it resized few. The share follows the placement, and we did not
-trace the cause further. The odd register file's stacks are the same as the even file's, but
-no draw so far has taken a window over them.
+trace the cause further. Two more draws on trial-spares-4 pass as well: seed 21 (498 s,
+66,188 stock markers in 16 rules), whose window 77 (x 136.84 to 147.83 um, y 117.29 to
+128.11 um) lies over the odd register file's stacks, and seed 22 (489 s, 67,198 markers in 16
+rules).
