@@ -357,6 +357,8 @@ Records:
   margin that restores setup.
 - ``metal-eco-1.rst``: the metal-only stage's first runs, two development edits on release 1.4
   and the trial edit on the spare-stage layout, with the trunk reroute that moved neighbours.
+- ``metal-trial-1.rst``: the metal-only stage's trial edit on release 1.5's layout, the checks that
+  ran on it, and what is still to run.
 - ``handoff-4.rst``: release 1.4's layout handed off again with sign-off's extraction and reading
   of the clock gates, the cause of the clock ports' negative slack in ``shift`` and the router's
   extra wire capacitance.
