@@ -630,7 +630,9 @@ took each fix before the spare stage was written.
        routes the edited nets alone, splices their wiring into a copy of the start and proves
        every other net byte-identical. Faulted trunks get a second held pass on M6 and M7. The
        trial runs the whole sign-off and the own checks.
-     - run metal-eco-1 (4 nets rerouted, 62,521 unchanged, 0 violations); run metal-trial-1
+     - run metal-eco-1; run metal-trial-1 on release 1.5's layout (4 nets rerouted, 62,182
+       byte-identical, 0 violations, frozen, slack, electrical, routing and own checks passed;
+       its whole sign-off is not yet run)
    * - P4
      - The xp sizes reach 70 ps at SS_aged at 1.7 to 5.2 fF, 6 to 12 um of wire, against 15 to
        20 um to a cluster. They are barred in the flow, and a metal-only change cannot upsize.
@@ -639,7 +641,7 @@ took each fix before the spare stage was written.
        within about 12 um of a cluster where fixes are likeliest and about 20 um elsewhere, and
        a fix sized by its nets as well as its gates.
      - spare report (largest distance 10.4, 9.9, 11.1 and 20.4 um by area); the electrical
-       check of run metal-trial-1
+       check of run metal-trial-1 (17 of 17)
    * - P5
      - At the plan's first count the three dense areas needed about 61 clusters and the rest
        about 36, more than it had.
