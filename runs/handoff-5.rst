@@ -2,14 +2,18 @@
 handoff-5
 =========
 
-The hand-off set of release 1.5, whose layout is release 1.4's netlist with 101 spare clusters
-(1,212 cells) laid out anew (margam-te specification, Spare cells, and run trial-spares-2, whose
-``final.def`` has sha256 ``6d2da466``). It was written and read back by
-``make handoff handoff-check THREADS=4`` in the main work tree, with the SPEF from sign-off's
-extraction and the clock gates read as sign-off reads them (handoff-4). The two targets took 811 s
-(13 min 31 s), about 550 s for the set and 260 s for the read-back by the files' times, against
-745 s in handoff-4. ``MANIFEST.txt`` lists 110 files built from ``fa19610``. The read-back passed every
-part:
+The hand-off set of trial-spares-2's layout, release 1.4's netlist with 101 spare clusters (1,212
+cells) laid out anew (margam-te specification, Spare cells, and run trial-spares-2, whose
+``final.def`` has sha256 ``6d2da466``). The set was made as release 1.5's, but this layout was
+superseded before release. DRC draw seed 13 found wide via stacks on the register files (run
+trial-spares), and release 1.5's layout is trial-spares-4, whose hand-off is run handoff-6. The
+figures in this record are trial-spares-2's and not release 1.5's.
+
+The set was written and read back by ``make handoff handoff-check THREADS=4`` in the main work
+tree, with the SPEF from sign-off's extraction and the clock gates read as sign-off reads them
+(handoff-4). The two targets took 811 s (13 min 31 s), about 550 s for the set and 260 s for the
+read-back by the files' times, against 745 s in handoff-4. ``MANIFEST.txt`` lists 110 files built
+from ``fa19610``. The read-back passed every part:
 
 .. code-block:: text
 
