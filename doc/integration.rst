@@ -16,7 +16,7 @@ netlist. Ports, port budgets and clocks are release 1.3's, and so is the rule by
 feeds the supply (Power). The die, the pin positions and the hand-off views come from the new
 layout. Releases 1.0 to 1.3 keep the first outline. Release 1.5 adds spare cells (Spare cells) and
 keeps release 1.4's die, pins and supply straps. Its abstract is byte for byte release 1.4's (run
-handoff-5).
+handoff-6).
 
 .. list-table::
    :header-rows: 1
@@ -377,16 +377,17 @@ starts the layout flow or rebuilds the views, and a new layout is handed off by 
 followed by ``make handoff``. Every session loads one corner. The extraction and the sessions that
 resolve the constraints run on OpenROAD, the timer of sign-off, and all others on the router.
 
-The figures in this section come from run handoff-5, the hand-off of the release 1.5 layout, made
-with the extraction and the reading of the clock gates described below. It was made by ``make
-handoff handoff-check THREADS=4`` at ``fa19610`` on release 1.5's layout and views, with 4 threads a
-session and 4 read-back jobs, and the two targets took 811 s together. The read-back ended with
-HANDOFF CHECK PASSED. A figure that handoff-5 does not give names its run. That is mostly run
-handoff-4, release 1.4's layout handed off again as these notes describe, run handoff-3, the first
-hand-off of the release 1.4 layout, or run handoff-2, the hand-off of release 1.1 at 900 MHz on
-the layout of run signoff-3 (clean clone of ``dd1f91f``).
+The figures in this section come from run handoff-6, the hand-off of release 1.5's layout
+(trial-spares-4), made with the extraction and the reading of the clock gates described below. It
+was made by ``make handoff handoff-check THREADS=4`` at ``c034df0`` on release 1.5's layout and
+views, with 4 threads a session and 4 read-back jobs, and the two targets took 782 s together. The
+read-back ended with HANDOFF CHECK PASSED. A figure that handoff-6 does not give names its run.
+That is mostly run handoff-5, the hand-off of trial-spares-2's layout, which was superseded before
+release, run handoff-4, release 1.4's layout handed off again as these notes describe, run
+handoff-3, the first hand-off of the release 1.4 layout, or run handoff-2, the hand-off of release
+1.1 at 900 MHz on the layout of run signoff-3 (clean clone of ``dd1f91f``).
 
-Release 1.5's set is the one of handoff-5. The set that release 1.4 shipped was made as in run
+Release 1.5's set is the one of handoff-6. The set that release 1.4 shipped was made as in run
 handoff-3, before these changes. Its SPEF is the router's extraction, with 7.9% more wire
 capacitance than sign-off's (Parasitics), and its ``shift`` constraints count from reference
 registers that leave out the registers behind the clock gates (Constraints). A consumer of that set
@@ -451,19 +452,19 @@ Parasitics
 A session of its own extracts the final DEF on OpenROAD with the settings of sign-off's own
 extraction: the platform's wire rules, their one process corner and the platform's resistance per
 cut on each via layer, which neither the rules nor the technology LEF carry. One SPEF therefore
-serves all four timing corners. In handoff-5 the hand-off SPEF equals byte for byte below the
-header the ``SS_aged.spef`` that sign-off extracted from the same layout in the slack run of
-trial-spares-2, as that of handoff-4 equals the one of run release-1.4. A consumer therefore times
-the parasitics that sign-off timed.
+serves all four timing corners. In handoff-6 the hand-off SPEF equals byte for byte, but for its
+date line, the ``SS_aged.spef`` that sign-off extracted from the same layout in the slack run of
+trial-spares-4 (``build/signoff/s15f``), as that of handoff-4 equals the one of run release-1.4. A
+consumer therefore times the parasitics that sign-off timed.
 
 Up to run handoff-3 the router extracted the SPEF in the abstract's session, with the same rules,
 corner and cut resistances. That extraction is still written to the work folder
-(``build/handoff_work/router.spef``) for comparison. On release 1.5's layout it holds 7.7% more wire
-capacitance than OpenROAD's, summed over the 62,274 nets that both annotate
-(``scripts/spef_compare.py``, capacitance in fF). On release 1.4's layout the figure was 7.9% over
-62,439 nets (handoff-4).
+(``build/handoff_work/router.spef``) for comparison. On release 1.5's layout it holds 7.9% more wire
+capacitance than OpenROAD's, summed over the 61,943 nets that both annotate
+(``scripts/spef_compare.py``, capacitance in fF). The figure was 7.9% over 62,439 nets on release
+1.4's layout (handoff-4) and 7.7% over 62,274 nets on trial-spares-2's (handoff-5).
 
-.. list-table:: Router's extraction against the hand-off SPEF, release 1.5's layout (handoff-5)
+.. list-table:: Router's extraction against the hand-off SPEF, release 1.5's layout (handoff-6)
    :header-rows: 1
 
    * - nets
@@ -474,39 +475,40 @@ capacitance than OpenROAD's, summed over the 62,274 nets that both annotate
      - router, ground and coupling
      - hand-off, ground and coupling
    * - clock
-     - 739
-     - 2,887.1
-     - 2,555.7
-     - 1.130
-     - 2,675.8 and 211.3
-     - 1,857.8 and 697.9
+     - 708
+     - 2,885.6
+     - 2,563.7
+     - 1.126
+     - 2,653.7 and 231.8
+     - 1,826.1 and 737.6
    * - port
      - 936
-     - 1,341.0
-     - 1,280.5
-     - 1.047
-     - 973.7 and 367.3
-     - 749.4 and 531.1
+     - 1,320.7
+     - 1,258.9
+     - 1.049
+     - 964.7 and 356.0
+     - 744.7 and 514.2
    * - signal
-     - 60,599
-     - 102,589.8
-     - 95,323.8
-     - 1.076
-     - 65,013.5 and 37,576.4
-     - 37,979.7 and 57,344.1
+     - 60,299
+     - 101,851.1
+     - 94,470.3
+     - 1.078
+     - 65,380.9 and 36,470.1
+     - 38,150.4 and 56,319.9
    * - all
-     - 62,274
-     - 106,818.0
-     - 99,159.9
-     - 1.077
-     - 68,663.0 and 38,155.0
-     - 40,586.9 and 58,573.1
+     - 61,943
+     - 106,057.3
+     - 98,293.0
+     - 1.079
+     - 68,999.4 and 37,057.9
+     - 40,721.2 and 57,571.7
 
 The inputs of the two extractions are the same, so the difference lies in the router's extractor.
-Its resistance agrees within 1.7% (21.88 against 22.25 Mohm over the nets). It grounds most of what
+Its resistance agrees within 1.7% (21.94 against 22.32 Mohm over the nets). It grounds most of what
 OpenROAD keeps as coupling, and it carries more capacitance per um on the lower layers. Fitted over
-the nets against their routed length, it gives 240 against 193 aF/um on M2, 179 against 164 on M3,
-185 against 172 on M4, 205 against 191 on M5, 156 against 155 on M6 and 203 against 212 on M7. The
+the nets against their routed length, it gives 245.0 against 197.4 aF/um on M2, 177.0 against 161.7
+on M3, 182.4 against 170.3 on M4, 207.4 against 193.4 on M5, 150.5 against 148.5 on M6 and 202.1
+against 211.4 on M7. The
 effect of the extra load on timing was measured on release 1.4 only, since no set of release 1.5
 was made with the router's SPEF. It made the release 1.4 set pessimistic for setup and optimistic
 for hold. On OpenROAD under the stand-alone constraints that set read 57.7 ps of setup at
@@ -524,8 +526,8 @@ corner and mode therefore reads the project's constraints on the hand-off netlis
 writes them with every reference resolved to a number. It reads them as sign-off does: on
 OpenROAD, from the project's root, with one corner loaded, every clock propagated and the kit's
 clock gates read as below. The reference register differs between corners and is the same in both
-modes, since both modes time the same tree. In handoff-5 every register is the one that sign-off's
-timing of the same layout names (the slack run of trial-spares-2), as in handoff-4 on release 1.4.
+modes, since both modes time the same tree. In handoff-6 every register is the one that sign-off's
+timing of the same layout names (the slack run of trial-spares-4), as in handoff-4 on release 1.4.
 
 Sign-off reads the kit's integrated clock gates (``ICGx1_ASAP7_75t_R`` and its sizes) with the
 condition ``(ENA) + (!ENA * SE)`` taken off their falling ``CLK`` to ``GCLK`` arc. With the kit's
@@ -551,71 +553,72 @@ first gate on the tree, ``u_rsp.u_beat1_gate.u_icg/CLK``. The rise arrives there
 goes no further, so no check sets its required time, and the timer gave the pin its arrival with the
 sign changed as slack. The falling edge, which alone passes the gates, read -5,184.7 ps the same
 way. The router's +5,647 ps was the worst path of ``clk``. With the gates read as sign-off reads
-them, both timers read the worst path at the clock ports, and in handoff-4 and handoff-5 the two
-agree within 0.15 ps in ``shift`` (Read-back check).
+them, both timers read the worst path at the clock ports, and in handoff-6 the two agree within
+0.11 ps in ``shift`` (0.15 ps in handoff-4, Read-back check).
 
 Sign-off's timer counts a ``-max`` budget from the reference register's late clock arrival and a
 ``-min`` budget from its early arrival, on inputs and outputs alike, and gives no credit for the
 clock path that a launching register shares with the reference register. The resolved input
 delay is the budget plus that arrival, and the resolved output delay is the budget less it. At
-``SS_aged`` in ``func`` every ``clk`` budget counts from ``u_tower.key_copy_q[3][22]``, the
-reference register of the table below, at 306.854 ps late and 259.358 ps early. The session writes
+``SS_aged`` in ``func`` every ``clk`` budget counts from ``u_step.compared_pointer_q[17]``, the
+reference register of the table below, at 311.889 ps late and 267.426 ps early. The session writes
 the budgets of the east output ``host_cmd_ready`` back with that register:
 
 .. code-block:: text
 
-   set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_tower.key_copy_q[3][22]$_DFF_P_/CLK}] [get_ports {host_cmd_ready}]
-   set_output_delay 550.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_tower.key_copy_q[3][22]$_DFF_P_/CLK}] [get_ports {host_cmd_ready}]
+   set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_step.compared_pointer_q[17]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
+   set_output_delay 550.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_step.compared_pointer_q[17]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
 
 The stand-alone file (``sdc/margam_te_func_SS_aged.sdc``) holds them resolved:
 
 .. code-block:: text
 
-   set_output_delay -259.358 -clock [get_clocks {clk}] -min -add_delay [get_ports {host_cmd_ready}]
-   set_output_delay 243.146 -clock [get_clocks {clk}] -max -add_delay [get_ports {host_cmd_ready}]
+   set_output_delay -267.426 -clock [get_clocks {clk}] -min -add_delay [get_ports {host_cmd_ready}]
+   set_output_delay 238.111 -clock [get_clocks {clk}] -max -add_delay [get_ports {host_cmd_ready}]
 
-Setup at the port is therefore required at 1,000 + 306.854 - 30 - 550 = 726.854 ps, and hold at
-259.358 + 8 = 267.358 ps. Sign-off's timer gives ``host_cmd_ready`` 248.856 ps of setup slack
-(falling) and 139.154 ps of hold slack (rising), under the stand-alone file and under the project's
+Setup at the port is therefore required at 1,000 + 311.889 - 30 - 550 = 731.889 ps, and hold at
+267.426 + 8 = 275.426 ps. Sign-off's timer gives ``host_cmd_ready`` 249.348 ps of setup slack
+(falling) and 136.123 ps of hold slack (rising), under the stand-alone file and under the project's
 constraints alike within 0.001 ps. The inputs launch from the same two arrivals, so
-``host_cmd_key[0]``, with its 550 ps budget, is held at 856.854 ps (``-max``) and 259.358 ps
+``host_cmd_key[0]``, with its 550 ps budget, is held at 861.889 ps (``-max``) and 267.426 ps
 (``-min``). Each file's header names its registers.
 
-.. list-table:: Reference registers as sign-off reads the constraints, both modes (handoff-5), clock arrival in ps, late and early (mean over the registers)
+.. list-table:: Reference registers as sign-off reads the constraints, both modes (handoff-6), clock arrival in ps, late and early (mean over the registers)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``ctl_clk``
    * - ``SS_aged``
-     - ``u_tower.key_copy_q[3][22]``, 306.9, 259.4 (283.1)
-     - ``u_regs.g_hold[11].word_q[13]``, 292.6, 250.1 (271.3)
+     - ``u_step.compared_pointer_q[17]``, 311.9, 267.4 (289.7)
+     - ``u_regs.g_hold[13].word_q[2]``, 308.3, 262.2 (285.2)
    * - ``SS``
-     - ``u_result.queue[1][46]``, 289.5, 247.2 (268.4)
-     - ``u_regs.g_hold[20].word_q[27]``, 276.9, 237.1 (257.0)
+     - ``u_staging.entry_intact_q[14]``, 296.1, 252.9 (274.5)
+     - ``u_regs.g_window[2].base_high_q[6]``, 292.4, 248.2 (270.3)
    * - ``TT``
-     - ``u_host.in_flight_q[52]``, 216.7, 185.9 (201.3)
-     - ``u_regs.g_hold[20].word_q[4]``, 204.0, 175.8 (189.9)
+     - ``u_step.decided_value_q[16]``, 219.5, 189.8 (204.7)
+     - ``u_regs.g_hold[20].word_q[20]``, 217.0, 185.5 (201.3)
    * - ``FF``
-     - ``u_host.in_flight_q[49]``, 176.2, 151.9 (164.0)
-     - ``u_regs.g_window[1].base_low_q[22]``, 162.9, 141.5 (152.2)
+     - ``u_step.compared_state_q[49]``, 177.3, 153.5 (165.4)
+     - ``u_regs.g_hold[3].word_q[22]``, 174.0, 150.8 (162.4)
 
 The session runs on OpenROAD and not on the router, on which the other hand-off sessions but the
 extraction run, because the router reads the same constraints differently and its numbers cannot
 give sign-off's slack within 1 ps:
 
 - It picks another reference register than sign-off for each clock at every corner and in both
-  modes, and at each corner the same one in both modes. Their arrivals lie up to 0.43 ps from those
-  of sign-off's registers (``clk`` early at ``SS``), and in handoff-4 up to 3.1 ps.
+  modes, and at each corner the same one in both modes. Their arrivals lie up to 1.29 ps from those
+  of sign-off's registers (``clk`` early at ``SS_aged``), in handoff-5 up to 0.43 ps and in
+  handoff-4 up to 3.1 ps.
 - It captures an output on the reference register's early arrival for ``-max`` and its late
   arrival for ``-min``, and then credits the path with the clock pessimism of the tree that the
   launching register shares with the reference register. The credit lies between 0 and the
-  register's late less early arrival (47.3 ps for ``clk`` at ``SS_aged``, on
-  ``u_tower.key_copy_q[0][73]``).
+  register's late less early arrival (46.8 ps for ``clk`` at ``SS_aged``, on
+  ``u_tower.entry_data_q[290]``).
 
 Apart from the small difference between the two registers, the router therefore gives an output
 between 0 and that spread less slack under the project's constraints than sign-off does, up to
-34.0 ps less in handoff-5 (``scan_out[5]`` at ``SS_aged`` in ``shift``). Its reading of the
+33.0 ps less in handoff-6 (``host_cmd_ready`` at ``SS_aged`` in ``func``). Its reading of the
 outputs is the more pessimistic one, which errs on the safe side for the repair that runs on it.
 The release 1.0 hand-off resolved the budgets on the router without the credit, which made its
 outputs up to 46.0 ps tighter than sign-off's reading on the layout of signoff-2.
@@ -624,9 +627,9 @@ outputs up to 46.0 ps tighter than sign-off's reading on the layout of signoff-2
 and under the project's constraints on the hand-off netlist and SPEF, late and early, for a rising
 and a falling port. On OpenROAD, with the constraints and the clock gates read as sign-off reads
 them, the two slacks must agree within 1 ps. Sign-off's reading holds no credit that a number cannot
-carry, so nothing of the difference is left to bound, and in handoff-5 the largest is 0.002 ps.
+carry, so nothing of the difference is left to bound, and in handoff-6 the largest is 0.002 ps.
 Every session also counts the registers whose clock pin misses an edge of its clock and fails on
-any, since their paths would drop out of every port slack. In handoff-5 all 9,768 registers, the 101
+any, since their paths would drop out of every port slack. In handoff-6 all 9,768 registers, the 101
 spare flops among them, see both edges in every session. The check repeats both on the router and
 bounds the difference there as well, to the span that the router's reading allows plus 1 ps. For an
 input that span is the difference of the two registers' arrivals. For an output it also holds the
@@ -644,37 +647,37 @@ of signoff-2's layout. The release 1.0 constraints were not read again on a late
      - release 1.0, inputs
      - release 1.0, outputs
      - release 1.0, clock ports
-     - release 1.5 (handoff-5), any port
+     - release 1.5 (handoff-6), any port
    * - ``SS_aged``
      - ``func``
      - -0.22
      - -45.97
      - 0.00
-     - 0.001
+     - 0.000
    * - ``SS_aged``
      - ``shift``
      - -1.98
      - -45.78
      - 0.00
-     - 0.002
+     - 0.000
    * - ``SS``
      - ``func``
      - -0.98
      - -42.87
      - -19.93
-     - 0.001
+     - 0.000
    * - ``SS``
      - ``shift``
      - -2.05
      - -44.05
      - 0.00
-     - 0.001
+     - 0.002
    * - ``TT``
      - ``func``
      - +0.77
      - -31.94
      - -31.94
-     - 0.001
+     - 0.000
    * - ``TT``
      - ``shift``
      - -1.54
@@ -692,9 +695,9 @@ of signoff-2's layout. The release 1.0 constraints were not read again on a late
      - -2.60
      - -26.65
      - 0.00
-     - 0.000
+     - 0.001
 
-.. list-table:: Stand-alone less project slack on the router, largest at any port (handoff-5), ps
+.. list-table:: Stand-alone less project slack on the router, largest at any port (handoff-6), ps
    :header-rows: 1
 
    * - corner
@@ -704,44 +707,44 @@ of signoff-2's layout. The release 1.0 constraints were not read again on a late
      - clock ports
    * - ``SS_aged``
      - ``func``
-     - -0.24
-     - +34.03
+     - +1.29
+     - +32.95
      - 0.00
    * - ``SS_aged``
      - ``shift``
-     - -0.24
-     - +34.03
-     - +34.03
+     - +1.29
+     - +32.95
+     - +32.95
    * - ``SS``
      - ``func``
-     - +0.43
-     - +29.86
+     - +0.63
+     - +31.67
      - 0.00
    * - ``SS``
      - ``shift``
-     - +0.43
-     - +29.86
-     - +29.86
+     - +0.63
+     - +31.67
+     - +25.03
    * - ``TT``
      - ``func``
-     - -0.36
-     - +21.11
-     - +21.11
+     - +0.53
+     - +21.33
+     - +17.12
    * - ``TT``
      - ``shift``
-     - -0.36
-     - +21.11
-     - +21.11
+     - +0.53
+     - +21.33
+     - +21.33
    * - ``FF``
      - ``func``
-     - -0.16
-     - +16.62
-     - +16.62
+     - +0.50
+     - +16.94
+     - +16.94
    * - ``FF``
      - ``shift``
-     - -0.16
-     - +16.62
-     - +7.75
+     - +0.50
+     - +16.95
+     - +16.94
 
 On the router every difference lies within its span to 0.001 ps.
 
