@@ -766,14 +766,15 @@ ports' included, so that no driver delay enters an arc. These constraints are ke
   at the first stage that they reach, and the chip may treat them as asynchronous.
 
 The timer checks a scan flop's D and SI inputs whatever ``scan_en`` holds, so both models carry
-the same arcs at the data and scan ports. Their tables differ at the reset ports, which in
-``shift`` reach their registers around the synchronizers, by 64 to 214 ps, and elsewhere by at
-most 0.14 ps. In run handoff-2 they also differed at ``mem_req_ready``, although flat timing of its
-path is the same in both modes. The shift model's whole falling hold table for that port lay above
+the same arcs at the data and scan ports. In handoff-6 their tables differ at the reset ports,
+which in ``shift`` reach their registers around the synchronizers, by 36 to 208 ps, and elsewhere
+by at most 0.21 ps, in the clock tree path tables of ``ctl_clk`` at ``SS_aged`` (64 to 214 ps and
+0.14 ps in handoff-3). In run handoff-2 they also differed at ``mem_req_ready``, although flat
+timing of its path is the same in both modes. The shift model's whole falling hold table for that port lay above
 the func one, by 2.7 ps at ``SS_aged``, 2.4 ps at ``SS`` and 0.6 to 0.7 ps at ``TT`` and ``FF``,
 from the router's model writer under the constant on a scan enable pin (open items of the README).
 At ``SS_aged`` and ``SS`` that exceeded the tolerance below, so the check failed those two models.
-In handoff-3 to handoff-5 the two models hold equal tables for ``mem_req_ready`` at every corner,
+In handoff-3 to handoff-6 the two models hold equal tables for ``mem_req_ready`` at every corner,
 and the read-backs of releases 1.2 and 1.3 passed as well. Why the offset went was not examined.
 
 ``scripts/check_handoff.py`` compares each model with flat timing of the netlist and SPEF under the
@@ -790,12 +791,12 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
   west outputs from 1.3 to 4.7 fF up to 5.8 to 184 fF), where the delay is nearly linear in load.
   That error is not bounded from the tables, and the margins below cover it. The steps and the
   bound were not worked out again after handoff-2. The port slews lie between 5.6 and 46.1 ps in
-  handoff-3 and between 5.6 and 44.7 ps in handoff-5.
+  handoff-3 and between 5.6 and 44.4 ps in handoff-6.
 - The model lumps each port net into its pin, where flat timing carries the distributed net. The
-  two can differ by no more than the net's own wire delay, which in handoff-5 is up to 4.3 ps at
-  the inputs and 7.4 ps at the outputs (5.8 ps and 7.3 ps in handoff-3).
+  two can differ by no more than the net's own wire delay, which in handoff-6 is up to 4.4 ps at
+  the inputs and 8.5 ps at the outputs (5.8 ps and 7.3 ps in handoff-3).
 
-.. list-table:: Models against flat timing, model less flat slack (handoff-5), ps
+.. list-table:: Models against flat timing, model less flat slack (handoff-6), ps
    :header-rows: 1
 
    * - corner
@@ -808,76 +809,80 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
    * - ``SS_aged``
      - ``func``
      - 3,728
-     - +1.54
-     - -0.67
-     - 1.00
+     - +1.47
+     - -0.72
+     - 0.83
      - pass
    * - ``SS_aged``
      - ``shift``
      - 3,728
+     - +1.47
+     - -0.72
+     - 0.83
+     - pass
+   * - ``SS``
+     - ``func``
+     - 3,728
+     - +1.49
+     - -0.71
+     - 0.85
+     - pass
+   * - ``SS``
+     - ``shift``
+     - 3,728
+     - +1.49
+     - -0.71
+     - 0.85
+     - pass
+   * - ``TT``
+     - ``func``
+     - 3,728
      - +1.54
-     - -0.67
-     - 1.00
-     - pass
-   * - ``SS``
-     - ``func``
-     - 3,728
-     - +1.58
-     - -0.66
-     - 1.01
-     - pass
-   * - ``SS``
-     - ``shift``
-     - 3,728
-     - +1.58
-     - -0.66
-     - 1.01
-     - pass
-   * - ``TT``
-     - ``func``
-     - 3,728
-     - +1.49
-     - -0.60
-     - 0.94
+     - -0.58
+     - 0.91
      - pass
    * - ``TT``
      - ``shift``
      - 3,728
-     - +1.49
-     - -0.60
-     - 0.94
+     - +1.54
+     - -0.58
+     - 0.91
      - pass
    * - ``FF``
      - ``func``
      - 3,728
-     - +1.23
-     - -0.56
-     - 0.96
+     - +1.26
+     - -0.68
+     - 0.85
      - pass
    * - ``FF``
      - ``shift``
      - 3,728
-     - +1.23
-     - -0.56
-     - 0.96
+     - +1.26
+     - -0.68
+     - 0.85
      - pass
 
-Every slack of the eight models agrees within its tolerance. The least margin is 0.94 ps
-(``mem_req_tag[2]``, early rise at ``TT``), and the largest difference is +1.58 ps
-(``s_axil_wdata[8]``, late fall at ``SS``, against a tolerance of 5.10 ps). In run handoff-2 the
-shift models failed at ``mem_req_ready``, where the model gave 126.098 ps against 128.835 ps flat at
-``SS_aged`` and 118.531 ps against 120.948 ps at ``SS``, each against a tolerance of 1.455 ps.
+Every slack of the eight models agrees within its tolerance. The least margin is 0.83 ps
+(``mem_req_addr[9]``, late fall at ``SS_aged``, whose port net carries 0.40 ps of wire), and the
+largest difference is +1.54 ps (``s_axil_wdata[31]``, late rise at ``TT``, against a tolerance of
+5.12 ps). In handoff-5 the least margin was 0.94 ps. In run handoff-2 the shift models failed at
+``mem_req_ready``, where the model gave 126.098 ps against 128.835 ps flat at ``SS_aged`` and
+118.531 ps against 120.948 ps at ``SS``, each against a tolerance of 1.455 ps.
 
 A timer that picks the conditional arcs of the kit's cells differently reads other flat numbers.
 On the earlier hand-off of signoff-2's layout, OpenROAD's timer read the models as the router
 does, within 0.002 ps at every port with a path at ``SS_aged`` in both modes. That was not
-repeated for runs handoff-2 to handoff-5. In handoff-5, on the same SPEF under the stand-alone
+repeated for runs handoff-2 to handoff-6. In handoff-6, on the same SPEF under the stand-alone
 constraints at ``SS_aged``, OpenROAD's flat slacks at the ports lie from 1.8 ps below
-(``rst_n`` in ``shift``, late rise) to 15.7 ps above the router's (``s_axil_wdata[12]``, early
-fall, ``func``). At the clock ports they lie within 0.13 ps of the router's in ``shift``. In
-``func`` ``clk`` reads 72.1 ps on OpenROAD and 68.6 ps on the router, because the router reads
-the clock-gating check of ``u_rsp.u_beat0_gate.u_icg``, the design's worst path, 3.5 ps tighter.
-In handoff-4 the ports lay from 2.0 ps below to 15.6 ps above, and the clock ports within 0.9 ps.
+(``rst_n`` in ``shift``, late rise) to 15.8 ps above the router's (``mem_rsp_data[511]``, early
+fall, both modes). At the clock ports they lie within 0.11 ps of the router's in ``shift``. In
+``func`` ``clk`` reads 56.6 ps on OpenROAD and 56.4 ps on the router, both on the design's worst
+path, and ``ctl_clk`` reads 158.1 ps and 153.5 ps. In handoff-5 ``clk`` read 72.1 ps and 68.6 ps
+in ``func``, because the router read the clock-gating check of ``u_rsp.u_beat0_gate.u_icg``, then
+the design's worst path, 3.5 ps tighter. On release 1.5's layout that check has +88.9 ps at
+sign-off. In handoff-4 the ports lay from 2.0 ps below to 15.6 ps above, and the clock ports within
+0.9 ps.
 
 Timing reports
 --------------
@@ -888,21 +893,21 @@ slack and TNS, and then the worst 20 paths of each group in full with slew, load
 output paths follow the router's reading of the budgets (Constraints), which is tighter than
 sign-off's.
 
-.. list-table:: Worst slack (handoff-5), ps
+.. list-table:: Worst slack (handoff-6), ps
    :header-rows: 1
 
    * - report
      - ``func``
      - ``shift``
    * - setup, ``SS_aged``
-     - 68.6
-     - 5,598.4
+     - 56.4
+     - 5,578.2
    * - hold, ``SS``
-     - 36.8
-     - 36.8
+     - 41.4
+     - 41.4
    * - hold, ``FF``
-     - 16.4
-     - 16.4
+     - 14.6
+     - 14.6
 
 Read-back check
 ---------------
@@ -927,10 +932,12 @@ view, report or session that it cannot read. It checks these points:
   of its clock on both timers.
 - The models of both modes agree with flat timing as above, at each corner.
 
-In handoff-5 the GDS and the abstract are 274.86 x 137.43 um, the abstract has 942 signal pins and
-VDD and VSS on M9, the netlist links 60,816 instances and 62,523 nets, and 1,360 drivers have no
-load and no wire. Of those, 1,111 are spare outputs and 249 are the logic's own, the same 249 as in
-handoff-4, whose netlist linked 59,870 instances and 62,688 nets. All seven parts pass, so
+In handoff-6 the GDS and the abstract are 274.86 x 137.43 um, the abstract has 942 signal pins and
+VDD and VSS on M9, the netlist links 60,487 instances and 62,184 nets, and 1,353 drivers have no
+load and no wire. Of those, 1,111 are spare outputs and 242 are the logic's own. Against the 249 of
+handoff-4 and handoff-5, whose netlists linked 59,870 and 60,816 instances, 7 unused adder carries
+went when the setup repair at placement rebuilt logic on the new placement, and one of the 11 left
+is written open, without a net. All seven parts pass, so
 ``make handoff-check`` ends with HANDOFF CHECK PASSED. ``tests/test_check_handoff.py`` makes each part fail
 once on small hand-made blocks. One of them has a clock tree, and its constraints, resolved from the
 early arrival for output ``-max`` and the late one for ``-min`` as the release 1.0 hand-off did,
