@@ -379,13 +379,13 @@ resolve the constraints run on OpenROAD, the timer of sign-off, and all others o
 
 The figures in this section come from run handoff-6, the hand-off of release 1.5's layout
 (trial-spares-4), made with the extraction and the reading of the clock gates described below. It
-was made by ``make handoff handoff-check THREADS=4`` at ``c034df0`` on release 1.5's layout and
-views, with 4 threads a session and 4 read-back jobs, and the two targets took 782 s together. The
-read-back ended with HANDOFF CHECK PASSED. A figure that handoff-6 does not give names its run.
-That is mostly run handoff-5, the hand-off of trial-spares-2's layout, which was superseded before
-release, run handoff-4, release 1.4's layout handed off again as these notes describe, run
-handoff-3, the first hand-off of the release 1.4 layout, or run handoff-2, the hand-off of release
-1.1 at 900 MHz on the layout of run signoff-3 (clean clone of ``dd1f91f``).
+was made by ``make handoff handoff-check THREADS=4`` on release 1.5's layout and views, with 4
+threads a session and 4 read-back jobs, and its manifest names ``c034df0``. The two targets took
+782 s together, and the read-back ended with HANDOFF CHECK PASSED. A figure that handoff-6 does
+not give names its run. That is mostly run handoff-5, the hand-off of trial-spares-2's layout,
+which was superseded before release, run handoff-4, release 1.4's layout handed off again as these
+notes describe, run handoff-3, the first hand-off of the release 1.4 layout, or run handoff-2, the
+hand-off of release 1.1 at 900 MHz on the layout of run signoff-3 (clean clone of ``dd1f91f``).
 
 Release 1.5's set is the one of handoff-6. The set that release 1.4 shipped was made as in run
 handoff-3, before these changes. Its SPEF is the router's extraction, with 7.9% more wire
