@@ -291,7 +291,7 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 0 (detailed route)
      - 9,111.6
    * - handoff-5
-     - ``fa19610``, release 1.5's layout (trial-spares-2)
+     - ``fa19610``, trial-spares-2's layout, superseded before release
      - hand-off set and read-back, HANDOFF CHECK PASSED
      - 60,806
      - +0.072 (read-back)
@@ -300,6 +300,16 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 26 edges (global route), 2.0% of the die above capacity
      - 0 (detailed route)
      - 9,354.4
+   * - handoff-6
+     - ``c034df0``, release 1.5's layout (trial-spares-4)
+     - hand-off set and read-back, HANDOFF CHECK PASSED
+     - 60,477
+     - +0.057 (read-back)
+     - 0.000
+     - +0.0150 (FF, read-back)
+     - 21 edges (global route), 1.9% of the die above capacity
+     - 0 (detailed route)
+     - 9,294.7
 
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
@@ -360,5 +370,10 @@ Records:
 - ``handoff-4.rst``: release 1.4's layout handed off again with sign-off's extraction and reading
   of the clock gates, the cause of the clock ports' negative slack in ``shift`` and the router's
   extra wire capacitance.
-- ``handoff-5.rst``: release 1.5's hand-off set, its read-back against handoff-4 (spare outputs
-  among the drivers without a load, the new tree's reference registers) and its SPEF comparison.
+- ``handoff-5.rst``: the hand-off set of trial-spares-2's layout, made as release 1.5's before
+  that layout was superseded, its read-back against handoff-4 (spare outputs among the drivers
+  without a load, the new tree's reference registers) and its SPEF comparison.
+- ``handoff-6.rst``: release 1.5's hand-off set on trial-spares-4's layout, its read-back against
+  handoff-4 and handoff-5 (hold buffers, the full adders that the setup repair rebuilt, the open
+  carry), reference registers and worst slacks against sign-off's slack run, and its SPEF
+  comparison.
