@@ -770,10 +770,11 @@ the same arcs at the data and scan ports. In handoff-6 their tables differ at th
 which in ``shift`` reach their registers around the synchronizers, by 36 to 208 ps, and elsewhere
 by at most 0.21 ps, in the clock tree path tables of ``ctl_clk`` at ``SS_aged`` (64 to 214 ps and
 0.14 ps in handoff-3). In run handoff-2 they also differed at ``mem_req_ready``, although flat
-timing of its path is the same in both modes. The shift model's whole falling hold table for that port lay above
-the func one, by 2.7 ps at ``SS_aged``, 2.4 ps at ``SS`` and 0.6 to 0.7 ps at ``TT`` and ``FF``,
-from the router's model writer under the constant on a scan enable pin (open items of the README).
-At ``SS_aged`` and ``SS`` that exceeded the tolerance below, so the check failed those two models.
+timing of its path is the same in both modes. The shift model's whole falling hold table for that
+port lay above the func one, by 2.7 ps at ``SS_aged``, 2.4 ps at ``SS`` and 0.6 to 0.7 ps at
+``TT`` and ``FF``, from the router's model writer under the constant on a scan enable pin (open
+items of the README). At ``SS_aged`` and ``SS`` that exceeded the tolerance below, so the check
+failed those two models.
 In handoff-3 to handoff-6 the two models hold equal tables for ``mem_req_ready`` at every corner,
 and the read-backs of releases 1.2 and 1.3 passed as well. Why the offset went was not examined.
 

@@ -61,18 +61,18 @@ masters. Every count that moved has its cause in the spares or in the new layout
      - 59,870
      - 60,816
      - 60,487
-     - 1,212 spares since handoff-4; against handoff-5, 329 cells fewer in the logic (337 fewer
-       ``HB`` cells, 129 fewer ``BUFx``, 137 more of other kinds, 67 of them inverters)
+     - 1,212 spares since handoff-4, and against handoff-5 329 cells fewer in the logic (337
+       fewer ``HB`` cells, 129 fewer ``BUFx``, 137 more of other kinds, 67 of them inverters)
    * - nets
      - 62,688
      - 62,523
      - 62,184
-     - 101 tie nets since handoff-4; against handoff-5, 339 fewer with the cells
+     - 101 tie nets since handoff-4, and against handoff-5 339 fewer with the cells
    * - drivers without a load
      - 249
      - 1,360
      - 1,353
-     - 1,111 spare outputs since handoff-4; 7 unused adder carries fewer than in handoff-5
+     - 1,111 spare outputs since handoff-4, and 7 unused adder carries fewer than in handoff-5
    * - registers clocked on both edges
      - 9,667
      - 9,768
