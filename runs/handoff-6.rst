@@ -93,11 +93,12 @@ global routing, where trial-spares-2 found 2,036 and inserted 1,745 and 853 (the
 The list of unannotated drivers (``build/handoff_work/check/unannotated.txt``) holds the 1,111
 spare outputs, 11 in each of 101 clusters, and 242 of the logic: the four unread address bits, the
 227 unread macro data bits of handoff-5, bit for bit, and 11 unused adder carries in place of 18.
-The setup repair after detailed placement rebuilt 201 cones of logic on this placement, where
-it rebuilt none on trial-spares-2 (the logs of ``make final``), and took 9 of the 26 full adders
-out with them. Eight of those were among handoff-5's unused carries. The carry of ``_61689_`` lost
-its loads in the same step and is written open, like the spare outputs, so it has no net. The netlist therefore has 241 nets without a SPEF entry
-(62,184 linked less 61,943 in the SPEF) for 242 drivers, where handoff-5 had 249 for 249.
+The setup repair after detailed placement rebuilt 201 cones of logic on this placement, where it
+rebuilt none on trial-spares-2 (the logs of ``make final``), and took 9 of the 26 full adders out
+with them. Eight of those were among handoff-5's unused carries. The carry of ``_61689_`` lost its
+loads in the same step and is written open, like the spare outputs, so it has no net. The netlist
+therefore has 241 nets without a SPEF entry (62,184 linked less 61,943 in the SPEF) for 242
+drivers, where handoff-5 had 249 for 249.
 
 The new trees have 639 buffers (474 leaf buffers) against 674 (529) on trial-spares-2 and 725
 (560) in release 1.4, for the same 9,768 sinks, and the SPEF has 708 clock nets against 739 and
@@ -146,9 +147,9 @@ reference register moved again:
      - ``u_regs.g_hold[3].word_q[22]``, 174.028, 150.780
 
 Each register of handoff-6 is the one that sign-off's ``effective.sdc`` names at that corner and
-mode in trial-spares-4's slack run on the same ``final.def`` (``signoff run
-signoff/margam_te_1ghz.toml --only slack,electrical --out build/signoff/s15f``). On the router each
-clock counts from another register, within 1.29 ps of sign-off's arrivals (``clk`` early at
+mode in trial-spares-4's slack run on the same ``final.def`` (s15f, ``signoff run
+signoff/margam_te_1ghz.toml --only slack,electrical`` into ``build/signoff/s15f``). On the router
+each clock counts from another register, within 1.29 ps of sign-off's arrivals (``clk`` early at
 ``SS_aged``), where handoff-5 had up to 0.43 ps and handoff-4 up to 3.05 ps.
 
 Worst slacks
@@ -274,7 +275,7 @@ sets the port's slack. ``ctl_clk`` reads 158.130 ps on OpenROAD and 153.509 ps o
 Parasitics
 ==========
 
-The comparison ran on the main work tree's build folder:
+The comparison ran with ``build`` the main work tree's build folder:
 
 .. code-block:: text
 
@@ -292,8 +293,8 @@ The comparison ran on the main work tree's build folder:
 The router's extraction (first) holds 7.9% more wire capacitance than the hand-off SPEF (second),
 against 7.7% on trial-spares-2's layout and 7.9% on release 1.4's, with the same pattern by class
 and layer, and its resistance is 1.7% lower. The hand-off SPEF equals sign-off's ``SS_aged.spef``
-of s15f in every line but the date (``cmp`` below the third line). The set therefore carries the
-parasitics that sign-off timed. The four nets only in the router's file are the unread address
+of s15f but for its date line (``cmp`` of the two with the first three lines cut). The set
+therefore carries the parasitics that sign-off timed. The four nets only in the router's file are the unread address
 bits.
 
 Models
@@ -330,8 +331,8 @@ the input slews that replace the driving cells lie between 5.6 and 44.4 ps
 (``build/handoff_work/*/slews.txt``).
 
 The shift and func models hold equal tables for ``mem_req_ready`` at every corner, as in
-handoff-3 to handoff-5. Compared value by value, pin by pin, the two modes' tables differ at the
-reset ports by 36 to 208 ps and elsewhere by at most 0.21 ps (the clock tree path tables of
+handoff-3 to handoff-5. Compared value by value over every pin of ``build/handoff/liberty``, the
+two modes' tables differ at the reset ports by 36 to 208 ps and elsewhere by at most 0.21 ps (the clock tree path tables of
 ``ctl_clk`` at ``SS_aged``). The same comparison gives 64 to 214 ps and 0.14 ps on the set that
 release 1.4 shipped (handoff-3).
 
