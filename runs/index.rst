@@ -280,6 +280,16 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 21 edges (global route), 1.9% of the die above capacity
      - 0 (detailed route, hold stage)
      - 9,294.7
+   * - signoff-8
+     - ``d58a040``, release 1.5 from a clean clone
+     - sign-off, SIGNOFF PASS under both configurations with ``--record``
+     - 60,477
+     - +0.057
+     - 0.000
+     - +0.0150 (FF)
+     - 21 edges (global route), 1.9% of the die above capacity
+     - 0 (detailed route); deck: 0 judged on 79 of 392 windows
+     - 9,294.7
    * - handoff-4
      - ``9ea05db``, release 1.4's layout handed off again
      - hand-off set and read-back, HANDOFF CHECK PASSED
@@ -367,6 +377,8 @@ Records:
   margin that restores setup.
 - ``metal-eco-1.rst``: the metal-only stage's first runs, two development edits on release 1.4
   and the trial edit on the spare-stage layout, with the trunk reroute that moved neighbours.
+- ``signoff-8.rst``: release 1.5's sign-off with ``--record`` under both configurations, against
+  release 1.4's signoff-7.
 - ``metal-trial-1.rst``: the metal-only stage's trial edit on release 1.5's layout, the checks that
   ran on it, and what is still to run.
 - ``handoff-4.rst``: release 1.4's layout handed off again with sign-off's extraction and reading
