@@ -1299,6 +1299,15 @@ spare flop whose D, SI or SE is off its cluster's tie, or that a chain names.
 ``scripts/spare_report.py`` reports the clusters of a layout and fails any spare connection other
 than its tie and its clock.
 
+Cost
+----
+
+The spares take 1,212 cells and 157.6 um2, so the starting utilization is 53.41% with them
+against 52.98% without, on the same die. Their leakage is within the figures' rounding: release
+1.5 leaks 1.398 mW against release 1.4's 1.404 mW, since the layout around them came out with
+fewer hold buffers. The clock trees have 101 more sinks, and the workload's power is 0.23 mW
+higher, 0.18 mW of it in the clock (run signoff-8).
+
 Using a spare
 -------------
 
