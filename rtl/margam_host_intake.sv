@@ -39,9 +39,11 @@ module margam_host_intake (
   logic                     head_blocked;
 
   // COMMAND SKID
-  // The port ready comes from a flop of its own, so that ENABLE, the reset and
-  // the drain can hold it low without a gate after the skid's ready flop.
-  assign push = host_cmd_valid & ready_q;
+  // The port ready comes from a flop of its own, so that ENABLE and the drain
+  // can hold it low without a gate after the skid's ready flop. The reset gate
+  // closes the port in the first cycle of reset, before that flop clears.
+  assign host_cmd_ready = ready_q & ~reset;
+  assign push = host_cmd_valid & host_cmd_ready;
 
   margam_skid #(
     .WIDTH(COMMAND_WIDTH)
@@ -69,8 +71,6 @@ module margam_host_intake (
       ready_q <= cfg_enable & ~draining & (occupancy_next != 2'd2);
     end
   end
-
-  assign host_cmd_ready = ready_q;
 
   // HEAD OF THE QUEUE
   assign start_key = head_data[141:14];

@@ -169,8 +169,7 @@ module margam_regs #(
   assign data_ready = data_captured | w_handshake;
 
   // A write that arrives with a read is served first. Each ready rises one
-  // cycle after its valid is seen and falls at the handshake, so every port
-  // output comes from a flop.
+  // cycle after its valid is seen and falls at the handshake.
   always_ff @(posedge ctl_clk) begin
     if (reset) begin
       state <= STATE_IDLE;
@@ -292,12 +291,14 @@ module margam_regs #(
     end
   end
 
-  assign s_axil_awready = awready_q;
-  assign s_axil_wready = wready_q;
-  assign s_axil_arready = arready_q;
-  assign s_axil_bvalid = bvalid_q;
+  // The handshake outputs close in the first cycle of reset, so that no
+  // transfer is taken while the unit is in reset.
+  assign s_axil_awready = awready_q & ~reset;
+  assign s_axil_wready = wready_q & ~reset;
+  assign s_axil_arready = arready_q & ~reset;
+  assign s_axil_bvalid = bvalid_q & ~reset;
   assign s_axil_bresp = bresp_q;
-  assign s_axil_rvalid = rvalid_q;
+  assign s_axil_rvalid = rvalid_q & ~reset;
   assign s_axil_rresp = rresp_q;
   assign s_axil_rdata = rdata_q;
 

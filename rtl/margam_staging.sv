@@ -69,6 +69,7 @@ module margam_staging (
   logic         write_now;
   logic         read_now;
   logic         straight_waiting;
+  logic         divert;
   logic         timeout_ahead;
   logic         staged_clk;
 
@@ -95,10 +96,10 @@ module margam_staging (
     end else begin
       if (bypass) begin
         bypass_pending_q <= 1'b1;
-      end else if (node_ready | node_dropped) begin
+      end else if (node_ready | node_dropped | divert) begin
         bypass_pending_q <= 1'b0;
       end
-      if (reserve) begin
+      if (reserve | divert) begin
         write_pending_q <= 1'b1;
       end else if (node_ready | node_dropped) begin
         write_pending_q <= 1'b0;
@@ -107,7 +108,7 @@ module margam_staging (
   end
 
   assign bypass_compare = node_ready & bypass_pending_q;
-  assign token_return = node_dropped & bypass_pending_q;
+  assign token_return = node_dropped & bypass_pending_q | divert;
 
   // QUEUE
   // The entry reserved for a node still arriving is written when its second
@@ -121,7 +122,7 @@ module margam_staging (
       write_pointer_q <= 6'd0;
       read_pointer_q <= 6'd0;
     end else begin
-      occupied_q <= occupied_q + {6'd0, reserve} - {6'd0, read_now} - {6'd0, cancel};
+      occupied_q <= occupied_q + {6'd0, reserve | divert} - {6'd0, read_now} - {6'd0, cancel};
       if (write_now) begin
         write_pointer_q <= write_pointer_q + 6'd1;
       end
@@ -192,13 +193,17 @@ module margam_staging (
   // Key and state reads go out with the first beat of a straight node or
   // with the queue read of a staged one, whose data is registered in the
   // same cycle as the staged node. A time-out follows the staged route,
-  // marked as such. While a straight node waits for its second beat the
-  // step's state registers are still its own, so a time-out goes only once
-  // that pair ends. Until it is urgent it waits for a cycle with no node
+  // marked as such. Until it is urgent it waits for a cycle with no node
   // start and no queue read; then it goes ahead of both.
+  // A straight node that waits for its second beat holds the step's key and
+  // state registers, and that beat may never come while READ_TIMEOUT 0 ages
+  // no pair. A time-out therefore takes over its token and its reads, and
+  // the node takes a queue entry instead. The queue is empty while a
+  // straight pair is open, so the entry is always free.
   assign straight_waiting = bypass_pending_q & pair_open & ~pair_ending;
+  assign divert = timeout_valid & straight_waiting;
   assign timeout_ahead = timeout_urgent & ~straight_waiting;
-  assign timeout_take = timeout_valid & step_room & ~straight_waiting & (timeout_urgent | ~node_start & ~read_now);
+  assign timeout_take = timeout_valid & (straight_waiting | step_room & (timeout_urgent | ~node_start & ~read_now));
   assign issue_read = bypass | read_now | timeout_take;
   assign issue_tag = read_now ? entry_tag_q[read_pointer_q] : bypass ? node_start_tag : timeout_tag;
 
