@@ -415,8 +415,8 @@ module margam_rsp_intake (
 
   assign pair_expired = aging_wrap & pair_aged_q & ~pair_drained_q & ~head_valid;
 
-  // Staging hands a time-out over only while no straight pair waits for its
-  // second beat, or in the cycle in which that pair ends
+  // Pair state for staging, which moves a straight node that still waits for
+  // its second beat into the queue when a time-out is offered
   assign pair_open = second_beat_q;
   assign pair_ending = second_beat_q & ~pair_drained_q & (head_valid | lone_q | pair_expired);
 

@@ -47,6 +47,7 @@ module margam_staging (
   logic [6:0]   occupied_q;
   logic         write_pending_q;
   logic         bypass_pending_q;
+  logic         diverted_q;        // the reserved entry is a straight node's, beat 1 still to come
   logic [5:0]   write_pointer_q;
   logic [5:0]   read_pointer_q;
   logic [7:0]   entry_tag_q [64];
@@ -87,7 +88,6 @@ module margam_staging (
   assign bypass = node_start & bypass_ok;
   assign reserve = node_start & ~bypass_ok;
   assign cancel = node_dropped & write_pending_q;
-  assign staging_empty = queue_empty;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -109,6 +109,22 @@ module margam_staging (
 
   assign bypass_compare = node_ready & bypass_pending_q;
   assign token_return = node_dropped & bypass_pending_q | divert;
+
+  // Starts wait while staging holds a node. The entry of a diverted straight
+  // node counts only once its second beat is in, as a straight node does not
+  // hold starts back; otherwise a lost beat 1 under READ_TIMEOUT 0 would stop
+  // every start, and with it the transfer that would close the pair.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      diverted_q <= 1'b0;
+    end else if (divert) begin
+      diverted_q <= 1'b1;
+    end else if (node_ready | node_dropped) begin
+      diverted_q <= 1'b0;
+    end
+  end
+
+  assign staging_empty = occupied_q == {6'd0, diverted_q & ~node_ready};
 
   // QUEUE
   // The entry reserved for a node still arriving is written when its second
