@@ -72,8 +72,8 @@ The adapter takes node reads on ``mem_req_*`` and returns nodes on ``mem_rsp_*``
   an adapter with at least one buffer cannot deadlock it.
 - Keep answering the reads that it accepted before a core reset. ``mem_rsp_ready`` is 0 during
   the reset, so the adapter holds those responses, and the engine drops them during its drain. A
-  response whose beat 0 was taken before the reset is completed with its beat 1 after it, because
-  the engine keeps its count of beats across a core reset.
+  response whose beat 0 was taken before the reset is completed with its beat 1 after it, and the
+  drain drops that beat 1.
 - From release 1.2, keep the fabric contract of margam-te interface, Read time-outs. Offer beat 0
   within READ_TIMEOUT counted cycles of its read, beat 1 within READ_TIMEOUT counted cycles of
   its beat 0, and the beat 1 of a lost beat 0 within READ_TIMEOUT counted cycles of the read. A
@@ -81,10 +81,11 @@ The adapter takes node reads on ``mem_req_*`` and returns nodes on ``mem_rsp_*``
 
 RESET_DRAIN (in ``clk`` cycles, reset value 1,024) must exceed the adapter's longest round trip,
 counted from a read's request transfer to its second response transfer. The engine can have 256
-reads outstanding and drains one transfer per cycle, so the round trip here includes the time to
-return all of them, at least 512 cycles. A round trip known in nanoseconds is turned into cycles
-at 0.9 cycles per ns for the 900 MHz grade and 1.0 for the 1 GHz grade. The reset value lasts
-1.138 us at 900 MHz and 1.024 us at 1 GHz.
+reads outstanding and drains one transfer per cycle, apart from one cycle after each trusted beat 1
+that begins a pair and each trusted beat 0 that follows the first transfer of a pair. The round trip
+here therefore includes the time to return all of them, at least 512 cycles. A round trip known in
+nanoseconds is turned into cycles at 0.9 cycles per ns for the 900 MHz grade and 1.0 for the 1 GHz
+grade. The reset value lasts 1.138 us at 900 MHz and 1.024 us at 1 GHz.
 
 A response that breaks the contract is dropped while its read is timed out and until the host
 reuses the tag. After the reuse it is taken as the new read's node. A step read cannot tell it
@@ -112,9 +113,8 @@ The host engine sends lookups on ``host_cmd_*`` and takes results on ``host_res_
 - Holding ``host_res_ready`` low stops lookups as they end. Staging then fills, and the
   response port and new starts stop too, so the host should hold it low only briefly.
 - From release 1.2 a lookup whose read the fabric never answers ends with TIMEOUT (status 6). Its
-  result frees the tag like any other, and the host may send the lookup again. Nodes go first,
-  so while the response port takes a transfer in every cycle a TIMEOUT result waits until the
-  load eases.
+  result frees the tag like any other, and the host may send the lookup again. Nodes go ahead of
+  a TIMEOUT result for its first 16 cycles only (margam-te interface, Hand-over to the step).
 
 The east budget gives the host engine 550 ps of the period on each side in both grades, with a
 ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output for the channel.
@@ -308,7 +308,8 @@ results sooner after a loss, and must still exceed the fabric's response time. T
 changed in traffic. The sweep takes it at its next wrap, and reads in flight are then held to the
 smaller of the old and the new value, so it is lowered only once the fabric answers within the new
 value. Writing 0 turns the time-out off for new reads, as in release 1.1, and a lost read then waits
-for a core reset; a time-out already under way still ends with its result.
+for a core reset. A time-out already under way still ends with its result, whatever an open pair
+does.
 
 Counters
 --------

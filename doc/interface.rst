@@ -32,7 +32,8 @@ Ports
 
 All valid/ready pairs follow the usual rule: a transfer happens on a rising edge of the port's
 clock where valid and ready are both 1, and a source never withdraws valid or changes its
-payload before the transfer. Every output is driven from a register. After reset the valid and
+payload before the transfer. Every output is driven from a register, and each valid and ready
+output also passes one AND gate with the reset of its unit. After reset the valid and
 ready outputs and the AXI4-Lite responses are known at once. Payload outputs (the address, tag,
 value, status, hop and data fields) are unknown until the first transfer on their port.
 
@@ -140,7 +141,7 @@ Result status
      - the list's tower entry is not valid
    * - 3
      - CHECK
-     - RETRY_LIMIT node checks failed since the last advance or descent
+     - at least RETRY_LIMIT node checks failed since the last advance or descent
    * - 4
      - WINDOW
      - the next address is not 128-byte aligned or lies in no enabled window
@@ -270,13 +271,13 @@ The tower entry and the list's valid bit are read together in one cycle.
 Node checks
 -----------
 
-A node passes its checks when both beats have a correct CRC, beat 0 has beat number 0 and beat 1
-has beat number 1, the versions are equal, ``mem_rsp_err`` is 0 on both transfers, the second
-transfer carries the first one's tag, and, for a predecessor or first read, bits [47:7] of the
-node's own address equal x. A node that fails is re-read: a predecessor read and a first read repeat as
-they are, and a step read repeats through a predecessor read of x, because the candidate may
-have just been unlinked. Each failure adds one to the retry count, and the lookup ends CHECK when
-the count reaches RETRY_LIMIT. Only an advance or a descent sets the retry count back to 0.
+A node passes its checks when both beats have a correct CRC, beat 0 has beat number 0 and beat 1 has
+beat number 1, the versions are equal, ``mem_rsp_err`` is 0 on both transfers, the second transfer
+carries the first one's tag, and, for a predecessor or first read, bits [47:7] of the node's own
+address equal x. A node that fails is re-read: a predecessor read and a first read repeat as they
+are, and a step read repeats through a predecessor read of x, because the candidate may have just
+been unlinked. Each failure adds one to the retry count, and the lookup ends CHECK when the count
+reaches or exceeds RETRY_LIMIT. Only an advance or a descent sets the retry count back to 0.
 
 Decision
 --------
@@ -353,9 +354,9 @@ pair, whose node then fails its checks, so a corrupted tag spoils one node and n
 context's. Beats that arrive swapped give one failed node for the read, and the beat 0 that
 follows begins a pair of its own, which is dropped because its read is no longer outstanding.
 
-A pair whose first transfer carries the tag of a context with no read outstanding in the cycle
-that transfer is taken is dropped, and each of its transfers is counted in DROPPED. A read taken
-in the same cycle as such a first transfer does not save the pair.
+A pair whose first transfer carries the tag of a context with no read outstanding in the cycle that
+transfer is taken is dropped, and each of its transfers is counted in DROPPED as it leaves the
+response buffer. A read taken in the same cycle as such a first transfer does not save the pair.
 
 The fabric must let responses overtake requests: the engine takes a response whenever staging
 has room, whatever the request port does. The engine never starts a new lookup's read while a
@@ -424,6 +425,9 @@ At a visit the read of the visited context counts as answered when one of these 
 - such a transfer waits in the response buffer;
 - a transfer with its tag began a pair in the cycle before.
 
+A transfer in second place that ends the pair leaves the buffer in the cycle after it is taken, or
+in the cycle after its first transfer leaves if that is later.
+
 Only the beat number is looked at, not the CRC. A corrupted beat 1 that carries the visited tag
 therefore does not hold a time-out back. A transfer marked beat 0 that then does not begin a pair
 (one without trust in second place, which ends the pair before it) does hold it back, by one sweep
@@ -439,23 +443,24 @@ node fails its checks as in Node checks. Either way the lookup gives exactly one
 Hand-over to the step
 ---------------------
 
-An ended time-out waits in the hand-over register until the step takes it. The step takes it
-only with a free step token, and not while a node that went straight to the step waits for its
-second transfer, except in the cycle in which that pair ends. At first nodes go ahead of it: the
-step takes the register only in a cycle in which no node begins at the response buffer or leaves
-staging. Once it has waited 16 cycles, from its 17th cycle on, it goes ahead of nodes. A beat 0
-that would have gone straight to the step then takes a staging entry instead (or waits at the
-head of the response buffer when staging is full), and a staged node leaves staging one cycle
-later.
-``mem_rsp_ready`` keeps its release 1.1 rule throughout.
+An ended time-out waits in the hand-over register until the step takes it, with a free step token or
+with the token of a node that went straight to the step and waits for its second transfer. At first
+nodes go ahead of it: the step takes the register only in a cycle in which no node begins at the
+response buffer or leaves staging. Once it has waited 16 cycles, from its 17th cycle on, it goes
+ahead of nodes. A beat 0 that would have gone straight to the step then takes a staging entry
+instead (or waits at the head of the response buffer when staging is full), and a staged node leaves
+staging one cycle later. ``mem_rsp_ready`` keeps its release 1.1 rule throughout.
 
-With the host taking results, and while no straight pair waits for its second transfer (which
-lasts at most one cycle when the response port takes a transfer in each cycle), the step takes the
-register no later than the 20th cycle after the visit that ended the time-out. From the 17th
-cycle on, only cycles in which the request port accepts a read (``mem_req_ready`` 1) count
-towards the 20. The TIMEOUT result enters the result queue 5 cycles after the step takes the
-register, when a result credit is free. With no other traffic the step takes the register in the
-cycle after the visit, and the result enters the result queue 6 cycles after the visit.
+A straight node that waits for its second transfer never holds the time-out back. The step takes
+the register at once, and the node takes a staging entry instead and continues from staging when
+its second transfer comes.
+
+With the host taking results, the step takes the register no later than the 20th cycle after the
+visit that ended the time-out. From the 17th cycle on, only cycles in which the request port
+accepts a read (``mem_req_ready`` 1) count towards the 20. The TIMEOUT result enters the result
+queue 5 cycles after the step takes the register, when a result credit is free. With no other
+traffic the step takes the register in the cycle after the visit, the result enters the result
+queue 6 cycles after the visit and is offered on the result port 8 cycles after it.
 
 The bound holds under full load too. The workload and latency figures of release 1.1 do not
 change, because with the reset value of READ_TIMEOUT no read times out there.
@@ -512,8 +517,9 @@ distance.
 READ_TIMEOUT 0 and writes
 -------------------------
 
-A write of READ_TIMEOUT takes effect at the next wrap, with the value that the register holds
-then, so it waits at most one sweep of the value in force. A sweep runs wholly on one value.
+A write of READ_TIMEOUT takes effect at the first wrap from the cycle in which its write response
+is first offered, with the value that the register holds then, so it waits at most one sweep of
+the value in force. A sweep runs wholly on one value.
 
 While the value changes, the fabric contract holds each beat to the smallest of these values:
 the value in force when the read is taken, and the values that READ_TIMEOUT holds from the read
@@ -522,11 +528,11 @@ is left out. The value in force counts because the sweep runs on it for up to on
 write.
 
 With 0 in force no visit moves a read on or times it out, and no wrap ages a pair. A time-out
-already under way still ends at its context's next visit, so none is left waiting. When 0 is written
-just before a read would time out, the visit that times it out may still fall in a sweep that runs
-on the old value, and the time-out then ends at a later visit as usual. A read taken while 0 is in
-force counts from the wrap that puts a value above 0 in force, and its first visit after that wrap
-moves it into its second sweep.
+already under way still ends at its context's next visit and gives its result, whatever an open pair
+does. When 0 is written just before a read would time out, the visit that times it out may still
+fall in a sweep that runs on the old value, and the time-out then ends at a later visit as usual. A
+read taken while 0 is in force counts from the wrap that puts a value above 0 in force, and its
+first visit after that wrap moves it into its second sweep.
 
 Resets with time-outs under way
 -------------------------------
@@ -611,7 +617,7 @@ Shared resources
      - one at each visit, in sweep order, and their results enter the result queue in that order
    * - an ended time-out and nodes on the step (from release 1.2)
      - nodes go first while the hand-over register has waited up to 16 cycles, then the time-out
-       goes first
+       goes first. A straight node that waits for its second transfer never holds it back
 
 Registers
 =========
@@ -621,8 +627,8 @@ BRESP and RRESP OKAY (0), or SLVERR (2) for an address that no register decodes,
 windows at and above NUM_WINDOWS. Such a read returns 0 and such a write changes nothing. Write
 strobes act byte by byte on read-write registers. A command register acts on every write to it,
 whatever the strobes. A read of a write-only register returns 0, and a write to a read-only
-register is ignored, both with OKAY. The AXI port accepts nothing while the control reset is
-asserted.
+register is ignored, both with OKAY. A write to a read-write register reaches the core in the
+cycle in which its write response is first offered.
 
 .. list-table::
    :header-rows: 1
@@ -656,7 +662,8 @@ asserted.
      - RESET_DRAIN
      - RW
      - 1024
-     - [15:0] cycles of ``clk`` that the drain lasts after a core reset
+     - [15:0] cycles of ``clk`` that the drain lasts after a core reset, and a drain uses the
+       value held as the core reset ends
    * - 0x014
      - COUNTER_CLEAR
      - WO, command
@@ -756,25 +763,27 @@ its last node, both included. Counters are 32 bits wide and wrap. An address is 
 every enabled window as its read enters the window-check stage, ahead of the request skid, so a
 read already past that stage goes out even if its window is disabled meanwhile.
 
-The write response of TOWER_COMMIT and TOWER_READ is sent when the core has carried out the
-command. While the core is in reset the command waits, and it is carried out once the reset
-ends, so a write response always means that the entry was written or read. The port serves no
-other transfer while it waits. A control reset clears every valid bit and drops a command that
-is waiting. A core reset that comes after the core has carried out a command, but before the
-control side has seen its acknowledge, makes the core carry the command out again after the
-reset, which writes or reads the same entry.
+The write response of TOWER_READ, and of TOWER_COMMIT with VALID 1, is sent when the core has
+carried out the command. While the core is in reset the command waits, and it is carried out once
+the reset ends, so a write response always means that the entry was written or read. The port serves
+no other transfer while it waits. A commit with VALID 0 clears the valid bit and is answered at
+once, also while the core is in reset. A control reset clears every valid bit and drops a command
+that is waiting. A core reset that comes after the core has carried out a command, but before the
+control side has seen its acknowledge, makes the core carry the command out again after the reset,
+which writes or reads the same entry.
 
 Resets
 ======
 
 A core reset (``rst_n`` low) ends every lookup without a result, empties the command and result
 queues and staging, and holds ``host_cmd_ready``, ``host_res_valid``, ``mem_req_valid`` and
-``mem_rsp_ready`` at 0 from the fourth ``clk`` edge that samples ``rst_n`` low, counting that first edge as 0
-(the synchronizer and the reset stage). The registers, the counters, the tower and its valid bits keep their
-contents. Every transfer taken at a port before it closes is counted. A response transfer that
-is still waiting in the response buffer when the reset takes hold is discarded with it, and is
-counted in DROPPED only if the engine had already dropped it. The core reset also clears the
-response pairing, so the first transfer after it begins a pair.
+``mem_rsp_ready`` at 0 from edge 4, where edge 0 is the first ``clk`` edge that samples ``rst_n``
+low (the synchronizer and the reset stage), so none of these ports takes a transfer from edge 4 on.
+The registers, the counters, the tower and its valid bits keep their contents. Every transfer taken
+at a port before it closes is counted. A response transfer that is still waiting in the response
+buffer when the reset takes hold is discarded with it, and is counted in DROPPED only if the engine
+had already dropped it. The core reset also clears the response pairing, so the first transfer after
+it begins a pair.
 
 When the reset ends, the engine drains for RESET_DRAIN cycles: it takes every response
 transfer, drops it and counts it in DROPPED, and takes no command. A pair whose first transfer
@@ -783,14 +792,13 @@ it arrives after the drain. A pair begun in the drain that is still open when th
 and no response transfer waits is closed. RESET_DRAIN must exceed the fabric's longest round
 trip.
 
-A control reset (``ctl_rst_n`` low) sets every register and counter to its reset value and
-clears every tower valid bit. The AXI4-Lite port accepts nothing while it lasts. A transfer
-accepted in the cycles before the reset takes effect (the synchronizer and the reset stage, four
-``ctl_clk`` cycles) may get no response, so the master treats a control reset as the end of every
-transfer in progress. The core runs
-on: ENABLE is 0, so no command is accepted, and every window is disabled, so lookups in flight
-end with WINDOW at their next read. Lookups that end without a read (LIST, NOT_FOUND) still
-return their results.
+A control reset (``ctl_rst_n`` low) acts on the AXI4-Lite port and on every register and counter,
+the tower valid bits included. A transfer accepted at ``ctl_clk`` edges 0 to 3, where edge 0 is the
+first that samples ``ctl_rst_n`` low, may get no response. From edge 4 the port accepts nothing, and
+every register and counter holds its reset value. The master therefore treats a control reset as the
+end of every transfer in progress. The core runs on: ENABLE is 0, so no command is accepted, and
+every window is disabled, so lookups in flight end with WINDOW at their next read. Lookups that end
+without a read (LIST, NOT_FOUND) still return their results.
 
 Both resets together leave the engine as at power-up once both have ended and the drain is over.
 

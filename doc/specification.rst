@@ -182,13 +182,14 @@ or the step has room for its node, and that room is reserved as it leaves. Beat 
 buffer as soon as it arrives. When staging is full, beat 0 waits at the buffer's head, the buffer
 fills and ``mem_rsp_ready`` falls.
 
-The route of a node, straight or through staging, is chosen as beat 0 leaves the buffer, before
-its awaited flag is looked up. A pair for a context that awaits no read is dropped, and it gives
-its token or staging entry back after beat 1. Whether a pair is dropped is judged as of the cycle
-in which beat 0 was taken at the port. The response intake keeps the tag of each buffer entry and
-notes a read taken for that tag while the transfer waits, so a pair that arrived before its
-context's read is dropped even if the read is taken before the pair leaves the buffer. A read
-taken in the same cycle as beat 0 counts as not yet outstanding.
+The route of a node, straight or through staging, is chosen as beat 0 leaves the buffer, before its
+awaited flag is looked up. From release 1.2 a time-out can still move a straight node into staging
+while it waits for beat 1 (see Offer and hand-over). A pair for a context that awaits no read is
+dropped, and it gives its token or staging entry back after beat 1. Whether a pair is dropped is
+judged as of the cycle in which beat 0 was taken at the port. The response intake keeps the tag of
+each buffer entry and notes a read taken for that tag while the transfer waits, so a pair that
+arrived before its context's read is dropped even if the read is taken before the pair leaves the
+buffer. A read taken in the same cycle as beat 0 counts as not yet outstanding.
 
 The pairing follows margam-te interface, Reads and responses. The CRC of the transfer at the
 head of the buffer decides whether a trusted beat 0 ends the waiting pair, so the CRC, its
@@ -525,17 +526,27 @@ The offer is thus urgent from its 17th cycle, after it has waited 16 cycles. The
 cycles, not counted cycles, because the point is to bound the delay that nodes cause, and nodes
 move in every cycle.
 
-Staging takes the offer (``timeout_take``) with a free step token (``step_room``) and no straight
-node waiting for its second transfer. That node's state and key are still in the step's
-registers, and the pseudo-node's reads would overwrite them. The test is
+Staging takes the offer (``timeout_take``) with a free step token (``step_room``), or in any cycle
+in which a straight node waits for its second transfer. The test for such a node is
 ``straight_waiting`` = ``bypass_pending_q`` and ``pair_open`` and not ``pair_ending``, where
-``pair_open`` is the pairing's ``second_beat_q`` and ``pair_ending`` is the first design's signal
-(the pair is open and not begun in the drain, and a transfer stands at the buffer head, or the
-first transfer was a lone beat 1, or the pair's age closes it). Note that ``bypass_pending_q``
-alone would be the wrong test. It stays set through the straight node's compare, the cycle after
-its pair ends, and under full load that is the only cycle with a free token, so with the first
-design's test (``bypass_pending_q`` and not ``pair_ending``) even an urgent offer would find no
-cycle.
+``pair_open`` is the pairing's ``second_beat_q`` and ``pair_ending`` is set when the pair is open
+and not begun in the drain, and a transfer stands at the buffer head, or the first transfer was a
+lone beat 1, or the pair's age closes it. Note that ``bypass_pending_q`` alone would be the wrong
+test. It stays set through the straight node's compare, the cycle after its pair ends, when the
+node no longer waits.
+
+A straight node that waits holds the step's key and state registers, and with READ_TIMEOUT 0 in
+force its second transfer may never come, since no wrap ages the pair. The offer therefore takes
+it over (``divert``):
+
+- ``token_return`` gives back the node's token in the cycle in which the pseudo-node takes one, so
+  the take needs no free token, and the pseudo-node's reads replace the node's key and state.
+- The node clears ``bypass_pending_q``, sets ``write_pending_q`` and takes a queue entry. The queue
+  is empty while a straight pair is open, so the entry is always free.
+- The node's second transfer writes the entry as for a staged node, and the node reads its key and
+  state again as it leaves the queue.
+
+Without a straight node waiting the offer's priority depends on its wait:
 
 - Not urgent: staging also needs a cycle in which no node starts at the response buffer
   (``node_start``) and no node leaves the queue (``read_now``). Nodes go first.
@@ -560,15 +571,15 @@ with the host taking results:
   until the request skid has room. Once the port takes the read at the skid's head, the skid's
   registered ready rises at the next edge and the node leaves in the next cycle, so counting
   only cycles with ``mem_req_ready`` 1 the free token still comes within 3 of them.
-- With the response port busy in every cycle a straight pair ends in the cycle after it began,
-  and no straight pair begins while the offer is urgent, so every cycle with a free token is a
-  take cycle.
+- A straight node that waits for its second transfer never holds the offer back, so once the
+  offer is urgent every cycle with a free token is a take cycle.
 
 A visit in cycle v thus gives an offer from v+1, urgent from v+17 and taken by v+20, where the
-cycles from v+17 on count only with ``mem_req_ready`` 1. The result enters the result queue 5
-cycles after the take (see TIMEOUT result path), given a result credit, so the worst case under
-full load is v+25. With no other traffic the take is at v+1 and the result at v+6. In the
-workload and latency runs no read times out, so their figures stay those of release 1.1.
+cycles from v+17 on count only with ``mem_req_ready`` 1. The result enters the result queue 5 cycles
+after the take (see TIMEOUT result path), given a result credit, so the worst case under full load
+is v+25. With no other traffic the take is at v+1, the result enters the result queue at v+6 and
+``host_res_valid`` rises at v+8. In the workload and latency runs no read times out, so their
+figures stay those of release 1.1.
 
 Open pair age
 -------------
@@ -936,8 +947,7 @@ scan flops, and ``test_mode`` bypasses them.
      - every lookup (without a result), the in-flight and awaited-read flags, command and result
        queues, skids, staging, the step tokens, the event registers and the tower acknowledge;
        from release 1.2 also the time-out states, the sweep pointer, the offer and the pair age
-     - registers, counters, tower entries and valid bits, macro contents, the response port's
-       beat parity
+     - registers, counters, tower entries and valid bits, macro contents
    * - ``ctl_rst_n`` (control)
      - every register and counter, the holding register, the tower valid bits, a waiting tower
        command
@@ -955,7 +965,9 @@ waiting, is closed, so no lost beat can hold the engine.
 
 Each reset must be held for at least 16 ``ctl_clk`` cycles (32 ``clk`` cycles) with both clocks
 running. The synchronizer and reset stages take 4 cycles, and every unit is cleared in one
-reset cycle, because no memory is cleared. The 16 cycles therefore hold every unit in reset for
+reset cycle, because no memory is cleared. Each valid and ready output is gated with its unit's
+reset copy, so a port closes in the first cycle of that unit's reset and not one cycle later, when
+its ready or valid flop clears. The 16 cycles therefore hold every unit in reset for
 well over ten core cycles, longer than any pipeline or skid that must empty, and longer than a
 ``ctl_clk`` cycle of the tower handshake.
 
