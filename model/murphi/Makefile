@@ -16,7 +16,8 @@ COUNTEREXAMPLES := node_read_short_drain step_pipeline_queue_only_ready
 # read time-out (release 1.2)
 CHECKS += node_read_timeout node_read_timeout_zero node_read_timeout_late \
   step_pipeline_timeout step_pipeline_timeout_zero step_pipeline_timeout_tokens \
-  step_pipeline_timeout_full_load
+  step_pipeline_timeout_full_load step_pipeline_timeout_zero_stays \
+  step_pipeline_timeout_zero_stays_two
 COUNTEREXAMPLES += node_read_timeout_zero_stops node_read_timeout_zero_ages \
   node_read_timeout_late_step \
   step_pipeline_timeout_no_port_term step_pipeline_timeout_no_buffer_term \
@@ -24,7 +25,8 @@ COUNTEREXAMPLES += node_read_timeout_zero_stops node_read_timeout_zero_ages \
   step_pipeline_timeout_clear_keeps_phase step_pipeline_timeout_offer_keeps_timed_out \
   step_pipeline_timeout_straight_pending step_pipeline_timeout_no_pair_age \
   step_pipeline_timeout_sweep_stops step_pipeline_timeout_no_urgent \
-  step_pipeline_timeout_hold_ready step_pipeline_timeout_wait_compare
+  step_pipeline_timeout_hold_ready step_pipeline_timeout_wait_compare \
+  step_pipeline_timeout_zero_straight
 
 node_read.src := node_read.m
 node_read.sed :=
@@ -84,6 +86,24 @@ step_pipeline_timeout.sed :=
 step_pipeline_timeout_zero.src := step_pipeline_timeout.m
 step_pipeline_timeout_zero.sed := $(no_corruption) -e 's/^  ZERO_WRITES: false;/  ZERO_WRITES: true;/'
 
+zero_stays_sizes := $(no_corruption) -e 's/^  ZERO_WRITES: false;/  ZERO_WRITES: true;/' \
+  -e 's/^  ZERO_STAYS: false;/  ZERO_STAYS: true;/'
+
+step_pipeline_timeout_zero_stays.src := step_pipeline_timeout.m
+step_pipeline_timeout_zero_stays.sed := $(zero_stays_sizes)
+
+# Two lookups, so that no third one can close a straight pair whose beat 1
+# is lost
+two_lookups := -e 's/^  ACTIVE_CONTEXTS: NUM_CONTEXTS;/  ACTIVE_CONTEXTS: 2;/'
+
+step_pipeline_timeout_zero_stays_two.src := step_pipeline_timeout.m
+step_pipeline_timeout_zero_stays_two.sed := $(zero_stays_sizes) $(two_lookups)
+
+step_pipeline_timeout_zero_straight.src := step_pipeline_timeout.m
+step_pipeline_timeout_zero_straight.sed := $(zero_stays_sizes) $(two_lookups) \
+  -e 's/^  WAIT_STRAIGHT: false;/  WAIT_STRAIGHT: true;/'
+step_pipeline_timeout_zero_straight.expect := every time-out is handed over
+
 step_pipeline_timeout_tokens.src := step_pipeline_timeout.m
 step_pipeline_timeout_tokens.sed := $(no_corruption) -e 's/^  NUM_CONTEXTS: 3;/  NUM_CONTEXTS: 4;/' \
   -e 's/^  TOKENS: 2; /  TOKENS: 3; /' -e 's/^  PROVE_LIVENESS: true;/  PROVE_LIVENESS: false;/'
@@ -116,17 +136,18 @@ step_pipeline_timeout_offer_keeps_timed_out.sed := $(no_corruption) -e 's/^  OFF
 step_pipeline_timeout_offer_keeps_timed_out.expect := second result for one lookup
 
 step_pipeline_timeout_straight_pending.src := step_pipeline_timeout.m
-step_pipeline_timeout_straight_pending.sed := $(no_corruption) -e 's/^  WAIT_STRAIGHT: true;/  WAIT_STRAIGHT: false;/'
+step_pipeline_timeout_straight_pending.sed := $(no_corruption) -e 's/^  DIVERT_STRAIGHT: true;/  DIVERT_STRAIGHT: false;/'
 step_pipeline_timeout_straight_pending.expect := two nodes at the compare
 
 step_pipeline_timeout_no_pair_age.src := step_pipeline_timeout.m
 step_pipeline_timeout_no_pair_age.sed := $(no_corruption) -e 's/^  PAIR_AGE: true;/  PAIR_AGE: false;/'
 step_pipeline_timeout_no_pair_age.expect := every lookup can end
 
-# Two lookups, so that no third one can close the open pair
+# A stopped sweep deadlocks only while the offer waits for the open straight
+# pair, so this run holds the offer back
 step_pipeline_timeout_sweep_stops.src := step_pipeline_timeout.m
-step_pipeline_timeout_sweep_stops.sed := $(no_corruption) -e 's/^  ACTIVE_CONTEXTS: NUM_CONTEXTS;/  ACTIVE_CONTEXTS: 2;/' \
-  -e 's/^  SWEEP_STOPS: false;/  SWEEP_STOPS: true;/'
+step_pipeline_timeout_sweep_stops.sed := $(no_corruption) $(two_lookups) \
+  -e 's/^  WAIT_STRAIGHT: false;/  WAIT_STRAIGHT: true;/' -e 's/^  SWEEP_STOPS: false;/  SWEEP_STOPS: true;/'
 step_pipeline_timeout_sweep_stops.expect := deadlock
 
 step_pipeline_timeout_no_urgent.src := step_pipeline_timeout.m

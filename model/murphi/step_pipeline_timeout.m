@@ -10,6 +10,8 @@ const
   CORRUPTIONS: 1;      -- beat 1 transfers the fabric may send with another tag
   -- a wrap may load READ_TIMEOUT 0, and a later wrap a non-zero value
   ZERO_WRITES: false;
+  -- true keeps READ_TIMEOUT 0 once a wrap has loaded it
+  ZERO_STAYS: false;
   -- The response port takes a transfer in every cycle in which it is ready
   -- and the host takes every result at once. The other 253 contexts send the
   -- transfers that the model's own contexts do not, and their reads leave
@@ -33,11 +35,13 @@ const
   OFFER_CLEARS: true;
   -- false leaves an open pair to wait for the next transfer, as in 1.1
   PAIR_AGE: true;
-  -- false lets staging take the offer while a straight node waits for its
-  -- beat 1
-  WAIT_STRAIGHT: true;
-  -- true also holds the offer back in the cycle after a straight pair ends,
-  -- while that node is at the compare
+  -- true holds the offer back while a straight node waits for its beat 1
+  WAIT_STRAIGHT: false;
+  -- false takes the offer past a waiting straight node and leaves that node
+  -- on the straight route
+  DIVERT_STRAIGHT: true;
+  -- true holds the offer back in the cycle after a straight pair ends, while
+  -- that node is at the compare
   WAIT_COMPARE: false;
   -- false takes an urgent offer like any other, only in a cycle in which no
   -- node starts or leaves the queue
@@ -272,6 +276,9 @@ begin
     if visit = 2 & (!ZERO_WRITES | pointer != NUM_CONTEXTS - 1) then
       return false;
     end;
+    if visit = 1 & ZERO_STAYS & !moving & pointer = NUM_CONTEXTS - 1 then
+      return false;
+    end;
     if moving then
       if fabric[pointer].valid & fabric[pointer].phase != BEAT1 & fabric[pointer].age = 1
          & !(action = SEND_BEAT0 & which = pointer
@@ -339,6 +346,8 @@ var
 
   -- staging and step
   step_room: boolean;
+  straight_waiting: boolean;
+  divert: boolean;
   straight_clear: boolean;
   urgent_take: boolean;
   take: boolean;
@@ -436,9 +445,15 @@ begin
   second_exit := head_valid & second_beat & head_ends_pair;
 
   -- STAGING AND HAND-OVER
-  -- An urgent offer goes ahead of the straight route and the queue read.
+  -- An urgent offer goes ahead of the straight route and the queue read. A
+  -- straight node that waits for its beat 1 gives its token and its state
+  -- registers to the offer at once and takes a queue entry instead, because
+  -- that beat may never come while READ_TIMEOUT 0 ages no pair.
   step_room := tokens < TOKENS;
-  straight_clear := !(bypass_pending & (second_beat | WAIT_COMPARE)) | pair_ending | !WAIT_STRAIGHT;
+  straight_waiting := bypass_pending & second_beat & !pair_ending;
+  divert := DIVERT_STRAIGHT & !WAIT_STRAIGHT & offer.valid & straight_waiting;
+  straight_clear := !(WAIT_STRAIGHT & straight_waiting
+                      | WAIT_COMPARE & bypass_pending & !second_beat);
   urgent_take := URGENT_FIRST & offer.valid & offer.urgent & step_room & straight_clear;
   bypass_ok := occupied = 0 & step_room & !urgent_take;
   node_accept := bypass_ok | occupied < STAGING;
@@ -452,10 +467,10 @@ begin
   reserve := first_exit & !bypass_ok;
   cancel := node_dropped & write_pending;
   bypass_compare := node_ready & bypass_pending;
-  token_return := node_dropped & bypass_pending;
+  token_return := node_dropped & bypass_pending | divert;
   write_now := node_ready & write_pending;
   read_now := occupied > (write_pending ? 1 : 0) & step_room & !write_now & !urgent_take;
-  take := urgent_take
+  take := divert | urgent_take
           | offer.valid & step_room & straight_clear & !first_exit & !read_now;
   issue := (bypass ? 1 : 0) + (read_now ? 1 : 0) + (take ? 1 : 0);
   if bypass then
@@ -465,6 +480,8 @@ begin
   elsif take then
     issue_tag := offer.tag;
   end;
+
+  assert !divert | occupied = 0 "queue not empty while a straight pair is open";
 
   -- COMPARE
   assert !(bypass_compare & staged.valid) "two nodes at the compare";
@@ -678,14 +695,14 @@ begin
     queue[queue_count] := pair_tag;
     queue_count := queue_count + 1;
   end;
-  occupied := occupied + (reserve ? 1 : 0) - (read_now ? 1 : 0) - (cancel ? 1 : 0);
+  occupied := occupied + (reserve | divert ? 1 : 0) - (read_now ? 1 : 0) - (cancel ? 1 : 0);
 
   if bypass then
     bypass_pending := true;
-  elsif node_ready | node_dropped then
+  elsif node_ready | node_dropped | divert then
     bypass_pending := false;
   end;
-  if reserve then
+  if reserve | divert then
     write_pending := true;
   elsif node_ready | node_dropped then
     write_pending := false;
@@ -989,12 +1006,17 @@ begin
 end;
 
 -- PROPERTIES
+-- With READ_TIMEOUT 0 kept, a lost response holds its lookup for ever.
 liveness "every lookup can end"
-  !PROVE_LIVENESS | forall c: context_t do !busy[c] end;
+  !PROVE_LIVENESS | ZERO_STAYS | forall c: context_t do !busy[c] end;
+liveness "every time-out is handed over" !PROVE_LIVENESS | !offer.valid;
 
 -- The full-load run has one lost read and no pair left open, so it
--- cannot reach the covers of a pair closed by its age or a full offer.
+-- cannot reach the covers of a pair closed by its age, a full offer or a
+-- straight node that waits.
 cover "a time-out is handed over" read_done.valid & read_done.pseudo;
+cover "a time-out meets a straight node that waits for its beat 1"
+  FULL_LOAD | offer.valid & bypass_pending & second_beat & !lone & buffer_count = 0 & !pair_aged;
 cover "a pair is closed by its age" FULL_LOAD | second_beat & pair_aged & !owed;
 cover "a visit finds the offer full"
   FULL_LOAD | offer.valid & exists c: context_t do !awaiting[c] & phase[c] end;
