@@ -453,7 +453,7 @@ staging one cycle later. ``mem_rsp_ready`` keeps its release 1.1 rule throughout
 
 A straight node that waits for its second transfer never holds the time-out back. The step takes
 the register at once, and the node takes a staging entry instead and continues from staging when
-its second transfer comes.
+its second transfer comes. Until then that entry does not hold starts back.
 
 With the host taking results, the step takes the register no later than the 20th cycle after the
 visit that ended the time-out. From the 17th cycle on, only cycles in which the request port

@@ -241,7 +241,8 @@ Arbitration
 Steps go ahead of starts on the key memory, the state memories and the request port. A start's
 key write waits for a cycle without a step read, and a start enters the window stage only while
 no decision is waiting. A start issues its read only when staging is empty, counting reserved
-entries, and no step read is in the request unit's window stage. The rule keeps starts from
+entries but not the entry of a diverted straight node whose second beat is still to come (see
+Read time-out), and no step read is in the request unit's window stage. The rule keeps starts from
 taking the fabric's read buffers while staged lookups wait for them. Deadlock freedom does not
 rest on it (see Protocol models). Note that a step read already in the request skid does not
 hold a start back, so a start's read can follow it into the skid.
@@ -545,6 +546,10 @@ it over (``divert``):
   is empty while a straight pair is open, so the entry is always free.
 - The node's second transfer writes the entry as for a staged node, and the node reads its key and
   state again as it leaves the queue.
+- Until that transfer comes, ``diverted_q`` keeps the entry out of ``staging_empty``, so starts
+  go on as they do beside a straight node. Counted at once, the entry would stop every start, and
+  with READ_TIMEOUT 0 and a lost beat 1 no start could issue the read whose response closes the
+  pair (margam-te design review, Reset entry and time-out take-over).
 
 Without a straight node waiting the offer's priority depends on its wait:
 
