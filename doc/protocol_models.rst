@@ -26,6 +26,11 @@ fails, runs out of time or does not report "No error found", and also when a kep
 no longer fails with its own message. ``make -C model/murphi no-start-rule`` runs the step
 pipeline without the start rule.
 
+The states and times of the passing runs below are from one run of ``make -k -C model/murphi
+THREADS=4`` at commit b479764, in which every check passed and every kept counterexample failed
+with its own message. ``step_pipeline_no_start_rule`` is from ``make -C model/murphi
+no-start-rule`` at the same commit.
+
 .. list-table::
    :header-rows: 1
 
@@ -37,7 +42,7 @@ pipeline without the start rule.
    * - ``node_read``
      - 2 contexts, 4 nodes on 2 levels
      - 4,595,250
-     - 64 to 74 s
+     - 68.1 s
      - pass
    * - ``step_pipeline``
      - 6 contexts, 2 fabric buffers
@@ -67,39 +72,50 @@ pipeline without the start rule.
    * - ``node_read_timeout``
      - 2 contexts, 3 nodes on 2 levels, 2 lost transfers, 1 failed check
      - 1,352,084
-     - 23 s
+     - 20.0 s
      - pass
    * - ``node_read_timeout_zero``
      - as ``node_read_timeout`` with READ_TIMEOUT written to 0 and back, no failed check
      - 1,971,838
-     - 44 to 72 s
+     - 68.5 s
      - pass
    * - ``node_read_timeout_late``
      - 2 contexts, keys 30 and 40, 1 late response, 1 lost transfer
      - 4,870,249
-     - 103 to 109 s
+     - 112.6 s
      - pass
    * - ``step_pipeline_timeout``
      - 3 contexts, 2 step tokens, 1 staging entry, 2 reads in the fabric, 2 lost transfers, 1
        corrupted beat 1
-     - 1,009,185
-     - 113 s
+     - 993,091
+     - 110.5 s
      - pass
    * - ``step_pipeline_timeout_zero``
      - as ``step_pipeline_timeout`` with READ_TIMEOUT 0 or not at each wrap, no corrupted transfer
-     - 670,560
-     - 78 s
+     - 662,532
+     - 69.1 s
      - pass
    * - ``step_pipeline_timeout_tokens``
      - 4 contexts, 3 step tokens, no corrupted transfer, no liveness proof
-     - 5,733,667
-     - 132 s
+     - 5,672,115
+     - 117.9 s
      - pass
    * - ``step_pipeline_timeout_full_load``
      - 3 contexts and the other contexts' traffic, 3 step tokens, 3 reads in the fabric, 1 lost
        read, response port busy, no liveness proof
      - 10,661,538
-     - 174 s
+     - 152.9 s
+     - pass
+   * - ``step_pipeline_timeout_zero_stays``
+     - as ``step_pipeline_timeout_zero`` with READ_TIMEOUT 0 kept once a wrap has loaded it, no
+       proof that every lookup can end
+     - 658,913
+     - 13.2 s
+     - pass
+   * - ``step_pipeline_timeout_zero_stays_two``
+     - as ``step_pipeline_timeout_zero_stays`` with commands for 2 of the 3 contexts
+     - 21,979
+     - 0.4 s
      - pass
 
 The sweep of each time-out model runs over the model's own contexts, 2 in the node-read model and
@@ -110,8 +126,9 @@ every step length. The fabric contract is stated in visits to match (see the two
 
 Most of the time of the runs with a liveness proof goes into that proof. The full-load run and
 ``step_pipeline_timeout_tokens`` keep the deadlock check and leave liveness to the other runs,
-because their exploration alone takes two to three minutes. A whole ``make model`` takes about
-18 minutes, 17 of them in the release 1.2 runs. The counts of the failing runs depend on how the 4 threads meet the error.
+because their exploration alone takes two to three minutes. The whole run above took 17 min 47 s,
+most of it in the release 1.2 runs. The counts of the failing runs depend on how the 4 threads
+meet the error, so they vary from run to run.
 
 The kept counterexamples of the time-out models are listed under Read time-out findings.
 
@@ -314,14 +331,22 @@ lands on the flags in the next cycle, behind the read issue and the 1.1 clear. A
 the buffer entries of its tag as shadowed, since the flag clears a cycle later. "Answered" is
 made of the transfer taken at the port, either buffer entry and the pending clear, each counted
 only with the beat number bit 0. In ``step_pipeline_timeout_zero`` any wrap may load READ_TIMEOUT
-0 or a non-zero value.
+0 or a non-zero value. In the two ``zero_stays`` runs 0 stays in force once a wrap has loaded it.
+A lost response then holds its lookup for ever, as it should with time-outs off, so these runs
+drop the liveness that every lookup can end and keep the one that every time-out is handed over.
 
-The offer becomes urgent after any wait from 0 cycles up, which covers the design's 16. Staging
-takes it with a free token and no straight node waiting for its second transfer (a straight
-pair open and not ending). Until it is urgent it also needs a cycle in which no node starts at
-the buffer and none leaves the queue. Once it is urgent no beat 0 goes straight and the queue
-read waits. It then runs as a staged node marked time-out that ends with a result. A node's
-decision picks at random between ending and another read.
+The offer becomes urgent after any wait from 0 cycles up, which covers the design's 16. While a
+straight node waits for its second transfer (a straight pair open and not ending), staging takes
+the offer at once. The time-out takes over that node's step token and its state and key read, and
+the node takes a staging entry. The entry is always free, because the queue is empty while a
+straight pair is open. It is written when the node's pair ends, or cancelled when the pair is
+dropped, and the node reads its state and key again as it leaves the queue.
+
+With no straight node waiting, staging takes the offer with a free token, and until the offer is
+urgent only in a cycle in which no node starts at the buffer and none leaves the queue. Once it
+is urgent no beat 0 goes straight and the queue read waits. The time-out then runs as a staged
+node marked time-out that ends with a result. A node's decision picks at random between ending
+and another read.
 
 The fabric loses up to two transfers. In the main run it also sends one beat 1 with another
 context's tag, either with its beat number bit as it is or cleared, so that it fails its CRC and
@@ -347,16 +372,25 @@ The checks are:
   the visited tag never holds a time-out back (R8);
 - at most one node reaches the compare in a cycle, it always finds room, and it uses the state
   and key read for that node;
+- the queue is empty whenever a time-out takes over a waiting straight node;
 - at full load, an urgent offer is taken before its fourth cycle with ``mem_req_ready`` 1, the
   bound of margam-te specification, Read time-out (release 1.2);
-- no deadlock (a state that every cycle leaves unchanged), and the liveness that every lookup can
-  end, which covers a lost beat 1 as the last transfer on either route while another context's
-  time-out ends (S2) and a READ_TIMEOUT of 0 loaded at a wrap.
+- no deadlock (a state that every cycle leaves unchanged);
+- liveness: every lookup can end, which covers a lost beat 1 as the last transfer on either route
+  while another context's time-out ends (S2) and a READ_TIMEOUT of 0 loaded at a wrap, and every
+  time-out is handed over.
 
-At full load the model also reaches no more than two such cycles, one fewer than the stated
-bound allows. Covers show a time-out handed over, a pair closed by its age, a visit that finds
-the offer full, a beat 0 waiting in the buffer while its read is AWAIT_OLD, and an urgent offer
-waiting through a cycle with ``mem_req_ready`` 1.
+Rumur proves a liveness property as "from every state some path reaches it". A state that waits
+for a free event, such as another lookup's transfer or a later wrap that loads a non-zero
+READ_TIMEOUT, therefore passes as long as that event can still come.
+``step_pipeline_timeout_zero_stays_two`` closes both of those paths, with 0 kept and two lookups.
+
+At full load an urgent offer waits through no more than two cycles with ``mem_req_ready`` 1, one
+fewer than the stated bound allows. Covers show a time-out handed over, a time-out that meets a
+straight node waiting for its beat 1, a pair closed by its age, a visit that finds the offer full, a
+beat 0 waiting in the buffer while its read is AWAIT_OLD, and an urgent offer waiting through a
+cycle with ``mem_req_ready`` 1. The full-load run has one lost read and no pair left open, so the
+covers of a waiting straight node, a pair closed by its age and a full offer are not asked of it.
 
 The main run uses two step tokens with three contexts, since a third token is short only with
 four lookups in the step. ``step_pipeline_timeout_tokens`` runs the design's three tokens with
@@ -365,8 +399,10 @@ traffic.
 
 The registered copy needs at least three contexts in the sweep. With two, the visit's write in
 the cycle after a visit lands on the context that the next visit reads, which the RTL with 256
-contexts never does. ``step_pipeline_timeout_sweep_stops`` therefore keeps three contexts in the
-sweep and sends commands for two of them.
+contexts never does. The runs with two lookups (``step_pipeline_timeout_zero_stays_two``,
+``step_pipeline_timeout_zero_straight`` and ``step_pipeline_timeout_sweep_stops``) therefore keep
+three contexts in the sweep and send commands for two of them, so that no third lookup's transfer
+can close a straight pair whose beat 1 is lost.
 
 Left out: node data, CRC and key compare, the key and state memories and the start's writes to
 them (in the release 1.1 model), the tower, windows and HOP_LIMIT, the count of a step and the
@@ -374,10 +410,20 @@ them (in the release 1.1 model), the tower, windows and HOP_LIMIT, the count of 
 queue entry and staging entry, and the order of many time-outs in one sweep, which the testbench
 checks with all 256 contexts.
 
+The model also leaves out the RTL's rule that the staging entry of a taken-over straight node
+holds starts back only once the node's second transfer is in (``diverted_q``). In the model a
+start waits for an empty queue and the entry counts from the take, so with READ_TIMEOUT 0 and a
+lost beat 1 every start stops, and with it the transfer that would close the pair. No run checks
+that starts go on beside such an entry. The ``zero_stays`` runs, which reach the case, do not
+prove that every lookup can end, and in ``step_pipeline_timeout_zero`` a later wrap can still
+load a non-zero value that ages the pair.
+
 Read time-out findings
 ======================
 
 Each kept counterexample is a switch in the model and names the directed test that covers it.
+The states and times of the step pipeline time-out counterexamples are from the logs of their
+targets of ``make -C model/murphi THREADS=4`` at commit b479764.
 
 .. list-table::
    :header-rows: 1
@@ -388,52 +434,56 @@ Each kept counterexample is a switch in the model and names the directed test th
      - test
    * - ``step_pipeline_timeout_no_port_term``
      - response taken in time was dropped
-     - 10,620, 0.1 s
+     - 5,349, under 1 s
      - ``timeout_visit``
    * - ``step_pipeline_timeout_no_buffer_term``
      - response taken in time was dropped
-     - 22,581, 0.2 s
+     - 16,921, under 1 s
      - ``timeout_visit``, ``timeout_contract``
    * - ``step_pipeline_timeout_any_beat``
      - read kept by a transfer that does not answer it
-     - 7,328, 0.1 s
+     - 4,164, under 1 s
      - ``timeout_visit``
    * - ``step_pipeline_timeout_visit_first``
      - response taken in time was dropped
-     - 294,455, 3 s
+     - 312,248, 3 s
      - ``timeout_visit``
    * - ``step_pipeline_timeout_clear_keeps_phase``
      - response taken in time was dropped
-     - 114,337, 1 s
+     - 120,680, 2 s
      - ``timeout_contract``
    * - ``step_pipeline_timeout_offer_keeps_timed_out``
      - second result for one lookup
-     - 666,095, 10 s
+     - 589,952, 8 s
      - ``timeout_unanswered``
    * - ``step_pipeline_timeout_straight_pending``
      - two nodes at the compare
-     - 82,036, 1 s
+     - 66,724, under 1 s
      - ``timeout_busy_port``
    * - ``step_pipeline_timeout_no_pair_age``
      - every lookup can end
-     - 359,110, 42 s
+     - 354,549, 38 s
      - ``timeout_lost_beat1``
    * - ``step_pipeline_timeout_sweep_stops``
      - deadlock
-     - 8,043, 0.1 s
+     - 8,592, under 1 s
      - ``timeout_pair_wrap``
    * - ``step_pipeline_timeout_no_urgent``
      - offer not handed over within its bound
-     - 2,086,461, 23 s
+     - 2,103,570, 21 s
      - ``timeout_busy_port``
    * - ``step_pipeline_timeout_hold_ready``
      - offer not handed over within its bound
-     - 3,737,662, 44 s
+     - 3,558,768, 37 s
      - ``timeout_busy_port``
    * - ``step_pipeline_timeout_wait_compare``
      - offer not handed over within its bound
-     - 4,001,628, 45 s
+     - 4,279,072, 49 s
      - ``timeout_busy_port``
+   * - ``step_pipeline_timeout_zero_straight``
+     - every time-out is handed over
+     - 22,060, 1 s
+     - ``timeout_zero_straight``
    * - ``node_read_timeout_zero_stops``
      - every time-out ends
      - 1,585,232, 51 s
@@ -470,7 +520,7 @@ Each kept counterexample is a switch in the model and names the directed test th
   visit's write lands on top of the clear, the answered read goes back to AWAIT_OLD with its
   phase set. The node's next read then starts with that phase, the next visit times it out at
   once, and its beat 0, taken in time, is dropped. With the clear ahead of the write, as designed,
-  the pending clear in "answered" is redundant: a run without it passes (1,008,145 states,
+  the pending clear in "answered" is redundant: a run without it passes (991,686 states,
   without the liveness proof). We keep it. Test ``timeout_visit``: a visit in the cycle of the pending clear.
 - **The clear resets the phase.** Release 1.1 clears only ``awaiting_q``. With that clear kept as
   it is, a read answered after one visit is left TIMED_OUT. A read is taken only for an idle
@@ -482,30 +532,49 @@ Each kept counterexample is a switch in the model and names the directed test th
   TIMED_OUT, the next visit to it would load the offer a second time and the lookup would get two
   TIMEOUT results. The write of that visit sets the context idle. Test ``timeout_unanswered``:
   one read never answered, exactly one TIMEOUT result and TIMEOUTS at 1.
-- **The hand-over waits for a straight node's beat 1.** A straight node that began its pair in the
-  cycle before a take reaches the compare together with the pseudo-node, and its state and key
-  registers are overwritten. The take is allowed in the cycle in which that pair ends, whose
-  compare comes one cycle ahead of the pseudo-node's. Test ``timeout_busy_port``, where straight
+- **A time-out takes over a straight node that waits for its beat 1.** A straight node holds the
+  step's state and key registers until its pair ends. A take that leaves the node on the straight
+  route brings it to the compare together with the pseudo-node, with its registers overwritten
+  (``step_pipeline_timeout_straight_pending``). Holding the offer back until the pair ends can
+  wait for ever under READ_TIMEOUT 0 (``step_pipeline_timeout_zero_straight``). Context 0 loses
+  its beat 0 and times out, context 1's beat 0 goes straight, a wrap loads 0, the visit loads the
+  offer, and context 1's beat 1 is lost. No wrap ages the pair and no other lookup sends a
+  transfer, so the pair never ends. The time-out therefore takes over the node's token and reads
+  at once, and the node continues from a staging entry. In the cycle in which the pair ends the
+  node no longer waits, and the take goes beside it, since its compare comes one cycle ahead of
+  the pseudo-node's. Tests ``timeout_zero_straight`` and ``timeout_busy_port``, where straight
   pairs end in the cycle after they begin.
+
+  The liveness that every lookup can end does not show the endless wait. In
+  ``step_pipeline_timeout_zero`` the case is reachable, but a later wrap can still load a
+  non-zero READ_TIMEOUT that ages the pair, and a third lookup's transfer can close it, so every
+  lookup can still end. The hand-over bound is checked only at full load, which writes no 0. Only
+  the property that every time-out is handed over looks at the offer itself, and only with 0 kept
+  and two lookups is there no way out.
 - **A lost beat 1 needs the pair age (R2).** A beat 0 reserves the staging entry and its beat 1 is
   lost. Without the age the pair never closes, staging never
   empties, every start waits and no lookup can end. Test ``timeout_lost_beat1``: a lost beat 1 as
   the last transfer on the staged and the straight route, each ending in a re-read.
 - **The sweep never stops (S2).** Context 0 has timed out and its visit fills the offer, while
-  context 1's beat 1 is lost as the last transfer with its pair open on the straight route. A
-  sweep that stopped while the offer is full would never reach the wrap that closes the pair, so
-  the take would wait for that pair for ever. Any other lookup's response closes the pair, so the
-  run sends commands for two contexts only. Test ``timeout_pair_wrap``.
+  context 1's beat 1 is lost as the last transfer with its pair open on the straight route. With the
+  offer held back until that pair ends, a sweep that stopped while the offer is full would never
+  reach the wrap that closes the pair, and the engine would deadlock. Any other lookup's response
+  closes the pair, so ``step_pipeline_timeout_sweep_stops`` holds the offer back and sends commands
+  for two contexts only. With the take-over a stopped sweep no longer deadlocks (a run with the
+  stopping sweep and the take-over passes, with 11,595 states for two lookups and 330,365 for
+  three), but the sweep still never stops, so the age of an open pair never rests on the offer. Test
+  ``timeout_pair_wrap``.
 - **Urgency goes ahead of nodes (S1, R6).** At full load a node starts or leaves the queue in
   every cycle with a free token, so an offer that only takes cycles without them is never taken,
   while the request port keeps taking reads. Test ``timeout_busy_port``: a lost read under a
   response port busy in every cycle, with its TIMEOUT result within the bound.
 - **``mem_rsp_ready`` keeps its release 1.1 rule (S1).** Holding ``mem_rsp_ready`` low while the
   offer is urgent, in place of the urgent priority, misses the bound too, since the nodes already
-  in the buffer still go first. With ``HANDOVER_BOUND`` raised to 7 the run still fails
-  (7,711,033 states, 109 s), and its trace ends in the deadlock of S1: the offer is urgent, the
-  port is held low, and a straight pair is open whose beat 1 can no longer be taken, so neither
-  the take nor the pair's age can come while ``mem_req_ready`` cycles go by. Test
+  in the buffer still go first. If the offer also waited for an open straight pair, the hold
+  would deadlock the engine as S1 describes, since the pair's beat 1 could no longer be taken and
+  neither the take nor the pair's age could come while ``mem_req_ready`` cycles go by. With the
+  take-over that wait is gone, and with ``HANDOVER_BOUND`` raised to 7 the hold passes
+  (11,483,246 states, 162 s), so the hold costs latency, not liveness. Test
   ``timeout_busy_port``.
 - **The straight test needs the open pair.** ``bypass_pending_q`` stays set through the straight
   node's compare, the cycle after its pair ends. At full load that cycle is the only one with a
@@ -615,8 +684,13 @@ Read time-out:
   cycle later;
 - the visit that loads the offer also sets its context idle, and a visit that finds the offer
   full leaves its context timed out; the sweep never stops;
-- staging takes the offer only with a free token and no straight node waiting for its second
-  transfer (``bypass_pending_q`` and ``second_beat_q`` and not ``pair_ending``);
+- while a straight node waits for its second transfer (``bypass_pending_q`` and
+  ``second_beat_q`` and not ``pair_ending``), staging takes the offer at once, the time-out takes
+  over the node's step token and its state and key reads, and the node takes a staging entry,
+  written or cancelled when its pair ends;
+- the staging entry of such a node holds starts back only once its second transfer is in
+  (``diverted_q``), a rule that the models do not check;
+- with no straight node waiting, staging takes the offer only with a free token;
 - once the offer is urgent, ``bypass_ok`` and the queue read fall while it can go, and
   ``mem_rsp_ready`` keeps its release 1.1 rule;
 - the open pair ages only at a wrap with ``moving_q`` 1, and is closed at the second such wrap
