@@ -63,7 +63,7 @@ $(LAYOUT)/floorplan.def: $(LAYOUT)/floorplan.inputs
 # The flow's settings and this file enter every stage, since each stage reads
 # its own part of them.
 SETTINGS = flow/config.mk tools/layout.mk
-PLACE_INPUTS = $(SETTINGS) $(LAYOUT)/floorplan.def flow/scan_stitch.tcl flow/scan_enable.tcl flow/spare_cells.tcl \
+PLACE_INPUTS = $(SETTINGS) $(LAYOUT)/floorplan.def flow/scan_stitch.tcl flow/scan_enable.tcl flow/spare_cells.tcl flow/channel_density.tcl flow/channel_release.tcl \
   flow/repair_place.tcl flow/report_place.tcl flow/check_placed.tcl
 
 $(LAYOUT)/place.inputs: $(PLACE_INPUTS) FORCE
