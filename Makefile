@@ -20,7 +20,7 @@ FROZEN_DIE := 274.86,137.43
 
 # The last repair stage on the routed database, where fill and the final
 # report start
-FINAL_START := $(LAYOUT)/route_hold
+FINAL_START := $(LAYOUT)/route_slew
 
 .PHONY: all views synth floorplan place cts route final picture handoff handoff-check model bench check signoff clean ci \
   ci-function ci-mutants ci-flow ci-equivalence ci-model FORCE
@@ -105,9 +105,8 @@ $(LAYOUT)/route_electrical.def: $(LAYOUT)/electrical.inputs
 
 # Hold at FF on the routed database: delay cells in front of each endpoint
 # under TARGET ps, the command skid's spare entry first among them, with
-# CELL_DELAY ps as the cell's slow delay for the setup guard, then a slew
-# repair of the nets that took a cell.
-HOLD_ECO = TARGET=18 SETUP_FLOOR=10 CELL_DELAY=40 ROUNDS=3 DELAY_CELL=HB1xp67_ASAP7_75t_R MAX_SLEW=70 REPAIR_MARGIN=10
+# CELL_DELAY ps as the cell's slow delay for the setup guard.
+HOLD_ECO = TARGET=18 SETUP_FLOOR=10 CELL_DELAY=40 ROUNDS=3 DELAY_CELL=HB1xp67_ASAP7_75t_R
 
 $(LAYOUT)/hold.settings: FORCE
 	@mkdir -p $(dir $@)
@@ -126,6 +125,32 @@ $(LAYOUT)/route_hold.def: $(LAYOUT)/hold.inputs
 	  OUT=$(LAYOUT)/route_hold.odb,flow/hold_eco.tcl,$(LAYOUT)/route_hold.log)
 	grep -h "FLW-099[0-5]" $(LAYOUT)/route_hold.log | cut -c1-240 | sed 's/^/  hold ECO: /' >> $(LAYOUT)/RUNS.txt
 	$(call write_def,$(LAYOUT)/route_hold.odb,$@.new)
+	mv $@.new $@
+
+# The electrical repair once more, on the hold stage's extracted result, for
+# nets that a delay cell took over the limit. A repair on estimated wires
+# before the delay cells are legalized buffered nets that met the limit, and
+# in the register unit's channel between the towers, legalized at over 90%,
+# its buffers landed up to 17 um from their drivers.
+SLEW_ECO = MAX_SLEW=70 MARGIN=0 REPAIR_MARGIN=10
+
+$(LAYOUT)/slew.settings: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(SLEW_ECO)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT)/slew.inputs: $(LAYOUT)/route_hold.def $(LAYOUT)/slew.settings flow/electrical.tcl flow/routed_session.tcl \
+    $(SDC_FILES) FORCE
+	$(content_stamp)
+
+$(LAYOUT)/route_slew.def: $(LAYOUT)/slew.inputs
+	$(call pnr_session,DATABASE=$(LAYOUT)/route_hold.odb $(SLEW_ECO) \
+	  SPEF=$(abspath $(LAYOUT))/route_slew.spef RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  DRC_REPORT=$(abspath $(LAYOUT))/route_slew_drc.rpt \
+	  LIBS_SS_aged='$(call corner_libs,SS_aged)' LIBS_SS='$(call corner_libs,SS)' LIBS_FF='$(call corner_libs,FF)' \
+	  OUT=$(LAYOUT)/route_slew.odb,flow/electrical.tcl,$(LAYOUT)/route_slew.log)
+	grep -h "FLW-0979\|FLW-0980" $(LAYOUT)/route_slew.log | cut -c1-200 | sed 's/^/  slew after hold: /' >> $(LAYOUT)/RUNS.txt
+	$(call write_def,$(LAYOUT)/route_slew.odb,$@.new)
 	mv $@.new $@
 
 $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl

@@ -44,6 +44,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 # of 0.65 on the 54% core keeps the logic together, for shorter nets and
 # fewer repeaters, and routes with margin.
 export PLACE_DENSITY = 0.65
+# The channel between the south towers holds the register unit and the
+# tower's write path, and the repairs after placement add about 30 points of
+# density there. A partial blockage at 70% gives it about 45% in the global
+# placement and about 75% at the end (run mend-layout-10).
+export CHANNEL_DENSITY = 70
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/channel_release.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0

@@ -29,6 +29,14 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+
+# The hold stage's delay cells keep their size, so a net that one drives is
+# mended by a buffer after it.
+foreach inst [$block getInsts] {
+  if { [string match hold_eco* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
 set fillers [remove_fill $block]
 set start {}
 foreach inst [$block getInsts] {

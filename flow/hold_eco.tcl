@@ -43,7 +43,8 @@ global_route -start_incremental
 
 # DELAY CELLS
 # Each round puts one more delay cell in front of every endpoint still
-# short. An endpoint whose setup at SS_aged is not SETUP_FLOOR above the
+# short, at the endpoint's pin. Placed by the tool's own choice, a few landed
+# 10 to 20 um away in the register unit's channel between the towers. An endpoint whose setup at SS_aged is not SETUP_FLOOR above the
 # cell's own slow delay (CELL_DELAY) gets none.
 set before [short_ends $target]
 set setup_before [worst_slack -max -scene SS_aged]
@@ -69,7 +70,10 @@ for { set round 1 } { $round <= $::env(ROUNDS) } { incr round } {
     set net [get_full_name [get_nets -of_objects $pin]]
     [$block findNet $net] setDoNotTouch 0
     dict set touched $net 1
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_eco -net_name hold_eco
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name hold_eco -net_name hold_eco
     incr added
   }
   utl::info FLW 991 "Hold ECO round $round: [llength $ends] endpoints short, $added delay cells so far."
@@ -82,17 +86,6 @@ foreach end $before {
   set worst [expr { min($worst, [slack_at [get_pins [lindex $end 0]] max SS_aged]) }]
 }
 utl::info FLW 994 "Hold ECO: setup at SS_aged: worst [worst_slack -max -scene SS_aged], worst at the changed endpoints $worst, before [set setup_before]"
-
-# SLEW
-# A delay cell adds its pin, and its wire, to a net that the electrical
-# repair may have left just under the limit, such as a flop's QN that also
-# drives the next flop's SI. The nets that got a cell are repaired once more
-# with REPAIR_MARGIN percent in hand; every other net is still dont_touch.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_transition $::env(MAX_SLEW) [current_design]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-repair_design -slew_margin $::env(REPAIR_MARGIN)
-utl::info FLW 995 "Hold ECO: [expr { [llength [$block getInsts]] - [llength $start] - $added }] cells added by the slew repair."
 
 # PLACEMENT AND ROUTE
 place_new_cells $block $start

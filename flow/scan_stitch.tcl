@@ -195,3 +195,4 @@ close $stream
 
 source [file join [file dirname [info script]] scan_enable.tcl]
 source [file join [file dirname [info script]] spare_cells.tcl]
+source [file join [file dirname [info script]] channel_density.tcl]
