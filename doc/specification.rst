@@ -1035,6 +1035,18 @@ that endpoint's own pin, so the net's other loads keep their arrival. An endpoin
 On release 1.4's layout the stage adds 404 cells, the command skid's spare entry among them, and
 hold at FF rises from +4.6 to +12.7 ps in sign-off (run trial-53).
 
+The channel between the two south tower macros, about 20 by 47 um, holds the register unit and
+the tower's write path. The repairs, the tree and the hold stage add about 30 points of density
+there after the global placement. Placed at the common density, the channel ended above 90%,
+and the hold stage's cells found no free site within 9 to 29 um of their pins, which broke the
+slew limit on the register unit's scan nets. From release 1.6 a partial blockage of 70% covers
+the channel in the global placement alone (the detailed placer would take it as a hard one), so
+the channel holds about 45% after the global placement and about 75% at the end. The hold stage
+puts each delay cell at its endpoint's pin, and a last stage extracts the result again and
+repairs the nets over the slew limit, with the delay cells kept at their size. On release 1.6's
+layout the hold stage adds 143 cells, the last stage none, and sign-off reads hold at FF as
++13.6 ps (run mend-layout-11).
+
 The plan's estimate of about 4,000 um2 of synthesized cells was low, so the outline grew.
 
 Floorplan
