@@ -352,6 +352,7 @@ module margam_te_tb;
   bit          core_quiet = 1'b0;        // from the reset until the drain is over
   longint      core_fall = -1;
   longint      core_rise = -1;
+  longint      core_edge0 = -1;          // first clk edge that samples rst_n low
   int          drain_cycles = 1024;
   bit          enable_set = 1'b0;
   longint      enable_off_since = 0;
@@ -360,6 +361,7 @@ module margam_te_tb;
   bit          ctl_quiet = 1'b0;
   longint      ctl_fall = -1;
   longint      ctl_rise = -1;
+  longint      ctl_edge0 = -1;           // first ctl_clk edge that samples ctl_rst_n low
 
   // LATENCY
   longint      lat_mark [256];
@@ -681,6 +683,11 @@ module margam_te_tb;
     lat_start[t] = 1'b1;
   endfunction
 
+  // the core ports are closed from edge 4 of a core reset
+  function automatic bit core_closed();
+    return core_edge0 >= 0 && cyc >= core_edge0 + 4;
+  endfunction
+
   function automatic void on_command(Command c);
     int t = c.tag;
     count_event(C_LOOKUPS);
@@ -688,7 +695,7 @@ module margam_te_tb;
     cmd_seq++;
     cmd_cycle_of[t] = cyc;
     in_flight++;
-    if (core_quiet && cyc > core_fall + 32) fail($sformatf("command tag %0d taken during a core reset or drain", t));
+    if (core_quiet && core_closed()) fail($sformatf("command tag %0d taken during a core reset or drain", t));
     if (!enable_set && cyc > enable_off_since + 40) fail($sformatf("command tag %0d taken while ENABLE is 0", t));
     if (cand[t].size() != 0 || pend[t].size() != 0) begin
       pend[t].push_back(c);
@@ -1209,11 +1216,6 @@ module margam_te_tb;
           !(host_res_valid && {host_res_tag, host_res_hops, host_res_status, host_res_value} == prev_res))
         fail("host_res_valid fell or the result changed before its transfer");
     end
-    // ports closed while the core is in reset
-    if (rst_n == 1'b0 && core_fall >= 0 && cyc >= core_fall + 24) begin
-      if (host_cmd_ready !== 1'b0 || host_res_valid !== 1'b0 || mem_req_valid !== 1'b0 || mem_rsp_ready !== 1'b0)
-        fail("a core port is open while the core reset is held");
-    end
     prev_req_valid = mem_req_valid;
     prev_req_ready = mem_req_ready;
     prev_req       = {mem_req_tag, mem_req_addr};
@@ -1330,19 +1332,26 @@ module margam_te_tb;
 
     // read request
     if (mem_req_valid === 1'b1 && mem_req_ready) begin
-      if (core_quiet && cyc > core_fall + 32) fail("read issued during a core reset or drain");
+      if (core_quiet && core_closed()) fail("read issued during a core reset or drain");
       on_request(int'(mem_req_tag), mem_req_addr);
     end
 
     // result
     if (host_res_valid === 1'b1 && host_res_ready) begin
-      if (core_quiet && cyc > core_fall + 32) fail("result given during a core reset or drain");
+      if (core_quiet && core_closed()) fail("result given during a core reset or drain");
       on_result(int'(host_res_tag), int'(host_res_status), host_res_value, int'(host_res_hops));
     end
 
   endfunction
 
+  // Edge 0 is found here rather than from the request, because the pin
+  // follows the request at the next edge or the one after it.
   always @(posedge clk) begin
+    if (rst_n === 1'b0 && core_edge0 < 0) core_edge0 = cyc;
+    if (rst_n === 1'b0 && core_closed()) begin
+      if (host_cmd_ready !== 1'b0 || host_res_valid !== 1'b0 || mem_req_valid !== 1'b0 || mem_rsp_ready !== 1'b0)
+        fail($sformatf("a core port is open at edge %0d of the core reset", cyc - core_edge0));
+    end
     if (outputs_judged) sample_cycle();
     if (drivers_on) begin
       fabric_cycle();
@@ -1530,6 +1539,7 @@ module margam_te_tb;
   end
 
   always @(posedge ctl_clk) begin
+    if (ctl_rst_n === 1'b0 && ctl_edge0 < 0) ctl_edge0 = cyc;
     if (outputs_judged && !ctl_quiet) begin
       if ($isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
         fail("a valid or ready output of the AXI4-Lite port is unknown");
@@ -1538,10 +1548,11 @@ module margam_te_tb;
       if (prev_rvalid && !prev_rready && !(s_axil_rvalid && {s_axil_rresp, s_axil_rdata} == prev_r))
         fail("RVALID fell or the read data changed before the transfer");
     end
-    if (ctl_rst_n == 1'b0 && ctl_fall >= 0 && cyc >= ctl_fall + 24) begin
+    // two clk cycles to a ctl_clk cycle, so edge 4 is 8 clk cycles on
+    if (ctl_rst_n === 1'b0 && ctl_edge0 >= 0 && cyc >= ctl_edge0 + 8) begin
       if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
           s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
-        fail("the AXI4-Lite port is open while the control reset is held");
+        fail($sformatf("the AXI4-Lite port is open at ctl_clk edge %0d of the control reset", (cyc - ctl_edge0) / 2));
     end
     if ((s_axil_awvalid && !s_axil_awready) || (s_axil_arvalid && !s_axil_arready)) cov_axi_wait++;
     if ((s_axil_bvalid && !s_axil_bready) || (s_axil_rvalid && !s_axil_rready)) cov_axi_gap++;
@@ -1870,6 +1881,7 @@ module margam_te_tb;
     core_rst_req = 1'b1;
     core_fall = cyc;
     core_rise = -1;
+    core_edge0 = -1;
     core_quiet = 1'b1;
     repeat (cycles) @(posedge clk);
     scoreboard_reset();
@@ -1886,9 +1898,11 @@ module margam_te_tb;
     core_rst_req = 1'b1;
     core_fall = cyc;
     core_rise = -1;
+    core_edge0 = -1;
     core_quiet = 1'b1;
     while (cyc < low_edge - 2 + cycles) @(posedge clk);
     @(negedge clk);
+    if (core_edge0 != low_edge) fail($sformatf("bench set-up: rst_n first sampled low at %0d, not at %0d", core_edge0, low_edge));
     scoreboard_reset();
     core_rst_req = 1'b0;
     core_rise = cyc;
@@ -1899,6 +1913,7 @@ module margam_te_tb;
     axi_abort = 1'b1;
     ctl_rst_req = 1'b1;
     ctl_fall = cyc;
+    ctl_edge0 = -1;
     ctl_quiet = 1'b1;
     rt_change_begin(4096);
     rt_change_end(ctl_fall + 16);
