@@ -1138,6 +1138,80 @@
     count_expect(what, 1, dropped);
   endtask
 
+  // COMMAND AT THE CORE RESET EDGE
+  // With ENABLE 1 and the engine idle, a command is first offered at edge 4
+  // of a core reset. It stays offered through the reset and the drain, and
+  // must be taken only after them, as a new lookup.
+  task automatic command_at_core_reset_edge(ListImage c, int phase);
+    bit [31:0] count_before;
+    bit [31:0] count_during;
+    bit [31:0] count_after;
+    longint    low_at;
+    longint    offer_at;
+    key_t      key;
+    Walk       m;
+    int        tag;
+    int        id;
+    string     what;
+    string     edge_name;
+    if (phase == 1) edge_name = "from a ctl_clk edge";
+    else edge_name = "between ctl_clk edges";
+    what = $sformatf("command at edge 4 of a core reset, rst_n low %s", edge_name);
+    wait_quiet(what);
+    reg_read(R_LOOKUPS, count_before);
+    key = c.keys[rnd(c.keys.size())];
+    m = static_walk(c.id, key);
+    tag = free_tag();
+    settle();
+    low_at = cyc + 12;
+    if (low_at % 2 != phase) low_at++;
+    offer_at = low_at + 4;
+    fork
+      core_reset_at(low_at, 32);
+      begin
+        until_edge(offer_at - 2);
+        id = send(tag, c.id, key);
+        expect_status[id] = m.status;
+        until_edge(low_at + 20);
+        reg_read(R_LOOKUPS, count_during);
+      end
+    join
+    if (cmd_offered_at[tag] != offer_at - 1)
+      fail($sformatf("bench set-up: %s: command first offered at edge %0d of the reset", what, cmd_offered_at[tag] + 1 - low_at));
+    if (count_during != count_before)
+      fail($sformatf("%s: LOOKUPS went from %0d to %0d during the reset", what, count_before, count_during));
+    wait_command_port(what, drain_cycles + 200);
+    wait_quiet(what);
+    if (cmd_cycle_of[tag] >= 0 && cmd_cycle_of[tag] < core_rise + drain_cycles)
+      fail($sformatf("%s: command taken at edge %0d of the reset, before the drain was over", what, cmd_cycle_of[tag] - low_at));
+    if (!res_status.exists(id)) fail($sformatf("%s: the command gave no result after the reset", what));
+    else if (res_hops[id] != m.hops) fail($sformatf("%s: %0d hops, expected %0d", what, res_hops[id], m.hops));
+    reg_read(R_LOOKUPS, count_after);
+    if (count_after != count_before + 1)
+      fail($sformatf("%s: LOOKUPS went from %0d to %0d, expected one lookup", what, count_before, count_after));
+  endtask
+
+  task automatic test_core_reset_edge();
+    ListImage s, c;
+    ListImage group [$];
+    run_limit = 30000;
+    fab_rt_min = 10;
+    fab_rt_max = 30;
+    standard_start();
+    reg_write(R_RESET_DRAIN, 32'd100);
+    drain_cycles = 100;
+    s = build_skip(0, 40, 6, std_index[0]);
+    c = build_chain(1, 10, std_index[2]);
+    group = '{s, c};
+    commit_lists(group);
+    traffic(group, 20, 16);
+    command_at_core_reset_edge(c, 0);
+    command_at_core_reset_edge(s, 1);
+    traffic(group, 60, 32);
+    wait_quiet("after the core resets");
+    check_counters("core_reset_edge");
+  endtask
+
   // CONTROL RESET
   task automatic control_reset_in_traffic(int ctl_cycles);
     begin_uncertain();
@@ -1241,6 +1315,114 @@
     wait_quiet("after the commit in core reset");
     tower_readback(2, n.entry, "commit during core reset");
     check_counters("ctl reset");
+  endtask
+
+  // AXI ACCESS AT THE CONTROL RESET EDGE
+  // The access is first seen at ctl_clk edge 3 of a control reset and the
+  // master holds it until the reset ends, when it gives the access up. It
+  // must not be taken at edge 4 or later, and is offered again after the
+  // reset.
+  function automatic int access_post(int kind, bit [11:0] a, bit [31:0] d);
+    acc_kind.push_back(kind);
+    acc_lead.push_back(0);
+    acc_addr.push_back(a);
+    acc_data.push_back(d);
+    acc_strb.push_back(4'hF);
+    return acc_issued++;
+  endfunction
+
+  task automatic access_at_ctl_reset_edge(int kind, bit [11:0] a, bit [31:0] d, bit [31:0] reset_value);
+    string     what;
+    int        n;
+    longint    edge0;
+    longint    t0;
+    bit        held;
+    bit [31:0] rd;
+    if (kind == 0) what = "AXI read first seen at ctl_clk edge 3 of a control reset";
+    else what = "AXI write first seen at ctl_clk edge 3 of a control reset";
+
+    // the request changes between edges, so ctl_rst_n is sampled low from
+    // the second ctl_clk edge on
+    @(posedge ctl_clk);
+    settle();
+    edge0 = cyc + 4;
+    ctl_rst_req = 1'b1;
+    ctl_fall = cyc;
+    ctl_edge0 = -1;
+    ctl_quiet = 1'b1;
+    rt_change_begin(4096);
+    rt_change_end(ctl_fall + 16);
+    until_edge(edge0);
+    if (ctl_edge0 != edge0) fail($sformatf("bench set-up: %s: ctl_rst_n first sampled low at %0d, not at %0d", what, ctl_edge0, edge0));
+
+    // the master starts the access at edge 2 and drives it at edge 3
+    until_edge(edge0 + 3);
+    if (s_axil_arvalid !== 1'b0 || s_axil_awvalid !== 1'b0 || s_axil_wvalid !== 1'b0)
+      fail($sformatf("bench set-up: %s: a valid is driven for edge 2", what));
+    n = access_post(kind, a, d);
+    until_edge(edge0 + 4);
+    held = kind == 0 ? s_axil_arvalid === 1'b1 : s_axil_awvalid === 1'b1 && s_axil_wvalid === 1'b1;
+    if (!held) fail($sformatf("bench set-up: %s: valid not driven for edge 3", what));
+
+    // The access is given up at edge 18 and ctl_rst_n rises after edge 19,
+    // so 20 edges sample the reset.
+    until_edge(edge0 + 35);
+    held = kind == 0 ? ar_on : aw_on && w_on;
+    if (!held) fail($sformatf("%s: taken while the control reset is held", what));
+    axi_abort = 1'b1;
+    until_edge(edge0 + 37);
+    ctl_rst_req = 1'b0;
+    @(posedge ctl_clk);
+    ctl_rise = cyc;
+    axi_abort = 1'b0;
+    @(posedge ctl_clk);
+    ctl_quiet = 1'b0;
+    ctl_reset_model();
+    wait (acc_done > n);
+    if (!acc_aborted[n]) fail($sformatf("bench set-up: %s: the access was not given up", what));
+
+    // offered again after the reset
+    t0 = cyc;
+    if (kind == 0) begin
+      reg_read(a, rd);
+      if (rd != reset_value)
+        fail($sformatf("%s: read again after the reset, register %h gives %h, expected %h", what, a, rd, reset_value));
+    end else begin
+      reg_expect(a, reset_value, {what, ", register after the reset"});
+      reg_write(a, d);
+      reg_expect(a, d, {what, ", written again after the reset"});
+    end
+    if (cyc - t0 > 120) fail($sformatf("%s: offered again after the reset, answered after %0d cycles", what, cyc - t0));
+  endtask
+
+  task automatic test_ctl_reset_edge();
+    ListImage s, c;
+    ListImage group [$];
+    run_limit = 30000;
+    fab_rt_min = 10;
+    fab_rt_max = 30;
+    standard_start();
+    s = build_skip(0, 40, 6, std_index[0]);
+    c = build_chain(1, 10, std_index[2]);
+    group = '{s, c};
+    commit_lists(group);
+    traffic(group, 20, 16);
+    wait_quiet("before the control resets");
+
+    set_limits(200, 3);
+    access_at_ctl_reset_edge(0, R_HOP_LIMIT, '0, 32'd256);
+    access_at_ctl_reset_edge(1, R_HOP_LIMIT, 32'd100, 32'd256);
+    cfg.hop_limit = 100;
+
+    // back to work
+    standard_windows();
+    commit_lists(group);
+    set_enable(1'b1);
+    wait_command_port("after the control resets");
+    counter_clear();
+    traffic(group, 60, 32);
+    wait_quiet("after the control resets");
+    check_counters("ctl_reset_edge");
   endtask
 
   // MINIMUM RESETS
@@ -3174,6 +3356,114 @@
     counters_expect("value written while the pair is open", -1, -1, -1);
     tmo_check_exact("timeout_zero_late_beat1");
     check_counters("timeout_zero_late_beat1");
+  endtask
+
+  // READ_TIMEOUT 0 AND A STRAIGHT NODE
+  // Tag 125's read is lost and times out under a value above 0, and 0 is
+  // written before the visit that ends the time-out. In the sweep on 0, tag
+  // 142's beat 0 goes straight to the step and its beat 1 is held back, so
+  // that pair is open at the visit. The TIMEOUT result must still come 8
+  // cycles after the visit. Tag 142 then ends as its beat 1 decides: one
+  // that never comes leaves the pair open until a value above 0 closes it by
+  // its age, and one that comes later completes the node.
+  task automatic timeout_past_open_pair(string name, ListImage c, int beat1_after);
+    int      lost_tag = 125;
+    int      open_tag = 142;
+    int      lost_id;
+    int      open_id;
+    Walk     open_walk;
+    longint  t0;
+    longint  out_at;
+    longint  wrap_at;
+    longint  visit;
+    longint  begun;
+    longint  closes;
+    counters_mark();
+    open_walk = static_walk(c.id, c.keys[1]);
+
+    // the lost read, timed out under the value in force
+    inject_once[c.nodes[0][47:7]] = SPOIL_LOST;
+    t0 = cyc;
+    lost_id = send(lost_tag, c.id, c.keys[0]);
+    expect_status[lost_id] = ST_TIMEOUT;
+    await_read(lost_tag, t0);
+    settle();
+    out_at = timing_visit(lost_tag);
+    until_edge(out_at);
+    if (tmo_out_at[lost_tag] != out_at)
+      fail($sformatf("bench set-up: %s: tag %0d not timed out at the visit at %0d", name, lost_tag, out_at));
+
+    // 0 comes into force at the next wrap
+    wrap_at = wrap_next(1);
+    reg_write(R_READ_TIMEOUT, 32'd0);
+    if (rt_to < 0 || rt_to >= wrap_at)
+      fail($sformatf("bench set-up: %s: the write of 0 may land at %0d, after the wrap at %0d", name, rt_to, wrap_at));
+    until_edge(wrap_at + 1);
+    if (sweep_value != 0) fail($sformatf("bench set-up: %s: READ_TIMEOUT 0 not in force after the wrap at %0d", name, wrap_at));
+    visit = visit_next(lost_tag);
+
+    // a straight node waits for its beat 1
+    if (beat1_after < 0) inject_once[c.nodes[0][47:7]] = 12;
+    else fab_beat1_hold = 1'b1;
+    open_id = send(open_tag, c.id, c.keys[1]);
+    expect_status[open_id] = ST_FOUND;
+    until_edge(visit);
+    begun = pair_begin_at[open_tag];
+    if (!pair_half || pair_t0 != open_tag || begun <= wrap_at)
+      fail($sformatf("bench set-up: %s: no pair of tag %0d open at the visit at %0d", name, open_tag, visit));
+    if (tmo_end_at[lost_tag] != visit)
+      fail($sformatf("bench set-up: %s: the visit at %0d does not end the time-out of tag %0d", name, visit, lost_tag));
+
+    // the TIMEOUT result, whatever the open pair does
+    until_edge(visit + 20);
+    if (!res_cycle.exists(lost_id))
+      fail($sformatf("%s: no TIMEOUT result for tag %0d 20 cycles after the visit at %0d", name, lost_tag, visit));
+    else if (res_cycle[lost_id] - visit != HANDOVER_QUIET + RES_PORT_CYCLES)
+      fail($sformatf("%s: TIMEOUT result for tag %0d %0d cycles after the visit, expected %0d", name, lost_tag,
+                     res_cycle[lost_id] - visit, HANDOVER_QUIET + RES_PORT_CYCLES));
+    if (res_hops.exists(lost_id) && res_hops[lost_id] != 1)
+      fail($sformatf("%s: TIMEOUT result with %0d hops, expected 1", name, res_hops[lost_id]));
+
+    closes = pair_age_closes;
+    if (beat1_after < 0) begin
+      until_edge(visit + 400);
+      if (res_status.exists(open_id)) fail($sformatf("%s: tag %0d ended with its beat 1 lost and 0 in force", name, open_tag));
+      if (!pair_half || pair_t0 != open_tag) fail($sformatf("%s: the pair of tag %0d closed with 0 in force", name, open_tag));
+      set_read_timeout(64);
+      wait_quiet(name);
+      if (pair_age_closes != closes + 1) fail($sformatf("%s: the bench closed no pair by its age", name));
+      if (res_hops.exists(open_id) && res_hops[open_id] != open_walk.hops + 1)
+        fail($sformatf("%s: tag %0d took %0d hops, expected %0d", name, open_tag, res_hops[open_id], open_walk.hops + 1));
+      counters_expect(name, 1, 0, 1);
+    end else begin
+      until_edge(visit + beat1_after - 2);
+      fab_beat1_hold = 1'b0;
+      wait_quiet(name);
+      if (pair_age_closes != closes) fail($sformatf("%s: the bench closed the pair by its age", name));
+      if (res_hops.exists(open_id) && res_hops[open_id] != open_walk.hops)
+        fail($sformatf("%s: tag %0d took %0d hops, expected %0d", name, open_tag, res_hops[open_id], open_walk.hops));
+      counters_expect(name, 0, 0, 1);
+    end
+    if (!res_status.exists(open_id)) fail($sformatf("%s: no result for tag %0d", name, open_tag));
+    $display("%s: time-out of tag %0d ended at %0d with the pair of tag %0d open since %0d, result %0d cycles later",
+             name, lost_tag, visit, open_tag, begun, res_cycle.exists(lost_id) ? res_cycle[lost_id] - visit : -1);
+  endtask
+
+  task automatic test_timeout_zero_straight();
+    ListImage c;
+    run_limit = 40000;
+    fab_rt_min = 10;
+    fab_rt_max = 10;
+    fab_reorder = 1'b0;
+    timeout_start(511, 100);
+    c = build_chain(1, 12, std_index[2]);
+    tower_commit(1, c.entry);
+    tmo_bound_on = 1'b1;
+    timeout_past_open_pair("READ_TIMEOUT 0, beat 1 lost", c, -1);
+    set_read_timeout(511);
+    timeout_past_open_pair("READ_TIMEOUT 0, beat 1 40 cycles after the visit", c, 40);
+    tmo_check_exact("timeout_zero_straight");
+    check_counters("timeout_zero_straight");
   endtask
 
   // TAG REUSE
