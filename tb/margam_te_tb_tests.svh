@@ -2478,11 +2478,11 @@
 
   // OPEN PAIR AND A TIME-OUT ENDING
   // Tag 40's beat 1 is lost as the last transfer while its pair is open on
-  // the straight route, and tag 17's time-out ends meanwhile. The offer
-  // waits, the sweep goes on, the pair is closed alone at its second aging
-  // wrap and the offer is taken in that cycle. Tag 60's time-out ends at a
-  // visit that finds the offer full, and tag 250 times out while the pair
-  // is open. Each is handed over at its first visit after the pair closed.
+  // the straight route. Meanwhile the time-outs of tags 17 and 60 end, and
+  // tag 250 times out and ends too. The step takes each offer from the
+  // waiting node, which moves to staging, so every TIMEOUT result comes 8
+  // cycles after the visit that ends its time-out. The pair is then closed
+  // alone at its second aging wrap and the node is read again.
   task automatic test_timeout_pair_wrap();
     ListImage c;
     ListImage lost;
@@ -2500,7 +2500,8 @@
     longint   begin_b;
     longint   close_at;
     longint   after;
-    int       ids_late [2] = '{60, 250};
+    int       tags_out [3] = '{17, 60, 250};
+    int       ids_out [3];
     run_limit = 60000;
     fab_rt_min = 20;
     fab_rt_max = 40;
@@ -2554,26 +2555,26 @@
     if (tmo_read_at[40] <= close_at || tmo_read_at[40] > close_at + 10)
       fail($sformatf("tag 40 read again at %0d, its pair closes at %0d", tmo_read_at[40], close_at));
     wait_quiet("open pair while a time-out ends");
-    if (res_cycle.exists(id_a) &&
-        res_cycle[id_a] != close_at + HANDOVER_RESULT + RES_PORT_CYCLES)
-      fail($sformatf("tag 17's TIMEOUT taken %0d cycles after the pair closed at %0d", res_cycle[id_a] - close_at, close_at));
     if (tmo_out_at[60] + period <= begin_b || tmo_out_at[60] + period >= close_at)
       fail("bench set-up: tag 60's time-out does not end while the pair is open");
-    if (tmo_out_at[250] <= begin_b || tmo_out_at[250] >= close_at)
-      fail("bench set-up: tag 250 does not time out while the pair is open");
-    foreach (ids_late[k]) begin
+    if (tmo_out_at[250] <= begin_b || tmo_out_at[250] + period >= close_at)
+      fail("bench set-up: tag 250 does not time out and end while the pair is open");
+    ids_out = '{id_a, id_c, id_d};
+    foreach (tags_out[k]) begin
       int t;
-      t = ids_late[k];
-      after = visit_at[t];
-      while (after - period > close_at) after -= period;
+      t = tags_out[k];
+      after = tmo_out_at[t] + period;
       if (tmo_result_visit[t] != after)
-        fail($sformatf("tag %0d handed over at %0d, expected its first visit after the pair closed, at %0d", t,
+        fail($sformatf("tag %0d handed over at %0d, expected the visit at %0d that ends its time-out", t,
                        tmo_result_visit[t], after));
+      if (res_cycle.exists(ids_out[k]) && res_cycle[ids_out[k]] - after != HANDOVER_QUIET + RES_PORT_CYCLES)
+        fail($sformatf("tag %0d's TIMEOUT taken %0d cycles after the visit at %0d, expected %0d", t,
+                       res_cycle[ids_out[k]] - after, after, HANDOVER_QUIET + RES_PORT_CYCLES));
     end
     if (res_hops.exists(id_b) && res_hops[id_b] != m.hops + 1)
       fail($sformatf("tag 40: %0d hops, expected %0d", res_hops[id_b], m.hops + 1));
-    $display("pair begun at %0d, tag 17 handed over at %0d, pair closed at %0d, tag 17's TIMEOUT %0d cycles later",
-             begin_b, end_a, close_at, res_cycle[id_a] - close_at);
+    $display("pair begun at %0d, tag 17 handed over at %0d, its TIMEOUT %0d cycles later, pair closed at %0d",
+             begin_b, end_a, res_cycle[id_a] - end_a, close_at);
     $display("tag 60 timed out at %0d and handed over at %0d, tag 250 timed out at %0d and handed over at %0d",
              tmo_out_at[60], tmo_result_visit[60], tmo_out_at[250], tmo_result_visit[250]);
     counters_expect("open pair while a time-out ends", 1, 0, 3);
