@@ -405,9 +405,9 @@ an extra bench of the same top, which its coverage and mutant checks run.
        back and the engine stops.
      - serious
      - ``mem_rsp_ready`` keeps its release 1.1 rule. After 16 cycles of waiting the offer takes
-       the next free step token ahead of staged and straight nodes, in a cycle with no straight
-       pair open or in the cycle that pair ends, and its bound is stated in cycles in which the
-       request port accepts a read.
+       the next free step token ahead of staged and straight nodes, and its bound is stated in
+       cycles in which the request port accepts a read. From release 1.6 an open straight pair no
+       longer holds the offer back (M3).
      - testbench run timeout_busy_port; step pipeline time-out model (run
        step_pipeline_timeout_full_load, counterexamples step_pipeline_timeout_no_urgent and
        step_pipeline_timeout_hold_ready)
@@ -419,9 +419,12 @@ an extra bench of the same top, which its coverage and mutant checks run.
        for a core reset.
      - serious
      - The sweep never stops. A visit that finds the offer full leaves its context timed out
-       until its next visit, so the wrap that ages the open pair always comes.
-     - testbench run timeout_pair_wrap; step pipeline time-out model (run
-       step_pipeline_timeout, counterexample step_pipeline_timeout_sweep_stops)
+       until its next visit, so the wrap that ages the open pair always comes. From release 1.6
+       the take does not wait for the open pair at all (M3).
+     - testbench run timeout_pair_wrap (each time-out handed over at its visit while 40's pair is
+       open, the pair closed at its second aging wrap); step pipeline time-out model (run
+       step_pipeline_timeout, counterexample step_pipeline_timeout_sweep_stops under the rule
+       before release 1.6)
    * - S3
      - READ_TIMEOUT is 0. Context 40's pair begins at cycle 0 and its beat 1 comes at cycle 600,
        which release 1.1 accepts. A wrap that aged pairs whatever the value in force would come
@@ -663,3 +666,75 @@ took each fix before the spare stage was written.
      - Seen to pass with the spares in before the stage landed, so no spare comes off the
        checker's copy.
      - CI's equivalence step on the spare stage's landing (EQUIVALENT, run trial-spares-1)
+
+Reset entry and time-out take-over (release 1.6)
+================================================
+
+Release 1.6 mends three faults found by reading the design of release 1.5 against the
+requirements and margam-te interface (M1 to M3). The first mend of M3 was reviewed in the same
+way as the plan, by working cases through it cycle by cycle against the requirements, the
+interface and the specification, and M4 to M6 come from that review. M4 was shown in simulation
+and mended before the layout. The review also worked through, by reading the RTL and without a
+fault, a take-over in the cycle after the straight node's reads, a time-out for the straight node's own tag, a take-over with all
+three step tokens held, a reset in the take-over cycle and the AXI rules for a valid that falls
+in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - A command offered from ``clk`` edge 4 of a core reset is taken at edge 4, since
+       ``host_cmd_ready`` comes from a flop that clears only there. It is counted in LOOKUPS, the
+       command skid is cleared at the same edge, and the lookup gives no result.
+     - serious
+     - ``host_cmd_ready`` is gated with the host intake's reset copy, as the skids' handshake
+       outputs already were, so all four core handshake outputs are 0 from edge 4.
+     - testbench runs core_reset_edge, core_reset and resets_min (ports checked closed from edge 4)
+   * - M2
+     - An AXI read whose ARVALID is first seen at ``ctl_clk`` edge 3 of a control reset gets
+       ARREADY at edge 4 and is taken while the register unit is in reset, and never gets RVALID.
+       A write first seen at edge 3 is taken in the same way.
+     - serious
+     - AWREADY, WREADY, ARREADY, BVALID and RVALID are gated with the register unit's reset copy.
+     - testbench runs ctl_reset_edge, ctl_reset and resets_min
+   * - M3
+     - READ_TIMEOUT 0 is in force. Context 142's beat 0 goes straight to the step and its beat 1
+       is lost, and the visit to context 125 then ends 125's time-out. The hand-over waits for
+       142's pair to end, no wrap ages it under 0, and 125's TIMEOUT result comes only after an
+       unrelated lookup's response closes the pair, or never.
+     - serious
+     - A time-out takes over a straight node that waits for its second transfer: the step takes
+       the register with that node's token and the node takes a staging entry, which is free
+       because staging is empty while a straight pair is open.
+     - testbench run timeout_zero_straight (result 8 cycles after the visit, beat 1 lost or 40
+       cycles late); step pipeline time-out model (property "every time-out is handed over",
+       counterexample step_pipeline_timeout_zero_straight)
+   * - M4
+     - With the first mend of M3 the diverted node's staging entry counts at once, and a start
+       issues its read only while staging is empty. With READ_TIMEOUT 0 and the node's beat 1
+       lost, no start can then issue the read whose response would close the pair, and every new
+       lookup waits until READ_TIMEOUT is written or the core resets.
+     - serious
+     - The entry counts for starts only from the cycle in which its node is written
+       (``diverted_q``), so starts go on as beside a straight node.
+     - testbench run timeout_divert_start; not in the protocol models (margam-te protocol models)
+   * - M5
+     - The interface said that every output is driven from a register, and that a time-out waits
+       while a straight node waits for its second transfer. Both are false after M1 to M3.
+     - minor
+     - margam-te interface, Ports and Hand-over to the step, state the reset gate and the
+       take-over.
+     - reading of the interface
+   * - M6
+     - A diverted node goes the staged route, so its next read leaves later than on the straight
+       route, and its key and state are read twice.
+     - minor
+     - None needed. It happens only when a time-out meets a late beat 1, and the latency bounds of
+       the specification hold without contention.
+     - testbench run timeout_zero_straight (the late beat 1 case ends with its correct result)
