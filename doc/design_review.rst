@@ -613,7 +613,8 @@ took each fix before the spare stage was written.
        final, before the tree is built: 18 are on ``ctl_clk``, 83 on ``clk``. The placer puts
        the register unit between the towers, so the ``ctl_clk`` spares stand there.
      - spare report on the final layout, flops by clock and by their neighbours' clock (runs
-       trial-spares-4, signoff-8); release 1.6's equivalence, not yet run
+       trial-spares-4, signoff-8); no fix has used a spare flop yet, since release 1.6 was laid
+       out anew
    * - P2
      - The hook after the first global placement stitches the chains. Spares made before it
        would be chained and lose their ties, and spares made after it would be moved by the
@@ -659,7 +660,7 @@ took each fix before the spare stage was written.
      - moderate
      - A fix stitches a used spare flop in metal into a chain of its own clock and writes the
        chain list again (margam-te specification, Spare cells).
-     - release 1.6's scan shift check, not yet run
+     - untested: no fix has used a spare flop yet, since release 1.6 was laid out anew
    * - P7
      - CI's equivalence of the placed netlist sees registers with no RTL counterpart.
      - moderate
