@@ -370,6 +370,7 @@ module margam_te_tb;
   int          start_lat_max = 0;
   int          hop_lat_count = 0;
   int          start_lat_count = 0;
+  localparam int START_LATENCY_MAX = 8;  // command to first read with nothing competing
 
   // EVENT COUNTS
   longint      ev [COUNTERS];
@@ -2089,6 +2090,7 @@ module margam_te_tb;
       "timeout_zero":        test_timeout_zero();
       "timeout_zero_late_beat1": test_timeout_zero_late_beat1();
       "timeout_zero_straight":   test_timeout_zero_straight();
+      "timeout_divert_start":    test_timeout_divert_start();
       "timeout_reuse":       test_timeout_reuse();
       "timeout_core_reset":  test_timeout_core_reset();
       "timeout_ctl_reset":   test_timeout_ctl_reset();

@@ -3467,6 +3467,121 @@
     check_counters("timeout_zero_straight");
   endtask
 
+  // A START BESIDE A DIVERTED STRAIGHT NODE
+  // Tag 60's read is lost and times out under READ_TIMEOUT 64, and 0 comes
+  // into force before the visit that ends the time-out. Tag 7's first node
+  // goes straight to the step and its beat 1 is lost, so the offer takes
+  // the node's place and the node waits in staging. Its entry must not hold
+  // tag 9's start back: no wrap ages the pair under 0, so tag 9's beat 0 is
+  // the only transfer that can close it. Tag 7's node then fails and is
+  // read again.
+  task automatic test_timeout_divert_start();
+    string   name = "start beside a diverted straight node";
+    ListImage c;
+    int      lost_tag = 60;
+    int      open_tag = 7;
+    int      start_tag = 9;
+    int      lost_id;
+    int      open_id;
+    int      start_id;
+    Walk     open_walk;
+    Walk     start_walk;
+    longint  t0;
+    longint  out_at;
+    longint  wrap_at;
+    longint  visit;
+    longint  taken_at;
+    longint  closes;
+    run_limit = 20000;
+    fab_rt_min = 10;
+    fab_rt_max = 10;
+    fab_reorder = 1'b0;
+    timeout_start(64, 100);
+    c = build_chain(1, 12, std_index[2]);
+    tower_commit(1, c.entry);
+    tmo_bound_on = 1'b1;
+    counters_mark();
+    open_walk = static_walk(c.id, c.keys[1]);
+    start_walk = static_walk(c.id, c.keys[0]);
+
+    // tag 60 times out under 64
+    inject_once[c.nodes[0][47:7]] = SPOIL_LOST;
+    t0 = cyc;
+    lost_id = send(lost_tag, c.id, c.keys[0]);
+    expect_status[lost_id] = ST_TIMEOUT;
+    await_read(lost_tag, t0);
+    settle();
+    out_at = timing_visit(lost_tag);
+    until_edge(out_at);
+    if (tmo_out_at[lost_tag] != out_at)
+      fail($sformatf("bench set-up: %s: tag %0d not timed out at the visit at %0d", name, lost_tag, out_at));
+
+    // 0 in force from the next wrap
+    wrap_at = wrap_next(1);
+    reg_write(R_READ_TIMEOUT, 32'd0);
+    if (rt_to < 0 || rt_to >= wrap_at)
+      fail($sformatf("bench set-up: %s: the write of 0 may land at %0d, after the wrap at %0d", name, rt_to, wrap_at));
+    until_edge(wrap_at + 1);
+    if (sweep_value != 0) fail($sformatf("bench set-up: %s: READ_TIMEOUT 0 not in force after the wrap at %0d", name, wrap_at));
+    visit = visit_next(lost_tag);
+
+    // tag 7 waits for a beat 1 that never comes
+    inject_once[c.nodes[0][47:7]] = 12;
+    open_id = send(open_tag, c.id, c.keys[1]);
+    expect_status[open_id] = ST_FOUND;
+    until_edge(visit);
+    if (!pair_half || pair_t0 != open_tag || pair_begin_at[open_tag] <= wrap_at)
+      fail($sformatf("bench set-up: %s: no pair of tag %0d open at the visit at %0d", name, open_tag, visit));
+    if (tmo_end_at[lost_tag] != visit)
+      fail($sformatf("bench set-up: %s: the visit at %0d does not end the time-out of tag %0d", name, visit, lost_tag));
+
+    // the offer takes the straight node's place
+    until_edge(visit + HANDOVER_QUIET + RES_PORT_CYCLES + 2);
+    if (!res_cycle.exists(lost_id))
+      fail($sformatf("%s: no TIMEOUT result for tag %0d %0d cycles after the visit at %0d", name, lost_tag,
+                     cyc - visit, visit));
+    if (!pair_half || pair_t0 != open_tag)
+      fail($sformatf("bench set-up: %s: the pair of tag %0d closed before tag %0d was sent", name, open_tag, start_tag));
+
+    // tag 9 starts as on an idle engine
+    closes = pair_age_closes;
+    start_lat_of[start_tag] = -1;
+    t0 = cyc;
+    start_id = send(start_tag, c.id, c.keys[0]);
+    expect_status[start_id] = start_walk.status;
+    while (!(cmd_cycle_of[start_tag] > t0) && cyc - t0 < 100) @(negedge clk);
+    taken_at = cmd_cycle_of[start_tag];
+    if (!(taken_at > t0)) begin
+      fail($sformatf("%s: command of tag %0d not taken in 100 cycles", name, start_tag));
+    end else begin
+      until_edge(taken_at + START_LATENCY_MAX + 1);
+      if (start_lat_of[start_tag] < 0)
+        fail($sformatf("%s: tag %0d issued no read in the %0d cycles after its command, the start latency is at most %0d",
+                       name, start_tag, cyc - taken_at, START_LATENCY_MAX));
+      else if (start_lat_of[start_tag] > START_LATENCY_MAX)
+        fail($sformatf("%s: start latency of tag %0d is %0d cycles, at most %0d", name, start_tag,
+                       start_lat_of[start_tag], START_LATENCY_MAX));
+    end
+
+    // tag 9's beat 0 closes the open pair, and tag 7 reads its node again
+    wait_quiet(name, 3000);
+    if (!res_status.exists(start_id)) fail($sformatf("%s: no result for tag %0d", name, start_tag));
+    else if (res_hops[start_id] != start_walk.hops)
+      fail($sformatf("%s: tag %0d took %0d hops, expected %0d", name, start_tag, res_hops[start_id], start_walk.hops));
+    if (!res_status.exists(open_id)) fail($sformatf("%s: no result for tag %0d", name, open_tag));
+    else if (res_hops[open_id] != open_walk.hops + 1)
+      fail($sformatf("%s: tag %0d took %0d hops, expected %0d", name, open_tag, res_hops[open_id], open_walk.hops + 1));
+    if (pair_age_closes != closes) fail($sformatf("%s: the bench closed the pair of tag %0d by its age", name, open_tag));
+    if (sweep_value != 0) fail($sformatf("bench set-up: %s: READ_TIMEOUT 0 no longer in force", name));
+    counters_expect(name, 1, 0, 1);
+    $display("%s: time-out of tag %0d ended at %0d, tag %0d taken at %0d with a start latency of %0d, results at %0d, %0d and %0d",
+             name, lost_tag, visit, start_tag, taken_at, start_lat_of[start_tag],
+             res_cycle.exists(lost_id) ? res_cycle[lost_id] : -1, res_cycle.exists(open_id) ? res_cycle[open_id] : -1,
+             res_cycle.exists(start_id) ? res_cycle[start_id] : -1);
+    tmo_check_exact("timeout_divert_start");
+    check_counters("timeout_divert_start");
+  endtask
+
   // TAG REUSE
   // The host sends the tag again as soon as it takes the TIMEOUT result.
   // Its command must be taken and started as after any other result.
