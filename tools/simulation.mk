@@ -2,7 +2,8 @@
 # The top-level testbench, built by Verilator as sign-off builds it, and run by poppy.
 BENCH_DIR ?= build/bench
 BENCH_TESTS ?= workload latency lists checks tags registers core_reset ctl_reset resets_min \
-  timeout_unanswered timeout_visit timeout_all core_reset_edge ctl_reset_edge timeout_zero_straight
+  timeout_unanswered timeout_visit timeout_all core_reset_edge ctl_reset_edge timeout_zero_straight \
+  timeout_divert_start
 BENCH_PERIOD_NS ?= 1.0
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
