@@ -320,6 +320,16 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 21 edges (global route), 1.9% of the die above capacity
      - 0 (detailed route)
      - 9,294.7
+   * - handoff-7
+     - ``45f97d1``, release 1.6's layout (mend-layout-11)
+     - hand-off set and read-back, HANDOFF CHECK FAILED (models)
+     - 70,519
+     - +0.063 (read-back)
+     - 0.000
+     - +0.0135 (FF, read-back)
+     - 12 edges (global route), 1.5% of the die above capacity
+     - 0 (detailed route)
+     - 9,598.3
 
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
@@ -391,3 +401,6 @@ Records:
   handoff-4 and handoff-5 (hold buffers, the full adders that the setup repair rebuilt, the open
   carry), reference registers and worst slacks against sign-off's slack run, and its SPEF
   comparison.
+- ``handoff-7.rst``: release 1.6's hand-off set on mend-layout-11's layout, its read-back against
+  handoff-6, reference registers and worst slacks against sign-off's slack run, its SPEF comparison,
+  and the model read-back that fails at three AXI inputs, traced to the router's model writer.
