@@ -378,22 +378,23 @@ starts the layout flow or rebuilds the views, and a new layout is handed off by 
 followed by ``make handoff``. Every session loads one corner. The extraction and the sessions that
 resolve the constraints run on OpenROAD, the timer of sign-off, and all others on the router.
 
-The figures in this section come from run handoff-6, the hand-off of release 1.5's layout
-(trial-spares-4), made with the extraction and the reading of the clock gates described below. It
-was made by ``make handoff handoff-check THREADS=4`` on release 1.5's layout and views, with 4
-threads a session and 4 read-back jobs, and its manifest names ``c034df0``. The two targets took
-782 s together, and the read-back ended with HANDOFF CHECK PASSED. A figure that handoff-6 does
-not give names its run. That is mostly run handoff-5, the hand-off of trial-spares-2's layout,
-which was superseded before release, run handoff-4, release 1.4's layout handed off again as these
-notes describe, run handoff-3, the first hand-off of the release 1.4 layout, or run handoff-2, the
+The figures in this section come from run handoff-7, the hand-off of release 1.6's layout
+(mend-layout-11), made with the extraction and the reading of the clock gates described below. It
+was made by ``make handoff handoff-check THREADS=4`` on release 1.6's layout and views, with 4
+threads a session and 4 read-back jobs, and its manifest names ``45f97d1``. The two targets took
+735 s together. The read-back ended with HANDOFF CHECK FAILED. Every part passes but the timing
+models, which give less hold slack than flat timing at three AXI inputs (Timing models). A figure
+that handoff-7 does not give names its run. That is mostly run handoff-6, the hand-off of release
+1.5, whose read-back passed, run handoff-4, release 1.4's layout handed off again as these notes
+describe, run handoff-3, the first hand-off of the release 1.4 layout, or run handoff-2, the
 hand-off of release 1.1 at 900 MHz on the layout of run signoff-3 (clean clone of ``dd1f91f``).
 
-Release 1.5's set is the one of handoff-6. The set that release 1.4 shipped was made as in run
-handoff-3, before these changes. Its SPEF is the router's extraction, with 7.9% more wire
-capacitance than sign-off's (Parasitics), and its ``shift`` constraints count from reference
-registers that leave out the registers behind the clock gates (Constraints). A consumer of that set
-should take the SPEF and the constraints from handoff-4, which made them again from the same
-layout as these notes describe.
+Release 1.6's set is the one of handoff-7, and release 1.5's that of handoff-6. The set that
+release 1.4 shipped was made as in run handoff-3, before these changes. Its SPEF is the router's
+extraction, with 7.9% more wire capacitance than sign-off's (Parasitics), and its ``shift``
+constraints count from reference registers that leave out the registers behind the clock gates
+(Constraints). A consumer of that set should take the SPEF and the constraints from handoff-4,
+which made them again from the same layout as these notes describe.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +436,7 @@ Abstract and netlist
 
 The router's abstract writer closes each occupied layer over the whole die, M9 included, so the
 supply straps lie under an obstruction. ``scripts/handoff_lef.py`` keeps only the straps (49 for
-each net on the first outline, 50 on that of releases 1.4 and 1.5) in the supply pins, turns any
+each net on the first outline, 50 on that of releases 1.4 to 1.6) in the supply pins, turns any
 other supply shape into an obstruction and opens the M9 obstruction over the straps. The signal pins
 are the placed pin shapes, a few tens of nanometres on a side at the die edge, and they stay inside
 the obstruction of their layer as the writer leaves them. No route of the chip to them has been
@@ -453,19 +454,19 @@ Parasitics
 A session of its own extracts the final DEF on OpenROAD with the settings of sign-off's own
 extraction: the platform's wire rules, their one process corner and the platform's resistance per
 cut on each via layer, which neither the rules nor the technology LEF carry. One SPEF therefore
-serves all four timing corners. In handoff-6 the hand-off SPEF equals byte for byte, but for its
+serves all four timing corners. In handoff-7 the hand-off SPEF equals byte for byte, but for its
 date line, the ``SS_aged.spef`` that sign-off extracted from the same layout in the slack run of
-trial-spares-4 (``build/signoff/s15f``), as that of handoff-4 equals the one of run release-1.4. A
-consumer therefore times the parasitics that sign-off timed.
+mend-layout-11, as in handoff-4 and handoff-6. A consumer therefore times the parasitics that
+sign-off timed.
 
 Up to run handoff-3 the router extracted the SPEF in the abstract's session, with the same rules,
 corner and cut resistances. That extraction is still written to the work folder
-(``build/handoff_work/router.spef``) for comparison. On release 1.5's layout it holds 7.9% more wire
-capacitance than OpenROAD's, summed over the 61,943 nets that both annotate
-(``scripts/spef_compare.py``, capacitance in fF). The figure was 7.9% over 62,439 nets on release
-1.4's layout (handoff-4) and 7.7% over 62,274 nets on trial-spares-2's (handoff-5).
+(``build/handoff_work/router.spef``) for comparison. On release 1.6's layout it holds 8.2% more wire
+capacitance than OpenROAD's, summed over the 71,990 nets that both annotate
+(``scripts/spef_compare.py``, capacitance in fF). The figure was 7.9% on the layouts of releases 1.4
+and 1.5 (handoff-4 and handoff-6).
 
-.. list-table:: Router's extraction against the hand-off SPEF, release 1.5's layout (handoff-6)
+.. list-table:: Router's extraction against the hand-off SPEF, release 1.6's layout (handoff-7)
    :header-rows: 1
 
    * - nets
@@ -476,44 +477,43 @@ capacitance than OpenROAD's, summed over the 61,943 nets that both annotate
      - router, ground and coupling
      - hand-off, ground and coupling
    * - clock
-     - 708
-     - 2,885.6
-     - 2,563.7
-     - 1.126
-     - 2,653.7 and 231.8
-     - 1,826.1 and 737.6
+     - 815
+     - 2,959.2
+     - 2,634.7
+     - 1.123
+     - 2,751.2 and 208.0
+     - 1,911.2 and 723.6
    * - port
      - 936
-     - 1,320.7
-     - 1,258.9
-     - 1.049
-     - 964.7 and 356.0
-     - 744.7 and 514.2
+     - 990.3
+     - 932.5
+     - 1.062
+     - 758.4 and 231.9
+     - 581.7 and 350.7
    * - signal
-     - 60,299
-     - 101,851.1
-     - 94,470.3
-     - 1.078
-     - 65,380.9 and 36,470.1
-     - 38,150.4 and 56,319.9
+     - 70,239
+     - 101,913.4
+     - 94,315.3
+     - 1.081
+     - 66,956.6 and 34,956.8
+     - 38,426.8 and 55,888.5
    * - all
-     - 61,943
-     - 106,057.3
-     - 98,293.0
-     - 1.079
-     - 68,999.4 and 37,057.9
-     - 40,721.2 and 57,571.7
+     - 71,990
+     - 105,862.9
+     - 97,882.5
+     - 1.082
+     - 70,466.2 and 35,396.7
+     - 40,919.7 and 56,962.8
 
 The inputs of the two extractions are the same, so the difference lies in the router's extractor.
-Its resistance agrees within 1.7% (21.94 against 22.32 Mohm over the nets). It grounds most of what
+Its resistance agrees within 1.7% (22.73 against 23.13 Mohm over the nets). It grounds most of what
 OpenROAD keeps as coupling, and it carries more capacitance per um on the lower layers. Fitted over
-the nets against their routed length, it gives 245.0 against 197.4 aF/um on M2, 177.0 against 161.7
-on M3, 182.4 against 170.3 on M4, 207.4 against 193.4 on M5, 150.5 against 148.5 on M6 and 202.1
-against 211.4 on M7. The
-effect of the extra load on timing was measured on release 1.4 only, since no set of release 1.5
-was made with the router's SPEF. It made the release 1.4 set pessimistic for setup and optimistic
-for hold. On OpenROAD under the stand-alone constraints that set read 57.7 ps of setup at
-``SS_aged`` and 15.1 ps of hold at ``FF`` in ``func`` (handoff-3), where sign-off's record of
+the nets against their routed length, it gives 236.9 against 191.2 aF/um on M2, 179.9 against 164.2
+on M3, 186.2 against 173.8 on M4, 200.5 against 186.9 on M5, 146.7 against 145.5 on M6 and 198.1
+against 208.2 on M7. The effect of the extra load on timing was measured on release 1.4 only, since
+no later set was made with the router's SPEF. It made the release 1.4 set pessimistic for setup and
+optimistic for hold. On OpenROAD under the stand-alone constraints that set read 57.7 ps of setup
+at ``SS_aged`` and 15.1 ps of hold at ``FF`` in ``func`` (handoff-3), where sign-off's record of
 release 1.4 and handoff-4 both read 65.6 ps and 12.7 ps. On release 1.1's layout (runs handoff-2
 and release-1.1) the router's extraction had also given 8% more (100.5 pF against 93.3 pF).
 
@@ -527,8 +527,8 @@ corner and mode therefore reads the project's constraints on the hand-off netlis
 writes them with every reference resolved to a number. It reads them as sign-off does: on
 OpenROAD, from the project's root, with one corner loaded, every clock propagated and the kit's
 clock gates read as below. The reference register differs between corners and is the same in both
-modes, since both modes time the same tree. In handoff-6 every register is the one that sign-off's
-timing of the same layout names (the slack run of trial-spares-4), as in handoff-4 on release 1.4.
+modes, since both modes time the same tree. In handoff-7 every register is the one that sign-off's
+timing of the same layout names (the slack run of mend-layout-11), as in handoff-4 and handoff-6.
 
 Sign-off reads the kit's integrated clock gates (``ICGx1_ASAP7_75t_R`` and its sizes) with the
 condition ``(ENA) + (!ENA * SE)`` taken off their falling ``CLK`` to ``GCLK`` arc. With the kit's
@@ -554,72 +554,75 @@ first gate on the tree, ``u_rsp.u_beat1_gate.u_icg/CLK``. The rise arrives there
 goes no further, so no check sets its required time, and the timer gave the pin its arrival with the
 sign changed as slack. The falling edge, which alone passes the gates, read -5,184.7 ps the same
 way. The router's +5,647 ps was the worst path of ``clk``. With the gates read as sign-off reads
-them, both timers read the worst path at the clock ports, and in handoff-6 the two agree within
-0.11 ps in ``shift`` (0.15 ps in handoff-4, Read-back check).
+them, both timers read the worst path at the clock ports, and in handoff-7 the two agree within
+0.05 ps in ``shift`` (0.11 ps in handoff-6, Read-back check).
 
 Sign-off's timer counts a ``-max`` budget from the reference register's late clock arrival and a
 ``-min`` budget from its early arrival, on inputs and outputs alike, and gives no credit for the
 clock path that a launching register shares with the reference register. The resolved input
 delay is the budget plus that arrival, and the resolved output delay is the budget less it. At
-``SS_aged`` in ``func`` every ``clk`` budget counts from ``u_step.compared_pointer_q[17]``, the
-reference register of the table below, at 311.889 ps late and 267.426 ps early. The session writes
+``SS_aged`` in ``func`` every ``clk`` budget counts from ``u_staging.staged_pointers[274]``, the
+reference register of the table below, at 323.906 ps late and 277.242 ps early. The session writes
 the budgets of the east output ``host_cmd_ready`` back with that register:
 
 .. code-block:: text
 
-   set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_step.compared_pointer_q[17]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
-   set_output_delay 550.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_step.compared_pointer_q[17]$_DFFE_PP_/CLK}] [get_ports {host_cmd_ready}]
+   set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_staging.staged_pointers[274]$_DFF_P_/CLK}] [get_ports {host_cmd_ready}]
+   set_output_delay 550.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_staging.staged_pointers[274]$_DFF_P_/CLK}] [get_ports {host_cmd_ready}]
 
 The stand-alone file (``sdc/margam_te_func_SS_aged.sdc``) holds them resolved:
 
 .. code-block:: text
 
-   set_output_delay -267.426 -clock [get_clocks {clk}] -min -add_delay [get_ports {host_cmd_ready}]
-   set_output_delay 238.111 -clock [get_clocks {clk}] -max -add_delay [get_ports {host_cmd_ready}]
+   set_output_delay -277.242 -clock [get_clocks {clk}] -min -add_delay [get_ports {host_cmd_ready}]
+   set_output_delay 226.094 -clock [get_clocks {clk}] -max -add_delay [get_ports {host_cmd_ready}]
 
-Setup at the port is therefore required at 1,000 + 311.889 - 30 - 550 = 731.889 ps, and hold at
-267.426 + 8 = 275.426 ps. Sign-off's timer gives ``host_cmd_ready`` 249.348 ps of setup slack
-(falling) and 136.123 ps of hold slack (rising), under the stand-alone file and under the project's
+Setup at the port is therefore required at 1,000 + 323.906 - 30 - 550 = 743.906 ps, and hold at
+277.242 + 8 = 285.242 ps. Sign-off's timer gives ``host_cmd_ready`` 186.125 ps of setup slack
+(falling) and 192.532 ps of hold slack (rising), under the stand-alone file and under the project's
 constraints alike within 0.001 ps. The inputs launch from the same two arrivals, so
-``host_cmd_key[0]``, with its 550 ps budget, is held at 861.889 ps (``-max``) and 267.426 ps
+``host_cmd_key[0]``, with its 550 ps budget, is held at 873.906 ps (``-max``) and 277.242 ps
 (``-min``). Each file's header names its registers.
 
-.. list-table:: Reference registers as sign-off reads the constraints, both modes (handoff-6), clock arrival in ps, late and early (mean over the registers)
+.. list-table:: Reference registers as sign-off reads the constraints, both modes (handoff-7), clock arrival in ps, late and early (mean over the registers)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``ctl_clk``
    * - ``SS_aged``
-     - ``u_step.compared_pointer_q[17]``, 311.9, 267.4 (289.7)
-     - ``u_regs.g_hold[13].word_q[2]``, 308.3, 262.2 (285.2)
+     - ``u_staging.staged_pointers[274]``, 323.9, 277.2 (300.6)
+     - ``u_regs.g_hold[22].word_q[30]``, 331.4, 284.2 (307.8)
    * - ``SS``
-     - ``u_staging.entry_intact_q[14]``, 296.1, 252.9 (274.5)
-     - ``u_regs.g_window[2].base_high_q[6]``, 292.4, 248.2 (270.3)
+     - ``spare_c076_flop``, 306.3, 263.9 (285.1)
+     - ``u_regs.g_hold[5].word_q[20]``, 313.6, 270.0 (291.8)
    * - ``TT``
-     - ``u_step.decided_value_q[16]``, 219.5, 189.8 (204.7)
-     - ``u_regs.g_hold[20].word_q[20]``, 217.0, 185.5 (201.3)
+     - ``u_request.start_out_address_q[30]``, 229.3, 197.2 (213.3)
+     - ``u_regs.g_hold[8].word_q[26]``, 234.2, 201.9 (218.1)
    * - ``FF``
-     - ``u_step.compared_state_q[49]``, 177.3, 153.5 (165.4)
-     - ``u_regs.g_hold[3].word_q[22]``, 174.0, 150.8 (162.4)
+     - ``u_rsp.buffer_q[0][239]``, 185.3, 160.3 (172.8)
+     - ``u_regs.g_hold[14].word_q[22]``, 189.0, 163.6 (176.3)
+
+At ``SS`` the ``clk`` budgets count from one of the spare flops, which are clocked on the trees like
+every other register.
 
 The session runs on OpenROAD and not on the router, on which the other hand-off sessions but the
 extraction run, because the router reads the same constraints differently and its numbers cannot
 give sign-off's slack within 1 ps:
 
-- It picks another reference register than sign-off for each clock at every corner and in both
-  modes, and at each corner the same one in both modes. Their arrivals lie up to 1.29 ps from those
-  of sign-off's registers (``clk`` early at ``SS_aged``), in handoff-5 up to 0.43 ps and in
-  handoff-4 up to 3.1 ps.
+- It picks a reference register of its own for each clock at every corner, the same one in both
+  modes. Only for ``ctl_clk`` at ``FF`` is it the one that sign-off picks. Their arrivals lie up to
+  1.38 ps from those of sign-off's registers (``ctl_clk`` at ``SS``), in handoff-6 up to 1.29 ps
+  and in handoff-4 up to 3.1 ps.
 - It captures an output on the reference register's early arrival for ``-max`` and its late
   arrival for ``-min``, and then credits the path with the clock pessimism of the tree that the
   launching register shares with the reference register. The credit lies between 0 and the
-  register's late less early arrival (46.8 ps for ``clk`` at ``SS_aged``, on
-  ``u_tower.entry_data_q[290]``).
+  register's late less early arrival (46.7 ps for ``clk`` at ``SS_aged``, on
+  ``u_tower.entry_data_q[83]``).
 
 Apart from the small difference between the two registers, the router therefore gives an output
 between 0 and that spread less slack under the project's constraints than sign-off does, up to
-33.0 ps less in handoff-6 (``host_cmd_ready`` at ``SS_aged`` in ``func``). Its reading of the
+32.5 ps less in handoff-7 (``host_res_hops[1]`` at ``SS_aged`` in ``func``). Its reading of the
 outputs is the more pessimistic one, which errs on the safe side for the repair that runs on it.
 The release 1.0 hand-off resolved the budgets on the router without the credit, which made its
 outputs up to 46.0 ps tighter than sign-off's reading on the layout of signoff-2.
@@ -628,9 +631,9 @@ outputs up to 46.0 ps tighter than sign-off's reading on the layout of signoff-2
 and under the project's constraints on the hand-off netlist and SPEF, late and early, for a rising
 and a falling port. On OpenROAD, with the constraints and the clock gates read as sign-off reads
 them, the two slacks must agree within 1 ps. Sign-off's reading holds no credit that a number cannot
-carry, so nothing of the difference is left to bound, and in handoff-6 the largest is 0.002 ps.
+carry, so nothing of the difference is left to bound, and in handoff-7 the largest is 0.002 ps.
 Every session also counts the registers whose clock pin misses an edge of its clock and fails on
-any, since their paths would drop out of every port slack. In handoff-6 all 9,768 registers, the 101
+any, since their paths would drop out of every port slack. In handoff-7 all 9,769 registers, the 101
 spare flops among them, see both edges in every session. The check repeats both on the router and
 bounds the difference there as well, to the span that the router's reading allows plus 1 ps. For an
 input that span is the difference of the two registers' arrivals. For an output it also holds the
@@ -648,7 +651,7 @@ of signoff-2's layout. The release 1.0 constraints were not read again on a late
      - release 1.0, inputs
      - release 1.0, outputs
      - release 1.0, clock ports
-     - release 1.5 (handoff-6), any port
+     - release 1.6 (handoff-7), any port
    * - ``SS_aged``
      - ``func``
      - -0.22
@@ -660,7 +663,7 @@ of signoff-2's layout. The release 1.0 constraints were not read again on a late
      - -1.98
      - -45.78
      - 0.00
-     - 0.000
+     - 0.001
    * - ``SS``
      - ``func``
      - -0.98
@@ -672,19 +675,19 @@ of signoff-2's layout. The release 1.0 constraints were not read again on a late
      - -2.05
      - -44.05
      - 0.00
-     - 0.002
+     - 0.000
    * - ``TT``
      - ``func``
      - +0.77
      - -31.94
      - -31.94
-     - 0.000
+     - 0.001
    * - ``TT``
      - ``shift``
      - -1.54
      - -31.81
      - 0.00
-     - 0.001
+     - 0.002
    * - ``FF``
      - ``func``
      - -0.76
@@ -696,9 +699,9 @@ of signoff-2's layout. The release 1.0 constraints were not read again on a late
      - -2.60
      - -26.65
      - 0.00
-     - 0.001
+     - 0.000
 
-.. list-table:: Stand-alone less project slack on the router, largest at any port (handoff-6), ps
+.. list-table:: Stand-alone less project slack on the router, largest at any port (handoff-7), ps
    :header-rows: 1
 
    * - corner
@@ -708,44 +711,44 @@ of signoff-2's layout. The release 1.0 constraints were not read again on a late
      - clock ports
    * - ``SS_aged``
      - ``func``
-     - +1.29
-     - +32.95
+     - +0.12
+     - +32.54
      - 0.00
    * - ``SS_aged``
      - ``shift``
-     - +1.29
-     - +32.95
-     - +32.95
+     - +0.12
+     - +32.54
+     - +32.54
    * - ``SS``
      - ``func``
-     - +0.63
-     - +31.67
-     - 0.00
+     - +1.38
+     - +30.04
+     - +5.20
    * - ``SS``
      - ``shift``
-     - +0.63
-     - +31.67
-     - +25.03
+     - +1.38
+     - +30.05
+     - +25.87
    * - ``TT``
      - ``func``
-     - +0.53
-     - +21.33
-     - +17.12
+     - +1.05
+     - +23.12
+     - +22.80
    * - ``TT``
      - ``shift``
-     - +0.53
-     - +21.33
-     - +21.33
+     - +1.05
+     - +23.12
+     - +19.91
    * - ``FF``
      - ``func``
-     - +0.50
-     - +16.94
-     - +16.94
+     - -0.18
+     - +16.83
+     - +16.83
    * - ``FF``
      - ``shift``
-     - +0.50
-     - +16.95
-     - +16.94
+     - -0.18
+     - +16.83
+     - +14.25
 
 On the router every difference lies within its span to 0.001 ps.
 
@@ -766,18 +769,19 @@ ports' included, so that no driver delay enters an arc. These constraints are ke
 - The reset ports keep their exception only in the constraints. Their model arcs are plain checks
   at the first stage that they reach, and the chip may treat them as asynchronous.
 
-The timer checks a scan flop's D and SI inputs whatever ``scan_en`` holds, so both models carry
-the same arcs at the data and scan ports. In handoff-6 their tables differ at the reset ports,
-which in ``shift`` reach their registers around the synchronizers, by 36 to 208 ps, and elsewhere
-by at most 0.21 ps, in the clock tree path tables of ``ctl_clk`` at ``SS_aged`` (64 to 214 ps and
-0.14 ps in handoff-3). In run handoff-2 they also differed at ``mem_req_ready``, although flat
-timing of its path is the same in both modes. The shift model's whole falling hold table for that
-port lay above the func one, by 2.7 ps at ``SS_aged``, 2.4 ps at ``SS`` and 0.6 to 0.7 ps at
-``TT`` and ``FF``, from the router's model writer under the constant on a scan enable pin (open
-items of the README). At ``SS_aged`` and ``SS`` that exceeded the tolerance below, so the check
-failed those two models.
-In handoff-3 to handoff-6 the two models hold equal tables for ``mem_req_ready`` at every corner,
-and the read-backs of releases 1.2 and 1.3 passed as well. Why the offset went was not examined.
+The timer checks a scan flop's D and SI inputs whatever ``scan_en`` holds, so both models carry the
+same arcs at the data and scan ports. In handoff-7 their tables differ at the reset ports, which in
+``shift`` reach their registers around the synchronizers, by up to 168 ps, at the hold checks of
+``s_axil_wvalid`` and ``s_axil_bready`` by up to 5.58 ps and 1.77 ps (below), and elsewhere by at
+most 0.21 ps. In run handoff-2 they also differed at ``mem_req_ready``, although flat timing of its
+path is the same in both modes. The shift model's whole falling hold table for that port lay above
+the func one, by 2.7 ps at ``SS_aged``, 2.4 ps at ``SS`` and 0.6 to 0.7 ps at ``TT`` and ``FF``,
+from the router's model writer under the constant on a scan enable pin (open items of the README).
+At ``SS_aged`` and ``SS`` that exceeded the tolerance below, so the check failed those two models.
+In handoff-3 to handoff-7 the two models hold equal tables for ``mem_req_ready`` at every corner.
+Why the offset went there was not examined. In handoff-7 it appears at ``s_axil_wvalid`` and
+``s_axil_bready``, whose flat timing is also the same in both modes. A shift model written
+without the case analysis on ``scan_en`` holds the func tables of both ports.
 
 ``scripts/check_handoff.py`` compares each model with flat timing of the netlist and SPEF under the
 constraints that the model was written from, port by port, late and early, for a rising and a
@@ -792,99 +796,105 @@ unread address bits are left out. The tolerance is 1 ps plus the wire delay of t
   between 0 and 69 ps, which also gave at most 0.42 ps. They also stepped the load widely (at the
   west outputs from 1.3 to 4.7 fF up to 5.8 to 184 fF), where the delay is nearly linear in load.
   That error is not bounded from the tables, and the margins below cover it. The steps and the
-  bound were not worked out again after handoff-2. The port slews lie between 5.6 and 46.1 ps in
-  handoff-3 and between 5.6 and 44.4 ps in handoff-6.
+  bound were not worked out again after handoff-2. The port slews lie between 5.6 and 31.0 ps in
+  handoff-7.
 - The model lumps each port net into its pin, where flat timing carries the distributed net. The
-  two can differ by no more than the net's own wire delay, which in handoff-6 is up to 4.4 ps at
-  the inputs and 8.5 ps at the outputs (5.8 ps and 7.3 ps in handoff-3).
+  two can differ by no more than the net's own wire delay, which in handoff-7 is up to 1.8 ps at
+  the inputs and 7.0 ps at the outputs.
 
-.. list-table:: Models against flat timing, model less flat slack (handoff-6), ps
+.. list-table:: Models against flat timing, model less flat slack (handoff-7), ps
    :header-rows: 1
 
    * - corner
-     - mode
-     - slacks
+     - slacks in each mode
      - largest, inputs
      - largest, outputs
      - least margin to the tolerance
-     - result
+     - result, ``func`` and ``shift``
    * - ``SS_aged``
-     - ``func``
      - 3,728
-     - +1.47
+     - -14.79
      - -0.72
-     - 0.83
-     - pass
-   * - ``SS_aged``
-     - ``shift``
-     - 3,728
-     - +1.47
-     - -0.72
-     - 0.83
-     - pass
+     - -13.68
+     - fail, fail
    * - ``SS``
-     - ``func``
      - 3,728
-     - +1.49
-     - -0.71
-     - 0.85
-     - pass
-   * - ``SS``
-     - ``shift``
-     - 3,728
-     - +1.49
-     - -0.71
-     - 0.85
-     - pass
+     - -14.10
+     - -0.74
+     - -12.98
+     - fail, fail
    * - ``TT``
-     - ``func``
      - 3,728
-     - +1.54
-     - -0.58
-     - 0.91
-     - pass
-   * - ``TT``
-     - ``shift``
-     - 3,728
-     - +1.54
-     - -0.58
-     - 0.91
-     - pass
+     - -10.12
+     - -0.63
+     - -9.00
+     - fail, fail
    * - ``FF``
-     - ``func``
      - 3,728
-     - +1.26
-     - -0.68
-     - 0.85
-     - pass
-   * - ``FF``
-     - ``shift``
-     - 3,728
-     - +1.26
-     - -0.68
-     - 0.85
-     - pass
+     - -7.77
+     - -0.57
+     - -6.63
+     - fail, fail
 
-Every slack of the eight models agrees within its tolerance. The least margin is 0.83 ps
-(``mem_req_addr[9]``, late fall at ``SS_aged``, whose port net carries 0.40 ps of wire), and the
-largest difference is +1.54 ps (``s_axil_wdata[31]``, late rise at ``TT``, against a tolerance of
-5.12 ps). In handoff-5 the least margin was 0.94 ps. In run handoff-2 the shift models failed at
-``mem_req_ready``, where the model gave 126.098 ps against 128.835 ps flat at ``SS_aged`` and
-118.531 ps against 120.948 ps at ``SS``, each against a tolerance of 1.455 ps.
+Release 1.6's models fail at three inputs of the register unit, and at each the model gives less
+hold slack than flat timing, so a chip that times these ports on the models reads their hold
+pessimistically. Every other slack agrees within its tolerance.
+
+.. list-table:: Model faults of release 1.6 (handoff-7), model less flat slack, ps
+   :header-rows: 1
+
+   * - port, side, modes
+     - ``SS_aged``
+     - ``SS``
+     - ``TT``
+     - ``FF``
+   * - ``s_axil_arvalid``, early rise, both
+     - -14.79
+     - -14.10
+     - -10.12
+     - -7.77
+   * - ``s_axil_arvalid``, early fall, both
+     - -4.86
+     - -4.64
+     - -2.91
+     - -1.96
+   * - ``s_axil_wvalid``, early rise, ``shift``
+     - -5.53
+     - -3.78
+     - -3.57
+     - -2.49
+   * - ``s_axil_wvalid``, early fall, ``shift``
+     - -3.72
+     - -3.55
+     - -2.28
+     - -1.66
+   * - ``s_axil_bready``, early rise, ``shift``
+     - -1.71
+     - -1.61
+     - -1.41
+     - -1.13
+
+The tolerances at these ports lie between 1.08 and 1.24 ps. At ``s_axil_arvalid`` the model writer
+times one arc on the port's hold path into ``u_regs.arready_q``, from B2 to Y of the
+``AO331x1_ASAP7_75t_R`` cell ``_73559_``, about 15 ps (rise) and 5 ps (fall) shorter than flat
+timing does. With that arc's delay fixed in the model session and in flat timing, the two agree.
+Why the writer times the arc short is not known (run handoff-7). The shift faults at
+``s_axil_wvalid`` and ``s_axil_bready`` come from the writer's fault under the ``scan_en`` constant
+(above). The RTL changes of release 1.6 touch no input path of the register unit. Release 1.5's
+models (handoff-6) passed, with a least margin of 0.83 ps (``mem_req_addr[9]``). In run handoff-2
+the shift models failed at ``mem_req_ready``, where the model gave 126.098 ps against 128.835 ps
+flat at ``SS_aged`` and 118.531 ps against 120.948 ps at ``SS``, each against a tolerance of 1.455
+ps.
 
 A timer that picks the conditional arcs of the kit's cells differently reads other flat numbers.
 On the earlier hand-off of signoff-2's layout, OpenROAD's timer read the models as the router
 does, within 0.002 ps at every port with a path at ``SS_aged`` in both modes. That was not
-repeated for runs handoff-2 to handoff-6. In handoff-6, on the same SPEF under the stand-alone
+repeated for runs handoff-2 to handoff-7. In handoff-7, on the same SPEF under the stand-alone
 constraints at ``SS_aged``, OpenROAD's flat slacks at the ports lie from 1.8 ps below
-(``rst_n`` in ``shift``, late rise) to 15.8 ps above the router's (``mem_rsp_data[511]``, early
-fall, both modes). At the clock ports they lie within 0.11 ps of the router's in ``shift``. In
-``func`` ``clk`` reads 56.6 ps on OpenROAD and 56.4 ps on the router, both on the design's worst
-path, and ``ctl_clk`` reads 158.1 ps and 153.5 ps. In handoff-5 ``clk`` read 72.1 ps and 68.6 ps
-in ``func``, because the router read the clock-gating check of ``u_rsp.u_beat0_gate.u_icg``, then
-the design's worst path, 3.5 ps tighter. On release 1.5's layout that check has +88.9 ps at
-sign-off. In handoff-4 the ports lay from 2.0 ps below to 15.6 ps above, and the clock ports within
-0.9 ps.
+(``ctl_rst_n`` in ``shift``, late rise) to 19.0 ps above the router's (``s_axil_wstrb[2]``, early
+fall, both modes). At the clock ports they lie within 0.05 ps of the router's in ``shift``. In
+``func`` ``clk`` reads 70.1 ps on OpenROAD and 69.6 ps on the router, and ``ctl_clk`` reads
+110.7 ps and 110.6 ps. In handoff-6 the ports lay from 1.8 ps below to 15.8 ps above.
 
 Timing reports
 --------------
@@ -895,21 +905,21 @@ slack and TNS, and then the worst 20 paths of each group in full with slew, load
 output paths follow the router's reading of the budgets (Constraints), which is tighter than
 sign-off's.
 
-.. list-table:: Worst slack (handoff-6), ps
+.. list-table:: Worst slack (handoff-7), ps
    :header-rows: 1
 
    * - report
      - ``func``
      - ``shift``
    * - setup, ``SS_aged``
-     - 56.4
-     - 5,578.2
+     - 59.3
+     - 5,674.9
    * - hold, ``SS``
-     - 41.4
-     - 41.4
+     - 37.7
+     - 37.7
    * - hold, ``FF``
-     - 14.6
-     - 14.6
+     - 13.4
+     - 13.4
 
 Read-back check
 ---------------
@@ -934,13 +944,11 @@ view, report or session that it cannot read. It checks these points:
   of its clock on both timers.
 - The models of both modes agree with flat timing as above, at each corner.
 
-In handoff-6 the GDS and the abstract are 274.86 x 137.43 um, the abstract has 942 signal pins and
-VDD and VSS on M9, the netlist links 60,487 instances and 62,184 nets, and 1,353 drivers have no
-load and no wire. Of those, 1,111 are spare outputs and 242 are the logic's own. Against the 249 of
-handoff-4 and handoff-5, whose netlists linked 59,870 and 60,816 instances, 7 unused adder carries
-went when the setup repair at placement rebuilt logic on the new placement, and one of the 11 left
-is written open, without a net. All seven parts pass, so
-``make handoff-check`` ends with HANDOFF CHECK PASSED. ``tests/test_check_handoff.py`` makes each part fail
+In handoff-7 the GDS and the abstract are 274.86 x 137.43 um, the abstract has 942 signal pins and
+VDD and VSS on M9, the netlist links 70,529 instances and 72,241 nets, and 1,362 drivers have no
+load and no wire. Of those, 1,111 are spare outputs and 251 are the logic's own. Six parts pass and
+the models fail (Timing models), so ``make handoff-check`` ends with HANDOFF CHECK FAILED. Release
+1.5's set (handoff-6) passed all seven. ``tests/test_check_handoff.py`` makes each part fail
 once on small hand-made blocks. One of them has a clock tree, and its constraints, resolved from the
 early arrival for output ``-max`` and the late one for ``-min`` as the release 1.0 hand-off did,
 fail on both timers. Another has a register behind a clock gate. On the kit's libraries OpenROAD
