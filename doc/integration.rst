@@ -381,7 +381,8 @@ resolve the constraints run on OpenROAD, the timer of sign-off, and all others o
 The figures in this section come from run handoff-7, the hand-off of release 1.6's layout
 (mend-layout-11), made with the extraction and the reading of the clock gates described below. It
 was made by ``make handoff handoff-check THREADS=4`` on release 1.6's layout and views, with 4
-threads a session and 4 read-back jobs, and its manifest names ``45f97d1``. The two targets took
+threads a session and 4 read-back jobs, and its manifest names ``45f97d1-dirty``, since the layout's
+run record and pictures, documents only, were uncommitted when it was written. The two targets took
 735 s together. The read-back ended with HANDOFF CHECK FAILED. Every part passes but the timing
 models, which give less hold slack than flat timing at three AXI inputs (Timing models). A figure
 that handoff-7 does not give names its run. That is mostly run handoff-6, the hand-off of release

@@ -308,8 +308,9 @@ Not examined or not run
   ``s_axil_awvalid`` reaches the same cell, but its worst hold path lies elsewhere and its model
   reads within tolerance.
 - Release 1.5's netlist is not kept, so whether handoff-6 had the same cells on these paths was not
-  checked. The cause of the 10,042 instances and the 8,223 buffers and inverters in the scan
-  chains more than in handoff-6 was not traced.
+  checked. The 10,042 instances more than in handoff-6 come from the placement stage's setup
+  repair, which on this layout buffered after its sizing pass left 25 endpoints short
+  (runs/mend-layout.rst).
 - The comparison with sign-off is with mend-layout-11's slack run, which ran the slack and
   electrical groups only. No whole sign-off of this layout had finished when this record was
   written.
