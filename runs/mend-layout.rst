@@ -106,3 +106,25 @@ that the figure already includes. The densities are cell area per 10 um bin over
 bins (x 200 to 220 um, y 0 to 50 um), read from the DEF. The band just north of the channel
 still ends at 91 to 94% in mend-layout-11, with no net over the limit. We did not trace why mend-layout-1 needed
 621 delay cells and mend-layout-2 1,082 on almost the same netlist.
+
+Placed cells
+============
+
+mend-layout-11 places 70,519 cells (9,598.3 um2) against release 1.5's 60,477 (9,294.7 um2).
+Release 1.5's commit ``d58a040`` was built again in a clean clone on the same machine and gave
+its final DEF byte for byte (60,477 cells), so the flow and tools have not changed. The
+difference lies in the placement stage's setup repair:
+
+.. code-block:: text
+
+   release 1.5     1s | Resized 25237 | WNS  39.559 | 0 endpoints short
+                final | Inserted 362 buffers
+   mend-layout-11  1s | Resized 25339 | WNS -24.343 | 25 endpoints short, u_request.u_request_skid.out_data_q[0]
+                   2b | Inserted 12855 | WNS 23.970
+                final | Removed 2690, inserted 13645 buffers
+
+Once its sizing pass leaves any endpoint short, the repair's buffering pass buffers the whole
+design. The request skid's output data is not on a path that the mends changed, and
+mend-layout-1 (RTL of the first mend) had the same jump (69,758 cells), so the placement moved
+that path. We did not trace how, and did not change the repair's setting in this release. The
+extra cells cost area, and the channel density above was their symptom.
