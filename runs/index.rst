@@ -320,6 +320,26 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 21 edges (global route), 1.9% of the die above capacity
      - 0 (detailed route)
      - 9,294.7
+   * - mend-layout-2
+     - ``33ef6ac``, release 1.6's RTL, release 1.5's flow
+     - GDS; slack, electrical FAIL (15 pins over the slew limit)
+     - 71,975
+     - +0.065
+     - 0.000
+     - +0.0173 (FF)
+     - 12 edges (global route), 1.9% of the die above capacity
+     - 0 (detailed route, hold stage)
+     - 9,718.9
+   * - mend-layout-11
+     - ``97926f4``, channel density, delay cells at their pins, slew stage after the hold stage
+     - GDS; slack, electrical, and the layout groups of sign-off (layout-11)
+     - 70,519
+     - +0.063
+     - 0.000
+     - +0.0135 (FF)
+     - 12 edges (global route), 1.5% of the die above capacity
+     - 0 (detailed route, hold and slew stages); deck: 0 judged on 79 of 392 windows
+     - 9,598.3
    * - handoff-7
      - ``45f97d1``, release 1.6's layout (mend-layout-11)
      - hand-off set and read-back, HANDOFF CHECK FAILED (models)
@@ -401,6 +421,8 @@ Records:
   handoff-4 and handoff-5 (hold buffers, the full adders that the setup repair rebuilt, the open
   carry), reference registers and worst slacks against sign-off's slack run, and its SPEF
   comparison.
+- ``mend-layout.rst``: release 1.6's layouts, the slew misses in the register unit's channel
+  between the south towers, the density fix, and the placement repair behind the added cells.
 - ``handoff-7.rst``: release 1.6's hand-off set on mend-layout-11's layout, its read-back against
   handoff-6, reference registers and worst slacks against sign-off's slack run, its SPEF comparison,
   and the model read-back that fails at three AXI inputs, traced to the router's model writer.
