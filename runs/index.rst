@@ -350,6 +350,16 @@ hold is not judged before the clock tree. Area is the standard-cell area without
      - 12 edges (global route), 1.5% of the die above capacity
      - 0 (detailed route)
      - 9,598.3
+   * - signoff-9
+     - ``4adb977``, release 1.6 from a clean clone
+     - sign-off, SIGNOFF PASS under both configurations with ``--record``
+     - 70,519
+     - +0.063
+     - 0.000
+     - +0.0136 (FF)
+     - 12 edges (global route), 1.5% of the die above capacity
+     - 0 (detailed route); deck: 0 judged on 79 of 392 windows, seeds 13 and 21 too
+     - 9,598.3
 
 From route-1 on, slacks are sign-off's, with propagated clocks and extracted parasitics, and
 hold is the worst over SS and FF. Overflow after global routing is in tracks over the adjusted
@@ -421,6 +431,8 @@ Records:
   handoff-4 and handoff-5 (hold buffers, the full adders that the setup repair rebuilt, the open
   carry), reference registers and worst slacks against sign-off's slack run, and its SPEF
   comparison.
+- ``signoff-9.rst``: release 1.6's sign-off with ``--record`` under both configurations, against
+  release 1.5's signoff-8.
 - ``mend-layout.rst``: release 1.6's layouts, the slew misses in the register unit's channel
   between the south towers, the density fix, and the placement repair behind the added cells.
 - ``handoff-7.rst``: release 1.6's hand-off set on mend-layout-11's layout, its read-back against
