@@ -1635,8 +1635,22 @@ the walks. A run is chosen with ``+test=NAME``:
    * - resets_min
      - both resets at their minimum length, alone and together, from random inputs, in each cycle
        around a counted event and a tower commit
+   * - core_reset_edge
+     - a command first offered at ``clk`` edge 4 of a core reset, with ``rst_n`` falling on and
+       between ``ctl_clk`` edges; it must not be taken nor counted
+   * - ctl_reset_edge
+     - an AXI read, then a write, first seen at ``ctl_clk`` edge 3 of a control reset; neither is
+       taken, and each is answered when offered again after the reset
+   * - timeout_*
+     - 17 time-out runs: unanswered reads, visits, whole sweeps, lost and lone beats, the fabric
+       contract, back-pressure, READ_TIMEOUT 0 and its writes (timeout_zero_straight: the
+       take-over of a straight node whose beat 1 is lost; timeout_divert_start: a start beside
+       it), tag reuse, resets, a busy port and a pair open across the wraps
 
-All nine runs pass on the RTL, with the figures of the table under Throughput.
+In every run the four core handshake outputs must be 0 from ``clk`` edge 4 of a core reset, and
+the AXI handshake outputs from ``ctl_clk`` edge 4 of a control reset. The sign-off bench runs the
+first nine runs and three time-out runs, and its extra bench the other 16. All 28 runs pass on the
+RTL (run signoff-9), with the figures of the table under Throughput.
 
 Netlist checks
 --------------
