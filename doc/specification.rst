@@ -1647,10 +1647,11 @@ the walks. A run is chosen with ``+test=NAME``:
        take-over of a straight node whose beat 1 is lost; timeout_divert_start: a start beside
        it), tag reuse, resets, a busy port and a pair open across the wraps
 
-In every run the four core handshake outputs must be 0 from ``clk`` edge 4 of a core reset, and
-the AXI handshake outputs from ``ctl_clk`` edge 4 of a control reset. The sign-off bench runs the
-first nine runs and three time-out runs, and its extra bench the other 16. All 28 runs pass on the
-RTL (run signoff-9), with the figures of the table under Throughput.
+In every run the four core handshake outputs must be 0 from ``clk`` edge 4 of a core reset, and the
+AXI handshake outputs from ``ctl_clk`` edge 4 of a control reset. The sign-off bench runs the first
+nine runs and three time-out runs, and its extra bench the other 16. All 28 runs pass on the RTL in
+Verilator (``make bench`` with each list), and the sign-off bench passed in run signoff-9, with the
+figures of the table under Throughput.
 
 Netlist checks
 --------------
